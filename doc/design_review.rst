@@ -1,0 +1,122 @@
+=======================
+uop_cache design review
+=======================
+
+The plan was reviewed against the requirements before design work began.
+Every finding below was shown with a concrete case worked through the plan,
+and each fix is part of the specification. Finding 11 was raised and left
+unchanged, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - Set 9 holds window A in ways 3 and 5, linked. A lookup of A takes a
+       slot, and a fill of window G in set 9 with way 5 as victim takes the
+       next. A's compare still sees way 5 valid, so A's second line reads
+       G's micro-ops through the link. The same happens while A's chain
+       waits for credits with rename stalled.
+     - high
+     - The fill chooses every victim at allocation and clears every line of
+       each victim window in its first slot. A fill slot is granted only
+       when no lookup or chained line of its set is in flight or waiting.
+     - pending
+   * - 2
+     - Window X misses, and X+32 follows with ``pred_seq``. It compares
+       against the entry offset kept from an older hit and can hit a line
+       entered by a jump, skipping bytes. A chain that ends at byte 12 at a
+       branch taken during the fill does the same. Hits after a miss also
+       reach the queue before the decoders deliver the missed window.
+     - high
+     - The sequential offset is valid only after a hit whose chain ran past
+       the end of its window. After a miss or a short chain the response
+       gives the restart byte, and every later request is answered as a
+       miss with no queue write until ``pred_restart`` or a flush.
+     - pending
+   * - 3
+     - A loop of one window misses twice before its fill commits, so the
+       decoders deliver the window twice and the second fill writes a copy
+       into another way. Later lookups hit two ways, and the immediate
+       address encoded from the two-hot vector points at a third way.
+     - high
+     - A fill whose window and entry offset are already in the set is
+       dropped at allocation, so every hit is one-hot.
+     - pending
+   * - 4
+     - Windows A (three lines), B (two lines), C and D are requested in
+       successive cycles. B waits in the skid register behind A's chain and
+       leaves it as C enters, and B's own chain then holds C there. D is
+       accepted with nowhere to go.
+     - high
+     - ``pred_ready`` is low in every cycle that begins with the skid
+       register full. Every slot is still used, so throughput is unchanged.
+     - pending
+   * - 5
+     - With the queue full and rename stalled, ``pred_flush`` empties the
+       queue but returns no credits, so ``pred_ready`` stays low. A flush in
+       the cycle that a chain is found sends the new path's first request
+       into the skid register that the flush empties, and the old chain's
+       next line takes the following slot into the emptied queue.
+     - high
+     - A flush sets the credit count to the queue depth less the credits of
+       the flush-cycle request, cancels the waiting chain and gives the
+       flush-cycle request the next slot.
+     - pending
+   * - 6
+     - B is accepted while A's three-line chain is found and reaches the
+       queue output in its sixth cycle. A fill write before it, or a fifth
+       pipeline stage, makes it seven.
+     - medium
+     - The skid entry outranks fill writes, and no stage is added on the
+       lookup path. The six-cycle bound is stated for the case with no
+       invalidation or rename stall in the way.
+     - pending
+   * - 7
+     - A counter behind a clock gate that opens only on its event keeps its
+       value through ``rst_n`` and is unknown after power-up. A counter at
+       0x0000_FFFF_FFFE read low word first can carry before the high word
+       is read, giving a value 2^32 too high.
+     - medium
+     - Every clock gate whose registers have a reset value opens while its
+       domain's reset is asserted. A read of the low word captures the upper
+       16 bits for the next read of the high word.
+     - pending
+   * - 8
+     - The 2% static drop was judged at the typical corner. At SS, 0.63 V,
+       the limit is 12.6 mV and the same power draws more current, so a
+       grid at 1.7% at TT reads about 2.1% at SS.
+     - medium
+     - The limits set the power corner to SS.
+     - Sign-off ``ir`` check (pending the first routed run)
+   * - 9
+     - About 552 fill pins on the west edge. The macro column covers 140 um
+       of the 180 um edge and blocks M1 to M4, and M4 pins at two tracks fit
+       about 412 in the remaining 40 um.
+     - medium
+     - East and west pins use M4 where no macro stands and M6 over the
+       macros. The floorplan script checks that each edge has a track for
+       every pin.
+     - pending
+   * - 10
+     - The budget table said the derate brought the macro from 240 ps to
+       218 ps, the wrong way. A flow SDC written from that label would be
+       44 ps optimistic at the macros.
+     - medium
+     - Labels corrected. The flow derates the macro cells late 1.10 and
+       early 0.90, as sign-off does.
+     - pending
+   * - 11
+     - The limits set 100,000 cells, and sign-off accepts a synthesized
+       netlist of 1.5 times that, three times the size target.
+     - raised
+     - No change. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The size target of
+       about 50,000 instances is tracked with the project's own count, and
+       ``QUEUE_DEPTH`` is set to come nearest it.
+     - pending
