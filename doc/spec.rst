@@ -1,0 +1,813 @@
+=======================
+uop_cache specification
+=======================
+
+``uop_cache`` is the decoded micro-op cache and micro-op queue of the server
+core. A fetch request from the branch predictor looks up a 64-set, 8-way
+cache of decoded lines. A line holds up to six 40-bit micro-ops from one
+32-byte fetch window, and a window has at most three lines. A hit line is
+merged with its immediates and byte offsets and written into a queue that
+feeds rename, six micro-ops a cycle. On a miss the legacy decoders deliver
+the window to rename outside this block, and the fill unit packs their
+micro-ops into lines for the next visit.
+
+The block runs on an 800 MHz core clock (1.25 ns) and is built flat as one
+level on ASAP7. It contains about 50,000 standard-cell instances and twelve
+SRAM macros. The ports, the register map and the transactions seen at the
+ports are specified in *uop_cache interface*. The tool that runs each step
+of the flow is listed in the tools README.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Lookup
+     - ``lookup_unit``
+     - Drives the macro slot, compares tag, entry offset and valid bit in all
+       eight ways, follows the chain of lines, and keeps the valid bits, the
+       pseudo-LRU state, the skid register and the sequential offset.
+   * - Invalidation
+     - part of ``lookup_unit``
+     - Takes one invalidation a cycle and clears every line of its window.
+   * - Read
+     - ``read_unit``
+     - Selects the hit way from the 2,048 data bits, reads and merges the
+       immediates and byte offsets, masks micro-ops past the predicted exit
+       and compacts the line into the queue's write slots.
+   * - Queue
+     - ``uop_queue``
+     - ``QUEUE_DEPTH`` entries with six write and six read ports, valid/ready
+       to rename, and the credit count.
+   * - Fill
+     - ``fill_unit``
+     - Packs decoder micro-ops into lines by the line rules, allocates ways
+       by pseudo-LRU, writes the micro-op, immediate and tag macros and
+       commits a window at once.
+   * - Control
+     - ``control_regs``
+     - AXI4-Lite slave on the control clock, configuration, commands, and
+       the 48-bit hit, miss and eviction counters.
+   * - Clock divider
+     - ``clock_divider``
+     - Makes the 400 MHz control clock from the core clock with one clock
+       gate.
+   * - Wrappers
+     - ``sram_64x256``, ``sram_256x128``, ``clock_gate``
+     - Every macro and every clock gate cell is instantiated through these.
+
+The top module is ``uop_cache`` with one parameter, ``QUEUE_DEPTH``. Macro
+wrappers are instantiated as ``u_tag0``, ``u_tag1``, ``u_data0`` to
+``u_data7``, ``u_imm0`` and ``u_imm1``, each with its macro named
+``u_macro``. The clock divider is ``u_divider``, and its gate ``u_gate``.
+
+Addresses and memories
+======================
+
+Fetch addresses are 48-bit virtual byte addresses. Bits [4:0] are the byte in
+the 32-byte window, bits [10:5] the set and bits [47:11] the tag. Every line
+of a window therefore lies in one set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 62
+
+   * - Macro
+     - Count
+     - Words x bits
+     - Contents
+   * - ``fakeram7_64x256``
+     - 2
+     - 64 x 256
+     - Tag arrays, addressed by set. ``u_tag0`` holds ways 0 to 3 and
+       ``u_tag1`` ways 4 to 7, 64 bits a way.
+   * - ``fakeram7_64x256``
+     - 8
+     - 64 x 256
+     - Micro-op arrays, one per way, addressed by set. Six 40-bit slots.
+   * - ``fakeram_256x128``
+     - 2
+     - 256 x 128
+     - Immediate arrays, addressed by set and way. ``u_imm0`` holds ways 0 to
+       3 and ``u_imm1`` ways 4 to 7. Three 32-bit immediate fields and six
+       5-bit byte offsets.
+
+The valid bits (512) and the pseudo-LRU trees (64 sets of 7 bits) are
+flip-flops, so that an invalidation or a flush clears them without a macro
+write. The macros have no write mask, so a tag write rewrites the whole word
+of four ways from the copy that the fill read at allocation.
+
+Tag word
+--------
+
+Way w of a set sits at bits ``[(w%4)*64 +: 64]`` of its tag macro word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [63:27]
+     - Tag, address bits [47:11].
+   * - [26:22]
+     - Entry byte offset, the byte of the line's first instruction.
+   * - [21:16]
+     - End offset, the byte after the line's last instruction (0 to 63).
+   * - [15]
+     - Link valid.
+   * - [14:12]
+     - Link way, the way of the next line of the chain.
+   * - [11:0]
+     - Slot kinds, two bits a slot, slot k at ``[2k+1:2k]``.
+
+.. list-table:: Slot kinds
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Kind
+     - Slot contents
+   * - 0
+     - Empty.
+   * - 1
+     - Micro-op without an immediate field.
+   * - 2
+     - Micro-op with an immediate field.
+   * - 3
+     - Upper half of the previous slot's 64-bit immediate, held in bits
+       [31:0] of the micro-op slot.
+
+Slots are filled from slot 0, so the micro-op count of a line is the number
+of slots with a kind other than 0. Immediate fields are given to the slots of
+kind 2 in slot order.
+
+Micro-op and immediate words
+----------------------------
+
+The micro-op word holds slot k at ``[k*40 +: 40]``, and bits [255:240] are
+zero. The immediate word at address ``{set, way[1:0]}`` holds field j at
+``[j*32 +: 32]`` in bits [95:0], the byte offset of slot k at
+``[96+k*5 +: 5]`` in bits [125:96], and zero in bits [127:126].
+
+Macro models
+------------
+
+The macro Liberty views are typical only, so sign-off derates them by 10%, and
+every figure that rests on them is an estimate. The kit's simulation model of
+``fakeram7_64x256`` is an empty stub, so the project has its own behavioural
+models of both macros. They write when ``ce_in`` and ``we_in`` are high and
+read when ``ce_in`` is high and ``we_in`` low, with ``rd_out`` loaded at the
+clock edge and held otherwise. The design never uses ``rd_out`` after a write
+or an idle cycle.
+
+Pipeline
+========
+
+Every access to the macros is a slot of one pipeline. In the first cycle of a
+slot the tag and micro-op macros are addressed, and in the second the
+immediate macros. A lookup, a chained line, an invalidation and a fill write
+each take one slot, so the immediate macros are never wanted twice in one
+cycle. An invalidation uses only the tag macros and a chained line only the
+micro-op and immediate macros, so those two can share a slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - request
+     - The set index goes from the north pins through one two-input slot
+       multiplexer to the address pins of all ten 64x256 macros, and the
+       request is registered.
+   * - 1
+     - compare
+     - Tag, entry offset and valid bit are compared in all eight ways. The
+       metadata of the set gives the whole chain of lines and its end
+       offset. The one-hot hit selects 256 of the 2,048 data bits into the
+       line register. The immediate macro address (set and hit way) is
+       driven, and the predictor response is registered.
+   * - 2
+     - merge
+     - The immediate macro is read. Immediates and byte offsets are merged
+       into the six micro-ops, micro-ops past the predicted exit are masked,
+       and the rest are compacted and written into the queue.
+   * - 3
+     - queue
+     - The micro-ops are at the queue output on the east pins, and rename
+       takes them at the end of the cycle.
+
+A request in cycle 0 reaches the queue output in cycle 3, a latency of four
+cycles counting the request cycle, against the specification's limit of six.
+A request that waits in the skid register behind a three-line chain takes two
+cycles more and reaches the output in exactly its sixth cycle, so no stage
+can be added on the lookup path. The bound holds when no invalidation or
+rename stall stands in the way, since invalidations must be taken one a
+cycle.
+
+Fetch loop and sequential offset
+--------------------------------
+
+The compare must finish in one cycle because of the fetch loop. A sequential
+request (``pred_seq``) names only the next window, and its entry offset is
+where the previous request's chain ended. The compare of one request
+therefore produces the entry offset that the next request compares against
+in the following cycle.
+
+The sequential offset is valid only after a hit whose chain ended at byte 32
+or beyond, and it is then the end offset less 32. After a miss, after a
+sequential request without a valid offset, or after a hit whose chain ends at
+or below ``pred_exit``, the block enters miss mode. The response gives the
+byte at which the legacy decoders must start, and every later request is
+answered as a miss with no queue write until a request with
+``pred_restart`` or a flush. This keeps the queue in program order while the
+decoders deliver the missed bytes. CTRL ``lookup_enable`` at 0 makes every
+lookup a miss and enters miss mode in the same way.
+
+Chains and the skid register
+----------------------------
+
+The second and third lines of a window are read in the slots after the
+first, through the link way, with no tag compare. A chained line takes the
+slot from a new request, which then waits in a one-entry skid register.
+``pred_ready`` is a register, so it falls one cycle after the chain is
+known, and it is low in every cycle that begins with the skid register full.
+The skid entry outranks fill writes.
+
+Masking
+-------
+
+``pred_exit`` is the last byte of the window that is fetched. Every micro-op
+whose byte offset is greater is dropped before the queue write, and the
+upper half of a 64-bit immediate goes with its micro-op. A slot that delivers
+fewer than six micro-ops returns the unused credits.
+
+Line rules
+==========
+
+The decoders deliver a window in beats of up to six micro-ops, in order, with
+``fill_last`` on the last beat. Packing works on whole instructions (a run of
+micro-ops that starts with ``fill_first``), and an instruction is never split
+across lines. A line closes:
+
+* when the next instruction does not fit its free slots or its free
+  immediate fields,
+* after its second branch micro-op,
+* after an unconditional branch,
+* before and after a microcoded instruction, which takes a whole line,
+* at the window's last beat.
+
+A 64-bit immediate takes two slots (kind 2, then kind 3) and one immediate
+field. A microcoded instruction of more than six micro-ops leaves the window
+uncached. An instruction that crosses into the next window belongs to the
+window where it starts, so the last line's end offset can be 32 or more.
+
+A line's entry offset is the byte offset of its first instruction, and the
+first line's is ``fill_entry``. A line's end offset is the next line's entry
+offset, or ``fill_end`` for the last line. Lines of a window are linked in
+order. A window that would need a fourth line is not cached, and every line
+of that window in the set, whatever its entry offset, is evicted. The same
+holds when the window's lines already in the set and the new ones would
+exceed three.
+
+Example: a window of two lines
+------------------------------
+
+The window at 0x0000_0040_1A60 (set 19) is decoded from byte 4. Its seven
+instructions are an ALU operation at byte 4, a move with a 64-bit immediate
+at 7, a compare with a 32-bit immediate at 17, a conditional branch at 21, a
+load-operate of two micro-ops at 23, a conditional branch at 26, and a call
+of two micro-ops at 28 that ends at byte 33 in the next window. The decoders
+send two beats.
+
+.. list-table:: Beat 1 (``fill_count`` 5, ``fill_entry`` 4)
+   :header-rows: 1
+   :widths: 8 10 40 42
+
+   * - Slot
+     - Offset
+     - Micro-op
+     - Flags
+   * - 0
+     - 4
+     - ALU operation
+     - ``fill_first``
+   * - 1
+     - 7
+     - move, immediate low half
+     - ``fill_first``, ``fill_imm64``
+   * - 2
+     - 7
+     - immediate high half
+     - none
+   * - 3
+     - 17
+     - compare, 32-bit immediate
+     - ``fill_first``
+   * - 4
+     - 21
+     - conditional branch
+     - ``fill_first``, ``fill_branch``
+
+.. list-table:: Beat 2 (``fill_count`` 5, ``fill_last``, ``fill_end`` 33)
+   :header-rows: 1
+   :widths: 8 10 40 42
+
+   * - Slot
+     - Offset
+     - Micro-op
+     - Flags
+   * - 0
+     - 23
+     - load
+     - ``fill_first``
+   * - 1
+     - 23
+     - operate
+     - none
+   * - 2
+     - 26
+     - conditional branch
+     - ``fill_first``, ``fill_branch``
+   * - 3
+     - 28
+     - store of the return address
+     - ``fill_first``
+   * - 4
+     - 28
+     - jump
+     - ``fill_branch``, ``fill_uncond``
+
+Beat 1 opens line 0 and fills five slots (kinds 1, 2, 3, 2, 1) and two of
+its three immediate fields. Line 0 holds one branch. The first instruction of
+beat 2, the load-operate, needs two slots and only one is free, so line 0
+closes with end offset 23 and line 1 opens at entry offset 23. Line 1 takes
+the load-operate, the first conditional branch and the call. The call's jump
+is the second branch of line 1 and is unconditional, and it is also on the
+last beat, so line 1 closes with end offset 33. The fill chooses two victim
+ways by pseudo-LRU, here ways 2 and 6.
+
+.. list-table:: Tag words written
+   :header-rows: 1
+
+   * - Line
+     - Way
+     - Entry
+     - End
+     - Link valid
+     - Link way
+     - Slot kinds
+   * - 0
+     - 2
+     - 4
+     - 23
+     - 1
+     - 6
+     - 0x1B9
+   * - 1
+     - 6
+     - 23
+     - 33
+     - 0
+     - 0
+     - 0x155
+
+Line 0's immediate word holds the move's lower half in field 0 and the
+compare's immediate in field 1, and its micro-op slot 2 holds the move's
+upper half in bits [31:0]. Its byte offsets are 4, 7, 7, 17, 21 and 0.
+
+A later request for the window with entry byte 4 and ``pred_exit`` 31 hits
+line 0, finds the chain through way 6, and is answered with end offset 33.
+Line 0 reaches the queue output as five micro-ops with the upper half of the
+immediate on slot 2 (``ren_imm_high``), and line 1 follows in the next cycle.
+The sequential offset becomes 1, so a sequential request for the next window
+compares against entry byte 1. A request that jumps to byte 23 of the window
+hits line 1 alone. With ``pred_exit`` 21, line 0 is delivered whole and every
+micro-op of line 1 is masked, and since the chain end (33) lies beyond the
+exit, the block does not enter miss mode.
+
+Example: a window that needs four lines
+---------------------------------------
+
+A window holds an ALU operation, a microcoded instruction of five
+micro-ops, two conditional branches of one micro-op each and then three more
+ALU operations. The ALU operation fills line 0, which closes before the
+microcoded instruction. The microcoded instruction takes line 1 alone. Line 2
+takes the two conditional branches and closes after the second. The
+remaining ALU operations would need line 3, so the window is not cached. The
+fill writes none of its lines, clears every line of the window already in the
+set, and the eviction counter counts the lines that were valid.
+
+Fill unit
+=========
+
+The fill unit takes beats into its line buffers and packs them by the line
+rules. At allocation it reads the tag words of the set, drops the fill when
+the set already holds a line with the window's tag and entry offset, and
+chooses every victim way by pseudo-LRU. In its first slot it clears every line
+of each victim window, so that no chain is left pointing into a reused way.
+It then writes the micro-op, immediate and tag macros of each line in slots
+of the pipeline, and makes every line of the window valid at once at commit,
+after all of its macro writes. A lookup before commit misses. A fill slot is
+granted only when no lookup or chained line of its set is in flight or
+waiting.
+
+A fill is dropped, and none of its lines becomes valid, when an invalidation
+of its window or ``invalidate_all`` arrives before commit. The core flushes
+the front end after a code modification, so later decoder beats for that
+window are new. CTRL ``fill_enable`` at 0 accepts fill beats and discards
+them.
+
+Invalidation
+============
+
+The snoop and code-modification port gives one window a cycle, and every
+invalidation is accepted. It takes the next slot ahead of every other user,
+reads the tag words of its set and clears the valid bit of every line of the
+window, whatever its entry offset. Lines of that window already read by a
+lookup are still delivered, and lookups after the invalidation's slot miss.
+``invalidate_all`` clears every valid bit at once, without a slot.
+
+Flow control and the queue depth
+================================
+
+The queue counts free entries as credits. Six credits are taken when a slot
+is given to a lookup or a chained line, and they come back when rename takes
+micro-ops, or at once when the slot delivers fewer than six. A flush sets the
+count to the depth less the six credits of the request in the flush cycle,
+if one is accepted.
+
+A credit taken in cycle 0 belongs to a micro-op written at the end of cycle
+2, which is read out at the end of cycle 3, so the credit is usable again in
+cycle 4. The credit loop is four cycles long, and a sustained line a cycle
+needs four slots of six credits in flight, so the least depth is 6 x 4 = 24.
+With a fifth pipeline stage the loop is five cycles and the least depth is
+6 x 5 = 30. Depth 24 is therefore the least that keeps the throughput at six
+micro-ops a cycle with the pipeline as specified. Any depth from 24 to 48
+gives the same throughput.
+
+The depth is set after the first synthesis, within 24 to 48, to bring the
+cell count nearest 50,000. Each queue entry holds 84 bits (micro-op 40,
+immediate 32, byte offset 5, FTQ tag 6, immediate-high flag 1), and adds a
+write multiplexer of six inputs and a leg of each of the six read
+multiplexers, so the depth moves the size more than any other choice. The
+chosen depth follows the first synthesis.
+
+Slot arbitration and ordering
+=============================
+
+One slot is given each cycle. The invalidation comes first, then the request
+in the skid register, then a fill write, then a new request. A chained line
+takes the slot after its compare unless a fill write already holds it, and
+then the next. An invalidation and a chained line share a slot. Each grant is
+known one edge ahead, so ``pred_ready`` is low for a cycle that a new request
+cannot have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Rule
+   * - Chained line and a new request in one cycle
+     - The chained line takes the slot and the request waits in the skid
+       register.
+   * - Fill and a lookup of the same set
+     - The fill chooses all its victims at allocation and clears every line
+       of each victim window in its first slot. A fill slot is granted only
+       when no lookup or chained line of its set is in flight or waiting, so
+       a link is never followed into a reused way.
+   * - Window and entry offset already cached
+     - The fill is dropped at allocation, so a set never holds two lines
+       with one tag and entry offset, and a hit is always one-hot.
+   * - Window would hold a fourth line
+     - Every line of that window is evicted and the fill writes none.
+   * - Fill in progress
+     - Its lines become valid together at commit. A lookup before commit
+       misses.
+   * - Invalidation of the window being filled
+     - The fill is dropped.
+   * - Invalidation of a window whose lines are in flight
+     - Those lines are still delivered. Lookups after the invalidation's slot
+       miss.
+   * - ``pred_flush``
+     - Empties the queue, the skid register, the waiting chain and the slots
+       in flight. A request in the flush cycle is the first of the new path
+       and takes the next slot ahead of any chained line.
+   * - Clock-gated registers with a reset value
+     - Their gate opens while their domain's reset is asserted, so a
+       synchronous reset reaches them.
+   * - 48-bit counter read
+     - Reading the low word captures the upper 16 bits, and the next read of
+       the high word returns them.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 40
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port ``clk``
+     - 1.25 ns
+     - Core clock, every register but the control registers.
+   * - ``ctl_clk``
+     - generated on the output of the clock gate in ``clock_divider``
+     - 2.5 ns
+     - AXI4-Lite slave, CTRL and the counter capture registers.
+   * - ``clk`` in shift
+     - port ``clk``
+     - 10 ns
+     - Every register, with ``scan_en`` opening every clock gate.
+
+The control clock is the core clock gated on every other cycle by the
+cluster's phase signal ``ctl_clk_en``, so its rising edges are core edges and
+both clocks come from one tree. The constraints define ``ctl_clk`` as a
+generated clock on the gate cell's output (``u_divider/u_gate/u_cell/GCLK``)
+with edges 1, 2 and 5 of ``clk``. Paths between the two clocks are ordinary
+timed paths of one core period, and the block has no asynchronous inputs and
+no clock-domain crossing that needs a synchronizer. A command written in the
+control domain is turned into a pulse of exactly one core cycle, using
+``ctl_clk_en`` registered on ``clk``.
+
+Both resets are synchronous and active low: ``rst_n`` on ``clk`` and
+``axi_aresetn`` on ``ctl_clk``. Every register is a positive-edge flip-flop
+with a synchronous reset or none, and the only latches are inside the clock
+gate cells. A clock gate whose registers have a reset value is enabled while
+its domain's reset is asserted.
+
+Core reset alone
+----------------
+
+The valid bits, pseudo-LRU state, pipeline, skid register, sequential offset
+and miss mode, queue, fill state and counters clear. ``pred_ready``,
+``fill_ready``, ``pred_resp_valid`` and ``ren_valid`` stay low in reset, so
+no core port accepts or delivers a transfer, and invalidations during reset
+are ignored. The control domain keeps running, and AXI reads return the
+cleared counters.
+
+Control reset alone
+-------------------
+
+The AXI slave, CTRL and the counter capture registers return to their reset
+values, and the AXI ready and valid outputs stay low in reset. The core keeps
+running on the reset configuration (lookup and fill enabled) and keeps the
+cache contents and the counters.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``func`` the clocks run at 800 MHz
+and 400 MHz and ``scan_en`` is low. In ``shift`` every register is clocked
+from ``clk`` at 100 MHz. ``scan_en`` drives the test enable of every clock
+gate, including the control clock's, so every gate passes every edge in
+shift.
+
+Every register is a scan flip-flop, in 16 chains of about equal length with
+ports ``scan_in[15:0]`` and ``scan_out[15:0]``. The ports are declared in the
+RTL with the outputs tied low there. The chains are stitched by location
+after global placement. The macros are not in the chains.
+
+Floorplan
+=========
+
+The macros stay unrotated, because all their signal pins are on one edge in
+M4, which runs horizontally. They stand in columns whose pin edges face a
+routing and logic channel. North is at the top.
+
+::
+
+              north: pred_* pins over channel 1
+   +--------------------------------------------------------------------+
+   | TAG0 |ch1| TAG1 | D4 |ch2| D5 | merge,  | IMM0 |  queue           |
+   |  D0  |ch1|  D1  | D6 |ch2| D7 | write   | IMM1 |  storage and     | east: ren_*
+   |  D2  |ch1|  D3  | fill unit  | crossbar|      |  read crossbar   |
+   | west: fill_*      line buffers   control regs, ctl_clk gate         |
+   +--------------------------------------------------------------------+
+            south: inv_*, axi_*, clk, rst_n, ctl_clk_en, scan
+
+The tag macros head channel 1 under the predictor pins, with the compare
+logic between them. The channels are about 30 um wide and carry the partial
+way select of their four data macros, so the 2,048 data bits narrow to 512
+before they leave the columns. The immediate macros face the merge region,
+and the queue holds the east edge, so its six read ports run straight to the
+rename pins. The fill unit stands under the data columns, and its write data
+(256 bits broadcast to every micro-op macro) runs over the macros on M5 to
+M7. Floorplan, pins, macro placement, halos, blockages and the power grid
+are scripts that find their objects by query.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Count
+     - Area
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80 um
+     - 10
+     - 15,561 um2
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00 um
+     - 2
+     - 2,809 um2
+   * - Standard cells (estimate)
+     - 0.12 um2 each
+     - 50,000
+     - 6,000 um2
+   * - Total
+     -
+     -
+     - 24,370 um2
+
+At the specification's 50% starting utilization, counting macros and cells
+over the core, the core is about 48,740 um2. With the width 1.5 times the
+height, the height is the square root of 48,740 / 1.5, about 180 um, and the
+width about 270 um. The outline is fixed at RTL freeze from the synthesized
+area. The measured cell count and the frozen outline follow the first
+synthesis.
+
+Pins
+----
+
+North and south pins use the vertical layers M5 and M7. East and west pins
+use M4 where no macro stands and M6 over the macros, because the macros block
+M1 to M4. At two tracks a pin, M4 and M5 (0.048 um pitch) give a pin every
+0.096 um, and M6 and M7 (0.064 um pitch) one every 0.128 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Length
+     - Pins that fit
+   * - North
+     - ``pred_*``
+     - 78
+     - 270 um
+     - about 2,800 on M5
+   * - West
+     - ``fill_*``
+     - 552
+     - 180 um
+     - about 410 on M4 beside the macro column (40 um), about 1,090 on
+       M6 over it (140 um)
+   * - East
+     - ``ren_*``
+     - 511
+     - 180 um
+     - about 1,870 on M4
+   * - South
+     - ``inv_*``, ``axi_*``, clock, resets, phase, scan
+     - 187
+     - 270 um
+     - about 2,800 on M5
+
+The west edge is the tight one. The fill pins do not fit on M4 beside the
+first macro column, so part of them go on M6 over it. The floorplan script
+checks that each edge has a track for every pin.
+
+Layers and power grid
+---------------------
+
+Signals route on M2 to M7. The grid has M1 and M2 rails and its straps on M8
+and M9, which are the block's supply pins, joined to the rails by via stacks.
+Lower straps are added only where the drop analysis shows the need, with the
+reason recorded.
+
+The static drop limit is 2% per rail at the slow corner, which at 0.63 V is
+12.6 mV. The block is one level, so the whole limit is its own, counted from
+the feed points, which are the core's bump sites on the M9 straps. The
+specification's macro powers are 3 mW for each 64x256 macro and 5 mW for
+each 256x128 macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Power
+     - Current at 0.63 V
+   * - ``fakeram7_64x256``
+     - 10
+     - 30 mW
+     - 47.6 mA
+   * - ``fakeram_256x128``
+     - 2
+     - 10 mW
+     - 15.9 mA
+   * - Macros together
+     - 12
+     - 40 mW
+     - 63.5 mA
+
+A single 64x256 macro draws 4.8 mA and a 256x128 macro 7.9 mA. With the
+macro current alone, the grid from the feed points to the macro pins must
+stay below about 0.2 ohm of effective resistance on each rail (12.6 mV at
+63.5 mA). The standard-cell power comes from the power run on the workload
+and adds to this.
+
+Clock tree
+----------
+
+The clock is one tree from ``clk``. The macro clock pins join the register
+tree after it is built, because the predictor paths start and end at the
+macros and the port check holds the port registers near the mean clock
+arrival. Clock gates sit on every queue entry, every pipeline register group,
+the fill line buffers and the counters.
+
+Timing budgets
+==============
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The
+setup uncertainty is 40 ps and the hold uncertainty 10 ps. The macro views
+are typical only, so the constraints derate the macro cells late 1.10 and
+early 0.90, as sign-off does. The macro's 218 ps clock-to-output becomes
+240 ps, and its 50 ps setup becomes 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - ``pred_addr`` to macro address pins
+     - 1,250 ps less the 810 ps input delay, 40 ps uncertainty and 55 ps
+       macro setup leaves 345 ps, or about 330 ps of library delay after the
+       5% OCV derate, for the port buffer, the wire and one multiplexer.
+   * - Tag macro to line register
+     - 240 ps clock to output, about 150 ps compare, 100 ps select fan-out
+       to 256 bits, 60 ps multiplexer and 100 ps wire take 650 ps. With 40
+       ps uncertainty about 560 ps remain before register setup and OCV,
+       about 500 ps after them.
+   * - Register to ``pred_*`` output
+     - 1,250 ps less the 810 ps output delay leaves 440 ps, 400 ps after
+       uncertainty, so each output register stands within about 50 um of its
+       pin.
+   * - ``ren_ready`` to ``pred_ready`` and the queue head
+     - 1,250 ps less the 600 ps input delay leaves 650 ps, 610 ps after
+       uncertainty, including the wire from the east edge to the north pins.
+   * - Queue storage to ``ren_*`` outputs
+     - 650 ps, 610 ps after uncertainty, for the read crossbar and the
+       output buffers.
+   * - ``fill_*`` and ``rst_n`` inputs, ``fill_ready`` output
+     - 750 ps, 710 ps after uncertainty.
+   * - ``inv_*`` inputs
+     - 650 ps, 610 ps after uncertainty.
+   * - ``axi_*`` ports on ``ctl_clk``
+     - 1,250 ps of the 2,500 ps period, 1,210 ps after uncertainty.
+
+Setup margin is held per stage at the slow corner: at least 100 ps after
+placement, 60 ps after clock tree synthesis, 30 ps after global routing and
+zero at sign-off. The instances on SLVT cells must stay at or below 28%, and
+LVT is the main flavour.
+
+Protocol models
+===============
+
+The interplay of invalidation, fill and lookup on one set is model-checked
+in Murphi before the fill unit's RTL is written. One model covers the
+messages between predictor, decoders, invalidation port and the cache. The
+other covers the slot pipeline cycle by cycle, with the valid bits, links,
+tag words and the fill's read-then-write. They check that no lookup delivers
+a line from a dropped or invalidated fill, that no link points at a reused
+way, and that nothing deadlocks. What the models leave out, what they found,
+and the decisions they needed follow their first runs.
+
+Measured figures
+================
+
+The figures below are filled in from the runs that make them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell count after synthesis
+     - Follows the first synthesis.
+   * - ``QUEUE_DEPTH``
+     - Follows the first synthesis.
+   * - Outline
+     - Follows the first synthesis, fixed at RTL freeze.
+
+The workload run of the testbench prints ``hit_uops_per_cycle``, which must be
+at least 6.0, and ``fetch_to_uop_cycles``, which must be at most 6. Their
+definitions are in *uop_cache interface*, section *Measured figures*.
