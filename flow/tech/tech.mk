@@ -1,0 +1,21 @@
+TECH_DIR      := $(BUILD)/tech
+TECH_FLAVOURS := LVT SLVT
+TECH_HANDOFF  := characterisation.txt dont_use.list clock_buffers.list hold_cells.list tie_cells.list tap_cells.list fill_cells.list layer_rc.tcl
+
+.PHONY: tech tech-update
+
+# the committed lists are the hand-off, so they must match what the kit gives
+tech: $(TECH_DIR)/tech.vars.mk
+	@for name in $(TECH_HANDOFF); do \
+	  cmp -s $(TECH_DIR)/$$name flow/tech/lists/$$name || { echo "tech: flow/tech/lists/$$name differs from $(TECH_DIR)/$$name; review it and run make tech-update"; exit 1; }; \
+	done
+	@echo "tech: $(TECH_DIR) matches flow/tech/lists"
+
+$(TECH_DIR)/tech.vars.mk: flow/tech/generate.tcl
+	tclsh flow/tech/generate.tcl -platform $(FLOW_HOME)/platforms/asap7 -pdk $(PDK_ROOT)/asap7 -out $(TECH_DIR) -flavours "$(TECH_FLAVOURS)"
+
+tech-update: $(TECH_DIR)/tech.vars.mk
+	mkdir -p flow/tech/lists
+	cd $(TECH_DIR) && cp $(TECH_HANDOFF) $(CURDIR)/flow/tech/lists/
+
+-include $(TECH_DIR)/tech.vars.mk
