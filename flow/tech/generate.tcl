@@ -168,7 +168,7 @@ set barred {}
 foreach name $library_cells {
     set reason ""
     if {[string match HB*xp67_* $name]} {
-        set reason ""
+        if {![string match *_ASAP7_75t_[tag $main] $name]} { set reason "delay cells of the other flavours; hold repair takes the main flavour's" }
     } elseif {[string match *x1p* $name] || [string match *xp* $name]} {
         set reason "small cells, barred by the platform to ease congestion"
     }
@@ -185,7 +185,7 @@ dict for {reason names} $barred {
     lappend dont_use "# $reason"
     lappend dont_use {*}[lsort -dictionary $names]
 }
-write_list dont_use.list $dont_use "the HB delay cells stay free for hold repair"
+write_list dont_use.list $dont_use "the main flavour's HB delay cells stay free for hold repair"
 
 set suffix _ASAP7_75t_[tag $main]
 set clock_buffers [require [lmap size {4 8 12} { string cat BUFx$size $suffix }]]
