@@ -33,6 +33,7 @@ module uop_queue #(
   localparam int WORD = 84;
 
   logic [DEPTH-1:0] head;
+  logic [DEPTH-1:0] head_copy [SLOTS];
   logic [DEPTH-1:0] tail;
   logic [5:0]       count;
   logic [5:0]       shown;
@@ -105,11 +106,13 @@ module uop_queue #(
   end
 
   // read crossbar
+  // Each read slot selects with its own copy of the head, already rotated by the slot number, so a select bit
+  // drives one slot's 84 bits and not six.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       read_word[k] = '0;
       for (int e = 0; e < DEPTH; e++) begin
-        read_word[k] = read_word[k] | ({WORD{head_slot[k][e]}} & entry_word[e]);
+        read_word[k] = read_word[k] | ({WORD{head_copy[k][e]}} & entry_word[e]);
       end
     end
   end
@@ -199,14 +202,24 @@ module uop_queue #(
     end
   end
 
+  assign head = head_copy[0];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (!rst_n) begin
+        head_copy[k] <= DEPTH'(1) << k;
+      end else begin
+        head_copy[k] <= (head_next << k) | (head_next >> (DEPTH - k));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= DEPTH'(1);
       tail <= DEPTH'(1);
       count <= '0;
       shown <= '0;
     end else begin
-      head <= head_next;
       tail <= flush ? tail : tail_next;
       count <= flush ? '0 : count_next;
       shown <= flush ? '0 : shown_next;
