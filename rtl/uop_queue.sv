@@ -107,7 +107,7 @@ module uop_queue #(
 
   // read crossbar
   // Each read slot selects with its own copy of the head, already rotated by the slot number, so a select bit
-  // drives one slot's 84 bits and not six.
+  // drives one slot's 84 bits and not six, and none of the pointer logic.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       read_word[k] = '0;
@@ -202,8 +202,6 @@ module uop_queue #(
     end
   end
 
-  assign head = head_copy[0];
-
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (!rst_n) begin
@@ -216,10 +214,12 @@ module uop_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head <= DEPTH'(1);
       tail <= DEPTH'(1);
       count <= '0;
       shown <= '0;
     end else begin
+      head <= head_next;
       tail <= flush ? tail : tail_next;
       count <= flush ? '0 : count_next;
       shown <= flush ? '0 : shown_next;
