@@ -186,7 +186,6 @@ module control_regs #(
     if (!axi_aresetn) begin
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
-      axi_rdata <= '0;
       read_error <= 1'b0;
       hit_high <= '0;
       miss_high <= '0;
@@ -195,7 +194,6 @@ module control_regs #(
       axi_arready <= !rvalid_next;
       axi_rvalid <= rvalid_next;
       if (ar_fire) begin
-        axi_rdata <= read_data;
         read_error <= !read_mapped;
       end
       if (ar_fire && read_word == HIT_LO) begin
@@ -207,6 +205,12 @@ module control_regs #(
       if (ar_fire && read_word == EVICT_LO) begin
         evict_high <= evict_count[47:32];
       end
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (ar_fire) begin
+      axi_rdata <= read_data;
     end
   end
 

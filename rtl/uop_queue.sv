@@ -202,13 +202,10 @@ module uop_queue #(
     end
   end
 
+  // The copies need no reset: ren_valid is low in the first cycle after reset, and by the second they follow the head.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      if (!rst_n) begin
-        head_copy[k] <= DEPTH'(1) << k;
-      end else begin
-        head_copy[k] <= (head_next << k) | (head_next >> (DEPTH - k));
-      end
+      head_copy[k] <= (head_next << k) | (head_next >> (DEPTH - k));
     end
   end
 
