@@ -42,6 +42,9 @@ read_sdc -read_dir /opt/signoff $arg(-sdc)
 # every clock gate cell is u_cell in the clock gate wrapper, and one that is always enabled would be dropped
 set_dont_touch [get_cells -hierarchical */u_cell]
 
+# SLVT may hold at most 28% of the instances and layout repair needs the headroom, so the leaky twins cost more
+set_layout_estimate -figures {leak_price 0.2}
+
 synthesize -stages [file join $out stages]
 
 # reports
