@@ -697,7 +697,8 @@ ports as follows.
      - Ports
    * - 0
      - ``pred_valid`` and ``pred_ready`` high, with ``pred_addr``,
-       ``pred_exit`` and ``pred_ftq``.
+       ``pred_exit`` and ``pred_ftq``. The request takes the slot of this
+       cycle.
    * - 2
      - ``pred_resp_valid`` and ``pred_resp_hit`` high, ``pred_resp_offset``
        is the end offset of the line, ``pred_resp_ftq`` is the request's tag.
@@ -707,22 +708,56 @@ ports as follows.
        of the cycle.
 
 The latency from the request to its first micro-op at the queue output is
-four cycles, counting both the request cycle and the output cycle. A line
-with fewer micro-ops, or a request whose ``pred_exit`` masks some of them,
-shows the delivered micro-ops in slots 0 upward of one cycle. Requests
-accepted in successive cycles give responses in successive cycles and lines
-in successive cycles, so the sustained hit rate is six micro-ops a cycle with
-full lines.
+four cycles, counting both the request cycle and the output cycle. Requests
+accepted in successive cycles give responses and lines in successive cycles,
+so the sustained rate with full lines is six micro-ops a cycle. A line with
+fewer micro-ops shows them in slots 0 upward. The queue shows its six oldest
+micro-ops whatever requests they belong to.
 
 Micro-ops whose byte offset is greater than ``pred_exit`` are not written to
-the queue. The upper half of a 64-bit immediate follows its micro-op.
+the queue. Every micro-op carries the byte offset of its instruction, and the
+upper half of a 64-bit immediate carries that of its micro-op, so the two are
+masked together.
+
+Request acceptance
+------------------
+
+``pred_ready`` is high in a cycle exactly when the slot of that cycle is free
+for a new request, and a request accepted in cycle X always takes slot X.
+``pred_ready`` is a register decided at the end of the cycle before. It is
+low in cycle X+1 when any of these holds for cycle X:
+
+* the core is in reset, so ``pred_ready`` is also low in the first cycle
+  after reset,
+* fewer than six credits remain after cycle X,
+* ``inv_valid`` is high in cycle X,
+* a chained line waits for a slot,
+* the skid register is full after cycle X,
+* a fill allocation read holds slot X+1,
+* the fill unit wants a write slot.
+
+Credits count the free queue entries not yet promised to a slot. Six are
+taken for each slot given to a lookup or a line of a chain. The credits that
+a slot does not use come back when it writes the queue, and the others when
+rename takes the micro-ops. The count includes rename's reads of cycle X, so
+``ren_ready`` in cycle X can raise ``pred_ready`` in cycle X+1.
 
 Chain
 -----
 
 A window of two or three lines answers with one response, whose
-``pred_resp_offset`` is the end offset of the last line. The second and third
-lines follow the first at the queue output in consecutive cycles.
+``pred_resp_offset`` is the end offset of the whole chain. Line k+1 is read
+only when the end offset of line k is at or below ``pred_exit``, because
+otherwise every micro-op of it lies past the exit. The lines that are read
+reach the queue output in order.
+
+The compare of a request in cycle 1 finds its chain. When the slot of cycle 1
+holds another lookup (a request accepted in cycle 1, or the skid entry),
+that lookup is cancelled and goes into the skid register, line 2 takes its
+slot and line 3 the slot of cycle 2. The cancelled request is looked up again
+after the chain, so its response and micro-ops stay in order. When the slot
+of cycle 1 holds no lookup, line 2 takes the slot of cycle 2 and line 3 that
+of cycle 3.
 
 .. list-table::
    :header-rows: 1
@@ -733,95 +768,190 @@ lines follow the first at the queue output in consecutive cycles.
    * - 0
      - A accepted.
    * - 1
-     - B accepted. A's chain is found, and B waits in the skid register.
+     - B accepted. A's compare finds lines 2 and 3, and B goes into the
+       skid register.
    * - 2
      - ``pred_resp_valid`` for A. ``pred_ready`` low.
    * - 3
-     - A's first line at the queue output. ``pred_ready`` low.
+     - A's first line at the queue output. ``pred_ready`` low, because the
+       cycle begins with the skid register full.
    * - 4
-     - A's second line at the queue output. ``pred_resp_valid`` for B.
+     - A's second line at the queue output. ``pred_ready`` high.
    * - 5
-     - A's third line at the queue output.
+     - A's third line at the queue output. ``pred_resp_valid`` for B.
    * - 6
      - B's first line at the queue output.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Case (request A accepted in cycle 0)
+     - Response
+     - Micro-ops at the output
+   * - A, one line
+     - cycle 2
+     - cycle 3
+   * - Lines 2 and 3 of A, a lookup in the slot of cycle 1
+     - none
+     - cycles 4 and 5
+   * - Lines 2 and 3 of A, no lookup in the slot of cycle 1
+     - none
+     - cycles 5 and 6
+   * - B accepted in cycle 1, behind a three-line A
+     - cycle 5
+     - cycle 6
+   * - B accepted in cycle 1, behind a two-line A
+     - cycle 4
+     - cycle 5
+
 B reaches the queue output in its sixth cycle counting its request cycle,
-which is the longest latency of a request on the hit path. ``pred_ready`` is
-low in every cycle that begins with the skid register full, so no request is
-accepted while a request waits.
+which is the longest latency on the hit path with no invalidation or rename
+stall in the way. A chained line that waits for credits while rename stalls
+holds back the skid entry and new requests.
 
 Sequential request and miss mode
 --------------------------------
 
 An explicit request uses ``pred_addr[4:0]`` as its entry byte. A sequential
-request (``pred_seq`` high) uses the sequential offset, which is valid only
-after a hit whose chain ended at 32 or more, and is then that end less 32.
-The offset is produced by one request's compare and used by the next
-request's compare in the following cycle, so a sequential request may follow
-a hit in the next cycle.
+request (``pred_seq`` high, ``pred_restart`` low) uses the sequential offset.
+Only the compare of a lookup changes the sequential offset and miss mode, and
+chained lines leave them alone. After each lookup that is not flushed:
 
-The block enters miss mode on:
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-* a miss,
-* a sequential request while the sequential offset is not valid,
-* a hit whose chain end is at or below ``pred_exit`` (the chain stops before
-  the predicted exit),
-* any request while CTRL ``lookup_enable`` is 0.
+   * - Result
+     - Miss mode
+     - Sequential offset valid
+     - Sequential offset
+   * - Hit, chain end E
+     - set if E is at or below ``pred_exit``, else clear
+     - if E is 32 or more
+     - E - 32
+   * - Miss
+     - set
+     - no
+     - none
 
-In miss mode every request is answered with ``pred_resp_hit`` low and writes
-nothing to the queue, until a request with ``pred_restart``, which is looked
-up normally, or ``pred_flush``. The response of a miss gives the byte at
-which the legacy decoders must start: the request's entry byte, or 0 for a
-sequential request without a valid sequential offset. A hit whose chain stops
+The sequential offset becomes valid after a hit that ends at 32 or more even
+when ``pred_exit`` is below 31. A request hits only when all of these hold:
+the block is not in miss mode or the request has ``pred_restart``, the entry
+byte is known (an explicit request, or a sequential one with a valid offset),
+CTRL ``lookup_enable`` is 1, and one way of the set holds a valid line with
+the request's tag and entry byte. Every other request is answered as a miss
+and writes nothing to the queue. A sequential request without a valid offset
+is therefore a miss that enters miss mode.
+
+``pred_resp_offset`` of a miss is the request's entry byte when it is known
+and 0 otherwise. In miss mode an explicit request is answered with its
+``pred_addr[4:0]`` and a sequential one with 0. A hit whose chain stops at or
 before the predicted exit delivers its micro-ops, and its
-``pred_resp_offset`` tells the predictor where decoding must resume.
+``pred_resp_offset`` tells the predictor where decoding resumes.
+
+``pred_flush`` clears miss mode and the sequential offset. A request accepted
+in the flush cycle is compared against the cleared state, so a sequential
+request in the flush cycle misses with offset 0.
 
 Fill window
 -----------
 
-The decoders send a window as beats in order, with ``fill_last`` on the
-last. The fill unit packs the micro-ops into at most three lines by the line
-rules of the specification, chooses its victim ways by pseudo-LRU, writes the
-macros in slots of the pipeline and makes every line of the window valid at
-once at commit, after all of its macro writes. A lookup of the window before
-commit misses, and a lookup after commit hits.
+The decoders send a window as beats, one a cycle at most, with ``fill_last``
+on the last. ``fill_ready`` is a register. It is high while a window is
+collected, falls after the window's last beat is taken, and rises again after
+the window is committed or dropped, so the fill unit holds one window at a
+time. It is low in reset and in the first cycle after reset.
 
-A window is not cached, and nothing at the rename port shows it, when:
+The fill unit packs the micro-ops into lines by the line rules of the
+*uop_cache specification*, section *Line rules*, chooses its victims as that
+document's section *Fill unit* gives, writes the macros in slots of the
+pipeline and makes every line of the window valid at once at commit, after
+all of its macro writes. ``pred_ready`` is low while the fill wants a write
+slot. A request whose compare comes before the commit misses, and every
+request accepted after ``fill_ready`` rises again sees the new lines.
 
-* its window and entry offset are already in the set (the fill is dropped at
-  allocation),
-* it would need a fourth line, or its lines in the set and the new ones would
-  exceed three (every line of the window is evicted),
+A micro-op is stored with an immediate field when ``fill_imm64`` is set or
+``fill_imm`` is not zero. A micro-op whose ``fill_imm`` is zero shows
+``ren_imm`` zero either way. The slot after a ``fill_imm64`` slot belongs to
+the same instruction whatever its ``fill_first`` says, and it reaches rename
+with ``ren_imm_high`` set and ``{8'b0, fill_imm}`` on ``ren_uop``.
+
+The window in collection is discarded, with beats discarded up to and
+including the next ``fill_last``, and nothing is evicted, when:
+
+* an instruction other than a microcoded one continues from one beat into
+  the next (slot 0 of a beat without ``fill_first``),
+* an instruction needs more than three immediate fields,
 * a microcoded instruction has more than six micro-ops,
-* an invalidation of the window arrives before commit, or ``invalidate_all``
-  is written before commit (the fill is dropped),
-* CTRL ``fill_enable`` is 0 (the beats are accepted and discarded).
+* a beat's ``fill_addr`` or ``fill_entry`` differs from the window's before
+  its ``fill_last``,
+* a beat is taken while CTRL ``fill_enable`` is 0.
 
-``fill_ready`` is low in reset and while the fill unit cannot take a beat.
+After the last beat the fill unit compares the window with the set's tag
+words. The first rule that applies decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Order
+     - Condition
+     - Outcome
+   * - 1
+     - The window needs a fourth line.
+     - Every valid line of the window is cleared and counted as evicted.
+       Nothing is written.
+   * - 2
+     - A valid line of the window has ``fill_entry`` as its entry offset.
+     - The fill is dropped. Nothing is cleared.
+   * - 3
+     - A valid line of the window has the entry offset of the new chain's
+       second or third line.
+     - Every line of the window is cleared and counted as evicted, and the
+       new chain is written.
+   * - 4
+     - The window's valid lines in the set and the new lines exceed three.
+     - Every valid line of the window is cleared and counted as evicted.
+       Nothing is written.
+   * - 5
+     - None of the above.
+     - The new lines are written and committed.
 
 Invalidation
 ------------
 
 An invalidation is accepted in every cycle in which ``inv_valid`` is high and
-the core is not in reset. It takes the next slot ahead of every other user
-and clears every line of the window ``inv_addr``, whatever its entry offset.
-A request accepted before the invalidation's slot may still hit and deliver
-its lines. A request accepted after it misses. An invalidation leaves no
-trace at the ports other than the lost slot, during which ``pred_ready`` is
-low, and the later misses.
+the core is not in reset. An invalidation in cycle X takes the slot of cycle
+X+1 and is compared in cycle X+2 against every way of its set, whatever the
+entry offset, and the valid bits of the window's lines clear at the end of
+cycle X+2. A request accepted in cycle X or before can still hit and
+deliver its lines. A request accepted in cycle X+2 or later misses. No
+request is accepted in cycle X+1, and that is the only trace of the
+invalidation at the ports apart from the later misses.
 
 Flush
 -----
 
-``pred_flush`` empties the queue, the skid register, the waiting chain and
-every slot in flight. Micro-ops written to the queue in the flush cycle are
-dropped, ``ren_valid`` is zero from the next cycle until new micro-ops
-arrive, and no response is given for a request that was accepted before the
-flush cycle and had not been answered. A request accepted in the flush cycle
-is the first of the new path and takes the next slot ahead of any chained
-line. After a flush the credit count is ``QUEUE_DEPTH`` less the six credits
-of the flush-cycle request, if there is one, so ``pred_ready`` rises even
-when the queue was full and rename was stalled.
+``pred_flush`` in cycle X has these effects:
+
+* The queue empties at the end of cycle X, and the micro-ops that would be
+  written into it at the end of cycle X are dropped. Micro-ops shown on
+  ``ren_valid`` in cycle X are taken by rename if ``ren_ready`` is high, as
+  in any cycle, and ``ren_valid`` is zero in cycle X+1.
+* The skid entry, every waiting chained line, the lookup accepted in cycle
+  X-1 and any chained line in its compare are cancelled. A response shown in
+  cycle X stands, but a response that would appear in cycle X+1 or later for
+  a request accepted before cycle X is not given. The request answered in
+  cycle X delivers no micro-ops.
+* A request accepted in cycle X is the first of the new path. It keeps its
+  slot, and its response and micro-ops follow as for any request.
+* The credits become ``QUEUE_DEPTH``, less six when a request is accepted in
+  cycle X, so ``pred_ready`` rises even when the queue was full with rename
+  stalled.
+* Miss mode and the sequential offset clear.
+
+A flush does not touch invalidations or the fill unit.
 
 AXI reads and writes
 --------------------
@@ -836,15 +966,18 @@ Core reset alone
 While ``rst_n`` is low:
 
 * ``pred_ready``, ``fill_ready``, ``pred_resp_valid`` and ``ren_valid`` are
-  low,
+  low, so no core port accepts or delivers a transfer,
 * the valid bits, pseudo-LRU state, pipeline, skid register, queue, fill
-  state and counters clear, and miss mode is left,
+  state, miss mode, sequential offset and counters clear,
 * invalidations are ignored,
 * the control domain keeps running, and AXI reads of the counters return
   zero.
 
 A reset in mid-traffic drops every request, response, chain and fill in
-progress. After the reset the cache is empty, so the first requests miss.
+progress. ``pred_ready`` and ``fill_ready`` are still low in the first cycle
+after the reset and can rise from the second. An invalidation in the first
+cycle after the reset is accepted. The cache is empty after the reset, so
+the first requests miss.
 
 Control reset alone
 -------------------
@@ -853,8 +986,8 @@ While ``axi_aresetn`` is low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and no AXI
 transfer takes place. CTRL returns to 0x3 and the ``_HI`` capture registers
 clear. The core keeps running with the reset configuration, so a control
-reset re-enables lookup and fill if they were disabled. The cache contents
-and the counters are kept.
+reset enables lookup and fill again if they were disabled. The cache
+contents and the counters are kept.
 
 Requests that meet
 ==================
@@ -869,47 +1002,58 @@ resource in one cycle or in overlapping cycles.
    * - Case
      - Outcome
    * - Slot arbitration
-     - One slot a cycle. An invalidation comes first, then the request in the
-       skid register, then a fill write, then a new request. A chained line
-       takes the slot after its compare unless a fill write already holds
-       it, and then the next. An invalidation and a chained line can share a
-       slot. A slot that is given away is known one edge ahead, and
-       ``pred_ready`` is low for that cycle.
-   * - Chained line and a new request in one cycle
-     - The chained line takes the slot, and the request waits in the skid
-       register.
-   * - Fill and a lookup of one set
-     - A fill slot is granted only when no lookup or chained line of that set
-       is in flight or waiting. The fill chooses all its victims at
-       allocation and clears every line of each victim window in its first
-       slot, so a chained line never follows a link into a reused way.
+     - The slot of cycle X+1 is decided at the end of cycle X in this order:
+       an invalidation of cycle X, a waiting chained line (line 2 before
+       line 3) with six credits, the skid entry with six credits, a fill
+       write or fill allocation read, a new request. A chained line needs
+       no tag macro, so it shares its slot with an invalidation or a fill
+       allocation read, which need nothing else. ``pred_ready`` is high only
+       when the new request gets the slot.
+   * - Chained line and a lookup in the slot of cycle 1
+     - The lookup is cancelled into the skid register and line 2 takes its
+       slot. The lookup is answered after the chain.
+   * - Fill write and a lookup of one set
+     - A fill write slot is granted only when no lookup of the fill's set
+       holds the slot before it or is in its compare, and no chained line of
+       that set waits. The fill clears every line of each victim window in
+       its first write slot, so a chained line never follows a link into a
+       reused way.
    * - Lookup of a window being filled
      - Misses until the commit, hits after it.
    * - Invalidation and a lookup of one window
-     - A request accepted before the invalidation's slot sees the old
-       contents and its lines are delivered. A request accepted after it
-       misses.
+     - A request accepted in the invalidation's cycle or before sees the old
+       contents and its lines are delivered. A request accepted two cycles
+       after it or later misses.
    * - Invalidation of a window being filled
-     - The fill is dropped and none of its lines becomes valid.
-   * - Invalidation and a fill of another window in one set
+     - With ``inv_valid`` from the cycle of the window's first beat up to
+       the cycle before the commit, the fill is dropped and none of its
+       lines becomes valid. Victim windows already cleared stay cleared. An
+       invalidation from the commit cycle on clears the committed lines by
+       its own compare. An invalidation before the first beat does not
+       affect the fill.
+   * - Invalidation and a fill of another window of the set
      - Independent. The invalidation clears only the lines of its own
        window.
    * - Two invalidations
      - Taken in order, one a cycle.
+   * - ``invalidate_all`` and a fill
+     - ``invalidate_all`` in any cycle up to and including the commit cycle
+       drops the fill, and every valid bit is clear at the end of that
+       cycle. Victim windows already cleared stay cleared.
+   * - ``invalidate_all`` and lookups in flight
+     - Lines already found by a compare are delivered. A compare after the
+       command misses.
    * - Flush and a chain
-     - The chain is cancelled. Lines of it not yet written to the queue are
-       not written, and the flush-cycle request takes the next slot.
+     - Every line of the chain not yet written to the queue is cancelled,
+       and the flush-cycle request keeps its slot.
    * - Flush and a request in the same cycle
      - The request is accepted when ``pred_ready`` is high and is the first
        of the new path.
-   * - ``invalidate_all`` and a fill commit in one cycle
-     - ``invalidate_all`` wins. The fill is dropped and every valid bit is
-       clear at the end of the cycle.
-   * - ``invalidate_all`` and lookups in flight
-     - Lines already read are delivered. Lookups whose compare follows the
-       command miss.
+   * - Flush and an invalidation or a fill
+     - Independent.
    * - Core reset and any request
-     - Reset wins. No port accepts a transfer in reset.
+     - Reset wins. No core port accepts a transfer in reset or in the first
+       cycle after it, except ``inv_valid`` in that first cycle.
    * - Control reset and an AXI transfer
      - Reset wins. A transfer in progress is dropped without a response.
 
