@@ -168,12 +168,54 @@ or an idle cycle.
 Pipeline
 ========
 
-Every access to the macros is a slot of one pipeline. In the first cycle of a
-slot the tag and micro-op macros are addressed, and in the second the
-immediate macros. A lookup, a chained line, an invalidation and a fill write
-each take one slot, so the immediate macros are never wanted twice in one
-cycle. An invalidation uses only the tag macros and a chained line only the
-micro-op and immediate macros, so those two can share a slot.
+Every access to the macros is a slot of one pipeline, and one slot is given
+each cycle. In the first cycle of a slot the tag and micro-op macros are
+addressed, and in the second the immediate macros. A lookup, a chained line,
+an invalidation and a fill write each take a slot, so the immediate macros
+are never wanted twice in one cycle. The owners use the macros as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 24 18 18
+
+   * - Slot owner
+     - Tag macros, slot cycle
+     - Micro-op macros, slot cycle
+     - Immediate macros, next cycle
+     - Queue write
+   * - Lookup (new request or skid entry)
+     - read
+     - read, all eight
+     - read at set and hit way
+     - the cycle after next
+   * - Chained line 2
+     - none
+     - none, captured at the compare
+     - read at set and link way
+     - the cycle after next
+   * - Chained line 3
+     - none
+     - read, its own way
+     - read at set and way
+     - the cycle after next
+   * - Invalidation
+     - read
+     - none
+     - none
+     - none
+   * - Fill allocation read
+     - read
+     - none
+     - none
+     - none
+   * - Fill write
+     - write, first write slot only
+     - write, one way
+     - write
+     - none
+
+A chained line uses no tag macro, so it shares its slot with an invalidation
+or a fill allocation read. A lookup runs through four stages.
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +228,18 @@ micro-op and immediate macros, so those two can share a slot.
      - request
      - The set index goes from the north pins through one two-input slot
        multiplexer to the address pins of all ten 64x256 macros, and the
-       request is registered.
+       request is registered. The multiplexer select is a register, so
+       ``pred_addr[10:5]`` meets only the multiplexer on its way to the
+       macros.
    * - 1
      - compare
      - Tag, entry offset and valid bit are compared in all eight ways. The
        metadata of the set gives the whole chain of lines and its end
        offset. The one-hot hit selects 256 of the 2,048 data bits into the
-       line register. The immediate macro address (set and hit way) is
-       driven, and the predictor response is registered.
+       line register, and a second line, if any, is captured into its own
+       register of 240 bits from the same read. The immediate macro address
+       (set and hit way) is driven, and the predictor response is
+       registered.
    * - 2
      - merge
      - The immediate macro is read. Immediates and byte offsets are merged
@@ -222,32 +268,54 @@ therefore produces the entry offset that the next request compares against
 in the following cycle.
 
 The sequential offset is valid only after a hit whose chain ended at byte 32
-or beyond, and it is then the end offset less 32. After a miss, after a
-sequential request without a valid offset, or after a hit whose chain ends at
-or below ``pred_exit``, the block enters miss mode. The response gives the
-byte at which the legacy decoders must start, and every later request is
-answered as a miss with no queue write until a request with
+or beyond, and it is then the end offset less 32. It becomes valid after such
+a hit even when ``pred_exit`` is below 31. After a miss,
+after a sequential request without a valid offset, or after a hit whose chain
+ends at or below ``pred_exit``, the block enters miss mode. The response
+gives the byte at which the legacy decoders must start, and every later
+request is answered as a miss with no queue write until a request with
 ``pred_restart`` or a flush. This keeps the queue in program order while the
 decoders deliver the missed bytes. CTRL ``lookup_enable`` at 0 makes every
 lookup a miss and enters miss mode in the same way.
 
+Only the compare of a lookup changes the sequential offset and miss mode. A
+flush clears both, so a sequential request in the flush cycle misses. The
+responses and state changes are tabled in *uop_cache interface*, section
+*Sequential request and miss mode*.
+
 Chains and the skid register
 ----------------------------
 
-The second and third lines of a window are read in the slots after the
-first, through the link way, with no tag compare. A chained line takes the
-slot from a new request, which then waits in a one-entry skid register.
-``pred_ready`` is a register, so it falls one cycle after the chain is
-known, and it is low in every cycle that begins with the skid register full.
-The skid entry outranks fill writes.
+The second and third lines of a window are read through the link way with no
+tag compare. Line k+1 is read only when the end offset of line k is at or
+below ``pred_exit``, so the lines that the exit cuts take no slot. The
+response still gives the end offset of the whole chain.
+
+The micro-op read of the lookup holds every way of the set, so line 2 is
+captured at the compare and needs only an immediate read. Line 3 reads its
+own micro-op macro again in its slot. When the slot of the cycle of the
+compare holds another lookup, that lookup is cancelled and goes into the
+one-entry skid register, and line 2 takes its immediate cycle and its
+credits. Line 3 then takes the next slot, and the cancelled request is looked
+up again after the chain. When that slot holds no lookup, no credits were
+taken for it, so line 2 waits for the next slot and line 3 for the one after.
+
+The skid register is loaded only by such a cancellation. ``pred_ready`` is a
+register, so it falls one cycle after the chain is known, and it is low in
+every cycle that begins with the skid register full, so a request is never
+accepted while the skid register is full. A chained line that waits for
+credits holds back the skid entry and new requests, which keeps the order of
+responses and micro-ops.
 
 Masking
 -------
 
 ``pred_exit`` is the last byte of the window that is fetched. Every micro-op
-whose byte offset is greater is dropped before the queue write, and the
-upper half of a 64-bit immediate goes with its micro-op. A slot that delivers
-fewer than six micro-ops returns the unused credits.
+whose byte offset is greater is dropped before the queue write. The byte
+offset stored for every slot is that of its instruction's first micro-op, so
+the upper half of a 64-bit immediate and every micro-op of an instruction are
+kept or dropped together. A slot that delivers fewer than six micro-ops
+returns the unused credits.
 
 Line rules
 ==========
@@ -264,10 +332,19 @@ across lines. A line closes:
 * before and after a microcoded instruction, which takes a whole line,
 * at the window's last beat.
 
-A 64-bit immediate takes two slots (kind 2, then kind 3) and one immediate
-field. A microcoded instruction of more than six micro-ops leaves the window
-uncached. An instruction that crosses into the next window belongs to the
-window where it starts, so the last line's end offset can be 32 or more.
+A micro-op is given an immediate field (kind 2) when it has ``fill_imm64`` or
+a ``fill_imm`` other than zero, and is kind 1 otherwise. A 64-bit immediate
+takes two slots (kind 2, then kind 3) and one immediate field. The kind 3
+slot belongs to the instruction of the slot before it, and its micro-op slot
+holds ``{8'b0, fill_imm}``. An instruction that crosses into the next window
+belongs to the window where it starts, so the last line's end offset can be
+32 or more.
+
+Only a microcoded instruction may continue from one beat into the next. A
+window is not cached, and nothing is evicted for it, when another instruction
+continues across beats, when an instruction needs more than three immediate
+fields, or when a microcoded instruction has more than six micro-ops. The
+beats of such a window are discarded up to its ``fill_last``.
 
 A line's entry offset is the byte offset of its first instruction, and the
 first line's is ``fill_entry``. A line's end offset is the next line's entry
@@ -345,14 +422,17 @@ send two beats.
      - jump
      - ``fill_branch``, ``fill_uncond``
 
-Beat 1 opens line 0 and fills five slots (kinds 1, 2, 3, 2, 1) and two of
-its three immediate fields. Line 0 holds one branch. The first instruction of
+The ALU operation, the branches, the load-operate and the call carry a
+``fill_imm`` of zero, so they are kind 1. Beat 1 opens line 0 and fills five
+slots (kinds 1, 2, 3, 2, 1) and two of its three immediate fields. Line 0 holds one branch. The first instruction of
 beat 2, the load-operate, needs two slots and only one is free, so line 0
 closes with end offset 23 and line 1 opens at entry offset 23. Line 1 takes
 the load-operate, the first conditional branch and the call. The call's jump
 is the second branch of line 1 and is unconditional, and it is also on the
-last beat, so line 1 closes with end offset 33. The fill chooses two victim
-ways by pseudo-LRU, here ways 2 and 6.
+last beat, so line 1 closes with end offset 33. In this example the set
+holds no line of the window, and ways 2 and 6 are its only invalid ways.
+Victims are chosen last line first and the lowest free way first, so line 1
+goes to way 2 and line 0 to way 6.
 
 .. list-table:: Tag words written
    :header-rows: 1
@@ -365,14 +445,14 @@ ways by pseudo-LRU, here ways 2 and 6.
      - Link way
      - Slot kinds
    * - 0
-     - 2
+     - 6
      - 4
      - 23
      - 1
-     - 6
+     - 2
      - 0x1B9
    * - 1
-     - 6
+     - 2
      - 23
      - 33
      - 0
@@ -384,14 +464,15 @@ compare's immediate in field 1, and its micro-op slot 2 holds the move's
 upper half in bits [31:0]. Its byte offsets are 4, 7, 7, 17, 21 and 0.
 
 A later request for the window with entry byte 4 and ``pred_exit`` 31 hits
-line 0, finds the chain through way 6, and is answered with end offset 33.
+line 0, finds the chain through way 2, and is answered with end offset 33.
 Line 0 reaches the queue output as five micro-ops with the upper half of the
 immediate on slot 2 (``ren_imm_high``), and line 1 follows in the next cycle.
 The sequential offset becomes 1, so a sequential request for the next window
 compares against entry byte 1. A request that jumps to byte 23 of the window
-hits line 1 alone. With ``pred_exit`` 21, line 0 is delivered whole and every
-micro-op of line 1 is masked, and since the chain end (33) lies beyond the
-exit, the block does not enter miss mode.
+hits line 1 alone. With ``pred_exit`` 21, line 0 is delivered whole. Its end
+offset (23) lies beyond the exit, so line 1 is not read, and the response
+still gives the chain end, 33. Since that lies beyond the exit, the block
+does not enter miss mode.
 
 Example: a window that needs four lines
 ---------------------------------------
@@ -408,32 +489,120 @@ set, and the eviction counter counts the lines that were valid.
 Fill unit
 =========
 
-The fill unit takes beats into its line buffers and packs them by the line
-rules. At allocation it reads the tag words of the set, drops the fill when
-the set already holds a line with the window's tag and entry offset, and
-chooses every victim way by pseudo-LRU. In its first slot it clears every line
-of each victim window, so that no chain is left pointing into a reused way.
-It then writes the micro-op, immediate and tag macros of each line in slots
-of the pipeline, and makes every line of the window valid at once at commit,
-after all of its macro writes. A lookup before commit misses. A fill slot is
-granted only when no lookup or chained line of its set is in flight or
-waiting.
+The fill unit holds one window at a time. Beats are taken one a cycle while
+the window is collected, and a beat taken at the end of cycle b is packed in
+cycle b+1. ``fill_ready`` falls after the window's last beat and rises again
+after the window is committed or dropped. A beat whose ``fill_addr`` or
+``fill_entry`` differs from the window's before its ``fill_last``, or a beat
+taken while CTRL ``fill_enable`` is 0, drops the window in collection, and
+the beats are then discarded up to and including the next ``fill_last``.
+
+Allocation
+----------
+
+When the window's first beat is taken, the fill unit asks for an allocation
+read, a slot that reads only the tag macros of the set. The tag words of all
+eight ways (512 bits) are captured in the cycle after that slot and serve as
+the copy from which the fill later rewrites them, since the macros have no
+write mask. After the last beat is packed, the fill compares the window's tag
+with the copy and the set's valid bits. The first rule that applies decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Order
+     - Condition
+     - Outcome
+   * - 1
+     - The window needs a fourth line.
+     - Every valid line of the window is cleared and counted as evicted.
+       Nothing is written.
+   * - 2
+     - A valid line of the window has ``fill_entry`` as its entry offset.
+     - The fill is dropped. Nothing is cleared.
+   * - 3
+     - A valid line of the window has the entry offset of the new chain's
+       second or third line.
+     - Every line of the window is cleared and counted as evicted, and the
+       new chain is written.
+   * - 4
+     - The window's valid lines in the set and the new lines exceed three.
+     - Every valid line of the window is cleared and counted as evicted.
+       Nothing is written.
+   * - 5
+     - None of the above.
+     - The new lines are written and committed.
+
+Rule 2 keeps two lines with one tag and entry offset out of a set, so every
+hit is one-hot. Rule 3 does the same where the new chain runs through an
+entry offset that is already cached: without it a request entering there
+would hit both the old line and the new chain's line.
+
+Victims
+-------
+
+Victims are chosen one way a cycle, last line first, so that the link way of
+each line is known when its tag word is built. The way is the lowest-numbered
+free way, meaning a way that is invalid or already freed by this fill and not
+yet chosen. When no way is free it is the pseudo-LRU victim of the set, from
+the set's tree with the ways already chosen by this fill touched. Taking a
+pseudo-LRU victim also frees every valid way with the victim's tag, so that
+the victim's whole window goes.
+
+Each set has a tree of seven bits, which is zero after reset. Bit 0 chooses
+between ways 0 to 3 and ways 4 to 7, bits 1 and 2 choose the pair within the
+lower and the upper half, and bits 3 to 6 choose the way within the pairs
+(0, 1), (2, 3), (4, 5) and (6, 7). A bit at 1 points at the upper side. The
+victim follows the bits from the root. A touch sets every bit on the way's
+path to point away from it. A hit touches every line of its chain, the lines
+cut by the exit included, in the cycle after its compare, and a commit
+touches the new ways.
+
+Writes and commit
+-----------------
+
+Line k of the window is written in the fill's write slot k: the micro-op
+macro of its way in the slot cycle and the immediate macro in the next
+cycle. The first write slot also writes both tag macro words from the copy
+with every new line's tag word in place, and clears the valid bits of the
+freed ways, which are counted as evicted. The commit follows in the cycle
+after the last write slot, and sets the valid bits of every new way at the
+end of that cycle and touches the tree. A lookup whose compare comes before
+the end of the commit cycle misses.
+
+A fill write slot for slot X+1 is granted only when no lookup of the fill's
+set holds slot X, none is in its compare in cycle X, and no chained line of
+that set waits, so a link is never followed into a reused way. The earliest
+lookup that could see a victim compares two cycles after the first write
+slot and finds the victim already cleared. ``pred_ready`` is low while the
+fill wants a write slot. After its last beat a window takes about 4 + 2n
+cycles for its decision, victims, n write slots and commit, plus any wait
+for slots.
+
+Drops
+-----
 
 A fill is dropped, and none of its lines becomes valid, when an invalidation
-of its window or ``invalidate_all`` arrives before commit. The core flushes
-the front end after a code modification, so later decoder beats for that
-window are new. CTRL ``fill_enable`` at 0 accepts fill beats and discards
-them.
+of its window arrives from the cycle of its first beat up to the cycle before
+its commit, or when ``invalidate_all`` arrives up to and including the commit
+cycle. Victim windows already cleared stay cleared. The core flushes the
+front end after a code modification, so later decoder beats for that window
+are new. An invalidation from the commit cycle on needs no drop, because its
+own compare finds and clears the committed lines.
 
 Invalidation
 ============
 
 The snoop and code-modification port gives one window a cycle, and every
-invalidation is accepted. It takes the next slot ahead of every other user,
-reads the tag words of its set and clears the valid bit of every line of the
-window, whatever its entry offset. Lines of that window already read by a
-lookup are still delivered, and lookups after the invalidation's slot miss.
-``invalidate_all`` clears every valid bit at once, without a slot.
+invalidation outside reset is accepted. An invalidation in cycle X is
+registered, takes slot X+1 ahead of every other user and reads the tag words
+of its set. In cycle X+2 it is compared against every way, whatever the entry
+offset, and the valid bits of the window's lines clear at the end of that
+cycle. Lines of that window already found by a lookup are still delivered. A
+request accepted in cycle X+2 or later misses, and none is accepted in cycle
+X+1. ``invalidate_all`` clears every valid bit at the end of the core cycle
+in which the command takes effect, without a slot.
 
 Flow control and the queue depth
 ================================
@@ -463,12 +632,24 @@ chosen depth follows the first synthesis.
 Slot arbitration and ordering
 =============================
 
-One slot is given each cycle. The invalidation comes first, then the request
-in the skid register, then a fill write, then a new request. A chained line
-takes the slot after its compare unless a fill write already holds it, and
-then the next. An invalidation and a chained line share a slot. Each grant is
-known one edge ahead, so ``pred_ready`` is low for a cycle that a new request
-cannot have.
+The slot of cycle X+1 is decided at the end of cycle X, in this order:
+
+#. an invalidation that arrived in cycle X, which always gets the tag macros,
+#. a waiting chained line, line 2 before line 3, when six credits remain,
+#. the skid entry, when six credits remain, no chained line waits and no
+   invalidation holds the slot,
+#. a fill write, when no invalidation, chained line or skid entry takes the
+   slot and the set check of section *Writes and commit* passes, or a fill
+   allocation read, when no invalidation or skid entry takes it,
+#. a new request.
+
+A chained line shares its slot with an invalidation or a fill allocation
+read, because it needs no tag macro. ``pred_ready`` in cycle X+1 is exactly
+the grant of slot X+1 to a new request. A fill write can hold the slot of a
+compare cycle only when it was granted one edge before the chain was known,
+and the chained line then waits for the next slot. ``pred_ready`` is low in
+that cycle too, so no request is accepted behind the fill write, and the
+six-cycle bound still holds from the request cycle.
 
 .. list-table::
    :header-rows: 1
@@ -476,17 +657,19 @@ cannot have.
 
    * - Case
      - Rule
-   * - Chained line and a new request in one cycle
-     - The chained line takes the slot and the request waits in the skid
-       register.
+   * - Chained line and a lookup in the slot of its compare cycle
+     - The lookup is cancelled into the skid register, and line 2 takes its
+       slot and credits.
    * - Fill and a lookup of the same set
-     - The fill chooses all its victims at allocation and clears every line
-       of each victim window in its first slot. A fill slot is granted only
-       when no lookup or chained line of its set is in flight or waiting, so
-       a link is never followed into a reused way.
+     - The fill chooses all its victims before it writes and clears every
+       line of each victim window in its first write slot. A fill write slot
+       is granted only when no lookup or chained line of its set is in
+       flight or waiting.
    * - Window and entry offset already cached
-     - The fill is dropped at allocation, so a set never holds two lines
-       with one tag and entry offset, and a hit is always one-hot.
+     - The fill is dropped, so a set never holds two lines with one tag and
+       entry offset, and a hit is always one-hot.
+   * - New chain runs through a cached entry offset
+     - Every line of the window is cleared and the new chain is written.
    * - Window would hold a fourth line
      - Every line of that window is evicted and the fill writes none.
    * - Fill in progress
@@ -498,15 +681,19 @@ cannot have.
      - Those lines are still delivered. Lookups after the invalidation's slot
        miss.
    * - ``pred_flush``
-     - Empties the queue, the skid register, the waiting chain and the slots
-       in flight. A request in the flush cycle is the first of the new path
-       and takes the next slot ahead of any chained line.
+     - Empties the queue, the skid register, the waiting chain and the
+       lookups in flight. A request accepted in the flush cycle is the first
+       of the new path and keeps its slot. Invalidations and the fill unit
+       are not affected.
    * - Clock-gated registers with a reset value
      - Their gate opens while their domain's reset is asserted, so a
        synchronous reset reaches them.
    * - 48-bit counter read
      - Reading the low word captures the upper 16 bits, and the next read of
        the high word returns them.
+
+The cycle-exact outcomes at the ports are in *uop_cache interface*, section
+*Requests that meet*.
 
 Clocks, resets and modes
 ========================
