@@ -760,7 +760,8 @@ The modes are ``func`` and ``shift``. In ``func`` the clocks run at 800 MHz
 and 400 MHz and ``scan_en`` is low. In ``shift`` every register is clocked
 from ``clk`` at 100 MHz. ``scan_en`` drives the test enable of every clock
 gate, including the control clock's, so every gate passes every edge in
-shift.
+shift. Sign-off holds ``scan_en`` at 0 in ``func``, while the layout flow
+leaves it free so that hold is repaired on the shift paths as well.
 
 Every register is a scan flip-flop, in 16 chains of about equal length with
 ports ``scan_in[15:0]`` and ``scan_out[15:0]``. The ports are declared in the
@@ -918,12 +919,15 @@ The clock is one tree from ``clk``. The macro clock pins join the register
 tree after it is built, because the predictor paths start and end at the
 macros and the port check holds the port registers near the mean clock
 arrival. Clock gates sit on every queue entry, every pipeline register group,
-the fill line buffers and the counters.
+the fill line buffers and the counters. The valid bits and the tree of one
+set share a gate, 64 gates in all. Single-bit control flags (stage valids,
+slot owners, pending flags and state machines) are not gated.
 
 Timing budgets
 ==============
 
-Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF,
+which the kit gives at 0.77 V and 0 C. The
 setup uncertainty is 40 ps and the hold uncertainty 10 ps. The macro views
 are typical only, so the constraints derate the macro cells late 1.10 and
 early 0.90, as sign-off does. The macro's 218 ps clock-to-output becomes
