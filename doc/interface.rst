@@ -738,8 +738,8 @@ low in cycle X+1 when any of these holds for cycle X:
 
 Credits count the free queue entries not yet promised to a slot. Six are
 taken for each slot given to a lookup or a line of a chain. The credits that
-a slot does not use come back when it writes the queue, and the others when
-rename takes the micro-ops. The count includes rename's reads of cycle X, so
+a slot does not use come back in the cycle after it writes the queue, and
+the others when rename takes the micro-ops. The count includes rename's reads of cycle X, so
 ``ren_ready`` in cycle X can raise ``pred_ready`` in cycle X+1.
 
 Chain
@@ -1269,8 +1269,8 @@ low in cycle X+1 when any of these holds for cycle X:
 
 Credits count the free queue entries not yet promised to a slot. Six are
 taken for each slot given to a lookup or a line of a chain. The credits that
-a slot does not use come back when it writes the queue, and the others when
-rename takes the micro-ops. The count includes rename's reads of cycle X, so
+a slot does not use come back in the cycle after it writes the queue, and
+the others when rename takes the micro-ops. The count includes rename's reads of cycle X, so
 ``ren_ready`` in cycle X can raise ``pred_ready`` in cycle X+1.
 
 Chain

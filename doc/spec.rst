@@ -314,8 +314,7 @@ Masking
 whose byte offset is greater is dropped before the queue write. The byte
 offset stored for every slot is that of its instruction's first micro-op, so
 the upper half of a 64-bit immediate and every micro-op of an instruction are
-kept or dropped together. A slot that delivers fewer than six micro-ops
-returns the unused credits.
+kept or dropped together.
 
 Line rules
 ==========
@@ -609,7 +608,12 @@ Flow control and the queue depth
 
 The queue counts free entries as credits. Six credits are taken when a slot
 is given to a lookup or a chained line, and they come back when rename takes
-micro-ops, or at once when the slot delivers fewer than six. A flush sets the
+micro-ops. When the slot delivers fewer than six, the unused credits come
+back in the cycle after its queue write. They pass through a register in the
+read unit to keep the immediate macro's output off the credit count and the
+slot choice. Full lines return nothing this way, so the loop for sustained
+full lines is unchanged, and a return still in that register is dropped at a
+flush. A flush sets the
 count to the depth less the six credits of the request in the flush cycle,
 if one is accepted.
 
