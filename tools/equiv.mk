@@ -2,6 +2,8 @@ EQUIV_NETLIST  ?= $(BUILD)/synth/uop_cache.v
 EQUIV_HINTS    ?= $(BUILD)/synth/stages
 EQUIV_BUDGET_S ?= 3600
 EQUIV_THREADS  := 4
+# dont_care lets an x of the RTL take any value; use it only where a proof fails on such a value
+EQUIV_GOLDEN_X ?= free
 EQUIV_DIR       = $(realpath $(BUILD))/equiv
 EQUIV_LIBS      = $(shell grep -v '^\#' $(BUILD)/tech/liberty_ss.list)
 EQUIV_IGNORED   = $(shell grep -hv '^\#' flow/tech/lists/tap_cells.list flow/tech/lists/fill_cells.list)
@@ -21,12 +23,10 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/tech/tech.vars.mk
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	@if grep -Eq '^\s*output\b.*\bscan_out\b' $(EQUIV_DIR)/in/net.v; then echo "equiv: scan_out is still an output of the netlist copy"; exit 1; fi
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
-	@golden_x=free; \
-	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found; then \
-	  golden_x=dont_care; echo "equiv: the RTL leaves values open, so an x of the reference may take any value:"; \
-	  grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found; \
-	fi; \
-	{ echo "input_paths:"; \
+	@if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found; then \
+	  echo "equiv: the reference holds open values; golden_x is $(EQUIV_GOLDEN_X)"; \
+	fi
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'uop_cache'"; \
@@ -34,7 +34,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/tech/tech.vars.mk
 	  echo "liberty_files: [$(call quoted,$(EQUIV_LIBS))]"; \
 	  echo "ignored_cells: [$(call quoted,$(EQUIV_IGNORED))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
+	  echo "golden_x: $(EQUIV_GOLDEN_X)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "control_rule: off"; \
