@@ -1,0 +1,52 @@
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+
+export DESIGN_NAME = uop_cache
+export DESIGN_NICKNAME = uop_cache
+export PLATFORM = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/uop_cache.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# libraries and cell lists from the technology set-up
+TECH_VARS := $(PROJECT_ROOT)/build/tech/tech.vars.mk
+ifeq ($(wildcard $(TECH_VARS)),)
+$(error $(TECH_VARS) is missing, run make tech first)
+endif
+include $(TECH_VARS)
+
+export CORNER = WC
+export CORNERS = slow
+export SLOW_LIB_FILES = $(TECH_LIB_SS)
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(filter %fakeram7_64x256.lib %fakeram_256x128.lib,$(TECH_LIB_SS))
+export LAYER_PARASITICS_FILE = $(TECH_RC_TCL)
+export TIEHI_CELL_AND_PORT = $(TECH_TIEHI)
+export TIELO_CELL_AND_PORT = $(TECH_TIELO)
+export TAP_CELL_NAME = $(TECH_TAP)
+export FLOW_SCAN_EN_FREE = 1
+
+# netlist
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/sdc_check.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 2.16 2.16
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl

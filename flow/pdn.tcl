@@ -1,0 +1,25 @@
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, joined by via stacks to the M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.32
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078 -max_columns 2
+
+# M8 straps across the M9 straps
+# each M8 strap lies over a rail of its own net and is narrower than the rail pitch, so that the
+# stacks of the other net pass beside it, and its pitch and the 11.07 um between VSS and VDD are odd
+# and even multiples of the 0.27 um row height for that reason.
+define_pdn_grid -name mesh -voltage_domains CORE -pins {M8}
+add_pdn_stripe -grid mesh -layer M8 -width 0.288 -pitch 22.14 -spacing 10.782 -offset 4.32
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# macros, from their M4 pins straight to the M9 straps
+define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeram_256x128} -halo 2.16
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.078 -max_columns 2
