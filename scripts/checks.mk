@@ -1,0 +1,10 @@
+CHECK_DIR   := $(BUILD)/flow/checks
+FLOW_CONFIG ?= flow/config.mk
+
+.PHONY: check-targets
+
+check-targets:
+	mkdir -p $(CHECK_DIR)
+	SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SYNTH_AREA=$(CHECK_DIR)/synth_area.txt $(LAYOUT_RUN) scripts/synth_area.tcl
+	LAYOUT_DB=$(PLACED_DB) SYNTH_AREA=$(CHECK_DIR)/synth_area.txt FLOW_CONFIG=$(FLOW_CONFIG) \
+	  $(LAYOUT_RUN) scripts/check_targets.tcl

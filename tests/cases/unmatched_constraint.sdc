@@ -1,0 +1,3 @@
+set_units -time ps -capacitance fF
+create_clock -name clk -period 1250 [get_ports clk]
+set_input_delay -clock clk -max 500 [get_ports fill_data*]
