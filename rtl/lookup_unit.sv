@@ -156,6 +156,7 @@ module lookup_unit (
 
   // response
   logic        response_clock;
+  logic [3:0]  evict_next;
 
   // compare results
   logic [7:0]  set_valid;
@@ -177,6 +178,7 @@ module lookup_unit (
   logic [7:0]  need_second;
   logic [7:0]  need_third;
   logic [5:0]  chain_end [8];
+  logic [7:0]  end_before_exit;
   logic [7:0]  chain_ways [8];
   logic [7:0]  link_ok;
   logic        hit;
@@ -184,6 +186,7 @@ module lookup_unit (
   logic [5:0]  hit_end;
   logic [11:0] hit_kinds;
   logic        hit_need_second;
+  logic        hit_short;
   logic        hit_need_third;
   logic [2:0]  hit_second;
   logic [2:0]  hit_third;
@@ -324,6 +327,7 @@ module lookup_unit (
         chain_end[w] = way_end[way_link[w]];
       else
         chain_end[w] = way_end[third_way[w]];
+      end_before_exit[w] = chain_end[w] <= {1'b0, s1_exit};
       chain_ways[w] = 8'(1) << w;
       if (way_link_valid[w])
         chain_ways[w] = chain_ways[w] | (8'(1) << way_link[w]);
@@ -339,6 +343,7 @@ module lookup_unit (
     hit_end = '0;
     hit_kinds = '0;
     hit_need_second = 1'b0;
+    hit_short = 1'b0;
     hit_need_third = 1'b0;
     hit_second = '0;
     hit_third = '0;
@@ -351,6 +356,7 @@ module lookup_unit (
       hit_end = hit_end | (chain_end[w] & {6{hit_way[w]}});
       hit_kinds = hit_kinds | (way_kinds[w] & {12{hit_way[w]}});
       hit_need_second = hit_need_second | (need_second[w] & hit_way[w]);
+      hit_short = hit_short | (end_before_exit[w] & hit_way[w]);
       hit_need_third = hit_need_third | (need_third[w] & hit_way[w]);
       hit_second = hit_second | (way_link[w] & {3{hit_way[w]}});
       hit_third = hit_third | (third_way[w] & {3{hit_way[w]}});
@@ -385,8 +391,16 @@ module lookup_unit (
     end
   end
 
-  assign count_hit = pred_resp_valid & pred_resp_hit;
-  assign count_miss = pred_resp_valid & ~pred_resp_hit;
+  // counter events have their own registers, so that the response registers drive only their pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_hit <= 1'b0;
+      count_miss <= 1'b0;
+    end else begin
+      count_hit <= s1_lookup & ~pred_flush & hit;
+      count_miss <= s1_lookup & ~pred_flush & ~hit;
+    end
+  end
 
   // miss mode and sequential offset
   always_ff @(posedge clk) begin
@@ -398,7 +412,7 @@ module lookup_unit (
       miss_mode <= 1'b0;
       seq_valid <= 1'b0;
     end else if (s1_lookup) begin
-      miss_mode <= ~hit | (hit_end <= {1'b0, s1_exit});
+      miss_mode <= ~hit | hit_short;
       seq_valid <= hit & hit_end[5];
       seq_offset <= hit_end[4:0];
     end
@@ -442,7 +456,7 @@ module lookup_unit (
       skid_valid_next = (skid_valid & ~slot_skid) | chain_squash;
     skid_set_next = skid_load ? pred_addr[10:5] : skid_addr[10:5];
     skid_go = skid_valid_next & ~chain_want & ~inv_next & credits_ok & rst_n;
-    fill_block = (slot_new & pred_valid & (pred_addr[10:5] == fill_set))
+    fill_block = (slot_new & pred_valid)
                | (slot_skid & (skid_addr[10:5] == fill_set))
                | (s1_lookup & (s1_set == fill_set))
                | ((second_pending | third_pending) & (chain_set == fill_set));
@@ -547,11 +561,19 @@ module lookup_unit (
   assign fill_set_valid = valid_bits[fill_set*8 +: 8];
   assign fill_set_plru = plru_bits[fill_set*7 +: 7];
 
+  // the eviction count reaches the counters a cycle late, to keep the fill's decision off the counter adders
   always_comb begin
-    count_evict = '0;
+    evict_next = '0;
     for (int w = 0; w < 8; w++) begin
-      count_evict = count_evict + {3'd0, fill_clear & fill_set_valid[w] & fill_clear_mask[w]};
+      evict_next = evict_next + {3'd0, fill_clear & fill_set_valid[w] & fill_clear_mask[w]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      count_evict <= '0;
+    else
+      count_evict <= evict_next;
   end
 
   // pseudo-lru touch of a hit chain, applied in the cycle after the compare

@@ -2,6 +2,7 @@ module read_unit (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
+  input  logic           flush,
 
   input  logic [2047:0]  data_rdata,
   input  logic [127:0]   imm0_rdata,
@@ -159,7 +160,14 @@ module read_unit (
     end
   end
 
-  assign credit_return = s2_valid ? 3'd6 - delivered : 3'd0;
+  // Unused credits go back a cycle after the merge, which keeps the immediate macro's read off the credit
+  // count and the slot choice. A flush resets the count, so a return still on its way is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || !s2_valid)
+      credit_return <= 3'd0;
+    else
+      credit_return <= 3'd6 - delivered;
+  end
 
   // checks
   write_thermometer: assert property (@(posedge clk) disable iff (!rst_n) (wr_valid & (wr_valid + 6'd1)) == 6'd0);

@@ -208,6 +208,7 @@ module uop_cache #(
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .flush          (queue_flush),
     .data_rdata     (data_rdata),
     .imm0_rdata     (imm0_rdata),
     .imm1_rdata     (imm1_rdata),
