@@ -7,7 +7,7 @@ FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/uop_cache/base
 SYNTH_NETLIST ?= $(abspath $(BUILD))/synth/uop_cache.v
 FUNC_SDC      ?= $(abspath constraints/func.sdc)
 SHIFT_SDC     ?= $(abspath constraints/shift.sdc)
-PLACED_DB     := $(FLOW_RESULTS)/3_place.odb
+PLACED_DB     := $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF    := $(FLOW_WORK)/placed.def
 
 -include $(BUILD)/tech/tech.vars.mk
@@ -34,8 +34,8 @@ floorplan: $(SYNTH_NETLIST) $(FUNC_SDC)
 	LAYOUT_DB=$(FLOW_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(FLOW_RESULTS)/2_floorplan.def $(LAYOUT_RUN) flow/write_def.tcl
 
 place: floorplan
-	@$(FLOW_MAKE) place
-	for stage in 3_3_place_gp 3_4_place_resized 3_place; do \
+	@$(FLOW_MAKE) place place_repair_timing
+	for stage in 3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing; do \
 	  LAYOUT_DB=$(FLOW_RESULTS)/$$stage.odb LAYOUT_DEF=$(FLOW_RESULTS)/$$stage.def $(LAYOUT_RUN) flow/write_def.tcl || exit 1; \
 	done
 
