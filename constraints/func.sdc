@@ -11,6 +11,7 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # functional mode
+# The layout flow sets FLOW_SCAN_EN_FREE to leave scan_en free, so that the shift paths get hold repair there too.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)] || !$::env(FLOW_SCAN_EN_FREE)} {
     # scan_en is low in functional mode: the scan data pins and the clock gates' test enables carry no functional path
     set_case_analysis 0 [get_ports scan_en]
