@@ -49,6 +49,9 @@ module control_regs #(
   logic [47:0] hit_count;
   logic [47:0] miss_count;
   logic [47:0] evict_count;
+  logic [47:0] hit_next;
+  logic [47:0] miss_next;
+  logic [47:0] evict_next;
 
   // write channel
   // Address and data are held apart until both are in, and the write completes at the edge that brings the last.
@@ -151,6 +154,7 @@ module control_regs #(
   assign cmd_clear_counters = command[1] & ctl_phase;
 
   // read channel
+  // A counter is read as it stands after the edge that takes the read address, so the events of that cycle count.
   logic [9:0]  read_word;
   logic [31:0] read_data;
   logic        read_mapped;
@@ -172,11 +176,11 @@ module control_regs #(
       CTRL: read_data = {30'd0, ctrl};
       COMMAND: read_data = '0;
       INFO: read_data = {13'd0, 7'd64, 4'd8, 8'(QUEUE_DEPTH)};
-      HIT_LO: read_data = hit_count[31:0];
+      HIT_LO: read_data = hit_next[31:0];
       HIT_HI: read_data = {16'd0, hit_high};
-      MISS_LO: read_data = miss_count[31:0];
+      MISS_LO: read_data = miss_next[31:0];
       MISS_HI: read_data = {16'd0, miss_high};
-      EVICT_LO: read_data = evict_count[31:0];
+      EVICT_LO: read_data = evict_next[31:0];
       EVICT_HI: read_data = {16'd0, evict_high};
       default: read_mapped = 1'b0;
     endcase
@@ -197,13 +201,13 @@ module control_regs #(
         read_error <= !read_mapped;
       end
       if (ar_fire && read_word == HIT_LO) begin
-        hit_high <= hit_count[47:32];
+        hit_high <= hit_next[47:32];
       end
       if (ar_fire && read_word == MISS_LO) begin
-        miss_high <= miss_count[47:32];
+        miss_high <= miss_next[47:32];
       end
       if (ar_fire && read_word == EVICT_LO) begin
-        evict_high <= evict_count[47:32];
+        evict_high <= evict_next[47:32];
       end
     end
   end
@@ -243,28 +247,20 @@ module control_regs #(
     .gated_clk   (evict_clk)
   );
 
+  assign hit_next = (!rst_n || cmd_clear_counters) ? 48'd0 : hit_count + 48'(count_hit);
+  assign miss_next = (!rst_n || cmd_clear_counters) ? 48'd0 : miss_count + 48'(count_miss);
+  assign evict_next = (!rst_n || cmd_clear_counters) ? 48'd0 : evict_count + 48'(count_evict);
+
   always_ff @(posedge hit_clk) begin
-    if (!rst_n || cmd_clear_counters) begin
-      hit_count <= '0;
-    end else begin
-      hit_count <= hit_count + 48'(count_hit);
-    end
+    hit_count <= hit_next;
   end
 
   always_ff @(posedge miss_clk) begin
-    if (!rst_n || cmd_clear_counters) begin
-      miss_count <= '0;
-    end else begin
-      miss_count <= miss_count + 48'(count_miss);
-    end
+    miss_count <= miss_next;
   end
 
   always_ff @(posedge evict_clk) begin
-    if (!rst_n || cmd_clear_counters) begin
-      evict_count <= '0;
-    end else begin
-      evict_count <= evict_count + 48'(count_evict);
-    end
+    evict_count <= evict_next;
   end
 
 endmodule
