@@ -4,7 +4,7 @@ PICTURE_TOOL  ?= openroad
 FLOW_WORK     := $(abspath $(BUILD))/flow
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/uop_cache/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/uop_cache/base
-SYNTH_NETLIST ?= $(abspath $(BUILD))/synth/uop_cache.v
+SYNTH_NETLIST ?= $(BUILD)/synth/uop_cache.v
 FUNC_SDC      ?= $(abspath constraints/func.sdc)
 SHIFT_SDC     ?= $(abspath constraints/shift.sdc)
 PLACED_DB     := $(FLOW_RESULTS)/3_6_place_repair_timing.odb
@@ -15,7 +15,7 @@ PLACED_DEF    := $(FLOW_WORK)/placed.def
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(FUNC_SDC) \
   DONT_USE_CELLS="$(TECH_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
