@@ -99,6 +99,7 @@ module lookup_unit (
 
   // skid register
   logic        skid_valid;
+  logic        skid_real;
   logic        skid_load;
   logic        skid_clock;
   logic [47:0] skid_addr;
@@ -113,6 +114,7 @@ module lookup_unit (
 
   // compare stage
   logic        s1_lookup;
+  logic        s1_empty;
   logic        s1_inv;
   logic        s1_second;
   logic        s1_third;
@@ -198,7 +200,8 @@ module lookup_unit (
   logic        chain_squash;
 
   // arbitration
-  logic        lookup_now;
+  logic        lookup_slot;
+  logic        lookup_real;
   logic        inv_next;
   logic        credits_ok;
   logic        pending_second;
@@ -224,7 +227,10 @@ module lookup_unit (
   assign tag_ce = slot_new ? {2{pred_valid}} : tag_ce_q;
   assign data_ce = slot_new ? {8{pred_valid}} : data_ce_q;
 
-  assign lookup_now = slot_skid | (slot_new & pred_valid);
+  // Credits are taken for every lookup slot, used or not, and an unused one returns them from the merge
+  // stage. This keeps pred_valid off the credit count, the squash and the slot choice.
+  assign lookup_slot = slot_new | slot_skid;
+  assign lookup_real = (slot_new & pred_valid) | (slot_skid & skid_real);
 
   // skid register
   assign skid_load = chain_squash & slot_new;
@@ -260,7 +266,7 @@ module lookup_unit (
   assign inv_check_window = inv_window;
 
   // compare stage registers
-  assign s1_load = slot_inv | lookup_now;
+  assign s1_load = slot_inv | lookup_slot;
 
   clock_gate u_s1_gate (
     .clk         (clk),
@@ -369,7 +375,7 @@ module lookup_unit (
 
   assign hit = |hit_way;
   assign chain_found = hit & hit_need_second & ~pred_flush;
-  assign chain_squash = chain_found & lookup_now;
+  assign chain_squash = chain_found & lookup_slot;
 
   // response
   clock_gate u_response_gate (
@@ -456,7 +462,7 @@ module lookup_unit (
       skid_valid_next = (skid_valid & ~slot_skid) | chain_squash;
     skid_set_next = skid_load ? pred_addr[10:5] : skid_addr[10:5];
     skid_go = skid_valid_next & ~chain_want & ~inv_next & credits_ok & rst_n;
-    fill_block = (slot_new & pred_valid)
+    fill_block = slot_new
                | (slot_skid & (skid_addr[10:5] == fill_set))
                | (s1_lookup & (s1_set == fill_set))
                | ((second_pending | third_pending) & (chain_set == fill_set));
@@ -478,6 +484,7 @@ module lookup_unit (
       tag_ce_q <= '0;
       data_ce_q <= '0;
       skid_valid <= 1'b0;
+      skid_real <= 1'b0;
       second_pending <= 1'b0;
       third_pending <= 1'b0;
     end else begin
@@ -499,6 +506,8 @@ module lookup_unit (
       else
         data_ce_q <= 8'h00;
       skid_valid <= skid_valid_next;
+      if (skid_load)
+        skid_real <= pred_valid;
       second_pending <= pending_second & ~second_go;
       third_pending <= pending_third & ~third_go;
     end
@@ -523,12 +532,14 @@ module lookup_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_lookup <= 1'b0;
+      s1_empty <= 1'b0;
       s1_inv <= 1'b0;
       s1_second <= 1'b0;
       s1_third <= 1'b0;
       pred_resp_valid <= 1'b0;
     end else begin
-      s1_lookup <= lookup_now & ~chain_squash & ~(pred_flush & slot_skid);
+      s1_lookup <= lookup_real & ~chain_squash & ~(pred_flush & slot_skid);
+      s1_empty <= lookup_slot & ~lookup_real & ~chain_squash & ~(pred_flush & slot_skid);
       s1_inv <= slot_inv;
       s1_second <= (slot_second | chain_squash) & ~pred_flush;
       s1_third <= slot_third & ~pred_flush;
@@ -537,12 +548,12 @@ module lookup_unit (
   end
 
   // queue credits
-  assign credit_take = lookup_now | slot_second | slot_third;
+  assign credit_take = lookup_slot | slot_second | slot_third;
   assign queue_flush = pred_flush;
-  assign flush_take = slot_new & pred_valid;
+  assign flush_take = slot_new;
 
   // line to the read unit
-  assign line_valid = (s1_lookup | s1_second | s1_third) & ~pred_flush;
+  assign line_valid = (s1_lookup | s1_empty | s1_second | s1_third) & ~pred_flush;
   assign line_deliver = hit | s1_second | s1_third;
   assign line_select = hit_way | ((8'(1) << chain_third) & {8{s1_third}});
   assign line_second = s1_second;
