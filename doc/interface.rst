@@ -30,6 +30,14 @@ cycle whose closing edge samples its reset low. The first cycle after a reset
 is the first cycle that begins with an edge at which the reset was sampled
 high.
 
+Every ready and valid output is a register, so it shows its reset value from
+the cycle after the first edge that samples the reset low. In the cycle that
+ends with that edge the outputs still show their earlier values. A response
+or micro-op shown in that cycle is valid as shown, but a request, beat or
+AXI transfer whose handshake falls on that edge is not taken, because the
+reset wins. The outputs cannot be gated by the reset input itself, since the
+reset's input delay and the outputs' output delays together fill the period.
+
 Ports
 =====
 
@@ -249,8 +257,10 @@ Rename
      - The slot carries the upper half of the previous slot's 64-bit
        immediate.
 
-The ``ren_*`` outputs are driven from the queue storage through the read
-crossbar with no output register.
+``ren_valid`` is a register. The other ``ren_*`` outputs are driven from the
+queue storage through the read crossbar with no output register, and they are
+undefined in a slot whose ``ren_valid`` bit is low (unknown after power-up in
+a four-state simulation).
 
 Decoder fill
 ------------
@@ -560,9 +570,11 @@ input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 Registers
 =========
 
-The registers are 32 bits wide at word addresses. An access to an address
-that is not in the map gets SLVERR, and a read of it returns zero. Byte
-strobes apply to CTRL.
+The registers are 32 bits wide. Address bits [1:0] are ignored, so every
+access is to a whole word. A read of an unmapped word returns zero with
+SLVERR, and a write to it is ignored with SLVERR. A write to a read-only word
+in the map is ignored with OKAY. CTRL and COMMAND are written only when
+``axi_wstrb[0]`` is set, and the other strobes are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -671,14 +683,24 @@ strobes apply to CTRL.
 Bits not listed read as zero and are ignored on writes.
 
 The counters run on ``clk``. They clear on the core reset and on
-``clear_counters``. A read of a ``_LO`` register returns bits [31:0] and
-captures bits [47:32] of the same counter value into the matching ``_HI``
-register, which returns them on its next read, so a 48-bit value is read low
-word first and never tears across a carry. The ``_HI`` registers are in the
-control domain and clear on the control reset.
+``clear_counters``, and a clear wins over an event in the same core cycle,
+which is then not counted. A hit or miss is counted at the edge that ends the
+cycle in which its response is shown on ``pred_resp_valid``. An eviction is
+counted two core cycles after the fill decides to clear the line.
 
-A command written through COMMAND takes effect in exactly one core cycle, the
-core cycle after the ``ctl_clk`` edge that completes the write.
+A read of a ``_LO`` register returns bits [31:0] of the counter as it stands
+after the ``ctl_clk`` edge that accepts the read address, so the events of
+the core cycle that ends at that edge are included. The same read captures
+bits [47:32] of that value into the matching ``_HI`` register, which returns
+them on every later read until the next ``_LO`` read. A 48-bit value read
+low word first therefore never tears across a carry. The ``_HI`` registers
+are in the control domain and clear only on the control reset, so after a
+core reset alone a ``_HI`` read returns the old capture until the next
+``_LO`` read.
+
+A command written through COMMAND acts in exactly one core cycle, the core
+cycle after the ``ctl_clk`` edge at which the write takes effect. Both
+commands act in that cycle when both bits are written.
 
 Transactions
 ============
@@ -1091,9 +1113,11 @@ input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 Registers
 =========
 
-The registers are 32 bits wide at word addresses. An access to an address
-that is not in the map gets SLVERR, and a read of it returns zero. Byte
-strobes apply to CTRL.
+The registers are 32 bits wide. Address bits [1:0] are ignored, so every
+access is to a whole word. A read of an unmapped word returns zero with
+SLVERR, and a write to it is ignored with SLVERR. A write to a read-only word
+in the map is ignored with OKAY. CTRL and COMMAND are written only when
+``axi_wstrb[0]`` is set, and the other strobes are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -1202,14 +1226,24 @@ strobes apply to CTRL.
 Bits not listed read as zero and are ignored on writes.
 
 The counters run on ``clk``. They clear on the core reset and on
-``clear_counters``. A read of a ``_LO`` register returns bits [31:0] and
-captures bits [47:32] of the same counter value into the matching ``_HI``
-register, which returns them on its next read, so a 48-bit value is read low
-word first and never tears across a carry. The ``_HI`` registers are in the
-control domain and clear on the control reset.
+``clear_counters``, and a clear wins over an event in the same core cycle,
+which is then not counted. A hit or miss is counted at the edge that ends the
+cycle in which its response is shown on ``pred_resp_valid``. An eviction is
+counted two core cycles after the fill decides to clear the line.
 
-A command written through COMMAND takes effect in exactly one core cycle, the
-core cycle after the ``ctl_clk`` edge that completes the write.
+A read of a ``_LO`` register returns bits [31:0] of the counter as it stands
+after the ``ctl_clk`` edge that accepts the read address, so the events of
+the core cycle that ends at that edge are included. The same read captures
+bits [47:32] of that value into the matching ``_HI`` register, which returns
+them on every later read until the next ``_LO`` read. A 48-bit value read
+low word first therefore never tears across a carry. The ``_HI`` registers
+are in the control domain and clear only on the control reset, so after a
+core reset alone a ``_HI`` read returns the old capture until the next
+``_LO`` read.
+
+A command written through COMMAND acts in exactly one core cycle, the core
+cycle after the ``ctl_clk`` edge at which the write takes effect. Both
+commands act in that cycle when both bits are written.
 
 Transactions
 ============
@@ -1487,22 +1521,50 @@ A flush does not touch invalidations or the fill unit.
 AXI reads and writes
 --------------------
 
-The AXI4-Lite ports follow AXI4-Lite handshakes on ``ctl_clk``. Reads return
-the register contents with OKAY, or zero with SLVERR for an unmapped address.
-Writes to CTRL update the bytes whose strobes are set.
+The slave takes one write and one read at a time, and every ready and valid
+output is a register. Cycles here are ``ctl_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Channel
+     - Behaviour
+   * - Write address and data
+     - ``axi_awready`` is high when no write address is held and no write
+       response is pending, and ``axi_wready`` likewise for the data. The
+       address and the data can come in either order or together, and the
+       write takes effect at the edge that accepts the later of the two.
+   * - Write response
+     - ``axi_bvalid`` rises in the cycle after the write takes effect, with
+       OKAY or SLVERR. ``axi_awready`` and ``axi_wready`` rise again at the
+       edge of the response handshake.
+   * - Read address and data
+     - ``axi_arready`` is high when no read data is pending. The read data
+       is registered at the edge that accepts the address, and
+       ``axi_rvalid`` is high from the next cycle until the read data
+       handshake. ``axi_arready`` rises again at the edge of that handshake.
+
+With every valid and ready held high, the slave takes one write every two
+control cycles and one read every two control cycles. A read and a write that
+take effect at the same edge do not see each other: the read returns the
+value from before the write.
 
 Core reset alone
 ----------------
 
-While ``rst_n`` is low:
+At every edge that samples ``rst_n`` low:
 
-* ``pred_ready``, ``fill_ready``, ``pred_resp_valid`` and ``ren_valid`` are
-  low, so no core port accepts or delivers a transfer,
-* the valid bits, pseudo-LRU state, pipeline, skid register, queue, fill
-  state, miss mode, sequential offset and counters clear,
-* invalidations are ignored,
-* the control domain keeps running, and AXI reads of the counters return
-  zero.
+* the valid bits, pseudo-LRU state, pipeline, skid register, queue, credits,
+  fill state, miss mode, sequential offset and counters clear,
+* a request, fill beat or invalidation of the cycle that ends at the edge is
+  not taken.
+
+From the cycle after the first such edge, ``pred_ready``, ``fill_ready``,
+``pred_resp_valid`` and ``ren_valid`` are low, so no core port accepts or
+delivers a transfer. The control domain keeps running. AXI reads of the
+``_LO`` counter registers return zero while ``rst_n`` is low, and reads of
+the ``_HI`` registers return their last capture.
 
 A reset in mid-traffic drops every request, response, chain and fill in
 progress. ``pred_ready`` and ``fill_ready`` are still low in the first cycle
@@ -1513,12 +1575,18 @@ the first requests miss.
 Control reset alone
 -------------------
 
-While ``axi_aresetn`` is low, ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and no AXI
-transfer takes place. CTRL returns to 0x3 and the ``_HI`` capture registers
-clear. The core keeps running with the reset configuration, so a control
-reset enables lookup and fill again if they were disabled. The cache
-contents and the counters are kept.
+From the cycle after the first ``ctl_clk`` edge that samples ``axi_aresetn``
+low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low. At that first edge nothing takes effect and a held
+address, held data and a pending response are dropped without a response.
+CTRL returns to 0x3 and the ``_HI`` capture registers clear. The readies
+rise at the first edge that samples ``axi_aresetn`` high, so they are high
+in the first control cycle after the reset, and a valid raised in that cycle
+is accepted at its closing edge.
+
+The core keeps running with the reset configuration, so a control reset
+enables lookup and fill again if they were disabled. The cache contents and
+the counters are kept, and commands are not issued during the reset.
 
 Requests that meet
 ==================
@@ -1582,11 +1650,22 @@ resource in one cycle or in overlapping cycles.
        of the new path.
    * - Flush and an invalidation or a fill
      - Independent.
+   * - ``clear_counters`` and a counted event in one core cycle
+     - The clear wins and the event is not counted.
+   * - AXI read and write that take effect at the same edge
+     - The read returns the value from before the write.
+   * - AXI read of a ``_LO`` register and a counted event
+     - An event counted at the edge that accepts the read address, or
+       before it, is included.
    * - Core reset and any request
-     - Reset wins. No core port accepts a transfer in reset or in the first
-       cycle after it, except ``inv_valid`` in that first cycle.
+     - Reset wins, also at the first reset edge while the readies still show
+       their earlier values. ``pred_ready`` and ``fill_ready`` are low in the
+       first cycle after the reset, and ``inv_valid`` is taken in that
+       cycle.
    * - Control reset and an AXI transfer
-     - Reset wins. A transfer in progress is dropped without a response.
+     - Reset wins, also at the first reset edge. A transfer in progress is
+       dropped without a response. The readies are high in the first control
+       cycle after the reset.
 
 Measured figures
 ================
