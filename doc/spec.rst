@@ -743,19 +743,32 @@ Core reset alone
 ----------------
 
 The valid bits, pseudo-LRU state, pipeline, skid register, sequential offset
-and miss mode, queue, fill state and counters clear. ``pred_ready``,
-``fill_ready``, ``pred_resp_valid`` and ``ren_valid`` stay low in reset, so
-no core port accepts or delivers a transfer, and invalidations during reset
-are ignored. The control domain keeps running, and AXI reads return the
-cleared counters.
+and miss mode, queue, credits, fill state and counters clear, and
+invalidations during reset are ignored. ``pred_ready``, ``fill_ready``,
+``pred_resp_valid`` and ``ren_valid`` are low from the cycle after the first
+reset edge, so no core port accepts or delivers a transfer, and a transfer
+at that first edge is not taken. ``pred_ready`` and ``fill_ready`` stay low
+in the first cycle after the reset. The queue entries and the head copies of
+the read slots have no reset, because nothing reads them until their valid
+bit is set. The control domain keeps running, and AXI
+reads of the low counter words return zero during the reset.
 
 Control reset alone
 -------------------
 
 The AXI slave, CTRL and the counter capture registers return to their reset
-values, and the AXI ready and valid outputs stay low in reset. The core keeps
+values. The AXI ready and valid outputs are low from the cycle after the
+first reset edge, a transfer at that edge is dropped, and the readies are
+high again in the first control cycle after the reset. The core keeps
 running on the reset configuration (lookup and fill enabled) and keeps the
 cache contents and the counters.
+
+The port outputs are registers and are not gated by the reset inputs,
+because a reset's input delay and an output's delay together fill the period
+or more (500 ps and 810 ps against 1,250 ps on the core clock, 1,250 ps and
+1,250 ps against 2,500 ps on the control clock). The cycle-exact behaviour of
+each reset at the ports is in *uop_cache interface*, sections *Core reset
+alone* and *Control reset alone*.
 
 Modes and scan
 --------------
