@@ -2,10 +2,11 @@
 uop_cache design review
 =======================
 
-The plan was reviewed against the requirements before design work began.
-Every finding below was shown with a concrete case worked through the plan,
-and each fix is part of the specification. Finding 11 was raised and left
-unchanged, for the reason given.
+The architecture of the block was reviewed against the requirements before
+design work began. Every finding below was shown with a concrete case worked
+through the architecture, and each fix is part of *uop_cache
+specification*. Finding 11 was raised and left unchanged, for the reason
+given.
 
 .. list-table::
    :header-rows: 1

@@ -1586,7 +1586,7 @@ is accepted at its closing edge.
 
 The core keeps running with the reset configuration, so a control reset
 enables lookup and fill again if they were disabled. The cache contents and
-the counters are kept, and commands are not issued during the reset.
+the counters are kept, and no command reaches the core during the reset.
 
 Requests that meet
 ==================
