@@ -759,9 +759,14 @@ low in cycle X+1 when any of these holds for cycle X:
 * the fill unit wants a write slot.
 
 Credits count the free queue entries not yet promised to a slot. Six are
-taken for each slot given to a lookup or a line of a chain. The credits that
-a slot does not use come back in the cycle after it writes the queue, and
-the others when rename takes the micro-ops. The count includes rename's reads of cycle X, so
+taken for every new-request slot and every skid slot, whether or not a
+request arrives in it, and for every slot of a chained line that does not
+take over a cancelled lookup's slot. The credits that a slot does not use (an
+empty slot, a miss, or a line of fewer than six micro-ops) come back in the
+cycle after its merge, and the others when rename takes the micro-ops. Idle
+slots therefore hold as many credits in flight as a sustained stream, and
+any depth from 24 up keeps ``pred_ready`` high for a sustained stream of full
+lines. The count includes rename's reads of cycle X, so
 ``ren_ready`` in cycle X can raise ``pred_ready`` in cycle X+1.
 
 Chain
@@ -774,12 +779,15 @@ otherwise every micro-op of it lies past the exit. The lines that are read
 reach the queue output in order.
 
 The compare of a request in cycle 1 finds its chain. When the slot of cycle 1
-holds another lookup (a request accepted in cycle 1, or the skid entry),
-that lookup is cancelled and goes into the skid register, line 2 takes its
-slot and line 3 the slot of cycle 2. The cancelled request is looked up again
-after the chain, so its response and micro-ops stay in order. When the slot
-of cycle 1 holds no lookup, line 2 takes the slot of cycle 2 and line 3 that
-of cycle 3.
+is a lookup slot, that is a new-request slot or the skid entry, its lookup is
+cancelled and goes into the skid register, line 2 takes its slot and line 3
+the slot of cycle 2. The cancelled request is looked up again after the
+chain, so its response and micro-ops stay in order. A new-request slot in
+which no request arrived is cancelled the same way, and the skid register
+then holds an empty entry that takes one slot later, with ``pred_ready`` low
+for it. When the slot of cycle 1 holds an invalidation, a fill allocation
+read or a fill write, line 2 takes the slot of cycle 2 and line 3 that of
+cycle 3.
 
 .. list-table::
    :header-rows: 1
@@ -814,10 +822,10 @@ of cycle 3.
    * - A, one line
      - cycle 2
      - cycle 3
-   * - Lines 2 and 3 of A, a lookup in the slot of cycle 1
+   * - Lines 2 and 3 of A
      - none
      - cycles 4 and 5
-   * - Lines 2 and 3 of A, no lookup in the slot of cycle 1
+   * - Lines 2 and 3 of A, an invalidation or fill slot in cycle 1
      - none
      - cycles 5 and 6
    * - B accepted in cycle 1, behind a three-line A
@@ -892,6 +900,30 @@ pipeline and makes every line of the window valid at once at commit, after
 all of its macro writes. ``pred_ready`` is low while the fill wants a write
 slot. A request whose compare comes before the commit misses, and every
 request accepted after ``fill_ready`` rises again sees the new lines.
+
+With an idle predictor and no other user of the slots, the two-line window
+of the *uop_cache specification*, section *Example: a window of two lines*,
+is seen as follows, with its first beat taken in cycle F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Ports
+   * - F
+     - Beat 1 taken.
+   * - F+1
+     - Beat 2 taken, with ``fill_last``.
+   * - F+2
+     - ``fill_ready`` low. ``pred_ready`` low for the allocation read.
+   * - F+9 to F+11
+     - ``pred_ready`` low while the fill wants its write slots.
+   * - F+12
+     - The new lines become valid at the end of the cycle. A request
+       accepted in this cycle or later hits.
+   * - F+13
+     - ``fill_ready`` high.
 
 A micro-op is stored with an immediate field when ``fill_imm64`` is set or
 ``fill_imm`` is not zero. A micro-op whose ``fill_imm`` is zero shows
@@ -1302,9 +1334,14 @@ low in cycle X+1 when any of these holds for cycle X:
 * the fill unit wants a write slot.
 
 Credits count the free queue entries not yet promised to a slot. Six are
-taken for each slot given to a lookup or a line of a chain. The credits that
-a slot does not use come back in the cycle after it writes the queue, and
-the others when rename takes the micro-ops. The count includes rename's reads of cycle X, so
+taken for every new-request slot and every skid slot, whether or not a
+request arrives in it, and for every slot of a chained line that does not
+take over a cancelled lookup's slot. The credits that a slot does not use (an
+empty slot, a miss, or a line of fewer than six micro-ops) come back in the
+cycle after its merge, and the others when rename takes the micro-ops. Idle
+slots therefore hold as many credits in flight as a sustained stream, and
+any depth from 24 up keeps ``pred_ready`` high for a sustained stream of full
+lines. The count includes rename's reads of cycle X, so
 ``ren_ready`` in cycle X can raise ``pred_ready`` in cycle X+1.
 
 Chain
@@ -1317,12 +1354,15 @@ otherwise every micro-op of it lies past the exit. The lines that are read
 reach the queue output in order.
 
 The compare of a request in cycle 1 finds its chain. When the slot of cycle 1
-holds another lookup (a request accepted in cycle 1, or the skid entry),
-that lookup is cancelled and goes into the skid register, line 2 takes its
-slot and line 3 the slot of cycle 2. The cancelled request is looked up again
-after the chain, so its response and micro-ops stay in order. When the slot
-of cycle 1 holds no lookup, line 2 takes the slot of cycle 2 and line 3 that
-of cycle 3.
+is a lookup slot, that is a new-request slot or the skid entry, its lookup is
+cancelled and goes into the skid register, line 2 takes its slot and line 3
+the slot of cycle 2. The cancelled request is looked up again after the
+chain, so its response and micro-ops stay in order. A new-request slot in
+which no request arrived is cancelled the same way, and the skid register
+then holds an empty entry that takes one slot later, with ``pred_ready`` low
+for it. When the slot of cycle 1 holds an invalidation, a fill allocation
+read or a fill write, line 2 takes the slot of cycle 2 and line 3 that of
+cycle 3.
 
 .. list-table::
    :header-rows: 1
@@ -1357,10 +1397,10 @@ of cycle 3.
    * - A, one line
      - cycle 2
      - cycle 3
-   * - Lines 2 and 3 of A, a lookup in the slot of cycle 1
+   * - Lines 2 and 3 of A
      - none
      - cycles 4 and 5
-   * - Lines 2 and 3 of A, no lookup in the slot of cycle 1
+   * - Lines 2 and 3 of A, an invalidation or fill slot in cycle 1
      - none
      - cycles 5 and 6
    * - B accepted in cycle 1, behind a three-line A
@@ -1505,14 +1545,17 @@ Flush
   ``ren_valid`` in cycle X are taken by rename if ``ren_ready`` is high, as
   in any cycle, and ``ren_valid`` is zero in cycle X+1.
 * The skid entry, every waiting chained line, the lookup accepted in cycle
-  X-1 and any chained line in its compare are cancelled. A response shown in
+  X-1, a skid or chained-line slot of cycle X and any chained line in its
+  compare are cancelled. A response shown in
   cycle X stands, but a response that would appear in cycle X+1 or later for
   a request accepted before cycle X is not given. The request answered in
   cycle X delivers no micro-ops.
 * A request accepted in cycle X is the first of the new path. It keeps its
   slot, and its response and micro-ops follow as for any request.
-* The credits become ``QUEUE_DEPTH``, less six when a request is accepted in
-  cycle X, so ``pred_ready`` rises even when the queue was full with rename
+* The credits become ``QUEUE_DEPTH``, less six when the slot of cycle X is a
+  new-request slot, whether or not a request is accepted in it. An empty
+  slot returns its six later. Credit returns still on their way are dropped.
+  ``pred_ready`` therefore rises even when the queue was full with rename
   stalled.
 * Miss mode and the sequential offset clear.
 

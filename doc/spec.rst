@@ -293,12 +293,17 @@ response still gives the end offset of the whole chain.
 
 The micro-op read of the lookup holds every way of the set, so line 2 is
 captured at the compare and needs only an immediate read. Line 3 reads its
-own micro-op macro again in its slot. When the slot of the cycle of the
-compare holds another lookup, that lookup is cancelled and goes into the
-one-entry skid register, and line 2 takes its immediate cycle and its
-credits. Line 3 then takes the next slot, and the cancelled request is looked
-up again after the chain. When that slot holds no lookup, no credits were
-taken for it, so line 2 waits for the next slot and line 3 for the one after.
+own micro-op macro again in its slot. When the slot of the compare cycle is a
+lookup slot (a new-request slot or the skid entry), its lookup is cancelled
+and goes into the one-entry skid register, and line 2 takes its immediate
+cycle and its credits. Line 3 then takes the next slot, and the cancelled
+request is looked up again after the chain. A new-request slot in which no
+request arrived is cancelled the same way and leaves an empty skid entry,
+which takes one slot later. With an idle predictor every free cycle is a
+new-request slot, so the lines of a chain normally follow each other in
+consecutive cycles. When the slot of the compare cycle holds an
+invalidation, a fill allocation read or a fill write, no credits were taken
+for it, so line 2 waits for the next slot and line 3 for the one after.
 
 The skid register is loaded only by such a cancellation. ``pred_ready`` is a
 register, so it falls one cycle after the chain is known, and it is low in
@@ -565,19 +570,60 @@ Line k of the window is written in the fill's write slot k: the micro-op
 macro of its way in the slot cycle and the immediate macro in the next
 cycle. The first write slot also writes both tag macro words from the copy
 with every new line's tag word in place, and clears the valid bits of the
-freed ways, which are counted as evicted. The commit follows in the cycle
-after the last write slot, and sets the valid bits of every new way at the
-end of that cycle and touches the tree. A lookup whose compare comes before
-the end of the commit cycle misses.
+freed ways, which are counted as evicted. Valid-bit clears, those of rules 1
+and 4 included, are registered and applied one cycle later. The commit
+follows in the cycle after the last write slot, and sets the valid bits of
+every new way at the end of that cycle and touches the tree. A lookup whose
+compare comes before the end of the commit cycle misses.
 
-A fill write slot for slot X+1 is granted only when no lookup of the fill's
-set holds slot X, none is in its compare in cycle X, and no chained line of
-that set waits, so a link is never followed into a reused way. The earliest
-lookup that could see a victim compares two cycles after the first write
-slot and finds the victim already cleared. ``pred_ready`` is low while the
-fill wants a write slot. After its last beat a window takes about 4 + 2n
-cycles for its decision, victims, n write slots and commit, plus any wait
-for slots.
+A fill write for slot X+1 is granted only when slot X is neither a
+new-request slot nor the skid entry of the fill's set, no lookup of that set
+is in its compare in cycle X, and no chained line of that set waits, so a
+link is never followed into a reused way. The first write slot is the fill's
+own, so the earliest lookup that could see a victim compares after the
+delayed clear. ``pred_ready`` is low while the fill wants a write slot.
+
+The two-line window of the first example, with an idle predictor and no
+other user of the slots, goes through the fill unit as follows, with its
+first beat taken in cycle F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Fill unit
+   * - F
+     - Beat 1 taken. The allocation read is requested.
+   * - F+1
+     - Beat 2 taken, with ``fill_last``. Beat 1 packed.
+   * - F+2
+     - Allocation read slot for set 19. Beat 2 packed. ``fill_ready`` low.
+   * - F+3
+     - Tag copy captured.
+   * - F+4
+     - Last beat and tag copy both in.
+   * - F+5
+     - Decision by the allocation rules.
+   * - F+6, F+7
+     - Victims for line 1, then line 0. Tag words built in the copy.
+   * - F+8
+     - Write slots wanted. The slot of F+8 is a new-request slot, so no
+       write is granted for F+9, and ``pred_ready`` is low from F+9.
+   * - F+10
+     - Write slot 0: line 0's micro-op macro and both tag words.
+   * - F+11
+     - Write slot 1: line 1's micro-op macro, line 0's immediate word. The
+       victim clear is applied.
+   * - F+12
+     - Commit: line 1's immediate word. The valid bits of both ways are set
+       at the end of the cycle.
+   * - F+13
+     - ``fill_ready`` high. A request accepted from F+12 on hits.
+
+From the cycle in which the last beat and the tag copy are both in, a window
+of n lines takes about 4 + 2n cycles to its commit (8 in the example), plus
+any wait for slots.
 
 Drops
 -----
@@ -606,16 +652,19 @@ in which the command takes effect, without a slot.
 Flow control and the queue depth
 ================================
 
-The queue counts free entries as credits. Six credits are taken when a slot
-is given to a lookup or a chained line, and they come back when rename takes
-micro-ops. When the slot delivers fewer than six, the unused credits come
-back in the cycle after its queue write. They pass through a register in the
-read unit to keep the immediate macro's output off the credit count and the
-slot choice. Full lines return nothing this way, so the loop for sustained
-full lines is unchanged, and a return still in that register is dropped at a
-flush. A flush sets the
-count to the depth less the six credits of the request in the flush cycle,
-if one is accepted.
+The queue counts free entries as credits. Six credits are taken for every
+new-request slot and every skid slot, whether or not a request arrives in
+it, and for every chained-line slot that does not take over a cancelled
+lookup's credits. They come back when rename takes the micro-ops. When a slot
+delivers fewer than six (an empty slot, a miss, or a short line), the unused
+credits come back in the cycle after its merge, through a register in the
+read unit that keeps the immediate macro's output off the credit count and
+the slot choice. Taking credits for every lookup slot keeps ``pred_valid``,
+which arrives 810 ps into the cycle, off the credit count, the cancellation
+behind a chain and the slot choice. Idle slots hold the same credits in
+flight as a sustained stream. A flush sets the count to the depth, less six
+when the slot of the flush cycle is a new-request slot, and drops the
+returns still in that register.
 
 A credit taken in cycle 0 belongs to a micro-op written at the end of cycle
 2, which is read out at the end of cycle 3, so the credit is usable again in
