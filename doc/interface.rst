@@ -1655,9 +1655,9 @@ resource in one cycle or in overlapping cycles.
      - The lookup is cancelled into the skid register and line 2 takes its
        slot. The lookup is answered after the chain.
    * - Fill write and a lookup of one set
-     - A fill write slot is granted only when no lookup of the fill's set
-       holds the slot before it or is in its compare, and no chained line of
-       that set waits. The fill clears every line of each victim window in
+     - A fill write slot is granted only when the slot before it is neither
+       a new-request slot nor the skid entry of the fill's set, no lookup of
+       that set is in its compare, and no chained line of that set waits. The fill clears every line of each victim window in
        its first write slot, so a chained line never follows a link into a
        reused way.
    * - Lookup of a window being filled
