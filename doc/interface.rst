@@ -950,582 +950,6 @@ given in *uop_cache specification*, section *Fill unit*.
 Invalidation
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 8 6 7 8 55
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Clock
-     - Meaning
-   * - ``inv_valid``
-     - in
-     - 1
-     - south
-     - ``clk``
-     - Invalidate the window ``inv_addr``. Always accepted, one a cycle.
-   * - ``inv_addr``
-     - in
-     - 43
-     - south
-     - ``clk``
-     - Window address, byte address bits [47:5].
-
-AXI4-Lite
----------
-
-The control port is an AXI4-Lite slave with a 12-bit address and 32-bit data.
-It has no ``AxPROT`` signals.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 8 6 7 8 55
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Clock
-     - Meaning
-   * - ``axi_awvalid``
-     - in
-     - 1
-     - south
-     - ``ctl_clk``
-     - Write address valid.
-   * - ``axi_awready``
-     - out
-     - 1
-     - south
-     - ``ctl_clk``
-     - Write address ready.
-   * - ``axi_awaddr``
-     - in
-     - 12
-     - south
-     - ``ctl_clk``
-     - Write byte address.
-   * - ``axi_wvalid``
-     - in
-     - 1
-     - south
-     - ``ctl_clk``
-     - Write data valid.
-   * - ``axi_wready``
-     - out
-     - 1
-     - south
-     - ``ctl_clk``
-     - Write data ready.
-   * - ``axi_wdata``
-     - in
-     - 32
-     - south
-     - ``ctl_clk``
-     - Write data.
-   * - ``axi_wstrb``
-     - in
-     - 4
-     - south
-     - ``ctl_clk``
-     - Write byte strobes.
-   * - ``axi_bvalid``
-     - out
-     - 1
-     - south
-     - ``ctl_clk``
-     - Write response valid.
-   * - ``axi_bready``
-     - in
-     - 1
-     - south
-     - ``ctl_clk``
-     - Write response ready.
-   * - ``axi_bresp``
-     - out
-     - 2
-     - south
-     - ``ctl_clk``
-     - Write response, OKAY (0) or SLVERR (2).
-   * - ``axi_arvalid``
-     - in
-     - 1
-     - south
-     - ``ctl_clk``
-     - Read address valid.
-   * - ``axi_arready``
-     - out
-     - 1
-     - south
-     - ``ctl_clk``
-     - Read address ready.
-   * - ``axi_araddr``
-     - in
-     - 12
-     - south
-     - ``ctl_clk``
-     - Read byte address.
-   * - ``axi_rvalid``
-     - out
-     - 1
-     - south
-     - ``ctl_clk``
-     - Read data valid.
-   * - ``axi_rready``
-     - in
-     - 1
-     - south
-     - ``ctl_clk``
-     - Read data ready.
-   * - ``axi_rdata``
-     - out
-     - 32
-     - south
-     - ``ctl_clk``
-     - Read data.
-   * - ``axi_rresp``
-     - out
-     - 2
-     - south
-     - ``ctl_clk``
-     - Read response, OKAY (0) or SLVERR (2).
-
-Port timing
------------
-
-Port delays count from the mean clock arrival at the block's registers. Every
-input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Clock
-     - Input delay
-     - Output delay
-   * - Predictor (``pred_*``)
-     - north
-     - ``clk``
-     - 810 ps
-     - 810 ps
-   * - Decoder fill (``fill_*``)
-     - west
-     - ``clk``
-     - 500 ps
-     - 500 ps
-   * - Rename (``ren_*``)
-     - east
-     - ``clk``
-     - 600 ps
-     - 600 ps
-   * - Invalidation (``inv_*``)
-     - south
-     - ``clk``
-     - 600 ps
-     - none
-   * - AXI4-Lite (``axi_*``)
-     - south
-     - ``ctl_clk``
-     - 1,250 ps
-     - 1,250 ps
-   * - ``rst_n``, ``ctl_clk_en``
-     - south
-     - ``clk``
-     - 500 ps
-     - none
-   * - Every port in scan shift
-     - as above
-     - ``clk`` at 10 ns
-     - 3,000 ps
-     - 3,000 ps
-
-Registers
-=========
-
-The registers are 32 bits wide. Address bits [1:0] are ignored, so every
-access is to a whole word. A read of an unmapped word returns zero with
-SLVERR, and a write to it is ignored with SLVERR. A write to a read-only word
-in the map is ignored with OKAY. CTRL and COMMAND are written only when
-``axi_wstrb[0]`` is set, and the other strobes are ignored.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x000
-     - CTRL
-     - RW
-     - 0x0000_0003
-     - Configuration
-   * - 0x004
-     - COMMAND
-     - WO, reads 0
-     - 0
-     - One-shot commands
-   * - 0x008
-     - INFO
-     - RO
-     - constant
-     - Build parameters
-   * - 0x010
-     - HIT_LO
-     - RO
-     - 0
-     - Hit counter, bits [31:0]
-   * - 0x014
-     - HIT_HI
-     - RO
-     - 0
-     - Hit counter, bits [47:32] as captured
-   * - 0x018
-     - MISS_LO
-     - RO
-     - 0
-     - Miss counter, bits [31:0]
-   * - 0x01C
-     - MISS_HI
-     - RO
-     - 0
-     - Miss counter, bits [47:32] as captured
-   * - 0x020
-     - EVICT_LO
-     - RO
-     - 0
-     - Eviction counter, bits [31:0]
-   * - 0x024
-     - EVICT_HI
-     - RO
-     - 0
-     - Eviction counter, bits [47:32] as captured
-
-.. list-table:: Fields
-   :header-rows: 1
-
-   * - Register
-     - Bits
-     - Name
-     - Meaning
-   * - CTRL
-     - [0]
-     - ``lookup_enable``
-     - When 0, every request is answered as a miss with no queue write, and
-       the block enters miss mode as after any miss.
-   * - CTRL
-     - [1]
-     - ``fill_enable``
-     - When 0, fill beats are accepted and discarded.
-   * - COMMAND
-     - [0]
-     - ``invalidate_all``
-     - Writing 1 clears every valid bit and drops a fill in progress.
-   * - COMMAND
-     - [1]
-     - ``clear_counters``
-     - Writing 1 clears the hit, miss and eviction counters.
-   * - INFO
-     - [7:0]
-     - ``queue_depth``
-     - ``QUEUE_DEPTH``.
-   * - INFO
-     - [11:8]
-     - ``ways``
-     - 8.
-   * - INFO
-     - [18:12]
-     - ``sets``
-     - 64.
-   * - HIT_LO, HIT_HI
-     - 48 bits
-     - hit counter
-     - Responses with ``pred_resp_hit`` high.
-   * - MISS_LO, MISS_HI
-     - 48 bits
-     - miss counter
-     - Responses with ``pred_resp_hit`` low, miss mode included.
-   * - EVICT_LO, EVICT_HI
-     - 48 bits
-     - eviction counter
-     - Valid lines cleared by fills, for victim windows and by the four-line
-       rule. Invalidations and ``invalidate_all`` are not counted.
-
-Bits not listed read as zero and are ignored on writes.
-
-The counters run on ``clk``. They clear on the core reset and on
-``clear_counters``, and a clear wins over an event in the same core cycle,
-which is then not counted. A hit or miss is counted at the edge that ends the
-cycle in which its response is shown on ``pred_resp_valid``. An eviction is
-counted two core cycles after the fill decides to clear the line.
-
-A read of a ``_LO`` register returns bits [31:0] of the counter as it stands
-after the ``ctl_clk`` edge that accepts the read address, so the events of
-the core cycle that ends at that edge are included. The same read captures
-bits [47:32] of that value into the matching ``_HI`` register, which returns
-them on every later read until the next ``_LO`` read. A 48-bit value read
-low word first therefore never tears across a carry. The ``_HI`` registers
-are in the control domain and clear only on the control reset, so after a
-core reset alone a ``_HI`` read returns the old capture until the next
-``_LO`` read.
-
-A command written through COMMAND acts in exactly one core cycle, the core
-cycle after the ``ctl_clk`` edge at which the write takes effect. Both
-commands act in that cycle when both bits are written.
-
-Transactions
-============
-
-Lookup hit
-----------
-
-A request that hits one full line, with ``pred_exit`` at 31, is seen at the
-ports as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 92
-
-   * - Cycle
-     - Ports
-   * - 0
-     - ``pred_valid`` and ``pred_ready`` high, with ``pred_addr``,
-       ``pred_exit`` and ``pred_ftq``. The request takes the slot of this
-       cycle.
-   * - 2
-     - ``pred_resp_valid`` and ``pred_resp_hit`` high, ``pred_resp_offset``
-       is the end offset of the line, ``pred_resp_ftq`` is the request's tag.
-   * - 3
-     - ``ren_valid`` is ``6'b111111`` with the six micro-ops, and every
-       ``ren_ftq`` slot is the request's tag. Rename takes them at the end
-       of the cycle.
-
-The latency from the request to its first micro-op at the queue output is
-four cycles, counting both the request cycle and the output cycle. Requests
-accepted in successive cycles give responses and lines in successive cycles,
-so the sustained rate with full lines is six micro-ops a cycle. A line with
-fewer micro-ops shows them in slots 0 upward. The queue shows its six oldest
-micro-ops whatever requests they belong to.
-
-Micro-ops whose byte offset is greater than ``pred_exit`` are not written to
-the queue. Every micro-op carries the byte offset of its instruction, and the
-upper half of a 64-bit immediate carries that of its micro-op, so the two are
-masked together.
-
-Request acceptance
-------------------
-
-``pred_ready`` is high in a cycle exactly when the slot of that cycle is free
-for a new request, and a request accepted in cycle X always takes slot X.
-``pred_ready`` is a register decided at the end of the cycle before. It is
-low in cycle X+1 when any of these holds for cycle X:
-
-* the core is in reset, so ``pred_ready`` is also low in the first cycle
-  after reset,
-* fewer than six credits remain after cycle X,
-* ``inv_valid`` is high in cycle X,
-* a chained line waits for a slot,
-* the skid register is full after cycle X,
-* a fill allocation read holds slot X+1,
-* the fill unit wants a write slot.
-
-Credits count the free queue entries not yet promised to a slot. Six are
-taken for every new-request slot and every skid slot, whether or not a
-request arrives in it, and for every slot of a chained line that does not
-take over a cancelled lookup's slot. The credits that a slot does not use (an
-empty slot, a miss, or a line of fewer than six micro-ops) come back in the
-cycle after its merge, and the others when rename takes the micro-ops. Idle
-slots therefore hold as many credits in flight as a sustained stream, and
-any depth from 24 up keeps ``pred_ready`` high for a sustained stream of full
-lines. The count includes rename's reads of cycle X, so
-``ren_ready`` in cycle X can raise ``pred_ready`` in cycle X+1.
-
-Chain
------
-
-A window of two or three lines answers with one response, whose
-``pred_resp_offset`` is the end offset of the whole chain. Line k+1 is read
-only when the end offset of line k is at or below ``pred_exit``, because
-otherwise every micro-op of it lies past the exit. The lines that are read
-reach the queue output in order.
-
-The compare of a request in cycle 1 finds its chain. When the slot of cycle 1
-is a lookup slot, that is a new-request slot or the skid entry, its lookup is
-cancelled and goes into the skid register, line 2 takes its slot and line 3
-the slot of cycle 2. The cancelled request is looked up again after the
-chain, so its response and micro-ops stay in order. A new-request slot in
-which no request arrived is cancelled the same way, and the skid register
-then holds an empty entry that takes one slot later, with ``pred_ready`` low
-for it. When the slot of cycle 1 holds an invalidation, a fill allocation
-read or a fill write, line 2 takes the slot of cycle 2 and line 3 that of
-cycle 3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 92
-
-   * - Cycle
-     - Ports (A has three lines, B is accepted in cycle 1)
-   * - 0
-     - A accepted.
-   * - 1
-     - B accepted. A's compare finds lines 2 and 3, and B goes into the
-       skid register.
-   * - 2
-     - ``pred_resp_valid`` for A. ``pred_ready`` low.
-   * - 3
-     - A's first line at the queue output. ``pred_ready`` low, because the
-       cycle begins with the skid register full.
-   * - 4
-     - A's second line at the queue output. ``pred_ready`` high.
-   * - 5
-     - A's third line at the queue output. ``pred_resp_valid`` for B.
-   * - 6
-     - B's first line at the queue output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
-
-   * - Case (request A accepted in cycle 0)
-     - Response
-     - Micro-ops at the output
-   * - A, one line
-     - cycle 2
-     - cycle 3
-   * - Lines 2 and 3 of A
-     - none
-     - cycles 4 and 5
-   * - Lines 2 and 3 of A, an invalidation or fill slot in cycle 1
-     - none
-     - cycles 5 and 6
-   * - B accepted in cycle 1, behind a three-line A
-     - cycle 5
-     - cycle 6
-   * - B accepted in cycle 1, behind a two-line A
-     - cycle 4
-     - cycle 5
-
-B reaches the queue output in its sixth cycle counting its request cycle,
-which is the longest latency on the hit path with no invalidation or rename
-stall in the way. A chained line that waits for credits while rename stalls
-holds back the skid entry and new requests.
-
-Sequential request and miss mode
---------------------------------
-
-An explicit request uses ``pred_addr[4:0]`` as its entry byte. A sequential
-request (``pred_seq`` high, ``pred_restart`` low) uses the sequential offset.
-Only the compare of a lookup changes the sequential offset and miss mode, and
-chained lines leave them alone. After each lookup that is not flushed:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Result
-     - Miss mode
-     - Sequential offset valid
-     - Sequential offset
-   * - Hit, chain end E
-     - set if E is at or below ``pred_exit``, else clear
-     - if E is 32 or more
-     - E - 32
-   * - Miss
-     - set
-     - no
-     - none
-
-The sequential offset becomes valid after a hit that ends at 32 or more even
-when ``pred_exit`` is below 31. A request hits only when all of these hold:
-the block is not in miss mode or the request has ``pred_restart``, the entry
-byte is known (an explicit request, or a sequential one with a valid offset),
-CTRL ``lookup_enable`` is 1, and one way of the set holds a valid line with
-the request's tag and entry byte. Every other request is answered as a miss
-and writes nothing to the queue. A sequential request without a valid offset
-is therefore a miss that enters miss mode.
-
-``pred_resp_offset`` of a miss is the request's entry byte when it is known
-and 0 otherwise. In miss mode an explicit request is answered with its
-``pred_addr[4:0]`` and a sequential one with 0. A hit whose chain stops at or
-before the predicted exit delivers its micro-ops, and its
-``pred_resp_offset`` tells the predictor where decoding resumes.
-
-``pred_flush`` clears miss mode and the sequential offset. A request accepted
-in the flush cycle is compared against the cleared state, so a sequential
-request in the flush cycle misses with offset 0.
-
-Fill window
------------
-
-The decoders send a window as beats, one a cycle at most, with ``fill_last``
-on the last. ``fill_ready`` is a register. It is high while a window is
-collected, falls after the window's last beat is taken, and rises again after
-the window is committed or dropped, so the fill unit holds one window at a
-time. It is low in reset and in the first cycle after reset.
-
-The fill unit packs the micro-ops into lines by the line rules of the
-*uop_cache specification*, section *Line rules*, chooses its victims as that
-document's section *Fill unit* gives, writes the macros in slots of the
-pipeline and makes every line of the window valid at once at commit, after
-all of its macro writes. ``pred_ready`` is low while the fill wants a write
-slot. A request whose compare comes before the commit misses, and every
-request accepted after ``fill_ready`` rises again sees the new lines.
-
-A micro-op is stored with an immediate field when ``fill_imm64`` is set or
-``fill_imm`` is not zero. A micro-op whose ``fill_imm`` is zero shows
-``ren_imm`` zero either way. The slot after a ``fill_imm64`` slot belongs to
-the same instruction whatever its ``fill_first`` says, and it reaches rename
-with ``ren_imm_high`` set and ``{8'b0, fill_imm}`` on ``ren_uop``.
-
-The window in collection is discarded, with beats discarded up to and
-including the next ``fill_last``, and nothing is evicted, when:
-
-* an instruction other than a microcoded one continues from one beat into
-  the next (slot 0 of a beat without ``fill_first``),
-* an instruction needs more than three immediate fields,
-* a microcoded instruction has more than six micro-ops,
-* a beat's ``fill_addr`` or ``fill_entry`` differs from the window's before
-  its ``fill_last``,
-* a beat is taken while CTRL ``fill_enable`` is 0.
-
-After the last beat the fill unit compares the window with the set's tag
-words. The first rule that applies decides.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 50 42
-
-   * - Order
-     - Condition
-     - Outcome
-   * - 1
-     - The window needs a fourth line.
-     - Every valid line of the window is cleared and counted as evicted.
-       Nothing is written.
-   * - 2
-     - A valid line of the window has ``fill_entry`` as its entry offset.
-     - The fill is dropped. Nothing is cleared.
-   * - 3
-     - A valid line of the window has the entry offset of the new chain's
-       second or third line.
-     - Every line of the window is cleared and counted as evicted, and the
-       new chain is written.
-   * - 4
-     - The window's valid lines in the set and the new lines exceed three.
-     - Every valid line of the window is cleared and counted as evicted.
-       Nothing is written.
-   * - 5
-     - None of the above.
-     - The new lines are written and committed.
-
-Invalidation
-------------
-
 An invalidation is accepted in every cycle in which ``inv_valid`` is high and
 the core is not in reset. An invalidation in cycle X takes the slot of cycle
 X+1 and is compared in cycle X+2 against every way of its set, whatever the
