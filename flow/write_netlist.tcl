@@ -1,0 +1,3 @@
+# netlist of a saved layout, without supply pins
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(LAYOUT_NETLIST)
