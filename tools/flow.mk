@@ -9,6 +9,7 @@ FUNC_SDC      ?= $(abspath constraints/func.sdc)
 SHIFT_SDC     ?= $(abspath constraints/shift.sdc)
 PLACED_DB     := $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF    := $(FLOW_WORK)/placed.def
+PLACED_NETLIST := $(FLOW_WORK)/placed.v
 
 -include $(BUILD)/tech/tech.vars.mk
 
@@ -19,7 +20,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DONT_USE_CELLS="$(TECH_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-def place-timing place-picture
+.PHONY: floorplan place place-def place-netlist equiv-placed place-timing place-picture
 
 # every stage runs again, since the stages' own rules see no change of scripts or settings, and the
 # netlist and constraints go in under the names of the flow's own synthesis, which is skipped
@@ -38,9 +39,21 @@ place: floorplan
 	for stage in 3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing; do \
 	  LAYOUT_DB=$(FLOW_RESULTS)/$$stage.odb LAYOUT_DEF=$(FLOW_RESULTS)/$$stage.def $(LAYOUT_RUN) flow/write_def.tcl || exit 1; \
 	done
-
-place-def:
 	LAYOUT_DB=$(PLACED_DB) LAYOUT_DEF=$(PLACED_DEF) $(LAYOUT_RUN) flow/write_def.tcl
+	LAYOUT_DB=$(PLACED_DB) LAYOUT_NETLIST=$(PLACED_NETLIST) $(LAYOUT_RUN) flow/write_netlist.tcl
+
+place-def: $(PLACED_DEF)
+place-netlist: $(PLACED_NETLIST)
+
+$(PLACED_DEF): $(PLACED_DB)
+	LAYOUT_DB=$(PLACED_DB) LAYOUT_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl
+
+# scan flip-flops and chains as placed, for the equivalence proof
+$(PLACED_NETLIST): $(PLACED_DB)
+	LAYOUT_DB=$(PLACED_DB) LAYOUT_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl
+
+equiv-placed: $(PLACED_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(realpath $(BUILD))/equiv_placed
 
 place-timing:
 	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(PLACED_DB) LAYER_RC=$(TECH_RC_TCL) TIMING_MODE=func \
