@@ -8,3 +8,11 @@ check-targets:
 	SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SYNTH_AREA=$(CHECK_DIR)/synth_area.txt $(LAYOUT_RUN) scripts/synth_area.tcl
 	LAYOUT_DB=$(PLACED_DB) SYNTH_AREA=$(CHECK_DIR)/synth_area.txt FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(LAYOUT_RUN) scripts/check_targets.tcl
+
+EARLY_OUT ?= $(BUILD)/signoff/early
+
+.PHONY: early
+
+# constraints and taps of the placed design, in every mode and corner
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/uop_cache.toml -j $(THREADS) --early $(BUILD)/flow/placed.def --out $(EARLY_OUT)
