@@ -1,0 +1,754 @@
+-- Each unit takes one message at a time and messages wait in channels, so
+-- every order in which the units can see them is explored. A lookup unit
+-- rule is the work of one slot on the set.
+
+const
+  WAY_COUNT: 3;
+  ENTRY_COUNT: 4;
+  LINE_LIMIT: 3;
+  FILL_IDS: 5;
+  READ_CHANNEL: 3;
+  SHAPE_COUNT: 6;
+
+  -- 0 is the design, and 1 to 6 each plant one bug
+  PLANTED: 0;
+
+type
+  Way: 0..WAY_COUNT-1;
+  WayMask: 0..7;
+  ShapeCode: 0..SHAPE_COUNT-1;
+  Window: enum { WIN_A, WIN_B };
+  Entry: 0..ENTRY_COUNT-1;
+  RequestEntry: 0..1;
+  LineIndex: 0..LINE_LIMIT-1;
+  LineCount: 0..ENTRY_COUNT;
+  Shape: array [Entry] of boolean;
+  FillId: scalarset(FILL_IDS);
+
+  Tag: record
+    window: Window;
+    entry: Entry;
+    link_valid: boolean;
+    link_way: Way;
+  end;
+
+  DataKind: enum { DATA_STALE, DATA_LINE };
+  Data: record
+    kind: DataKind;
+    fill: FillId;
+    index: LineIndex;
+  end;
+
+  -- reference state of one window taken by the fill unit
+  GhostState: enum { GHOST_FREE, GHOST_TAKEN, GHOST_LIVE, GHOST_DEAD };
+  Ghost: record
+    state: GhostState;
+    window: Window;
+    shape: Shape;
+    stale: boolean;
+  end;
+
+  FillKind: enum { TO_ALLOC, TO_WRITE, TO_COMMIT };
+  FillMessage: record
+    kind: FillKind;
+    shape: Shape;
+    index: LineIndex;
+  end;
+
+  LookupKind: enum { ALLOC_GO, ALLOC_DROP, ALLOC_EVICT, WRITE_ACK, COMMIT_ACK, DROPPED };
+
+  ReadLine: record
+    way: Way;
+    fill: FillId;
+    index: LineIndex;
+  end;
+
+  FillState: enum { FU_IDLE, FU_COLLECT, FU_ALLOC_WAIT, FU_WRITE_WAIT, FU_COMMIT_WAIT };
+  RecordState: enum { RECORD_NONE, RECORD_OPEN, RECORD_ALLOCATED };
+
+var
+  -- lookup unit
+  valid: array [Way] of boolean;
+  tag: array [Way] of Tag;
+  data: array [Way] of Data;
+
+  -- fill window register, seen by the fill unit and by the invalidation
+  record_state: RecordState;
+  record_dropped: boolean;
+  record_window: Window;
+  record_fill: FillId;
+  record_shape: Shape;
+  record_way: array [LineIndex] of Way;
+  record_lines: LineCount;
+
+  -- fill unit
+  fill_state: FillState;
+  fill_next: LineIndex;
+
+  -- channels
+  to_lookup_full: boolean;
+  to_lookup: FillMessage;
+  to_fill_full: boolean;
+  to_fill: LookupKind;
+  reads: array [0..READ_CHANNEL-1] of ReadLine;
+  read_count: 0..READ_CHANNEL;
+
+  ghost: array [FillId] of Ghost;
+
+function Bit(mask: WayMask; w: Way): boolean;
+begin
+  return ((mask >> w) & 1) = 1;
+end;
+
+function MaskCount(mask: WayMask): LineCount;
+var n: 0..WAY_COUNT;
+begin
+  n := 0;
+  for w: Way do
+    if Bit(mask, w) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- line entries of a decoded window: {0}, {1}, {0,1}, {0,1,2}, {1,2,3}, and
+-- {0,1,2,3}, which needs a fourth line
+function ShapeOf(code: ShapeCode): Shape;
+var s: Shape; bits: 0..15;
+begin
+  switch code
+  case 0: bits := 1;
+  case 1: bits := 2;
+  case 2: bits := 3;
+  case 3: bits := 7;
+  case 4: bits := 14;
+  case 5: bits := 15;
+  end;
+  for e: Entry do
+    s[e] := ((bits >> e) & 1) = 1;
+  end;
+  return s;
+end;
+
+function LineTotal(s: Shape): LineCount;
+var n: LineCount;
+begin
+  n := 0;
+  for e: Entry do
+    if s[e] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function LineEntry(s: Shape; i: LineIndex): Entry;
+var n: 0..ENTRY_COUNT;
+begin
+  n := 0;
+  for e: Entry do
+    if s[e] then
+      if n = i then return e; end;
+      n := n + 1;
+    end;
+  end;
+  error "line index past the shape";
+end;
+
+function IndexOf(s: Shape; e: Entry): LineIndex;
+var n: 0..ENTRY_COUNT;
+begin
+  n := 0;
+  for k: Entry do
+    if k < e & s[k] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function WindowLines(win: Window): LineCount;
+var n: 0..WAY_COUNT;
+begin
+  n := 0;
+  for w: Way do
+    if valid[w] then
+      if tag[w].window = win then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function Cached(win: Window; e: Entry): boolean;
+begin
+  return exists w: Way do valid[w] & tag[w].window = win & tag[w].entry = e end;
+end;
+
+function InvalidCount(): LineCount;
+var n: 0..WAY_COUNT;
+begin
+  n := 0;
+  for w: Way do
+    if !valid[w] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- invalid ways first, lowest first, then any valid ways (a superset of what
+-- pseudo-LRU can choose)
+function VictimsAllowed(mask: WayMask; n: LineCount): boolean;
+var taken: 0..WAY_COUNT;
+begin
+  if MaskCount(mask) != n then return false; end;
+  if InvalidCount() >= n then
+    taken := 0;
+    for w: Way do
+      if !valid[w] & taken < n then
+        if !Bit(mask, w) then return false; end;
+        taken := taken + 1;
+      end;
+    end;
+    return true;
+  end;
+  return forall w: Way do valid[w] | Bit(mask, w) end;
+end;
+
+function AllocationDecision(s: Shape): LookupKind;
+var n: LineCount; first: boolean; later: boolean;
+begin
+  n := LineTotal(s);
+  first := false;
+  later := false;
+  for i: LineIndex do
+    if i < n then
+      if Cached(record_window, LineEntry(s, i)) then
+        if i = 0 then first := true; else later := true; end;
+      end;
+    end;
+  end;
+  -- planted 3: only the entry of the first line is compared
+  if PLANTED = 3 then later := false; end;
+  if first then return ALLOC_DROP; end;
+  if later | n > LINE_LIMIT | WindowLines(record_window) + n > LINE_LIMIT then
+    return ALLOC_EVICT;
+  end;
+  return ALLOC_GO;
+end;
+
+function FillReferenced(f: FillId): boolean;
+begin
+  if record_state != RECORD_NONE then
+    if record_fill = f then return true; end;
+  end;
+  for i: 0..READ_CHANNEL-1 do
+    if i < read_count then
+      if reads[i].fill = f then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- A dead fill that nothing waits for gives its id back, and its data in the
+-- ways is marked stale, so that ids are reused without aliasing.
+procedure Collect();
+begin
+  for f: FillId do
+    if ghost[f].state = GHOST_DEAD then
+      if !FillReferenced(f) then
+        for w: Way do
+          if data[w].kind = DATA_LINE then
+            if data[w].fill = f then
+              data[w].kind := DATA_STALE;
+              undefine data[w].fill;
+              undefine data[w].index;
+            end;
+          end;
+        end;
+        undefine ghost[f];
+        ghost[f].state := GHOST_FREE;
+      end;
+    end;
+  end;
+end;
+
+procedure PushRead(w: Way; f: FillId; i: LineIndex);
+begin
+  assert read_count < READ_CHANNEL "read channel overflow";
+  reads[read_count].way := w;
+  reads[read_count].fill := f;
+  reads[read_count].index := i;
+  read_count := read_count + 1;
+end;
+
+procedure PopRead();
+begin
+  for i: 0..READ_CHANNEL-2 do
+    reads[i] := reads[i + 1];
+  end;
+  undefine reads[READ_CHANNEL-1];
+  read_count := read_count - 1;
+end;
+
+procedure SendToLookup(k: FillKind; i: LineIndex);
+begin
+  assert !to_lookup_full "fill channel overflow";
+  to_lookup_full := true;
+  undefine to_lookup;
+  to_lookup.kind := k;
+  if k = TO_WRITE then to_lookup.index := i; end;
+end;
+
+procedure SendToFill(k: LookupKind);
+begin
+  assert !to_fill_full "lookup channel overflow";
+  to_fill_full := true;
+  to_fill := k;
+end;
+
+procedure RecordClear();
+begin
+  record_state := RECORD_NONE;
+  record_dropped := false;
+  undefine record_window;
+  undefine record_fill;
+  undefine record_shape;
+  undefine record_way;
+  undefine record_lines;
+end;
+
+-- the fill gives up its window, and its reference fill is dead
+procedure RecordDrop();
+begin
+  ghost[record_fill].state := GHOST_DEAD;
+  RecordClear();
+end;
+
+-- every line of a window leaves the set, in the design and in the reference
+procedure ClearWindow(win: Window);
+begin
+  for w: Way do
+    if valid[w] then
+      if tag[w].window = win then valid[w] := false; end;
+    end;
+  end;
+  for f: FillId do
+    if ghost[f].state = GHOST_LIVE then
+      if ghost[f].window = win then ghost[f].state := GHOST_DEAD; end;
+    end;
+  end;
+end;
+
+-- an invalidation in its slot; a fill whose first beat was taken before it
+-- must never become valid
+procedure Invalidate(win: Window; every: boolean);
+begin
+  for w: Way do
+    if valid[w] then
+      if every | tag[w].window = win then valid[w] := false; end;
+    end;
+  end;
+  for f: FillId do
+    if ghost[f].state = GHOST_LIVE | ghost[f].state = GHOST_TAKEN then
+      if every | ghost[f].window = win then
+        if ghost[f].state = GHOST_LIVE then
+          ghost[f].state := GHOST_DEAD;
+        else
+          ghost[f].stale := true;
+        end;
+      end;
+    end;
+  end;
+  if record_state != RECORD_NONE then
+    if every | record_window = win then
+      -- planted 2: an allocated fill is not dropped
+      if PLANTED != 2 | record_state = RECORD_OPEN then
+        record_dropped := true;
+      end;
+    end;
+  end;
+end;
+
+startstate "empty set"
+begin
+  for w: Way do
+    valid[w] := false;
+    undefine tag[w];
+    data[w].kind := DATA_STALE;
+    undefine data[w].fill;
+    undefine data[w].index;
+  end;
+  RecordClear();
+  fill_state := FU_IDLE;
+  undefine fill_next;
+  to_lookup_full := false;
+  undefine to_lookup;
+  to_fill_full := false;
+  undefine to_fill;
+  undefine reads;
+  read_count := 0;
+  for f: FillId do
+    undefine ghost[f];
+    ghost[f].state := GHOST_FREE;
+  end;
+end;
+
+-- predictor and control
+
+rule "predictor flush"
+  read_count > 0
+==>
+begin
+  -- the flush empties every slot in flight in one cycle
+  undefine reads;
+  read_count := 0;
+  Collect();
+end;
+
+-- decoders and the fill unit
+
+procedure TakeBeat(win: Window; last: boolean; code: ShapeCode);
+var f: FillId; found: boolean;
+begin
+  if fill_state = FU_IDLE then
+    if record_state != RECORD_NONE then error "first beat while the fill window register is held"; end;
+    found := false;
+    for k: FillId do
+      if !found & ghost[k].state = GHOST_FREE then
+        f := k;
+        found := true;
+      end;
+    end;
+    if !found then error "fill id pool too small"; end;
+    ghost[f].state := GHOST_TAKEN;
+    ghost[f].window := win;
+    ghost[f].stale := false;
+    record_state := RECORD_OPEN;
+    record_dropped := false;
+    record_window := win;
+    record_fill := f;
+    fill_state := FU_COLLECT;
+  end;
+  if last then
+    ghost[record_fill].shape := ShapeOf(code);
+    SendToLookup(TO_ALLOC, 0);
+    to_lookup.shape := ShapeOf(code);
+    fill_state := FU_ALLOC_WAIT;
+  end;
+end;
+
+ruleset win: Window; code: ShapeCode do
+  rule "fill unit takes a window of one beat"
+    fill_state = FU_IDLE & !to_lookup_full
+  ==>
+  begin
+    TakeBeat(win, true, code);
+  end;
+end;
+
+ruleset win: Window do
+  rule "fill unit takes a first beat"
+    fill_state = FU_IDLE
+  ==>
+  begin
+    TakeBeat(win, false, 0);
+  end;
+end;
+
+ruleset code: ShapeCode do
+  rule "fill unit takes a last beat"
+    fill_state = FU_COLLECT & !to_lookup_full
+  ==>
+  begin
+    TakeBeat(record_window, true, code);
+  end;
+end;
+
+rule "fill unit takes a lookup message"
+  to_fill_full & !to_lookup_full
+==>
+var k: LookupKind;
+begin
+  k := to_fill;
+  to_fill_full := false;
+  undefine to_fill;
+  switch k
+  case ALLOC_GO:
+    if fill_state != FU_ALLOC_WAIT then error "allocation answer while not waiting for one"; end;
+    SendToLookup(TO_WRITE, 0);
+    fill_next := 0;
+    fill_state := FU_WRITE_WAIT;
+  case ALLOC_DROP, ALLOC_EVICT:
+    if fill_state != FU_ALLOC_WAIT then error "allocation answer while not waiting for one"; end;
+    fill_state := FU_IDLE;
+  case WRITE_ACK:
+    if fill_state != FU_WRITE_WAIT then error "write acknowledge while not writing"; end;
+    if fill_next + 1 < record_lines then
+      fill_next := fill_next + 1;
+      SendToLookup(TO_WRITE, fill_next);
+    else
+      undefine fill_next;
+      SendToLookup(TO_COMMIT, 0);
+      fill_state := FU_COMMIT_WAIT;
+    end;
+  case COMMIT_ACK:
+    if fill_state != FU_COMMIT_WAIT then error "commit acknowledge while not committing"; end;
+    fill_state := FU_IDLE;
+  case DROPPED:
+    if fill_state = FU_IDLE | fill_state = FU_COLLECT then
+      error "drop answer while no request is out";
+    end;
+    if PLANTED = 5 & fill_state = FU_WRITE_WAIT then
+      -- planted 5: the fill unit takes a drop answer for a write acknowledge
+      if fill_next + 1 < LINE_LIMIT then
+        fill_next := fill_next + 1;
+        SendToLookup(TO_WRITE, fill_next);
+      end;
+    else
+      undefine fill_next;
+      fill_state := FU_IDLE;
+    end;
+  end;
+end;
+
+-- lookup unit
+
+ruleset win: Window do
+  rule "lookup unit takes an invalidation"
+    true
+  ==>
+  begin
+    Invalidate(win, false);
+    Collect();
+  end;
+end;
+
+rule "lookup unit takes invalidate all"
+  true
+==>
+begin
+  Invalidate(WIN_A, true);
+  Collect();
+end;
+
+ruleset request_window: Window; request_entry: RequestEntry do
+rule "lookup unit takes a request"
+  read_count = 0
+==>
+var hits: 0..WAY_COUNT; hit_way: Way; way: Way; expect: boolean; expect_fill: FillId;
+    first: LineIndex; lines: LineCount;
+begin
+  hits := 0;
+  for w: Way do
+    if valid[w] then
+      if tag[w].window = request_window & tag[w].entry = request_entry then
+        hits := hits + 1;
+        hit_way := w;
+      end;
+    end;
+  end;
+  if hits > 1 then error "two ways hit one window and entry"; end;
+
+  expect := false;
+  for f: FillId do
+    if ghost[f].state = GHOST_LIVE then
+      if ghost[f].window = request_window & ghost[f].shape[request_entry] then
+        if expect then error "reference holds two lines of one window and entry"; end;
+        expect := true;
+        expect_fill := f;
+      end;
+    end;
+  end;
+
+  if hits = 1 & !expect then error "hit on a line that is not valid"; end;
+  if hits = 0 & expect then error "miss on a valid line"; end;
+
+  if hits = 1 then
+    first := IndexOf(ghost[expect_fill].shape, request_entry);
+    lines := LineTotal(ghost[expect_fill].shape);
+    way := hit_way;
+    for i: LineIndex do
+      if i >= first & i < lines then
+        PushRead(way, expect_fill, i);
+        if i + 1 < lines then
+          if !tag[way].link_valid then error "chain ends before the reference line"; end;
+          way := tag[way].link_way;
+        elsif tag[way].link_valid then
+          error "chain runs past the reference line";
+        end;
+      end;
+    end;
+  end;
+end;
+end;
+
+-- the read unit reads each line of the chain from the data macros in a
+-- later slot
+rule "read unit reads a line"
+  read_count > 0
+==>
+begin
+  alias r: reads[0] do
+    if data[r.way].kind != DATA_LINE then
+      error "line read from a way whose data is stale";
+    end;
+    if data[r.way].fill != r.fill | data[r.way].index != r.index then
+      error "line read from a way that a fill has reused";
+    end;
+  end;
+  PopRead();
+  Collect();
+end;
+
+ruleset mask: WayMask do
+  rule "lookup unit takes an allocation"
+    to_lookup_full & to_lookup.kind = TO_ALLOC & read_count = 0 & !to_fill_full
+    & (record_dropped
+       | (AllocationDecision(to_lookup.shape) = ALLOC_GO
+          -> VictimsAllowed(mask, LineTotal(to_lookup.shape))))
+    & ((record_dropped | AllocationDecision(to_lookup.shape) != ALLOC_GO) -> mask = 0)
+  ==>
+  var n: LineCount; way: Way; decision: LookupKind;
+  begin
+    if record_state != RECORD_OPEN then error "allocation without an open fill window"; end;
+    if record_dropped then
+      SendToFill(DROPPED);
+      RecordDrop();
+    else
+      decision := AllocationDecision(to_lookup.shape);
+      if decision = ALLOC_GO then
+        n := LineTotal(to_lookup.shape);
+        record_state := RECORD_ALLOCATED;
+        record_shape := to_lookup.shape;
+        record_lines := n;
+        way := 0;
+        for i: LineIndex do
+          if i < n then
+            while !Bit(mask, way) do way := way + 1; end;
+            record_way[i] := way;
+            if i + 1 < n then way := way + 1; end;
+          end;
+        end;
+      else
+        if decision = ALLOC_EVICT then ClearWindow(record_window); end;
+        RecordDrop();
+      end;
+      SendToFill(decision);
+    end;
+    to_lookup_full := false;
+    undefine to_lookup;
+    Collect();
+  end;
+end;
+
+rule "lookup unit takes a fill write"
+  to_lookup_full & to_lookup.kind = TO_WRITE & (read_count = 0 | PLANTED = 1) & !to_fill_full
+==>
+var i: LineIndex; way: Way; victim_window: array [Window] of boolean;
+begin
+  if record_state != RECORD_ALLOCATED then error "fill write without an allocation"; end;
+  i := to_lookup.index;
+  to_lookup_full := false;
+  undefine to_lookup;
+  if record_dropped then
+    -- planted 6: a write of a dropped fill gets no answer
+    if PLANTED != 6 then SendToFill(DROPPED); end;
+    RecordDrop();
+  else
+    if i = 0 then
+      -- the first slot clears every line of each victim window
+      for v: Window do victim_window[v] := false; end;
+      for l: LineIndex do
+        if l < record_lines then
+          way := record_way[l];
+          if valid[way] then
+            if PLANTED = 4 then
+              -- planted 4: only the victim way itself is cleared
+              valid[way] := false;
+              for f: FillId do
+                if ghost[f].state = GHOST_LIVE then
+                  if ghost[f].window = tag[way].window then ghost[f].state := GHOST_DEAD; end;
+                end;
+              end;
+            else
+              victim_window[tag[way].window] := true;
+            end;
+          end;
+        end;
+      end;
+      for v: Window do
+        if victim_window[v] then ClearWindow(v); end;
+      end;
+    end;
+    way := record_way[i];
+    if valid[way] then error "fill writes a valid way"; end;
+    data[way].kind := DATA_LINE;
+    data[way].fill := record_fill;
+    data[way].index := i;
+    tag[way].window := record_window;
+    tag[way].entry := LineEntry(record_shape, i);
+    if i + 1 < record_lines then
+      tag[way].link_valid := true;
+      tag[way].link_way := record_way[i + 1];
+    else
+      tag[way].link_valid := false;
+      undefine tag[way].link_way;
+    end;
+    SendToFill(WRITE_ACK);
+  end;
+  Collect();
+end;
+
+rule "lookup unit takes a commit"
+  to_lookup_full & to_lookup.kind = TO_COMMIT & !to_fill_full
+==>
+begin
+  if record_state != RECORD_ALLOCATED then error "commit without an allocation"; end;
+  to_lookup_full := false;
+  undefine to_lookup;
+  if record_dropped then
+    SendToFill(DROPPED);
+    RecordDrop();
+  else
+    if ghost[record_fill].stale then
+      error "a fill whose window was invalidated after its first beat becomes valid";
+    end;
+    for i: LineIndex do
+      if i < record_lines then valid[record_way[i]] := true; end;
+    end;
+    ghost[record_fill].state := GHOST_LIVE;
+    SendToFill(COMMIT_ACK);
+    RecordClear();
+  end;
+  Collect();
+end;
+
+-- properties
+
+invariant "a hit is one-hot"
+  forall v: Way do forall w: Way do
+    (v < w & valid[v] & valid[w]) ->
+      (tag[v].window != tag[w].window | tag[v].entry != tag[w].entry)
+  end end;
+
+invariant "no link leads into a reused way"
+  forall w: Way do
+    (valid[w] & tag[w].link_valid) ->
+      (valid[tag[w].link_way]
+       & data[tag[w].link_way].kind = DATA_LINE
+       & tag[tag[w].link_way].window = tag[w].window)
+  end;
+
+invariant "every valid way holds a committed line"
+  forall w: Way do
+    valid[w] -> (data[w].kind = DATA_LINE & ghost[data[w].fill].state = GHOST_LIVE)
+  end;
+
+invariant "a chain stays within one fill"
+  forall w: Way do
+    (valid[w] & tag[w].link_valid & data[w].kind = DATA_LINE
+     & data[tag[w].link_way].kind = DATA_LINE) ->
+      (data[tag[w].link_way].fill = data[w].fill
+       & data[tag[w].link_way].index = data[w].index + 1)
+  end;
+
+invariant "a window holds at most three lines"
+  forall v: Window do WindowLines(v) <= LINE_LIMIT end;
+
+liveness "the set can go quiet"
+  !to_lookup_full & !to_fill_full & read_count = 0
+  & fill_state = FU_IDLE & record_state = RECORD_NONE;
