@@ -1039,14 +1039,133 @@ LVT is the main flavour.
 Protocol models
 ===============
 
-The interplay of invalidation, fill and lookup on one set is model-checked
-in Murphi before the fill unit's RTL is written. One model covers the
-messages between predictor, decoders, invalidation port and the cache. The
-other covers the slot pipeline cycle by cycle, with the valid bits, links,
-tag words and the fill's read-then-write. They check that no lookup delivers
-a line from a dropped or invalidated fill, that no link points at a reused
-way, and that nothing deadlocks. What the models leave out, what they found,
-and the decisions they needed follow their first runs.
+The interplay of fill, invalidation and lookup on one set is checked with
+Murphi models, which ``make model`` runs outside CI, with a limit of five
+minutes a model. ``make model-planted`` runs each model again with one
+planted bug at a time and expects the property named for it to fail. Two
+models are planned: one of the messages between the units, and one of the
+slot pipeline cycle by cycle. The message model is described below. The
+pipeline model has not been run yet, and its scope and results follow its
+first run.
+
+Message model
+-------------
+
+The model holds one set of three ways and two windows (A and B) of that set,
+with line entry offsets 0 to 3 and lookups at entries 0 and 1. The decoders
+deliver windows whose lines start at entries {0}, {1}, {0, 1}, {0, 1, 2},
+{1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line, in one beat or
+two. The fill unit sends allocation, write and commit messages, and the
+lookup unit answers with go, drop, evict, write acknowledge, commit
+acknowledge or dropped, and sends line reads to the read unit. Each unit
+takes one message at a time and messages wait in channels, so every order in
+which the units can see them is explored. Invalidations, ``invalidate_all``,
+lookups and flushes are single steps of the lookup unit. A message that the
+receiver's state does not expect is an error.
+
+The model checks that:
+
+* a hit is one-hot,
+* no link leads into a reused way,
+* every valid way holds a committed line, and a chain stays within one fill,
+* a window has at most three lines,
+* every line read equals the line that the lookup found at its compare,
+* a lookup hits only a line that is valid in a reference copy, and misses
+  none that is,
+* a fill invalidated after its first beat never commits,
+* the set can always become quiet, and nothing deadlocks.
+
+.. list-table:: ``make model`` with rumur v2025.02.02 on four threads
+   :header-rows: 1
+
+   * - Model
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - ``uop_messages``
+     - pass
+     - 207,240
+     - 1,505,639
+     - 24 s
+
+.. list-table:: ``make model-planted``, one thread, so each trace is a shortest one
+   :header-rows: 1
+   :widths: 6 44 34 16
+
+   * - No.
+     - Planted bug
+     - Property that fails
+     - Trace
+   * - 1
+     - A fill write is granted while a lookup of its set has lines to read.
+     - A line is read from a way that a fill has reused.
+     - 13 rules
+   * - 2
+     - An invalidation drops only a fill that is not yet allocated.
+     - A fill invalidated after its first beat becomes valid.
+     - 7 rules
+   * - 3
+     - The duplicate check compares the first line's entry only.
+     - A hit is one-hot.
+     - 15 rules
+   * - 4
+     - Victim clearing clears the victim way, not its window.
+     - No link leads into a reused way.
+     - 13 rules
+   * - 5
+     - The fill unit takes "dropped" as a write acknowledge.
+     - A fill write arrives without an allocation.
+     - 7 rules
+   * - 6
+     - A write of a dropped fill gets no answer.
+     - Deadlock.
+     - 5 rules
+
+The message model leaves out timing (cycles, the slot order, the skid
+register and the credits), the read-modify-write of the tag word, more than
+one lookup in flight, a second set and the pseudo-LRU order. After the
+invalid ways it lets any valid way be chosen as victim, which covers the
+pseudo-LRU choice.
+
+Findings and decisions
+----------------------
+
+The model found that a duplicate check on the fill's own entry offset alone
+is not enough. Window A, entered at byte E1, is filled with one line at E1.
+Later A is entered at byte E0 and decoded into lines at E0 and E1, because a
+line boundary falls on E1. E0 is not cached and three lines are not
+exceeded, so both lines are written, and (A, E1) is valid in two ways. The
+check therefore compares the entry of every new line (rules 2 and 3 of
+section *Allocation*).
+
+The model also fixed these rules, which the design follows:
+
+* The fill unit loads a window register with a drop flag when it takes a
+  window's first beat. Every matching invalidation and every
+  ``invalidate_all`` sets the flag, and a fill with the flag set writes and
+  commits nothing more. Setting the flag only before allocation lets an
+  invalidated fill become valid (planted bug 2).
+* After a drop, the beats of the window are taken and discarded up to and
+  including ``fill_last``, because the port has no start-of-window marker.
+* Every line of each victim window is cleared in the fill's first write
+  slot.
+* The fill unit holds one window from its first beat to its commit or drop.
+* Every request of the fill unit gets exactly one answer, a request of a
+  dropped fill included.
+
+Two decisions of the model differ from the design, and the design's choices
+are not covered by the model:
+
+* When a later line's entry offset is already cached, the model clears every
+  line of the window and writes none of the new lines, so that the first
+  entry can be cached on its next miss. The design clears the window and
+  writes the new chain (rule 3 of section *Allocation*).
+* The model applies the rule that no lookup or chained line of the set may
+  be in flight or waiting to every fill slot, the allocation read included.
+  The design applies it to fill writes only (section *Writes and commit*).
+
+Each counterexample of a planted bug is to become a run of the testbench.
 
 Measured figures
 ================
