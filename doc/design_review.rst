@@ -27,7 +27,8 @@ given.
      - The fill chooses every victim at allocation and clears every line of
        each victim window in its first slot. A fill slot is granted only
        when no lookup or chained line of its set is in flight or waiting.
-     - pending
+     - ``make model`` and planted bug 1 of ``make model-planted``. Bench
+       run pending.
    * - 2
      - Window X misses, and X+32 follows with ``pred_seq``. It compares
        against the entry offset kept from an older hit and can hit a line
@@ -47,8 +48,12 @@ given.
        address encoded from the two-hot vector points at a third way.
      - high
      - A fill whose window and entry offset are already in the set is
-       dropped at allocation, so every hit is one-hot.
-     - pending
+       dropped at allocation, so every hit is one-hot. The protocol model
+       later found a two-hot hit through the entry of a later line, so the
+       check covers every new line (*uop_cache specification*, section
+       *Protocol models*).
+     - ``make model`` (a hit is one-hot) and planted bug 3 of ``make
+       model-planted``. Bench run pending.
    * - 4
      - Windows A (three lines), B (two lines), C and D are requested in
        successive cycles. B waits in the skid register behind A's chain and
