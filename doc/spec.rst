@@ -98,9 +98,10 @@ of a window therefore lies in one set.
        5-bit byte offsets.
 
 The valid bits (512) and the pseudo-LRU trees (64 sets of 7 bits) are
-flip-flops, so that an invalidation or a flush clears them without a macro
-write. The macros have no write mask, so a tag write rewrites the whole word
-of four ways from the copy that the fill read at allocation.
+flip-flops, so that an invalidation or ``invalidate_all`` clears them without
+a macro write. The macros have no write mask, so a tag write rewrites the
+whole word of four ways from the copy that the fill took in its allocation
+read.
 
 Tag word
 --------
@@ -483,7 +484,7 @@ Example: a window that needs four lines
 
 A window holds an ALU operation, a microcoded instruction of five
 micro-ops, two conditional branches of one micro-op each and then three more
-ALU operations. The ALU operation fills line 0, which closes before the
+ALU operations. The ALU operation takes line 0, which closes before the
 microcoded instruction. The microcoded instruction takes line 1 alone. Line 2
 takes the two conditional branches and closes after the second. The
 remaining ALU operations would need line 3, so the window is not cached. The
