@@ -890,6 +890,10 @@ Area and outline
      -
      - 24,370 um2
 
+The macro sizes are the LEF footprints. The Liberty areas are smaller
+(1,517 um2 and 1,376 um2, 17,926 um2 for the twelve), so area reports from
+synthesis show less macro area than the floorplan holds.
+
 At the specification's 50% starting utilization, counting macros and cells
 over the core, the core is about 48,740 um2. With the width 1.5 times the
 height, the height is the square root of 48,740 / 1.5, about 180 um, and the
