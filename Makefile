@@ -2,13 +2,22 @@ BUILD        := build
 QUEUE_DEPTH  ?= 32
 THREADS      ?= 8
 SIGNOFF      ?= signoff
+CI_CHECKS    ?= lock,design,bench
 
 RTL          := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := model/fakeram7_64x256.sv model/fakeram_256x128.sv
 CELL_MODELS  := $(sort $(wildcard model/cells/*.sv))
 
-.PHONY: all ci lock check-design
+.PHONY: all ci ci-function ci-layout lock check-design
 all: ci
+
+# continuous integration: sign-off's function checks, then the flow through placement and its checks
+ci: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run signoff/uop_cache.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
+
+ci-layout: place equiv-placed check-targets early
 
 # sign-off configuration against the locked limits
 lock:
