@@ -970,10 +970,10 @@ Flush
   in any cycle, and ``ren_valid`` is zero in cycle X+1.
 * The skid entry, every waiting chained line, the lookup accepted in cycle
   X-1, a skid or chained-line slot of cycle X and any chained line in its
-  compare are cancelled. A response shown in
-  cycle X stands, but a response that would appear in cycle X+1 or later for
-  a request accepted before cycle X is not given. The request answered in
-  cycle X delivers no micro-ops.
+  compare are cancelled. A response shown in cycle X stands, but a response
+  that would appear in cycle X+1 or later for a request accepted before
+  cycle X is not given. The request answered in cycle X delivers no
+  micro-ops.
 * A request accepted in cycle X is the first of the new path. It keeps its
   slot, and its response and micro-ops follow as for any request.
 * The credits become ``QUEUE_DEPTH``, less six when the slot of cycle X is a
@@ -1014,7 +1014,7 @@ output is a register. Cycles here are ``ctl_clk`` cycles.
 
 With every valid and ready held high, the slave takes one write every two
 control cycles and one read every two control cycles. A read and a write that
-take effect at the same edge do not see each other: the read returns the
+take effect at the same edge do not see each other, and the read returns the
 value from before the write.
 
 Core reset alone
@@ -1137,7 +1137,10 @@ resource in one cycle or in overlapping cycles.
 Measured figures
 ================
 
-The testbench prints two figures from its workload run.
+The testbench prints two figures from its workload run, as lines
+``FIGURE hit_uops_per_cycle`` and ``FIGURE fetch_to_uop_cycles``, which
+sign-off reads as ``bench_hit_uops_per_cycle`` and
+``bench_fetch_to_uop_cycles``.
 
 .. list-table::
    :header-rows: 1
