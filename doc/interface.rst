@@ -789,6 +789,13 @@ for it. When the slot of cycle 1 holds an invalidation, a fill allocation
 read or a fill write, line 2 takes the slot of cycle 2 and line 3 that of
 cycle 3.
 
+Seen at the ports, line 2 of a request accepted in cycle 0 reaches the queue
+output in the cycle after line 1 when ``pred_ready`` was high in cycle 1,
+whether or not a request was accepted then, and two cycles after line 1 when
+``pred_ready`` was low in cycle 1. Line 3 follows line 2 in the next cycle.
+Both hold when no invalidation, rename stall or lack of credits stands in
+the way.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 92
@@ -822,10 +829,10 @@ cycle 3.
    * - A, one line
      - cycle 2
      - cycle 3
-   * - Lines 2 and 3 of A
+   * - Lines 2 and 3 of A, ``pred_ready`` high in cycle 1
      - none
      - cycles 4 and 5
-   * - Lines 2 and 3 of A, an invalidation or fill slot in cycle 1
+   * - Lines 2 and 3 of A, ``pred_ready`` low in cycle 1
      - none
      - cycles 5 and 6
    * - B accepted in cycle 1, behind a three-line A
