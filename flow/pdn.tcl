@@ -13,11 +13,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078 -max_columns 2
 
 # M8 straps across the M9 straps
-# each M8 strap lies over a rail of its own net and is narrower than the rail pitch, so that the
-# stacks of the other net pass beside it, and its pitch and the 11.07 um between VSS and VDD are odd
-# and even multiples of the 0.27 um row height for that reason.
+# each M8 strap lies midway between a VDD and a VSS rail and is 0.136 um wide, so that the M8 pads of
+# both rails' stacks pass beside it at the 0.04 um spacing, and its pitch and the 11.07 um between VSS
+# and VDD are even and odd multiples of the 0.27 um row height for that reason.
+# Over a rail of its own net, the strap's V8 cuts fell within 0.057 um of the rail stack's at every crossing.
 define_pdn_grid -name mesh -voltage_domains CORE -pins {M8}
-add_pdn_stripe -grid mesh -layer M8 -width 0.288 -pitch 22.14 -spacing 10.782 -offset 4.32
+add_pdn_stripe -grid mesh -layer M8 -width 0.136 -pitch 22.14 -spacing 10.934 -offset 4.455
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # macros, from their M4 pins straight to the M9 straps
