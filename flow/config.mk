@@ -18,12 +18,14 @@ endif
 include $(TECH_VARS)
 
 export CORNER = WC
-export CORNERS = slow
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(TECH_LIB_SS)
+export FAST_LIB_FILES = $(TECH_LIB_FF)
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(filter %fakeram7_64x256.lib %fakeram_256x128.lib,$(TECH_LIB_SS))
-export LAYER_PARASITICS_FILE = $(TECH_RC_TCL)
+export TECH_RC_TCL
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export TIEHI_CELL_AND_PORT = $(TECH_TIEHI)
 export TIELO_CELL_AND_PORT = $(TECH_TIELO)
 export TAP_CELL_NAME = $(TECH_TAP)
@@ -50,3 +52,22 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
+
+# clock tree
+# The stock repair after the tree is skipped, because the port budgets must be read again once the tree
+# is built, and cts_finish.tcl does that before its own repair.
+export CTS_BUF_LIST = $(TECH_CLOCK_BUFFERS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_FUNC_SDC := $(SDC_FILE)
+export FLOW_MACRO_HALO := $(MACRO_ROWS_HALO_X)
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export FILL_CELLS = $(TECH_FILL)
+export USE_FILL = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -1,0 +1,152 @@
+# macros onto the register tree
+# Each macro gets a clock buffer of its own beside its clock pin, of the size of the leaf buffers, because a
+# macro clock pin loads as much as 60 flip-flops. The buffer is fed from a net of the ungated tree, and of the
+# nearest nets the one that brings the macro closest to the mean arrival of the flip-flops is kept, so that the
+# macros on the predictor paths are clocked with the registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# a net of the tree that reaches the clock port through buffers alone
+proc ungated {net clock_net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# rising clk at a pin in the slow corner, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set sum 0.0
+set flops 0
+set leaf_masters {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set clock [$inst findITerm CLK]
+    if {[llength [get_property [get_pins "[$inst getName]/CLK"] clocks]] == 1 \
+        && [get_name [get_property [get_pins "[$inst getName]/CLK"] clocks]] eq "clk"} {
+      set sum [expr {$sum + [clock_arrival [get_pins "[$inst getName]/CLK"]]}]
+      incr flops
+      set driver [net_driver [$clock getNet]]
+      if {$driver ne "NULL"} {
+        dict incr leaf_masters [[[$driver getInst] getMaster] getName]
+      }
+    }
+  }
+}
+set mean [expr {$sum / $flops}]
+set leaf_master [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaf_masters] 0]
+
+# nets of the ungated tree early enough for a buffer and a wire to follow
+set tree {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net $clock_net]} {
+    continue
+  }
+  set time [clock_arrival [get_pins "[[$driver getInst] getName]/Y"]]
+  if {$time > $mean - 100.0 && $time < $mean - 5.0} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend tree [list $net $x $y]
+  }
+}
+if {[llength $tree] == 0} {
+  error "clock tree: no ungated net arrives between 5 and 100 ps ahead of the flip-flops"
+}
+puts [format "clock tree: flip-flops at %.1f ps (mean, slow), %d ungated nets to feed the macros, buffers %s" \
+  $mean [llength $tree] $leaf_master]
+
+set halo [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
+set master [[ord::get_db] findMaster $leaf_master]
+set stream [open $::env(RESULTS_DIR)/4_macro_clocks.txt]
+set macros [split [string trim [read $stream]] "\n"]
+close $stream
+set index 0
+foreach name $macros {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+  set output [odb::dbNet_create $block "clknet_macro_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+
+  # outside the halo, on the side of the pin
+  set box [$inst getBBox]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+
+  set nearest {}
+  foreach entry $tree {
+    lassign $entry net net_x net_y
+    lappend nearest [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+  }
+  set best {}
+  set best_offset 1e9
+  foreach entry [lrange [lsort -integer -index 1 $nearest] 0 11] {
+    lassign $entry net distance
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set offset [expr {[clock_arrival [get_pins "$name/clk"]] - $mean}]
+    if {abs($offset) < abs($best_offset)} {
+      set best $net
+      set best_offset $offset
+      set best_distance $distance
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best
+  incr index
+  puts [format "clock tree: %s from %s, driver %.1f um away, %+.1f ps from the mean" $name [$best getName] \
+    [expr {double($best_distance) / $dbu}] $best_offset]
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells clkbuf_macro_*]
+
+# constraints again, with the port budgets counted from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing and hold repair, then legal places for the new cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

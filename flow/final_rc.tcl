@@ -1,0 +1,4 @@
+# supply layers above the signal stack
+# The platform gives M8 and M9 no resistance, and the grid analysis of the final report stops without it.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
