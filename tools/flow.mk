@@ -10,6 +10,9 @@ SHIFT_SDC     ?= $(abspath constraints/shift.sdc)
 PLACED_DB     := $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF    := $(FLOW_WORK)/placed.def
 PLACED_NETLIST := $(FLOW_WORK)/placed.v
+FINAL_DIR     := $(FLOW_WORK)/final
+FINAL_DEF     := $(FINAL_DIR)/uop_cache.def
+FINAL_GDS     := $(FINAL_DIR)/uop_cache.gds
 
 -include $(BUILD)/tech/tech.vars.mk
 
@@ -65,3 +68,41 @@ place-timing:
 place-picture: place-def
 	LEF_FILES="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" LAYOUT_DEF=$(PLACED_DEF) \
 	  PICTURE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl
+
+.PHONY: cts grt route final clock-report
+
+STAGE_TIMING = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYER_RC=$(abspath flow/wire_rc.tcl) \
+  TECH_RC_TCL=$(TECH_RC_TCL) $(LAYOUT_RUN) scripts/stage_timing.tcl
+CLOCK_DB         ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_PARASITICS ?= placement
+
+# each stage starts from the database that the stage before it saved, so that a change is run again
+# from the stage that it touches
+# the flow's tree step reads 3_place.odb, which is the placement before its timing repair
+cts:
+	cp $(PLACED_DB) $(FLOW_RESULTS)/3_place.odb
+	@$(FLOW_MAKE) do-cts
+	LAYOUT_DB=$(FLOW_RESULTS)/4_cts.odb STAGE_SDC=$(FLOW_RESULTS)/4_cts.sdc STAGE=cts \
+	  STAGE_REPORT=$(FLOW_WORK)/cts_timing.rpt $(STAGE_TIMING)
+	@$(MAKE) --no-print-directory clock-report
+
+clock-report:
+	LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_DB=$(CLOCK_DB) CLOCK_SDC=$(FUNC_SDC) \
+	  LAYER_RC=$(abspath flow/wire_rc.tcl) TECH_RC_TCL=$(TECH_RC_TCL) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	  CLOCK_REPORT=$(FLOW_WORK)/clock_report.txt $(LAYOUT_RUN) scripts/clock_report.tcl
+
+grt:
+	@$(FLOW_MAKE) do-5_1_grt
+	LAYOUT_DB=$(FLOW_RESULTS)/5_1_grt.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc STAGE=grt \
+	  STAGE_REPORT=$(FLOW_WORK)/grt_timing.rpt $(STAGE_TIMING)
+
+route:
+	@$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	@$(FLOW_MAKE) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE=final SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  STAGE_REPORT=$(FLOW_WORK)/final_timing.rpt $(STAGE_TIMING)
