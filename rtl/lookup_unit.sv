@@ -397,7 +397,8 @@ module lookup_unit (
     end
   end
 
-  // counter events have their own registers, so that the response registers drive only their pins
+  // counter events
+  // The events have their own registers, so that the response registers drive only their pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_hit <= 1'b0;
@@ -467,8 +468,8 @@ module lookup_unit (
                | (s1_lookup & (s1_set == fill_set))
                | ((second_pending | third_pending) & (chain_set == fill_set));
     fill_write_go = fill_request & fill_request_write & ~inv_next & ~chain_go & ~skid_go & ~fill_block & rst_n;
-    fill_read_go = fill_request & ~fill_request_write & ~inv_next & ~skid_go & rst_n;
-    new_go = rst_n & credits_ok & ~inv_next & ~chain_want & ~skid_valid_next & ~fill_read_go & ~(fill_request & fill_request_write);
+    fill_read_go = fill_request & ~fill_request_write & ~inv_next & ~skid_go & ~fill_block & rst_n;
+    new_go = rst_n & credits_ok & ~inv_next & ~chain_want & ~skid_valid_next & ~fill_request;
   end
 
   always_ff @(posedge clk) begin
@@ -572,7 +573,8 @@ module lookup_unit (
   assign fill_set_valid = valid_bits[fill_set*8 +: 8];
   assign fill_set_plru = plru_bits[fill_set*7 +: 7];
 
-  // the eviction count reaches the counters a cycle late, to keep the fill's decision off the counter adders
+  // eviction count
+  // The count reaches the counters a cycle late, to keep the fill's decision off the counter adders.
   always_comb begin
     evict_next = '0;
     for (int w = 0; w < 8; w++) begin
@@ -658,6 +660,6 @@ module lookup_unit (
   skid_full_accept: assert property (@(posedge clk) disable iff (!rst_n) !(pred_valid && pred_ready && skid_valid));
   link_into_valid: assert property (@(posedge clk) disable iff (!rst_n) (hit_way & ~link_ok) == 8'h00);
   chain_alone: assert property (@(posedge clk) disable iff (!rst_n) !(chain_found && (second_pending || third_pending)));
-  fill_apart: assert property (@(posedge clk) disable iff (!rst_n) !(slot_fill_write && s1_lookup && (s1_set == fill_set)));
+  fill_apart: assert property (@(posedge clk) disable iff (!rst_n) !((slot_fill_write || slot_fill_read) && s1_lookup && (s1_set == fill_set)));
 
 endmodule
