@@ -1,5 +1,5 @@
 BUILD        := build
-QUEUE_DEPTH  ?= 32
+QUEUE_DEPTH  ?= 35
 THREADS      ?= 8
 SIGNOFF      ?= signoff
 CI_CHECKS    ?= lock,design,bench

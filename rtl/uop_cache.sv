@@ -1,5 +1,5 @@
 module uop_cache #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 35
 ) (
   input  logic           clk,
   input  logic           rst_n,
