@@ -23,13 +23,13 @@ buffers and ties included, macros excluded.
      - 7,507
    * - 35
      - 49,311
-     - not recorded
+     - 7,599
    * - 36
      - 49,018
-     - not recorded
+     - 7,691
    * - 37
      - 50,698
-     - not recorded
+     - 7,783
 
 Depth 35 came nearest the size estimate of 50,000 instances (689 cells under it) and is above the least
 depth of 24 that the four-cycle credit loop needs for six micro-ops a cycle. The count does not grow
