@@ -1,0 +1,81 @@
+BENCH_TOP   := uop_cache_tb
+BENCH_FILES := model/uop_cache_ref.sv tb/uop_cache_stimulus.sv tb/uop_cache_tb.sv
+BENCH_DEPS  := $(BENCH_FILES) tb/uop_cache_tests.svh
+BENCH_DIR   := $(BUILD)/bench
+BENCH_CLOCK := +period_ns=1.25
+
+# one word a run, plusargs joined by commas
+BENCH_RUNS := \
+  test=workload \
+  test=fill_rules \
+  test=chains \
+  test=invalidate \
+  test=flush \
+  test=backpressure \
+  test=axi \
+  test=resets \
+  test=races \
+  test=protocol_models \
+  test=random,seed=1 \
+  test=random,seed=2
+
+BENCH_SOURCES = $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES)
+
+.PHONY: bench bench-poppy bench-random-start bench-sources
+
+# rebuild when the list of sources changes, not only their dates
+$(BENCH_DIR)/two_state/sources.txt: bench-sources
+	@mkdir -p $(dir $@)
+	@echo '$(BENCH_SOURCES)' | cmp -s - $@ || echo '$(BENCH_SOURCES)' > $@
+
+$(BENCH_DIR)/two_state/sim: $(BENCH_DIR)/two_state/sources.txt $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_DEPS)
+	@mkdir -p $(BENCH_DIR)/two_state
+	$(call sim_build,$(BENCH_TOP),$(BENCH_DIR)/two_state,-Itb $(BENCH_SOURCES)) > $(BENCH_DIR)/two_state/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/two_state/build.log; exit 1; }
+
+# a run passes when its last line is BENCH PASS and it printed no failure
+define bench_judge
+  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi
+endef
+
+bench: $(BENCH_DIR)/two_state/sim
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
+	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(call sim_exec,$(BENCH_DIR)/two_state,$$args) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(bench_judge); \
+	  printf '%-28s %-4s %6.2f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	printf 'all runs %.2f s, %d failed\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)" $$failed; \
+	test $$failed -eq 0
+
+bench-random-start: $(BENCH_DIR)/two_state/sim
+	@mkdir -p $(BENCH_DIR)/logs_random_start
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
+	  log=$(BENCH_DIR)/logs_random_start/$$run.log; \
+	  $(call sim_exec_random,$(BENCH_DIR)/two_state,$$args,7) > $$log 2>&1; \
+	  $(bench_judge); \
+	  printf '%-28s %s\n' "$$run" "$$verdict"; \
+	done; \
+	test $$failed -eq 0
+
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/four_state
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
+	  log=$(BENCH_DIR)/four_state/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(call sim_poppy,$(BENCH_TOP),-Itb $(BENCH_SOURCES),$$args,1) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  $(bench_judge); \
+	  printf '%-28s %-4s %7.2f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	test $$failed -eq 0

@@ -1,0 +1,1282 @@
+// tests, included into the body of uop_cache_tb
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "fill_rules":      test_fill_rules();
+      "chains":          test_chains();
+      "invalidate":      test_invalidate();
+      "flush":           test_flush();
+      "backpressure":    test_backpressure();
+      "axi":             test_axi();
+      "resets":          test_resets();
+      "races":           test_races();
+      "protocol_models": test_protocol_models();
+      "random":          test_random();
+      default:           fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  // shared checks
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s: %0d, expected %0d", what, seen, expected));
+  endfunction
+
+  function automatic void expect_hit(request_item item, bit hit, string what);
+    if (item.record == null)
+      fail($sformatf("%s: the request was never accepted", what));
+    else if (!item.record.answered)
+      fail($sformatf("%s: the request was never answered", what));
+    else if (item.record.hit != hit)
+      fail($sformatf("%s: %s, expected a %s", what, item.record.hit ? "hit" : "miss", hit ? "hit" : "miss"));
+  endfunction
+
+  // fill every window, then wait for the commits
+  task automatic fill_all(window_decode decodes[$]);
+    foreach (decodes[i])
+      send_window(decodes[i]);
+    settle();
+  endtask
+
+  // one explicit request a window, each ending miss mode
+  task automatic lookup_all(window_decode decodes[$], output request_item items[$]);
+    items.delete();
+    foreach (decodes[i])
+      items.push_back(request(decodes[i].window, decodes[i].entry, 0, 1));
+    wait_quiet();
+  endtask
+
+  // A with three lines accepted in cycle c, B with one line in c + 1
+  task automatic chain_then_request(window_decode chain, window_decode single,
+                                    output request_item first, output request_item second);
+    longint start;
+    wait_quiet();
+    wait_cycles(12);
+    start = cycle + 2;
+    first = request(chain.window, chain.entry, 0, 1, 31, start);
+    second = request(single.window, single.entry, 0, 0, 31, start + 1);
+    wait_quiet();
+  endtask
+
+  // port timing of the chain case in the interface's chain table
+  function automatic void check_chain_table(request_item first, request_item second, window_decode chain);
+    longint start;
+    int line1;
+    int line2;
+    if (first.record == null || second.record == null || !first.record.answered || !second.record.answered) begin
+      fail("chain table: a request was not answered");
+      return;
+    end
+    start = first.record.accepted;
+    line1 = chain.lines[0].slots.size();
+    line2 = line1 + chain.lines[1].slots.size();
+    expect_equal("chain table: cycle B is accepted, counted from A", second.record.accepted - start, 1);
+    expect_equal("chain table: cycle of A's response", first.record.answered_at - start, 2);
+    expect_equal("chain table: cycle of B's response", second.record.answered_at - start, 5);
+    if (ready_at(start + 2) || ready_at(start + 3))
+      fail("chain table: pred_ready high in cycle 2 or 3 while B waits in the skid register");
+    if (!ready_at(start + 4))
+      fail("chain table: pred_ready low in cycle 4");
+    if (first.record.uop_shown.size() != first.record.uops_expected || second.record.uop_shown.size() == 0) begin
+      fail("chain table: micro-ops missing at the queue output");
+      return;
+    end
+    expect_equal("chain table: cycle of A's first line", first.record.uop_shown[0] - start, 3);
+    expect_equal("chain table: cycle of A's second line", first.record.uop_shown[line1] - start, 4);
+    expect_equal("chain table: cycle of A's third line", first.record.uop_shown[line2] - start, 5);
+    expect_equal("chain table: cycle of B's first line", second.record.uop_shown[0] - start, 6);
+  endfunction
+
+  // sustained hits, the six-cycle bound and a mixed tail for the power run
+  task automatic test_workload();
+    window_decode hit_windows[$];
+    window_decode extra[$];
+    window_decode chain;
+    window_decode single;
+    request_item first;
+    request_item second;
+    bit [42:0] base = window_at(37'h0_1234, 0);
+    bit [4:0] entry = 0;
+    int windows = 96;
+    int passes = 3;
+    real rate;
+    longint span;
+
+    start_run();
+    for (int i = 0; i < windows; i++) begin
+      window_decode decode = full_line(rng, base + 43'(i), entry, 36);
+      hit_windows.push_back(decode);
+      entry = 5'(decode.end_offset - 32);
+    end
+    chain = three_lines(rng, window_at(37'h0_2000, 40), 0);
+    single = full_line(rng, window_at(37'h0_2001, 41), 0);
+
+    // cold misses while the decoders fill
+    foreach (hit_windows[i]) begin
+      void'(request(hit_windows[i].window, hit_windows[i].entry, 0, 1, 31, cycle + 3 * i));
+      send_window(hit_windows[i], cycle + 3 * i + 4);
+    end
+    void'(request(chain.window, 0, 0, 1));
+    void'(request(single.window, 0, 0, 1));
+    send_window(chain);
+    send_window(single);
+    settle();
+
+    // sustained hit phase
+    measuring = 1'b1;
+    check_pipelined = 1'b1;
+    for (int pass = 0; pass < passes; pass++)
+      foreach (hit_windows[i]) begin
+        request_item item = request(hit_windows[i].window, hit_windows[i].entry, i > 0, pass == 0 && i == 0);
+        item.measured = 1'b1;
+      end
+    wait_quiet();
+    measuring = 1'b0;
+    check_pipelined = 1'b0;
+    span = measure_last - measure_first + 1;
+    expect_equal("micro-ops taken in the hit phase", measure_uops, windows * passes * 6);
+    rate = (span > 0) ? real'(measure_uops) / real'(span) : 0.0;
+    $display("hit phase: %0d micro-ops in %0d cycles", measure_uops, span);
+    $display("FIGURE hit_uops_per_cycle %0.3f", rate);
+    if (rate < 6.0)
+      fail($sformatf("hit_uops_per_cycle %0.3f is below 6.0", rate));
+
+    // latency behind a three-line chain
+    chain_then_request(chain, single, first, second);
+    check_chain_table(first, second, chain);
+    if (second.record != null && second.record.uop_shown.size() > 0) begin
+      longint latency = second.record.uop_shown[0] - second.record.accepted + 1;
+      $display("FIGURE fetch_to_uop_cycles %0d", latency);
+      if (latency > 6)
+        fail($sformatf("fetch_to_uop_cycles %0d is above 6", latency));
+    end
+
+    // mixed tail: misses, fills, stalls and invalidations
+    for (int i = 0; i < 24; i++)
+      extra.push_back(random_window(rng, window_at(37'h0_3000 + 37'(i / 16), 16 + i % 16), 0));
+    ren_ready_percent = 70;
+    foreach (extra[i]) begin
+      void'(request(extra[i].window, 0, 0, 1, 31, cycle + 2 * i));
+      send_window(extra[i], cycle + 2 * i + 3);
+    end
+    settle();
+    for (int i = 0; i < 48; i++) begin
+      int pick = rng.below(extra.size());
+      void'(request(extra[pick].window, 0, 0, 1, 5'(rng.range(8, 31)), cycle + i));
+      if (i % 12 == 5)
+        invalidate(hit_windows[rng.below(windows)].window, cycle + i);
+    end
+    finish_checks();
+  endtask
+
+  // each line rule, the four-line rule and its eviction count
+  task automatic test_fill_rules();
+    window_decode cases[$];
+    window_decode decode;
+    window_builder builder;
+    window_decode crossing;
+    window_decode next_window;
+    window_decode three;
+    window_decode late;
+    window_decode four;
+    window_decode pair_first;
+    window_decode pair_second;
+    window_decode short_first;
+    window_decode short_second;
+    window_decode overlap_late;
+    window_decode overlap_first;
+    window_decode full_set[$];
+    window_decode ninth;
+    request_item items[$];
+    request_item item;
+    bit [31:0] value;
+    int tag = 37'h0_0400;
+    int hits;
+
+    start_run();
+
+    // two branches
+    builder = new_builder(rng, window_at(tag, 1), 0);
+    builder.add(SIMPLE, 3);
+    builder.add(BRANCH, 3);
+    builder.add(SIMPLE, 3);
+    builder.add(BRANCH, 3);
+    builder.add(SIMPLE, 3);
+    builder.add(WITH_IMM, 20);
+    cases.push_back(builder.finish(4));
+
+    // an unconditional branch
+    builder = new_builder(rng, window_at(tag, 2), 2);
+    builder.add(SIMPLE, 4);
+    builder.add(UNCOND, 4);
+    builder.add(SIMPLE, 4);
+    builder.add(SIMPLE, 20);
+    cases.push_back(builder.finish(6));
+
+    // microcoded instructions take whole lines
+    builder = new_builder(rng, window_at(tag, 3), 0);
+    builder.add(SIMPLE, 4);
+    builder.add(MICROCODED, 4, 3);
+    builder.add(SIMPLE, 30);
+    cases.push_back(builder.finish(6));
+
+    builder = new_builder(rng, window_at(tag, 4), 0);
+    builder.add(MICROCODED, 6, 6);
+    builder.add(BRANCH, 30);
+    cases.push_back(builder.finish(6));
+
+    builder = new_builder(rng, window_at(tag, 5), 0);
+    builder.add(SIMPLE, 5);
+    builder.add(MICROCODED, 6, 7);
+    builder.add(SIMPLE, 30);
+    cases.push_back(builder.finish(6));
+
+    // 64-bit immediates in two slots
+    builder = new_builder(rng, window_at(tag, 6), 0);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(WITH_IMM64, 10);
+    builder.add(WITH_IMM64, 10);
+    builder.add(SIMPLE, 10);
+    cases.push_back(builder.finish(6));
+
+    builder = new_builder(rng, window_at(tag, 7), 1);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(SIMPLE, 2);
+    builder.add(WITH_IMM64, 10);
+    builder.add(BRANCH_IMM, 20);
+    cases.push_back(builder.finish(3));
+
+    // three immediate fields
+    builder = new_builder(rng, window_at(tag, 8), 0);
+    builder.add(WITH_IMM, 3);
+    builder.add(WITH_IMM, 3);
+    builder.add(WITH_IMM64, 3);
+    builder.add(WITH_IMM, 3);
+    builder.add(SIMPLE, 30);
+    cases.push_back(builder.finish(6));
+
+    // the example of the specification: a window of two lines from byte 4
+    builder = new_builder(rng, window_at(tag, 9), 4);
+    builder.add(SIMPLE, 3);
+    builder.add(WITH_IMM64, 10);
+    builder.add(WITH_IMM, 4);
+    builder.add(BRANCH, 2);
+    builder.add(TWO_UOPS, 3, 2);
+    builder.add(BRANCH, 2);
+    builder.add(TWO_UOPS, 5, 2);
+    builder.decode.slots[$].branch = 1'b1;
+    builder.decode.slots[$].uncond = 1'b1;
+    cases.push_back(builder.finish(5));
+
+    // an instruction that crosses into the next window
+    builder = new_builder(rng, window_at(tag, 10), 0);
+    builder.add(SIMPLE, 8);
+    builder.add(WITH_IMM, 8);
+    builder.add(SIMPLE, 13);
+    builder.add(TWO_UOPS, 9, 2);
+    crossing = builder.finish(6);
+    next_window = full_line(rng, window_at(tag, 11), 5'(crossing.end_offset - 32));
+    cases.push_back(crossing);
+    cases.push_back(next_window);
+
+    // three lines, and entries in the middle of the chain
+    three = three_lines(rng, window_at(tag, 12), 2);
+    cases.push_back(three);
+
+    fill_all(cases);
+    lookup_all(cases, items);
+    foreach (cases[i])
+      expect_hit(items[i], cases[i].status == PACK_OK, $sformatf("rule window %0d", i));
+
+    // crossing window answered, then the next window in sequence
+    item = request(crossing.window, 0, 0, 1);
+    item = request(next_window.window, 0, 1, 0);
+    wait_quiet();
+    expect_hit(item, 1'b1, "sequential request after a window that crossed into the next");
+
+    // mid-chain entries and the exit mask
+    item = request(three.window, three.lines[1].entry, 0, 1);
+    item = request(three.window, three.lines[2].entry, 0, 1);
+    item = request(three.window, three.entry, 0, 1, three.lines[1].slots[1].offset);
+    item = request(three.window, three.lines[2].entry, 0, 0);
+    item = request(three.window, three.entry, 0, 1, three.lines[0].slots[0].offset);
+    item = request(three.window, three.lines[1].entry, 0, 0);
+    wait_quiet();
+    expect_hit(item, 1'b1, "explicit request after a hit that ended past its exit");
+
+    // four lines: the window's line at entry 24 goes, and nothing is written
+    late = full_line(rng, window_at(tag, 13), 26, 36);
+    builder = new_builder(rng, window_at(tag, 13), 0);
+    for (int i = 0; i < 8; i++)
+      builder.add(BRANCH, 3);
+    four = builder.finish(6);
+    fill_all('{late});
+    send_window(four);
+    settle();
+    lookup_all('{late, four}, items);
+    expect_hit(items[0], 1'b0, "line of a window that then needed four lines");
+    expect_hit(items[1], 1'b0, "window of four lines");
+
+    // two lines in the set and two new ones make four
+    pair_first = two_lines(rng, window_at(tag, 14), 0);
+    pair_second = two_lines(rng, window_at(tag, 14), 12);
+    fill_all('{pair_first});
+    send_window(pair_second);
+    settle();
+    lookup_all('{pair_first, pair_second}, items);
+    expect_hit(items[0], 1'b0, "old lines of a window that would exceed three");
+    expect_hit(items[1], 1'b0, "new lines of a window that would exceed three");
+
+    // two short chains of one window
+    builder = new_builder(rng, window_at(tag, 15), 0);
+    builder.add(SIMPLE, 3);
+    builder.add(WITH_IMM, 4);
+    builder.add(UNCOND, 3);
+    short_first = builder.finish(6);
+    builder = new_builder(rng, window_at(tag, 15), 16);
+    builder.add(SIMPLE, 5);
+    builder.add(BRANCH, 5);
+    builder.add(SIMPLE, 10);
+    short_second = builder.finish(6);
+    fill_all('{short_first, short_second});
+    lookup_all('{short_first, short_second}, items);
+    expect_hit(items[0], 1'b1, "first of two chains in one window");
+    expect_hit(items[1], 1'b1, "second of two chains in one window");
+
+    // one window filled twice: the second copy is dropped
+    decode = random_window(rng, window_at(tag, 16), 0, 2);
+    send_window(decode);
+    send_window(decode);
+    settle();
+    lookup_all('{decode}, items);
+    expect_hit(items[0], 1'b1, "window filled twice");
+
+    // a later line of a new fill starts where a cached line starts
+    builder = new_builder(rng, window_at(tag, 17), 0);
+    builder.add(SIMPLE, 4);
+    builder.add(BRANCH, 4);
+    builder.add(SIMPLE, 4);
+    builder.add(BRANCH, 4);
+    builder.add(SIMPLE, 4);
+    builder.add(WITH_IMM, 14);
+    overlap_first = builder.finish(6);
+    overlap_late = new(overlap_first.window, 16);
+    for (int i = 4; i < overlap_first.slots.size(); i++)
+      overlap_late.slots.push_back(overlap_first.slots[i]);
+    overlap_late.end_offset = overlap_first.end_offset;
+    overlap_late.pack();
+    overlap_late.cut_beats(6);
+    fill_all('{overlap_late});
+    send_window(overlap_first);
+    settle();
+    lookup_all('{overlap_late, overlap_first}, items);
+    expect_hit(items[0], 1'b1, "line at entry 16 after a fill that also holds a line at 16");
+
+    // fills discarded while fill_enable is 0
+    axi_write(CTRL, 32'h1);
+    wait_cycles(8);
+    decode = random_window(rng, window_at(tag, 18), 0, 3);
+    fill_all('{decode});
+    axi_write(CTRL, 32'h3);
+    wait_cycles(8);
+    lookup_all('{decode}, items);
+    expect_hit(items[0], 1'b0, "window filled while fill_enable was 0");
+
+    // a full set of one-line windows and a ninth: exactly one window leaves
+    for (int i = 0; i < 8; i++)
+      full_set.push_back(full_line(rng, window_at(tag + 1 + i, 50), 0));
+    ninth = full_line(rng, window_at(tag + 9, 50), 0);
+    fill_all(full_set);
+    lookup_all(full_set, items);
+    send_window(ninth);
+    settle();
+    lookup_all('{ninth}, items);
+    expect_hit(items[0], 1'b1, "ninth window of a full set");
+    lookup_all(full_set, items);
+    hits = 0;
+    foreach (items[i])
+      if (items[i].record != null && items[i].record.hit)
+        hits++;
+    expect_equal("windows of the full set still cached after a ninth", hits, 7);
+
+    finish_checks();
+    axi_read(EVICT_LO, value);
+    $display("evictions counted: %0d", value);
+  endtask
+
+  // chains, sequential requests, miss mode and the skid register
+  task automatic test_chains();
+    window_decode q0;
+    window_decode q1;
+    window_decode q2;
+    window_decode q3;
+    window_decode p;
+    window_decode x;
+    window_decode x_next_seq;
+    window_decode x_next_zero;
+    window_decode short_chain;
+    window_decode b;
+    window_decode c;
+    window_decode d;
+    window_builder builder;
+    request_item items[$];
+    request_item item;
+    request_item first;
+    request_item second;
+    int tag = 37'h0_0800;
+
+    start_run();
+    q0 = three_lines(rng, window_at(tag, 20), 0);
+    q1 = two_lines(rng, window_at(tag, 21), 5'(q0.end_offset - 32));
+    q2 = full_line(rng, window_at(tag, 22), 5'(q1.end_offset - 32), 36);
+    q3 = three_lines(rng, window_at(tag, 23), 5'(q2.end_offset - 32));
+    do
+      p = full_line(rng, window_at(tag, 30), 0, 39);
+    while (p.end_offset == 32);
+    x = full_line(rng, window_at(tag, 31), 0);
+    x_next_seq = full_line(rng, window_at(tag, 32), 5'(p.end_offset - 32));
+    x_next_zero = full_line(rng, window_at(tag, 32), 0);
+    builder = new_builder(rng, window_at(tag, 33), 0);
+    builder.add(SIMPLE, 3);
+    builder.add(WITH_IMM, 5);
+    builder.add(UNCOND, 3);
+    short_chain = builder.finish(6);
+    b = two_lines(rng, window_at(tag, 34), 0);
+    c = full_line(rng, window_at(tag, 35), 0);
+    d = full_line(rng, window_at(tag, 36), 0);
+
+    // x stays out of the cache
+    fill_all('{q0, q1, q2, q3, p, x_next_seq, x_next_zero, short_chain, b, c, d});
+
+    // a sequential run of chains of three, two, one and three lines, back to back
+    items.delete();
+    items.push_back(request(q0.window, 0, 0, 1));
+    items.push_back(request(q1.window, 0, 1, 0));
+    items.push_back(request(q2.window, 0, 1, 0));
+    items.push_back(request(q3.window, 0, 1, 0));
+    items.push_back(request(q0.window, 0, 0, 0));
+    items.push_back(request(q1.window, 0, 1, 0));
+    wait_quiet();
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, $sformatf("sequential chain request %0d", i));
+
+    // the same run with gaps between the requests
+    for (int gap = 1; gap <= 4; gap++) begin
+      items.delete();
+      items.push_back(request(q0.window, 0, 0, 1, 31, cycle + 2));
+      items.push_back(request(q1.window, 0, 1, 0, 31, cycle + 2 + gap));
+      items.push_back(request(q2.window, 0, 1, 0, 31, cycle + 2 + 2 * gap));
+      items.push_back(request(q3.window, 0, 1, 0, 31, cycle + 2 + 3 * gap));
+      wait_quiet();
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, $sformatf("sequential chain request %0d, gap %0d", i, gap));
+    end
+
+    // a miss, then sequential requests: every one misses until a restart
+    items.delete();
+    items.push_back(request(p.window, 0, 0, 1));
+    items.push_back(request(x.window, 0, 0, 0));
+    items.push_back(request(x_next_seq.window, 0, 1, 0));
+    items.push_back(request(q1.window, 0, 1, 0));
+    items.push_back(request(q2.window, q2.entry, 0, 0));
+    items.push_back(request(q0.window, 0, 0, 1));
+    items.push_back(request(q1.window, 0, 1, 0));
+    wait_quiet();
+    expect_hit(items[0], 1'b1, "window before the miss");
+    expect_hit(items[2], 1'b0, "sequential request after a miss, with a line at the old offset");
+    expect_hit(items[3], 1'b0, "second sequential request in miss mode");
+    expect_hit(items[4], 1'b0, "explicit request in miss mode");
+    expect_hit(items[5], 1'b1, "restart after miss mode");
+    expect_hit(items[6], 1'b1, "sequential request after the restart");
+
+    // a chain that stops before the predicted exit
+    items.delete();
+    items.push_back(request(short_chain.window, 0, 0, 1));
+    items.push_back(request(x_next_zero.window, 0, 1, 0));
+    items.push_back(request(q2.window, q2.entry, 0, 0));
+    items.push_back(request(short_chain.window, 0, 0, 1, 5'(short_chain.end_offset - 1)));
+    items.push_back(request(q0.window, 0, 0, 0));
+    items.push_back(request(short_chain.window, 0, 0, 0, 5'(short_chain.end_offset - 1)));
+    items.push_back(request(x_next_zero.window, 0, 1, 0));
+    items.push_back(request(q0.window, 0, 0, 0));
+    items.push_back(request(q0.window, 0, 0, 1));
+    wait_quiet();
+    expect_hit(items[0], 1'b1, "short chain");
+    expect_hit(items[1], 1'b0, "sequential request after a short chain");
+    expect_hit(items[2], 1'b0, "explicit request after a short chain");
+    expect_hit(items[3], 1'b1, "short chain with its exit inside");
+    expect_hit(items[4], 1'b1, "explicit request after a chain that covers its exit");
+    expect_hit(items[6], 1'b0, "sequential request after a chain that ended inside its window");
+    expect_hit(items[7], 1'b0, "explicit request after that miss");
+    expect_hit(items[8], 1'b1, "restart");
+
+    // a request behind each chain length, every cycle
+    for (int shape = 0; shape < 3; shape++) begin
+      window_decode head = (shape == 0) ? q0 : (shape == 1) ? b : c;
+      items.delete();
+      wait_cycles(6);
+      items.push_back(request(head.window, head.entry, 0, 1, 31, cycle + 2));
+      items.push_back(request(d.window, 0, 0, 0, 31, cycle + 3));
+      items.push_back(request(c.window, 0, 0, 0, 31, cycle + 4));
+      items.push_back(request(head.window, head.entry, 0, 0, 31, cycle + 5));
+      items.push_back(request(b.window, 0, 0, 0, 31, cycle + 6));
+      wait_quiet();
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, $sformatf("request %0d behind a chain of shape %0d", i, shape));
+    end
+
+    // chain table
+    chain_then_request(q0, d, first, second);
+    check_chain_table(first, second, q0);
+    finish_checks();
+  endtask
+
+  // invalidations in mid-traffic and of a window being filled
+  task automatic test_invalidate();
+    window_decode windows[$];
+    window_decode target;
+    window_decode neighbour;
+    window_decode second_version;
+    request_item items[$];
+    request_item first_request;
+    request_item after;
+    longint start;
+    int tag = 37'h0_0C00;
+
+    start_run();
+    for (int i = 0; i < 24; i++)
+      windows.push_back(full_line(rng, window_at(tag, i), 0));
+    fill_all(windows);
+
+    // a stream of hits with invalidations at known cycles
+    start = cycle + 4;
+    foreach (windows[i])
+      void'(request(windows[i].window, 0, 0, 1, 31, start + i));
+    invalidate(windows[5].window, start + 3);
+    invalidate(windows[12].window, start + 12);
+    invalidate(windows[13].window, start + 13);
+    invalidate(windows[20].window, start + 25);
+    wait_quiet();
+    lookup_all('{windows[5], windows[12], windows[13], windows[20], windows[6]}, items);
+    expect_hit(items[0], 1'b0, "window invalidated before its request");
+    expect_hit(items[1], 1'b0, "window invalidated as its request came");
+    expect_hit(items[4], 1'b1, "window next to an invalidated one");
+
+    // a request accepted in the invalidation's cycle keeps its lines
+    wait_cycles(8);
+    start = cycle + 2;
+    first_request = request(windows[7].window, 0, 0, 1, 31, start);
+    invalidate(windows[7].window, start);
+    after = request(windows[7].window, 0, 0, 1, 31, start + 1);
+    wait_quiet();
+    expect_hit(first_request, 1'b1, "request accepted in the cycle of the invalidation");
+    expect_hit(after, 1'b0, "request after the invalidation's slot");
+    if (after.record != null && after.record.accepted == start + 1)
+      fail("request accepted in the slot that the invalidation takes");
+
+    // invalidation of the window being filled
+    target = random_window(rng, window_at(tag, 40), 0, 3);
+    if (target.beat_sizes.size() < 2)
+      target.cut_beats(2);
+    start = cycle + 2;
+    send_window(target, start);
+    beat_queue[$].not_before = start + 20;
+    invalidate(target.window, start + 10);
+    settle();
+    lookup_all('{target}, items);
+    expect_hit(items[0], 1'b0, "window invalidated while it was filled");
+
+    // invalidation in the cycle after the last beat
+    target = random_window(rng, window_at(tag, 41), 0, 3);
+    start = cycle + 2;
+    send_window(target, start);
+    wait_quiet();
+    invalidate(target.window, cycle + 1);
+    settle();
+    lookup_all('{target}, items);
+    expect_hit(items[0], 1'b0, "window invalidated right after its last beat");
+
+    // invalidation of another window of the set during a fill
+    neighbour = full_line(rng, window_at(tag + 1, 2), 0);
+    target = three_lines(rng, window_at(tag + 2, 2), 0);
+    fill_all('{neighbour});
+    target.cut_beats(2);
+    start = cycle + 2;
+    send_window(target, start);
+    beat_queue[$].not_before = start + 12;
+    invalidate(neighbour.window, start + 6);
+    settle();
+    lookup_all('{target, neighbour, windows[2]}, items);
+    expect_hit(items[0], 1'b1, "window filled while another window of its set was invalidated");
+    expect_hit(items[1], 1'b0, "invalidated window");
+    expect_hit(items[2], 1'b1, "untouched window of the same set");
+
+    // back-to-back invalidations and a new version after the invalidation
+    start = cycle + 3;
+    invalidate(windows[0].window, start);
+    invalidate(windows[1].window, start + 1);
+    invalidate(windows[3].window, start + 2);
+    for (int i = 0; i < 8; i++)
+      void'(request(windows[8 + i].window, 0, 0, 1, 31, start - 2 + i));
+    wait_quiet();
+    second_version = full_line(rng, windows[0].window, 0);
+    fill_all('{second_version});
+    lookup_all('{second_version, windows[1]}, items);
+    expect_hit(items[0], 1'b1, "window refilled after an invalidation");
+    expect_hit(items[1], 1'b0, "second of back-to-back invalidations");
+
+    // invalidate_all in mid-traffic
+    for (int i = 0; i < 40; i++)
+      void'(request(windows[8 + i % 16].window, 0, 0, 1, 31, cycle + 4 + i));
+    wait_cycles(20);
+    axi_write(COMMAND, 32'h1);
+    wait_quiet();
+    lookup_all('{windows[9], windows[10], second_version}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, "window after invalidate_all");
+
+    // invalidate_all while a window is filled
+    target = random_window(rng, window_at(tag, 42), 0, 3);
+    target.cut_beats(2);
+    send_window(target, cycle + 2);
+    beat_queue[$].not_before = cycle + 60;
+    wait_cycles(8);
+    axi_write(COMMAND, 32'h1);
+    settle();
+    lookup_all('{target}, items);
+    expect_hit(items[0], 1'b0, "window being filled at invalidate_all");
+    finish_checks();
+  endtask
+
+  // requests accepted while rename is stalled and every credit is taken
+  task automatic stalled_acceptance(window_decode windows[$], int count, output int accepted);
+    foreach (windows[i])
+      if (i < count)
+        void'(request(windows[i].window, 0, 0, i == 0));
+    wait_cycles(40);
+    accepted = count - request_queue.size();
+  endtask
+
+  // flushes with the queue full and in the cycle a chain is found
+  task automatic test_flush();
+    window_decode windows[$];
+    window_decode chain;
+    window_decode missing;
+    request_item items[$];
+    request_item first;
+    request_item second;
+    int accepted;
+    longint start;
+    int tag = 37'h0_1000;
+
+    start_run();
+    for (int i = 0; i < 12; i++)
+      windows.push_back(full_line(rng, window_at(tag, i), 0));
+    chain = three_lines(rng, window_at(tag, 20), 0);
+    missing = full_line(rng, window_at(tag, 21), 0);
+    fill_all(windows);
+    fill_all('{chain});
+
+    // the queue fills up, then a flush returns every credit
+    ren_stall_until = cycle + 100000;
+    stalled_acceptance(windows, 12, accepted);
+    expect_equal("one-line requests accepted with rename stalled", accepted, queue_depth / 6);
+    start = cycle + 1;
+    flush_at(start);
+    request_queue.delete();
+    wait_cycles(2);
+    items.delete();
+    for (int i = 0; i < 12; i++)
+      items.push_back(request(windows[i].window, 0, 0, i == 0));
+    wait_cycles(40);
+    expect_equal("one-line requests accepted after the flush with rename still stalled",
+                 12 - request_queue.size(), queue_depth / 6);
+    if (items[0].record == null || items[0].record.accepted > start + 3)
+      fail("pred_ready did not rise within two cycles of the flush");
+    ren_stall_until = -1;
+    wait_quiet();
+
+    // flush with the queue full and the new path's request from the flush cycle on
+    ren_stall_until = cycle + 100000;
+    stalled_acceptance(windows, 8, accepted);
+    request_queue.delete();
+    start = cycle + 2;
+    flush_at(start);
+    first = request(windows[10].window, 0, 0, 1, 31, start);
+    wait_cycles(12);
+    ren_stall_until = -1;
+    wait_quiet();
+    expect_hit(first, 1'b1, "first request of the new path after a full queue");
+
+    // flush in the cycle the chain is found, with the new path's first request
+    for (int delay = 1; delay <= 5; delay++) begin
+      wait_quiet();
+      wait_cycles(10);
+      start = cycle + 2;
+      first = request(chain.window, 0, 0, 1, 31, start);
+      flush_at(start + delay);
+      second = request(windows[delay].window, 0, 0, 1, 31, start + delay);
+      wait_quiet();
+      if (delay == 1) begin
+        if (first.record != null && first.record.answered)
+          fail("response for a request flushed before it was answered");
+        if (second.record == null || second.record.accepted != start + 1)
+          fail("the flush-cycle request was not accepted in the flush cycle");
+      end
+      expect_hit(second, 1'b1, $sformatf("first request after a flush %0d cycles after a chain", delay));
+    end
+
+    // a flush leaves miss mode
+    items.delete();
+    items.push_back(request(missing.window, 0, 0, 1));
+    items.push_back(request(windows[2].window, 0, 0, 0));
+    wait_quiet();
+    flush_at(cycle + 2);
+    wait_cycles(4);
+    items.push_back(request(windows[3].window, 0, 0, 0));
+    wait_quiet();
+    expect_hit(items[1], 1'b0, "request in miss mode");
+    expect_hit(items[2], 1'b1, "explicit request after the flush that ended miss mode");
+
+    // flushes in random traffic
+    for (int round = 0; round < 6; round++) begin
+      ren_ready_percent = 60;
+      for (int i = 0; i < 20; i++) begin
+        int pick = rng.below(windows.size());
+        void'(request(windows[pick].window, 0, 0, i == 0 || rng.chance(20)));
+        if (rng.chance(20))
+          void'(request(chain.window, 0, 0, 1));
+      end
+      flush_at(cycle + rng.range(3, 25));
+      flush_at(cycle + rng.range(30, 45));
+      wait_cycles(50);
+      request_queue.delete();
+      ren_ready_percent = 100;
+      wait_quiet();
+    end
+    finish_checks();
+  endtask
+
+  // rename back-pressure
+  task automatic test_backpressure();
+    window_decode windows[$];
+    int tag = 37'h0_1400;
+
+    start_run();
+    for (int i = 0; i < 16; i++) begin
+      bit [42:0] window = window_at(tag, i);
+      case (i % 4)
+        0: windows.push_back(three_lines(rng, window, 0));
+        1: windows.push_back(two_lines(rng, window, 0));
+        default: windows.push_back(random_window(rng, window, 0, 3));
+      endcase
+    end
+    fill_all(windows);
+
+    foreach (windows[i])
+      void'(request(windows[i].window, 0, 0, 1));
+    wait_quiet();
+
+    for (int phase = 0; phase < 3; phase++) begin
+      ren_ready_percent = (phase == 0) ? 50 : (phase == 1) ? 10 : 85;
+      for (int i = 0; i < 60; i++) begin
+        int pick = rng.below(windows.size());
+        void'(request(windows[pick].window, 0, 0, 1, rng.chance(30) ? 5'(rng.range(0, 31)) : 5'd31));
+      end
+      wait_quiet(6000);
+    end
+
+    // a long stall while requests keep coming
+    ren_ready_percent = 100;
+    ren_stall_until = cycle + 150;
+    for (int i = 0; i < 30; i++)
+      void'(request(windows[i % 16].window, 0, 0, 1));
+    wait_quiet();
+
+    // fills and misses under back-pressure
+    random_traffic(3, 50, 60, 40);
+    finish_checks();
+  endtask
+
+  // control port
+  task automatic test_axi();
+    window_decode windows[$];
+    window_decode filled;
+    request_item items[$];
+    bit [31:0] value;
+    int tag = 37'h0_1800;
+
+    start_run();
+    axi_read(CTRL, value);
+    axi_read(COMMAND, value);
+    read_counters();
+    axi_read(HIT_HI, value);
+
+    // strobes and unused bits
+    axi_write(CTRL, 32'h0, 4'h0);
+    axi_read(CTRL, value);
+    axi_write(CTRL, 32'h0, 4'hE);
+    axi_read(CTRL, value);
+    axi_write(CTRL, 32'hFFFF_FFFF, 4'hF);
+    axi_read(CTRL, value);
+    axi_write(CTRL, 32'h0000_0002, 4'h1, 3, 0, 2);
+    axi_read(CTRL, value, 3);
+    axi_write(CTRL, 32'h0000_0003, 4'h1, 0, 4, 0);
+    axi_read(CTRL, value);
+
+    // unmapped addresses and read-only registers
+    axi_read(12'h00C, value);
+    axi_read(12'h028, value);
+    axi_read(12'hFFC, value);
+    axi_write(12'h00C, 32'h1234_5678);
+    axi_write(12'h800, 32'h1);
+    axi_write(INFO, 32'h0);
+    axi_read(INFO, value);
+    axi_write(HIT_LO, 32'hFFFF_FFFF);
+    axi_read(HIT_LO, value);
+    axi_write(COMMAND, 32'h0);
+    axi_read(COMMAND, value);
+    axi_read(12'h001, value);
+    axi_read(12'h00B, value);
+    axi_write(12'h002, 32'h2, 4'h1);
+    axi_read(CTRL, value);
+    axi_write(12'h003, 32'h3, 4'h1);
+
+    // lookups disabled: every request misses and miss mode follows
+    for (int i = 0; i < 8; i++)
+      windows.push_back(full_line(rng, window_at(tag, i), 0));
+    fill_all(windows);
+    lookup_all(windows, items);
+    axi_write(CTRL, 32'h2);
+    wait_cycles(6);
+    lookup_all(windows, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, "request with lookup_enable 0");
+    axi_write(CTRL, 32'h3);
+    wait_cycles(6);
+    items.delete();
+    items.push_back(request(windows[0].window, 0, 0, 0));
+    items.push_back(request(windows[1].window, 0, 0, 1));
+    wait_quiet();
+    expect_hit(items[0], 1'b0, "explicit request in the miss mode left by lookup_enable 0");
+    expect_hit(items[1], 1'b1, "restart after lookup_enable returns");
+
+    // fills discarded with fill_enable 0
+    axi_write(CTRL, 32'h1);
+    wait_cycles(8);
+    filled = full_line(rng, window_at(tag, 20), 0);
+    fill_all('{filled});
+    axi_write(CTRL, 32'h3);
+    wait_cycles(8);
+    lookup_all('{filled}, items);
+    expect_hit(items[0], 1'b0, "window filled with fill_enable 0");
+
+    // counters, read quiet and in traffic
+    read_counters();
+    for (int i = 0; i < 60; i++)
+      void'(request(windows[i % 8].window, 0, 0, 1, 31, cycle + 2 + i));
+    wait_cycles(20);
+    axi_read(HIT_LO, value);
+    axi_read(MISS_LO, value);
+    wait_quiet();
+    read_counters();
+    axi_read(MISS_HI, value);
+
+    // evictions by the four-line rule, then clear_counters
+    begin
+      window_builder builder = new(rng, windows[3].window, 2);
+      window_decode four;
+      for (int i = 0; i < 8; i++)
+        builder.add(BRANCH, 3);
+      four = builder.finish(6);
+      send_window(four);
+      settle();
+    end
+    read_counters();
+    axi_write(COMMAND, 32'h2);
+    wait_cycles(8);
+    read_counters();
+    lookup_all(windows, items);
+    read_counters();
+    axi_write(COMMAND, 32'h3);
+    wait_cycles(8);
+    read_counters();
+    lookup_all(windows, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, "window after invalidate_all and clear_counters in one write");
+    read_counters();
+
+    // responses held back by bready and rready
+    axi_ready_percent = 40;
+    for (int i = 0; i < 6; i++) begin
+      axi_write(CTRL, 32'(i % 2 == 0 ? 3 : 1), 4'h1, rng.below(3), rng.below(3), rng.below(4));
+      axi_read(CTRL, value, rng.below(4));
+      axi_read(INFO, value, rng.below(4));
+    end
+    axi_ready_percent = 100;
+    axi_write(CTRL, 32'h3);
+    finish_checks();
+  endtask
+
+  // each reset alone in mid-traffic, and an access right after it
+  task automatic test_resets();
+    window_decode windows[$];
+    request_item items[$];
+    request_item first;
+    bit [31:0] value;
+    longint reset_start;
+    int tag = 37'h0_1C00;
+
+    start_run();
+    for (int i = 0; i < 16; i++)
+      windows.push_back(full_line(rng, window_at(tag, i), 0));
+    fill_all(windows);
+    lookup_all(windows, items);
+    begin
+      window_builder builder = new(rng, windows[15].window, 2);
+      window_decode four;
+      for (int i = 0; i < 8; i++)
+        builder.add(BRANCH, 3);
+      four = builder.finish(6);
+      send_window(four);
+      settle();
+    end
+    read_counters();
+
+    // core reset in mid-traffic, with fill_enable 0 kept across it
+    axi_write(CTRL, 32'h1);
+    for (int i = 0; i < 40; i++) begin
+      void'(request(windows[i % 15].window, 0, 0, 1, 31, cycle + 2 + i));
+      if (i % 10 == 3)
+        send_window(random_window(rng, window_at(tag + 1, i), 0, 3), cycle + 2 + i);
+    end
+    ren_ready_percent = 60;
+    wait_cycles(20);
+    reset_start = cycle;
+    rst_n_next = 1'b0;
+    wait_cycles(2);
+    void'(request(windows[0].window, 0, 0, 1));
+    send_window(full_line(rng, window_at(tag + 2, 60), 0));
+    for (int i = 0; i < 12; i++)
+      invalidate(windows[i].window, cycle + i);
+    axi_read(HIT_LO, value);
+    axi_read(MISS_LO, value);
+    axi_read(EVICT_LO, value);
+    axi_read(CTRL, value);
+    wait_cycles(4);
+    rst_n_next = 1'b1;
+    ren_ready_percent = 100;
+    wait_quiet();
+    settle();
+    read_counters();
+    lookup_all(windows, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, "window cached before the core reset");
+    axi_write(CTRL, 32'h3);
+
+    // a request, a beat and an invalidation in the first cycle after the core reset
+    wait_quiet();
+    rst_n_next = 1'b0;
+    wait_cycles(6);
+    first = request(windows[4].window, 0, 0, 0);
+    send_window(windows[4]);
+    invalidate(windows[9].window, cycle + 1);
+    rst_n_next = 1'b1;
+    wait_quiet();
+    if (first.record == null || first.record.accepted > core_reset_left + 3)
+      fail("request in the first cycle after the core reset was not accepted within two cycles");
+    expect_hit(first, 1'b0, "first request after the core reset");
+    settle();
+    lookup_all('{windows[4]}, items);
+    expect_hit(items[0], 1'b1, "window filled in the first cycle after the core reset");
+    read_counters();
+
+    // control reset in mid-traffic: CTRL returns to 0x3 and the core goes on
+    fill_all(windows);
+    axi_write(CTRL, 32'h0);
+    for (int i = 0; i < 60; i++)
+      void'(request(windows[i % 16].window, 0, 0, 1, 31, cycle + 2 + i));
+    wait_cycles(16);
+    queue_axi(1'b0, HIT_LO);
+    wait_cycles(3);
+    axi_aresetn_next = 1'b0;
+    wait_cycles(10);
+    queue_axi(1'b0, CTRL);
+    axi_aresetn_next = 1'b1;
+    wait_quiet();
+    read_counters();
+    axi_read(CTRL, value);
+    lookup_all(windows, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window after the control reset");
+
+    // both resets, with writes in flight
+    queue_axi(1'b1, CTRL, 32'h0);
+    wait_cycles(1);
+    axi_aresetn_next = 1'b0;
+    rst_n_next = 1'b0;
+    wait_cycles(10);
+    axi_aresetn_next = 1'b1;
+    rst_n_next = 1'b1;
+    wait_cycles(4);
+    wait_quiet();
+    axi_read(CTRL, value);
+    read_counters();
+    finish_checks();
+  endtask
+
+  // A full set of windows with three, three and two lines, a ninth line filled while the
+  // first window's chain is read: exactly one window leaves, whole, and the counter says how many lines
+  task automatic full_set_race(int stall, int offset, window_decode others[$], int tag, int set);
+    window_decode a = three_lines(rng, window_at(tag, set), 0);
+    window_decode b = three_lines(rng, window_at(tag + 1, set), 0);
+    window_decode c = two_lines(rng, window_at(tag + 2, set), 0);
+    window_decode g = full_line(rng, window_at(tag + 3, set), 0);
+    window_decode old[$];
+    request_item items[$];
+    bit [31:0] evicted_before;
+    bit [31:0] evicted_after;
+    int gone = 0;
+    int gone_lines = 0;
+    longint start;
+
+    fill_all('{a, b, c});
+    axi_read(EVICT_LO, evicted_before);
+    start = cycle + 12;
+    if (stall) begin
+      ren_stall_until = start + 30;
+      for (int i = 0; i < 4; i++)
+        void'(request(others[i].window, 0, 0, 1, 31, start - 6 + i));
+    end
+    send_window(g, start + offset);
+    void'(request(a.window, 0, 0, 1, 31, start));
+    void'(request(a.window, 0, 0, 1, 31, start + 1));
+    void'(request(b.window, 0, 0, 1, 31, start + 2));
+    wait_quiet();
+    ren_stall_until = -1;
+    settle();
+
+    old = '{a, b, c};
+    lookup_all('{g, a, b, c}, items);
+    expect_hit(items[0], 1'b1, "window filled into a full set");
+    for (int i = 1; i < 4; i++)
+      if (items[i].record != null && !items[i].record.hit) begin
+        gone++;
+        gone_lines += old[i - 1].lines.size();
+      end
+    axi_read(EVICT_LO, evicted_after);
+    expect_equal($sformatf("windows that left the full set (stall %0d, offset %0d)", stall, offset), gone, 1);
+    expect_equal($sformatf("lines counted as evicted (stall %0d, offset %0d)", stall, offset),
+                 evicted_after - evicted_before, gone_lines);
+
+    invalidate(a.window, cycle + 1);
+    invalidate(b.window, cycle + 2);
+    invalidate(c.window, cycle + 3);
+    invalidate(g.window, cycle + 4);
+    settle();
+  endtask
+
+  // the races of the design review
+  task automatic test_races();
+    window_decode a;
+    window_decode b;
+    window_decode c;
+    window_decode g;
+    window_decode loop;
+    window_decode others[$];
+    request_item items[$];
+    request_item item;
+    longint start;
+    int tag = 37'h0_2400;
+    bit [31:0] value;
+
+    start_run();
+    for (int i = 0; i < 6; i++)
+      others.push_back(full_line(rng, window_at(tag + 8, 40 + i), 0));
+    fill_all(others);
+
+    // a loop of one window that misses twice before its fill commits
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      loop = random_window(rng, window_at(tag + 4, 12 + spacing), 0, 2);
+      items.delete();
+      items.push_back(request(loop.window, 0, 0, 1));
+      send_window(loop, cycle + 3);
+      items.push_back(request(loop.window, 0, 0, 1, 31, cycle + 3 + spacing));
+      send_window(loop, cycle + 4 + spacing);
+      settle();
+      axi_read(EVICT_LO, value);
+      for (int i = 0; i < 6; i++)
+        items.push_back(request(loop.window, 0, 0, 1));
+      wait_quiet();
+      for (int i = 2; i < items.size(); i++)
+        expect_hit(items[i], 1'b1, "window filled twice in a loop");
+    end
+
+    // a fill of the set races a three-line chain, with and without a stall
+    for (int stall = 0; stall < 2; stall++)
+      for (int offset = -3; offset <= 4; offset++)
+        full_set_race(stall, offset, others, tag, 9);
+
+    // three lines, two lines and two requests in successive cycles
+    a = three_lines(rng, window_at(tag + 5, 20), 0);
+    b = two_lines(rng, window_at(tag + 5, 21), 0);
+    c = full_line(rng, window_at(tag + 5, 22), 0);
+    g = full_line(rng, window_at(tag + 5, 23), 0);
+    fill_all('{a, b, c, g});
+    for (int round = 0; round < 4; round++) begin
+      items.delete();
+      start = cycle + 3;
+      items.push_back(request(a.window, 0, 0, 1, 31, start));
+      items.push_back(request(b.window, 0, 0, 0, 31, start + 1));
+      items.push_back(request((round % 2) ? a.window : c.window, 0, 0, 0, 31, start + 2));
+      items.push_back(request(g.window, 0, 0, 0, 31, start + 3));
+      items.push_back(request(b.window, 0, 0, 0, 31, start + 4));
+      wait_quiet();
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, $sformatf("request %0d of the skid sequence", i));
+      if (items[0].record != null && items[1].record != null && items[1].record.accepted == start + 1 &&
+          (ready_at(start + 2) || ready_at(start + 3)))
+        fail("pred_ready high while a request waits in the skid register");
+    end
+    finish_checks();
+  endtask
+
+  // the counterexamples of the protocol models' planted bugs
+  task automatic test_protocol_models();
+    window_decode others[$];
+    window_decode neighbour;
+    window_decode target;
+    window_decode late;
+    window_decode whole;
+    window_decode next_fill;
+    window_builder builder;
+    request_item items[$];
+    longint start;
+    int tag = 37'h0_2800;
+
+    start_run();
+    for (int i = 0; i < 6; i++)
+      others.push_back(full_line(rng, window_at(tag + 8, 40 + i), 0));
+    fill_all(others);
+
+    // 1 and 4: a fill write while a chain of its set waits for credits, and a victim window cleared whole
+    for (int offset = 0; offset <= 8; offset += 2)
+      full_set_race(1, offset, others, tag, 20);
+
+    // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit
+    neighbour = full_line(rng, window_at(tag + 4, 21), 0);
+    fill_all('{neighbour});
+    for (int delay = 0; delay <= 16; delay++) begin
+      target = two_lines(rng, window_at(tag + 5, 21), 0);
+      target.cut_beats(3);
+      start = cycle + 3;
+      send_window(target, start);
+      invalidate(target.window, start + delay);
+      next_fill = full_line(rng, window_at(tag + 6, 22 + delay % 4), 0);
+      send_window(next_fill);
+      settle();
+      lookup_all('{target, neighbour, next_fill}, items);
+      expect_hit(items[0], 1'b0, $sformatf("window invalidated %0d cycles after its first beat", delay));
+      expect_hit(items[1], 1'b1, "other window of the set after an invalidated fill");
+      expect_hit(items[2], 1'b1, "window filled after an invalidated fill");
+      invalidate(next_fill.window, cycle + 1);
+      settle();
+    end
+
+    // invalidate_all in every control cycle of a fill
+    for (int delay = 0; delay <= 12; delay += 2) begin
+      target = two_lines(rng, window_at(tag + 7, 23), 0);
+      target.cut_beats(3);
+      send_window(target, cycle + 2 + delay);
+      axi_write(COMMAND, 32'h1);
+      settle();
+      lookup_all('{target}, items);
+      fill_all('{neighbour});
+    end
+
+    // 3: a later line of the new chain starts where a cached line starts
+    for (int split = 0; split < 2; split++) begin
+      builder = new_builder(rng, window_at(tag + 9, 24 + split), 0);
+      builder.add(SIMPLE, 3);
+      builder.add(BRANCH, 3);
+      builder.add(WITH_IMM, 3);
+      builder.add(BRANCH, 3);
+      builder.add(SIMPLE, 3);
+      builder.add(UNCOND, 3);
+      builder.add(TWO_UOPS, 3, 2);
+      builder.add(SIMPLE, 15);
+      whole = builder.finish(6);
+      late = new(whole.window, whole.lines[1 + split].entry);
+      for (int i = 0; i < whole.slots.size(); i++)
+        if (whole.slots[i].offset >= late.entry)
+          late.slots.push_back(whole.slots[i]);
+      late.end_offset = whole.end_offset;
+      late.pack();
+      late.cut_beats(6);
+      fill_all('{late});
+      send_window(whole);
+      settle();
+      lookup_all('{late, whole, late}, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, $sformatf("entry %0d after a chain that runs through it", items[i].addr[4:0]));
+    end
+    finish_checks();
+  endtask
+
+  // mixed traffic with settles between rounds, so that most outcomes are determined
+  task automatic random_traffic(int rounds, int requests_per_round, int windows_in_play, int ready_percent);
+    bit [42:0] windows[$];
+    window_decode decodes[bit [42:0]];
+    int tag = 37'h0_3000 + seed * 16;
+
+    for (int i = 0; i < windows_in_play; i++)
+      windows.push_back(window_at(tag + i / 24, (i * 5) % 24 + 40));
+
+    for (int round = 0; round < rounds; round++) begin
+      ren_ready_percent = ready_percent;
+      fill_gap_percent = 25;
+      for (int i = 0; i < requests_per_round; i++) begin
+        int pick = rng.below(windows.size());
+        bit [42:0] window = windows[pick];
+        bit [4:0] entry = rng.chance(80) ? 5'd0 : 5'(rng.range(1, 20));
+        int action = rng.below(100);
+        longint at = cycle + i + rng.below(3);
+        if (action < 55) begin
+          void'(request(window, entry, 0, rng.chance(50), rng.chance(20) ? 5'(rng.range(4, 31)) : 5'd31, at));
+        end else if (action < 70) begin
+          void'(request(window, 0, 1, 0, 31, at));
+        end else if (action < 88) begin
+          if (!decodes.exists(window))
+            decodes[window] = random_window(rng, window, 0, rng.chance(90) ? 3 : 4);
+          send_window(decodes[window], at);
+        end else if (action < 94) begin
+          invalidate(window, at);
+          if (rng.chance(50))
+            decodes.delete(window);
+        end else if (action < 97) begin
+          flush_at(at);
+        end else if (rng.chance(30)) begin
+          bit [31:0] value;
+          axi_read(rng.chance(50) ? HIT_LO : MISS_LO, value);
+        end
+      end
+      wait_quiet(8000);
+      ren_ready_percent = 100;
+      fill_gap_percent = 0;
+      wait_cycles(32);
+      model.settle(cycle);
+    end
+  endtask
+
+  task automatic test_random();
+    start_run();
+    random_traffic(12, 80, 48, (seed % 2) ? 75 : 95);
+    finish_checks();
+  endtask
