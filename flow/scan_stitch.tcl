@@ -36,6 +36,12 @@ proc port_net {name} {
   return $net
 }
 
+set buffer_arguments $::env(BUFFER_PORTS_ARGS)
+set port_buffer [[ord::get_db] findMaster [lindex $buffer_arguments [expr {[lsearch $buffer_arguments -buffer_cell] + 1}]]]
+if {$port_buffer == "NULL"} {
+  error "scan: no port buffer cell in BUFFER_PORTS_ARGS"
+}
+
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -57,10 +63,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the scan output was tied low, and its tie cell goes when nothing else uses it
+  # The output gets a buffer of its own here, because the ports were buffered while it was still tied.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set output [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+  $buffer setLocation [[$bterm getBBox] xMin] [[[ord::get_db_block] getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
   if {$tied != "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     set drivers {}
@@ -81,4 +94,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $chain_file "chain $chain [llength $order] scan_in\[$chain\] [join $order { }] scan_out\[$chain\]"
 }
 close $chain_file
+global_connect
 puts "scan: $count flops stitched into $chains chains of [expr {$count / $chains}] to [expr {($count + $chains - 1) / $chains}]"
