@@ -16,11 +16,15 @@ FINAL_GDS     := $(FINAL_DIR)/uop_cache.gds
 
 -include $(BUILD)/tech/tech.vars.mk
 
+# The tree's skew is bounded, because without a bound the repair after the tree spends skew on timing,
+# which moved port registers up to 36 ps off the mean arrival that the port budgets count from.
+CTS_ARGS = -buf_list {$(TECH_CLOCK_BUFFERS)} -max_skew 40
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(FUNC_SDC) \
-  DONT_USE_CELLS="$(TECH_DONT_USE)" \
+  DONT_USE_CELLS="$(TECH_DONT_USE)" CTS_ARGS="$(CTS_ARGS)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place place-def place-netlist equiv-placed place-timing place-picture
