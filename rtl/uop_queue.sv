@@ -31,9 +31,11 @@ module uop_queue #(
 
   localparam int SLOTS = 6;
   localparam int WORD = 84;
+  localparam int GROUPS = 6;
+  localparam int GROUP_BITS = WORD / GROUPS;
 
   logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] head_copy [SLOTS];
+  logic [DEPTH-1:0] head_copy [SLOTS][GROUPS];
   logic [DEPTH-1:0] tail;
   logic [5:0]       count;
   logic [5:0]       shown;
@@ -106,13 +108,17 @@ module uop_queue #(
   end
 
   // read crossbar
-  // Each read slot selects with its own copy of the head, already rotated by the slot number, so a select bit
-  // drives one slot's 84 bits and not six, and none of the pointer logic.
+  // Every read slot has its own copies of the head, already rotated by the slot number, one for each group of
+  // 14 bits of the word. A select bit then drives 14 gates from its register, with no buffer tree in front of
+  // the ren_* pins, whose budget leaves the crossbar about half the cycle.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      read_word[k] = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        read_word[k] = read_word[k] | ({WORD{head_copy[k][e]}} & entry_word[e]);
+      for (int g = 0; g < GROUPS; g++) begin
+        read_word[k][g*GROUP_BITS +: GROUP_BITS] = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+          read_word[k][g*GROUP_BITS +: GROUP_BITS] = read_word[k][g*GROUP_BITS +: GROUP_BITS]
+            | ({GROUP_BITS{head_copy[k][g][e]}} & entry_word[e][g*GROUP_BITS +: GROUP_BITS]);
+        end
       end
     end
   end
@@ -179,6 +185,7 @@ module uop_queue #(
 
   // pointers
   logic [DEPTH-1:0] head_read;
+  logic [DEPTH-1:0] head_advance;
   logic [DEPTH-1:0] head_next;
   logic [DEPTH-1:0] tail_next;
 
@@ -192,20 +199,17 @@ module uop_queue #(
   end
 
   // A flush leaves the tail where it is and moves the head onto it, so writes of that cycle fall outside the queue.
-  always_comb begin
-    if (flush) begin
-      head_next = tail;
-    end else if (ren_ready) begin
-      head_next = head_read;
-    end else begin
-      head_next = head;
-    end
-  end
+  assign head_advance = ren_ready ? head_read : head;
+  assign head_next = flush ? tail : head_advance;
 
-  // The copies need no reset: ren_valid is low in the first cycle after reset, and by the second they follow the head.
+  // The copies follow the head without the flush, to keep pred_flush off their 1,260 inputs. After a flush
+  // they are wrong for one cycle, in which ren_valid is low, and they load the moved head at its end. Nor
+  // do they need a reset, since ren_valid is low in the first cycle after reset.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      head_copy[k] <= (head_next << k) | (head_next >> (DEPTH - k));
+      for (int g = 0; g < GROUPS; g++) begin
+        head_copy[k][g] <= (head_advance << k) | (head_advance >> (DEPTH - k));
+      end
     end
   end
 
@@ -265,6 +269,11 @@ module uop_queue #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          assert (shown == 6'd0 || head_copy[k][g] == head_slot[k]);
+        end
+      end
       assert ((wr_valid & (wr_valid + 6'd1)) == 6'd0);
       assert (flush || fill_level <= 7'(DEPTH));
       assert (credits_sum <= 7'(DEPTH));
