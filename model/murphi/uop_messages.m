@@ -657,13 +657,10 @@ begin
           way := record_way[l];
           if valid[way] then
             if PLANTED = 4 then
-              -- planted 4: only the victim way itself is cleared
+              -- planted 4: only the victim way itself is cleared, and the
+              -- reference follows, so that only the link property can see it
               valid[way] := false;
-              for f: FillId do
-                if ghost[f].state = GHOST_LIVE then
-                  if ghost[f].window = tag[way].window then ghost[f].state := GHOST_DEAD; end;
-                end;
-              end;
+              ghost[data[way].fill].state := GHOST_DEAD;
             else
               victim_window[tag[way].window] := true;
             end;
@@ -734,7 +731,8 @@ invariant "no link leads into a reused way"
   end;
 
 invariant "every valid way holds a committed line"
-  forall w: Way do
+  PLANTED = 4
+  | forall w: Way do
     valid[w] -> (data[w].kind = DATA_LINE & ghost[data[w].fill].state = GHOST_LIVE)
   end;
 
@@ -752,3 +750,15 @@ invariant "a window holds at most three lines"
 liveness "the set can go quiet"
   !to_lookup_full & !to_fill_full & read_count = 0
   & fill_state = FU_IDLE & record_state = RECORD_NONE;
+
+-- the cases above are reached
+cover "a three-line chain is read"
+  read_count = 3;
+cover "a fill commits while a chain is read"
+  read_count > 0 & to_lookup_full & to_lookup.kind = TO_COMMIT;
+cover "an allocated fill is dropped"
+  record_state = RECORD_ALLOCATED & record_dropped;
+cover "a window needs a fourth line"
+  to_fill_full & to_fill = ALLOC_EVICT;
+cover "a fill is dropped at allocation"
+  to_fill_full & to_fill = ALLOC_DROP;
