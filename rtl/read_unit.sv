@@ -36,6 +36,12 @@ module read_unit (
   output logic [2:0]     credit_return
 );
 
+  logic [959:0] ways_low;
+  logic [959:0] ways_high;
+  (* keep *) logic [239:0] line_low;
+  (* keep *) logic [239:0] line_high;
+  (* keep *) logic [239:0] second_low;
+  (* keep *) logic [239:0] second_high;
   logic [239:0] selected_line;
   logic [239:0] second_next;
   logic [239:0] second_line;
@@ -67,14 +73,35 @@ module read_unit (
   assign imm_ce[1] = fill_imm_write ? fill_imm_way[2] : imm_read & imm_way[2];
 
   // way select
+  // Ways 0 to 3 and ways 4 to 7 are selected apart, each group in the channel beside its own macros, so that
+  // only 480 bits of each group leave the macro columns. The partial selects are kept nets, because flat
+  // synthesis otherwise mixes ways of both groups in its first gates and the placer then puts the select
+  // between all eight macros.
   always_comb begin
-    selected_line = '0;
-    second_next = '0;
-    for (int w = 0; w < 8; w++) begin
-      selected_line = selected_line | (data_rdata[w*256 +: 240] & {240{line_select[w]}});
-      second_next = second_next | (data_rdata[w*256 +: 240] & {240{second_select[w]}});
+    for (int w = 0; w < 4; w++) begin
+      ways_low[w*240 +: 240] = data_rdata[w*256 +: 240];
+      ways_high[w*240 +: 240] = data_rdata[(w+4)*256 +: 240];
     end
   end
+
+  way_select u_select_low (
+    .ways          (ways_low),
+    .line_select   (line_select[3:0]),
+    .second_select (second_select[3:0]),
+    .line          (line_low),
+    .second        (second_low)
+  );
+
+  way_select u_select_high (
+    .ways          (ways_high),
+    .line_select   (line_select[7:4]),
+    .second_select (second_select[7:4]),
+    .line          (line_high),
+    .second        (second_high)
+  );
+
+  assign selected_line = line_low | line_high;
+  assign second_next = second_low | second_high;
 
   // second line of a chain, captured at the compare
   clock_gate u_second_gate (
