@@ -11,7 +11,7 @@ const
   QUEUE_LINES: 2;
   SHAPE_COUNT: 4;
 
-  -- 0 is the design, and 1 to 10 each plant one bug
+  -- 0 is the design, and 1 to 11 each plant one bug
   PLANTED: 0;
 
 type
@@ -371,7 +371,9 @@ end;
 -- no lookup or chained line of the set in flight or waiting
 function FillSlotAllowed(): boolean;
 begin
-  if SlotOfSet(compare) then return false; end;
+  -- planted 11: a lookup of the set in its compare cycle does not hold the
+  -- fill off
+  if SlotOfSet(compare) & PLANTED != 11 then return false; end;
   if skid.valid & !skid.other then return false; end;
   if merge.kind = MERGE_LINE then return false; end;
   -- planted 1: a waiting chain does not hold the fill off
@@ -405,11 +407,16 @@ begin
   end;
 end;
 
-function CheckRead(r: Read; imm_too: boolean): boolean;
+-- the micro-op word is read in the slot and checked at the compare, the
+-- immediate word is read in the compare cycle and checked at the merge
+function UopUnchanged(r: Read): boolean;
 begin
-  if ref_uop_write[r.way] != r.uop_write then return false; end;
-  if imm_too & ref_imm_write[r.way] != r.imm_write then return false; end;
-  return true;
+  return ref_uop_write[r.way] = r.uop_write;
+end;
+
+function ImmUnchanged(r: Read): boolean;
+begin
+  return ref_imm_write[r.way] = r.imm_write;
 end;
 
 startstate "empty set"
@@ -533,7 +540,7 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
 
     -- merge: the immediate macro was read in the compare cycle
     if merge.kind = MERGE_LINE then
-      if !CheckRead(merge.line, true) then
+      if !ImmUnchanged(merge.line) then
         error "merge reads immediates of a way that was written after the compare";
       end;
       if !flush then
@@ -618,7 +625,7 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
       next_merge.kind := MERGE_LINE;
       next_merge.line := compare.line;
       next_merge.flushed := compare.flushed;
-      if !CheckRead(compare.line, false) then
+      if !UopUnchanged(compare.line) then
         error "chained line reads micro-ops of a way that was written after the compare";
       end;
     case STAGE_ALLOC:
