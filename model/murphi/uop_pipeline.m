@@ -422,6 +422,8 @@ end;
 startstate "empty set"
 begin
   for w: Way do
+    -- tags start defined, so that a bad rewrite of a word shows as a wrong
+    -- chain rather than a read of an undefined value
     valid[w] := false;
     tag[w].window := WIN_A;
     tag[w].entry := 0;
