@@ -86,6 +86,7 @@ module fill_unit (
   logic        window_start;
   logic        beat_take;
   logic        engine_run;
+  logic        window_first;
   logic        ready_next;
 
   // window
@@ -237,9 +238,12 @@ module fill_unit (
   assign engine_run = beat_valid & ((state == STATE_COLLECT) | (state == STATE_WAIT));
 
   // window and beat registers
+  // Both gates open in every cycle in which a beat can be taken, because fill_valid and the window compare
+  // come too late for a gate's enable. The window is not read while idle, and a beat only in the cycle after
+  // it was taken, which beat_valid marks.
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_start),
+    .enable      (state == STATE_IDLE),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
@@ -251,7 +255,7 @@ module fill_unit (
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_take),
+    .enable      (cfg_fill_enable & ((state == STATE_IDLE) | (state == STATE_COLLECT))),
     .test_enable (scan_en),
     .gated_clk   (beat_clock)
   );
@@ -475,7 +479,8 @@ module fill_unit (
 
   // line buffers, one clock gate a line
   // The gates open for every packed beat and the slot selects sit on the data side, where the packing has
-  // more of the cycle than before a gate's enable.
+  // more of the cycle than before a gate's enable. The kinds of a new window clear with its first packed
+  // beat, to keep fill_valid off the gates.
   for (genvar l = 0; l < 3; l++) begin : g_line
     logic        line_clock;
     logic [39:0] uop_q [6];
@@ -485,22 +490,22 @@ module fill_unit (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (window_start | engine_run),
+      .enable      (engine_run),
       .test_enable (scan_en),
       .gated_clk   (line_clock)
     );
 
-    // kinds clear when a window starts, so that unused slots read as empty
+    // unused slots must read as empty
     always_ff @(posedge line_clock) begin
       for (int j = 0; j < 6; j++) begin
         if (slot_write[l*6+j]) begin
           uop_q[j] <= write_uop[l*6+j];
           offset_q[j] <= write_offset[l*6+j];
         end
-        if (window_start)
-          kind_q[j] <= 2'd0;
-        else if (slot_write[l*6+j])
+        if (slot_write[l*6+j])
           kind_q[j] <= write_kind[l*6+j];
+        else if (window_first)
+          kind_q[j] <= 2'd0;
       end
       for (int f = 0; f < 3; f++) begin
         if (field_write[l*3+f])
@@ -720,6 +725,7 @@ module fill_unit (
       state <= STATE_IDLE;
       fill_ready <= 1'b0;
       beat_valid <= 1'b0;
+      window_first <= 1'b0;
       freed <= '0;
       chosen <= '0;
       victim_tree <= '0;
@@ -730,6 +736,7 @@ module fill_unit (
       state <= state_next;
       fill_ready <= ready_next;
       beat_valid <= beat_take;
+      window_first <= window_start;
       if (state == STATE_DECIDE) begin
         freed <= 8'h00;
         chosen <= '0;
@@ -820,6 +827,7 @@ module fill_unit (
 
   // checks
   victim_unused: assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_VICTIM && chosen[way]));
+  first_packed: assert property (@(posedge clk) disable iff (!rst_n) !(window_first && !engine_run));
   beat_shape: assert property (@(posedge clk) disable iff (!rst_n) !(accept && (fill_count == 3'd0 || fill_count > 3'd6)));
 
 endmodule

@@ -34,6 +34,7 @@ module lookup_unit (
 
   output logic           line_valid,
   output logic           line_deliver,
+  output logic           line_capture,
   output logic [7:0]     line_select,
   output logic           line_second,
   output logic           second_capture,
@@ -100,7 +101,6 @@ module lookup_unit (
   // skid register
   logic        skid_valid;
   logic        skid_real;
-  logic        skid_load;
   logic        skid_clock;
   logic [47:0] skid_addr;
   logic        skid_seq;
@@ -109,7 +109,6 @@ module lookup_unit (
   logic [5:0]  skid_ftq;
 
   // invalidation register
-  logic        inv_clock;
   logic [47:5] inv_window;
 
   // compare stage
@@ -233,16 +232,17 @@ module lookup_unit (
   assign lookup_real = (slot_new & pred_valid) | (slot_skid & skid_real);
 
   // skid register
-  assign skid_load = chain_squash & slot_new;
-
+  // The skid is empty in every new-request slot, so it takes the request of each such slot and holds it only
+  // when the slot is squashed. This keeps the compare and pred_flush out of the gate's enable.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (slot_new),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
 
   always_ff @(posedge skid_clock) begin
+    skid_real <= pred_valid;
     skid_addr <= pred_addr;
     skid_seq <= pred_seq;
     skid_restart <= pred_restart;
@@ -251,14 +251,9 @@ module lookup_unit (
   end
 
   // invalidation register
-  clock_gate u_inv_gate (
-    .clk         (clk),
-    .enable      (inv_valid),
-    .test_enable (scan_en),
-    .gated_clk   (inv_clock)
-  );
-
-  always_ff @(posedge inv_clock) begin
+  // It takes inv_addr in every cycle and has no clock gate, because inv_valid comes too late for a gate's
+  // enable. The window is read only in the cycle after inv_valid.
+  always_ff @(posedge clk) begin
     inv_window <= inv_addr;
   end
 
@@ -426,9 +421,11 @@ module lookup_unit (
   end
 
   // waiting chain
+  // The payload is loaded at every compare of a lookup and is used only after one that found a chain. No
+  // lookup compares while a chain waits or is in flight, so it holds until the chain's last line.
   clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (chain_found),
+    .enable      (s1_lookup),
     .test_enable (scan_en),
     .gated_clk   (chain_clock)
   );
@@ -461,7 +458,7 @@ module lookup_unit (
       skid_valid_next = 1'b0;
     else
       skid_valid_next = (skid_valid & ~slot_skid) | chain_squash;
-    skid_set_next = skid_load ? pred_addr[10:5] : skid_addr[10:5];
+    skid_set_next = slot_new ? pred_addr[10:5] : skid_addr[10:5];
     skid_go = skid_valid_next & ~chain_want & ~inv_next & credits_ok & rst_n;
     fill_block = slot_new
                | (slot_skid & (skid_addr[10:5] == fill_set))
@@ -485,7 +482,6 @@ module lookup_unit (
       tag_ce_q <= '0;
       data_ce_q <= '0;
       skid_valid <= 1'b0;
-      skid_real <= 1'b0;
       second_pending <= 1'b0;
       third_pending <= 1'b0;
     end else begin
@@ -507,8 +503,6 @@ module lookup_unit (
       else
         data_ce_q <= 8'h00;
       skid_valid <= skid_valid_next;
-      if (skid_load)
-        skid_real <= pred_valid;
       second_pending <= pending_second & ~second_go;
       third_pending <= pending_third & ~third_go;
     end
@@ -554,13 +548,14 @@ module lookup_unit (
   assign flush_take = slot_new;
 
   // line to the read unit
-  assign line_valid = (s1_lookup | s1_empty | s1_second | s1_third) & ~pred_flush;
+  assign line_valid = s1_lookup | s1_empty | s1_second | s1_third;
   assign line_deliver = hit | s1_second | s1_third;
+  assign line_capture = s1_lookup | s1_second | s1_third;
   assign line_select = hit_way | ((8'(1) << chain_third) & {8{s1_third}});
   assign line_second = s1_second;
-  assign second_capture = chain_found;
+  assign second_capture = s1_lookup;
   assign second_select = hit_second_select;
-  assign imm_read = line_deliver & ~pred_flush;
+  assign imm_read = line_deliver;
   assign imm_set = s1_lookup ? s1_set : chain_set;
   assign imm_way = s1_lookup ? hit_index : (s1_second ? chain_second : chain_third);
   assign line_kinds = s1_lookup ? hit_kinds : (s1_second ? chain_second_kinds : chain_third_kinds);
@@ -660,6 +655,7 @@ module lookup_unit (
   skid_full_accept: assert property (@(posedge clk) disable iff (!rst_n) !(pred_valid && pred_ready && skid_valid));
   link_into_valid: assert property (@(posedge clk) disable iff (!rst_n) (hit_way & ~link_ok) == 8'h00);
   chain_alone: assert property (@(posedge clk) disable iff (!rst_n) !(chain_found && (second_pending || third_pending)));
+  chain_held: assert property (@(posedge clk) disable iff (!rst_n) !(s1_lookup && (second_pending || third_pending || s1_second || s1_third)));
   fill_apart: assert property (@(posedge clk) disable iff (!rst_n) !((slot_fill_write || slot_fill_read) && s1_lookup && (s1_set == fill_set)));
 
 endmodule

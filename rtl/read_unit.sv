@@ -16,6 +16,7 @@ module read_unit (
 
   input  logic           line_valid,
   input  logic           line_deliver,
+  input  logic           line_capture,
   input  logic [7:0]     line_select,
   input  logic           line_second,
   input  logic           second_capture,
@@ -126,9 +127,11 @@ module read_unit (
   end
 
   // line register
+  // The gates open on the compare-stage flags alone, and a flush or a miss clears only s2_valid and
+  // s2_deliver. pred_flush comes too late in the cycle for a gate's enable.
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_valid & line_deliver),
+    .enable      (line_capture),
     .test_enable (scan_en),
     .gated_clk   (s2_line_clock)
   );
@@ -160,8 +163,8 @@ module read_unit (
       s2_valid <= 1'b0;
       s2_deliver <= 1'b0;
     end else begin
-      s2_valid <= line_valid;
-      s2_deliver <= line_valid & line_deliver;
+      s2_valid <= line_valid & ~flush;
+      s2_deliver <= line_valid & line_deliver & ~flush;
     end
   end
 

@@ -92,6 +92,7 @@ module uop_cache #(
   // lookup to read
   logic          line_valid;
   logic          line_deliver;
+  logic          line_capture;
   logic [7:0]    line_select;
   logic          line_second;
   logic          second_capture;
@@ -175,6 +176,7 @@ module uop_cache #(
     .flush_take         (flush_take),
     .line_valid         (line_valid),
     .line_deliver       (line_deliver),
+    .line_capture       (line_capture),
     .line_select        (line_select),
     .line_second        (line_second),
     .second_capture     (second_capture),
@@ -219,6 +221,7 @@ module uop_cache #(
     .fill_imm_way   (fill_imm_way),
     .line_valid     (line_valid),
     .line_deliver   (line_deliver),
+    .line_capture   (line_capture),
     .line_select    (line_select),
     .line_second    (line_second),
     .second_capture (second_capture),
