@@ -36,7 +36,7 @@ Units
      - part of ``lookup_unit``
      - Takes one invalidation a cycle and clears every line of its window.
    * - Read
-     - ``read_unit``
+     - ``read_unit``, ``way_select``
      - Selects the hit way from the 2,048 data bits, reads and merges the
        immediates and byte offsets, masks micro-ops past the predicted exit
        and compacts the line into the queue's write slots.
@@ -306,6 +306,14 @@ consecutive cycles. When the slot of the compare cycle holds an
 invalidation, a fill allocation read or a fill write, no credits were taken
 for it, so line 2 waits for the next slot and line 3 for the one after.
 
+For a request accepted in cycle 0, the slot of its compare cycle (cycle 1)
+is a lookup slot exactly when ``pred_ready`` is high in cycle 1, because the
+skid register is empty then. At the queue output line 2 therefore follows line 1 in the next cycle when
+``pred_ready`` was high in the cycle after the request, whether or not a
+request was accepted then, and two cycles after line 1 when it was low. Line 3
+follows line 2 in the next cycle. Both hold when no invalidation, rename stall
+or lack of credits stands in the way.
+
 The skid register is loaded only by such a cancellation. ``pred_ready`` is a
 register, so it falls one cycle after the chain is known, and it is low in
 every cycle that begins with the skid register full, so a request is never
@@ -529,8 +537,8 @@ with the copy and the set's valid bits. The first rule that applies decides.
    * - 3
      - A valid line of the window has the entry offset of the new chain's
        second or third line.
-     - Every line of the window is cleared and counted as evicted, and the
-       new chain is written.
+     - Every valid line of the window is cleared and counted as evicted.
+       Nothing is written.
    * - 4
      - The window's valid lines in the set and the new lines exceed three.
      - Every valid line of the window is cleared and counted as evicted.
@@ -541,8 +549,12 @@ with the copy and the set's valid bits. The first rule that applies decides.
 
 Rule 2 keeps two lines with one tag and entry offset out of a set, so every
 hit is one-hot. Rule 3 does the same where the new chain runs through an
-entry offset that is already cached: without it a request entering there
-would hit both the old line and the new chain's line.
+entry offset that is already cached, since a request entering there would
+otherwise hit both the old line and the new chain's line. It evicts rather
+than drops, because a drop would leave the new entry uncached for as long as
+the old line stays. It writes none of the new lines, as the protocol models
+do, so the set holds no line of the window afterwards and the new entry is
+cached when it next misses.
 
 Victims
 -------
@@ -577,12 +589,13 @@ follows in the cycle after the last write slot, and sets the valid bits of
 every new way at the end of that cycle and touches the tree. A lookup whose
 compare comes before the end of the commit cycle misses.
 
-A fill write for slot X+1 is granted only when slot X is neither a
-new-request slot nor the skid entry of the fill's set, no lookup of that set
-is in its compare in cycle X, and no chained line of that set waits, so a
-link is never followed into a reused way. The first write slot is the fill's
-own, so the earliest lookup that could see a victim compares after the
-delayed clear. ``pred_ready`` is low while the fill wants a write slot.
+A fill slot for slot X+1, the allocation read or a write, is granted only
+when slot X is neither a new-request slot nor the skid entry of the fill's
+set, no lookup of that set is in its compare in cycle X, and no chained line
+of that set waits, so a link is never followed into a reused way. The first
+write slot is the fill's own, so the earliest lookup that could see a victim
+compares after the delayed clear. ``pred_ready`` is low while the fill wants
+a slot.
 
 The two-line window of the first example, with an idle predictor and no
 other user of the slots, goes through the fill unit as follows, with its
@@ -676,12 +689,13 @@ With a fifth pipeline stage the loop is five cycles and the least depth is
 micro-ops a cycle with the pipeline as specified. Any depth from 24 to 48
 gives the same throughput.
 
-The depth is set after the first synthesis, within 24 to 48, to bring the
-cell count nearest 50,000. Each queue entry holds 84 bits (micro-op 40,
+The depth was set after the first synthesis of the complete RTL, within 24
+to 48, to bring the cell count nearest 50,000. Each queue entry holds 84 bits (micro-op 40,
 immediate 32, byte offset 5, FTQ tag 6, immediate-high flag 1), and adds a
 write multiplexer of six inputs and a leg of each of the six read
-multiplexers, so the depth moves the size more than any other choice. The
-chosen depth follows the first synthesis.
+multiplexers, so the depth moves the size more than any other choice.
+``QUEUE_DEPTH`` is 35, whose netlist had 49,311 cells, the nearest to 50,000
+of the depths synthesized (*Queue depth from the first synthesis*).
 
 Slot arbitration and ordering
 =============================
@@ -694,7 +708,8 @@ The slot of cycle X+1 is decided at the end of cycle X, in this order:
    invalidation holds the slot,
 #. a fill write, when no invalidation, chained line or skid entry takes the
    slot and the set check of section *Writes and commit* passes, or a fill
-   allocation read, when no invalidation or skid entry takes it,
+   allocation read, when no invalidation or skid entry takes it and the same
+   set check passes,
 #. a new request.
 
 A chained line shares its slot with an invalidation or a fill allocation
@@ -716,14 +731,15 @@ six-cycle bound still holds from the request cycle.
        slot and credits.
    * - Fill and a lookup of the same set
      - The fill chooses all its victims before it writes and clears every
-       line of each victim window in its first write slot. A fill write slot
-       is granted only when no lookup or chained line of its set is in
-       flight or waiting.
+       line of each victim window in its first write slot. A fill slot is
+       granted only when no lookup or chained line of its set is in flight
+       or waiting.
    * - Window and entry offset already cached
      - The fill is dropped, so a set never holds two lines with one tag and
        entry offset, and a hit is always one-hot.
    * - New chain runs through a cached entry offset
-     - Every line of the window is cleared and the new chain is written.
+     - Every line of the window is cleared and none of the new lines is
+       written.
    * - Window would hold a fourth line
      - Every line of that window is evicted and the fill writes none.
    * - Fill in progress
@@ -855,8 +871,14 @@ routing and logic channel. North is at the top.
 
 The tag macros head channel 1 under the predictor pins, with the compare
 logic between them. The channels are about 30 um wide and carry the partial
-way select of their four data macros, so the 2,048 data bits narrow to 512
-before they leave the columns. The immediate macros face the merge region,
+way select of their four data macros (``u_read/u_select_low`` for ways 0 to 3
+in channel 1, ``u_read/u_select_high`` for ways 4 to 7 in channel 2), for the
+hit line and for the captured second line alike. Each channel therefore sends
+480 bits on instead of 1,024, and the two halves are joined in the merge
+region. The four partial results (``line_low``, ``line_high``,
+``second_low``, ``second_high``) are kept nets, because without the keep flat
+synthesis merges both halves into its first gates and the placer then pulls
+the select between all eight macros. The immediate macros face the merge region,
 and the queue holds the east edge, so its six read ports run straight to the
 rename pins. The fill unit stands under the data columns, and its write data
 (256 bits broadcast to every micro-op macro) runs over the macros on M5 to
@@ -898,8 +920,8 @@ At the specification's 50% starting utilization, counting macros and cells
 over the core, the core is about 48,740 um2. With the width 1.5 times the
 height, the height is the square root of 48,740 / 1.5, about 180 um, and the
 width about 270 um. The outline is fixed at RTL freeze from the synthesized
-area. The measured cell count and the frozen outline follow the first
-synthesis.
+area. The measured cell counts are given in section *Measured figures*, and
+the frozen outline follows RTL freeze.
 
 Pins
 ----
@@ -986,13 +1008,39 @@ and adds to this.
 Clock tree
 ----------
 
-The clock is one tree from ``clk``. The macro clock pins join the register
-tree after it is built, because the predictor paths start and end at the
-macros and the port check holds the port registers near the mean clock
-arrival. Clock gates sit on every queue entry, every pipeline register group,
-the fill line buffers and the counters. The valid bits and the tree of one
-set share a gate, 64 gates in all. Single-bit control flags (stage valids,
-slot owners, pending flags and state machines) are not gated.
+The clock is one tree from ``clk``, built over the flip-flops and clock gates
+with a skew bound of 40 ps. The bound keeps the port registers near the mean
+arrival through the repair that follows the tree. Without it the repair moved
+them up to 35.6 ps from the mean (layout run b7), and with it 28.1 ps.
+
+The twelve macro clock pins are taken off the clock net before the tree is
+built and hung on the register tree after it, each through a clock buffer of
+its own, of the leaf buffers' size, placed beside its pin. A macro clock pin
+loads as much as about 60 flip-flops (25 fF), so macros that shared a leaf
+arrived up to 541 ps against 135 ps to 285 ps for the flip-flops (layout run
+b1) and failed hold at their inputs. Each buffer is fed from a net of the
+ungated tree, chosen among the nearest for the arrival closest to the
+flip-flops' mean, because the predictor paths start and end at the macros.
+
+In layout run b10 the port registers are within 28.1 ps and the macros within
+24.3 ps of the flip-flops' mean arrival. Sign-off's clock checks passed on
+that run with a latency of 278.8 ps, a clock skew of 45.3 ps and a port skew
+of 27.5 ps. The skew that sign-off measures is taken after the repair and
+with the macros, so it can exceed the tree's bound.
+
+Clock gates sit on every queue entry, every pipeline register group, the fill
+line buffers and the counters. The valid bits and the tree of one set share a
+gate, 64 gates in all. Single-bit control flags (stage valids, slot owners,
+pending flags and state machines) are not gated. No gate enable depends on a
+late input (``pred_*``, ``ren_ready``, ``inv_*``, ``fill_*``), because an
+enable is needed earlier in the cycle than a flip-flop's data. The gates open
+on registered conditions and the late input acts on the data side, through a
+valid flag or a multiplexer. The skid register is therefore clocked in every
+new-request slot, the chain payload and the captured second line at every
+lookup compare, and the fill beat register in every cycle in which the fill
+unit is idle or collecting with CTRL ``fill_enable`` at 1 (about 540
+flip-flops). The invalidation address
+register is not gated and is loaded every cycle.
 
 Timing budgets
 ==============
@@ -1044,24 +1092,24 @@ LVT is the main flavour.
 Protocol models
 ===============
 
-The interplay of fill, invalidation and lookup on one set is checked with
-Murphi models, which ``make model`` runs outside CI, with a limit of five
-minutes a model. ``make model-planted`` runs each model again with one
-planted bug at a time and expects the property named for it to fail. Two
-models are planned: one of the messages between the units, and one of the
-slot pipeline cycle by cycle. The message model is described below. The
-pipeline model has not been run yet, and its scope and results follow its
-first run.
+The interplay of fill, invalidation and lookup on one set is checked with two
+Murphi models, which ``make model`` runs outside CI on four threads with a
+limit of five minutes a model. A model passes only when its log reports no
+error, because the checker's exit code is 0 also when it stops on an error or
+on a cover that was never reached. ``make model-planted`` runs each model
+again with one planted bug at a time on one thread, so each trace is a
+shortest one, and expects the property named for the bug to fail. The one
+planted bug that needs the liveness proof runs only with ``MURPHI_SLOW=1``.
 
 Message model
 -------------
 
-The model holds one set of three ways and two windows (A and B) of that set,
-with line entry offsets 0 to 3 and lookups at entries 0 and 1. The decoders
-deliver windows whose lines start at entries {0}, {1}, {0, 1}, {0, 1, 2},
-{1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line, in one beat or
-two. The fill unit sends allocation, write and commit messages, and the
-lookup unit answers with go, drop, evict, write acknowledge, commit
+The message model holds one set of three ways and two windows (A and B) of
+that set, with line entry offsets 0 to 3 and lookups at entries 0 and 1. The
+decoders deliver windows whose lines start at entries {0}, {1}, {0, 1},
+{0, 1, 2}, {1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line, in one
+beat or two. The fill unit sends allocation, write and commit messages, and
+the lookup unit answers with go, drop, evict, write acknowledge, commit
 acknowledge or dropped, and sends line reads to the read unit. Each unit
 takes one message at a time and messages wait in channels, so every order in
 which the units can see them is explored. Invalidations, ``invalidate_all``,
@@ -1080,7 +1128,35 @@ The model checks that:
 * a fill invalidated after its first beat never commits,
 * the set can always become quiet, and nothing deadlocks.
 
-.. list-table:: ``make model`` with rumur v2025.02.02 on four threads
+Pipeline model
+--------------
+
+The pipeline model advances one core cycle a rule, with the inputs of the
+cycle as the rule's parameters: a request (A at entry 0 or 1, B at entry 0,
+another set, or none), one of an invalidation of A or B,
+``invalidate_all`` or ``pred_flush``, a decoder beat, and ``ren_ready``. It
+holds a set of three ways in two tag words (ways 0 and 1 share one), the
+valid bits and links, the registered invalidation, the compare and merge
+stages, the skid register, the waiting chain, a queue of two lines with
+credits counted in lines, and the fill unit from collection to commit or
+drop with its tag-word copy. Micro-op and immediate words are checked
+through write parities. A is decoded as lines {1}, {0, 1} or {0, 1, 2}, and
+B as one line at 0. Requests of another set take a slot and a credit and
+miss.
+
+Besides the checks of the message model, it checks at every compare that the
+hit way and its chain equal the reference, that a chained line's words are
+unchanged since its compare, that no fill writes a valid way or a way that a
+valid line links to, that no request is accepted with the skid register full,
+that a request waits behind at most two chained lines, that the queue is
+never written while full, that credits, queue and slots in flight add up to
+the depth, that no flushed line reaches the queue, and that the pipeline can
+always become quiet with ``pred_ready`` high.
+
+Results
+-------
+
+.. list-table:: ``make model``, rumur v2025.02.02, four threads
    :header-rows: 1
 
    * - Model
@@ -1092,102 +1168,284 @@ The model checks that:
      - pass
      - 207,240
      - 1,505,639
-     - 24 s
+     - 22 s to 34 s
+   * - ``uop_pipeline``
+     - pass
+     - 352,684
+     - 6,485,739
+     - 112 s to 124 s
 
-.. list-table:: ``make model-planted``, one thread, so each trace is a shortest one
+The two models together take 2 min 45 s with their builds. About two thirds
+of the pipeline model's time is the liveness proof, which the checker runs on
+one thread. Every cover of both models is reached.
+
+.. list-table:: ``make model-planted``
    :header-rows: 1
-   :widths: 6 44 34 16
+   :widths: 14 5 37 28 16
 
-   * - No.
+   * - Model
+     - No.
      - Planted bug
      - Property that fails
      - Trace
-   * - 1
+   * - messages
+     - 1
      - A fill write is granted while a lookup of its set has lines to read.
      - A line is read from a way that a fill has reused.
-     - 13 rules
-   * - 2
+     - 13 steps
+   * - messages
+     - 2
      - An invalidation drops only a fill that is not yet allocated.
      - A fill invalidated after its first beat becomes valid.
-     - 7 rules
-   * - 3
+     - 7 steps
+   * - messages
+     - 3
      - The duplicate check compares the first line's entry only.
      - A hit is one-hot.
-     - 15 rules
-   * - 4
+     - 15 steps
+   * - messages
+     - 4
      - Victim clearing clears the victim way, not its window.
      - No link leads into a reused way.
-     - 13 rules
-   * - 5
+     - 13 steps
+   * - messages
+     - 5
      - The fill unit takes "dropped" as a write acknowledge.
      - A fill write arrives without an allocation.
-     - 7 rules
-   * - 6
+     - 7 steps
+   * - messages
+     - 6
      - A write of a dropped fill gets no answer.
      - Deadlock.
-     - 5 rules
+     - 5 steps
+   * - pipeline
+     - 1
+     - A fill slot is granted while a chain of its set waits.
+     - A chained line reads a rewritten way.
+     - 16 cycles
+   * - pipeline
+     - 2
+     - An invalidation does not compare the fill window register.
+     - An invalidated fill becomes valid.
+     - 7 cycles
+   * - pipeline
+     - 3
+     - A commit wins over ``invalidate_all`` in the same cycle.
+     - An invalidated fill becomes valid.
+     - 7 cycles
+   * - pipeline
+     - 4
+     - The duplicate check compares the first line's entry only.
+     - A hit is one-hot.
+     - 15 cycles
+   * - pipeline
+     - 5
+     - The tag copy is not updated by the fill's own writes.
+     - The chain length differs from the fill.
+     - 9 cycles
+   * - pipeline
+     - 6
+     - ``pred_ready`` ignores the skid register.
+     - A request is accepted with the skid register full.
+     - 13 cycles
+   * - pipeline
+     - 7
+     - A flush gives no credits back.
+     - The pipeline can always become quiet with ``pred_ready`` high.
+     - 38 steps, four threads, 163 s, with ``MURPHI_SLOW=1`` only
+   * - pipeline
+     - 8
+     - A waiting chain survives the flush.
+     - A flushed line reaches the queue.
+     - 13 cycles
+   * - pipeline
+     - 9
+     - Victim clearing clears the victim way, not its window.
+     - A fill writes a way that a valid line links to.
+     - 15 cycles
+   * - pipeline
+     - 10
+     - A miss keeps its credit.
+     - The credit count.
+     - 3 cycles
+   * - pipeline
+     - 11
+     - A fill slot is granted while a lookup of its set compares.
+     - A chained line reads a rewritten way.
+     - 15 cycles
 
-The message model leaves out timing (cycles, the slot order, the skid
-register and the credits), the read-modify-write of the tag word, more than
-one lookup in flight, a second set and the pseudo-LRU order. After the
-invalid ways it lets any valid way be chosen as victim, which covers the
-pseudo-LRU choice.
+Two of the rule firings of pipeline bugs 1 and 11 are victim choices, so
+their traces are 18 and 17 steps long. The trace of bug 7 is not a shortest
+one. Its core is a request in cycle 1 and a flush in cycle 3 while the
+request is in its merge stage, whose credits never come back, so repeated
+flushes of this kind leave ``pred_ready`` low for good.
 
-Findings and decisions
-----------------------
+What the models leave out
+-------------------------
 
-The model found that a duplicate check on the fill's own entry offset alone
-is not enough. Window A, entered at byte E1, is filled with one line at E1.
-Later A is entered at byte E0 and decoded into lines at E0 and E1, because a
-line boundary falls on E1. E0 is not cached and three lines are not
-exceeded, so both lines are written, and (A, E1) is valid in two ways. The
-check therefore compares the entry of every new line (rules 2 and 3 of
-section *Allocation*).
+Both models leave out miss mode, the sequential offset, ``pred_exit``
+masking, partial lines and the micro-op contents, so every request is an
+explicit lookup and a line is one credit and one queue entry. They have
+three ways and one set, and after the invalid ways they let any valid way be
+the victim, which covers the pseudo-LRU choice. Fills of other sets are not
+modelled, so a chained line delayed by another set's fill write is not
+covered. The queue holds two lines, not 24 to 48 entries. Resets, the AXI
+port, the control clock and the command delay are left out, and
+``invalidate_all`` is a core-cycle input. The message model leaves out
+timing, the tag word's read-modify-write and more than one lookup in flight.
+The pipeline model leaves out the fourth-line rule, a window A with a single
+line at entry 0 and a window B of more than one line, and it takes at most
+one of an invalidation, ``invalidate_all`` and a flush a cycle. Liveness
+shows that the pipeline can always become quiet, not that a fill is
+granted while lookups of its set keep coming, and a stream of hits to the
+fill's set holds the fill off for as long as it lasts.
 
-The model also fixed these rules, which the design follows:
+Decisions
+---------
 
+The models fixed these rules, which the design follows:
+
+* A duplicate check compares the entry of every new line. A match of the
+  first line drops the fill, and a match of a later line evicts the window
+  and writes none of the new lines (rules 2 and 3 of section *Allocation*).
+  The check on the fill's own entry alone gave a two-hot hit, the one
+  counterexample found against the architecture as written.
 * The fill unit loads a window register with a drop flag when it takes a
   window's first beat. Every matching invalidation and every
   ``invalidate_all`` sets the flag, and a fill with the flag set writes and
-  commits nothing more. Setting the flag only before allocation lets an
-  invalidated fill become valid (planted bug 2).
-* After a drop, the beats of the window are taken and discarded up to and
+  commits nothing more. After a drop the beats are discarded up to and
   including ``fill_last``, because the port has no start-of-window marker.
-* Every line of each victim window is cleared in the fill's first write
-  slot.
-* The fill unit holds one window from its first beat to its commit or drop.
-* Every request of the fill unit gets exactly one answer, a request of a
-  dropped fill included.
+* An invalidation in cycle c takes slot c+1 and clears at the end of c+2.
+  ``invalidate_all`` in cycle c clears at the end of c and suppresses a
+  commit in the same cycle. The decoders must deliver no old code of an
+  invalidated window after the invalidation's cycle, apart from the rest of a
+  window whose first beat was already taken.
+* Victims are the invalid ways first, and every line of each victim window
+  is cleared in the fill's first write slot. Each write rewrites the whole tag
+  word from the allocation copy, and the copy takes every field that the fill
+  writes. One fill at a time writes tag words.
+* The allocation result is registered, so the first write slot comes at
+  least two slots after the allocation read.
+* A fill slot is held off by a lookup or chained line of its set that took
+  the slot before, and by a chain of its set that waits for a slot or for
+  credits. The terms of the merge stage and the skid entry were not needed
+  in the model, and the design keeps the skid entry's term.
+* The lines become valid at the end of the last write slot's second cycle.
+* A flush empties the skid register, the waiting chain and the slots in
+  flight, and sets the credits to the depth less the flush-cycle slot's.
 
-Two decisions of the model differ from the design, and the design's choices
-are not covered by the model:
+The design departs from the models in these points, which the models do not
+cover:
 
-* When a later line's entry offset is already cached, the model clears every
-  line of the window and writes none of the new lines, so that the first
-  entry can be cached on its next miss. The design clears the window and
-  writes the new chain (rule 3 of section *Allocation*).
-* The model applies the rule that no lookup or chained line of the set may
-  be in flight or waiting to every fill slot, the allocation read included.
-  The design applies it to fill writes only (section *Writes and commit*).
+* A miss returns its credits in the cycle after its merge, one cycle later
+  than in the models, through the register described in section *Flow
+  control and the queue depth*.
+* A fill slot is also held off when the slot before it is a new-request slot
+  of any set, because the set of a request is known too late in the cycle.
+* The fill unit holds a level request that a drop withdraws in the cycle of
+  the drop, instead of a request and an answer. A write slot granted before
+  the drop lands on a fill that ignores it and writes and clears nothing,
+  whereas in the models it completes its writes.
+* A request in miss mode takes a slot and its credits and is looked up with
+  its result discarded, which the models, having no miss mode, leave out.
 
-Each counterexample of a planted bug is to become a run of the testbench.
+Bench tests from the counterexamples
+------------------------------------
+
+Each counterexample became a scenario of the testbench. The scenarios run in
+the bench runs named below, with the arguments that select them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 22 38
+
+   * - No.
+     - Scenario
+     - Planted bugs
+     - Bench run
+   * - S1
+     - A window cached at a later entry, then filled from an earlier entry
+       with a chain that runs through it.
+     - messages 3, pipeline 4
+     - ``test=protocol_models`` and ``test=fill_rules``, both failing (see
+       below)
+   * - S2
+     - A fill into a full set while a lookup of the victim's three-line
+       window compares, swept over eight offsets.
+     - pipeline 11
+     - ``test=races``
+   * - S3
+     - As S2 with rename stalled, so the chain waits for credits.
+     - messages 1, pipeline 1
+     - ``test=races`` and ``test=protocol_models``
+   * - S4
+     - ``invalidate_all`` in every control cycle of a fill.
+     - pipeline 3
+     - ``test=protocol_models``
+   * - S5
+     - Two lines of one fill in ways of one tag word.
+     - pipeline 5
+     - No scenario of its own. Every two- and three-line window filled into
+       an empty set goes into ways of one tag word, as in ``test=chains``.
+   * - S6
+     - Requests in successive cycles behind a three-line chain.
+     - pipeline 6
+     - ``test=races``, ``test=chains`` and ``test=workload``
+   * - S7
+     - A flush with the queue full, and a flush in each cycle after a chain
+       is found.
+     - pipeline 7 and 8
+     - ``test=flush``
+   * - S8
+     - Misses while rename stalls.
+     - pipeline 10
+     - No scenario of its own. Misses under back-pressure run in
+       ``test=backpressure``.
+   * - S9
+     - A fill whose victim is one line of a three-line window.
+     - messages 4, pipeline 9
+     - ``test=races`` and ``test=protocol_models``
+   * - S10
+     - An invalidation of a two-line window in every cycle from its first
+       beat to past its commit.
+     - messages 2, 5 and 6, pipeline 2
+     - ``test=protocol_models``
+
+The runs ``test=fill_rules`` and ``test=protocol_models`` are listed as
+failing in ``tb/pending``, because their checks of S1 still expect the new
+chain to be written under allocation rule 3, while the design and the models
+write none of it. The repeated flush that pipeline bug 7 needs, a request and
+a flush two cycles later ``QUEUE_DEPTH``/6 + 1 times in a row, is not a
+scenario of ``test=flush``, which flushes once in each of the five cycles
+after a chain's request, with the pipeline emptied in between.
 
 Measured figures
 ================
 
-The figures below are filled in from the runs that make them.
-
 .. list-table::
    :header-rows: 1
+   :widths: 34 30 36
 
    * - Figure
      - Value
-   * - Cell count after synthesis
-     - Follows the first synthesis.
+     - Run
    * - ``QUEUE_DEPTH``
-     - Follows the first synthesis.
+     - 35
+     - *Queue depth from the first synthesis*
+   * - Cell count after synthesis
+     - 49,311
+     - *Queue depth from the first synthesis*, depth 35
+   * - Cell count and standard-cell area after layout
+     - 71,206 cells, 9,450 um2
+     - layout run b10, depth 35
    * - Outline
      - Follows the first synthesis, fixed at RTL freeze.
+     -
+
+Of the cells that the layout adds, about 6,900 are hold buffers, mostly on
+the macro inputs, which need 50 ps of hold at the fast corner. The
+synthesis in layout run b10 counted 49,711 cells at depth 35, with the RTL of
+a later commit than the depth sweep.
 
 The workload run of the testbench prints ``hit_uops_per_cycle``, which must be
 at least 6.0, and ``fetch_to_uop_cycles``, which must be at most 6. Their
