@@ -755,8 +755,7 @@ low in cycle X+1 when any of these holds for cycle X:
 * ``inv_valid`` is high in cycle X,
 * a chained line waits for a slot,
 * the skid register is full after cycle X,
-* a fill allocation read holds slot X+1,
-* the fill unit wants a write slot.
+* the fill unit wants a slot for its allocation read or a write.
 
 Credits count the free queue entries not yet promised to a slot. Six are
 taken for every new-request slot and every skid slot, whether or not a
@@ -951,8 +950,12 @@ including the next ``fill_last``, and nothing is evicted, when:
 
 After the last beat the fill unit compares the window with the set's tag
 words and either writes the new lines, drops the fill, or clears the window's
-lines. The rules, the choice of victims and the lines counted as evicted are
-given in *uop_cache specification*, section *Fill unit*.
+lines. When a later line of the new window starts where a valid line of the
+window starts, every valid line of the window is cleared and counted as
+evicted and none of the new lines is written, so requests at either entry
+miss until the window is filled again. The rules, the choice of victims and
+the lines counted as evicted are given in *uop_cache specification*, section
+*Fill unit*.
 
 Invalidation
 ------------
@@ -1078,19 +1081,21 @@ resource in one cycle or in overlapping cycles.
      - The slot of cycle X+1 is decided at the end of cycle X in this order:
        an invalidation of cycle X, a waiting chained line (line 2 before
        line 3) with six credits, the skid entry with six credits, a fill
-       write or fill allocation read, a new request. A chained line needs
+       write or fill allocation read under the set check below, a new
+       request. A chained line needs
        no tag macro, so it shares its slot with an invalidation or a fill
        allocation read, which need nothing else. ``pred_ready`` is high only
        when the new request gets the slot.
    * - Chained line and a lookup in the slot of cycle 1
      - The lookup is cancelled into the skid register and line 2 takes its
        slot. The lookup is answered after the chain.
-   * - Fill write and a lookup of one set
-     - A fill write slot is granted only when the slot before it is neither
-       a new-request slot nor the skid entry of the fill's set, no lookup of
-       that set is in its compare, and no chained line of that set waits. The fill clears every line of each victim window in
-       its first write slot, so a chained line never follows a link into a
-       reused way.
+   * - Fill and a lookup of one set
+     - A fill slot, the allocation read or a write, is granted only when the
+       slot before it is neither a new-request slot nor the skid entry of
+       the fill's set, no lookup of that set is in its compare, and no
+       chained line of that set waits. The fill clears every line of each
+       victim window in its first write slot, so a chained line never
+       follows a link into a reused way.
    * - Lookup of a window being filled
      - Misses until the commit, hits after it.
    * - Invalidation and a lookup of one window
