@@ -6,7 +6,9 @@ The architecture of the block was reviewed against the requirements before
 design work began. Every finding below was shown with a concrete case worked
 through the architecture, and each fix is part of *uop_cache
 specification*. Finding 11 was raised and left unchanged, for the reason
-given.
+given. The last column names the checks that cover each finding, with bench
+runs named by their arguments. A run listed as failing in the bench's
+pending list is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,9 @@ given.
      - The fill chooses every victim at allocation and clears every line of
        each victim window in its first slot. A fill slot is granted only
        when no lookup or chained line of its set is in flight or waiting.
-     - ``make model`` and planted bug 1 of ``make model-planted``. Bench
-       run pending.
+     - ``make model``, planted bugs 1 of the message model and 1 and 11 of
+       the pipeline model. Bench runs ``test=races`` and
+       ``test=protocol_models`` (listed as failing, on allocation rule 3).
    * - 2
      - Window X misses, and X+32 follows with ``pred_seq``. It compares
        against the entry offset kept from an older hit and can hit a line
@@ -40,7 +43,8 @@ given.
        the end of its window. After a miss or a short chain the response
        gives the restart byte, and every later request is answered as a
        miss with no queue write until ``pred_restart`` or a flush.
-     - pending
+     - Bench runs ``test=chains`` and ``test=flush``. Not in the protocol
+       models, which leave out miss mode.
    * - 3
      - A loop of one window misses twice before its fill commits, so the
        decoders deliver the window twice and the second fill writes a copy
@@ -48,12 +52,16 @@ given.
        address encoded from the two-hot vector points at a third way.
      - high
      - A fill whose window and entry offset are already in the set is
-       dropped at allocation, so every hit is one-hot. The protocol model
-       later found a two-hot hit through the entry of a later line, so the
-       check covers every new line (*uop_cache specification*, section
-       *Protocol models*).
-     - ``make model`` (a hit is one-hot) and planted bug 3 of ``make
-       model-planted``. Bench run pending.
+       dropped at allocation, so every hit is one-hot. The protocol models
+       extended the fix. They found a two-hot hit through the entry of a
+       later line, so the check covers every new line, and a match of a
+       later line evicts every line of the window and writes none of the new
+       ones (*uop_cache specification*, section *Allocation*).
+     - ``make model`` (a hit is one-hot), planted bugs 3 of the message
+       model and 4 of the pipeline model. Bench runs ``test=races``,
+       ``test=fill_rules`` and ``test=protocol_models``, the last two listed
+       as failing, because they still expect the new chain to be written
+       on a later-line match.
    * - 4
      - Windows A (three lines), B (two lines), C and D are requested in
        successive cycles. B waits in the skid register behind A's chain and
@@ -62,7 +70,8 @@ given.
      - high
      - ``pred_ready`` is low in every cycle that begins with the skid
        register full. Every slot is still used, so throughput is unchanged.
-     - pending
+     - ``make model`` and planted bug 6 of the pipeline model. Bench runs
+       ``test=races`` and ``test=chains``.
    * - 5
      - With the queue full and rename stalled, ``pred_flush`` empties the
        queue but returns no credits, so ``pred_ready`` stays low. A flush in
@@ -73,7 +82,9 @@ given.
      - A flush sets the credit count to the queue depth less the credits of
        the flush-cycle request, cancels the waiting chain and gives the
        flush-cycle request the next slot.
-     - pending
+     - ``make model`` and planted bug 8 of the pipeline model, and planted
+       bug 7 with ``MURPHI_SLOW=1``. Bench run ``test=flush``, which does
+       not repeat the flush that bug 7 needs.
    * - 6
      - B is accepted while A's three-line chain is found and reaches the
        queue output in its sixth cycle. A fill write before it, or a fifth
@@ -82,7 +93,9 @@ given.
      - The skid entry outranks fill writes, and no stage is added on the
        lookup path. The six-cycle bound is stated for the case with no
        invalidation or rename stall in the way.
-     - pending
+     - Bench runs ``test=workload``, which prints ``fetch_to_uop_cycles``,
+       and ``test=chains``. ``make model`` checks that a request waits
+       behind at most two chained lines.
    * - 7
      - A counter behind a clock gate that opens only on its event keeps its
        value through ``rst_n`` and is unknown after power-up. A counter at
@@ -92,14 +105,17 @@ given.
      - Every clock gate whose registers have a reset value opens while its
        domain's reset is asserted. A read of the low word captures the upper
        16 bits for the next read of the high word.
-     - pending
+     - Bench runs ``test=resets`` and ``test=axi``. The carry into bit 32
+       is read only by ``make bench-carry``, outside the bench runs.
    * - 8
      - The 2% static drop was judged at the typical corner. At SS, 0.63 V,
        the limit is 12.6 mV and the same power draws more current, so a
        grid at 1.7% at TT reads about 2.1% at SS.
      - medium
      - The limits set the power corner to SS.
-     - Sign-off ``ir`` check (pending the first routed run)
+     - Sign-off ``ir`` check, not yet run. The layout flow's own grid
+       analysis of layout run b10, with its own power of 58.2 mW, gave
+       13.0 mV on VDD and 19.1 mV on VSS against 12.6 mV, and is open.
    * - 9
      - About 552 fill pins on the west edge. The macro column covers 140 um
        of the 180 um edge and blocks M1 to M4, and M4 pins at two tracks fit
@@ -108,7 +124,8 @@ given.
      - East and west pins use M4 where no macro stands and M6 over the
        macros. The floorplan script checks that each edge has a track for
        every pin.
-     - pending
+     - The floorplan script stops when a pin has no free track. Layout run
+       b10 routed with no DRC violations.
    * - 10
      - The budget table said the derate brought the macro from 240 ps to
        218 ps, the wrong way. A flow SDC written from that label would be
@@ -116,7 +133,8 @@ given.
      - medium
      - Labels corrected. The flow derates the macro cells late 1.10 and
        early 0.90, as sign-off does.
-     - pending
+     - Sign-off's early constraint checks passed on the functional
+       constraints, and its slack check passed on layout run b10.
    * - 11
      - The limits set 100,000 cells, and sign-off accepts a synthesized
        netlist of 1.5 times that, three times the size target.
@@ -125,4 +143,4 @@ given.
        synthesis settings alone move the count by half. The size target of
        about 50,000 instances is tracked with the project's own count, and
        ``QUEUE_DEPTH`` is set to come nearest it.
-     - pending
+     - *Queue depth from the first synthesis*: 49,311 cells at depth 35.
