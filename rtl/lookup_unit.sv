@@ -27,7 +27,10 @@ module lookup_unit (
   output logic [7:0]     data_ce,
   output logic [5:0]     data_addr,
 
-  input  logic [5:0]     credits_next,
+  input  logic           ren_ready,
+  input  logic           room_hold,
+  input  logic           room_read,
+  input  logic           room_flush,
   output logic           credit_take,
   output logic           queue_flush,
   output logic           flush_take,
@@ -195,29 +198,39 @@ module lookup_unit (
   logic [11:0] hit_third_kinds;
   logic [7:0]  hit_second_select;
   logic [7:0]  hit_touch;
+  logic        chain_hit;
+  logic        squash_hit;
   logic        chain_found;
-  logic        chain_squash;
 
   // arbitration
+  typedef struct packed {
+    logic       inv_go;
+    logic       new_go;
+    logic       skid_go;
+    logic       fill_read_go;
+    logic       fill_write_go;
+    logic       second_go;
+    logic       third_go;
+    logic       skid_valid;
+    logic       second_pending;
+    logic       third_pending;
+    logic       tag_ce;
+    logic [7:0] data_ce;
+    logic [2:0] tag_source;
+    logic [2:0] data_source;
+  } slot_plan_t;
+
   logic        lookup_slot;
-  logic        lookup_real;
-  logic        inv_next;
-  logic        credits_ok;
-  logic        pending_second;
-  logic        pending_third;
-  logic        chain_want;
-  logic        chain_go;
-  logic        second_go;
-  logic        third_go;
-  logic        skid_valid_next;
-  logic [5:0]  skid_set_next;
-  logic        skid_go;
   logic        fill_block;
-  logic        fill_read_go;
-  logic        fill_write_go;
-  logic        new_go;
+  logic [5:0]  skid_set_next;
   logic [5:0]  chain_set_next;
   logic [2:0]  chain_third_next;
+  (* keep *) slot_plan_t plans [2][2][2];
+  (* keep *) slot_plan_t plan_kept;
+  (* keep *) slot_plan_t plan_flushed;
+  slot_plan_t  plan_next;
+  (* keep *) logic [1:0] lookup_case [2];
+  (* keep *) logic [1:0] empty_case [2];
 
   // macro slot multiplexer
   // The select is a register so that pred_addr[10:5] meets one two-input multiplexer on its way to the macros.
@@ -229,7 +242,6 @@ module lookup_unit (
   // Credits are taken for every lookup slot, used or not, and an unused one returns them from the merge
   // stage. This keeps pred_valid off the credit count, the squash and the slot choice.
   assign lookup_slot = slot_new | slot_skid;
-  assign lookup_real = (slot_new & pred_valid) | (slot_skid & skid_real);
 
   // skid register
   // The skid is empty in every new-request slot, so it takes the request of each such slot and holds it only
@@ -369,8 +381,9 @@ module lookup_unit (
   end
 
   assign hit = |hit_way;
-  assign chain_found = hit & hit_need_second & ~pred_flush;
-  assign chain_squash = chain_found & lookup_slot;
+  assign chain_hit = hit & hit_need_second;
+  assign squash_hit = chain_hit & lookup_slot;
+  assign chain_found = chain_hit & ~pred_flush;
 
   // response
   clock_gate u_response_gate (
@@ -443,30 +456,84 @@ module lookup_unit (
   // slot arbitration for the next cycle
   // A chain found in this compare squashes the lookup that holds this cycle's slot. The second line takes
   // that slot's immediate cycle from the captured line register, and the squashed request waits in the skid.
+  // pred_flush comes 810 ps into the cycle and ren_ready and inv_valid 600 ps, so the next owners are formed
+  // for every value of the three from registers and the compare, and the inputs only choose at the end.
+  assign chain_set_next = chain_hit ? s1_set : chain_set;
+  assign chain_third_next = chain_hit ? hit_third : chain_third;
+  assign fill_block = slot_new
+                    | (slot_skid & (skid_addr[10:5] == fill_set))
+                    | (s1_lookup & (s1_set == fill_set))
+                    | ((second_pending | third_pending) & (chain_set == fill_set));
+
   always_comb begin
-    inv_next = inv_valid & rst_n;
-    credits_ok = credits_next >= 6'd6;
-    pending_second = ~pred_flush & (chain_found ? ~chain_squash : second_pending);
-    pending_third = ~pred_flush & (chain_found ? hit_need_third : third_pending);
-    chain_want = pending_second | pending_third;
-    chain_go = chain_want & credits_ok & rst_n;
-    second_go = chain_go & pending_second;
-    third_go = chain_go & ~pending_second & pending_third;
-    chain_set_next = chain_found ? s1_set : chain_set;
-    chain_third_next = chain_found ? hit_third : chain_third;
-    if (pred_flush)
-      skid_valid_next = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < 2; i++) begin
+          logic flush_case;
+          logic inv_case;
+          logic room;
+          logic squash;
+          logic pending_second;
+          logic pending_third;
+          logic chain_want;
+          logic chain_go;
+          logic skid_valid_next;
+          slot_plan_t plan;
+
+          flush_case = f != 0;
+          inv_case = (i != 0) & rst_n;
+          if (flush_case)
+            room = room_flush;
+          else if (r != 0)
+            room = room_read;
+          else
+            room = room_hold;
+          squash = chain_hit & ~flush_case & lookup_slot;
+          pending_second = ~flush_case & (chain_hit ? ~squash : second_pending);
+          pending_third = ~flush_case & (chain_hit ? hit_need_third : third_pending);
+          chain_want = pending_second | pending_third;
+          chain_go = chain_want & room & rst_n;
+          skid_valid_next = ~flush_case & ((skid_valid & ~slot_skid) | squash);
+
+          plan.inv_go = inv_case;
+          plan.second_go = chain_go & pending_second;
+          plan.third_go = chain_go & ~pending_second & pending_third;
+          plan.skid_go = skid_valid_next & ~chain_want & ~inv_case & room & rst_n;
+          plan.fill_write_go = fill_request & fill_request_write & ~inv_case & ~chain_go & ~plan.skid_go & ~fill_block & rst_n;
+          plan.fill_read_go = fill_request & ~fill_request_write & ~inv_case & ~plan.skid_go & ~fill_block & rst_n;
+          plan.new_go = rst_n & room & ~inv_case & ~chain_want & ~skid_valid_next & ~fill_request;
+          plan.skid_valid = skid_valid_next;
+          plan.second_pending = pending_second & ~plan.second_go;
+          plan.third_pending = pending_third & ~plan.third_go;
+          plan.tag_ce = inv_case | plan.skid_go | plan.fill_read_go | plan.fill_write_go;
+          if (plan.third_go)
+            plan.data_ce = 8'(1) << chain_third_next;
+          else if (plan.skid_go)
+            plan.data_ce = 8'hff;
+          else if (plan.fill_write_go)
+            plan.data_ce = fill_ways;
+          else
+            plan.data_ce = 8'h00;
+          plan.tag_source[0] = inv_case;
+          plan.tag_source[1] = ~inv_case & plan.skid_go;
+          plan.tag_source[2] = ~inv_case & ~plan.skid_go;
+          plan.data_source[0] = plan.third_go;
+          plan.data_source[1] = ~plan.third_go & plan.skid_go;
+          plan.data_source[2] = ~plan.third_go & ~plan.skid_go;
+          plans[f][r][i] = plan;
+        end
+      end
+    end
+  end
+
+  // late inputs last
+  always_comb begin
+    if (ren_ready)
+      plan_kept = inv_valid ? plans[0][1][1] : plans[0][1][0];
     else
-      skid_valid_next = (skid_valid & ~slot_skid) | chain_squash;
-    skid_set_next = slot_new ? pred_addr[10:5] : skid_addr[10:5];
-    skid_go = skid_valid_next & ~chain_want & ~inv_next & credits_ok & rst_n;
-    fill_block = slot_new
-               | (slot_skid & (skid_addr[10:5] == fill_set))
-               | (s1_lookup & (s1_set == fill_set))
-               | ((second_pending | third_pending) & (chain_set == fill_set));
-    fill_write_go = fill_request & fill_request_write & ~inv_next & ~chain_go & ~skid_go & ~fill_block & rst_n;
-    fill_read_go = fill_request & ~fill_request_write & ~inv_next & ~skid_go & ~fill_block & rst_n;
-    new_go = rst_n & credits_ok & ~inv_next & ~chain_want & ~skid_valid_next & ~fill_request;
+      plan_kept = inv_valid ? plans[0][0][1] : plans[0][0][0];
+    plan_flushed = inv_valid ? plans[1][0][1] : plans[1][0][0];
+    plan_next = pred_flush ? plan_flushed : plan_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -485,45 +552,46 @@ module lookup_unit (
       second_pending <= 1'b0;
       third_pending <= 1'b0;
     end else begin
-      slot_new <= new_go;
-      slot_skid <= skid_go;
-      slot_inv <= inv_next;
-      slot_fill_read <= fill_read_go;
-      slot_fill_write <= fill_write_go;
-      slot_second <= second_go;
-      slot_third <= third_go;
-      pred_ready <= new_go;
-      tag_ce_q <= {2{inv_next | skid_go | fill_read_go | fill_write_go}};
-      if (third_go)
-        data_ce_q <= 8'(1) << chain_third_next;
-      else if (skid_go)
-        data_ce_q <= 8'hff;
-      else if (fill_write_go)
-        data_ce_q <= fill_ways;
-      else
-        data_ce_q <= 8'h00;
-      skid_valid <= skid_valid_next;
-      second_pending <= pending_second & ~second_go;
-      third_pending <= pending_third & ~third_go;
+      slot_new <= plan_next.new_go;
+      slot_skid <= plan_next.skid_go;
+      slot_inv <= plan_next.inv_go;
+      slot_fill_read <= plan_next.fill_read_go;
+      slot_fill_write <= plan_next.fill_write_go;
+      slot_second <= plan_next.second_go;
+      slot_third <= plan_next.third_go;
+      pred_ready <= plan_next.new_go;
+      tag_ce_q <= {2{plan_next.tag_ce}};
+      data_ce_q <= plan_next.data_ce;
+      skid_valid <= plan_next.skid_valid;
+      second_pending <= plan_next.second_pending;
+      third_pending <= plan_next.third_pending;
     end
   end
 
+  // macro addresses of the next slot
+  assign skid_set_next = slot_new ? pred_addr[10:5] : skid_addr[10:5];
+
   always_ff @(posedge clk) begin
-    if (inv_next)
-      tag_addr_q <= inv_addr[10:5];
-    else if (skid_go)
-      tag_addr_q <= skid_set_next;
-    else
-      tag_addr_q <= fill_set;
-    if (third_go)
-      data_addr_q <= chain_set_next;
-    else if (skid_go)
-      data_addr_q <= skid_set_next;
-    else
-      data_addr_q <= fill_set;
+    tag_addr_q <= ({6{plan_next.tag_source[0]}} & inv_addr[10:5])
+                | ({6{plan_next.tag_source[1]}} & skid_set_next)
+                | ({6{plan_next.tag_source[2]}} & fill_set);
+    data_addr_q <= ({6{plan_next.data_source[0]}} & chain_set_next)
+                 | ({6{plan_next.data_source[1]}} & skid_set_next)
+                 | ({6{plan_next.data_source[2]}} & fill_set);
   end
 
   // stage flags
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      logic real_case;
+      real_case = (slot_new & (v != 0)) | (slot_skid & skid_real);
+      lookup_case[0][v] = real_case & ~squash_hit;
+      empty_case[0][v] = lookup_slot & ~real_case & ~squash_hit;
+      lookup_case[1][v] = real_case & ~slot_skid;
+      empty_case[1][v] = lookup_slot & ~real_case & ~slot_skid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_lookup <= 1'b0;
@@ -533,10 +601,15 @@ module lookup_unit (
       s1_third <= 1'b0;
       pred_resp_valid <= 1'b0;
     end else begin
-      s1_lookup <= lookup_real & ~chain_squash & ~(pred_flush & slot_skid);
-      s1_empty <= lookup_slot & ~lookup_real & ~chain_squash & ~(pred_flush & slot_skid);
+      if (pred_flush) begin
+        s1_lookup <= pred_valid ? lookup_case[1][1] : lookup_case[1][0];
+        s1_empty <= pred_valid ? empty_case[1][1] : empty_case[1][0];
+      end else begin
+        s1_lookup <= pred_valid ? lookup_case[0][1] : lookup_case[0][0];
+        s1_empty <= pred_valid ? empty_case[0][1] : empty_case[0][0];
+      end
       s1_inv <= slot_inv;
-      s1_second <= (slot_second | chain_squash) & ~pred_flush;
+      s1_second <= (slot_second | squash_hit) & ~pred_flush;
       s1_third <= slot_third & ~pred_flush;
       pred_resp_valid <= s1_lookup & ~pred_flush;
     end

@@ -115,7 +115,9 @@ module uop_cache #(
   logic [2:0]    credit_return;
   logic          queue_flush;
   logic          flush_take;
-  logic [5:0]    credits_next;
+  logic          room_hold;
+  logic          room_read;
+  logic          room_flush;
 
   // fill
   logic          fill_request;
@@ -170,7 +172,10 @@ module uop_cache #(
     .tag_rdata          (tag_rdata),
     .data_ce            (data_ce),
     .data_addr          (data_addr),
-    .credits_next       (credits_next),
+    .ren_ready          (ren_ready),
+    .room_hold          (room_hold),
+    .room_read          (room_read),
+    .room_flush         (room_flush),
     .credit_take        (credit_take),
     .queue_flush        (queue_flush),
     .flush_take         (flush_take),
@@ -265,7 +270,9 @@ module uop_cache #(
     .credit_return (credit_return),
     .flush_take    (flush_take),
     .credits       (),
-    .credits_next  (credits_next)
+    .room_hold     (room_hold),
+    .room_read     (room_read),
+    .room_flush    (room_flush)
   );
 
   fill_unit u_fill (

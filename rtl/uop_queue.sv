@@ -26,7 +26,9 @@ module uop_queue #(
   input  logic [2:0]   credit_return,
   input  logic         flush_take,
   output logic [5:0]   credits,
-  output logic [5:0]   credits_next
+  output logic         room_hold,
+  output logic         room_read,
+  output logic         room_flush
 );
 
   localparam int SLOTS = 6;
@@ -232,6 +234,7 @@ module uop_queue #(
   logic [6:0] credits_after_read;
   logic [6:0] credits_flush;
   logic [6:0] credits_sum;
+  logic [5:0] credits_next;
 
   assign credits_base = 7'(credits) - (credit_take ? 7'd6 : 7'd0) + 7'(credit_return);
   assign credits_after_read = credits_base + 7'(shown_count);
@@ -248,6 +251,11 @@ module uop_queue #(
   end
 
   assign credits_next = credits_sum[5:0];
+
+  // six credits free at the end of this cycle, for each value of ren_ready and flush
+  assign room_hold = credits_base[5:0] >= 6'd6;
+  assign room_read = credits_after_read[5:0] >= 6'd6;
+  assign room_flush = credits_flush[5:0] >= 6'd6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
