@@ -1,8 +1,11 @@
 # macros onto the register tree
 # Each macro gets a clock buffer of its own beside its clock pin, of the size of the leaf buffers, because a
 # macro clock pin loads as much as 60 flip-flops. The buffer is fed from a net of the ungated tree, and of the
-# nearest nets the one that brings the macro closest to the mean arrival of the flip-flops is kept, so that the
-# macros on the predictor paths are clocked with the registers.
+# nearest nets the one that brings the macro closest to its aim is kept.
+# The aim is 20 ps ahead of the mean arrival of the flip-flops. The predictor inputs reach the macro
+# addresses with no minimum delay against a 50 ps hold, and each ps of hold delay there costs two to three
+# at the slow corner, so an earlier macro clock gains setup on those paths and on the macro outputs. The
+# port registers must stay within 5% of the period (62.5 ps) of the mean in sign-off.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
@@ -63,6 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 set mean [expr {$sum / $flops}]
+set aim [expr {$mean - 20.0}]
 set leaf_master [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaf_masters] 0]
 
 # nets of the ungated tree early enough for a buffer and a wire to follow
@@ -73,16 +77,16 @@ foreach net [$block getNets] {
     continue
   }
   set time [clock_arrival [get_pins "[[$driver getInst] getName]/Y"]]
-  if {$time > $mean - 100.0 && $time < $mean - 5.0} {
+  if {$time > $aim - 100.0 && $time < $aim - 5.0} {
     lassign [[$driver getInst] getLocation] x y
     lappend tree [list $net $x $y]
   }
 }
 if {[llength $tree] == 0} {
-  error "clock tree: no ungated net arrives between 5 and 100 ps ahead of the flip-flops"
+  error "clock tree: no ungated net arrives between 5 and 100 ps ahead of the macros' aim"
 }
-puts [format "clock tree: flip-flops at %.1f ps (mean, slow), %d ungated nets to feed the macros, buffers %s" \
-  $mean [llength $tree] $leaf_master]
+puts [format "clock tree: flip-flops at %.1f ps (mean, slow), macros aimed at %.1f ps, %d ungated nets to feed them, buffers %s" \
+  $mean $aim [llength $tree] $leaf_master]
 
 set halo [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
 set master [[ord::get_db] findMaster $leaf_master]
@@ -122,7 +126,7 @@ foreach name $macros {
     lassign $entry net distance
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
-    set offset [expr {[clock_arrival [get_pins "$name/clk"]] - $mean}]
+    set offset [expr {[clock_arrival [get_pins "$name/clk"]] - $aim}]
     if {abs($offset) < abs($best_offset)} {
       set best $net
       set best_offset $offset
@@ -132,7 +136,7 @@ foreach name $macros {
   }
   [$buffer findITerm A] connect $best
   incr index
-  puts [format "clock tree: %s from %s, driver %.1f um away, %+.1f ps from the mean" $name [$best getName] \
+  puts [format "clock tree: %s from %s, driver %.1f um away, %+.1f ps from the aim" $name [$best getName] \
     [expr {double($best_distance) / $dbu}] $best_offset]
 }
 global_connect
