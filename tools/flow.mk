@@ -73,7 +73,7 @@ place-picture: place-def
 	LEF_FILES="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" LAYOUT_DEF=$(PLACED_DEF) \
 	  PICTURE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl
 
-.PHONY: cts grt route final clock-report
+.PHONY: cts grt route route-check final clock-report
 
 STAGE_TIMING = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYER_RC=$(abspath flow/wire_rc.tcl) \
   TECH_RC_TCL=$(TECH_RC_TCL) $(LAYOUT_RUN) scripts/stage_timing.tcl
@@ -100,8 +100,16 @@ grt:
 	LAYOUT_DB=$(FLOW_RESULTS)/5_1_grt.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc STAGE=grt \
 	  STAGE_REPORT=$(FLOW_WORK)/grt_timing.rpt $(STAGE_TIMING)
 
+ROUTE_DRC ?= $(FLOW_REPORTS)/5_route_drc.rpt
+
 route:
 	@$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(MAKE) --no-print-directory route-check
+
+# the router ends without an error when violations are left, so its report is read here
+route-check:
+	@test -f $(ROUTE_DRC) || { echo "route: no router report $(ROUTE_DRC)"; exit 1; }
+	@count=$$(grep -c '^violation type' $(ROUTE_DRC)); echo "route: $$count violations in $(ROUTE_DRC)"; test "$$count" -eq 0
 
 final:
 	@$(FLOW_MAKE) do-finish do-gds
