@@ -5,10 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, joined by via stacks to the M9 straps
+# The straps of each net stand 10.8 um apart. At 21.6 um the rails between two macro columns were fed by
+# a single stack, and the dense logic there dropped 19.7 mV in the flow's own grid analysis.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -spacing 3.8 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078 -max_columns 2
 
