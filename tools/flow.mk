@@ -73,16 +73,19 @@ place-picture: place-def
 	LEF_FILES="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" LAYOUT_DEF=$(PLACED_DEF) \
 	  PICTURE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl
 
-.PHONY: cts grt route route-check final clock-report
+.PHONY: layout cts grt route route-check final clock-report
 
 STAGE_TIMING = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYER_RC=$(abspath flow/wire_rc.tcl) \
   TECH_RC_TCL=$(TECH_RC_TCL) $(LAYOUT_RUN) scripts/stage_timing.tcl
 CLOCK_DB         ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_PARASITICS ?= placement
 
-# each stage starts from the database that the stage before it saved, so that a change is run again
-# from the stage that it touches
-# the flow's tree step reads 3_place.odb, which is the placement before its timing repair
+# the whole layout from the synthesized netlist to the routed DEF and GDS
+layout:
+	@for stage in place cts grt route final; do $(MAKE) --no-print-directory $$stage || exit 1; done
+
+# Each stage starts from the database that the stage before it saved, so that a change is run again from
+# the stage that it touches. The flow's tree step reads 3_place.odb, the placement before its timing repair.
 cts:
 	cp $(PLACED_DB) $(FLOW_RESULTS)/3_place.odb
 	@$(FLOW_MAKE) do-cts
