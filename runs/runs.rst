@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row per run of the layout flow that decided something. Timing is at the slow corner (SS,
-0.63 V, 100 C) in the functional mode, with 5% OCV, 40 ps setup uncertainty and the 10% derate on
-the typical-only macro views, so every slack here is an estimate. Hold is at the fast corner once
-the clock tree exists. Area is the placed standard-cell area reported by the flow.
+One row per layout run that decided something. Setup is at the slow corner (SS, 0.63 V, 100 C) in the
+functional mode, with 5% OCV, 40 ps setup uncertainty and the 10% derate on the typical-only macro views,
+so every slack that touches a macro is an estimate. Hold is at the fast corner. Overflow is the global
+router's count of gcell edges over the reserved capacity, DRC the detailed router's violations. Slack and
+area come from the flow's own reports at the stage reached; sign-off's figures are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ the clock tree exists. Area is the placed standard-cell area reported by the flo
      - Hold WNS (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
      - Record
    * - place-01
      - working tree at 22:43, 47,221 cells, depth 32
@@ -37,5 +38,75 @@ the clock tree exists. Area is the placed standard-cell area reported by the flo
      - not run
      - not run
      - not run
-     - 26,314 (design area, cells and macros)
+     - 26,314 (cells and macros)
      - :doc:`place-01`
+   * - b1
+     - b27e9f8 with lookup changes, 47,374 cells
+     - clock tree
+     - +2.9 (tree)
+     - 0
+     - -26.4
+     - not run
+     - not run
+     - not recorded
+     - :doc:`route-01`
+   * - b4
+     - as b1
+     - global route
+     - +17.0
+     - 0
+     - +10.0
+     - 1,520 tracks, then 207-222 with 10% reserve on M5-M7
+     - not run
+     - not recorded
+     - :doc:`route-01`
+   * - b5
+     - as b1
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - as b4
+     - 536 (V8 cut spacing on the grid)
+     - not recorded
+     - :doc:`route-01`
+   * - b7
+     - as b1, grid fixed
+     - final, extracted
+     - +43.1
+     - 0
+     - +8.5
+     - 243 tracks
+     - 0
+     - 8,776
+     - :doc:`route-01`
+   * - b9
+     - 54bf3ad, depth 35, 49,711 cells
+     - final, extracted
+     - -24.5
+     - -109.6
+     - +9.5
+     - 269 tracks
+     - 0
+     - not recorded
+     - :doc:`route-02`
+   * - b10
+     - as b9, hold margin 5 ps
+     - final, extracted
+     - +7.0
+     - 0
+     - +6.9
+     - 257 tracks
+     - 0
+     - 9,450
+     - :doc:`route-02`
+   * - b13
+     - b13866f, depth 35, 50,885 cells
+     - final, extracted
+     - +42.3
+     - 0
+     - +6.9
+     - 213 tracks
+     - 0
+     - 9,406
+     - :doc:`route-02`
