@@ -121,3 +121,7 @@ final:
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE=final SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  STAGE_REPORT=$(FLOW_WORK)/final_timing.rpt $(STAGE_TIMING)
+
+final-picture:
+	LEF_FILES="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" LAYOUT_DEF=$(FINAL_DEF) \
+	  PICTURE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture_routed.tcl
