@@ -80,20 +80,19 @@ module reset_x_tb;
 
   int unknown_cycles = 0;
 
+  // the first look is at the state that the last edge in reset left, before the resets are released
   initial begin
     repeat (ResetCycles) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1;
-    axi_aresetn = 1;
 
     for (int cycle = 0; cycle < CheckCycles; cycle++) begin
-      @(posedge clk);
-      #0.3;
+      @(negedge clk);
       if ($isunknown(control)) begin
         unknown_cycles++;
         $display("reset-x: cycle %0d after reset, control outputs %b (pred_ready pred_resp_valid fill_ready ren_valid[5:0] awready wready arready bvalid rvalid)",
                  cycle, control);
       end
+      rst_n = 1;
+      axi_aresetn = 1;
     end
 
     if (unknown_cycles != 0)
