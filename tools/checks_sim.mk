@@ -57,6 +57,12 @@ scan-shift: $(FINAL_NETLIST) $(GATE_MODELS)
 check-sim-bad: $(FINAL_NETLIST) $(GATE_MODELS)
 	python3 tests/cases/reset_drop.py $(FINAL_NETLIST) $(CHECK_SIM_DIR)/reset_drop.v
 	! $(call poppy_check,reset_x_tb,$(GATE_MODELS) $(MACRO_MODELS) $(CHECK_SIM_DIR)/reset_drop.v tests/reset_x_tb.sv,-nospecify)
+	rm -rf $(CHECK_SIM_DIR)/rtl_no_reset
+	mkdir -p $(CHECK_SIM_DIR)/rtl_no_reset
+	cp $(RTL) $(CHECK_SIM_DIR)/rtl_no_reset/
+	sed -i -f tests/cases/lookup_unit_no_reset.sed $(CHECK_SIM_DIR)/rtl_no_reset/lookup_unit.sv
+	! cmp -s rtl/lookup_unit.sv $(CHECK_SIM_DIR)/rtl_no_reset/lookup_unit.sv
+	! $(call poppy_check,reset_x_tb,$(addprefix $(CHECK_SIM_DIR)/rtl_no_reset/,$(notdir $(RTL))) $(CELL_MODELS) $(MACRO_MODELS) tests/reset_x_tb.sv)
 	python3 tests/cases/scan_break.py skip $(FINAL_NETLIST) $(CHECK_SIM_DIR)/scan_skip.v
 	! python3 tests/scan_chains.py $(CHECK_SIM_DIR)/scan_skip.v --record $(SCAN_RECORD) --plusargs $(SCAN_PLUSARGS)
 	! $(call poppy_check,scan_shift_tb,$(GATE_MODELS) $(MACRO_MODELS) $(CHECK_SIM_DIR)/scan_skip.v tests/scan_shift_tb.sv,-nospecify -f $(SCAN_PLUSARGS))
