@@ -1,11 +1,11 @@
 LAYOUT_CHECK_DIR ?= $(BUILD)/layout_checks
 PYTHON           ?= python3
 
-.PHONY: layout-checks stage-margins
+.PHONY: layout-checks stage-margins utilization slvt-share
 
 # every check runs, so that one miss does not hide the others
 layout-checks:
-	@status=0; for check in stage-margins; do \
+	@status=0; for check in stage-margins utilization slvt-share; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 STAGE_REPORTS ?= place=$(FLOW_WORK)/placed_func.rpt cts=$(FLOW_WORK)/cts_timing.rpt \
@@ -13,3 +13,23 @@ STAGE_REPORTS ?= place=$(FLOW_WORK)/placed_func.rpt cts=$(FLOW_WORK)/cts_timing.
 
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py $(STAGE_REPORTS)
+
+# The floorplan sizes the core for 50% utilization of the synthesized macros and cells. Taps, timing
+# repair, the clock tree and hold buffers may move that by at most 2 points before the routing room that
+# the floorplan planned for is gone, and a placed figure further below 50% means the outline is oversized.
+UTILIZATION_TARGET ?= 50
+UTILIZATION_WINDOW ?= 2
+UTILIZATION_STAGES ?= placed=$(PLACED_DB) final=$(FLOW_RESULTS)/6_final.odb
+
+utilization:
+	@status=0; for stage in $(UTILIZATION_STAGES); do \
+	  STAGE=$${stage%%=*} LAYOUT_DB=$${stage#*=} FILL_CELLS="$(TECH_FILL)" TAP_CELL=$(firstword $(TECH_TAP)) \
+	  TARGET=$(UTILIZATION_TARGET) BELOW=$(UTILIZATION_WINDOW) ABOVE=$(UTILIZATION_WINDOW) \
+	  $(LAYOUT_RUN) scripts/utilization.tcl || status=1; done; exit $$status
+
+SLVT_DB    ?= $(FLOW_RESULTS)/6_final.odb
+SLVT_LIMIT ?= 28
+
+slvt-share:
+	LAYOUT_DB=$(SLVT_DB) FILL_CELLS="$(TECH_FILL)" TAP_CELL=$(firstword $(TECH_TAP)) LIMIT=$(SLVT_LIMIT) \
+	  $(LAYOUT_RUN) scripts/slvt_share.tcl
