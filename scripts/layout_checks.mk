@@ -1,11 +1,11 @@
 LAYOUT_CHECK_DIR ?= $(BUILD)/layout_checks
 PYTHON           ?= python3
 
-.PHONY: layout-checks stage-margins utilization slvt-share
+.PHONY: layout-checks stage-margins utilization slvt-share rc-correlation
 
 # every check runs, so that one miss does not hide the others
 layout-checks:
-	@status=0; for check in stage-margins utilization slvt-share; do \
+	@status=0; for check in stage-margins utilization slvt-share rc-correlation; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 STAGE_REPORTS ?= place=$(FLOW_WORK)/placed_func.rpt cts=$(FLOW_WORK)/cts_timing.rpt \
@@ -33,3 +33,16 @@ SLVT_LIMIT ?= 28
 slvt-share:
 	LAYOUT_DB=$(SLVT_DB) FILL_CELLS="$(TECH_FILL)" TAP_CELL=$(firstword $(TECH_TAP)) LIMIT=$(SLVT_LIMIT) \
 	  $(LAYOUT_RUN) scripts/slvt_share.tcl
+
+RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+RC_DB     ?= $(FLOW_RESULTS)/6_final.odb
+RC_SPEF   ?= $(LAYOUT_CHECK_DIR)/final_rcx.spef
+RC_DEF    ?= $(LAYOUT_CHECK_DIR)/final_rcx.def
+RC_MODEL  ?= $(TECH_RC_TCL)
+
+rc-extract:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	LAYOUT_DB=$(RC_DB) RCX_RULES=$(RCX_RULES) RC_SPEF=$(RC_SPEF) RC_DEF=$(RC_DEF) $(LAYOUT_RUN) scripts/extract_rc.tcl
+
+rc-correlation: rc-extract
+	$(PYTHON) scripts/rc_correlation.py $(RC_MODEL) $(RC_DEF) $(RC_SPEF)
