@@ -1,11 +1,11 @@
 LAYOUT_CHECK_DIR ?= $(BUILD)/layout_checks
 PYTHON           ?= python3
 
-.PHONY: layout-checks stage-margins utilization slvt-share rc-correlation
+.PHONY: layout-checks stage-margins utilization slvt-share rc-extract rc-correlation endpoint-slacks slack-correlation
 
 # every check runs, so that one miss does not hide the others
 layout-checks:
-	@status=0; for check in stage-margins utilization slvt-share rc-correlation; do \
+	@status=0; for check in stage-margins utilization slvt-share rc-correlation slack-correlation; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 STAGE_REPORTS ?= place=$(FLOW_WORK)/placed_func.rpt cts=$(FLOW_WORK)/cts_timing.rpt \
@@ -46,3 +46,18 @@ rc-extract:
 
 rc-correlation: rc-extract
 	$(PYTHON) scripts/rc_correlation.py $(RC_MODEL) $(RC_DEF) $(RC_SPEF)
+
+ENDPOINT_SLACK = LIBERTY_SLOW="$(TECH_LIB_SS)" LAYER_RC=$(abspath flow/wire_rc.tcl) TECH_RC_TCL=$(TECH_RC_TCL) \
+  $(LAYOUT_RUN) scripts/endpoint_slack.tcl
+GRT_SLACKS   ?= $(LAYOUT_CHECK_DIR)/grt_slack.txt
+FINAL_SLACKS ?= $(LAYOUT_CHECK_DIR)/final_slack.txt
+
+endpoint-slacks:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	LAYOUT_DB=$(FLOW_RESULTS)/5_1_grt.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc SPEF= \
+	  SLACK_LIST=$(GRT_SLACKS) $(ENDPOINT_SLACK)
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  SLACK_LIST=$(FINAL_SLACKS) $(ENDPOINT_SLACK)
+
+slack-correlation: endpoint-slacks
+	$(PYTHON) scripts/slack_correlation.py $(GRT_SLACKS) $(FINAL_SLACKS)
