@@ -1,18 +1,28 @@
 LAYOUT_CHECK_DIR ?= $(BUILD)/layout_checks
 PYTHON           ?= python3
 
-.PHONY: layout-checks stage-margins utilization slvt-share rc-extract rc-correlation endpoint-slacks slack-correlation
+.PHONY: layout-checks place-stage-timing stage-margins utilization slvt-share rc-extract rc-correlation endpoint-slacks slack-correlation
 
 # every check runs, so that one miss does not hide the others
 layout-checks:
 	@status=0; for check in stage-margins utilization slvt-share rc-correlation slack-correlation; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
-STAGE_REPORTS ?= place=$(FLOW_WORK)/placed_func.rpt cts=$(FLOW_WORK)/cts_timing.rpt \
-  grt=$(FLOW_WORK)/grt_timing.rpt final=$(FLOW_WORK)/final_timing.rpt
+# The flow times placement only with ideal clocks in its own report format, so the placed stage is timed
+# here with the script that times the later stages.
+PLACE_TIMING ?= $(LAYOUT_CHECK_DIR)/place_timing.rpt
 
-stage-margins:
-	$(PYTHON) scripts/stage_margins.py $(STAGE_REPORTS)
+place-stage-timing:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	LAYOUT_DB=$(PLACED_DB) STAGE_SDC=$(FLOW_RESULTS)/3_place.sdc STAGE=place STAGE_REPORT=$(PLACE_TIMING) $(STAGE_TIMING)
+
+STAGE_REPORTS ?= place=$(PLACE_TIMING) cts=$(FLOW_WORK)/cts_timing.rpt \
+  grt=$(FLOW_WORK)/grt_timing.rpt final=$(FLOW_WORK)/final_timing.rpt
+STAGE_DATABASES ?= place=$(PLACED_DB) cts=$(FLOW_RESULTS)/4_cts.odb \
+  grt=$(FLOW_RESULTS)/5_1_grt.odb final=$(FLOW_RESULTS)/6_final.odb
+
+stage-margins: place-stage-timing
+	$(PYTHON) scripts/stage_margins.py $(STAGE_REPORTS) $(addprefix --database ,$(STAGE_DATABASES))
 
 # The floorplan sizes the core for 50% utilization of the synthesized macros and cells. Taps, timing
 # repair, the clock tree and hold buffers may move that by at most 2 points before the routing room that

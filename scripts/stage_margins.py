@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Setup slack at the slow corner of each layout stage against the stage's margin."""
 
+import argparse
+import os
 import re
 import sys
 
 MARGINS_PS = {"place": 100.0, "cts": 60.0, "grt": 30.0, "final": 0.0}
 
-# summary line of the stage timing script, and the head of the placed timing report
+# summary line of the stage timing script
 STAGE_LINE = re.compile(r"^(\w+): setup WNS (-?\d+(?:\.\d+)?) ps .*\(slow\)")
-PLACED_HEAD = re.compile(r"^mode func, slow corner, placed")
-PLACED_WNS = re.compile(r"^wns_ps (-?\d+(?:\.\d+)?)$")
 
 
 def read_slack(stage, path):
@@ -22,21 +22,31 @@ def read_slack(stage, path):
         if match.group(1) != stage:
             raise ValueError(f"{path} reports stage {match.group(1)}, not {stage}")
         return float(match.group(2))
-    if stage == "place" and PLACED_HEAD.match(lines[0]) and len(lines) > 1:
-        match = PLACED_WNS.match(lines[1])
-        if match:
-            return float(match.group(1))
-    raise ValueError(f"{path}: no setup slack of stage {stage} in its first lines")
+    raise ValueError(f"{path}: no setup slack of stage {stage} on its first line")
+
+
+def pairs(values, kind):
+    result = {}
+    for value in values:
+        stage, _, path = value.partition("=")
+        if stage not in MARGINS_PS or not path:
+            raise ValueError(f"bad {kind} {value}, expected STAGE=PATH with STAGE in {' '.join(MARGINS_PS)}")
+        result[stage] = path
+    return result
 
 
 def main(arguments):
-    reports = {}
-    for argument in arguments:
-        stage, _, path = argument.partition("=")
-        if stage not in MARGINS_PS or not path:
-            print(f"stage-margins: bad argument {argument}, expected STAGE=REPORT with STAGE in {' '.join(MARGINS_PS)}")
-            return 1
-        reports[stage] = path
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="STAGE=REPORT")
+    parser.add_argument("--database", action="append", default=[],
+                        help="STAGE=DATABASE, which must be older than the stage's report")
+    options = parser.parse_args(arguments)
+    try:
+        reports = pairs(options.reports, "report")
+        databases = pairs(options.database, "database")
+    except ValueError as error:
+        print(f"stage-margins: {error}")
+        return 1
     missing = [stage for stage in MARGINS_PS if stage not in reports]
     if missing:
         print(f"stage-margins: no report given for {' '.join(missing)}")
@@ -47,6 +57,8 @@ def main(arguments):
     for stage, margin in MARGINS_PS.items():
         try:
             slack = read_slack(stage, reports[stage])
+            if stage in databases and os.path.getmtime(databases[stage]) > os.path.getmtime(reports[stage]):
+                raise ValueError(f"{reports[stage]} is older than {databases[stage]}")
         except (OSError, ValueError) as error:
             print(f"{stage:8}{'-':>10}{margin:>11.0f}  unreadable: {error}")
             misses += 1
