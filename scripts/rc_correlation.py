@@ -10,6 +10,8 @@ import sys
 #   C_net = sum over layers of c_layer * length_layer
 #   R_net = sum over layers of r_layer * length_layer + sum over cuts of r_via * vias_cut
 # gives the capacitance and resistance per micron that the extraction puts on each layer.
+# The capacitance fit has no via term, because the estimate before routing puts no capacitance on
+# vias, so the layer values that reproduce the extracted net totals are the ones to compare.
 # Nets with a non-default rule (the clock tree's wide wires) are left out, because the values
 # before routing describe wires of default width.
 
