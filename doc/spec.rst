@@ -920,8 +920,18 @@ At the specification's 50% starting utilization, counting macros and cells
 over the core, the core is about 48,740 um2. With the width 1.5 times the
 height, the height is the square root of 48,740 / 1.5, about 180 um, and the
 width about 270 um. The outline is fixed at RTL freeze from the synthesized
-area. The measured cell counts are given in section *Measured figures*, and
-the frozen outline follows RTL freeze.
+area, and the measured cell counts are given in section *Measured figures*.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b13866f with ``QUEUE_DEPTH`` 35. From there an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit. The frozen netlist counts 25,976 um2 of LEF area, cells and
+macros. At 50% utilization this gives a core of 51,921 um2, which the
+floorplan rounds to a height of 185.760 um (86 rows of 2.16 um) and a width
+of 279.504 um, an aspect of 1.505. The die adds 2.16 um on every side, so it
+measures 283.824 x 190.080 um.
 
 Pins
 ----
@@ -1435,12 +1445,15 @@ Measured figures
    * - Cell count after synthesis
      - 49,311
      - *Queue depth from the first synthesis*, depth 35
+   * - Cell count after synthesis of the frozen RTL
+     - 50,885 cells, 7,606 um2 of cell area (Liberty)
+     - *First whole sign-off run*, commit b13866f
    * - Cell count and standard-cell area after layout
-     - 71,206 cells, 9,450 um2
-     - layout run b10, depth 35
-   * - Outline
-     - Follows the first synthesis, fixed at RTL freeze.
-     -
+     - 69,981 cells, 9,406 um2
+     - layout run b13, depth 35
+   * - Outline, frozen
+     - core 279.504 x 185.760 um, die 283.824 x 190.080 um
+     - layout run b13
 
 Of the cells that the layout adds, about 6,900 are hold buffers, mostly on
 the macro inputs, which need 50 ps of hold at the fast corner. The

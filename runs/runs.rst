@@ -110,3 +110,13 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,406
      - :doc:`route-02`
+   * - signoff-01
+     - aa83a22 (RTL and flow of b13866f), clean checkout
+     - whole sign-off
+     - +44.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 213 tracks
+     - 0
+     - 9,406
+     - :doc:`signoff-01`
