@@ -29,7 +29,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - not run
      - not run
      - not recorded
-     - :doc:`place-01`
+     - *Trial placements of the full netlist*
    * - place-02
      - working tree at 23:01, 45,514 cells, depth 32
      - placement repair
@@ -39,7 +39,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - not run
      - not run
      - 26,314 (cells and macros)
-     - :doc:`place-01`
+     - *Trial placements of the full netlist*
    * - b1
      - b27e9f8 with lookup changes, 47,374 cells
      - clock tree
@@ -49,7 +49,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - not run
      - not run
      - not recorded
-     - :doc:`route-01`
+     - *First clock tree and routing passes*
    * - b4
      - as b1
      - global route
@@ -59,7 +59,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 1,520 tracks, then 207-222 with 10% reserve on M5-M7
      - not run
      - not recorded
-     - :doc:`route-01`
+     - *First clock tree and routing passes*
    * - b5
      - as b1
      - detailed route
@@ -69,7 +69,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - as b4
      - 536 (V8 cut spacing on the grid)
      - not recorded
-     - :doc:`route-01`
+     - *First clock tree and routing passes*
    * - b7
      - as b1, grid fixed
      - final, extracted
@@ -79,7 +79,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 243 tracks
      - 0
      - 8,776
-     - :doc:`route-01`
+     - *First clock tree and routing passes*
    * - b9
      - 54bf3ad, depth 35, 49,711 cells
      - final, extracted
@@ -89,7 +89,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 269 tracks
      - 0
      - not recorded
-     - :doc:`route-02`
+     - *Predictor paths into the macro addresses and the grid's drop*
    * - b10
      - as b9, hold margin 5 ps
      - final, extracted
@@ -99,7 +99,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 257 tracks
      - 0
      - 9,450
-     - :doc:`route-02`
+     - *Predictor paths into the macro addresses and the grid's drop*
    * - b13
      - b13866f, depth 35, 50,885 cells
      - final, extracted
@@ -109,7 +109,7 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 213 tracks
      - 0
      - 9,406
-     - :doc:`route-02`
+     - *Predictor paths into the macro addresses and the grid's drop*
    * - signoff-01
      - aa83a22 (RTL and flow of b13866f), clean checkout
      - whole sign-off
@@ -119,4 +119,4 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 213 tracks
      - 0
      - 9,406
-     - :doc:`signoff-01`
+     - *First whole sign-off run*
