@@ -4,7 +4,16 @@ First whole sign-off run
 ``signoff run signoff/uop_cache.toml -j 12 --record`` ran on a clean checkout of commit aa83a22 (RTL and
 flow of b13866f, ``QUEUE_DEPTH`` 35), after ``make ci`` and ``make cts grt route final`` had built the
 layout there from an empty work folder. The layout is the same as runs b13, b15 and b16 to the
-0.1 ps. Both modes, ``func`` and ``shift``, were judged at the SS, TT and FF corners.
+0.1 ps. Both modes, ``func`` and ``shift``, were judged at the SS, TT and FF corners. The run took
+31 minutes and ended::
+
+   SIGNOFF FAIL uop_cache (not signed off): 23 passed; failed: coverage, mutants, gatesim; open: bench;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=50873 ... power_mw=74.212 period_ns=1.25 setup_slack_ns=0.044837
+   hold_slack_ns=0.006767 timed_endpoints=41556 exceptions=2 excepted_endpoints=0
+
+The checkout held no ``signoff/pending`` yet, so coverage, mutants and gatesim show as failed; the
+list written from this run now carries them. Its figures are recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +50,10 @@ layout there from an empty work folder. The layout is the same as runs b13, b15 
    * - coverage, mutants
      - error, listed
      - cannot run while a run fails with no mutant on
+   * - clocks, sdc, constrained, exceptions, goals
+     - pass
+     - a built tree; clock latency, skew, slew and the port registers within the window at every
+       corner; both bench figures (6.0 micro-ops a cycle, 6 cycles) within their goals
    * - lock
      - not applicable
      - the clean checkout has no specification folder beside it; ``signoff lock`` passes in the working
