@@ -43,3 +43,14 @@ reason = "AXI4-Lite responses of this slave are OKAY (00) or SLVERR (10), so bit
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word-aligned and their writable fields sit in byte 0 (CTRL and COMMAND hold two bits each), so the byte offset, the upper data bits and the upper strobes carry nothing that the slave stores"
+
+# the outline frozen with the RTL: 50% utilization of the frozen netlist at 1.5 to 1
+[[goal]]
+figure = "core_width_um"
+min = 279.50
+max = 279.51
+
+[[goal]]
+figure = "core_height_um"
+min = 185.75
+max = 185.77

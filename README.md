@@ -54,6 +54,7 @@ estimate.
 | Fetch address to first micro-op | at most 6 cycles | 6, on a request behind a three-line window | signoff-01 bench, test=workload |
 | Size | about 50,000 instances | 50,885 cells synthesized at depth 35, 69,981 after layout | signoff-01 size, b13 |
 | Outline | rectangle 1.5 to 1, 50% starting utilization | core 279.504 x 185.760 um at 50.03% | b13 floorplan |
+| Power, workload run at SS | not limited | 74.2 mW, 67.5 mW of it in the macros (estimate: typical-only macro views plus the specified 3 and 5 mW each) | signoff-01 power |
 | Static IR drop at SS | 2% per rail (12.6 mV) | 0.84% VDD, 0.89% VSS (fed over every M9 strap) | signoff-01 ir |
 | SLVT share | at most 28% of instances | 0.51% | own check slvt-share on b13 |
 | Routing layers | signals M1 to M7, power M8 and M9 | met; 0 router violations, DRC and LVS pass | signoff-01 |
