@@ -11,10 +11,13 @@ package uop_cache_ref;
     UNCERTAIN
   } outcome_t;
 
+  // every status but PACK_OK and PACK_FOUR_LINES leaves the window uncached with nothing evicted
   typedef enum int {
     PACK_OK,
     PACK_FOUR_LINES,
-    PACK_LONG_MICROCODE
+    PACK_LONG_MICROCODE,
+    PACK_TOO_MANY_IMMEDIATES,
+    PACK_SPLIT_INSTRUCTION
   } pack_status_t;
 
   // one slot of a decoder beat
@@ -100,12 +103,27 @@ package uop_cache_ref;
         beat_sizes.push_back(size);
     endfunction
 
+    // only a microcoded instruction may continue from one beat into the next
+    function bit beats_split_instruction();
+      int boundary = 0;
+      foreach (beat_sizes[b]) begin
+        boundary += beat_sizes[b];
+        if (boundary < slots.size() && !slots[boundary].first && !slots[boundary].microcoded)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // line rules
     function void pack();
       int index = 0;
       cache_line line = null;
       lines.delete();
       status = PACK_OK;
+      if (beats_split_instruction()) begin
+        status = PACK_SPLIT_INSTRUCTION;
+        return;
+      end
 
       while (index < slots.size()) begin
         int length = 1;
@@ -122,6 +140,12 @@ package uop_cache_ref;
             branch_count++;
           if (slots[i].uncond && kind_of(i) != 3)
             has_uncond = 1;
+        end
+
+        if (need_imm > 3) begin
+          status = PACK_TOO_MANY_IMMEDIATES;
+          lines.delete();
+          return;
         end
 
         if (microcoded) begin
@@ -428,7 +452,7 @@ package uop_cache_ref;
         return null;
 
       decode.pack();
-      if (decode.status == PACK_LONG_MICROCODE)
+      if (decode.status != PACK_OK && decode.status != PACK_FOUR_LINES)
         return null;
 
       // the window's lines as the allocation reads them

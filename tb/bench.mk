@@ -21,7 +21,7 @@ BENCH_RUNS := \
 
 BENCH_SOURCES = $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 
-.PHONY: bench bench-poppy bench-random-start bench-sources
+.PHONY: bench bench-poppy bench-random-start bench-sources bench-carry
 
 # rebuild when the list of sources changes, not only their dates
 $(BENCH_DIR)/two_state/sources.txt: bench-sources
@@ -79,3 +79,13 @@ bench-poppy:
 	  printf '%-28s %-4s %7.2f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	test $$failed -eq 0
+
+# The eviction counter of the control registers alone, counted to its carry into bit 32 at eight a
+# cycle (2^29 cycles), and read across the carry. Too long for the block's runs.
+CARRY_SOURCES = rtl/control_regs.sv rtl/clock_divider.sv rtl/clock_gate.sv $(CELL_MODELS) tb/control_regs_carry_tb.sv
+
+bench-carry:
+	@mkdir -p $(BENCH_DIR)/carry
+	@$(call sim_poppy,control_regs_carry_tb,$(CARRY_SOURCES),,1) > $(BENCH_DIR)/carry/run.log 2>&1; \
+	log=$(BENCH_DIR)/carry/run.log; failed=0; $(bench_judge); \
+	grep -E '^(ERROR|below|low|high)' $$log; echo "control_regs_carry_tb $$verdict"; test $$failed -eq 0

@@ -769,6 +769,9 @@ module uop_cache_tb;
       filling_killed = (last_invalidation == cycle && inv_addr == beat.decode.window) ? 1 : 0;
       if (last_command >= cycle - 2)
         filling_killed = (filling_killed == 1) ? 1 : 2;
+    end else if (beat.decode != filling) begin
+      // another window before fill_last: both are discarded up to the next fill_last
+      filling_killed = 1;
     end
     case (model.config_at(1'b0, cycle))
       0: filling_killed = 1;
@@ -777,10 +780,10 @@ module uop_cache_tb;
     endcase
     if (beat.last) begin
       void'(model.fill_done(filling, cycle, filling_killed));
-      filling = null;
       fill_committing = 1'b1;
       fill_last_beat = cycle;
-      fill_last_kept = (filling_killed == 0);
+      fill_last_kept = (filling_killed == 0) && (filling.status inside {PACK_OK, PACK_FOUR_LINES});
+      filling = null;
     end
   endfunction
 
@@ -931,6 +934,10 @@ module uop_cache_tb;
   endfunction
 
   function automatic void finish_axi();
+    if (verbose)
+      $display("cycle %0d: AXI write %0d address %03h data %h response %0d%s (core reset %0d, control reset %0d)",
+               cycle, axi_current.write, axi_current.addr, axi_current.write ? axi_current.data : axi_current.rdata,
+               axi_current.resp, axi_current.dropped ? " dropped" : "", core_low_edges, ctl_low_edges);
     axi_current.done = 1'b1;
     axi_current.finished = cycle;
     axi_current = null;
@@ -1140,8 +1147,9 @@ module uop_cache_tb;
       @(tick);
   endtask
 
-  function automatic void queue_axi(bit write, bit [11:0] addr, bit [31:0] data = 0);
+  function automatic void queue_axi(bit write, bit [11:0] addr, bit [31:0] data = 0, int w_delay = 0);
     axi_op op = new(write, addr, data);
+    op.w_delay = w_delay;
     axi_queue.push_back(op);
   endfunction
 

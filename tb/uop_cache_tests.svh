@@ -379,6 +379,67 @@
     lookup_all('{overlap_late, overlap_first}, items);
     expect_hit(items[0], 1'b1, "line at entry 16 after a fill that also holds a line at 16");
 
+    // windows discarded while they are collected: an instruction split across beats, one
+    // that needs four immediate fields, and a beat of another window before fill_last
+    begin
+      window_decode split;
+      window_decode microcode_split;
+      window_decode wide;
+      window_decode cut_short;
+      window_decode cutting_in;
+      window_decode after;
+      fill_beat beat;
+
+      builder = new_builder(rng, window_at(tag, 19), 0);
+      builder.add(SIMPLE, 3);
+      builder.add(SIMPLE, 3);
+      builder.add(TWO_UOPS, 3, 2);
+      builder.add(SIMPLE, 30);
+      split = builder.finish(6);
+      split.beat_sizes = '{3, 2};
+
+      builder = new_builder(rng, window_at(tag, 20), 0);
+      builder.add(SIMPLE, 3);
+      builder.add(MICROCODED, 4, 4);
+      builder.add(SIMPLE, 30);
+      microcode_split = builder.finish(6);
+      microcode_split.beat_sizes = '{3, 3};
+
+      builder = new_builder(rng, window_at(tag, 21), 0);
+      builder.add(SIMPLE, 3);
+      builder.add(TWO_UOPS, 4, 4);
+      builder.add(SIMPLE, 30);
+      wide = builder.finish(6);
+      for (int i = 1; i <= 4; i++)
+        wide.slots[i].imm = rng.nonzero32();
+
+      cut_short = three_lines(rng, window_at(tag, 22), 0);
+      cut_short.cut_beats(3);
+      cutting_in = full_line(rng, window_at(tag, 23), 0);
+      after = full_line(rng, window_at(tag, 24), 0);
+
+      send_window(split);
+      send_window(microcode_split);
+      send_window(wide);
+      beat = new();
+      beat.decode = cut_short;
+      beat.first_slot = 0;
+      beat.count = cut_short.beat_sizes[0];
+      beat.last = 1'b0;
+      beat.not_before = 0;
+      beat_queue.push_back(beat);
+      send_window(cutting_in);
+      send_window(after);
+      settle();
+      lookup_all('{split, microcode_split, wide, cut_short, cutting_in, after}, items);
+      expect_hit(items[0], 1'b0, "window with an instruction split across beats");
+      expect_hit(items[1], 1'b1, "window with a microcoded instruction split across beats");
+      expect_hit(items[2], 1'b0, "window with an instruction of four immediate fields");
+      expect_hit(items[3], 1'b0, "window cut short by a beat of another window");
+      expect_hit(items[4], 1'b0, "window whose beats came before the last beat of another");
+      expect_hit(items[5], 1'b1, "window after two discarded ones");
+    end
+
     // fills discarded while fill_enable is 0
     axi_write(CTRL, 32'h1);
     wait_cycles(8);
@@ -733,6 +794,18 @@
       expect_hit(second, 1'b1, $sformatf("first request after a flush %0d cycles after a chain", delay));
     end
 
+    // a sequential request in the flush cycle finds the sequential offset cleared
+    items.delete();
+    wait_cycles(6);
+    start = cycle + 2;
+    items.push_back(request(windows[4].window, 0, 0, 1, 31, start));
+    flush_at(start + 1);
+    items.push_back(request(windows[5].window, 0, 1, 0, 31, start + 1));
+    wait_quiet();
+    expect_hit(items[1], 1'b0, "sequential request in the flush cycle");
+    if (items[1].record != null && items[1].record.accepted != start + 1)
+      fail("the sequential request was not accepted in the flush cycle");
+
     // a flush leaves miss mode
     items.delete();
     items.push_back(request(missing.window, 0, 0, 1));
@@ -1004,8 +1077,8 @@
     for (int i = 0; i < 60; i++)
       void'(request(windows[i % 16].window, 0, 0, 1, 31, cycle + 2 + i));
     wait_cycles(16);
-    queue_axi(1'b0, HIT_LO);
-    wait_cycles(3);
+    queue_axi(1'b1, CTRL, 32'h0, 4);
+    wait_cycles(1);
     axi_aresetn_next = 1'b0;
     wait_cycles(10);
     queue_axi(1'b0, CTRL);
@@ -1083,6 +1156,79 @@
     settle();
   endtask
 
+  // the pseudo-LRU tree of one set: bit 0 picks the half, bits 1 and 2 the pair, bits 3 to 6 the way,
+  // and a bit at 1 points at the upper side
+  function automatic bit [6:0] plru_touch(bit [6:0] tree, int way);
+    tree[0] = (way < 4);
+    if (way < 4)
+      tree[1] = (way < 2);
+    else
+      tree[2] = (way < 6);
+    tree[3 + way / 2] = (way % 2 == 0);
+    return tree;
+  endfunction
+
+  function automatic int plru_victim(bit [6:0] tree);
+    int half = tree[0];
+    int pair = 2 * half + tree[1 + half];
+    return 2 * pair + tree[3 + pair];
+  endfunction
+
+  // one-line windows in a set untouched since reset, so that every victim follows from the tree
+  task automatic replacement_order(int tag, int set);
+    window_decode resident[8];
+    window_decode incoming;
+    request_item items[$];
+    request_item item;
+    bit [6:0] tree = '0;
+    bit [31:0] evicted_before;
+    bit [31:0] evicted_after;
+    int order[$];
+    int victim;
+
+    for (int way = 0; way < 8; way++) begin
+      resident[way] = full_line(rng, window_at(tag + way, set), 0);
+      fill_all('{resident[way]});
+      tree = plru_touch(tree, way);
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      order.delete();
+      for (int way = 0; way < 8; way++)
+        if (rng.chance(60))
+          order.push_back(way);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        int j = rng.below(i + 1);
+        int kept = order[i];
+        order[i] = order[j];
+        order[j] = kept;
+      end
+      items.delete();
+      foreach (order[i])
+        items.push_back(request(resident[order[i]].window, 0, 0, 1));
+      wait_quiet();
+      foreach (order[i]) begin
+        expect_hit(items[i], 1'b1, $sformatf("resident window in way %0d", order[i]));
+        tree = plru_touch(tree, order[i]);
+      end
+
+      victim = plru_victim(tree);
+      incoming = full_line(rng, window_at(tag + 8 + round, set), 0);
+      axi_read(EVICT_LO, evicted_before);
+      fill_all('{incoming});
+      axi_read(EVICT_LO, evicted_after);
+      expect_equal("lines evicted by a fill into a full set of one-line windows", evicted_after - evicted_before, 1);
+      item = request(resident[victim].window, 0, 0, 1);
+      wait_quiet();
+      expect_hit(item, 1'b0, $sformatf("window in way %0d, the pseudo-LRU victim (round %0d)", victim, round));
+      resident[victim] = incoming;
+      tree = plru_touch(tree, victim);
+    end
+    for (int way = 0; way < 8; way++)
+      invalidate(resident[way].window, cycle + 1 + way);
+    settle();
+  endtask
+
   // the races of the design review
   task automatic test_races();
     window_decode a;
@@ -1123,6 +1269,9 @@
     for (int stall = 0; stall < 2; stall++)
       for (int offset = -3; offset <= 4; offset++)
         full_set_race(stall, offset, others, tag, 9);
+
+    // replacement order of the pseudo-LRU tree
+    replacement_order(tag + 16, 60);
 
     // three lines, two lines and two requests in successive cycles
     a = three_lines(rng, window_at(tag + 5, 20), 0);
@@ -1277,6 +1426,6 @@
 
   task automatic test_random();
     start_run();
-    random_traffic(12, 80, 48, (seed % 2) ? 75 : 95);
+    random_traffic(24, 100, 48, (seed % 2) ? 75 : 95);
     finish_checks();
   endtask
