@@ -18,5 +18,6 @@ sim_exec_random = $(1)/sim +verilator+rand+reset+2 +verilator+seed+$(3) $(2)
 
 # four-state compile and run in one call
 # $(1) top module, $(2) sources, $(3) plusargs, $(4) seed
-sim_poppy = $(POPPY) sim --timescale 1ns/1ps --top $(1) --threads 1 \
+sim_four_state = $(POPPY) sim --timescale 1ns/1ps --top $(1) --threads 1 \
   --build-threads $(SIM_JOBS) --seed $(4) $(2) $(3)
+sim_poppy = $(sim_four_state)
