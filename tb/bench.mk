@@ -21,7 +21,7 @@ BENCH_RUNS := \
 
 BENCH_SOURCES = $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 
-.PHONY: bench bench-poppy bench-random-start bench-sources bench-carry
+.PHONY: bench bench-four-state bench-random-start bench-sources bench-carry
 
 # rebuild when the list of sources changes, not only their dates
 $(BENCH_DIR)/two_state/sources.txt: bench-sources
@@ -66,14 +66,14 @@ bench-random-start: $(BENCH_DIR)/two_state/sim
 	done; \
 	test $$failed -eq 0
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(BENCH_DIR)/four_state
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
 	  log=$(BENCH_DIR)/four_state/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(call sim_poppy,$(BENCH_TOP),-Itb $(BENCH_SOURCES),$$args,1) > $$log 2>&1; \
+	  $(call sim_four_state,$(BENCH_TOP),-Itb $(BENCH_SOURCES),$$args,1) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  $(bench_judge); \
 	  printf '%-28s %-4s %7.2f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
@@ -86,6 +86,6 @@ CARRY_SOURCES = rtl/control_regs.sv rtl/clock_divider.sv rtl/clock_gate.sv $(CEL
 
 bench-carry:
 	@mkdir -p $(BENCH_DIR)/carry
-	@$(call sim_poppy,control_regs_carry_tb,$(CARRY_SOURCES),,1) > $(BENCH_DIR)/carry/run.log 2>&1; \
+	@$(call sim_four_state,control_regs_carry_tb,$(CARRY_SOURCES),,1) > $(BENCH_DIR)/carry/run.log 2>&1; \
 	log=$(BENCH_DIR)/carry/run.log; failed=0; $(bench_judge); \
 	grep -E '^(ERROR|below|low|high)' $$log; echo "control_regs_carry_tb $$verdict"; test $$failed -eq 0

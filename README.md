@@ -80,7 +80,7 @@ Other targets:
 | `make tech` | technology set-up from the installed kit: corner Liberty lists, cell lists and wire RC (`flow/tech/`) |
 | `make synth` | synthesis at `QUEUE_DEPTH` (35) to `build/synth/uop_cache.v` |
 | `make bench` | the twelve bench runs in the two-state simulator |
-| `make bench-poppy` | the same runs in the four-state simulator |
+| `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol (needs Debian's `rumur`; outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the layout flow by stage, each restarting from the stage before it |
 | `make equiv`, `make equiv-placed` | equivalence of the synthesized or placed netlist with the RTL |
