@@ -20,4 +20,3 @@ sim_exec_random = $(1)/sim +verilator+rand+reset+2 +verilator+seed+$(3) $(2)
 # $(1) top module, $(2) sources, $(3) plusargs, $(4) seed
 sim_four_state = $(POPPY) sim --timescale 1ns/1ps --top $(1) --threads 1 \
   --build-threads $(SIM_JOBS) --seed $(4) $(2) $(3)
-sim_poppy = $(sim_four_state)
