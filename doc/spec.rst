@@ -1422,7 +1422,7 @@ the bench runs named below, with the arguments that select them.
      - ``test=protocol_models``
 
 The runs ``test=fill_rules`` and ``test=protocol_models`` are listed as
-failing in ``tb/pending``, because their checks of S1 still expect the new
+listed as failing in ``signoff/pending``, because their checks of S1 still expect the new
 chain to be written under allocation rule 3, while the design and the models
 write none of it. The repeated flush that pipeline bug 7 needs, a request and
 a flush two cycles later ``QUEUE_DEPTH``/6 + 1 times in a row, is not a

@@ -42,7 +42,7 @@ list written from this run now carries them. Its figures are recorded in ``runs/
        VDD over its 25 pin shapes on M9; VSS over its 26 pin shapes on M9``
    * - bench
      - open
-     - 13 of 15 items; ``test=fill_rules`` and ``test=protocol_models`` fail as ``tb/pending`` lists
+     - 13 of 15 items; ``test=fill_rules`` and ``test=protocol_models`` fail as ``signoff/pending`` lists
    * - gatesim
      - fail, listed
      - 20 of 24 items; the same two runs fail on the synthesized and the routed netlist from every start,

@@ -20,8 +20,7 @@ at 1.5 to 1 gives is a core of 279.504 x 185.760 um in a die of 283.824 x 190.08
 
 The block is **not signed off**. The figures below come from one whole sign-off run (`signoff-01`) on
 the layout built from a clean checkout of commit aa83a22, whose RTL and flow are those of b13866f; its
-record is `runs/signoff-01.rst`. What is open, each with its figure, is in `signoff/pending` and
-`tb/pending`:
+record is `runs/signoff-01.rst`. What is open, each with its figure, is in `signoff/pending`:
 
 - Two bench runs (`test=fill_rules`, `test=protocol_models`) fail because the reference model still
   writes the new chain under allocation rule 3, where the design and the specification write none. With
@@ -97,7 +96,7 @@ version, is in `tools/README.rst`. `build/` is the work folder; nothing in it is
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model for the bench, behavioural macro models, a clock gate cell model for the project's own simulations, the Murphi models |
-| `tb/` | the self-checking testbench and its list of failing runs (`tb/pending`) |
+| `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up, flow settings and layout scripts |
 | `scripts/` | the project's own checks |
