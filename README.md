@@ -34,10 +34,14 @@ record is `runs/signoff-01.rst`. What is open, each with its figure, is in `sign
 - Utilization after placement (52.5%) and at the end (53.5%) lies outside the project's 2-point window
   around the 50% starting figure.
 
+Not yet done: the hand-off views (LEF abstract and Liberty model of the block) have no make target,
+and the IR figure feeds each rail over all of its M9 straps, because the core's bump sites are not
+known yet, so the drop at the real feed points is not measured.
+
 Closed: the trial netlist at full size through placement, the protocol models, the whole RTL and its
 bench, the constraints by mode, scan (16 chains), the clock tree, routing and the GDS with a whole
 sign-off run in both modes. `make ci` passed on a clean checkout of aa83a22 with an empty HOME in
-11 minutes.
+11 minutes, and again on commit 32d0165 in 14 minutes.
 
 ## Targets and measured results
 
