@@ -480,13 +480,8 @@ package uop_cache_ref;
       if (duplicate && certain)
         return null;
 
-      // a later line starts where a cached line starts: the window is replaced
-      if (overlap) begin
-        evict_window(decode.window, last_beat, certain);
-        own = 0;
-      end
-
-      if (own + decode.lines.size() > 3) begin
+      // a later line starts where a cached line starts, or too many lines: the window goes
+      if (overlap || own + decode.lines.size() > 3) begin
         evict_window(decode.window, last_beat, certain);
         return null;
       end

@@ -358,7 +358,7 @@
     lookup_all('{decode}, items);
     expect_hit(items[0], 1'b1, "window filled twice");
 
-    // a later line of a new fill starts where a cached line starts
+    // a later line of a new fill starts where a cached line starts: the window goes
     builder = new_builder(rng, window_at(tag, 17), 0);
     builder.add(SIMPLE, 4);
     builder.add(BRANCH, 4);
@@ -377,7 +377,8 @@
     send_window(overlap_first);
     settle();
     lookup_all('{overlap_late, overlap_first}, items);
-    expect_hit(items[0], 1'b1, "line at entry 16 after a fill that also holds a line at 16");
+    expect_hit(items[0], 1'b0, "line at entry 16 after a fill whose second line starts at 16");
+    expect_hit(items[1], 1'b0, "fill whose second line starts at a cached entry");
 
     // windows discarded while they are collected: an instruction split across beats, one
     // that needs four immediate fields, and a beat of another window before fill_last
@@ -1350,7 +1351,8 @@
       fill_all('{neighbour});
     end
 
-    // 3: a later line of the new chain starts where a cached line starts
+    // 3: a later line of the new chain starts where a cached line starts, so the window goes,
+    // and a second fill of the window caches both entries
     for (int split = 0; split < 2; split++) begin
       builder = new_builder(rng, window_at(tag + 9, 24 + split), 0);
       builder.add(SIMPLE, 3);
@@ -1372,9 +1374,13 @@
       fill_all('{late});
       send_window(whole);
       settle();
-      lookup_all('{late, whole, late}, items);
+      lookup_all('{late, whole}, items);
       foreach (items[i])
-        expect_hit(items[i], 1'b1, $sformatf("entry %0d after a chain that runs through it", items[i].addr[4:0]));
+        expect_hit(items[i], 1'b0, $sformatf("entry %0d after a fill that runs through it", items[i].addr[4:0]));
+      fill_all('{whole});
+      lookup_all('{whole, late}, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, $sformatf("entry %0d once the window is filled again", items[i].addr[4:0]));
     end
     finish_checks();
   endtask
