@@ -7,8 +7,7 @@ design work began. Every finding below was shown with a concrete case worked
 through the architecture, and each fix is part of *uop_cache
 specification*. Finding 11 was raised and left unchanged, for the reason
 given. The last column names the checks that cover each finding, with bench
-runs named by their arguments. A run listed as failing in the bench's
-pending list is marked so.
+runs named by their arguments. Every bench run passes.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ pending list is marked so.
        when no lookup or chained line of its set is in flight or waiting.
      - ``make model``, planted bugs 1 of the message model and 1 and 11 of
        the pipeline model. Bench runs ``test=races`` and
-       ``test=protocol_models`` (listed as failing, on allocation rule 3).
+       ``test=protocol_models``.
    * - 2
      - Window X misses, and X+32 follows with ``pred_seq``. It compares
        against the entry offset kept from an older hit and can hit a line
@@ -59,9 +58,7 @@ pending list is marked so.
        ones (*uop_cache specification*, section *Allocation*).
      - ``make model`` (a hit is one-hot), planted bugs 3 of the message
        model and 4 of the pipeline model. Bench runs ``test=races``,
-       ``test=fill_rules`` and ``test=protocol_models``, the last two listed
-       as failing, because they still expect the new chain to be written
-       on a later-line match.
+       ``test=fill_rules`` and ``test=protocol_models``.
    * - 4
      - Windows A (three lines), B (two lines), C and D are requested in
        successive cycles. B waits in the skid register behind A's chain and

@@ -1421,10 +1421,9 @@ the bench runs named below, with the arguments that select them.
      - messages 2, 5 and 6, pipeline 2
      - ``test=protocol_models``
 
-The runs ``test=fill_rules`` and ``test=protocol_models`` are listed as
-listed as failing in ``signoff/pending``, because their checks of S1 still expect the new
-chain to be written under allocation rule 3, while the design and the models
-write none of it. The repeated flush that pipeline bug 7 needs, a request and
+The runs ``test=fill_rules`` and ``test=protocol_models`` check S1 against
+allocation rule 3 as the design and the models implement it, with none of
+the new chain written. The repeated flush that pipeline bug 7 needs, a request and
 a flush two cycles later ``QUEUE_DEPTH``/6 + 1 times in a row, is not a
 scenario of ``test=flush``, which flushes once in each of the five cycles
 after a chain's request, with the pipeline emptied in between.

@@ -22,9 +22,11 @@ The block is **not signed off**. The figures below come from one whole sign-off 
 the layout built from a clean checkout of commit aa83a22, whose RTL and flow are those of b13866f; its
 record is `runs/signoff-01.rst`. What is open, each with its figure, is in `signoff/pending`:
 
-- Two bench runs (`test=fill_rules`, `test=protocol_models`) fail because the reference model still
-  writes the new chain under allocation rule 3, where the design and the specification write none. With
-  them failing, sign-off's coverage and mutant checks cannot run.
+- In `signoff-01` two bench runs (`test=fill_rules`, `test=protocol_models`) failed, because the
+  reference model still wrote the new chain under allocation rule 3, where the design and the
+  specification write none, and with them failing coverage and mutants could not run. Commit c711a15
+  corrected the model and every run now passes, but coverage, mutants and gate simulation have not
+  yet been run on the corrected bench.
 - Setup margin after clock tree synthesis is +5.9 ps against the specification's 60 ps, on `pred_addr`
   into the data macros' address pins. The margins after placement (+101.5 ps), global routing
   (+35.7 ps) and at sign-off are met.
