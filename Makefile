@@ -2,7 +2,7 @@ BUILD        := build
 QUEUE_DEPTH  ?= 35
 THREADS      ?= 8
 SIGNOFF      ?= signoff
-CI_CHECKS    ?= lock,design,bench
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 RTL          := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := model/fakeram7_64x256.sv model/fakeram_256x128.sv
