@@ -25,8 +25,9 @@ record is `runs/signoff-01.rst`. What is open, each with its figure, is in `sign
 - In `signoff-01` two bench runs (`test=fill_rules`, `test=protocol_models`) failed, because the
   reference model still wrote the new chain under allocation rule 3, where the design and the
   specification write none, and with them failing coverage and mutants could not run. Commit c711a15
-  corrected the model and every run now passes, but coverage, mutants and gate simulation have not
-  yet been run on the corrected bench.
+  corrected the model and every run now passes. On that bench coverage meets its 90% bar and the
+  mutants' control draw passes, but the general draw catches 25 of 30 mutants against 26 (five
+  survivors need sharper tests); gate simulation has not been run again on it.
 - Setup margin after clock tree synthesis is +5.9 ps against the specification's 60 ps, on `pred_addr`
   into the data macros' address pins. The margins after placement (+101.5 ps), global routing
   (+35.7 ps) and at sign-off are met.
@@ -73,7 +74,7 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesizes the RTL, takes the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesizes the RTL, takes the
 netlist through floorplan, scan insertion, placement and placement repair, proves the placed
 netlist equal to the RTL, holds the placement to the floorplan and scan targets
 (`scripts/check_targets.tcl`), and runs the sign-off command's early checks on the placed DEF.
