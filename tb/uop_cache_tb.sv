@@ -1130,8 +1130,8 @@ module uop_cache_tb;
   endtask
 
   // fills commit within this many quiet cycles
-  task automatic settle();
-    wait_quiet();
+  task automatic settle(int limit = 3000);
+    wait_quiet(limit);
     wait_cycles(32);
     model.settle(cycle);
   endtask

@@ -36,7 +36,7 @@
   task automatic fill_all(window_decode decodes[$]);
     foreach (decodes[i])
       send_window(decodes[i]);
-    settle();
+    settle(3000 + 20 * decodes.size());
   endtask
 
   // one explicit request a window, each ending miss mode
@@ -441,6 +441,42 @@
       expect_hit(items[5], 1'b1, "window after two discarded ones");
     end
 
+    // a line that carries a branch from the last slot of one beat into the next
+    begin
+      window_decode carried;
+      builder = new_builder(rng, window_at(tag, 25), 0);
+      builder.add(SIMPLE, 2);
+      builder.add(UNCOND, 2);
+      builder.add(SIMPLE, 2);
+      builder.add(WITH_IMM, 2);
+      builder.add(SIMPLE, 2);
+      builder.add(BRANCH, 2);
+      builder.add(BRANCH, 2);
+      builder.add(SIMPLE, 2);
+      builder.add(SIMPLE, 20);
+      carried = builder.finish(6);
+      carried.beat_sizes = '{6, 3};
+      carried.pack();
+      fill_all('{carried});
+      lookup_all('{carried}, items);
+      expect_hit(items[0], 1'b1, "window whose line carries a branch across beats");
+    end
+
+    // random windows cut into random beats, two to a set
+    begin
+      window_decode mixed[$];
+      for (int i = 0; i < 48; i++) begin
+        window_decode decode = random_window(rng, window_at(tag + 32 + i / 24, 26 + i % 24), 0, 3);
+        decode.cut_beats(rng.range(1, 6));
+        decode.pack();
+        mixed.push_back(decode);
+      end
+      fill_all(mixed);
+      lookup_all(mixed, items);
+      foreach (items[i])
+        expect_hit(items[i], mixed[i].status == PACK_OK, "random window cut into random beats");
+    end
+
     // fills discarded while fill_enable is 0
     axi_write(CTRL, 32'h1);
     wait_cycles(8);
@@ -714,6 +750,27 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window being filled at invalidate_all");
+
+    // every way of every set, then one invalidation a set, each in another way
+    begin
+      window_decode every[$];
+      int misses = 0;
+      for (int way = 0; way < 8; way++)
+        for (int set = 0; set < 64; set++)
+          every.push_back(full_line(rng, window_at(tag + 16 + way, set), 0));
+      fill_all(every);
+      lookup_all(every, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, "window of a full cache");
+      for (int set = 0; set < 64; set++)
+        invalidate(every[(set % 8) * 64 + set].window, cycle + 2 + 2 * set);
+      wait_quiet();
+      lookup_all(every, items);
+      foreach (items[i])
+        if (items[i].record != null && !items[i].record.hit)
+          misses++;
+      expect_equal("windows of a full cache that miss after one invalidation a set", misses, 64);
+    end
     finish_checks();
   endtask
 
@@ -1270,6 +1327,21 @@
     for (int stall = 0; stall < 2; stall++)
       for (int offset = -3; offset <= 4; offset++)
         full_set_race(stall, offset, others, tag, 9);
+
+    // chains whose second or third line falls in way 7, the last free way
+    for (int length = 2; length <= 3; length++) begin
+      window_decode singles[$];
+      window_decode chain;
+      for (int way = 0; way < 7; way++)
+        singles.push_back(full_line(rng, window_at(tag + 24 + way, 56 + length), 0));
+      fill_all(singles);
+      chain = (length == 2) ? two_lines(rng, window_at(tag + 31, 56 + length), 0)
+                            : three_lines(rng, window_at(tag + 31, 56 + length), 0);
+      fill_all('{chain});
+      lookup_all('{chain, chain}, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, $sformatf("window of %0d lines whose last lines took way 7", length));
+    end
 
     // replacement order of the pseudo-LRU tree
     replacement_order(tag + 16, 60);
