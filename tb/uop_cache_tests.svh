@@ -170,6 +170,32 @@
     finish_checks();
   endtask
 
+  // the model against the tag words that the specification gives for its two-line example
+  function automatic void check_example_packing(window_decode decode);
+    int kinds[2][$];
+    kinds[0] = '{1, 2, 3, 2, 1};
+    kinds[1] = '{1, 1, 1, 1, 1};
+    if (decode.beat_sizes.size() != 2 || decode.beat_sizes[0] != 5 || decode.beat_sizes[1] != 5)
+      fail("the example window is not cut into two beats of five slots");
+    if (decode.lines.size() != 2) begin
+      fail($sformatf("the model packs the example window into %0d lines, not 2", decode.lines.size()));
+      return;
+    end
+    expect_equal("entry of the example's line 0", decode.lines[0].entry, 4);
+    expect_equal("end of the example's line 0", decode.lines[0].end_offset, 23);
+    expect_equal("entry of the example's line 1", decode.lines[1].entry, 23);
+    expect_equal("end of the example's line 1", decode.lines[1].end_offset, 33);
+    for (int l = 0; l < 2; l++) begin
+      expect_equal($sformatf("slots of the example's line %0d", l), decode.lines[l].slots.size(), 5);
+      foreach (decode.lines[l].slots[k]) begin
+        int first = decode.lines[0].slots.size() * l;
+        int kind = decode.lines[l].slots[k].imm_high ? 3 : (decode.kind_of(first + k) == 2) ? 2 : 1;
+        if (k < kinds[l].size())
+          expect_equal($sformatf("kind of slot %0d of the example's line %0d", k, l), kind, kinds[l][k]);
+      end
+    end
+  endfunction
+
   // each line rule, the four-line rule and its eviction count
   task automatic test_fill_rules();
     window_decode cases[$];
@@ -273,7 +299,9 @@
     builder.add(TWO_UOPS, 5, 2);
     builder.decode.slots[$].branch = 1'b1;
     builder.decode.slots[$].uncond = 1'b1;
-    cases.push_back(builder.finish(5));
+    decode = builder.finish(5);
+    check_example_packing(decode);
+    cases.push_back(decode);
 
     // an instruction that crosses into the next window
     builder = new_builder(rng, window_at(tag, 10), 0);
@@ -441,25 +469,53 @@
       expect_hit(items[5], 1'b1, "window after two discarded ones");
     end
 
-    // a line that carries a branch from the last slot of one beat into the next
+    // a line opened at slot 2 to 5 of a beat carries a branch from its last slot into the next beat
     begin
-      window_decode carried;
-      builder = new_builder(rng, window_at(tag, 25), 0);
-      builder.add(SIMPLE, 2);
-      builder.add(UNCOND, 2);
-      builder.add(SIMPLE, 2);
-      builder.add(WITH_IMM, 2);
-      builder.add(SIMPLE, 2);
-      builder.add(BRANCH, 2);
-      builder.add(BRANCH, 2);
-      builder.add(SIMPLE, 2);
-      builder.add(SIMPLE, 20);
-      carried = builder.finish(6);
-      carried.beat_sizes = '{6, 3};
-      carried.pack();
-      fill_all('{carried});
-      lookup_all('{carried}, items);
-      expect_hit(items[0], 1'b1, "window whose line carries a branch across beats");
+      window_decode carried[$];
+      for (int open = 2; open <= 5; open++) begin
+        builder = new_builder(rng, window_at(tag + 40, 49 + open), 0);
+        for (int i = 0; i < open - 1; i++)
+          builder.add(SIMPLE, 2);
+        builder.add(UNCOND, 2);
+        for (int i = open; i < 5; i++)
+          builder.add(i == 3 ? WITH_IMM : SIMPLE, 2);
+        builder.add(BRANCH, 2);
+        builder.add(BRANCH, 2);
+        builder.add(SIMPLE, 2);
+        builder.add(SIMPLE, 20);
+        carried.push_back(builder.finish(6));
+        carried[$].beat_sizes = '{6, 3};
+        carried[$].pack();
+      end
+      fill_all(carried);
+      lookup_all(carried, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, "window whose line carries a branch across beats");
+    end
+
+    // three full lines, the first cut short at every length, in beats of every size, a window a set
+    axi_write(COMMAND, 32'h1);
+    wait_cycles(8);
+    begin
+      window_decode aligned[$];
+      for (int first = 1; first <= 6; first++)
+        for (int size = 1; size <= 6; size++) begin
+          builder = new_builder(rng, window_at(tag + 48, 6 * (first - 1) + size - 1), 0);
+          for (int i = 0; i < first; i++)
+            builder.add((i == first - 1 && first < 6) ? UNCOND : ((i % 3 == 1) ? WITH_IMM : SIMPLE), 1);
+          for (int i = 0; i < 12; i++)
+            builder.add((i % 4 == 2) ? WITH_IMM : SIMPLE, 1);
+          builder.add(SIMPLE, 32 - builder.next_offset + rng.range(0, 3));
+          aligned.push_back(builder.finish(6));
+          aligned[$].cut_beats(size);
+          aligned[$].pack();
+        end
+      fill_all(aligned);
+      lookup_all(aligned, items);
+      foreach (items[i])
+        expect_hit(items[i], aligned[i].status == PACK_OK, "three full lines in beats of one size");
+      axi_write(COMMAND, 32'h1);
+      wait_cycles(8);
     end
 
     // random windows cut into random beats, two to a set
@@ -770,6 +826,13 @@
         if (items[i].record != null && !items[i].record.hit)
           misses++;
       expect_equal("windows of a full cache that miss after one invalidation a set", misses, 64);
+      foreach (every[i])
+        if (i / 64 != (i % 64) % 8)
+          invalidate(every[i].window, cycle + 2 + i);
+      wait_quiet();
+      lookup_all(every, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b0, "window of a full cache after every window was invalidated");
     end
     finish_checks();
   endtask
@@ -1341,6 +1404,29 @@
       lookup_all('{chain, chain}, items);
       foreach (items[i])
         expect_hit(items[i], 1'b1, $sformatf("window of %0d lines whose last lines took way 7", length));
+    end
+
+    // a two-line window whose second line takes way 7 and whose first line takes the
+    // pseudo-LRU victim, steered to each way of the lower half by three hits
+    for (int target = 0; target < 4; target++) begin
+      window_decode singles[$];
+      window_decode chain;
+      int sibling = target ^ 1;
+      int other_pair = target ^ 2;
+      int set = (target == 0) ? 56 : 60 + target;
+      for (int way = 0; way < 7; way++)
+        singles.push_back(full_line(rng, window_at(tag + 40 + way, set), 0));
+      fill_all(singles);
+      items.delete();
+      items.push_back(request(singles[sibling].window, 0, 0, 1));
+      items.push_back(request(singles[other_pair].window, 0, 0, 1));
+      items.push_back(request(singles[4].window, 0, 0, 1));
+      wait_quiet();
+      chain = two_lines(rng, window_at(tag + 47, set), 0);
+      fill_all('{chain});
+      lookup_all('{chain, singles[target]}, items);
+      expect_hit(items[0], 1'b1, $sformatf("two-line window over ways %0d and 7", target));
+      expect_hit(items[1], 1'b0, $sformatf("one-line window in way %0d, the victim", target));
     end
 
     // replacement order of the pseudo-LRU tree
