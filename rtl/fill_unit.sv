@@ -4,6 +4,9 @@ module fill_unit (
   input  logic           scan_en,
   input  logic           cfg_fill_enable,
   input  logic           cmd_invalidate_all,
+  input  logic           inv_valid,
+  input  logic           inv_all,
+  input  logic           pred_flush,
 
   input  logic           fill_valid,
   output logic           fill_ready,
@@ -34,8 +37,6 @@ module fill_unit (
   output logic [7:0]     set_clear_mask,
   output logic           set_commit,
   output logic [7:0]     set_commit_mask,
-  input  logic           inv_check_valid,
-  input  logic [47:5]    inv_check_window,
 
   output logic [1:0]     tag_we,
   output logic [511:0]   tag_wdata,
@@ -83,6 +84,8 @@ module fill_unit (
   logic        mismatch;
   logic        active;
   logic        drop;
+  logic        stale_beats;
+  logic        accepting;
   logic        window_start;
   logic        beat_take;
   logic        engine_run;
@@ -231,11 +234,20 @@ module fill_unit (
   assign accept = fill_valid & fill_ready;
   assign mismatch = (fill_addr != window_addr) | (fill_entry != window_entry);
   assign active = (state != STATE_IDLE) & (state != STATE_DISCARD);
-  assign drop = active & (cmd_invalidate_all | (inv_check_valid & (inv_check_window == window_addr)));
-  assign window_start = accept & (state == STATE_IDLE) & cfg_fill_enable;
-  assign beat_take = window_start | (accept & (state == STATE_COLLECT) & ~drop & ~mismatch & cfg_fill_enable);
+  assign accepting = cfg_fill_enable & ~stale_beats;
+  assign drop = active & (cmd_invalidate_all | stale_beats);
+  assign window_start = accept & (state == STATE_IDLE) & accepting;
+  assign beat_take = window_start | (accept & (state == STATE_COLLECT) & ~drop & ~mismatch & accepting);
   // A beat may be packed in the cycle of a drop, because the window is given up and its buffers start afresh.
   assign engine_run = beat_valid & ((state == STATE_COLLECT) | (state == STATE_WAIT));
+
+  // stale decoder beats
+  // Beats that reach the fill unit between an invalidation and the next flush were decoded from the old bytes,
+  // so from the cycle after any invalidation up to the flush every beat is discarded and a fill in progress
+  // is dropped.
+  always_ff @(posedge clk) begin
+    stale_beats <= rst_n & (inv_valid | inv_all | cmd_invalidate_all | (stale_beats & ~pred_flush));
+  end
 
   // window and beat registers
   // Both gates open in every cycle in which a beat can be taken, because fill_valid and the window compare
@@ -255,7 +267,7 @@ module fill_unit (
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (cfg_fill_enable & ((state == STATE_IDLE) | (state == STATE_COLLECT))),
+    .enable      (accepting & ((state == STATE_IDLE) | (state == STATE_COLLECT))),
     .test_enable (scan_en),
     .gated_clk   (beat_clock)
   );
@@ -673,13 +685,13 @@ module fill_unit (
     state_next = state;
     case (state)
       STATE_IDLE: begin
-        if (accept && !cfg_fill_enable)
+        if (accept && !accepting)
           state_next = fill_last ? STATE_IDLE : STATE_DISCARD;
         else if (accept)
           state_next = fill_last ? STATE_WAIT : STATE_COLLECT;
       end
       STATE_COLLECT: begin
-        if (drop || (accept && (mismatch || !cfg_fill_enable)))
+        if (drop || (accept && (mismatch || !accepting)))
           state_next = (accept && fill_last) ? STATE_IDLE : STATE_DISCARD;
         else if (accept && fill_last)
           state_next = STATE_WAIT;

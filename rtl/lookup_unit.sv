@@ -19,7 +19,8 @@ module lookup_unit (
   output logic [5:0]     pred_resp_ftq,
 
   input  logic           inv_valid,
-  input  logic [47:5]    inv_addr,
+  input  logic [10:5]    inv_set,
+  input  logic           inv_all,
 
   output logic [1:0]     tag_ce,
   output logic [5:0]     tag_addr,
@@ -61,8 +62,6 @@ module lookup_unit (
   input  logic [7:0]     fill_clear_mask,
   input  logic           fill_commit,
   input  logic [7:0]     fill_commit_mask,
-  output logic           inv_check_valid,
-  output logic [47:5]    inv_check_window,
 
   output logic           count_hit,
   output logic           count_miss,
@@ -111,8 +110,10 @@ module lookup_unit (
   logic [4:0]  skid_exit;
   logic [5:0]  skid_ftq;
 
-  // invalidation register
-  logic [47:5] inv_window;
+  // invalidation registers
+  logic [10:5] inv_window;
+  logic        inv_all_q;
+  logic        clear_all;
 
   // compare stage
   logic        s1_lookup;
@@ -176,7 +177,6 @@ module lookup_unit (
   logic [11:0] way_kinds [8];
   logic [7:0]  tag_match;
   logic [7:0]  hit_way;
-  logic [7:0]  inv_match;
   logic [7:0]  second_link_valid;
   logic [2:0]  third_way [8];
   logic [7:0]  need_second;
@@ -216,7 +216,7 @@ module lookup_unit (
     logic       third_pending;
     logic       tag_ce;
     logic [7:0] data_ce;
-    logic [2:0] tag_source;
+    logic [1:0] tag_source;
     logic [2:0] data_source;
   } slot_plan_t;
 
@@ -262,15 +262,15 @@ module lookup_unit (
     skid_ftq <= pred_ftq;
   end
 
-  // invalidation register
-  // It takes inv_addr in every cycle and has no clock gate, because inv_valid comes too late for a gate's
-  // enable. The window is read only in the cycle after inv_valid.
+  // invalidation registers
+  // The set register takes inv_set in every cycle and has no clock gate, because inv_valid comes too late for
+  // a gate's enable. The set is read only in the cycle after inv_valid.
   always_ff @(posedge clk) begin
-    inv_window <= inv_addr;
+    inv_window <= inv_set;
+    inv_all_q <= inv_all & rst_n;
   end
 
-  assign inv_check_valid = slot_inv;
-  assign inv_check_window = inv_window;
+  assign clear_all = cmd_invalidate_all | inv_all_q;
 
   // compare stage registers
   assign s1_load = slot_inv | lookup_slot;
@@ -284,8 +284,7 @@ module lookup_unit (
 
   always_ff @(posedge s1_clock) begin
     if (slot_inv) begin
-      s1_set <= inv_window[10:5];
-      s1_tag <= inv_window[47:11];
+      s1_set <= inv_window;
     end else if (slot_skid) begin
       s1_set <= skid_addr[10:5];
       s1_tag <= skid_addr[47:11];
@@ -329,7 +328,6 @@ module lookup_unit (
     for (int w = 0; w < 8; w++) begin
       tag_match[w] = way_tag[w] == s1_tag;
       hit_way[w] = looking & set_valid[w] & tag_match[w] & (way_entry[w] == entry);
-      inv_match[w] = s1_inv & set_valid[w] & tag_match[w];
       second_link_valid[w] = way_link_valid[way_link[w]];
       third_way[w] = way_link[way_link[w]];
       need_second[w] = way_link_valid[w] & (way_end[w] <= {1'b0, s1_exit});
@@ -505,7 +503,7 @@ module lookup_unit (
           plan.skid_valid = skid_valid_next;
           plan.second_pending = pending_second & ~plan.second_go;
           plan.third_pending = pending_third & ~plan.third_go;
-          plan.tag_ce = inv_case | plan.skid_go | plan.fill_read_go | plan.fill_write_go;
+          plan.tag_ce = plan.skid_go | plan.fill_read_go | plan.fill_write_go;
           if (plan.third_go)
             plan.data_ce = 8'(1) << chain_third_next;
           else if (plan.skid_go)
@@ -514,9 +512,8 @@ module lookup_unit (
             plan.data_ce = fill_ways;
           else
             plan.data_ce = 8'h00;
-          plan.tag_source[0] = inv_case;
-          plan.tag_source[1] = ~inv_case & plan.skid_go;
-          plan.tag_source[2] = ~inv_case & ~plan.skid_go;
+          plan.tag_source[0] = plan.skid_go;
+          plan.tag_source[1] = ~plan.skid_go;
           plan.data_source[0] = plan.third_go;
           plan.data_source[1] = ~plan.third_go & plan.skid_go;
           plan.data_source[2] = ~plan.third_go & ~plan.skid_go;
@@ -572,9 +569,8 @@ module lookup_unit (
   assign skid_set_next = slot_new ? pred_addr[10:5] : skid_addr[10:5];
 
   always_ff @(posedge clk) begin
-    tag_addr_q <= ({6{plan_next.tag_source[0]}} & inv_addr[10:5])
-                | ({6{plan_next.tag_source[1]}} & skid_set_next)
-                | ({6{plan_next.tag_source[2]}} & fill_set);
+    tag_addr_q <= ({6{plan_next.tag_source[0]}} & skid_set_next)
+                | ({6{plan_next.tag_source[1]}} & fill_set);
     data_addr_q <= ({6{plan_next.data_source[0]}} & chain_set_next)
                  | ({6{plan_next.data_source[1]}} & skid_set_next)
                  | ({6{plan_next.data_source[2]}} & fill_set);
@@ -691,14 +687,17 @@ module lookup_unit (
     logic [7:0] valid_q;
     logic [6:0] plru_q;
 
-    assign inv_here = s1_inv & (s1_set == 6'(s));
+    // An invalidation clears its own set and the set before it, whatever the tags, because a line of the
+    // window before holds an instruction that crosses into the invalidated window, and because a snoop's
+    // physical address agrees with the virtual one only in the set index.
+    assign inv_here = s1_inv & ((s1_set == 6'(s)) | (s1_set == 6'((s + 1) % 64)));
     assign clear_here = fill_clear & (fill_set == 6'(s));
     assign commit_here = fill_commit & (fill_set == 6'(s));
     assign touch_here = touch_valid & (touch_set == 6'(s));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (~rst_n | cmd_invalidate_all | inv_here | clear_here | commit_here | touch_here),
+      .enable      (~rst_n | clear_all | inv_here | clear_here | commit_here | touch_here),
       .test_enable (scan_en),
       .gated_clk   (set_clock)
     );
@@ -708,10 +707,10 @@ module lookup_unit (
         valid_q <= '0;
         plru_q <= '0;
       end else begin
-        if (cmd_invalidate_all)
+        if (clear_all || inv_here)
           valid_q <= '0;
         else
-          valid_q <= (valid_q & ~(inv_match & {8{inv_here}}) & ~(fill_clear_mask & {8{clear_here}})) | (fill_commit_mask & {8{commit_here}});
+          valid_q <= (valid_q & ~(fill_clear_mask & {8{clear_here}})) | (fill_commit_mask & {8{commit_here}});
         if (commit_here)
           plru_q <= commit_tree;
         else if (touch_here)

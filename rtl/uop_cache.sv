@@ -48,6 +48,7 @@ module uop_cache #(
 
   input  logic           inv_valid,
   input  logic [47:5]    inv_addr,
+  input  logic           inv_all,
 
   input  logic           axi_awvalid,
   output logic           axi_awready,
@@ -132,8 +133,6 @@ module uop_cache #(
   logic [7:0]    fill_clear_mask;
   logic          fill_commit;
   logic [7:0]    fill_commit_mask;
-  logic          inv_check_valid;
-  logic [47:5]   inv_check_window;
   logic          fill_imm_write;
   logic [5:0]    fill_imm_set;
   logic [2:0]    fill_imm_way;
@@ -166,7 +165,8 @@ module uop_cache #(
     .pred_resp_offset   (pred_resp_offset),
     .pred_resp_ftq      (pred_resp_ftq),
     .inv_valid          (inv_valid),
-    .inv_addr           (inv_addr),
+    .inv_set            (inv_addr[10:5]),
+    .inv_all            (inv_all),
     .tag_ce             (tag_ce),
     .tag_addr           (tag_addr),
     .tag_rdata          (tag_rdata),
@@ -204,8 +204,6 @@ module uop_cache #(
     .fill_clear_mask    (fill_clear_mask),
     .fill_commit        (fill_commit),
     .fill_commit_mask   (fill_commit_mask),
-    .inv_check_valid    (inv_check_valid),
-    .inv_check_window   (inv_check_window),
     .count_hit          (count_hit),
     .count_miss         (count_miss),
     .count_evict        (count_evict)
@@ -281,6 +279,9 @@ module uop_cache #(
     .scan_en            (scan_en),
     .cfg_fill_enable    (cfg_fill_enable),
     .cmd_invalidate_all (cmd_invalidate_all),
+    .inv_valid          (inv_valid),
+    .inv_all            (inv_all),
+    .pred_flush         (pred_flush),
     .fill_valid         (fill_valid),
     .fill_ready         (fill_ready),
     .fill_addr          (fill_addr),
@@ -309,8 +310,6 @@ module uop_cache #(
     .set_clear_mask     (fill_clear_mask),
     .set_commit         (fill_commit),
     .set_commit_mask    (fill_commit_mask),
-    .inv_check_valid    (inv_check_valid),
-    .inv_check_window   (inv_check_window),
     .tag_we             (tag_we),
     .tag_wdata          (tag_wdata),
     .data_we            (data_we),

@@ -44,6 +44,12 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word-aligned and their writable fields sit in byte 0 (CTRL and COMMAND hold two bits each), so the byte offset, the upper data bits and the upper strobes carry nothing that the slave stores"
 
+# an invalidation clears whole sets, so only the set index of its window is read
+[[allow]]
+what = "unread_input"
+names = ["inv_addr[11]", "inv_addr[12]", "inv_addr[13]", "inv_addr[14]", "inv_addr[15]", "inv_addr[16]", "inv_addr[17]", "inv_addr[18]", "inv_addr[19]", "inv_addr[20]", "inv_addr[21]", "inv_addr[22]", "inv_addr[23]", "inv_addr[24]", "inv_addr[25]", "inv_addr[26]", "inv_addr[27]", "inv_addr[28]", "inv_addr[29]", "inv_addr[30]", "inv_addr[31]", "inv_addr[32]", "inv_addr[33]", "inv_addr[34]", "inv_addr[35]", "inv_addr[36]", "inv_addr[37]", "inv_addr[38]", "inv_addr[39]", "inv_addr[40]", "inv_addr[41]", "inv_addr[42]", "inv_addr[43]", "inv_addr[44]", "inv_addr[45]", "inv_addr[46]", "inv_addr[47]"]
+reason = "an invalidation clears its set and the set before it whatever the tags, so only inv_addr[10:5] is read; the port keeps the window address so that a snoop or code-modification address needs no narrowing at the core"
+
 # the outline frozen with the RTL: 50% utilization of the frozen netlist at 1.5 to 1
 [[goal]]
 figure = "core_width_um"
