@@ -396,7 +396,14 @@ Invalidation
      - 43
      - south
      - ``clk``
-     - Window address, byte address bits [47:5].
+     - Window address, byte address bits [47:5]. Only the set index
+       (bits [10:5]) is read, so a physical snoop address may be given.
+   * - ``inv_all``
+     - in
+     - 1
+     - south
+     - ``clk``
+     - Clear every line, for a change of translation. Always accepted.
 
 AXI4-Lite
 ---------
@@ -649,7 +656,8 @@ in the map is ignored with OKAY. CTRL and COMMAND are written only when
    * - COMMAND
      - [0]
      - ``invalidate_all``
-     - Writing 1 clears every valid bit and drops a fill in progress.
+     - Writing 1 clears every valid bit, drops a fill in progress and
+       discards beats up to the next flush, as ``inv_all`` does.
    * - COMMAND
      - [1]
      - ``clear_counters``
@@ -962,12 +970,27 @@ Invalidation
 
 An invalidation is accepted in every cycle in which ``inv_valid`` is high and
 the core is not in reset. An invalidation in cycle X takes the slot of cycle
-X+1 and is compared in cycle X+2 against every way of its set, whatever the
-entry offset, and the valid bits of the window's lines clear at the end of
-cycle X+2. A request accepted in cycle X or before can still hit and
-deliver its lines. A request accepted in cycle X+2 or later misses. No
-request is accepted in cycle X+1, and that is the only trace of the
-invalidation at the ports apart from the later misses.
+X+1, and at the end of cycle X+2 every line of set ``inv_addr[10:5]`` and of
+the set before it (set 63 before set 0) becomes invalid, whatever its window
+and entry offset. A request accepted in cycle X or before can still hit and
+deliver its lines. A request accepted in cycle X+2 or later for a window of
+those two sets misses. No request is accepted in cycle X+1.
+
+``inv_all`` in cycle X, outside reset, makes every line invalid at the end of
+cycle X+1. A request accepted in cycle X or before can still hit, and a
+request accepted in cycle X+1 or later misses. It takes no slot, so
+``pred_ready`` is not affected.
+
+Every invalidation, ``inv_all`` and ``invalidate_all`` also stops the fill
+unit until the next flush. From cycle X+1 up to and including the next cycle
+after X with ``pred_flush`` high, a fill in progress is dropped and none of
+its lines becomes valid, and every beat is accepted (``fill_ready`` high)
+and discarded, a window whose first beat falls in that span being discarded
+up to its ``fill_last``. The beats are decoded from bytes that the
+invalidation may have changed, and only the core's flush clears them from
+the decoders. Beats are taken again from the cycle after that flush. A fill
+that commits in cycle X or before keeps its lines, unless they lie in the
+two sets that an invalidation clears.
 
 Flush
 -----
@@ -1033,9 +1056,10 @@ Core reset alone
 At every edge that samples ``rst_n`` low:
 
 * the valid bits, pseudo-LRU state, pipeline, skid register, queue, credits,
-  fill state, miss mode, sequential offset and counters clear,
-* a request, fill beat or invalidation of the cycle that ends at the edge is
-  not taken.
+  fill state, stale-beat flag, miss mode, sequential offset and counters
+  clear,
+* a request, fill beat, invalidation or ``inv_all`` of the cycle that ends at
+  the edge is not taken.
 
 From the cycle after the first such edge, ``pred_ready``, ``fill_ready``,
 ``pred_resp_valid`` and ``ren_valid`` are low, so no core port accepts or
@@ -1098,29 +1122,30 @@ resource in one cycle or in overlapping cycles.
        follows a link into a reused way.
    * - Lookup of a window being filled
      - Misses until the commit, hits after it.
-   * - Invalidation and a lookup of one window
+   * - Invalidation and a lookup of its set or the set before
      - A request accepted in the invalidation's cycle or before sees the old
        contents and its lines are delivered. A request accepted two cycles
        after it or later misses.
-   * - Invalidation of a window being filled
-     - With ``inv_valid`` from the cycle of the window's first beat up to
+   * - Invalidation and a fill of any window
+     - With ``inv_valid`` in any cycle from the window's first beat up to
        the cycle before the commit, the fill is dropped and none of its
        lines becomes valid. Victim windows already cleared stay cleared. An
-       invalidation from the commit cycle on clears the committed lines by
-       its own compare. An invalidation before the first beat does not
-       affect the fill.
-   * - Invalidation and a fill of another window of the set
-     - Independent. The invalidation clears only the lines of its own
-       window.
+       invalidation from the commit cycle on leaves the committed lines
+       valid unless they lie in the two sets that it clears.
+   * - Invalidation and later beats
+     - Beats from the cycle after the invalidation up to and including the
+       next flush are discarded, even of a window whose fill had not begun.
    * - Two invalidations
      - Taken in order, one a cycle.
-   * - ``invalidate_all`` and a fill
-     - ``invalidate_all`` in any cycle up to and including the commit cycle
-       drops the fill, and every valid bit is clear at the end of that
-       cycle. Victim windows already cleared stay cleared.
-   * - ``invalidate_all`` and lookups in flight
+   * - ``inv_all`` or ``invalidate_all`` and a fill
+     - ``inv_all`` in any cycle before the commit cycle, or
+       ``invalidate_all`` in any cycle up to and including it, drops the
+       fill. Every valid bit is clear at the end of the cycle after
+       ``inv_all``, or at the end of the cycle of ``invalidate_all``, and
+       beats are discarded up to the next flush.
+   * - ``inv_all`` or ``invalidate_all`` and lookups in flight
      - Lines already found by a compare are delivered. A compare after the
-       command misses.
+       clear misses.
    * - Flush and a chain
      - Every line of the chain not yet written to the queue is cancelled,
        and the flush-cycle request keeps its slot.
@@ -1128,7 +1153,8 @@ resource in one cycle or in overlapping cycles.
      - The request is accepted when ``pred_ready`` is high and is the first
        of the new path.
    * - Flush and an invalidation or a fill
-     - Independent.
+     - A flush in a later cycle than an invalidation ends the discarding of
+       beats. A fill in progress is not affected by a flush.
    * - ``clear_counters`` and a counted event in one core cycle
      - The clear wins and the event is not counted.
    * - AXI read and write that take effect at the same edge

@@ -34,7 +34,8 @@ Units
        pseudo-LRU state, the skid register and the sequential offset.
    * - Invalidation
      - part of ``lookup_unit``
-     - Takes one invalidation a cycle and clears every line of its window.
+     - Takes one invalidation a cycle and clears every line of its set and
+       of the set before it.
    * - Read
      - ``read_unit``, ``way_select``
      - Selects the hit way from the 2,048 data bits, reads and merges the
@@ -98,7 +99,7 @@ of a window therefore lies in one set.
        5-bit byte offsets.
 
 The valid bits (512) and the pseudo-LRU trees (64 sets of 7 bits) are
-flip-flops, so that an invalidation or ``invalidate_all`` clears them without
+flip-flops, so that an invalidation, ``inv_all`` or ``invalidate_all`` clears them without
 a macro write. The macros have no write mask, so a tag write rewrites the
 whole word of four ways from the copy that the fill took in its allocation
 read.
@@ -200,7 +201,7 @@ are never wanted twice in one cycle. The owners use the macros as follows.
      - read at set and way
      - the cycle after next
    * - Invalidation
-     - read
+     - none
      - none
      - none
      - none
@@ -642,26 +643,50 @@ any wait for slots.
 Drops
 -----
 
-A fill is dropped, and none of its lines becomes valid, when an invalidation
-of its window arrives from the cycle of its first beat up to the cycle before
-its commit, or when ``invalidate_all`` arrives up to and including the commit
-cycle. Victim windows already cleared stay cleared. The core flushes the
-front end after a code modification, so later decoder beats for that window
-are new. An invalidation from the commit cycle on needs no drop, because its
-own compare finds and clears the committed lines.
+An invalidation of any window, ``inv_all`` or ``invalidate_all`` in cycle X
+sets the stale-beat flag at the end of cycle X. While the flag is set, a
+fill in progress is dropped, and none of its lines becomes valid, and every
+decoder beat is accepted and discarded, a window whose first beat is
+discarded being discarded up to its ``fill_last``. The flag clears at the
+end of the next cycle with ``pred_flush`` that follows cycle X, so beats
+are taken again from the cycle after that flush. A flush in cycle X itself
+does not clear it. Victim windows already cleared by a dropped fill stay
+cleared. A fill that commits in cycle X or before keeps its lines, except
+those that the invalidation itself clears.
+
+The decoders can hold old bytes of a window when the invalidation arrives,
+and deliver them before the core's flush reaches them, so no beat between
+the two may be cached. Dropping every fill, and not only a fill of the
+invalidated window, also covers the window before it, whose last
+instruction can cross into the invalidated window, and snoops, whose
+physical address does not name the virtual window. The cost is a fill or
+two lost per invalidation, which is rare next to fetch.
 
 Invalidation
 ============
 
 The snoop and code-modification port gives one window a cycle, and every
 invalidation outside reset is accepted. An invalidation in cycle X is
-registered, takes slot X+1 ahead of every other user and reads the tag words
-of its set. In cycle X+2 it is compared against every way, whatever the entry
-offset, and the valid bits of the window's lines clear at the end of that
-cycle. Lines of that window already found by a lookup are still delivered. A
-request accepted in cycle X+2 or later misses, and none is accepted in cycle
-X+1. ``invalidate_all`` clears every valid bit at the end of the core cycle
-in which the command takes effect, without a slot.
+registered and takes slot X+1 ahead of every other user. Its slot reads no
+macro. At the end of cycle X+2 it clears every valid bit of its set
+(``inv_addr[10:5]``) and of the set before it (set 63 before set 0),
+whatever their tags and entry offsets. Lines already found by a lookup are
+still delivered. A request accepted in cycle X+2 or later misses in those
+two sets, and none is accepted in cycle X+1.
+
+Both sets are cleared whole for two reasons. An instruction that starts in
+the window before the invalidated one and ends in it is cached with the
+window before, which lies in the set before. A snoop carries a physical
+address, which agrees with the virtual fetch address only in the page
+offset, and so only in the set index (bits [10:5] lie below bit 12). Only
+bits [10:5] of ``inv_addr`` are read.
+
+``inv_all`` in cycle X clears every valid bit at the end of cycle X+1, so a
+request accepted in cycle X+1 or later misses, and a request accepted in
+cycle X or before can still hit. The core raises it when a translation
+changes, because the tags are virtual and hold no address-space number.
+``invalidate_all`` clears every valid bit at the end of the core cycle in
+which the command takes effect, without a slot. Neither takes a slot.
 
 Flow control and the queue depth
 ================================
@@ -702,7 +727,7 @@ Slot arbitration and ordering
 
 The slot of cycle X+1 is decided at the end of cycle X, in this order:
 
-#. an invalidation that arrived in cycle X, which always gets the tag macros,
+#. an invalidation that arrived in cycle X, which always gets the slot,
 #. a waiting chained line, line 2 before line 3, when six credits remain,
 #. the skid entry, when six credits remain, no chained line waits and no
    invalidation holds the slot,
@@ -713,7 +738,9 @@ The slot of cycle X+1 is decided at the end of cycle X, in this order:
 #. a new request.
 
 A chained line shares its slot with an invalidation or a fill allocation
-read, because it needs no tag macro. ``pred_ready`` in cycle X+1 is exactly
+read, because it needs no tag macro. An invalidation reads no macro, but it
+still holds the slot from the skid entry, fill writes and new requests, so
+that its clear two cycles later falls between two compares. ``pred_ready`` in cycle X+1 is exactly
 the grant of slot X+1 to a new request. A fill write can hold the slot of a
 compare cycle only when it was granted one edge before the chain was known,
 and the chained line then waits for the next slot. ``pred_ready`` is low in
@@ -745,16 +772,21 @@ six-cycle bound still holds from the request cycle.
    * - Fill in progress
      - Its lines become valid together at commit. A lookup before commit
        misses.
-   * - Invalidation of the window being filled
-     - The fill is dropped.
+   * - Invalidation and a fill
+     - Any fill in progress is dropped, whatever its window, and decoder
+       beats are discarded up to the next flush.
    * - Invalidation of a window whose lines are in flight
      - Those lines are still delivered. Lookups after the invalidation's slot
-       miss.
+       miss in its set and the set before.
+   * - Instruction that crosses into the invalidated window
+     - Its line belongs to the window before, in the set before, which the
+       invalidation clears too.
    * - ``pred_flush``
      - Empties the queue, the skid register, the waiting chain and the
        lookups in flight. A request accepted in the flush cycle is the first
-       of the new path and keeps its slot. Invalidations and the fill unit
-       are not affected.
+       of the new path and keeps its slot. It ends the discarding of decoder
+       beats after an invalidation, and has no other effect on the fill
+       unit or on invalidations.
    * - Clock-gated registers with a reset value
      - Their gate opens while their domain's reset is asserted, so a
        synchronous reset reaches them.
@@ -809,8 +841,8 @@ Core reset alone
 ----------------
 
 The valid bits, pseudo-LRU state, pipeline, skid register, sequential offset
-and miss mode, queue, credits, fill state and counters clear, and
-invalidations during reset are ignored. ``pred_ready``, ``fill_ready``,
+and miss mode, queue, credits, fill state, stale-beat flag and counters
+clear, and invalidations and ``inv_all`` during reset are ignored. ``pred_ready``, ``fill_ready``,
 ``pred_resp_valid`` and ``ren_valid`` are low from the cycle after the first
 reset edge, so no core port accepts or delivers a transfer, and a transfer
 at that first edge is not taken. ``pred_ready`` and ``fill_ready`` stay low
