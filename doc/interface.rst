@@ -954,7 +954,18 @@ including the next ``fill_last``, and nothing is evicted, when:
 * a microcoded instruction has more than six micro-ops,
 * a beat's ``fill_addr`` or ``fill_entry`` differs from the window's before
   its ``fill_last``,
-* a beat is taken while CTRL ``fill_enable`` is 0.
+* a beat is taken while CTRL ``fill_enable`` is 0,
+* a beat is taken while beats are discarded after an invalidation (section
+  *Invalidation*).
+
+The decoders drop their windows at a flush: from the cycle after
+``pred_flush`` on they show no beat decoded before it, and the first beat
+after the flush begins a window. A beat shown in the flush cycle is accepted
+and discarded, and a window that the fill unit is still collecting or
+discarding in the flush cycle is given up and not cached. A window whose
+beats are all taken goes on to its commit. The predictor and the decoders
+share the core reset with the block, so no beat from before a core reset is
+shown after it.
 
 After the last beat the fill unit compares the window with the set's tag
 words and either writes the new lines, drops the fill, or clears the window's
@@ -972,25 +983,38 @@ An invalidation is accepted in every cycle in which ``inv_valid`` is high and
 the core is not in reset. An invalidation in cycle X takes the slot of cycle
 X+1, and at the end of cycle X+2 every line of set ``inv_addr[10:5]`` and of
 the set before it (set 63 before set 0) becomes invalid, whatever its window
-and entry offset. A request accepted in cycle X or before can still hit and
-deliver its lines. A request accepted in cycle X+2 or later for a window of
-those two sets misses. No request is accepted in cycle X+1.
+and entry offset. For a request of a window in one of those two sets:
+
+* a request answered in cycle X+1 or before (accepted in cycle X-1 or
+  before, and not held in the skid register past cycle X-1) sees the old
+  contents and its lines are delivered,
+* a request answered in cycle X+2 or later misses, and this includes a
+  request accepted in cycle X and one that waited in the skid register.
+
+No request is accepted in cycle X+1. A store or snoop that covers more than
+one 32-byte window is given as one invalidation for each window, so a 64-byte
+line takes two cycles.
 
 ``inv_all`` in cycle X, outside reset, makes every line invalid at the end of
-cycle X+1. A request accepted in cycle X or before can still hit, and a
-request accepted in cycle X+1 or later misses. It takes no slot, so
+cycle X+1. A request answered in cycle X+1 or before can still hit, and a
+request answered in cycle X+2 or later misses. It takes no slot, so
 ``pred_ready`` is not affected.
 
-Every invalidation, ``inv_all`` and ``invalidate_all`` also stops the fill
-unit until the next flush. From cycle X+1 up to and including the next cycle
-after X with ``pred_flush`` high, a fill in progress is dropped and none of
-its lines becomes valid, and every beat is accepted (``fill_ready`` high)
-and discarded, a window whose first beat falls in that span being discarded
-up to its ``fill_last``. The beats are decoded from bytes that the
-invalidation may have changed, and only the core's flush clears them from
-the decoders. Beats are taken again from the cycle after that flush. A fill
-that commits in cycle X or before keeps its lines, unless they lie in the
-two sets that an invalidation clears.
+Every invalidation, ``inv_all`` and ``invalidate_all`` also drops a fill in
+progress, whatever its window, and none of its lines becomes valid. The drop
+acts in cycle X+1 (in the command's own core cycle for ``invalidate_all``),
+so a fill whose commit cycle is later is dropped. A fill that commits
+earlier keeps its lines, unless the invalidation clears them.
+
+Unless ``pred_flush`` is high in cycle X, the fill unit then discards beats
+up to a flush: from cycle X+1 up to and including the next cycle with
+``pred_flush`` high, every beat is accepted (``fill_ready`` high) and
+discarded, a window whose first beat falls in that span being discarded up
+to its ``fill_last``. Beats are taken again from the cycle after that flush,
+or from cycle X+1 when the flush came in cycle X. The beats are decoded from
+bytes that the invalidation may have changed, and only the core's flush
+clears them from the decoders, so the core must flush the front end after
+every invalidation that it sends. Until then no window is cached.
 
 Flush
 -----
@@ -1123,18 +1147,24 @@ resource in one cycle or in overlapping cycles.
    * - Lookup of a window being filled
      - Misses until the commit, hits after it.
    * - Invalidation and a lookup of its set or the set before
-     - A request accepted in the invalidation's cycle or before sees the old
-       contents and its lines are delivered. A request accepted two cycles
-       after it or later misses.
+     - A request answered in the invalidation's cycle X or the cycle after
+       sees the old contents and its lines are delivered. A request answered
+       in cycle X+2 or later misses.
    * - Invalidation and a fill of any window
      - With ``inv_valid`` in any cycle from the window's first beat up to
        the cycle before the commit, the fill is dropped and none of its
-       lines becomes valid. Victim windows already cleared stay cleared. An
-       invalidation from the commit cycle on leaves the committed lines
-       valid unless they lie in the two sets that it clears.
+       lines becomes valid. Victim windows already cleared stay cleared,
+       and a victim clear of the first write slot is applied even when the
+       drop comes in the next cycle. An invalidation from the commit cycle
+       on leaves the committed lines valid unless they lie in the two sets
+       that it clears.
    * - Invalidation and later beats
      - Beats from the cycle after the invalidation up to and including the
        next flush are discarded, even of a window whose fill had not begun.
+       A flush in the invalidation's own cycle leaves no beat discarded.
+   * - Invalidation or ``inv_all`` and a flush in the same cycle
+     - The request accepted in the flush cycle is compared after the
+       invalidation and misses in the sets that it clears.
    * - Two invalidations
      - Taken in order, one a cycle.
    * - ``inv_all`` or ``invalidate_all`` and a fill
@@ -1153,8 +1183,9 @@ resource in one cycle or in overlapping cycles.
      - The request is accepted when ``pred_ready`` is high and is the first
        of the new path.
    * - Flush and an invalidation or a fill
-     - A flush in a later cycle than an invalidation ends the discarding of
-       beats. A fill in progress is not affected by a flush.
+     - A flush ends the discarding of beats after an invalidation, discards
+       a beat of its own cycle and gives up a window still being collected.
+       A fill whose beats are all taken is not affected.
    * - ``clear_counters`` and a counted event in one core cycle
      - The clear wins and the event is not counted.
    * - AXI read and write that take effect at the same edge

@@ -643,24 +643,32 @@ any wait for slots.
 Drops
 -----
 
-An invalidation of any window, ``inv_all`` or ``invalidate_all`` in cycle X
-sets the stale-beat flag at the end of cycle X. While the flag is set, a
-fill in progress is dropped, and none of its lines becomes valid, and every
-decoder beat is accepted and discarded, a window whose first beat is
-discarded being discarded up to its ``fill_last``. The flag clears at the
-end of the next cycle with ``pred_flush`` that follows cycle X, so beats
-are taken again from the cycle after that flush. A flush in cycle X itself
-does not clear it. Victim windows already cleared by a dropped fill stay
-cleared. A fill that commits in cycle X or before keeps its lines, except
-those that the invalidation itself clears.
+An invalidation, ``inv_all`` or ``invalidate_all`` in cycle X drops the fill
+in progress, whatever its window, and none of its lines becomes valid. The
+drop acts in cycle X+1 for an invalidation or ``inv_all`` and in cycle X for
+``invalidate_all``, so a fill whose commit cycle is later than that is
+dropped, and one that commits earlier keeps its lines unless the
+invalidation clears them. Victim windows already cleared by a dropped fill
+stay cleared, and a victim clear registered in the fill's first write slot
+is applied even when the fill is dropped in the next cycle.
 
-The decoders can hold old bytes of a window when the invalidation arrives,
-and deliver them before the core's flush reaches them, so no beat between
-the two may be cached. Dropping every fill, and not only a fill of the
-invalidated window, also covers the window before it, whose last
-instruction can cross into the invalidated window, and snoops, whose
-physical address does not name the virtual window. The cost is a fill or
-two lost per invalidation, which is rare next to fetch.
+The same events set the stale-beat flag at the end of cycle X, unless
+``pred_flush`` is high in cycle X, and any cycle with ``pred_flush`` clears
+it. While the flag is set every decoder beat is accepted and discarded, a
+window whose first beat is discarded being discarded up to its
+``fill_last``. The decoders can hold old bytes of a window when the
+invalidation arrives and deliver them before the core's flush reaches them,
+so no beat between the two may be cached. A flush in the invalidation's own
+cycle empties the decoders as well, so beats are taken again from the cycle
+after it.
+
+The decoders drop their windows at a flush, so a beat in the flush cycle is
+discarded and a window still being collected or discarded in that cycle is
+given up. A window whose beats are all taken goes on to its commit. Without
+this, a window cut by a flush and begun again from the same entry would be
+packed twice over. The core must flush the front end after every
+invalidation that it sends, and until that flush no window is cached. The core reset is shared with the predictor and the decoders, so no
+request or beat from before a core reset reaches the block after it.
 
 Invalidation
 ============
@@ -670,23 +678,29 @@ invalidation outside reset is accepted. An invalidation in cycle X is
 registered and takes slot X+1 ahead of every other user. Its slot reads no
 macro. At the end of cycle X+2 it clears every valid bit of its set
 (``inv_addr[10:5]``) and of the set before it (set 63 before set 0),
-whatever their tags and entry offsets. Lines already found by a lookup are
-still delivered. A request accepted in cycle X+2 or later misses in those
-two sets, and none is accepted in cycle X+1.
+whatever their tags and entry offsets. A lookup compared in cycle X+1, the
+only compare that can fall between the invalidation and the clear, misses
+when its set is one of the two. Lines already found by an earlier compare
+are still delivered.
 
 Both sets are cleared whole for two reasons. An instruction that starts in
 the window before the invalidated one and ends in it is cached with the
 window before, which lies in the set before. A snoop carries a physical
 address, which agrees with the virtual fetch address only in the page
 offset, and so only in the set index (bits [10:5] lie below bit 12). Only
-bits [10:5] of ``inv_addr`` are read.
+bits [10:5] of ``inv_addr`` are read. A store or snoop that covers more than
+one window is given as one invalidation for each window it covers, so a
+64-byte line takes two.
 
-``inv_all`` in cycle X clears every valid bit at the end of cycle X+1, so a
-request accepted in cycle X+1 or later misses, and a request accepted in
-cycle X or before can still hit. The core raises it when a translation
+``inv_all`` in cycle X clears every valid bit at the end of cycle X+1, and a
+lookup compared in cycle X+1 misses. The core raises it when a translation
 changes, because the tags are virtual and hold no address-space number.
 ``invalidate_all`` clears every valid bit at the end of the core cycle in
-which the command takes effect, without a slot. Neither takes a slot.
+which the command takes effect, and a lookup compared after that cycle
+misses. Neither takes a slot.
+
+A lookup that is forced to miss enters miss mode as any miss does, so the
+request's response gives the byte where the decoders must start.
 
 Flow control and the queue depth
 ================================
@@ -774,19 +788,22 @@ six-cycle bound still holds from the request cycle.
        misses.
    * - Invalidation and a fill
      - Any fill in progress is dropped, whatever its window, and decoder
-       beats are discarded up to the next flush.
+       beats are discarded up to the next flush, which may come in the
+       invalidation's own cycle.
    * - Invalidation of a window whose lines are in flight
-     - Those lines are still delivered. Lookups after the invalidation's slot
-       miss in its set and the set before.
+     - Lines found by a compare before the invalidation's cycle ends are
+       still delivered. Later compares miss in its set and the set before.
    * - Instruction that crosses into the invalidated window
      - Its line belongs to the window before, in the set before, which the
        invalidation clears too.
    * - ``pred_flush``
      - Empties the queue, the skid register, the waiting chain and the
        lookups in flight. A request accepted in the flush cycle is the first
-       of the new path and keeps its slot. It ends the discarding of decoder
-       beats after an invalidation, and has no other effect on the fill
-       unit or on invalidations.
+       of the new path and keeps its slot, and it misses if an invalidation
+       of its set or the set after it, or ``inv_all``, came in the same
+       cycle. The flush ends the discarding of decoder beats after an
+       invalidation, discards a beat of its own cycle and gives up a window
+       still being collected. A fill whose beats are all taken goes on.
    * - Clock-gated registers with a reset value
      - Their gate opens while their domain's reset is asserted, so a
        synchronous reset reaches them.

@@ -85,7 +85,9 @@ module fill_unit (
   logic        active;
   logic        drop;
   logic        stale_beats;
+  logic        invalidated;
   logic        accepting;
+  logic        taking;
   logic        window_start;
   logic        beat_take;
   logic        engine_run;
@@ -234,19 +236,23 @@ module fill_unit (
   assign accept = fill_valid & fill_ready;
   assign mismatch = (fill_addr != window_addr) | (fill_entry != window_entry);
   assign active = (state != STATE_IDLE) & (state != STATE_DISCARD);
+  // The decoders drop every window at a flush, so a beat in the flush cycle is discarded and a window still
+  // being collected or discarded is given up. The clock gates do not wait for pred_flush, which comes late.
   assign accepting = cfg_fill_enable & ~stale_beats;
-  assign drop = active & (cmd_invalidate_all | stale_beats);
-  assign window_start = accept & (state == STATE_IDLE) & accepting;
-  assign beat_take = window_start | (accept & (state == STATE_COLLECT) & ~drop & ~mismatch & accepting);
+  assign taking = accepting & ~pred_flush;
+  assign drop = active & (cmd_invalidate_all | invalidated | stale_beats);
+  assign window_start = accept & (state == STATE_IDLE) & taking;
+  assign beat_take = window_start | (accept & (state == STATE_COLLECT) & ~drop & ~mismatch & taking);
   // A beat may be packed in the cycle of a drop, because the window is given up and its buffers start afresh.
   assign engine_run = beat_valid & ((state == STATE_COLLECT) | (state == STATE_WAIT));
 
   // stale decoder beats
   // Beats that reach the fill unit between an invalidation and the next flush were decoded from the old bytes,
-  // so from the cycle after any invalidation up to the flush every beat is discarded and a fill in progress
-  // is dropped.
+  // so a fill in progress is dropped in the cycle after any invalidation, and every beat is discarded from
+  // then up to a flush. A flush in the invalidation's own cycle empties the decoders too.
   always_ff @(posedge clk) begin
-    stale_beats <= rst_n & (inv_valid | inv_all | cmd_invalidate_all | (stale_beats & ~pred_flush));
+    invalidated <= rst_n & (inv_valid | inv_all | cmd_invalidate_all);
+    stale_beats <= rst_n & ~pred_flush & (inv_valid | inv_all | cmd_invalidate_all | stale_beats);
   end
 
   // window and beat registers
@@ -685,19 +691,21 @@ module fill_unit (
     state_next = state;
     case (state)
       STATE_IDLE: begin
-        if (accept && !accepting)
+        if (accept && !accepting && !pred_flush)
           state_next = fill_last ? STATE_IDLE : STATE_DISCARD;
-        else if (accept)
+        else if (accept && taking)
           state_next = fill_last ? STATE_WAIT : STATE_COLLECT;
       end
       STATE_COLLECT: begin
-        if (drop || (accept && (mismatch || !accepting)))
+        if (pred_flush)
+          state_next = STATE_IDLE;
+        else if (drop || (accept && (mismatch || !accepting)))
           state_next = (accept && fill_last) ? STATE_IDLE : STATE_DISCARD;
         else if (accept && fill_last)
           state_next = STATE_WAIT;
       end
       STATE_DISCARD: begin
-        if (accept && fill_last)
+        if (pred_flush || (accept && fill_last))
           state_next = STATE_IDLE;
       end
       STATE_WAIT: begin

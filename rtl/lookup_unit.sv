@@ -114,6 +114,7 @@ module lookup_unit (
   logic [10:5] inv_window;
   logic        inv_all_q;
   logic        clear_all;
+  logic        inv_block;
 
   // compare stage
   logic        s1_lookup;
@@ -321,7 +322,11 @@ module lookup_unit (
   assign seq_request = s1_seq & ~s1_restart;
   assign entry = seq_request ? seq_offset : s1_byte;
   assign entry_known = ~seq_request | seq_valid;
-  assign looking = s1_lookup & ~(miss_mode & ~s1_restart) & entry_known & cfg_lookup_enable;
+  // A compare in the cycle after an invalidation misses in the sets that it clears, and after inv_all in
+  // every set, because the clear comes a cycle later and the request may be the first of a path that the
+  // core flushed for the invalidation.
+  assign inv_block = (slot_inv & ((s1_set == inv_window) | (s1_set == inv_window - 6'd1))) | inv_all_q;
+  assign looking = s1_lookup & ~(miss_mode & ~s1_restart) & entry_known & cfg_lookup_enable & ~inv_block;
 
   // compare and chain of every way
   always_comb begin
