@@ -24,7 +24,7 @@ export FAST_LIB_FILES = $(TECH_LIB_FF)
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(filter %fakeram7_64x256.lib %fakeram_256x128.lib,$(TECH_LIB_SS))
-export TECH_RC_TCL
+export BLOCK_RC_TCL = $(FLOW_SCRIPTS)/tech/block_rc.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export TIEHI_CELL_AND_PORT = $(TECH_TIEHI)
 export TIELO_CELL_AND_PORT = $(TECH_TIELO)

@@ -1,5 +1,5 @@
 # wire values before routing
-source $::env(TECH_RC_TCL)
+source $::env(BLOCK_RC_TCL)
 
 # The tree is estimated as M5 wire (19 ohm/um) in place of the platform's average of 51 ohm/um, which
 # would add buffers and insertion delay that the routed tree does not need.
