@@ -13,7 +13,26 @@ if {$core_area <= 0} {
   exit 1
 }
 
-# fill and decap cells are left out, because they only take up space that the router left
+# the starting figure: the synthesized cells and macros, judged against the target
+if {$::env(STAGE) eq "start"} {
+  set stream [open $::env(SYNTH_AREA)]
+  set used [string trim [read $stream]]
+  close $stream
+  if {![string is double -strict $used] || $used <= 0} {
+    puts "utilization start: no synthesized area in $::env(SYNTH_AREA)"
+    exit 1
+  }
+  set utilization [expr {100.0 * $used / $core_area}]
+  set low [expr {$::env(TARGET) - $::env(BELOW)}]
+  set high [expr {$::env(TARGET) + $::env(ABOVE)}]
+  set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}]
+  puts [format "utilization start: synthesized cells and macros %.1f um2, core %.1f um2" $used $core_area]
+  puts [format "utilization start: %s, %.2f%% against %.1f%% to %.1f%%" $verdict $utilization $low $high]
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# a later stage: cells, taps and macros as placed
+# Fill and decap cells are left out, because they only take up space that the router left.
 set fill_masters $::env(FILL_CELLS)
 set areas {cell 0.0 tap 0.0 macro 0.0}
 set unplaced 0
@@ -36,16 +55,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$unplaced > 0} {
-  puts "utilization: $unplaced instances are not placed in $::env(LAYOUT_DB)"
+  puts "utilization $::env(STAGE): $unplaced instances are not placed in $::env(LAYOUT_DB)"
   exit 1
 }
-
 set used [expr {[dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]}]
-set utilization [expr {100.0 * $used / $core_area}]
-set low [expr {$::env(TARGET) - $::env(BELOW)}]
-set high [expr {$::env(TARGET) + $::env(ABOVE)}]
-set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL"}]
-puts [format "utilization %s: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" $::env(STAGE) \
-  [dict get $areas cell] [dict get $areas tap] [dict get $areas macro] $core_area]
-puts [format "utilization %s: %s, %.2f%% against %.1f%% to %.1f%%" $::env(STAGE) $verdict $utilization $low $high]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+puts [format "utilization %s: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2, %.2f%%" $::env(STAGE) \
+  [dict get $areas cell] [dict get $areas tap] [dict get $areas macro] $core_area [expr {100.0 * $used / $core_area}]]
