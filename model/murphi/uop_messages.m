@@ -1,6 +1,8 @@
 -- Each unit takes one message at a time and messages wait in channels, so
 -- every order in which the units can see them is explored. A lookup unit
--- rule is the work of one slot on the set.
+-- rule is the work of one slot on the set. Windows A and B lie in the
+-- modelled set, and window C, the window after B, in the next set, so an
+-- invalidation of C clears the modelled set as the set before its own.
 
 const
   WAY_COUNT: 3;
@@ -10,7 +12,7 @@ const
   READ_CHANNEL: 3;
   SHAPE_COUNT: 6;
 
-  -- 0 is the design, and 1 to 6 each plant one bug
+  -- 0 is the design, and 1 to 8 each plant one bug
   PLANTED: 0;
 
 type
@@ -18,6 +20,7 @@ type
   WayMask: 0..7;
   ShapeCode: 0..SHAPE_COUNT-1;
   Window: enum { WIN_A, WIN_B };
+  InvalidationKind: enum { INV_A, INV_C, INV_ALL };
   Entry: 0..ENTRY_COUNT-1;
   RequestEntry: 0..1;
   LineIndex: 0..LINE_LIMIT-1;
@@ -39,13 +42,17 @@ type
     index: LineIndex;
   end;
 
-  -- reference state of one window taken by the fill unit
+  -- reference state of one window taken by the fill unit, and whether its
+  -- beats were decoded before an invalidation of its bytes and a flush has
+  -- come since
   GhostState: enum { GHOST_FREE, GHOST_TAKEN, GHOST_LIVE, GHOST_DEAD };
+  OldState: enum { OLD_NONE, OLD_BEATS, OLD_FLUSHED };
   Ghost: record
     state: GhostState;
     window: Window;
     shape: Shape;
     stale: boolean;
+    old: OldState;
   end;
 
   FillKind: enum { TO_ALLOC, TO_WRITE, TO_COMMIT };
@@ -63,7 +70,7 @@ type
     index: LineIndex;
   end;
 
-  FillState: enum { FU_IDLE, FU_COLLECT, FU_ALLOC_WAIT, FU_WRITE_WAIT, FU_COMMIT_WAIT };
+  FillState: enum { FU_IDLE, FU_COLLECT, FU_DISCARD, FU_ALLOC_WAIT, FU_WRITE_WAIT, FU_COMMIT_WAIT };
   RecordState: enum { RECORD_NONE, RECORD_OPEN, RECORD_ALLOCATED };
 
 var
@@ -84,6 +91,7 @@ var
   -- fill unit
   fill_state: FillState;
   fill_next: LineIndex;
+  stale_beats: boolean;
 
   -- channels
   to_lookup_full: boolean;
@@ -94,6 +102,10 @@ var
   read_count: 0..READ_CHANNEL;
 
   ghost: array [FillId] of Ghost;
+
+  -- the decoders may still deliver beats decoded from the old bytes of a
+  -- window, from its invalidation up to the next flush
+  decoder_old: array [Window] of boolean;
 
 function Bit(mask: WayMask; w: Way): boolean;
 begin
@@ -333,28 +345,51 @@ begin
   end;
 end;
 
--- an invalidation in its slot; a fill whose first beat was taken before it
--- must never become valid
-procedure Invalidate(win: Window; every: boolean);
+-- lines and fills that hold bytes of a window as they were before its
+-- invalidation
+procedure MarkOld(win: Window);
 begin
-  for w: Way do
-    if valid[w] then
-      if every | tag[w].window = win then valid[w] := false; end;
-    end;
-  end;
+  decoder_old[win] := true;
   for f: FillId do
     if ghost[f].state = GHOST_LIVE | ghost[f].state = GHOST_TAKEN then
-      if every | ghost[f].window = win then
-        if ghost[f].state = GHOST_LIVE then
-          ghost[f].state := GHOST_DEAD;
-        else
-          ghost[f].stale := true;
-        end;
-      end;
+      if ghost[f].window = win & ghost[f].old = OLD_NONE then ghost[f].old := OLD_BEATS; end;
     end;
   end;
-  if record_state != RECORD_NONE then
-    if every | record_window = win then
+end;
+
+-- An invalidation clears the whole set, whatever the tags, and sets the
+-- stale-beat flag, which drops the fill in progress whatever its window. A
+-- fill whose first beat was taken before it must never become valid.
+procedure Invalidate(kind: InvalidationKind);
+begin
+  switch kind
+  case INV_A:
+    MarkOld(WIN_A);
+  case INV_C:
+    -- an instruction at the end of B crosses into C
+    MarkOld(WIN_B);
+  case INV_ALL:
+    MarkOld(WIN_A);
+    MarkOld(WIN_B);
+  end;
+
+  -- planted 8: the next set's invalidation leaves this set alone, and the
+  -- reference follows, so that only the old-beats property can see it
+  if PLANTED != 8 | kind != INV_C then
+    for w: Way do valid[w] := false; end;
+    for f: FillId do
+      if ghost[f].state = GHOST_LIVE then ghost[f].state := GHOST_DEAD; end;
+    end;
+  end;
+
+  -- planted 7: an invalidation of a window sets no flag, and the reference
+  -- follows, so that only the old-beats property can see it
+  if PLANTED != 7 | kind = INV_ALL then
+    stale_beats := true;
+    for f: FillId do
+      if ghost[f].state = GHOST_TAKEN then ghost[f].stale := true; end;
+    end;
+    if record_state != RECORD_NONE then
       -- planted 2: an allocated fill is not dropped
       if PLANTED != 2 | record_state = RECORD_OPEN then
         record_dropped := true;
@@ -385,17 +420,28 @@ begin
     undefine ghost[f];
     ghost[f].state := GHOST_FREE;
   end;
+  stale_beats := false;
+  for v: Window do decoder_old[v] := false; end;
 end;
 
 -- predictor and control
 
 rule "predictor flush"
-  read_count > 0
+  read_count > 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B]
 ==>
 begin
   -- the flush empties every slot in flight in one cycle
   undefine reads;
   read_count := 0;
+
+  -- the decoders start afresh, and the fill unit takes beats again
+  stale_beats := false;
+  for v: Window do decoder_old[v] := false; end;
+  for f: FillId do
+    if ghost[f].state != GHOST_FREE then
+      if ghost[f].old = OLD_BEATS then ghost[f].old := OLD_FLUSHED; end;
+    end;
+  end;
   Collect();
 end;
 
@@ -404,6 +450,11 @@ end;
 procedure TakeBeat(win: Window; last: boolean; code: ShapeCode);
 var f: FillId; found: boolean;
 begin
+  if fill_state = FU_IDLE & stale_beats then
+    -- the window is discarded up to its last beat
+    if !last then fill_state := FU_DISCARD; end;
+    return;
+  end;
   if fill_state = FU_IDLE then
     if record_state != RECORD_NONE then error "first beat while the fill window register is held"; end;
     found := false;
@@ -417,11 +468,15 @@ begin
     ghost[f].state := GHOST_TAKEN;
     ghost[f].window := win;
     ghost[f].stale := false;
+    ghost[f].old := OLD_NONE;
     record_state := RECORD_OPEN;
     record_dropped := false;
     record_window := win;
     record_fill := f;
     fill_state := FU_COLLECT;
+  end;
+  if decoder_old[win] & ghost[record_fill].old = OLD_NONE then
+    ghost[record_fill].old := OLD_BEATS;
   end;
   if last then
     ghost[record_fill].shape := ShapeOf(code);
@@ -458,6 +513,13 @@ ruleset code: ShapeCode do
   end;
 end;
 
+rule "fill unit discards a last beat"
+  fill_state = FU_DISCARD
+==>
+begin
+  fill_state := FU_IDLE;
+end;
+
 rule "fill unit takes a lookup message"
   to_fill_full & !to_lookup_full
 ==>
@@ -489,7 +551,7 @@ begin
     if fill_state != FU_COMMIT_WAIT then error "commit acknowledge while not committing"; end;
     fill_state := FU_IDLE;
   case DROPPED:
-    if fill_state = FU_IDLE | fill_state = FU_COLLECT then
+    if fill_state = FU_IDLE | fill_state = FU_COLLECT | fill_state = FU_DISCARD then
       error "drop answer while no request is out";
     end;
     if PLANTED = 5 & fill_state = FU_WRITE_WAIT then
@@ -507,22 +569,16 @@ end;
 
 -- lookup unit
 
-ruleset win: Window do
+-- inv_all and invalidate_all differ only in their timing, which this model
+-- leaves out
+ruleset kind: InvalidationKind do
   rule "lookup unit takes an invalidation"
     true
   ==>
   begin
-    Invalidate(win, false);
+    Invalidate(kind);
     Collect();
   end;
-end;
-
-rule "lookup unit takes invalidate all"
-  true
-==>
-begin
-  Invalidate(WIN_A, true);
-  Collect();
 end;
 
 ruleset request_window: Window; request_entry: RequestEntry do
@@ -556,6 +612,11 @@ begin
 
   if hits = 1 & !expect then error "hit on a line that is not valid"; end;
   if hits = 0 & expect then error "miss on a valid line"; end;
+  if hits = 1 then
+    if ghost[expect_fill].old = OLD_FLUSHED then
+      error "a lookup after a flush hits a line of old beats";
+    end;
+  end;
 
   if hits = 1 then
     first := IndexOf(ghost[expect_fill].shape, request_entry);
@@ -702,7 +763,7 @@ begin
     RecordDrop();
   else
     if ghost[record_fill].stale then
-      error "a fill whose window was invalidated after its first beat becomes valid";
+      error "a fill that an invalidation met after its first beat becomes valid";
     end;
     for i: LineIndex do
       if i < record_lines then valid[record_way[i]] := true; end;
@@ -749,7 +810,7 @@ invariant "a window holds at most three lines"
 
 liveness "the set can go quiet"
   !to_lookup_full & !to_fill_full & read_count = 0
-  & fill_state = FU_IDLE & record_state = RECORD_NONE;
+  & fill_state = FU_IDLE & record_state = RECORD_NONE & !stale_beats;
 
 -- the cases above are reached
 cover "a three-line chain is read"
@@ -762,3 +823,9 @@ cover "a window needs a fourth line"
   to_fill_full & to_fill = ALLOC_EVICT;
 cover "a fill is dropped at allocation"
   to_fill_full & to_fill = ALLOC_DROP;
+cover "beats are discarded after an invalidation"
+  fill_state = FU_DISCARD & stale_beats;
+cover "a fill taken before an invalidation waits after the flush"
+  exists f: FillId do
+    ghost[f].state = GHOST_TAKEN & ghost[f].old = OLD_FLUSHED
+  end;
