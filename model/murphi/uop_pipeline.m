@@ -1,7 +1,9 @@
 -- One firing of the rule "clock" is one core clock cycle. Windows A and B
--- share the modelled set. A request of another set takes a slot and a credit
--- and misses; the contents of other sets are not modelled. The ref_ state is
--- the reference that every lookup is checked against.
+-- share the modelled set, and window C, the window after B, lies in the next
+-- set, so an invalidation of C clears the modelled set as the set before its
+-- own. A request of another set takes a slot and a credit and misses; the
+-- contents of other sets are not modelled. The ref_ state is the reference
+-- that every lookup is checked against.
 
 const
   WAY_COUNT: 3;
@@ -11,7 +13,7 @@ const
   QUEUE_LINES: 2;
   SHAPE_COUNT: 4;
 
-  -- 0 is the design, and 1 to 11 each plant one bug
+  -- 0 is the design, and 1 to 16 each plant one bug
   PLANTED: 0;
 
 type
@@ -28,7 +30,7 @@ type
 
   -- request: 0 none, 1 A at entry 0, 2 A at entry 1, 3 B at entry 0, 4 another set
   RequestCode: 0..4;
-  -- side input: 0 none, 1 invalidate A, 2 invalidate B, 3 invalidate_all, 4 flush
+  -- side input: 0 none, 1 invalidate A, 2 invalidate C, 3 inv_all, 4 invalidate_all
   SideCode: 0..4;
   -- decoder beat: 0 none, 1 first beat of A, 2 first beat of B, 3.. last beat of a
   -- shape; B is always one line at entry 0, and A is {1}, {0,1} or {0,1,2}
@@ -66,10 +68,10 @@ type
     flushed: boolean;
   end;
 
+  -- before: the modelled set is the set before the invalidated one
   Invalidation: record
     valid: boolean;
-    window: Window;
-    condemn: boolean;
+    before: boolean;
   end;
 
   Request: record
@@ -87,7 +89,11 @@ type
   end;
 
   ReadOwner: enum { READ_OPEN, READ_CHAIN, READ_SKID, READ_FILL, READ_NONE };
-  FillState: enum { FU_IDLE, FU_COLLECT, FU_ALLOC, FU_DECIDE, FU_WRITE, FU_COMMIT };
+  FillState: enum { FU_IDLE, FU_COLLECT, FU_DISCARD, FU_ALLOC, FU_DECIDE, FU_WRITE, FU_COMMIT };
+
+  -- beats decoded before an invalidation of their bytes, and whether a flush
+  -- has come since
+  OldState: enum { OLD_NONE, OLD_BEATS, OLD_FLUSHED };
 
 var
   -- cache
@@ -100,6 +106,7 @@ var
   grant_read: ReadOwner;
   inv_pin: Invalidation;
   inv_compare: Invalidation;
+  inv_all_pin: boolean;
   compare: Stage;
   merge: Merge;
   skid: Request;
@@ -113,8 +120,8 @@ var
 
   -- fill unit
   fill_state: FillState;
+  stale_beats: boolean;
   fill_window: Window;
-  fill_dropped: boolean;
   fill_shape: Shape;
   fill_lines: LineCount;
   fill_next: LineIndex;
@@ -133,6 +140,12 @@ var
   ref_uop_write: array [Way] of boolean;
   ref_imm_write: array [Way] of boolean;
   ref_fill_condemned: boolean;
+
+  -- the age of the bytes behind each committed line and behind the fill, and
+  -- the windows of which the decoders may still deliver old bytes
+  ref_old: array [Way] of OldState;
+  ref_fill_old: OldState;
+  decoder_old: array [Window] of boolean;
 
 function Bit(mask: WayMask; w: Way): boolean;
 begin
@@ -290,7 +303,6 @@ procedure ClearInvalidation(var v: Invalidation);
 begin
   undefine v;
   v.valid := false;
-  v.condemn := false;
 end;
 
 procedure ClearRequest(var r: Request);
@@ -308,7 +320,6 @@ end;
 procedure FillIdle();
 begin
   fill_state := FU_IDLE;
-  fill_dropped := false;
   undefine fill_window;
   undefine fill_shape;
   undefine fill_lines;
@@ -316,10 +327,32 @@ begin
   undefine fill_way;
   undefine fill_clear;
   undefine fill_copy;
-  -- an invalidation on its way condemns only the fill in progress
   ref_fill_condemned := false;
-  inv_pin.condemn := false;
-  inv_compare.condemn := false;
+  ref_fill_old := OLD_NONE;
+end;
+
+function FillActive(): boolean;
+begin
+  return fill_state != FU_IDLE & fill_state != FU_DISCARD;
+end;
+
+procedure RefRemoveAll();
+begin
+  for w: Way do ref_live[w] := false; end;
+end;
+
+-- the bytes of a window change: its lines and its fill in progress are old
+procedure RefMarkOld(win: Window);
+begin
+  decoder_old[win] := true;
+  for w: Way do
+    if ref_live[w] then
+      if ref_window[w] = win & ref_old[w] = OLD_NONE then ref_old[w] := OLD_BEATS; end;
+    end;
+  end;
+  if FillActive() then
+    if fill_window = win & ref_fill_old = OLD_NONE then ref_fill_old := OLD_BEATS; end;
+  end;
 end;
 
 procedure RefRemoveWindow(win: Window);
@@ -355,6 +388,7 @@ begin
       ref_uop_write[w] := false;
       ref_imm_write[w] := false;
     end;
+    if !ref_live[w] then ref_old[w] := OLD_NONE; end;
   end;
 end;
 
@@ -436,7 +470,11 @@ begin
     undefine ref_next[w];
     ref_uop_write[w] := false;
     ref_imm_write[w] := false;
+    ref_old[w] := OLD_NONE;
   end;
+  for v: Window do decoder_old[v] := false; end;
+  stale_beats := false;
+  inv_all_pin := false;
   ready := true;
   grant_inv := false;
   grant_read := READ_OPEN;
@@ -465,25 +503,31 @@ ruleset mask: WayMask do
   end;
 end;
 
-ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
+-- a flush is offered only when it has something to cancel or end
+ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; rename: boolean do
   rule "clock"
     (request = 0 | ready)
     & (beat = 0
        | (beat <= 2 & fill_state = FU_IDLE)
-       | (beat > 2 & fill_state = FU_COLLECT & ((beat = 3) = (fill_window = WIN_B))))
+       | (beat > 2 & fill_state = FU_COLLECT & ((beat = 3) = (fill_window = WIN_B)))
+       | (beat = 3 & fill_state = FU_DISCARD))
     & (!rename | queue_count > 0)
-    & (side != 4
+    & (!flush
        | skid.valid | chain.count > 0 | compare.kind = STAGE_LOOKUP
-       | compare.kind = STAGE_CHAIN | merge.kind != MERGE_NONE | queue_count > 0)
+       | compare.kind = STAGE_CHAIN | merge.kind != MERGE_NONE | queue_count > 0
+       | side != 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B])
     & (compare.kind != STAGE_ALLOC | victims_chosen)
   ==>
   var
-    flush: boolean;
+    invalidate: boolean;
     inv_all: boolean;
+    command_all: boolean;
+    drop_flag: boolean;
+    drop: boolean;
+    clear_set: boolean;
     request_now: Request;
     cleared: array [Way] of boolean;
     raised: array [Way] of boolean;
-    drop_inv: boolean;
     found: boolean;
     found_count: ChainCount;
     found_line: array [ChainCount] of Read;
@@ -508,8 +552,20 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
     commit: boolean;
     evict_window: boolean;
   begin
-    flush := side = 4;
+    invalidate := side = 1 | side = 2;
     inv_all := side = 3;
+    command_all := side = 4;
+
+    -- the stale-beat flag of the cycle before, or invalidate_all in this one,
+    -- drops the fill in progress
+    -- planted 2: the flag leaves the fill in progress alone
+    drop_flag := FillActive() & stale_beats & PLANTED != 2;
+    drop := drop_flag | (FillActive() & command_all);
+
+    -- reference: invalidate_all drops a fill up to and including its commit
+    -- cycle, so it condemns the fill before the commit is looked at
+    if command_all & FillActive() then ref_fill_condemned := true; end;
+
     undefine request_now;
     request_now.valid := request != 0;
     if request != 0 then
@@ -524,7 +580,6 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
       cleared[w] := false;
       raised[w] := false;
     end;
-    drop_inv := false;
     found := false;
     found_count := 0;
     undefine found_line;
@@ -554,25 +609,12 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
       if !flush & PLANTED != 10 then returned := 1; end;
     end;
 
-    -- invalidation compare: the tags were read in its slot
-    if inv_compare.valid then
-      for w: Way do
-        if valid[w] then
-          if tag[w].window = inv_compare.window then cleared[w] := true; end;
-        end;
-      end;
-      if fill_state != FU_IDLE then
-        -- planted 2: the fill window register is not compared
-        if fill_window = inv_compare.window & PLANTED != 2 then drop_inv := true; end;
-      end;
-    end;
-    if inv_all then
-      for w: Way do cleared[w] := true; end;
-    end;
-
-    -- reference: the fill that these invalidations drop must not commit
-    if inv_compare.valid & inv_compare.condemn then ref_fill_condemned := true; end;
-    if inv_all & fill_state != FU_IDLE then ref_fill_condemned := true; end;
+    -- set clears: an invalidation two cycles after it arrived, inv_all one
+    -- cycle after, invalidate_all in its own cycle
+    -- planted 14: the next set's invalidation leaves this set alone
+    -- planted 15: inv_all only sets the flag
+    clear_set := (inv_compare.valid & !(inv_compare.before & PLANTED = 14))
+                 | (inv_all_pin & PLANTED != 15) | command_all;
 
     -- compare: tags, valid bits and micro-op words as they were at the start
     -- of the cycle
@@ -602,6 +644,9 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
         if hits = 0 & ref_hits = 1 then error "miss on a valid line"; end;
         if hits = 1 then
           if hit_way != ref_hit_way then error "hit in another way than the valid line"; end;
+          if ref_old[hit_way] = OLD_FLUSHED then
+            error "a lookup after a flush hits a line of old beats";
+          end;
           next_merge.kind := MERGE_LINE;
           next_merge.line := ReadOf(hit_way);
           way := hit_way;
@@ -631,7 +676,7 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
         error "chained line reads micro-ops of a way that was written after the compare";
       end;
     case STAGE_ALLOC:
-      if fill_state = FU_DECIDE & !drop_inv & !inv_all then
+      if fill_state = FU_DECIDE & !drop then
         decision := AllocationDecision(fill_window, fill_shape);
         if decision = 1 then
           FillIdle();
@@ -676,7 +721,7 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
       ref_imm_write[compare.line.way] := !ref_imm_write[compare.line.way];
       if compare.last & fill_state = FU_COMMIT then
         -- planted 3: the commit wins over invalidate_all in the same cycle
-        if !fill_dropped & !drop_inv & (!inv_all | PLANTED = 3) then
+        if !drop_flag & (!command_all | PLANTED = 3) then
           if ref_fill_condemned then
             error "a fill invalidated before its commit becomes valid";
           end;
@@ -690,21 +735,24 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
     end;
 
     -- reference at the end of the cycle
-    if inv_compare.valid then
-      RefRemoveWindow(inv_compare.window);
-    end;
-    if inv_all then
-      for w: Way do ref_live[w] := false; end;
-    end;
     if evict_window then
       RefRemoveWindow(fill_window);
       FillIdle();
     end;
     if commit then
       for i: LineIndex do
-        if i < fill_lines then ref_live[fill_way[i]] := true; end;
+        if i < fill_lines then
+          ref_live[fill_way[i]] := true;
+          ref_old[fill_way[i]] := ref_fill_old;
+        end;
       end;
       FillIdle();
+    end;
+    -- a set clear wins over a commit in the same cycle; the reference
+    -- follows planted bug 14, so that only the old-beats property can see it
+    if (inv_compare.valid & !(inv_compare.before & PLANTED = 14))
+       | inv_all_pin | command_all then
+      RefRemoveAll();
     end;
 
     -- a flush empties the front end
@@ -753,7 +801,9 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
           ClearRequest(skid);
         end;
       case READ_FILL:
-        if fill_state = FU_ALLOC then
+        -- a fill slot in the cycle of a drop is left empty
+        if drop then
+        elsif fill_state = FU_ALLOC then
           -- the allocation's result is registered, so the first write slot
           -- comes two slots later at the earliest
           next_compare.kind := STAGE_ALLOC;
@@ -785,7 +835,7 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
           end;
           way := fill_way[fill_next];
           for w: Way do
-            if valid[w] & !cleared[w] then
+            if valid[w] & !cleared[w] & !clear_set then
               if tag[w].link_valid & tag[w].link_way = way then
                 error "fill writes a way that a valid line links to";
               end;
@@ -854,52 +904,96 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
     -- valid bits at the end of the cycle
     for w: Way do
       if raised[w] then
-        if cleared[w] & PLANTED != 3 then error "commit meets a clear of its own way"; end;
+        if cleared[w] then error "commit meets a clear of its own way"; end;
         valid[w] := true;
       end;
-      if cleared[w] & !(raised[w] & PLANTED = 3) then valid[w] := false; end;
+      if cleared[w] | (clear_set & !(raised[w] & PLANTED = 3)) then valid[w] := false; end;
+    end;
+    if inv_all_pin then
+      if exists w: Way do valid[w] end then error "inv_all leaves no line valid"; end;
     end;
     if next_compare.kind = STAGE_WRITE then
       if valid[next_compare.line.way] then error "fill writes a valid way"; end;
     end;
 
     -- fill unit: drops and beats
-    if (drop_inv | inv_all) & fill_state != FU_IDLE then
+    if drop then
+      -- a window in collection is discarded up to its last beat
       if fill_state = FU_COLLECT then
-        fill_dropped := true;
+        FillIdle();
+        fill_state := FU_DISCARD;
       else
         FillIdle();
       end;
     end;
     if beat = 1 | beat = 2 then
-      fill_state := FU_COLLECT;
-      if beat = 1 then fill_window := WIN_A; else fill_window := WIN_B; end;
-      fill_dropped := false;
-      ref_fill_condemned := false;
+      if stale_beats then
+        fill_state := FU_DISCARD;
+      else
+        fill_state := FU_COLLECT;
+        if beat = 1 then fill_window := WIN_A; else fill_window := WIN_B; end;
+        if decoder_old[fill_window] then ref_fill_old := OLD_BEATS; end;
+      end;
     elsif beat > 2 then
-      if fill_dropped then
+      if fill_state = FU_DISCARD | stale_beats then
         FillIdle();
       else
         fill_shape := ShapeOf(beat - 3);
         fill_lines := LineTotal(fill_shape);
         fill_state := FU_ALLOC;
+        if decoder_old[fill_window] & ref_fill_old = OLD_NONE then ref_fill_old := OLD_BEATS; end;
       end;
     end;
 
-    -- an invalidation at the pins takes the next slot; it condemns the fill
-    -- whose first beat is taken in this cycle or before
-    if side = 1 | side = 2 then
+    -- reference: a flush in a later cycle than an invalidation clears the
+    -- decoders of old bytes, and a flush in the same cycle does not
+    if flush then
+      for v: Window do decoder_old[v] := false; end;
+      if ref_fill_old = OLD_BEATS then ref_fill_old := OLD_FLUSHED; end;
+      for w: Way do
+        if ref_old[w] = OLD_BEATS then ref_old[w] := OLD_FLUSHED; end;
+      end;
+    end;
+
+    -- reference: what the invalidations of this cycle make old, and the fill
+    -- in progress that they drop, which must never commit
+    -- the reference follows planted bugs 12 and 13, so that only the
+    -- old-beats property can see them
+    switch side
+    case 1:
+      RefMarkOld(WIN_A);
+    case 2:
+      -- an instruction at the end of B crosses into C
+      RefMarkOld(WIN_B);
+    case 3, 4:
+      RefMarkOld(WIN_A);
+      RefMarkOld(WIN_B);
+    else
+    end;
+    if side != 0 & FillActive() & !(invalidate & PLANTED = 12) & !(flush & PLANTED = 13) then
+      ref_fill_condemned := true;
+    end;
+
+    -- stale-beat flag
+    -- planted 12: an invalidation does not set the flag
+    -- planted 13: a flush in the cycle of an invalidation clears the flag
+    if PLANTED = 13 then
+      stale_beats := (invalidate | inv_all | command_all | stale_beats) & !flush;
+    else
+      stale_beats := (invalidate & PLANTED != 12) | inv_all | command_all | (stale_beats & !flush);
+    end;
+
+    -- an invalidation at the pins takes the next slot, and inv_all clears in
+    -- the next cycle without one
+    if invalidate then
       undefine inv_pin;
       inv_pin.valid := true;
-      if side = 1 then inv_pin.window := WIN_A; else inv_pin.window := WIN_B; end;
-      inv_pin.condemn := false;
-      if fill_state != FU_IDLE then
-        if fill_window = inv_pin.window then inv_pin.condemn := true; end;
-      end;
+      inv_pin.before := side = 2;
     else
       ClearInvalidation(inv_pin);
     end;
     inv_compare := next_inv_compare;
+    inv_all_pin := inv_all;
 
     -- queue and credits
     if rename then taken := 1; end;
@@ -929,7 +1023,8 @@ ruleset request: RequestCode; side: SideCode; beat: BeatCode; rename: boolean do
     grant_inv := inv_pin.valid;
     if chain.count > 0 & credits >= 1 then
       grant_read := READ_CHAIN;
-    elsif grant_inv then
+    elsif grant_inv & PLANTED != 16 then
+      -- planted 16: an invalidation, which reads no macro, gives up its slot
       grant_read := READ_NONE;
     elsif skid.valid & credits >= 1 then
       grant_read := READ_SKID;
@@ -973,10 +1068,10 @@ invariant "credits count every free queue line"
     + ((merge.kind != MERGE_NONE) ? 1 : 0) = QUEUE_LINES;
 
 liveness "the pipeline can go quiet with pred_ready high"
-  ready & (fill_state = FU_IDLE | fill_state = FU_COLLECT)
+  ready & !FillActive() & !stale_beats
   & !skid.valid & chain.count = 0
   & compare.kind = STAGE_NONE & merge.kind = MERGE_NONE
-  & !inv_pin.valid & !inv_compare.valid & queue_count = 0;
+  & !inv_pin.valid & !inv_compare.valid & !inv_all_pin & queue_count = 0;
 
 -- the cases above are reached
 cover "a three-line chain waits for its slots"
@@ -989,9 +1084,17 @@ cover "a fill slot is given while a lookup of another set is in flight"
   grant_read = READ_FILL & compare.kind = STAGE_LOOKUP & compare.other;
 cover "a fill commits"
   compare.kind = STAGE_WRITE & compare.last & fill_state = FU_COMMIT;
-cover "an invalidation meets a fill of its window that has written"
-  inv_compare.valid & fill_state = FU_WRITE & fill_window = inv_compare.window
-  & fill_next > 0;
+cover "the stale-beat flag meets a fill that has written"
+  stale_beats & fill_state = FU_WRITE & fill_next > 0;
+cover "beats are discarded while the flag is set"
+  fill_state = FU_DISCARD & stale_beats;
+cover "the next set's invalidation meets a line of B"
+  inv_compare.valid & inv_compare.before
+  & exists w: Way do valid[w] & tag[w].window = WIN_B end;
+cover "inv_all meets a valid line"
+  inv_all_pin & exists w: Way do valid[w] end;
+cover "a line of old beats is valid after a flush"
+  exists w: Way do valid[w] & ref_old[w] = OLD_FLUSHED end;
 cover "a fill waits to write while a chain of its set waits"
   fill_state = FU_WRITE & chain.count > 0;
 cover "a fill writes the second way of a tag word"
