@@ -1135,28 +1135,45 @@ Protocol models
 ===============
 
 The interplay of fill, invalidation and lookup on one set is checked with two
-Murphi models, which ``make model`` runs outside CI on four threads with a
-limit of five minutes a model. A model passes only when its log reports no
-error, because the checker's exit code is 0 also when it stops on an error or
-on a cover that was never reached. ``make model-planted`` runs each model
-again with one planted bug at a time on one thread, so each trace is a
-shortest one, and expects the property named for the bug to fail. The one
-planted bug that needs the liveness proof runs only with ``MURPHI_SLOW=1``.
+Murphi models, which ``make model`` runs outside CI with a limit of five
+minutes a model, on four threads unless ``MURPHI_THREADS`` gives another
+number. A model passes only when its log reports no error, because the
+checker's exit code is 0 also when it stops on an error or on a cover that
+was never reached. ``make model-planted`` runs each model again with one
+planted bug at a time on one thread, so each trace is a shortest one, and
+expects the property named for the bug to fail. A planted bug that only the
+liveness proof can see is reported after the whole search. Message bug 6 is
+one of these and takes about two minutes. Pipeline bug 7 is another and runs
+only with ``MURPHI_SLOW=1``.
+
+Both models hold one set of three ways with two windows, A and B, and a
+third window, C, which follows B and lies in the next set. C has no lines in
+the models. Its invalidation clears the modelled set as the set before its
+own, so an instruction at the end of B that crosses into C is covered. A
+line or fill is old when its beats were decoded before an invalidation of
+its window or of the window after it, and the reference marks it so. The
+lines that an invalidation makes old are therefore those of its own window
+and of the window before it. From the invalidation up to the next flush in a
+later cycle, every beat that the decoders deliver for those two windows is
+taken as old.
 
 Message model
 -------------
 
-The message model holds one set of three ways and two windows (A and B) of
-that set, with line entry offsets 0 to 3 and lookups at entries 0 and 1. The
-decoders deliver windows whose lines start at entries {0}, {1}, {0, 1},
-{0, 1, 2}, {1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line, in one
-beat or two. The fill unit sends allocation, write and commit messages, and
-the lookup unit answers with go, drop, evict, write acknowledge, commit
-acknowledge or dropped, and sends line reads to the read unit. Each unit
-takes one message at a time and messages wait in channels, so every order in
-which the units can see them is explored. Invalidations, ``invalidate_all``,
-lookups and flushes are single steps of the lookup unit. A message that the
-receiver's state does not expect is an error.
+The message model has line entry offsets 0 to 3 and lookups at entries 0 and
+1. The decoders deliver windows whose lines start at entries {0}, {1},
+{0, 1}, {0, 1, 2}, {1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line,
+in one beat or two. The fill unit sends allocation, write and commit
+messages, and the lookup unit answers with go, drop, evict, write
+acknowledge, commit acknowledge or dropped, and sends line reads to the read
+unit. Each unit takes one message at a time and messages wait in channels, so
+every order in which the units can see them is explored. An invalidation of A
+or C, ``inv_all`` (which stands for ``invalidate_all`` too), a lookup and a
+flush are single steps of the lookup unit. An invalidation clears the set,
+sets the stale-beat flag and drops the fill in progress. While the flag is
+set, the fill unit discards every beat, and a window whose first beat is
+discarded is discarded up to its last. A flush clears the flag. A message
+that the receiver's state does not expect is an error.
 
 The model checks that:
 
@@ -1167,24 +1184,28 @@ The model checks that:
 * every line read equals the line that the lookup found at its compare,
 * a lookup hits only a line that is valid in a reference copy, and misses
   none that is,
-* a fill invalidated after its first beat never commits,
-* the set can always become quiet, and nothing deadlocks.
+* a fill that an invalidation meets after its first beat never commits,
+* no lookup after a flush hits an old line,
+* the set can always become quiet with the flag clear, and nothing
+  deadlocks.
 
 Pipeline model
 --------------
 
 The pipeline model advances one core cycle a rule, with the inputs of the
 cycle as the rule's parameters: a request (A at entry 0 or 1, B at entry 0,
-another set, or none), one of an invalidation of A or B,
-``invalidate_all`` or ``pred_flush``, a decoder beat, and ``ren_ready``. It
-holds a set of three ways in two tag words (ways 0 and 1 share one), the
-valid bits and links, the registered invalidation, the compare and merge
-stages, the skid register, the waiting chain, a queue of two lines with
-credits counted in lines, and the fill unit from collection to commit or
-drop with its tag-word copy. Micro-op and immediate words are checked
+another set, or none), one of an invalidation of A or C, ``inv_all`` and
+``invalidate_all``, ``pred_flush``, a decoder beat, and ``ren_ready``. A
+flush is offered in a cycle with something to cancel, with an invalidation
+or with the stale-beat flag set. The model holds a set of three ways in two
+tag words (ways 0 and 1 share one), the valid bits and links, the registered
+invalidation and ``inv_all``, the compare and merge stages, the skid
+register, the waiting chain, a queue of two lines with credits counted in
+lines, and the fill unit from collection to commit or drop with its tag-word
+copy and the stale-beat flag. Micro-op and immediate words are checked
 through write parities. A is decoded as lines {1}, {0, 1} or {0, 1, 2}, and
-B as one line at 0. Requests of another set take a slot and a credit and
-miss.
+B as one line at 0, each in two beats. Requests of another set take a slot
+and a credit and miss.
 
 Besides the checks of the message model, it checks at every compare that the
 hit way and its chain equal the reference, that a chained line's words are
@@ -1192,13 +1213,17 @@ unchanged since its compare, that no fill writes a valid way or a way that a
 valid line links to, that no request is accepted with the skid register full,
 that a request waits behind at most two chained lines, that the queue is
 never written while full, that credits, queue and slots in flight add up to
-the depth, that no flushed line reaches the queue, and that the pipeline can
-always become quiet with ``pred_ready`` high.
+the depth, that no flushed line reaches the queue, that no line is valid at
+the end of the cycle after ``inv_all``, and that the pipeline can always
+become quiet with ``pred_ready`` high and the flag clear. Its reference
+clears the set two cycles after an invalidation, one cycle after ``inv_all``
+and in the cycle of ``invalidate_all``, and its valid bits must equal the
+reference's in every state.
 
 Results
 -------
 
-.. list-table:: ``make model``, rumur v2025.02.02, four threads
+.. list-table:: ``make model MURPHI_THREADS=2``, rumur v2025.02.02
    :header-rows: 1
 
    * - Model
@@ -1208,20 +1233,23 @@ Results
      - Time
    * - ``uop_messages``
      - pass
-     - 207,240
-     - 1,505,639
-     - 22 s to 34 s
+     - 453,530
+     - 3,747,311
+     - 106 s to 111 s
    * - ``uop_pipeline``
      - pass
-     - 352,684
-     - 6,485,739
-     - 112 s to 124 s
+     - 155,853
+     - 6,083,216
+     - 133 s to 136 s
 
-The two models together take 2 min 45 s with their builds. About two thirds
-of the pipeline model's time is the liveness proof, which the checker runs on
-one thread. Every cover of both models is reached.
+The two models together take 4 min 23 s with their builds, in two runs.
+The liveness proof, which the checker runs on one thread, takes about 75 s
+of the message model's time and 85 s of the pipeline model's. Every cover of
+both models is reached. The pipeline model has fewer states than under the
+earlier rules, which cleared only the lines of the invalidated window,
+because every invalidation now empties the set.
 
-.. list-table:: ``make model-planted``
+.. list-table:: ``make model-planted MURPHI_THREADS=2 MURPHI_SLOW=1``, 10 min 35 s
    :header-rows: 1
    :widths: 14 5 37 28 16
 
@@ -1238,7 +1266,7 @@ one thread. Every cover of both models is reached.
    * - messages
      - 2
      - An invalidation drops only a fill that is not yet allocated.
-     - A fill invalidated after its first beat becomes valid.
+     - A fill that an invalidation met after its first beat becomes valid.
      - 7 steps
    * - messages
      - 3
@@ -1258,8 +1286,18 @@ one thread. Every cover of both models is reached.
    * - messages
      - 6
      - A write of a dropped fill gets no answer.
-     - Deadlock.
-     - 5 steps
+     - The set can always become quiet.
+     - 28 steps, 113 s
+   * - messages
+     - 7
+     - An invalidation of a window does not set the stale-beat flag.
+     - A lookup after a flush hits an old line.
+     - 9 steps
+   * - messages
+     - 8
+     - An invalidation of the next set does not clear the set.
+     - A lookup after a flush hits an old line.
+     - 9 steps
    * - pipeline
      - 1
      - A fill slot is granted while a chain of its set waits.
@@ -1267,44 +1305,44 @@ one thread. Every cover of both models is reached.
      - 16 cycles
    * - pipeline
      - 2
-     - An invalidation does not compare the fill window register.
+     - The stale-beat flag does not drop a fill in progress.
      - An invalidated fill becomes valid.
-     - 7 cycles
+     - 6 cycles
    * - pipeline
      - 3
      - A commit wins over ``invalidate_all`` in the same cycle.
      - An invalidated fill becomes valid.
-     - 7 cycles
+     - 6 cycles
    * - pipeline
      - 4
      - The duplicate check compares the first line's entry only.
      - A hit is one-hot.
-     - 15 cycles
+     - 13 cycles
    * - pipeline
      - 5
      - The tag copy is not updated by the fill's own writes.
      - The chain length differs from the fill.
-     - 9 cycles
+     - 8 cycles
    * - pipeline
      - 6
      - ``pred_ready`` ignores the skid register.
      - A request is accepted with the skid register full.
-     - 13 cycles
+     - 12 cycles
    * - pipeline
      - 7
      - A flush gives no credits back.
      - The pipeline can always become quiet with ``pred_ready`` high.
-     - 38 steps, four threads, 163 s, with ``MURPHI_SLOW=1`` only
+     - 29 cycles, two threads, 175 s, with ``MURPHI_SLOW=1`` only
    * - pipeline
      - 8
      - A waiting chain survives the flush.
      - A flushed line reaches the queue.
-     - 13 cycles
+     - 12 cycles
    * - pipeline
      - 9
      - Victim clearing clears the victim way, not its window.
      - A fill writes a way that a valid line links to.
-     - 15 cycles
+     - 13 cycles
    * - pipeline
      - 10
      - A miss keeps its credit.
@@ -1315,12 +1353,48 @@ one thread. Every cover of both models is reached.
      - A fill slot is granted while a lookup of its set compares.
      - A chained line reads a rewritten way.
      - 15 cycles
+   * - pipeline
+     - 12
+     - An invalidation does not set the stale-beat flag.
+     - A lookup after a flush hits an old line.
+     - 7 cycles
+   * - pipeline
+     - 13
+     - A flush in the cycle of an invalidation clears the flag.
+     - A lookup after a flush hits an old line.
+     - 7 cycles
+   * - pipeline
+     - 14
+     - An invalidation of the next set does not clear the set.
+     - A lookup after a flush hits an old line.
+     - 9 cycles
+   * - pipeline
+     - 15
+     - ``inv_all`` sets the flag but clears no valid bit.
+     - No line is valid after ``inv_all``.
+     - 7 cycles
+   * - pipeline
+     - 16
+     - An invalidation gives its slot to a new request.
+     - A lookup after a flush hits an old line.
+     - 8 cycles
 
-Two of the rule firings of pipeline bugs 1 and 11 are victim choices, so
-their traces are 18 and 17 steps long. The trace of bug 7 is not a shortest
-one. Its core is a request in cycle 1 and a flush in cycle 3 while the
-request is in its merge stage, whose credits never come back, so repeated
-flushes of this kind leave ``pred_ready`` low for good.
+A pipeline trace also holds one rule firing for each victim choice, so the
+logs count one to four steps more than the cycles above. The trace of bug 7
+is not a shortest one. Its core is a request in cycle 1 and a flush in cycle 3
+while the request is in its merge stage, whose credits never come back, so
+repeated flushes of this kind leave ``pred_ready`` low for good. Bug 6 of the
+message model was reported as a deadlock under the earlier rules. An
+invalidation now sets the flag and a flush clears it, so the stuck set is
+never a state without a move, and the liveness proof reports it after the
+whole search.
+
+For message bugs 7 and 8 and pipeline bugs 12 to 14, the reference follows
+the planted design: an invalidation that sets no flag condemns no fill, and
+an invalidation that does not clear the set clears nothing in the reference
+either. Only the property on old lines can then see these bugs, which shows
+that it catches them on its own. Pipeline bug 2 is caught by the reference,
+because a fill in progress at an invalidation is condemned by rule.
 
 What the models leave out
 -------------------------
@@ -1336,11 +1410,27 @@ port, the control clock and the command delay are left out, and
 ``invalidate_all`` is a core-cycle input. The message model leaves out
 timing, the tag word's read-modify-write and more than one lookup in flight.
 The pipeline model leaves out the fourth-line rule, a window A with a single
-line at entry 0 and a window B of more than one line, and it takes at most
-one of an invalidation, ``invalidate_all`` and a flush a cycle. Liveness
-shows that the pipeline can always become quiet, not that a fill is
-granted while lookups of its set keep coming, and a stream of hits to the
-fill's set holds the fill off for as long as it lasts.
+line at entry 0, a window B of more than one line and a window of one beat,
+and it takes at most one of an invalidation, ``inv_all`` and
+``invalidate_all`` a cycle. Liveness shows that the pipeline can always
+become quiet, not that a fill is granted while lookups of its set keep
+coming, and a stream of hits to the fill's set holds the fill off for as
+long as it lasts.
+
+Of the set-wide invalidation, the models leave out the set before the
+modelled set, which an invalidation of A also clears, and the lines of C, so
+an instruction that crosses from the window before A into A is not covered.
+An invalidation of a set other than these two, which clears nothing here and
+only sets the stale-beat flag, is not an input. The decoders of the models
+always finish a window that they begin, so a window cut short by a flush,
+and the fill unit's discarding of the next window after it, are not covered.
+
+The documents do not say whether the decoders finish a window across a
+flush. If they can begin the same window at the same entry after a flush
+without the first window's ``fill_last``, the fill unit takes the beats of
+both as one window, because a flush does not end a collection and no beat
+marks the start of a window. This case was found by reading the fill unit,
+not by a model.
 
 Decisions
 ---------
@@ -1352,16 +1442,20 @@ The models fixed these rules, which the design follows:
   and writes none of the new lines (rules 2 and 3 of section *Allocation*).
   The check on the fill's own entry alone gave a two-hot hit, the one
   counterexample found against the architecture as written.
-* The fill unit loads a window register with a drop flag when it takes a
-  window's first beat. Every matching invalidation and every
-  ``invalidate_all`` sets the flag, and a fill with the flag set writes and
-  commits nothing more. After a drop the beats are discarded up to and
-  including ``fill_last``, because the port has no start-of-window marker.
-* An invalidation in cycle c takes slot c+1 and clears at the end of c+2.
-  ``invalidate_all`` in cycle c clears at the end of c and suppresses a
-  commit in the same cycle. The decoders must deliver no old code of an
-  invalidated window after the invalidation's cycle, apart from the rest of a
-  window whose first beat was already taken.
+* Every invalidation, ``inv_all`` and ``invalidate_all`` sets the stale-beat
+  flag, which drops the fill in progress whatever its window. A fill that
+  the flag or ``invalidate_all`` drops writes and commits nothing more, and
+  its remaining beats are discarded up to and including ``fill_last``,
+  because the port has no start-of-window marker.
+* An invalidation in cycle c takes slot c+1 and clears its set and the set
+  before at the end of c+2. ``inv_all`` in cycle c clears at the end of
+  c+1, and ``invalidate_all`` at the end of c, where it also suppresses a
+  commit. The flag set at the end of c drops any fill that has not
+  committed by the end of c, so no commit meets one of these clears.
+* The invalidation slot reads no macro, but it must still be held from
+  new requests. With the slot given to a request in cycle c+1, that
+  request compares before the clear, and after a flush in c+1 it hits an
+  old line (pipeline bug 16).
 * Victims are the invalid ways first, and every line of each victim window
   is cleared in the fill's first write slot. Each write rewrites the whole tag
   word from the allocation copy, and the copy takes every field that the fill
@@ -1376,8 +1470,22 @@ The models fixed these rules, which the design follows:
 * A flush empties the skid register, the waiting chain and the slots in
   flight, and sets the credits to the depth less the flush-cycle slot's.
 
-The design departs from the models in these points, which the models do not
-cover:
+The documents leave open which flush ends the old code of an invalidation
+for requests, and the models decide it as the stale-beat flag does: a flush
+counts only in a later cycle than the invalidation. The core must therefore
+raise ``pred_flush`` for a code modification in a later cycle than
+``inv_valid`` or ``inv_all``. With the flush in the same cycle X, the
+request accepted in cycle X is the first of the new path, compares before
+the clear and hits the old line, as section *Invalidation* of *uop_cache
+interface* allows for any request accepted in cycle X. A run of the pipeline
+model with the reference's flush step moved after its marking of old lines,
+so that a flush in the invalidation's own cycle counts, gives this
+counterexample in seven cycles (scenario S16 below). With only later flushes
+counted, neither model finds a counterexample on the new rules.
+
+In the pipeline model, a drop in the cycle of a fill slot leaves that slot
+empty, as in the design. The design departs from the models in these points, which
+the models do not cover:
 
 * A miss returns its credits in the cycle after its merge, one cycle later
   than in the models, through the register described in section *Flow
@@ -1385,17 +1493,20 @@ cover:
 * A fill slot is also held off when the slot before it is a new-request slot
   of any set, because the set of a request is known too late in the cycle.
 * The fill unit holds a level request that a drop withdraws in the cycle of
-  the drop, instead of a request and an answer. A write slot granted before
-  the drop lands on a fill that ignores it and writes and clears nothing,
-  whereas in the models it completes its writes.
+  the drop, instead of a request and an answer. In the message model a
+  dropped fill learns of the drop from the answer to its next message.
 * A request in miss mode takes a slot and its credits and is looked up with
   its result discarded, which the models, having no miss mode, leave out.
+* A fill of n lines commits 3 + n cycles after its last beat in the
+  pipeline model, far sooner than in the design (section *Writes and
+  commit*), so the cycles of a trace are replayed on the design relative to
+  the commit.
 
 Bench tests from the counterexamples
 ------------------------------------
 
-Each counterexample became a scenario of the testbench. The scenarios run in
-the bench runs named below, with the arguments that select them.
+Each counterexample becomes a scenario of the testbench. Scenarios S1 to S10
+run in the bench runs named below, with the arguments that select them.
 
 .. list-table::
    :header-rows: 1
@@ -1452,6 +1563,42 @@ the bench runs named below, with the arguments that select them.
        beat to past its commit.
      - messages 2, 5 and 6, pipeline 2
      - ``test=protocol_models``
+   * - S11
+     - A one-line window of A filled, with ``inv_valid`` in the cycle before
+       its commit cycle, for A, for another window of its set and for a
+       window of an unrelated set. No line becomes valid, and beats are
+       discarded up to the next flush.
+     - pipeline 2
+     - None yet.
+   * - S12
+     - A window of A whose fill waits for its slots, ``inv_valid`` for A,
+       and a flush with a request for A after the fill would have committed.
+       The request misses.
+     - messages 7, pipeline 12
+     - None yet.
+   * - S13
+     - As S12 with ``inv_all`` and ``pred_flush`` in one cycle, and a second
+       flush with the request after the fill would have committed. Beats up
+       to the second flush are discarded, and the request misses.
+     - pipeline 13
+     - None yet.
+   * - S14
+     - A line of window B valid, ``inv_valid`` with an address in the set
+       after B's, and a flush with a request for B two cycles later. The
+       request misses.
+     - messages 8, pipeline 14
+     - None yet.
+   * - S15
+     - Lines valid in several sets, ``inv_all``, and a request in the next
+       cycle. The request misses, and no line is valid.
+     - pipeline 15
+     - None yet.
+   * - S16
+     - A line of A valid and ``inv_valid`` for A in cycle X, with a flush in
+       cycle X or X+1 and requests for A from cycle X on. The request of
+       cycle X hits, none is accepted in X+1, and a request from X+2 misses.
+     - pipeline 16, and the run that counts a flush in cycle X
+     - None yet.
 
 The runs ``test=fill_rules`` and ``test=protocol_models`` check S1 against
 allocation rule 3 as the design and the models implement it, with none of
@@ -1459,6 +1606,9 @@ the new chain written. The repeated flush that pipeline bug 7 needs, a request a
 a flush two cycles later ``QUEUE_DEPTH``/6 + 1 times in a row, is not a
 scenario of ``test=flush``, which flushes once in each of the five cycles
 after a chain's request, with the pipeline emptied in between.
+
+Scenarios S11 to S16 come from the models on the set-wide invalidation,
+``inv_all`` and the stale-beat flag, and no bench run replays them yet.
 
 Measured figures
 ================
