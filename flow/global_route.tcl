@@ -4,3 +4,6 @@
 # short by 1 to 3 tracks on 900 edges that still had free tracks.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# repair after global routing keeps the stage's setup margin in hand
+set ::env(SETUP_SLACK_MARGIN) 30
