@@ -1,9 +1,9 @@
 array set arg {-threads 4 -depth 32 -top uop_cache}
 foreach {key value} $argv {
-    if {![info exists arg($key)] && $key ni {-rtl -tech -sdc -out -netlist}} { error "synth.tcl: unknown option $key" }
+    if {![info exists arg($key)] && $key ni {-rtl -tech -rc -sdc -out -netlist}} { error "synth.tcl: unknown option $key" }
     set arg($key) $value
 }
-foreach key {-rtl -tech -sdc -out -netlist} {
+foreach key {-rtl -tech -rc -sdc -out -netlist} {
     if {![info exists arg($key)]} { error "synth.tcl: $key is missing" }
 }
 set out $arg(-out)
@@ -25,7 +25,7 @@ read_lef [list_file lef.list]
 set_dont_use [concat [list_file dont_use.list] [list_file hold_cells.list]]
 lassign [list_file tie_cells.list] high low
 set_tie_cells -high $high -low $low
-flow_source [file join $arg(-tech) layer_rc.tcl]
+flow_source $arg(-rc)
 
 # design
 set_flatten_separator /
