@@ -180,8 +180,9 @@ read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair keeps the stage's setup margin in hand, so that global routing starts with room to lose.
-set ::env(SETUP_SLACK_MARGIN) 60
+# Repair keeps the stage's setup margin in hand, and 10 ps more for the moves of the last legalisation,
+# so that global routing starts with room to lose.
+set ::env(SETUP_SLACK_MARGIN) 70
 
 # Setup repair resizes flip-flops and moves cells, which shifted the mean register arrival by 25 ps while
 # the macros stayed where they were hung. The macros are aimed again after it, and only then is hold
