@@ -63,15 +63,17 @@ rc-extract:
 rc-correlation: rc-extract
 	$(PYTHON) scripts/rc_correlation.py $(RC_MODEL) $(RC_DEF) $(RC_SPEF)
 
-# Fit the per-layer values to the extraction of the routed block and write them as the flow's values
-# before routing. RC_RUN names the run in the file's header.
-RC_RUN ?= $(error name the run that was extracted, for example RC_RUN="run b17 (commit 5d720c3)")
+# Fit the per-layer values to the extraction of routed runs of the block and write them as the flow's values
+# before routing. RC_RUNS lists folders that each hold a run's final_rcx.def and final_rcx.spef, as
+# rc-extract writes them, and RC_RUN names those runs in the file's header. The check's own verdict is
+# ignored here, since the old values may miss, but the file must be written anew.
+RC_RUNS ?= $(LAYOUT_CHECK_DIR)
+RC_RUN  ?= $(error name the runs that were extracted, for example RC_RUN="runs b20 and b21")
 
-# The check's own verdict is ignored here, since the old values are expected to miss, but the file must be
-# written anew.
-rc-calibrate: rc-extract
+rc-calibrate:
 	rm -f $(BLOCK_RC_TCL).new
-	-$(PYTHON) scripts/rc_correlation.py $(RC_MODEL) $(RC_DEF) $(RC_SPEF) --write $(BLOCK_RC_TCL).new "$(RC_RUN)"
+	-$(PYTHON) scripts/rc_correlation.py $(RC_MODEL) $(foreach run,$(RC_RUNS),$(run)/final_rcx.def $(run)/final_rcx.spef) \
+	  --write $(BLOCK_RC_TCL).new "$(RC_RUN)"
 	test -s $(BLOCK_RC_TCL).new
 	mv $(BLOCK_RC_TCL).new $(BLOCK_RC_TCL)
 

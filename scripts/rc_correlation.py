@@ -183,16 +183,27 @@ def write_layer_rc(path, source, model, layers, totals, resistance, capacitance)
 def main(arguments):
     output = None
     label = None
-    if len(arguments) == 6 and arguments[3] == "--write":
-        output, label = arguments[4], arguments[5]
-        arguments = arguments[:3]
-    if len(arguments) != 3:
-        print("usage: rc_correlation.py LAYER_RC_TCL ROUTED_DEF EXTRACTED_SPEF [--write FITTED_RC_TCL RUN]")
+    if "--write" in arguments:
+        at = arguments.index("--write")
+        if len(arguments) != at + 3:
+            print("rc-correlation: --write needs a file and the name of the runs")
+            return 1
+        output, label = arguments[at + 1], arguments[at + 2]
+        arguments = arguments[:at]
+    if len(arguments) < 3 or len(arguments) % 2 != 1:
+        print("usage: rc_correlation.py LAYER_RC_TCL ROUTED_DEF EXTRACTED_SPEF [DEF SPEF ...] [--write FITTED_RC_TCL RUNS]")
         return 1
+
+    # With several routed runs the nets of all of them are fitted together, which evens out the spread of the
+    # per-layer capacitance from one routing to the next.
+    nets = {}
+    extracted = {}
     try:
         model = read_layer_rc(arguments[0])
-        nets = read_def(arguments[1])
-        extracted = read_spef(arguments[2])
+        for run, (def_path, spef_path) in enumerate(zip(arguments[1::2], arguments[2::2])):
+            prefix = f"{run}/" if len(arguments) > 3 else ""
+            nets.update({prefix + name: net for name, net in read_def(def_path).items()})
+            extracted.update({prefix + name: value for name, value in read_spef(spef_path).items()})
     except (OSError, ValueError, KeyError) as error:
         print(f"rc-correlation: {error}")
         return 1
