@@ -26,5 +26,5 @@ lock:
 check-design:
 	$(SIGNOFF) run signoff/uop_cache.toml --only lock,design,bench
 
--include flow/tech/tech.mk tools/sim.mk tools/synth.mk tools/flow.mk tools/equiv.mk tools/checks_sim.mk
--include tb/bench.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk scripts/layout_checks.mk
+-include flow/tech/tech.mk tools/sim.mk tools/synth.mk tools/flow.mk tools/equiv.mk tools/checks_sim.mk tools/handoff.mk
+-include tb/bench.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk scripts/layout_checks.mk scripts/handoff.mk

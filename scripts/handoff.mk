@@ -1,0 +1,83 @@
+HANDOFF_MODES       := func shift
+HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/,uop_cache.gds uop_cache.lef uop_cache.v \
+  $(foreach corner,$(HANDOFF_CORNERS),uop_cache_$(corner).lib uop_cache_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),uop_cache_$(mode).sdc))
+HANDOFF_CHECK_DIR   ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_VIEWS  = $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_CHECK_DIR)/%,$(HANDOFF_VIEWS))
+HANDOFF_PORTS        = $(HANDOFF_CHECK_DIR)/work/ports.txt
+HANDOFF_WRAPPER      = $(HANDOFF_CHECK_DIR)/work/model_top.v
+HANDOFF_MACROS      := $(basename $(notdir $(TECH_MACRO_LEFS)))
+HANDOFF_DIE          = $(shell awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units; exit}' $(FINAL_DEF) 2>/dev/null)
+HANDOFF_TIMING_RUNS ?= ss-func tt-func ff-func ss-shift ff-shift
+SIGNAL_LAYERS       := M1 M2 M3 M4 M5 M6 M7
+SUPPLY_LAYERS       := M8 M9
+STA                 ?= sta
+OPENROAD            ?= openroad
+
+.PHONY: handoff handoff-views handoff-check handoff-files handoff-ports handoff-gds handoff-lef handoff-liberty handoff-timing
+
+handoff: handoff-views
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/uop_cache.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/uop_cache_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# functional constraints for the timing models, without the driving cell
+$(HANDOFF_VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -q '^ *set_driving_cell' $<
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+# every check runs, so that one miss does not hide the others
+handoff-check:
+	@status=0; for check in handoff-files handoff-gds handoff-lef handoff-liberty handoff-timing; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "handoff: every view in $(HANDOFF_CHECK_DIR) reads back"; \
+	else echo "handoff: a view in $(HANDOFF_CHECK_DIR) is missing or does not read"; fi; exit $$status
+
+handoff-files:
+	@status=0; for view in $(HANDOFF_CHECK_VIEWS); do \
+	  if [ -s $$view ]; then printf "handoff-files: %11d bytes %s\n" $$(stat -L -c %s $$view) $$view; \
+	  else echo "handoff-files: $$view is missing or empty"; status=1; fi; done; \
+	cmp -s $(FINAL_GDS) $(HANDOFF_CHECK_DIR)/uop_cache.gds || { echo "handoff-files: the GDS is no copy of $(FINAL_GDS)"; status=1; }; \
+	for mode in $(HANDOFF_MODES); do cmp -s constraints/$$mode.sdc $(HANDOFF_CHECK_DIR)/uop_cache_$$mode.sdc || \
+	  { echo "handoff-files: uop_cache_$$mode.sdc is no copy of constraints/$$mode.sdc"; status=1; }; done; exit $$status
+
+# ports of the netlist, and a wrapper that instantiates the timing model on them
+handoff-ports:
+	mkdir -p $(HANDOFF_CHECK_DIR)/work
+	$(PYTHON) scripts/handoff_wrapper.py $(HANDOFF_CHECK_DIR)/uop_cache.v --wrapper $(HANDOFF_WRAPPER) --ports $(HANDOFF_PORTS)
+
+handoff-gds:
+	$(PYTHON) scripts/handoff_gds.py $(HANDOFF_CHECK_DIR)/uop_cache.gds --die $(HANDOFF_DIE) $(addprefix --macro ,$(HANDOFF_MACROS))
+
+handoff-lef: handoff-ports
+	TECH_LEF=$(TECH_LEF) HANDOFF_LEF=$(HANDOFF_CHECK_DIR)/uop_cache.lef HANDOFF_PORTS=$(HANDOFF_PORTS) \
+	  DIE_SIZE="$(HANDOFF_DIE)" SIGNAL_LAYERS="$(SIGNAL_LAYERS)" SUPPLY_LAYERS="$(SUPPLY_LAYERS)" \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/handoff_lef.tcl
+
+handoff-liberty: handoff-ports
+	HANDOFF_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_CHECK_DIR)/uop_cache_$(corner).lib)" \
+	  HANDOFF_WRAPPER=$(HANDOFF_WRAPPER) HANDOFF_PORTS=$(HANDOFF_PORTS) $(STA) -no_init -exit scripts/handoff_liberty.tcl
+
+# netlist, parasitics and constraints of each corner and mode, read and timed together, as many at once as
+# there are threads
+HANDOFF_TIMING_TARGETS = $(addprefix handoff-timing-,$(HANDOFF_TIMING_RUNS))
+timing_corner = $(word 1,$(subst -, ,$*))
+timing_mode   = $(word 2,$(subst -, ,$*))
+
+handoff-timing:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(THREADS) --output-sync=target $(HANDOFF_TIMING_TARGETS)
+
+handoff-timing-%:
+	CORNER=$(timing_corner) MODE=$(timing_mode) LIBERTY_FILES="$(HANDOFF_LIBS_$(timing_corner))" \
+	  HANDOFF_NETLIST=$(HANDOFF_CHECK_DIR)/uop_cache.v HANDOFF_SPEF=$(HANDOFF_CHECK_DIR)/uop_cache_$(timing_corner).spef \
+	  HANDOFF_SDC=$(HANDOFF_CHECK_DIR)/uop_cache_$(timing_mode).sdc $(STA) -no_init -exit scripts/handoff_timing.tcl
