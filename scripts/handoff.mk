@@ -81,3 +81,37 @@ handoff-timing-%:
 	CORNER=$(timing_corner) MODE=$(timing_mode) LIBERTY_FILES="$(HANDOFF_LIBS_$(timing_corner))" \
 	  HANDOFF_NETLIST=$(HANDOFF_CHECK_DIR)/uop_cache.v HANDOFF_SPEF=$(HANDOFF_CHECK_DIR)/uop_cache_$(timing_corner).spef \
 	  HANDOFF_SDC=$(HANDOFF_CHECK_DIR)/uop_cache_$(timing_mode).sdc $(STA) -no_init -exit scripts/handoff_timing.tcl
+
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+# a folder of the good views in which $(2) is to be replaced by a broken copy
+handoff_bad_folder = rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1) && \
+  ln -s $(abspath $(HANDOFF_VIEWS)) $(HANDOFF_BAD)/$(1)/ && rm $(HANDOFF_BAD)/$(1)/$(2)
+
+# $(1) case, $(2) check, $(3) message that the check must give
+handoff_bad_check = ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/$(1) \
+  HANDOFF_TIMING_RUNS=ss-func > $(HANDOFF_BAD)/$(1).log 2>&1 && grep -F '$(3)' $(HANDOFF_BAD)/$(1).log
+
+.PHONY: handoff-check-bad
+
+# each check on a copy with one broken view, which passes only where the check fails on that fault
+handoff-check-bad: handoff-views
+	$(call handoff_bad_folder,empty_lef,uop_cache.lef)
+	: > $(HANDOFF_BAD)/empty_lef/uop_cache.lef
+	$(call handoff_bad_check,empty_lef,handoff-files,uop_cache.lef is missing or empty)
+	$(call handoff_bad_folder,no_vss,uop_cache.lef)
+	$(PYTHON) tests/cases/handoff_break.py lef-no-vss $(HANDOFF_DIR)/uop_cache.lef $(HANDOFF_BAD)/no_vss/uop_cache.lef
+	$(call handoff_bad_check,no_vss,handoff-lef,no supply pin VSS)
+	$(call handoff_bad_folder,missing_pin,uop_cache.lef)
+	$(PYTHON) tests/cases/handoff_break.py lef-drop-pin $(HANDOFF_DIR)/uop_cache.lef $(HANDOFF_BAD)/missing_pin/uop_cache.lef
+	$(call handoff_bad_check,missing_pin,handoff-lef,1 ports of the netlist without a pin)
+	$(call handoff_bad_folder,slow_as_fast,uop_cache_ff.lib)
+	$(PYTHON) tests/cases/handoff_break.py liberty-as $(HANDOFF_DIR)/uop_cache_ss.lib $(HANDOFF_BAD)/slow_as_fast/uop_cache_ff.lib --corner ff
+	$(call handoff_bad_check,slow_as_fast,handoff-liberty,outputs not faster than at the corner before)
+	$(call handoff_bad_folder,dropped_net,uop_cache_ss.spef)
+	$(PYTHON) tests/cases/handoff_break.py spef-drop-net $(HANDOFF_DIR)/uop_cache_ss.spef $(HANDOFF_BAD)/dropped_net/uop_cache_ss.spef
+	$(call handoff_bad_check,dropped_net,handoff-timing,loaded drivers without parasitics)
+	$(call handoff_bad_folder,renamed_top,uop_cache.gds)
+	$(PYTHON) tests/cases/handoff_break.py gds-rename-top $(HANDOFF_DIR)/uop_cache.gds $(HANDOFF_BAD)/renamed_top/uop_cache.gds
+	$(call handoff_bad_check,renamed_top,handoff-gds,expected only uop_cache)
+	@echo "handoff-check-bad: every broken copy failed its check"

@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Write a broken copy of one hand-off view, as a bad input for the hand-off checks.
+
+lef-no-vss: the abstract without its ground pin.
+lef-drop-pin: the abstract without the signal pin PIN.
+liberty-as: the model of one corner passed off as the model of CORNER, under that corner's library name.
+spef-drop-net: the parasitics without the first net that has a load.
+gds-rename-top: the GDS with its top cell renamed.
+"""
+
+import argparse
+import re
+import sys
+
+
+def drop_lef_pin(source, target, pin):
+    with open(source) as stream:
+        lines = stream.readlines()
+    start = f"  PIN {pin}\n"
+    if start not in lines:
+        raise SystemExit(f"handoff-break: no pin {pin} in {source}")
+    first = lines.index(start)
+    last = lines.index(f"  END {pin}\n", first)
+    with open(target, "w") as stream:
+        stream.writelines(lines[:first] + lines[last + 1:])
+
+
+def rename_library(source, target, corner):
+    with open(source) as stream:
+        text = stream.read()
+    text, count = re.subn(r"^library \(uop_cache_\w+\)", f"library (uop_cache_{corner})", text, count=1, flags=re.M)
+    if count != 1:
+        raise SystemExit(f"handoff-break: no library header in {source}")
+    with open(target, "w") as stream:
+        stream.write(text)
+
+
+def drop_spef_net(source, target):
+    dropped = None
+    with open(source) as reader, open(target, "w") as writer:
+        section = []
+        inside = False
+        for line in reader:
+            if line.startswith("*D_NET"):
+                inside = True
+                section = [line]
+                continue
+            if inside:
+                section.append(line)
+                if line.startswith("*END"):
+                    inside = False
+                    loaded = any(re.match(r"\*I \S+ I\b", entry) for entry in section)
+                    if dropped is None and loaded:
+                        dropped = section[0].split()[1]
+                    else:
+                        writer.writelines(section)
+                continue
+            writer.write(line)
+    if dropped is None:
+        raise SystemExit(f"handoff-break: no net with a load in {source}")
+    print(f"handoff-break: dropped net {dropped}")
+
+
+def rename_top(source, target):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    top.name = top.name + "_old"
+    layout.write(target)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=["lef-no-vss", "lef-drop-pin", "liberty-as", "spef-drop-net", "gds-rename-top"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--pin", default="ren_valid[0]")
+    parser.add_argument("--corner", default="ff")
+    arguments = parser.parse_args()
+
+    if arguments.mode == "lef-no-vss":
+        drop_lef_pin(arguments.source, arguments.target, "VSS")
+    elif arguments.mode == "lef-drop-pin":
+        drop_lef_pin(arguments.source, arguments.target, arguments.pin)
+    elif arguments.mode == "liberty-as":
+        rename_library(arguments.source, arguments.target, arguments.corner)
+    elif arguments.mode == "spef-drop-net":
+        drop_spef_net(arguments.source, arguments.target)
+    else:
+        rename_top(arguments.source, arguments.target)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
