@@ -26,5 +26,32 @@ lock:
 check-design:
 	$(SIGNOFF) run signoff/uop_cache.toml --only lock,design,bench
 
+SIGNOFF_JOBS   ?= 12
+SIGNOFF_OUT    ?= $(BUILD)/signoff/uop_cache
+SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
+
+.PHONY: signoff
+
+# The whole sign-off from a clean checkout. Every step runs and the target fails at the end if one
+# failed. The build stops at its first failure because each stage needs the one before, and the views
+# are written only from a layout that this run finished, so that none comes from an older database.
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_MISSES)
+	@built=yes; for step in tech synth layout handoff; do \
+	  if [ $$built = yes ]; then $(MAKE) --no-print-directory $$step || { built=no; echo "make $$step" >> $(SIGNOFF_MISSES); }; \
+	  else echo "make $$step (not run)" >> $(SIGNOFF_MISSES); fi; \
+	done
+	rm -f $(SIGNOFF_OUT)/report.json
+	-$(SIGNOFF) run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	@verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json 2>/dev/null); \
+	echo "signoff: the sign-off command gave $${verdict:-no verdict}"; \
+	[ "$$verdict" = PASS ] || echo "signoff run ($${verdict:-no report})" >> $(SIGNOFF_MISSES)
+	@for step in layout-checks reset-x scan-shift; do \
+	  $(MAKE) --no-print-directory $$step || echo "make $$step" >> $(SIGNOFF_MISSES); \
+	done
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: every step passed"
+
 -include flow/tech/tech.mk tools/sim.mk tools/synth.mk tools/flow.mk tools/equiv.mk tools/checks_sim.mk tools/handoff.mk
 -include tb/bench.mk model/murphi/model.mk flow/flow.mk scripts/checks.mk scripts/layout_checks.mk scripts/handoff.mk
