@@ -7,7 +7,8 @@ rename six micro-ops a cycle. On a miss the legacy decoders deliver the window, 
 packs their micro-ops into lines by the line rules. The block runs at 800 MHz on ASAP7, is built
 flat as one level, and holds about 50,000 cells and twelve SRAM macros (ten `fakeram7_64x256`,
 two `fakeram_256x128`). The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, and the plan's review findings in `doc/design_review.rst`.
+`doc/interface.rst`, the plan's review findings in `doc/design_review.rst`, and the views handed
+to chip integration in `doc/integration.rst`.
 
 ![placed and routed block](runs/layout.png)
 
@@ -90,7 +91,10 @@ Other targets:
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol (needs Debian's `rumur`; outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the layout flow by stage, each restarting from the stage before it |
 | `make equiv`, `make equiv-placed` | equivalence of the synthesized or placed netlist with the RTL |
+| `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF abstract, Liberty model and SPEF at SS, TT and FF, netlist, SDC of both modes), each read back (`doc/integration.rst`) |
+| `make handoff-check-bad` | each hand-off check on a copy with one broken view, passing only where the check fails |
 | `signoff run signoff/uop_cache.toml` | the whole sign-off on the routed GDS in `build/flow/final` |
+| `make signoff` | from a clean checkout: `make tech synth layout handoff`, the whole sign-off (`-j 12`, into `build/signoff/uop_cache`), `make layout-checks`, `make reset-x` and `make scan-shift`; every step runs, and the target fails unless all pass and the sign-off command gives SIGNOFF PASS |
 
 Tools needed: the sign-off command `signoff` (the project's sign-off, configured in `signoff/`),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator and the
