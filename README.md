@@ -38,9 +38,13 @@ record is `runs/signoff-01.rst`. What is open, each with its figure, is in `sign
 - Utilization after placement (52.5%) and at the end (53.5%) lies outside the project's 2-point window
   around the 50% starting figure.
 
-Not yet done: the hand-off views (LEF abstract and Liberty model of the block) have no make target,
-and the IR figure feeds each rail over all of its M9 straps, because the core's bump sites are not
-known yet, so the drop at the real feed points is not measured.
+Not yet done: `make signoff` has run every step but the sign-off command itself, on commit 3b64ca9
+(RTL of commit 8cdb4ea). Its layout reached GDS with no router violations, and `make handoff` wrote
+every view and read each one back, but the layout checks failed on the open items above, and
+`reset-x` and `scan-shift` no longer compile, because their testbenches do not connect the port
+`inv_all` that commit 00ddcc7 added. The whole run with the sign-off command is still to come. The IR
+figure feeds each rail over all of its M9 straps, because the core's bump sites are not known yet, so
+the drop at the real feed points is not measured.
 
 Closed: the trial netlist at full size through placement, the protocol models, the whole RTL and its
 bench, the constraints by mode, scan (16 chains), the clock tree, routing and the GDS with a whole
