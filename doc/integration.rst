@@ -94,9 +94,11 @@ Parasitics and constraints
 ==========================
 
 The parasitics are extracted with the kit's rule file, which holds one set of
-rules for every corner, so the three SPEF files hold the same extraction and
-differ at most in the last digits of a few values. Sign-off extracts the
-layout again itself.
+rules for every corner. Each SPEF file is extracted in its corner's session,
+and the extraction depends slightly on the libraries loaded there: on the
+layout of commit 3b64ca9 the SS and FF files differ in 102 values, by up to
+6%. With the same libraries the extraction repeats exactly. Sign-off extracts
+the layout again itself.
 
 The constraint files are the project's own. They source the sign-off
 command's helper (``/opt/signoff/sdc.tcl``), which sets the port budgets from
