@@ -7,7 +7,8 @@ rename six micro-ops a cycle. On a miss the legacy decoders deliver the window, 
 packs their micro-ops into lines by the line rules. The block runs at 800 MHz on ASAP7, is built
 flat as one level, and holds about 50,000 cells and twelve SRAM macros (ten `fakeram7_64x256`,
 two `fakeram_256x128`). The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, and the plan's review findings in `doc/design_review.rst`.
+`doc/interface.rst`, the plan's review findings in `doc/design_review.rst`, and the views handed
+to chip integration in `doc/integration.rst`.
 
 ![placed and routed block](runs/layout.png)
 
@@ -37,9 +38,13 @@ record is `runs/signoff-01.rst`. What is open, each with its figure, is in `sign
 - Utilization after placement (52.5%) and at the end (53.5%) lies outside the project's 2-point window
   around the 50% starting figure.
 
-Not yet done: the hand-off views (LEF abstract and Liberty model of the block) have no make target,
-and the IR figure feeds each rail over all of its M9 straps, because the core's bump sites are not
-known yet, so the drop at the real feed points is not measured.
+Not yet done: `make signoff` has run every step but the sign-off command itself, on commit 3b64ca9
+(RTL of commit 8cdb4ea). Its layout reached GDS with no router violations, and `make handoff` wrote
+every view and read each one back, but the layout checks failed on the open items above, and
+`reset-x` and `scan-shift` no longer compile, because their testbenches do not connect the port
+`inv_all` that commit 00ddcc7 added. The whole run with the sign-off command is still to come. The IR
+figure feeds each rail over all of its M9 straps, because the core's bump sites are not known yet, so
+the drop at the real feed points is not measured.
 
 Closed: the trial netlist at full size through placement, the protocol models, the whole RTL and its
 bench, the constraints by mode, scan (16 chains), the clock tree, routing and the GDS with a whole
@@ -90,7 +95,10 @@ Other targets:
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol (needs Debian's `rumur`; outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the layout flow by stage, each restarting from the stage before it |
 | `make equiv`, `make equiv-placed` | equivalence of the synthesized or placed netlist with the RTL |
+| `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF abstract, Liberty model and SPEF at SS, TT and FF, netlist, SDC of both modes), each read back (`doc/integration.rst`) |
+| `make handoff-check-bad` | each hand-off check on a copy with one broken view, passing only where the check fails |
 | `signoff run signoff/uop_cache.toml` | the whole sign-off on the routed GDS in `build/flow/final` |
+| `make signoff` | from a clean checkout: `make tech synth layout handoff`, the whole sign-off (`-j 12`, into `build/signoff/uop_cache`), `make layout-checks`, `make reset-x` and `make scan-shift`; every step runs, and the target fails unless all pass and the sign-off command gives SIGNOFF PASS |
 
 Tools needed: the sign-off command `signoff` (the project's sign-off, configured in `signoff/`),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator and the
