@@ -48,6 +48,7 @@ module reset_x_tb;
   logic [5:0]     ren_imm_high;
   logic           inv_valid = 0;
   logic [47:5]    inv_addr = '0;
+  logic           inv_all = 0;
   logic           axi_awvalid = 0;
   logic           axi_awready;
   logic [11:0]    axi_awaddr = '0;
