@@ -13,7 +13,7 @@ const
   QUEUE_LINES: 2;
   SHAPE_COUNT: 4;
 
-  -- 0 is the design, and 1 to 16 each plant one bug
+  -- 0 is the design, and 1 to 18 each plant one bug
   PLANTED: 0;
 
 type
@@ -120,6 +120,7 @@ var
 
   -- fill unit
   fill_state: FillState;
+  invalidated: boolean;
   stale_beats: boolean;
   fill_window: Window;
   fill_shape: Shape;
@@ -141,11 +142,19 @@ var
   ref_imm_write: array [Way] of boolean;
   ref_fill_condemned: boolean;
 
+  -- lines of a set that an invalidation has cleared, up to the clear itself,
+  -- and a window in collection whose first beat came before a flush
+  ref_cleared: array [Way] of boolean;
+  ref_fill_cut: boolean;
+
   -- the age of the bytes behind each committed line and behind the fill, and
   -- the windows of which the decoders may still deliver old bytes
   ref_old: array [Way] of OldState;
   ref_fill_old: OldState;
   decoder_old: array [Window] of boolean;
+
+  -- the decoders are in the middle of a window
+  decoder_open: boolean;
 
 function Bit(mask: WayMask; w: Way): boolean;
 begin
@@ -329,6 +338,7 @@ begin
   undefine fill_copy;
   ref_fill_condemned := false;
   ref_fill_old := OLD_NONE;
+  ref_fill_cut := false;
 end;
 
 function FillActive(): boolean;
@@ -388,7 +398,10 @@ begin
       ref_uop_write[w] := false;
       ref_imm_write[w] := false;
     end;
-    if !ref_live[w] then ref_old[w] := OLD_NONE; end;
+    if !ref_live[w] then
+      ref_old[w] := OLD_NONE;
+      ref_cleared[w] := false;
+    end;
   end;
 end;
 
@@ -471,8 +484,11 @@ begin
     ref_uop_write[w] := false;
     ref_imm_write[w] := false;
     ref_old[w] := OLD_NONE;
+    ref_cleared[w] := false;
   end;
   for v: Window do decoder_old[v] := false; end;
+  decoder_open := false;
+  invalidated := false;
   stale_beats := false;
   inv_all_pin := false;
   ready := true;
@@ -503,19 +519,23 @@ ruleset mask: WayMask do
   end;
 end;
 
--- a flush is offered only when it has something to cancel or end
+-- A flush is offered only when it has something to cancel or end. The
+-- decoders begin a window after the one before has ended or a flush has
+-- dropped it, and a last beat is taken to be of the window in collection, the
+-- only state in which the fill unit compares its address.
 ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; rename: boolean do
   rule "clock"
     (request = 0 | ready)
     & (beat = 0
-       | (beat <= 2 & fill_state = FU_IDLE)
-       | (beat > 2 & fill_state = FU_COLLECT & ((beat = 3) = (fill_window = WIN_B)))
-       | (beat = 3 & fill_state = FU_DISCARD))
+       | (beat <= 2 & !decoder_open
+          & (fill_state = FU_IDLE | fill_state = FU_COLLECT | fill_state = FU_DISCARD))
+       | (beat > 2 & decoder_open & fill_state = FU_COLLECT & ((beat = 3) = (fill_window = WIN_B)))
+       | (beat = 3 & decoder_open & fill_state = FU_DISCARD))
     & (!rename | queue_count > 0)
     & (!flush
        | skid.valid | chain.count > 0 | compare.kind = STAGE_LOOKUP
        | compare.kind = STAGE_CHAIN | merge.kind != MERGE_NONE | queue_count > 0
-       | side != 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B])
+       | side != 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B] | decoder_open)
     & (compare.kind != STAGE_ALLOC | victims_chosen)
   ==>
   var
@@ -551,15 +571,25 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     line_tag: Tag;
     commit: boolean;
     evict_window: boolean;
+    blocked: boolean;
+    beat_window: Window;
   begin
     invalidate := side = 1 | side = 2;
     inv_all := side = 3;
     command_all := side = 4;
 
-    -- the stale-beat flag of the cycle before, or invalidate_all in this one,
-    -- drops the fill in progress
-    -- planted 2: the flag leaves the fill in progress alone
-    drop_flag := FillActive() & stale_beats & PLANTED != 2;
+    -- any invalidation of the cycle before, the stale-beat flag, or
+    -- invalidate_all in this cycle drops the fill in progress
+    -- planted 2: no invalidation drops the fill in progress
+    -- planted 13: only the flag drops it, so a flush in the invalidation's
+    -- cycle lets it go on
+    if PLANTED = 2 then
+      drop_flag := false;
+    elsif PLANTED = 13 then
+      drop_flag := FillActive() & stale_beats;
+    else
+      drop_flag := FillActive() & (invalidated | stale_beats);
+    end;
     drop := drop_flag | (FillActive() & command_all);
 
     -- reference: invalidate_all drops a fill up to and including its commit
@@ -616,6 +646,13 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     clear_set := (inv_compare.valid & !(inv_compare.before & PLANTED = 14))
                  | (inv_all_pin & PLANTED != 15) | command_all;
 
+    -- A compare in the cycle after an invalidation or inv_all misses in the
+    -- sets that it clears, because the clear comes later and the request may
+    -- be the first after a flush in the invalidation's cycle.
+    -- planted 17: the compare ignores the invalidation
+    blocked := PLANTED != 17
+               & ((grant_inv & !(inv_pin.before & PLANTED = 14)) | inv_all_pin);
+
     -- compare: tags, valid bits and micro-op words as they were at the start
     -- of the cycle
     switch compare.kind
@@ -626,13 +663,13 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
         hits := 0;
         ref_hits := 0;
         for w: Way do
-          if valid[w] then
+          if valid[w] & !blocked then
             if tag[w].window = compare.window & tag[w].entry = compare.entry then
               hits := hits + 1;
               hit_way := w;
             end;
           end;
-          if ref_live[w] then
+          if ref_live[w] & !ref_cleared[w] then
             if ref_window[w] = compare.window & ref_entry[w] = compare.entry then
               ref_hits := ref_hits + 1;
               ref_hit_way := w;
@@ -640,6 +677,11 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
           end;
         end;
         if hits > 1 then error "two ways hit one window and entry"; end;
+        if hits = 1 then
+          if ref_cleared[hit_way] then
+            error "a lookup after an invalidation's cycle hits a line of a cleared set";
+          end;
+        end;
         if hits = 1 & ref_hits = 0 then error "hit on a line that is not valid"; end;
         if hits = 0 & ref_hits = 1 then error "miss on a valid line"; end;
         if hits = 1 then
@@ -916,7 +958,7 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
       if valid[next_compare.line.way] then error "fill writes a valid way"; end;
     end;
 
-    -- fill unit: drops and beats
+    -- fill unit: drops, flush and beats
     if drop then
       -- a window in collection is discarded up to its last beat
       if fill_state = FU_COLLECT then
@@ -926,18 +968,43 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
         FillIdle();
       end;
     end;
-    if beat = 1 | beat = 2 then
-      if stale_beats then
-        fill_state := FU_DISCARD;
-      else
-        fill_state := FU_COLLECT;
-        if beat = 1 then fill_window := WIN_A; else fill_window := WIN_B; end;
-        if decoder_old[fill_window] then ref_fill_old := OLD_BEATS; end;
+    if flush then
+      -- the beat of the flush cycle is discarded, and a window in collection
+      -- or discard is given up, because the decoders drop it
+      -- planted 18: a window in collection survives the flush
+      if fill_state = FU_DISCARD | (fill_state = FU_COLLECT & PLANTED != 18) then
+        FillIdle();
+      end;
+    elsif beat = 1 | beat = 2 then
+      if beat = 1 then beat_window := WIN_A; else beat_window := WIN_B; end;
+      if fill_state = FU_IDLE then
+        if stale_beats then
+          fill_state := FU_DISCARD;
+        else
+          fill_state := FU_COLLECT;
+          fill_window := beat_window;
+          if decoder_old[fill_window] then ref_fill_old := OLD_BEATS; end;
+        end;
+      elsif fill_state = FU_COLLECT then
+        -- the port has no start-of-window marker, so a first beat at the
+        -- window's own address continues the window
+        if beat_window = fill_window then
+          if ref_fill_cut then
+            error "a window is packed from beats on both sides of a flush";
+          end;
+          if decoder_old[fill_window] & ref_fill_old = OLD_NONE then ref_fill_old := OLD_BEATS; end;
+        else
+          FillIdle();
+          fill_state := FU_DISCARD;
+        end;
       end;
     elsif beat > 2 then
       if fill_state = FU_DISCARD | stale_beats then
         FillIdle();
       else
+        if ref_fill_cut then
+          error "a window is packed from beats on both sides of a flush";
+        end;
         fill_shape := ShapeOf(beat - 3);
         fill_lines := LineTotal(fill_shape);
         fill_state := FU_ALLOC;
@@ -945,20 +1012,18 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
       end;
     end;
 
-    -- reference: a flush in a later cycle than an invalidation clears the
-    -- decoders of old bytes, and a flush in the same cycle does not
+    -- decoders
     if flush then
-      for v: Window do decoder_old[v] := false; end;
-      if ref_fill_old = OLD_BEATS then ref_fill_old := OLD_FLUSHED; end;
-      for w: Way do
-        if ref_old[w] = OLD_BEATS then ref_old[w] := OLD_FLUSHED; end;
-      end;
+      decoder_open := false;
+    elsif beat = 1 | beat = 2 then
+      decoder_open := true;
+    elsif beat > 2 then
+      decoder_open := false;
     end;
 
-    -- reference: what the invalidations of this cycle make old, and the fill
-    -- in progress that they drop, which must never commit
-    -- the reference follows planted bugs 12 and 13, so that only the
-    -- old-beats property can see them
+    -- reference: what the invalidations of this cycle make old, the lines
+    -- that they clear, and the fill in progress that they drop, which must
+    -- never commit
     switch side
     case 1:
       RefMarkOld(WIN_A);
@@ -970,18 +1035,31 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
       RefMarkOld(WIN_B);
     else
     end;
-    if side != 0 & FillActive() & !(invalidate & PLANTED = 12) & !(flush & PLANTED = 13) then
+    if side != 0 & !(side = 2 & PLANTED = 14) then
+      for w: Way do
+        if ref_live[w] then ref_cleared[w] := true; end;
+      end;
+    end;
+    if side != 0 & FillActive() then
       ref_fill_condemned := true;
     end;
 
-    -- stale-beat flag
-    -- planted 12: an invalidation does not set the flag
-    -- planted 13: a flush in the cycle of an invalidation clears the flag
-    if PLANTED = 13 then
-      stale_beats := (invalidate | inv_all | command_all | stale_beats) & !flush;
-    else
-      stale_beats := (invalidate & PLANTED != 12) | inv_all | command_all | (stale_beats & !flush);
+    -- reference: a flush clears the decoders of old bytes, also one in the
+    -- cycle of an invalidation, and a window in collection outlives it only
+    -- in a planted bug
+    if flush then
+      for v: Window do decoder_old[v] := false; end;
+      if ref_fill_old = OLD_BEATS then ref_fill_old := OLD_FLUSHED; end;
+      for w: Way do
+        if ref_old[w] = OLD_BEATS then ref_old[w] := OLD_FLUSHED; end;
+      end;
+      if fill_state = FU_COLLECT then ref_fill_cut := true; end;
     end;
+
+    -- stale-beat flag, and the registered invalidation that drops a fill
+    -- planted 12: an invalidation does not set the flag
+    stale_beats := !flush & ((invalidate & PLANTED != 12) | inv_all | command_all | stale_beats);
+    invalidated := side != 0;
 
     -- an invalidation at the pins takes the next slot, and inv_all clears in
     -- the next cycle without one
@@ -1068,7 +1146,7 @@ invariant "credits count every free queue line"
     + ((merge.kind != MERGE_NONE) ? 1 : 0) = QUEUE_LINES;
 
 liveness "the pipeline can go quiet with pred_ready high"
-  ready & !FillActive() & !stale_beats
+  ready & !FillActive() & !stale_beats & !invalidated
   & !skid.valid & chain.count = 0
   & compare.kind = STAGE_NONE & merge.kind = MERGE_NONE
   & !inv_pin.valid & !inv_compare.valid & !inv_all_pin & queue_count = 0;
@@ -1093,6 +1171,11 @@ cover "the next set's invalidation meets a line of B"
   & exists w: Way do valid[w] & tag[w].window = WIN_B end;
 cover "inv_all meets a valid line"
   inv_all_pin & exists w: Way do valid[w] end;
+cover "a compare after an invalidation's cycle meets its valid line"
+  compare.kind = STAGE_LOOKUP & !compare.other & (grant_inv | inv_all_pin)
+  & Cached(compare.window, compare.entry);
+cover "a flush in an invalidation's cycle meets a fill with all its beats"
+  invalidated & !stale_beats & FillActive() & fill_state != FU_COLLECT;
 cover "a line of old beats is valid after a flush"
   exists w: Way do valid[w] & ref_old[w] = OLD_FLUSHED end;
 cover "a fill waits to write while a chain of its set waits"
