@@ -12,7 +12,7 @@ const
   READ_CHANNEL: 3;
   SHAPE_COUNT: 6;
 
-  -- 0 is the design, and 1 to 8 each plant one bug
+  -- 0 is the design, and 1 to 11 each plant one bug
   PLANTED: 0;
 
 type
@@ -42,9 +42,10 @@ type
     index: LineIndex;
   end;
 
-  -- reference state of one window taken by the fill unit, and whether its
+  -- reference state of one window taken by the fill unit, whether its
   -- beats were decoded before an invalidation of its bytes and a flush has
-  -- come since
+  -- come since, whether it lies in a set that an invalidation is clearing,
+  -- and whether a flush came while it was collected
   GhostState: enum { GHOST_FREE, GHOST_TAKEN, GHOST_LIVE, GHOST_DEAD };
   OldState: enum { OLD_NONE, OLD_BEATS, OLD_FLUSHED };
   Ghost: record
@@ -53,6 +54,8 @@ type
     shape: Shape;
     stale: boolean;
     old: OldState;
+    cleared: boolean;
+    cut: boolean;
   end;
 
   FillKind: enum { TO_ALLOC, TO_WRITE, TO_COMMIT };
@@ -104,8 +107,10 @@ var
   ghost: array [FillId] of Ghost;
 
   -- the decoders may still deliver beats decoded from the old bytes of a
-  -- window, from its invalidation up to the next flush
+  -- window, from its invalidation up to the next flush, and are in the
+  -- middle of a window
   decoder_old: array [Window] of boolean;
+  decoder_open: boolean;
 
 function Bit(mask: WayMask; w: Way): boolean;
 begin
@@ -330,6 +335,12 @@ begin
   RecordClear();
 end;
 
+-- planted 10: the fill is dropped only while the stale-beat flag is set
+function Dropped(): boolean;
+begin
+  return record_dropped | (PLANTED = 10 & stale_beats);
+end;
+
 -- every line of a window leaves the set, in the design and in the reference
 procedure ClearWindow(win: Window);
 begin
@@ -357,10 +368,10 @@ begin
   end;
 end;
 
--- An invalidation clears the whole set, whatever the tags, and sets the
--- stale-beat flag, which drops the fill in progress whatever its window. A
--- fill whose first beat was taken before it must never become valid.
-procedure Invalidate(kind: InvalidationKind);
+-- An invalidation clears the whole set later, whatever the tags, and drops
+-- the fill in progress whatever its window. A fill whose first beat was taken
+-- before it must never become valid.
+procedure Invalidate(kind: InvalidationKind; var clearing: boolean);
 begin
   switch kind
   case INV_A:
@@ -375,26 +386,27 @@ begin
 
   -- planted 8: the next set's invalidation leaves this set alone, and the
   -- reference follows, so that only the old-beats property can see it
-  if PLANTED != 8 | kind != INV_C then
-    for w: Way do valid[w] := false; end;
+  clearing := PLANTED != 8 | kind != INV_C;
+  if clearing then
     for f: FillId do
-      if ghost[f].state = GHOST_LIVE then ghost[f].state := GHOST_DEAD; end;
+      if ghost[f].state = GHOST_LIVE then ghost[f].cleared := true; end;
     end;
   end;
 
-  -- planted 7: an invalidation of a window sets no flag, and the reference
-  -- follows, so that only the old-beats property can see it
+  for f: FillId do
+    if ghost[f].state = GHOST_TAKEN then ghost[f].stale := true; end;
+  end;
+  if record_state != RECORD_NONE then
+    -- planted 2: an allocated fill is not dropped
+    -- planted 10: only the stale-beat flag drops the fill
+    if (PLANTED != 2 | record_state = RECORD_OPEN) & PLANTED != 10 then
+      record_dropped := true;
+    end;
+  end;
+
+  -- planted 7: an invalidation of a window sets no stale-beat flag
   if PLANTED != 7 | kind = INV_ALL then
     stale_beats := true;
-    for f: FillId do
-      if ghost[f].state = GHOST_TAKEN then ghost[f].stale := true; end;
-    end;
-    if record_state != RECORD_NONE then
-      -- planted 2: an allocated fill is not dropped
-      if PLANTED != 2 | record_state = RECORD_OPEN then
-        record_dropped := true;
-      end;
-    end;
   end;
 end;
 
@@ -422,19 +434,27 @@ begin
   end;
   stale_beats := false;
   for v: Window do decoder_old[v] := false; end;
+  decoder_open := false;
 end;
 
 -- predictor and control
 
-rule "predictor flush"
-  read_count > 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B]
-==>
+procedure Flush();
 begin
   -- the flush empties every slot in flight in one cycle
   undefine reads;
   read_count := 0;
 
-  -- the decoders start afresh, and the fill unit takes beats again
+  -- The decoders drop their window and start afresh, and the fill unit gives
+  -- up a window that it collects or discards and takes beats again.
+  -- planted 11: a window in collection survives the flush
+  decoder_open := false;
+  if fill_state = FU_COLLECT & PLANTED != 11 then
+    RecordDrop();
+    fill_state := FU_IDLE;
+  elsif fill_state = FU_DISCARD then
+    fill_state := FU_IDLE;
+  end;
   stale_beats := false;
   for v: Window do decoder_old[v] := false; end;
   for f: FillId do
@@ -442,6 +462,14 @@ begin
       if ghost[f].old = OLD_BEATS then ghost[f].old := OLD_FLUSHED; end;
     end;
   end;
+  if fill_state = FU_COLLECT then ghost[record_fill].cut := true; end;
+end;
+
+rule "predictor flush"
+  read_count > 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B] | decoder_open
+==>
+begin
+  Flush();
   Collect();
 end;
 
@@ -450,10 +478,24 @@ end;
 procedure TakeBeat(win: Window; last: boolean; code: ShapeCode);
 var f: FillId; found: boolean;
 begin
+  decoder_open := !last;
+  if fill_state = FU_DISCARD then
+    if last then fill_state := FU_IDLE; end;
+    return;
+  end;
   if fill_state = FU_IDLE & stale_beats then
     -- the window is discarded up to its last beat
     if !last then fill_state := FU_DISCARD; end;
     return;
+  end;
+  if fill_state = FU_COLLECT & win != record_window then
+    -- a beat of another window discards the window in collection
+    RecordDrop();
+    if last then fill_state := FU_IDLE; else fill_state := FU_DISCARD; end;
+    return;
+  end;
+  if fill_state = FU_COLLECT & ghost[record_fill].cut then
+    error "a window is packed from beats on both sides of a flush";
   end;
   if fill_state = FU_IDLE then
     if record_state != RECORD_NONE then error "first beat while the fill window register is held"; end;
@@ -469,6 +511,8 @@ begin
     ghost[f].window := win;
     ghost[f].stale := false;
     ghost[f].old := OLD_NONE;
+    ghost[f].cleared := false;
+    ghost[f].cut := false;
     record_state := RECORD_OPEN;
     record_dropped := false;
     record_window := win;
@@ -486,9 +530,18 @@ begin
   end;
 end;
 
+-- The decoders begin a window after the one before has ended or a flush has
+-- dropped it, and a last beat is taken to be of the window in collection,
+-- the only state in which the fill unit compares its address. The fill unit
+-- takes beats while it collects, discards or is idle.
+function FillReady(): boolean;
+begin
+  return fill_state = FU_IDLE | fill_state = FU_COLLECT | fill_state = FU_DISCARD;
+end;
+
 ruleset win: Window; code: ShapeCode do
-  rule "fill unit takes a window of one beat"
-    fill_state = FU_IDLE & !to_lookup_full
+  rule "decoders send a window of one beat"
+    !decoder_open & FillReady() & !to_lookup_full
   ==>
   begin
     TakeBeat(win, true, code);
@@ -496,8 +549,8 @@ ruleset win: Window; code: ShapeCode do
 end;
 
 ruleset win: Window do
-  rule "fill unit takes a first beat"
-    fill_state = FU_IDLE
+  rule "decoders send a first beat"
+    !decoder_open & FillReady()
   ==>
   begin
     TakeBeat(win, false, 0);
@@ -505,8 +558,8 @@ ruleset win: Window do
 end;
 
 ruleset code: ShapeCode do
-  rule "fill unit takes a last beat"
-    fill_state = FU_COLLECT & !to_lookup_full
+  rule "decoders send a last beat"
+    decoder_open & fill_state = FU_COLLECT & !to_lookup_full
   ==>
   begin
     TakeBeat(record_window, true, code);
@@ -514,9 +567,10 @@ ruleset code: ShapeCode do
 end;
 
 rule "fill unit discards a last beat"
-  fill_state = FU_DISCARD
+  decoder_open & fill_state = FU_DISCARD
 ==>
 begin
+  decoder_open := false;
   fill_state := FU_IDLE;
 end;
 
@@ -569,28 +623,15 @@ end;
 
 -- lookup unit
 
--- inv_all and invalidate_all differ only in their timing, which this model
--- leaves out
-ruleset kind: InvalidationKind do
-  rule "lookup unit takes an invalidation"
-    true
-  ==>
-  begin
-    Invalidate(kind);
-    Collect();
-  end;
-end;
-
-ruleset request_window: Window; request_entry: RequestEntry do
-rule "lookup unit takes a request"
-  read_count = 0
-==>
+-- a compare that finds a line puts every line of its chain in the read
+-- channel
+procedure Lookup(request_window: Window; request_entry: RequestEntry; blocked: boolean);
 var hits: 0..WAY_COUNT; hit_way: Way; way: Way; expect: boolean; expect_fill: FillId;
     first: LineIndex; lines: LineCount;
 begin
   hits := 0;
   for w: Way do
-    if valid[w] then
+    if valid[w] & !blocked then
       if tag[w].window = request_window & tag[w].entry = request_entry then
         hits := hits + 1;
         hit_way := w;
@@ -601,7 +642,7 @@ begin
 
   expect := false;
   for f: FillId do
-    if ghost[f].state = GHOST_LIVE then
+    if ghost[f].state = GHOST_LIVE & !ghost[f].cleared then
       if ghost[f].window = request_window & ghost[f].shape[request_entry] then
         if expect then error "reference holds two lines of one window and entry"; end;
         expect := true;
@@ -610,6 +651,15 @@ begin
     end;
   end;
 
+  if hits = 1 then
+    for f: FillId do
+      if ghost[f].state = GHOST_LIVE & ghost[f].cleared then
+        if ghost[f].window = request_window & ghost[f].shape[request_entry] then
+          error "a lookup after an invalidation's cycle hits a line of a cleared set";
+        end;
+      end;
+    end;
+  end;
   if hits = 1 & !expect then error "hit on a line that is not valid"; end;
   if hits = 0 & expect then error "miss on a valid line"; end;
   if hits = 1 then
@@ -635,6 +685,50 @@ begin
     end;
   end;
 end;
+
+ruleset request_window: Window; request_entry: RequestEntry do
+  rule "lookup unit takes a request"
+    read_count = 0
+  ==>
+  begin
+    Lookup(request_window, request_entry, false);
+  end;
+end;
+
+-- One step takes an invalidation at the pins, the compare of the cycle after
+-- it and the clear. Every other step commutes with the clear or, as a new
+-- fill's allocation does, comes after it in the design. The compare misses in
+-- the sets that the invalidation clears, so it is offered only where a line
+-- is cached, because a miss changes nothing here. A flush in the
+-- invalidation's cycle is a step of its own after this one. inv_all and
+-- invalidate_all differ only in their timing, which this model leaves out.
+ruleset kind: InvalidationKind; request_window: Window; request_entry: RequestEntry;
+        compare: boolean do
+  rule "lookup unit takes an invalidation"
+    compare
+    ? read_count = 0 & Cached(request_window, request_entry)
+    : request_window = WIN_A & request_entry = 0
+  ==>
+  var clearing: boolean;
+  begin
+    Invalidate(kind, clearing);
+
+    -- planted 9: the compare ignores the invalidation
+    if compare then
+      Lookup(request_window, request_entry, clearing & PLANTED != 9);
+    end;
+
+    if clearing then
+      for w: Way do valid[w] := false; end;
+      for f: FillId do
+        if ghost[f].state = GHOST_LIVE then
+          ghost[f].state := GHOST_DEAD;
+          ghost[f].cleared := false;
+        end;
+      end;
+    end;
+    Collect();
+  end;
 end;
 
 -- the read unit reads each line of the chain from the data macros in a
@@ -658,15 +752,15 @@ end;
 ruleset mask: WayMask do
   rule "lookup unit takes an allocation"
     to_lookup_full & to_lookup.kind = TO_ALLOC & read_count = 0 & !to_fill_full
-    & (record_dropped
+    & (Dropped()
        | (AllocationDecision(to_lookup.shape) = ALLOC_GO
           -> VictimsAllowed(mask, LineTotal(to_lookup.shape))))
-    & ((record_dropped | AllocationDecision(to_lookup.shape) != ALLOC_GO) -> mask = 0)
+    & ((Dropped() | AllocationDecision(to_lookup.shape) != ALLOC_GO) -> mask = 0)
   ==>
   var n: LineCount; way: Way; decision: LookupKind;
   begin
     if record_state != RECORD_OPEN then error "allocation without an open fill window"; end;
-    if record_dropped then
+    if Dropped() then
       SendToFill(DROPPED);
       RecordDrop();
     else
@@ -705,7 +799,7 @@ begin
   i := to_lookup.index;
   to_lookup_full := false;
   undefine to_lookup;
-  if record_dropped then
+  if Dropped() then
     -- planted 6: a write of a dropped fill gets no answer
     if PLANTED != 6 then SendToFill(DROPPED); end;
     RecordDrop();
@@ -758,7 +852,7 @@ begin
   if record_state != RECORD_ALLOCATED then error "commit without an allocation"; end;
   to_lookup_full := false;
   undefine to_lookup;
-  if record_dropped then
+  if Dropped() then
     SendToFill(DROPPED);
     RecordDrop();
   else
