@@ -1170,27 +1170,42 @@ own, so an instruction at the end of B that crosses into C is covered. A
 line or fill is old when its beats were decoded before an invalidation of
 its window or of the window after it, and the reference marks it so. The
 lines that an invalidation makes old are therefore those of its own window
-and of the window before it. From the invalidation up to the next flush in a
-later cycle, every beat that the decoders deliver for those two windows is
-taken as old.
+and of the window before it. From the invalidation up to the next flush,
+which may come in the invalidation's own cycle, every beat that the decoders
+deliver for those two windows is taken as old.
+
+The decoders are part of the environment, and both models hold them to
+their rule at a flush: they drop the window that they are sending, show no
+beat decoded before the flush after it, and begin a new window with its
+first beat. Their state is whether they are within a window. A last beat is
+taken to be of the window that the fill unit collects, the only state in
+which the fill unit compares a beat's address.
 
 Message model
 -------------
 
 The message model has line entry offsets 0 to 3 and lookups at entries 0 and
-1. The decoders deliver windows whose lines start at entries {0}, {1},
+1. The decoders send windows whose lines start at entries {0}, {1},
 {0, 1}, {0, 1, 2}, {1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line,
 in one beat or two. The fill unit sends allocation, write and commit
 messages, and the lookup unit answers with go, drop, evict, write
 acknowledge, commit acknowledge or dropped, and sends line reads to the read
 unit. Each unit takes one message at a time and messages wait in channels, so
-every order in which the units can see them is explored. An invalidation of A
-or C, ``inv_all`` (which stands for ``invalidate_all`` too), a lookup and a
-flush are single steps of the lookup unit. An invalidation clears the set,
-sets the stale-beat flag and drops the fill in progress. While the flag is
-set, the fill unit discards every beat, and a window whose first beat is
-discarded is discarded up to its last. A flush clears the flag. A message
-that the receiver's state does not expect is an error.
+every order in which the units can see them is explored. A lookup and a
+flush are single steps. A message that the receiver's state does not expect
+is an error.
+
+An invalidation of A or C, or ``inv_all`` (which stands for
+``invalidate_all`` too), is one step of the lookup unit. It drops the fill
+in progress, sets the stale-beat flag, can take one request as the compare
+of the cycle after the invalidation, and clears the set. Every other step
+commutes with the clear or, as a new fill's allocation does, comes after it
+in the design. The compare misses in the sets that the invalidation clears,
+so it is offered only for a cached line, because a miss changes nothing in
+the model. A flush in the invalidation's cycle is the step after it. While
+the flag is set, the fill unit discards every beat, and a window whose first
+beat is discarded is discarded up to its last. A flush clears the flag and
+gives up a window that the fill unit collects or discards.
 
 The model checks that:
 
@@ -1202,7 +1217,10 @@ The model checks that:
 * a lookup hits only a line that is valid in a reference copy, and misses
   none that is,
 * a fill that an invalidation meets after its first beat never commits,
+* no lookup compared after an invalidation's cycle hits a line of the sets
+  that it clears,
 * no lookup after a flush hits an old line,
+* no window is packed from beats on both sides of a flush,
 * the set can always become quiet with the flag clear, and nothing
   deadlocks.
 
@@ -1213,16 +1231,19 @@ The pipeline model advances one core cycle a rule, with the inputs of the
 cycle as the rule's parameters: a request (A at entry 0 or 1, B at entry 0,
 another set, or none), one of an invalidation of A or C, ``inv_all`` and
 ``invalidate_all``, ``pred_flush``, a decoder beat, and ``ren_ready``. A
-flush is offered in a cycle with something to cancel, with an invalidation
-or with the stale-beat flag set. The model holds a set of three ways in two
-tag words (ways 0 and 1 share one), the valid bits and links, the registered
-invalidation and ``inv_all``, the compare and merge stages, the skid
-register, the waiting chain, a queue of two lines with credits counted in
-lines, and the fill unit from collection to commit or drop with its tag-word
-copy and the stale-beat flag. Micro-op and immediate words are checked
-through write parities. A is decoded as lines {1}, {0, 1} or {0, 1, 2}, and
-B as one line at 0, each in two beats. Requests of another set take a slot
-and a credit and miss.
+flush is offered in a cycle with something to cancel or end: a request or
+line in flight, a queue entry, an invalidation, the stale-beat flag, old
+bytes in the decoders or a window that they are sending. The model holds a
+set of three ways in two tag words (ways 0 and 1 share one), the valid bits
+and links, the registered invalidation and ``inv_all``, the compare and
+merge stages, the skid register, the waiting chain, a queue of two lines
+with credits counted in lines, and the fill unit from collection to commit
+or drop with its tag-word copy, the stale-beat flag and the registered copy
+of any invalidation that drops a fill. The compare of the cycle after an
+invalidation or ``inv_all`` misses in the modelled set. Micro-op and
+immediate words are checked through write parities. A is decoded as lines
+{1}, {0, 1} or {0, 1, 2}, and B as one line at 0, each in two beats.
+Requests of another set take a slot and a credit and miss.
 
 Besides the checks of the message model, it checks at every compare that the
 hit way and its chain equal the reference, that a chained line's words are
@@ -1234,8 +1255,9 @@ the depth, that no flushed line reaches the queue, that no line is valid at
 the end of the cycle after ``inv_all``, and that the pipeline can always
 become quiet with ``pred_ready`` high and the flag clear. Its reference
 clears the set two cycles after an invalidation, one cycle after ``inv_all``
-and in the cycle of ``invalidate_all``, and its valid bits must equal the
-reference's in every state.
+and in the cycle of ``invalidate_all``, and holds the lines of a cleared set
+as cleared from the end of the invalidation's cycle up to the clear. Its
+valid bits must equal the reference's in every state.
 
 Results
 -------
@@ -1250,23 +1272,24 @@ Results
      - Time
    * - ``uop_messages``
      - pass
-     - 453,530
-     - 3,747,311
-     - 106 s to 111 s
+     - 444,983
+     - 3,722,377
+     - 103 s to 108 s
    * - ``uop_pipeline``
      - pass
-     - 155,853
-     - 6,083,216
-     - 133 s to 136 s
+     - 176,173
+     - 7,023,566
+     - 128 s to 129 s
 
-The two models together take 4 min 23 s with their builds, in two runs.
-The liveness proof, which the checker runs on one thread, takes about 75 s
-of the message model's time and 85 s of the pipeline model's. Every cover of
-both models is reached. The pipeline model has fewer states than under the
-earlier rules, which cleared only the lines of the invalidated window,
-because every invalidation now empties the set.
+The two models together take 4 min 8 s to 4 min 17 s with their builds, in
+two runs. The liveness proof, which the checker runs on one thread, takes
+about 70 s of the message model's time and 80 s of the pipeline model's.
+Every cover of both models is reached, among them a compare in the cycle
+after an invalidation that meets its valid line and a flush in an
+invalidation's cycle that meets a fill with all its beats taken. Under the
+earlier rules the models had 453,530 and 155,853 states.
 
-.. list-table:: ``make model-planted MURPHI_THREADS=2 MURPHI_SLOW=1``, 10 min 35 s
+.. list-table:: ``make model-planted MURPHI_THREADS=2 MURPHI_SLOW=1``, 11 min 48 s
    :header-rows: 1
    :widths: 14 5 37 28 16
 
@@ -1304,7 +1327,7 @@ because every invalidation now empties the set.
      - 6
      - A write of a dropped fill gets no answer.
      - The set can always become quiet.
-     - 28 steps, 113 s
+     - 40 steps, 117 s
    * - messages
      - 7
      - An invalidation of a window does not set the stale-beat flag.
@@ -1315,6 +1338,21 @@ because every invalidation now empties the set.
      - An invalidation of the next set does not clear the set.
      - A lookup after a flush hits an old line.
      - 9 steps
+   * - messages
+     - 9
+     - The compare after an invalidation ignores it.
+     - A lookup after an invalidation's cycle hits a line of a cleared set.
+     - 7 steps
+   * - messages
+     - 10
+     - A fill is dropped only while the stale-beat flag is set.
+     - A fill that an invalidation met after its first beat becomes valid.
+     - 8 steps
+   * - messages
+     - 11
+     - A flush does not give up a window in collection.
+     - A window is packed from beats on both sides of a flush.
+     - 3 steps
    * - pipeline
      - 1
      - A fill slot is granted while a chain of its set waits.
@@ -1322,7 +1360,7 @@ because every invalidation now empties the set.
      - 16 cycles
    * - pipeline
      - 2
-     - The stale-beat flag does not drop a fill in progress.
+     - No invalidation drops a fill in progress.
      - An invalidated fill becomes valid.
      - 6 cycles
    * - pipeline
@@ -1349,7 +1387,7 @@ because every invalidation now empties the set.
      - 7
      - A flush gives no credits back.
      - The pipeline can always become quiet with ``pred_ready`` high.
-     - 29 cycles, two threads, 175 s, with ``MURPHI_SLOW=1`` only
+     - 28 cycles, two threads, 225 s, with ``MURPHI_SLOW=1`` only
    * - pipeline
      - 8
      - A waiting chain survives the flush.
@@ -1374,17 +1412,19 @@ because every invalidation now empties the set.
      - 12
      - An invalidation does not set the stale-beat flag.
      - A lookup after a flush hits an old line.
-     - 7 cycles
+     - 8 cycles
    * - pipeline
      - 13
-     - A flush in the cycle of an invalidation clears the flag.
-     - A lookup after a flush hits an old line.
-     - 7 cycles
+     - Only the stale-beat flag drops a fill, so a flush in the
+       invalidation's cycle lets the fill go on.
+     - An invalidated fill becomes valid.
+     - 6 cycles
    * - pipeline
      - 14
-     - An invalidation of the next set does not clear the set.
+     - An invalidation of the next set neither clears the set nor makes its
+       compare miss.
      - A lookup after a flush hits an old line.
-     - 9 cycles
+     - 7 cycles
    * - pipeline
      - 15
      - ``inv_all`` sets the flag but clears no valid bit.
@@ -1393,42 +1433,62 @@ because every invalidation now empties the set.
    * - pipeline
      - 16
      - An invalidation gives its slot to a new request.
-     - A lookup after a flush hits an old line.
+     - A lookup after an invalidation's cycle hits a line of a cleared set.
      - 8 cycles
+   * - pipeline
+     - 17
+     - The compare in the cycle after an invalidation ignores it.
+     - A lookup after an invalidation's cycle hits a line of a cleared set.
+     - 7 cycles
+   * - pipeline
+     - 18
+     - A flush does not give up a window in collection.
+     - A window is packed from beats on both sides of a flush.
+     - 3 cycles
 
 A pipeline trace also holds one rule firing for each victim choice, so the
-logs count one to four steps more than the cycles above. The trace of bug 7
-is not a shortest one. Its core is a request in cycle 1 and a flush in cycle 3
-while the request is in its merge stage, whose credits never come back, so
-repeated flushes of this kind leave ``pred_ready`` low for good. Bug 6 of the
-message model was reported as a deadlock under the earlier rules. An
-invalidation now sets the flag and a flush clears it, so the stuck set is
-never a state without a move, and the liveness proof reports it after the
-whole search.
+logs count one to four steps more than the cycles above. The traces of
+message bug 6 and pipeline bug 7 are not shortest ones. The core of bug 7 is
+a request and a flush two cycles later, while the request is in its merge
+stage, whose credit never comes back, so repeated flushes of this kind leave
+``pred_ready`` low for good.
 
-For message bugs 7 and 8 and pipeline bugs 12 to 14, the reference follows
-the planted design: an invalidation that sets no flag condemns no fill, and
-an invalidation that does not clear the set clears nothing in the reference
-either. Only the property on old lines can then see these bugs, which shows
-that it catches them on its own. Pipeline bug 2 is caught by the reference,
-because a fill in progress at an invalidation is condemned by rule.
+For message bug 8 and pipeline bug 14 the reference follows the planted
+design and clears nothing either, so only the property on old lines can see
+them, which shows that it catches them on its own. In message bug 7 and
+pipeline bug 12 the fill in progress is still dropped by the registered
+invalidation, and only the old-beats property fails, on a window that the
+decoders send after the invalidation. Pipeline bugs 2 and 13 are caught by
+the reference, because a fill in progress at an invalidation is condemned
+by rule. Message bug 10 fails with a flush between the invalidation and the
+fill's next message, which in that model stands for a flush in the
+invalidation's cycle.
+
+Pipeline bug 13 replaces the earlier bug in which a flush in the
+invalidation's cycle cleared the stale-beat flag, since that is now the
+design. Under the earlier rules the flag also did the drop, so that bug
+let the fill go on, and bug 13 plants the same failure. Pipeline bug 2 no
+longer leaves only the flag's drop out, because the registered invalidation
+drops the fill on its own. It now leaves out both.
 
 What the models leave out
 -------------------------
 
 Both models leave out miss mode, the sequential offset, ``pred_exit``
 masking, partial lines and the micro-op contents, so every request is an
-explicit lookup and a line is one credit and one queue entry. They have
-three ways and one set, and after the invalid ways they let any valid way be
-the victim, which covers the pseudo-LRU choice. Fills of other sets are not
-modelled, so a chained line delayed by another set's fill write is not
-covered. The queue holds two lines, not 24 to 48 entries. Resets, the AXI
-port, the control clock and the command delay are left out, and
+explicit lookup and a line is one credit and one queue entry. A compare that
+an invalidation forces to miss therefore enters no miss mode in the models.
+They have three ways and one set, and after the invalid ways they let any
+valid way be the victim, which covers the pseudo-LRU choice. Fills of other
+sets are not modelled, so a chained line delayed by another set's fill write
+is not covered. The queue holds two lines, not 24 to 48 entries. Resets, the
+AXI port, the control clock and the command delay are left out, and
 ``invalidate_all`` is a core-cycle input. The message model leaves out
-timing, the tag word's read-modify-write and more than one lookup in flight.
-The pipeline model leaves out the fourth-line rule, a window A with a single
-line at entry 0, a window B of more than one line and a window of one beat,
-and it takes at most one of an invalidation, ``inv_all`` and
+timing, the tag word's read-modify-write and more than one lookup in flight,
+and it takes the compare between an invalidation and its clear only for a
+cached line. The pipeline model leaves out the fourth-line rule, a window A
+with a single line at entry 0, a window B of more than one line and a window
+of one beat, and it takes at most one of an invalidation, ``inv_all`` and
 ``invalidate_all`` a cycle. Liveness shows that the pipeline can always
 become quiet, not that a fill is granted while lookups of its set keep
 coming, and a stream of hits to the fill's set holds the fill off for as
@@ -1437,42 +1497,54 @@ long as it lasts.
 Of the set-wide invalidation, the models leave out the set before the
 modelled set, which an invalidation of A also clears, and the lines of C, so
 an instruction that crosses from the window before A into A is not covered.
-An invalidation of a set other than these two, which clears nothing here and
-only sets the stale-beat flag, is not an input. The decoders of the models
-always finish a window that they begin, so a window cut short by a flush,
-and the fill unit's discarding of the next window after it, are not covered.
+An invalidation of a set other than these two, which clears nothing here
+and only sets the stale-beat flag, is not an input.
 
-The documents do not say whether the decoders finish a window across a
-flush. If they can begin the same window at the same entry after a flush
-without the first window's ``fill_last``, the fill unit takes the beats of
-both as one window, because a flush does not end a collection and no beat
-marks the start of a window. This case was found by reading the fill unit,
-not by a model.
+The decoders' rule at a flush is assumed and not checked. A beat of another
+window within a window in collection, which the fill unit discards, comes
+only from a planted bug, because the decoders' last beat is taken to be of
+the window in collection. A window that the decoders begin again after a
+flush from another entry of the same window is not modelled, since a window
+has one address in the models.
 
 Decisions
 ---------
 
-The models fixed these rules, which the design follows:
+The design follows these rules, which the models fixed or check:
 
 * A duplicate check compares the entry of every new line. A match of the
   first line drops the fill, and a match of a later line evicts the window
   and writes none of the new lines (rules 2 and 3 of section *Allocation*).
   The check on the fill's own entry alone gave a two-hot hit, the one
   counterexample found against the architecture as written.
-* Every invalidation, ``inv_all`` and ``invalidate_all`` sets the stale-beat
-  flag, which drops the fill in progress whatever its window. A fill that
-  the flag or ``invalidate_all`` drops writes and commits nothing more, and
-  its remaining beats are discarded up to and including ``fill_last``,
-  because the port has no start-of-window marker.
+* Every invalidation, ``inv_all`` and ``invalidate_all`` drops the fill in
+  progress whatever its window, through a registered copy in the cycle after
+  it (in its own cycle for ``invalidate_all``). A dropped fill writes and
+  commits nothing more, and its remaining beats are discarded up to and
+  including ``fill_last``, because the port has no start-of-window marker.
+* The same events set the stale-beat flag unless ``pred_flush`` comes in the
+  same cycle, and any flush clears it. The drop does not rest on the flag,
+  because a flush in the invalidation's cycle leaves the flag clear while
+  the fill in progress still holds old beats (pipeline bug 13, message bug
+  10).
 * An invalidation in cycle c takes slot c+1 and clears its set and the set
   before at the end of c+2. ``inv_all`` in cycle c clears at the end of
   c+1, and ``invalidate_all`` at the end of c, where it also suppresses a
-  commit. The flag set at the end of c drops any fill that has not
-  committed by the end of c, so no commit meets one of these clears.
+  commit. The drop in c+1 stops any fill that has not committed by the end
+  of c, so no commit meets one of these clears.
+* The compare of cycle c+1 misses in the sets that an invalidation of cycle
+  c clears, and in every set after ``inv_all``. It is the only compare
+  between the invalidation and its clear, and its request can be the first
+  after a flush in cycle c (pipeline bug 17, message bug 9).
 * The invalidation slot reads no macro, but it must still be held from
   new requests. With the slot given to a request in cycle c+1, that
-  request compares before the clear, and after a flush in c+1 it hits an
-  old line (pipeline bug 16).
+  request compares in c+2, before the clear, and hits a line of a cleared
+  set (pipeline bug 16).
+* A flush gives up a window that the fill unit collects or discards, and
+  discards the beat of its own cycle. A window whose beats are all taken
+  goes on. A window that survives the flush takes the decoders' new first
+  beat at the same address as its own next beat and is packed from both
+  (pipeline bug 18, message bug 11).
 * Victims are the invalid ways first, and every line of each victim window
   is cleared in the fill's first write slot. Each write rewrites the whole tag
   word from the allocation copy, and the copy takes every field that the fill
@@ -1487,18 +1559,12 @@ The models fixed these rules, which the design follows:
 * A flush empties the skid register, the waiting chain and the slots in
   flight, and sets the credits to the depth less the flush-cycle slot's.
 
-The documents leave open which flush ends the old code of an invalidation
-for requests, and the models decide it as the stale-beat flag does: a flush
-counts only in a later cycle than the invalidation. The core must therefore
-raise ``pred_flush`` for a code modification in a later cycle than
-``inv_valid`` or ``inv_all``. With the flush in the same cycle X, the
-request accepted in cycle X is the first of the new path, compares before
-the clear and hits the old line, as section *Invalidation* of *uop_cache
-interface* allows for any request accepted in cycle X. A run of the pipeline
-model with the reference's flush step moved after its marking of old lines,
-so that a flush in the invalidation's own cycle counts, gives this
-counterexample in seven cycles (scenario S16 below). With only later flushes
-counted, neither model finds a counterexample on the new rules.
+Under the earlier rules only a flush in a later cycle than the invalidation
+ended its old code, and a run of the pipeline model that counted a flush in
+the invalidation's own cycle gave a seven-cycle counterexample, in which
+the request accepted with the flush hit the old line (scenario S17). Both
+models now count that flush, for the decoders and for requests, and neither
+finds a counterexample on the current rules.
 
 In the pipeline model, a drop in the cycle of a fill slot leaves that slot
 empty, as in the design. The design departs from the models in these points, which
@@ -1588,33 +1654,46 @@ run in the bench runs named below, with the arguments that select them.
      - pipeline 2
      - None yet.
    * - S12
-     - A window of A whose fill waits for its slots, ``inv_valid`` for A,
-       and a flush with a request for A after the fill would have committed.
-       The request misses.
+     - ``inv_valid`` for A, a window of A sent in the next cycles, and a
+       flush with a request for A after the window would have committed.
+       The beats are discarded, and the request misses.
      - messages 7, pipeline 12
      - None yet.
    * - S13
-     - As S12 with ``inv_all`` and ``pred_flush`` in one cycle, and a second
-       flush with the request after the fill would have committed. Beats up
-       to the second flush are discarded, and the request misses.
-     - pipeline 13
+     - As S11 with ``pred_flush`` in the invalidation's cycle, and with
+       ``inv_all`` in place of ``inv_valid``. No line of the fill becomes
+       valid, and the next window that the decoders send is cached.
+     - messages 10, pipeline 13
      - None yet.
    * - S14
-     - A line of window B valid, ``inv_valid`` with an address in the set
-       after B's, and a flush with a request for B two cycles later. The
+     - A line of window B valid, and ``inv_valid`` with an address in the
+       set after B's, ``pred_flush`` and a request for B in one cycle. The
        request misses.
      - messages 8, pipeline 14
      - None yet.
    * - S15
-     - Lines valid in several sets, ``inv_all``, and a request in the next
-       cycle. The request misses, and no line is valid.
+     - Lines valid in several sets, ``inv_all`` in cycle X, and requests in
+       cycles X and X+1. Both miss, and no line is valid after cycle X+1.
      - pipeline 15
      - None yet.
    * - S16
-     - A line of A valid and ``inv_valid`` for A in cycle X, with a flush in
-       cycle X or X+1 and requests for A from cycle X on. The request of
-       cycle X hits, none is accepted in X+1, and a request from X+2 misses.
-     - pipeline 16, and the run that counts a flush in cycle X
+     - A line of A valid, ``inv_valid`` for A in cycle X, and requests for A
+       in every cycle from X-1 on. The request of cycle X-1 hits, the
+       request of cycle X misses, ``pred_ready`` is low in X+1, and every
+       request from X+2 on misses.
+     - pipeline 16
+     - None yet.
+   * - S17
+     - A line of A valid, and ``inv_valid`` for A or for a window of the set
+       after A's, or ``inv_all``, in cycle X with ``pred_flush`` and a
+       request for A. The request misses and enters miss mode.
+     - messages 9, pipeline 17
+     - None yet.
+   * - S18
+     - The first beat of a two-beat window of A, ``pred_flush`` in the next
+       cycle with and without a beat, and the window sent again from its
+       first beat. Only the second window's micro-ops are cached.
+     - messages 11, pipeline 18
      - None yet.
 
 The runs ``test=fill_rules`` and ``test=protocol_models`` check S1 against
@@ -1624,8 +1703,9 @@ a flush two cycles later ``QUEUE_DEPTH``/6 + 1 times in a row, is not a
 scenario of ``test=flush``, which flushes once in each of the five cycles
 after a chain's request, with the pipeline emptied in between.
 
-Scenarios S11 to S16 come from the models on the set-wide invalidation,
-``inv_all`` and the stale-beat flag, and no bench run replays them yet.
+Scenarios S11 to S18 come from the models on the set-wide invalidation,
+``inv_all``, the stale-beat flag, the forced miss and the flush at the fill
+unit, and no bench run replays them yet.
 
 Measured figures
 ================
