@@ -1003,8 +1003,8 @@ request answered in cycle X+2 or later misses. It takes no slot, so
 Every invalidation, ``inv_all`` and ``invalidate_all`` also drops a fill in
 progress, whatever its window, and none of its lines becomes valid. The drop
 acts in cycle X+1 (in the command's own core cycle for ``invalidate_all``),
-so a fill whose commit cycle is later is dropped. A fill that commits
-earlier keeps its lines, unless the invalidation clears them.
+so a fill whose commit cycle is that cycle or later is dropped. A fill that
+commits earlier keeps its lines, unless the invalidation clears them.
 
 Unless ``pred_flush`` is high in cycle X, the fill unit then discards beats
 up to a flush: from cycle X+1 up to and including the next cycle with

@@ -646,7 +646,7 @@ Drops
 An invalidation, ``inv_all`` or ``invalidate_all`` in cycle X drops the fill
 in progress, whatever its window, and none of its lines becomes valid. The
 drop acts in cycle X+1 for an invalidation or ``inv_all`` and in cycle X for
-``invalidate_all``, so a fill whose commit cycle is later than that is
+``invalidate_all``, so a fill whose commit cycle is that cycle or later is
 dropped, and one that commits earlier keeps its lines unless the
 invalidation clears them. Victim windows already cleared by a dropped fill
 stay cleared, and a victim clear registered in the fill's first write slot
