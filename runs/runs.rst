@@ -120,3 +120,63 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,406
      - *First whole sign-off run*
+   * - b17
+     - 5d720c3, 50,885 cells, new machine
+     - final, extracted
+     - +42.3
+     - 0
+     - +6.9
+     - 213 tracks
+     - 0
+     - 9,406
+     - *Stage margins and fitted wire values*
+   * - b18
+     - 1a3eece RTL, 49,928 cells, fitted wire values of b17
+     - final, extracted
+     - +38.0
+     - 0
+     - +2.7
+     - not recorded
+     - 0
+     - 9,421
+     - *Stage margins and fitted wire values*
+   * - b19
+     - as b18, repair to the stage margins, tag macros aimed earlier
+     - final, extracted
+     - +57.4
+     - 0
+     - +6.9
+     - not recorded
+     - 0
+     - 9,405
+     - *Stage margins and fitted wire values*
+   * - b20
+     - 26452ae, own placement repair
+     - final, extracted
+     - +54.1
+     - 0
+     - +5.4
+     - not recorded
+     - 0
+     - 9,371
+     - *Stage margins and fitted wire values*
+   * - b21
+     - 9f6ff80, wire values of b20
+     - final, extracted
+     - +50.4
+     - 0
+     - +4.9
+     - 258 tracks
+     - 0
+     - 9,302
+     - *Stage margins and fitted wire values*
+   * - b22
+     - 972b417, wire values of b20 and b21
+     - final, extracted
+     - +59.8
+     - 0
+     - +3.7
+     - 186 tracks
+     - 0
+     - 9,357
+     - *Stage margins and fitted wire values*
