@@ -248,7 +248,6 @@ package uop_cache_ref;
     longint       valid_hi;
     longint       gone_lo;
     longint       gone_hi;
-    longint       invalidated;
 
     function new(int id, window_decode decode, longint last_beat);
       this.id = id;
@@ -261,7 +260,6 @@ package uop_cache_ref;
       this.valid_hi = NEVER;
       this.gone_lo = NEVER;
       this.gone_hi = NEVER;
-      this.invalidated = NEVER;
     endfunction
 
     function int line_at(bit [4:0] entry);
@@ -271,23 +269,23 @@ package uop_cache_ref;
       return -1;
     endfunction
 
-    // Commits and evictions are placed by the lookup's slot, invalidations by its
-    // acceptance cycle. valid_hi is the first acceptance cycle sure to see the lines.
+    // Commits are placed by the lookup's acceptance cycle, evictions and clears by its slot.
+    // valid_hi is the first acceptance cycle sure to see the lines.
     function bit present_at(longint accepted, longint slot);
-      return !may_be_dropped && valid_hi <= accepted && slot < gone_lo && accepted < invalidated;
+      return !may_be_dropped && valid_hi <= accepted && slot < gone_lo;
     endfunction
 
     function bit absent_at(longint accepted, longint slot);
-      return slot < valid_lo || slot >= gone_hi || accepted >= invalidated;
+      return slot < valid_lo || slot >= gone_hi;
     endfunction
 
     // the lines stay valid for good once they are committed
     function bit resident();
-      return !may_be_dropped && gone_lo == NEVER && invalidated == NEVER;
+      return !may_be_dropped && gone_lo == NEVER;
     endfunction
 
     function bit surely_gone();
-      return gone_hi != NEVER || invalidated != NEVER;
+      return gone_hi != NEVER;
     endfunction
 
     function void remove(longint lo, longint hi);
@@ -338,6 +336,12 @@ package uop_cache_ref;
     chain_record  candidates[$];
     int           lines_from[$];
     string        reason;
+  endclass
+
+  // what one fill did to the model, so that a drop after its last beat can be undone
+  class fill_outcome;
+    chain_record  record;
+    chain_record  evicted[$];
   endclass
 
   class cache_model;
@@ -438,7 +442,8 @@ package uop_cache_ref;
     endfunction
 
     // a window's last beat was taken at cycle last_beat; killed is 0, 1, or 2 when unsure
-    function chain_record fill_done(window_decode decode, longint last_beat, int killed);
+    function fill_outcome fill_done(window_decode decode, longint last_beat, int killed);
+      fill_outcome outcome = new();
       chain_record record;
       int own;
       int in_set;
@@ -448,12 +453,13 @@ package uop_cache_ref;
       bit overlap = 0;
       bit certain = 1;
 
+      outcome.record = null;
       if (killed == 1)
-        return null;
+        return outcome;
 
       decode.pack();
       if (decode.status != PACK_OK && decode.status != PACK_FOUR_LINES)
-        return null;
+        return outcome;
 
       // the window's lines as the allocation reads them
       own = window_lines(decode.window);
@@ -472,18 +478,18 @@ package uop_cache_ref;
 
       // four lines: the window's lines go and nothing is written
       if (decode.status == PACK_FOUR_LINES) begin
-        evict_window(decode.window, last_beat, certain);
-        return null;
+        evict_window(decode.window, last_beat, certain, outcome);
+        return outcome;
       end
 
       // window and entry already cached: dropped
       if (duplicate && certain)
-        return null;
+        return outcome;
 
       // a later line starts where a cached line starts, or too many lines: the window goes
       if (overlap || own + decode.lines.size() > 3) begin
-        evict_window(decode.window, last_beat, certain);
-        return null;
+        evict_window(decode.window, last_beat, certain, outcome);
+        return outcome;
       end
 
       // victims follow the pseudo-LRU state, which the ports do not show
@@ -493,8 +499,10 @@ package uop_cache_ref;
       if (in_set + decode.lines.size() > 8) begin
         bit known = set_known(set);
         foreach (chains[i])
-          if (set_of(chains[i].window) == set && counted(chains[i]))
+          if (set_of(chains[i].window) == set && counted(chains[i])) begin
             chains[i].remove(last_beat + 1, NEVER);
+            outcome.evicted.push_back(chains[i]);
+          end
         if (known && certain)
           evictions += in_set + decode.lines.size() - 8;
         else
@@ -503,10 +511,11 @@ package uop_cache_ref;
       if (!certain || duplicate)
         record.may_be_dropped = 1;
       chains.push_back(record);
-      return record;
+      outcome.record = record;
+      return outcome;
     endfunction
 
-    function void evict_window(bit [42:0] window, longint at, bit exact);
+    function void evict_window(bit [42:0] window, longint at, bit exact, fill_outcome outcome);
       foreach (chains[i]) begin
         if (chains[i].window != window || !counted(chains[i]))
           continue;
@@ -517,8 +526,23 @@ package uop_cache_ref;
           evictions_exact = 0;
         end
         chains[i].remove(at + 1, NEVER);
+        outcome.evicted.push_back(chains[i]);
       end
       if (!exact)
+        evictions_exact = 0;
+    endfunction
+
+    // A fill dropped after its last beat commits nothing. How far it got is not seen at the
+    // ports, so its victims and clears may or may not have happened.
+    function void fill_dropped(fill_outcome outcome);
+      foreach (chains[i])
+        if (chains[i] == outcome.record) begin
+          chains.delete(i);
+          break;
+        end
+      foreach (outcome.evicted[i])
+        outcome.evicted[i].eviction_known = 0;
+      if (outcome.evicted.size() > 0)
         evictions_exact = 0;
     endfunction
 
@@ -532,25 +556,26 @@ package uop_cache_ref;
       end
     endfunction
 
-    // an invalidation in cycle at: requests accepted up to at see the old lines,
-    // and none is accepted in at + 1
-    function void invalidate(bit [42:0] window, longint at);
+    // An invalidation in cycle at clears its set and the set before at the end of at + 2, so a
+    // lookup in slot at + 1 or later misses there (slot at + 1 is the invalidation's own).
+    function void invalidate(bit [42:0] address, longint at);
+      int set = set_of(address);
+      int previous = (set + 63) % 64;
       foreach (chains[i])
-        if (chains[i].window == window && chains[i].valid_lo <= at && chains[i].invalidated == NEVER)
-          chains[i].invalidated = at + 1;
+        if (set_of(chains[i].window) == set || set_of(chains[i].window) == previous)
+          chains[i].remove(at + 1, at + 1);
     endfunction
 
-    // invalidate_all clears the valid bits at the end of core cycle at, so a
-    // lookup in slot at or later misses; one cycle either way is left open
+    // inv_all in cycle at clears every valid bit at the end of at + 1
+    function void invalidate_every(longint at);
+      foreach (chains[i])
+        chains[i].remove(at + 1, at + 1);
+    endfunction
+
+    // invalidate_all acting in core cycle at clears every valid bit at the end of that cycle
     function void invalidate_all(longint at);
-      foreach (chains[i]) begin
-        if (chains[i].valid_lo <= at - 2) begin
-          chains[i].remove(at - 1, at + 1);
-        end else if (chains[i].valid_lo <= at + 2) begin
-          chains[i].may_be_dropped = 1;
-          chains[i].remove(at - 1, NEVER);
-        end
-      end
+      foreach (chains[i])
+        chains[i].remove(at, at);
     endfunction
 
     function expectation lookup(bit [42:0] window, bit [4:0] entry, longint accepted, longint slot);

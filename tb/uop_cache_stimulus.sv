@@ -255,6 +255,7 @@ package uop_cache_stimulus;
     int            count;
     bit            last;
     longint        not_before;
+    longint        taken = -1;
   endclass
 
   class invalidation_item;

@@ -74,6 +74,7 @@ module uop_cache_tb;
 
   logic         inv_valid = 1'b0;
   logic [42:0]  inv_addr = '0;
+  logic         inv_all = 1'b0;
 
   logic         axi_awvalid = 1'b0;
   logic         axi_awready;
@@ -137,6 +138,7 @@ module uop_cache_tb;
     .ren_imm_high     (ren_imm_high),
     .inv_valid        (inv_valid),
     .inv_addr         (inv_addr),
+    .inv_all          (inv_all),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),
@@ -172,6 +174,7 @@ module uop_cache_tb;
   invalidation_item  invalidation_queue[$];
   invalidation_item  invalidation_driven = null;
   longint            flush_queue[$];
+  longint            inv_all_queue[$];
   axi_op             axi_queue[$];
   axi_op             axi_current = null;
   int                next_ftq = 0;
@@ -200,13 +203,16 @@ module uop_cache_tb;
   bit                stream_shown[$];
   request_record     first_uop_due[$];
   window_decode      filling = null;
+  fill_outcome       committing = null;
   bit                fill_committing = 1'b0;
   longint            fill_last_beat = -1;
   bit                fill_last_kept = 1'b0;
-  longint            filling_since = -1;
   int                filling_killed = 0;
   longint            last_flush = -100;
   longint            last_invalidation = -100;
+  longint            command_cycle = -100;
+  bit                stale_beats = 1'b0;
+  bit                stale_before = 1'b0;
   longint            last_response = -100;
   longint            last_take = 0;
   longint            last_command = -100;
@@ -328,6 +334,7 @@ module uop_cache_tb;
     drive_flush();
     drive_fill();
     drive_invalidation();
+    drive_inv_all();
     drive_rename();
     if (last_edge_was_ctl)
       drive_axi();
@@ -416,6 +423,12 @@ module uop_cache_tb;
     inv_addr = (invalidation_driven != null) ? invalidation_driven.window : junk[42:0];
   endfunction
 
+  function automatic void drive_inv_all();
+    while (inv_all_queue.size() > 0 && inv_all_queue[0] < cycle)
+      void'(inv_all_queue.pop_front());
+    inv_all = (inv_all_queue.size() > 0 && inv_all_queue[0] == cycle);
+  endfunction
+
   function automatic void drive_rename();
     if (cycle < ren_stall_until)
       ren_ready = 1'b0;
@@ -498,6 +511,8 @@ module uop_cache_tb;
         core_reset_edge();
       core_low_edges++;
       core_reset_seen = 1'b1;
+      stale_beats = 1'b0;
+      stale_before = 1'b0;
       return;
     end
     if (core_low_edges > 0)
@@ -513,6 +528,10 @@ module uop_cache_tb;
     watch_flush();
     watch_request();
     watch_progress();
+
+    // the stale-beat flag for the next cycle: set by every kind of invalidation, cleared by a later flush
+    stale_before = stale_beats;
+    stale_beats = inv_valid || inv_all || command_cycle == cycle || (stale_beats && !pred_flush);
   endfunction
 
   function automatic void core_reset_edge();
@@ -526,7 +545,9 @@ module uop_cache_tb;
     request_queue.delete();
     beat_queue.delete();
     filling = null;
+    committing = null;
     fill_committing = 1'b0;
+    inv_all_queue.delete();
     last_accepted = null;
     hit_count = 0;
     miss_count = 0;
@@ -729,20 +750,26 @@ module uop_cache_tb;
   endfunction
 
   function automatic void watch_invalidation();
+    if ($isunknown({inv_valid, inv_all}))
+      fail("inv_valid or inv_all is unknown");
+    if (inv_all)
+      model.invalidate_every(cycle);
     if (!inv_valid)
       return;
     model.invalidate(inv_addr, cycle);
     last_invalidation = cycle;
-    if (filling != null && filling.window == inv_addr)
-      filling_killed = 1;
   endfunction
 
   function automatic void watch_fill();
     fill_beat beat;
+    // a fill in progress is dropped in every cycle with the flag set, and in the cycle of invalidate_all
+    bit drop = stale_beats || command_cycle == cycle;
     if ($isunknown(fill_ready)) begin
       fail("fill_ready is unknown");
       return;
     end
+    if (stale_before && !fill_ready)
+      fail("fill_ready is low in a cycle after one with the stale-beat flag set");
     // every request accepted once fill_ready is back sees the committed lines
     if (fill_committing && cycle > fill_last_beat) begin
       if (cycle == fill_last_beat + 1 && fill_ready && fill_last_kept)
@@ -750,8 +777,14 @@ module uop_cache_tb;
       else if (fill_ready) begin
         model.settle(cycle);
         fill_committing = 1'b0;
+        committing = null;
+      end else if (drop && committing != null) begin
+        model.fill_dropped(committing);
+        committing = null;
       end
     end
+    if (filling != null && drop)
+      filling_killed = 1;
     if (fill_valid && !fill_ready)
       fill_wait++;
     else
@@ -761,25 +794,30 @@ module uop_cache_tb;
     if (!(fill_valid && fill_ready))
       return;
     beat = beat_queue.pop_front();
+    beat.taken = cycle;
     if (verbose)
-      $display("cycle %0d: beat of window %h, %0d slots, last %0d", cycle, beat.decode.window, beat.count, beat.last);
+      $display("cycle %0d: beat of window %h, %0d slots, last %0d, stale %0d", cycle, beat.decode.window,
+               beat.count, beat.last, stale_beats);
     if (filling == null) begin
       filling = beat.decode;
-      filling_since = cycle;
-      filling_killed = (last_invalidation == cycle && inv_addr == beat.decode.window) ? 1 : 0;
-      if (last_command >= cycle - 2)
-        filling_killed = (filling_killed == 1) ? 1 : 2;
+      filling_killed = 0;
     end else if (beat.decode != filling) begin
       // another window before fill_last: both are discarded up to the next fill_last
       filling_killed = 1;
     end
+    // A beat taken with the flag set is discarded. A first beat in the cycle of invalidate_all
+    // starts a window that the flag drops in the next cycle.
+    if (drop)
+      filling_killed = 1;
     case (model.config_at(1'b0, cycle))
       0: filling_killed = 1;
       2: if (filling_killed == 0) filling_killed = 2;
       default: ;
     endcase
     if (beat.last) begin
-      void'(model.fill_done(filling, cycle, filling_killed));
+      committing = model.fill_done(filling, cycle, filling_killed);
+      if (committing.record == null && committing.evicted.size() == 0)
+        committing = null;
       fill_committing = 1'b1;
       fill_last_beat = cycle;
       fill_last_kept = (filling_killed == 0) && (filling.status inside {PACK_OK, PACK_FOUR_LINES});
@@ -972,9 +1010,8 @@ module uop_cache_tb;
     if (word_of(op.addr) == COMMAND && op.strb[0]) begin
       last_command = cycle;
       if (op.data[0]) begin
+        command_cycle = cycle + 1;
         model.invalidate_all(cycle + 1);
-        if (filling != null)
-          filling_killed = (filling_since < cycle - 2) ? 1 : 2;
       end
       if (op.data[1]) begin
         hit_count = 0;
@@ -1103,6 +1140,13 @@ module uop_cache_tb;
     invalidation_queue.insert(place, item);
   endfunction
 
+  function automatic void inv_all_at(longint at);
+    int place = inv_all_queue.size();
+    while (place > 0 && inv_all_queue[place - 1] > at)
+      place--;
+    inv_all_queue.insert(place, at);
+  endfunction
+
   function automatic void flush_at(longint at);
     int place = flush_queue.size();
     while (place > 0 && flush_queue[place - 1] > at)
@@ -1118,7 +1162,7 @@ module uop_cache_tb;
     int waited = 0;
     while (request_queue.size() > 0 || pending.size() > 0 || stream.size() > 0 ||
            beat_queue.size() > 0 || invalidation_queue.size() > 0 || axi_current != null ||
-           axi_queue.size() > 0) begin
+           axi_queue.size() > 0 || inv_all_queue.size() > 0 || flush_queue.size() > 0) begin
       @(tick);
       waited++;
       if (waited == limit) begin

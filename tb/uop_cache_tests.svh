@@ -32,6 +32,13 @@
       fail($sformatf("%s: %s, expected a %s", what, item.record.hit ? "hit" : "miss", hit ? "hit" : "miss"));
   endfunction
 
+  // The core flushes its front end after every invalidation. Until then the decoders' beats are
+  // discarded, so a test flushes before it sends windows again.
+  task automatic flush_front_end();
+    flush_at(cycle + 2);
+    wait_cycles(4);
+  endtask
+
   // fill every window, then wait for the commits
   task automatic fill_all(window_decode decodes[$]);
     foreach (decodes[i])
@@ -496,6 +503,7 @@
     // three full lines, the first cut short at every length, in beats of every size, a window a set
     axi_write(COMMAND, 32'h1);
     wait_cycles(8);
+    flush_front_end();
     begin
       window_decode aligned[$];
       for (int first = 1; first <= 6; first++)
@@ -516,6 +524,7 @@
         expect_hit(items[i], aligned[i].status == PACK_OK, "three full lines in beats of one size");
       axi_write(COMMAND, 32'h1);
       wait_cycles(8);
+      flush_front_end();
     end
 
     // random windows cut into random beats, two to a set
@@ -692,7 +701,7 @@
     finish_checks();
   endtask
 
-  // invalidations in mid-traffic and of a window being filled
+  // invalidations in mid-traffic, of a window being filled and of whole sets
   task automatic test_invalidate();
     window_decode windows[$];
     window_decode target;
@@ -709,7 +718,7 @@
       windows.push_back(full_line(rng, window_at(tag, i), 0));
     fill_all(windows);
 
-    // a stream of hits with invalidations at known cycles
+    // a stream of hits with invalidations at known cycles, each clearing its set and the set before
     start = cycle + 4;
     foreach (windows[i])
       void'(request(windows[i].window, 0, 0, 1, 31, start + i));
@@ -718,10 +727,14 @@
     invalidate(windows[13].window, start + 13);
     invalidate(windows[20].window, start + 25);
     wait_quiet();
-    lookup_all('{windows[5], windows[12], windows[13], windows[20], windows[6]}, items);
+    lookup_all('{windows[5], windows[12], windows[13], windows[20], windows[6], windows[4], windows[19], windows[21]},
+               items);
     expect_hit(items[0], 1'b0, "window invalidated before its request");
     expect_hit(items[1], 1'b0, "window invalidated as its request came");
-    expect_hit(items[4], 1'b1, "window next to an invalidated one");
+    expect_hit(items[4], 1'b1, "window in the set after an invalidated one");
+    expect_hit(items[5], 1'b0, "window in the set before an invalidated one");
+    expect_hit(items[6], 1'b0, "window in the set before a window invalidated after its request");
+    expect_hit(items[7], 1'b1, "window in the set after a window invalidated after its request");
 
     // a request accepted in the invalidation's cycle keeps its lines
     wait_cycles(8);
@@ -733,7 +746,8 @@
     expect_hit(first_request, 1'b1, "request accepted in the cycle of the invalidation");
     expect_hit(after, 1'b0, "request after the invalidation's slot");
     if (after.record != null && after.record.accepted == start + 1)
-      fail("request accepted in the slot that the invalidation takes");
+      fail("request accepted in the slot that an invalidation takes");
+    flush_front_end();
 
     // invalidation of the window being filled
     target = random_window(rng, window_at(tag, 40), 0, 3);
@@ -746,6 +760,7 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window invalidated while it was filled");
+    flush_front_end();
 
     // invalidation in the cycle after the last beat
     target = random_window(rng, window_at(tag, 41), 0, 3);
@@ -756,8 +771,10 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window invalidated right after its last beat");
+    flush_front_end();
 
-    // invalidation of another window of the set during a fill
+    // invalidation of another window of the set during a fill: the fill is dropped, and the set is
+    // cleared whatever the tags
     neighbour = full_line(rng, window_at(tag + 1, 2), 0);
     target = three_lines(rng, window_at(tag + 2, 2), 0);
     fill_all('{neighbour});
@@ -767,10 +784,16 @@
     beat_queue[$].not_before = start + 12;
     invalidate(neighbour.window, start + 6);
     settle();
-    lookup_all('{target, neighbour, windows[2]}, items);
-    expect_hit(items[0], 1'b1, "window filled while another window of its set was invalidated");
+    lookup_all('{target, neighbour, windows[2], windows[1], windows[3]}, items);
+    expect_hit(items[0], 1'b0, "window filled while another window of its set was invalidated");
     expect_hit(items[1], 1'b0, "invalidated window");
-    expect_hit(items[2], 1'b1, "untouched window of the same set");
+    expect_hit(items[2], 1'b0, "window of the same set with another tag");
+    expect_hit(items[3], 1'b0, "window of the set before");
+    expect_hit(items[4], 1'b1, "window of the set after");
+    flush_front_end();
+    fill_all('{target});
+    lookup_all('{target}, items);
+    expect_hit(items[0], 1'b1, "window filled again after the flush");
 
     // back-to-back invalidations and a new version after the invalidation
     start = cycle + 3;
@@ -780,11 +803,13 @@
     for (int i = 0; i < 8; i++)
       void'(request(windows[8 + i].window, 0, 0, 1, 31, start - 2 + i));
     wait_quiet();
+    flush_front_end();
     second_version = full_line(rng, windows[0].window, 0);
     fill_all('{second_version});
-    lookup_all('{second_version, windows[1]}, items);
+    lookup_all('{second_version, windows[1], windows[2]}, items);
     expect_hit(items[0], 1'b1, "window refilled after an invalidation");
     expect_hit(items[1], 1'b0, "second of back-to-back invalidations");
+    expect_hit(items[2], 1'b0, "window of the set before the third of back-to-back invalidations");
 
     // invalidate_all in mid-traffic
     for (int i = 0; i < 40; i++)
@@ -806,8 +831,10 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window being filled at invalidate_all");
+    flush_front_end();
 
-    // every way of every set, then one invalidation a set, each in another way
+    // every way of every set, then one invalidation in every fourth set, naming a window of another
+    // way each time or a snoop address with other upper bits, then every window left
     begin
       window_decode every[$];
       int misses = 0;
@@ -818,16 +845,22 @@
       lookup_all(every, items);
       foreach (items[i])
         expect_hit(items[i], 1'b1, "window of a full cache");
-      for (int set = 0; set < 64; set++)
-        invalidate(every[(set % 8) * 64 + set].window, cycle + 2 + 2 * set);
+      for (int k = 0; k < 16; k++) begin
+        bit [42:0] named = every[(k % 8) * 64 + 4 * k + 1].window;
+        if (k % 2)
+          named[42:6] = named[42:6] ^ (37'(rng.next()) | 37'h1);
+        invalidate(named, cycle + 2 + 2 * k);
+      end
       wait_quiet();
       lookup_all(every, items);
-      foreach (items[i])
+      foreach (items[i]) begin
+        expect_hit(items[i], (i % 64) % 4 >= 2, "window of a full cache after one invalidation in every fourth set");
         if (items[i].record != null && !items[i].record.hit)
           misses++;
-      expect_equal("windows of a full cache that miss after one invalidation a set", misses, 64);
+      end
+      expect_equal("windows of a full cache that miss after one invalidation in every fourth set", misses, 256);
       foreach (every[i])
-        if (i / 64 != (i % 64) % 8)
+        if ((i % 64) % 4 >= 2)
           invalidate(every[i].window, cycle + 2 + i);
       wait_quiet();
       lookup_all(every, items);
@@ -1175,13 +1208,20 @@
       expect_hit(items[i], 1'b0, "window cached before the core reset");
     axi_write(CTRL, 32'h3);
 
-    // a request, a beat and an invalidation in the first cycle after the core reset
+    // the invalidations held during the reset were ignored, so no beat is discarded after it
+    if (last_invalidation >= core_reset_left)
+      fail("an invalidation meant for the core reset came after it");
+    wait_cycles(8);
+    fill_all('{windows[14]});
+    lookup_all('{windows[14]}, items);
+    expect_hit(items[0], 1'b1, "window filled after a core reset that ignored invalidations");
+
+    // a request and a beat in the first cycle after the core reset
     wait_quiet();
     rst_n_next = 1'b0;
     wait_cycles(6);
     first = request(windows[4].window, 0, 0, 0);
     send_window(windows[4]);
-    invalidate(windows[9].window, cycle + 1);
     rst_n_next = 1'b1;
     wait_quiet();
     if (first.record == null || first.record.accepted > core_reset_left + 3)
@@ -1190,6 +1230,24 @@
     settle();
     lookup_all('{windows[4]}, items);
     expect_hit(items[0], 1'b1, "window filled in the first cycle after the core reset");
+    read_counters();
+
+    // an invalidation in the first cycle after the core reset is taken, so the beats that follow
+    // are discarded up to the core's flush
+    rst_n_next = 1'b0;
+    wait_cycles(6);
+    invalidate(windows[9].window, cycle + 1);
+    send_window(windows[5]);
+    rst_n_next = 1'b1;
+    wait_quiet();
+    expect_equal("cycle of the invalidation, counted from the last reset cycle", last_invalidation - core_reset_left, 1);
+    settle();
+    lookup_all('{windows[5]}, items);
+    expect_hit(items[0], 1'b0, "window sent after an invalidation in the first cycle after the core reset");
+    flush_front_end();
+    fill_all('{windows[5]});
+    lookup_all('{windows[5]}, items);
+    expect_hit(items[0], 1'b1, "the same window sent again after the flush");
     read_counters();
 
     // control reset in mid-traffic: CTRL returns to 0x3 and the core goes on
@@ -1274,6 +1332,7 @@
     invalidate(b.window, cycle + 2);
     invalidate(c.window, cycle + 3);
     invalidate(g.window, cycle + 4);
+    flush_at(cycle + 6);
     settle();
   endtask
 
@@ -1347,6 +1406,7 @@
     end
     for (int way = 0; way < 8; way++)
       invalidate(resident[way].window, cycle + 1 + way);
+    flush_at(cycle + 10);
     settle();
   endtask
 
@@ -1464,6 +1524,7 @@
     window_decode late;
     window_decode whole;
     window_decode next_fill;
+    window_decode distant;
     window_builder builder;
     request_item items[$];
     longint start;
@@ -1478,23 +1539,29 @@
     for (int offset = 0; offset <= 8; offset += 2)
       full_set_race(1, offset, others, tag, 20);
 
-    // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit
+    // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
+    // flush a few cycles later, and a fill of another set after the flush
     neighbour = full_line(rng, window_at(tag + 4, 21), 0);
-    fill_all('{neighbour});
+    distant = full_line(rng, window_at(tag + 4, 30), 0);
+    fill_all('{distant});
     for (int delay = 0; delay <= 16; delay++) begin
+      fill_all('{neighbour});
       target = two_lines(rng, window_at(tag + 5, 21), 0);
       target.cut_beats(3);
       start = cycle + 3;
       send_window(target, start);
       invalidate(target.window, start + delay);
-      next_fill = full_line(rng, window_at(tag + 6, 22 + delay % 4), 0);
-      send_window(next_fill);
+      flush_at(start + delay + 3);
+      next_fill = full_line(rng, window_at(tag + 6, 23 + delay % 4), 0);
+      send_window(next_fill, start + delay + 5);
       settle();
-      lookup_all('{target, neighbour, next_fill}, items);
+      lookup_all('{target, neighbour, next_fill, distant}, items);
       expect_hit(items[0], 1'b0, $sformatf("window invalidated %0d cycles after its first beat", delay));
-      expect_hit(items[1], 1'b1, "other window of the set after an invalidated fill");
-      expect_hit(items[2], 1'b1, "window filled after an invalidated fill");
+      expect_hit(items[1], 1'b0, "other window of the invalidated set");
+      expect_hit(items[2], 1'b1, "window filled after an invalidated fill and the flush");
+      expect_hit(items[3], 1'b1, "window of a set that the invalidation does not clear");
       invalidate(next_fill.window, cycle + 1);
+      flush_at(cycle + 3);
       settle();
     end
 
@@ -1506,6 +1573,7 @@
       axi_write(COMMAND, 32'h1);
       settle();
       lookup_all('{target}, items);
+      flush_front_end();
       fill_all('{neighbour});
     end
 
@@ -1565,16 +1633,20 @@
           void'(request(window, entry, 0, rng.chance(50), rng.chance(20) ? 5'(rng.range(4, 31)) : 5'd31, at));
         end else if (action < 70) begin
           void'(request(window, 0, 1, 0, 31, at));
-        end else if (action < 88) begin
+        end else if (action < 91) begin
           if (!decodes.exists(window))
             decodes[window] = random_window(rng, window, 0, rng.chance(90) ? 3 : 4);
           send_window(decodes[window], at);
-        end else if (action < 94) begin
+        end else if (action < 93) begin
           invalidate(window, at);
+          if (rng.chance(90))
+            flush_at(at + rng.range(0, 6));
           if (rng.chance(50))
             decodes.delete(window);
         end else if (action < 97) begin
-          flush_at(at);
+          if (rng.chance(5))
+            inv_all_at(at);
+          flush_at(at + rng.range(0, 2));
         end else if (rng.chance(30)) begin
           bit [31:0] value;
           axi_read(rng.chance(50) ? HIT_LO : MISS_LO, value);
