@@ -415,6 +415,76 @@
     expect_hit(items[0], 1'b0, "line at entry 16 after a fill whose second line starts at 16");
     expect_hit(items[1], 1'b0, "fill whose second line starts at a cached entry");
 
+    // A jump to byte 12 misses and caches a one-line window entered there. Entered at byte 0, the
+    // window packs into lines at 0 and 12, so allocation rule 3 clears the line at 12 and writes
+    // neither. Requests at 12 in every free slot around that fill must each see one line or none.
+    // A later fill caches both entries.
+    begin
+      window_decode from_zero;
+      window_decode from_twelve;
+      request_item probes[$];
+      bit [31:0] evicted_before;
+      bit [31:0] evicted_after;
+      longint start;
+
+      builder = new_builder(rng, window_at(tag, 25), 0);
+      builder.add(SIMPLE, 3);
+      builder.add(WITH_IMM, 4);
+      builder.add(BRANCH, 3);
+      builder.add(BRANCH, 2);
+      builder.add(SIMPLE, 4);
+      builder.add(WITH_IMM, 6);
+      builder.add(SIMPLE, 8);
+      builder.add(SIMPLE, 8);
+      from_zero = builder.finish(6);
+      from_twelve = new(from_zero.window, 12);
+      foreach (from_zero.slots[i])
+        if (from_zero.slots[i].offset >= 12)
+          from_twelve.slots.push_back(from_zero.slots[i]);
+      from_twelve.end_offset = from_zero.end_offset;
+      from_twelve.pack();
+      from_twelve.cut_beats(6);
+      expect_equal("lines of the window entered at byte 0", from_zero.lines.size(), 2);
+      expect_equal("entry of its second line", from_zero.lines[1].entry, 12);
+      expect_equal("lines of the window entered at byte 12", from_twelve.lines.size(), 1);
+
+      items.delete();
+      items.push_back(request(from_zero.window, 12, 0, 1));
+      send_window(from_twelve, cycle + 4);
+      settle();
+      items.push_back(request(from_zero.window, 12, 0, 1));
+      wait_quiet();
+      expect_hit(items[0], 1'b0, "jump to byte 12 of a window not yet cached");
+      expect_hit(items[1], 1'b1, "byte 12 after the fill entered there");
+
+      axi_read(EVICT_LO, evicted_before);
+      items.delete();
+      items.push_back(request(from_zero.window, 0, 0, 1));
+      wait_quiet();
+      start = cycle + 4;
+      send_window(from_zero, start);
+      for (int i = 0; i < 24; i++)
+        probes.push_back(request(from_zero.window, 12, 0, 1, 31, start + i));
+      settle();
+      axi_read(EVICT_LO, evicted_after);
+      expect_hit(items[0], 1'b0, "byte 0 before the window is filled from there");
+      foreach (probes[i])
+        if (probes[i].record == null || !probes[i].record.answered)
+          fail($sformatf("request %0d at byte 12 during the fill from byte 0 was not answered", i));
+      lookup_all('{from_zero, from_twelve}, items);
+      expect_hit(items[0], 1'b0, "byte 0 after the fill whose second line starts at the cached byte 12");
+      expect_hit(items[1], 1'b0, "byte 12 after that fill");
+      expect_equal("lines counted as evicted by that fill", evicted_after - evicted_before, 1);
+
+      fill_all('{from_zero});
+      lookup_all('{from_zero, from_twelve}, items);
+      foreach (items[i]) begin
+        expect_hit(items[i], 1'b1, $sformatf("byte %0d after the window is filled again", items[i].addr[4:0]));
+        if (items[i].record != null && items[i].record.answered)
+          expect_equal("end offset after the second fill", items[i].record.offset, from_zero.end_offset);
+      end
+    end
+
     // windows discarded while they are collected: an instruction split across beats, one
     // that needs four immediate fields, and a beat of another window before fill_last
     begin
@@ -701,6 +771,205 @@
     finish_checks();
   endtask
 
+  // five instructions from byte 0, the last a five-byte one with an immediate from byte 30 to 34
+  function automatic window_decode crossing_at_30(bit [42:0] window);
+    window_builder builder = new_builder(rng, window, 0);
+    builder.add(SIMPLE, 6);
+    builder.add(WITH_IMM, 8);
+    builder.add(SIMPLE, 8);
+    builder.add(BRANCH, 8);
+    builder.add(WITH_IMM, 5);
+    return builder.finish(6);
+  endfunction
+
+  // An instruction from byte 30 of W to byte 34 of W+1 is cached with W, in the set before that of
+  // W+1, so an invalidation of W+1 clears W too. W is then filled from the new bytes.
+  task automatic crossing_invalidation(int tag);
+    bit [42:0] w = window_at(tag, 30);
+    window_decode crossing = crossing_at_30(w);
+    window_decode renewed = crossing_at_30(w);
+    window_decode next_window = full_line(rng, w + 43'd1, 3);
+    window_decode set_before = full_line(rng, window_at(tag + 1, 29), 0);
+    window_decode same_set = full_line(rng, window_at(tag + 1, 30), 0);
+    window_decode set_after = full_line(rng, window_at(tag + 1, 32), 0);
+    request_item items[$];
+    request_item first;
+    request_item second;
+    longint start;
+
+    while (renewed.slots[4].imm == crossing.slots[4].imm)
+      renewed.slots[4].imm = rng.nonzero32();
+    renewed.pack();
+    expect_equal("lines of W", crossing.lines.size(), 1);
+    expect_equal("end offset of W", crossing.end_offset, 35);
+
+    fill_all('{crossing, next_window, set_before, same_set, set_after});
+    first = request(w, 0, 0, 1);
+    second = request(w + 43'd1, 0, 1, 0);
+    wait_quiet();
+    expect_hit(first, 1'b1, "W, whose last instruction crosses into W+1");
+    if (first.record != null && first.record.answered)
+      expect_equal("end offset given for W", first.record.offset, 35);
+    expect_hit(second, 1'b1, "sequential request for W+1 from byte 3");
+
+    start = cycle + 2;
+    invalidate(w + 43'd1, start);
+    flush_at(start + 3);
+    wait_cycles(8);
+    lookup_all('{crossing, next_window, set_before, same_set, set_after}, items);
+    expect_hit(items[0], 1'b0, "W after an invalidation of W+1");
+    expect_hit(items[1], 1'b0, "W+1 after its invalidation");
+    expect_hit(items[2], 1'b1, "window of the set before W");
+    expect_hit(items[3], 1'b0, "window of W's set with another tag");
+    expect_hit(items[4], 1'b1, "window of the set after W+1");
+
+    fill_all('{renewed});
+    lookup_all('{renewed}, items);
+    expect_hit(items[0], 1'b1, "W filled from the new bytes after the flush");
+  endtask
+
+  // Old beats that the decoders send between an invalidation and the core's flush are discarded:
+  // beats of a window that was not being filled, and the last beat of a fill dropped after its first.
+  // A beat in the flush cycle is discarded and one after it taken, and a flush in the invalidation's
+  // own cycle does not end the discarding.
+  task automatic beats_before_flush(int tag);
+    window_decode old_copy = full_line(rng, window_at(tag, 34), 0);
+    window_decode split = two_lines(rng, window_at(tag, 35), 0);
+    window_decode in_flush = full_line(rng, window_at(tag, 36), 0);
+    window_decode after_flush = full_line(rng, window_at(tag, 37), 0);
+    window_decode same_cycle = full_line(rng, window_at(tag, 38), 0);
+    window_decode later = full_line(rng, window_at(tag, 39), 0);
+    bit [42:0] elsewhere = window_at(tag + 1, 50);
+    request_item items[$];
+    fill_beat first_beat;
+    fill_beat second_beat;
+    longint start;
+
+    fill_all('{old_copy});
+    lookup_all('{old_copy}, items);
+    expect_hit(items[0], 1'b1, "window W before its invalidation");
+    start = cycle + 3;
+    invalidate(old_copy.window, start);
+    send_window(old_copy, start + 2);
+    first_beat = beat_queue[$];
+    flush_at(start + 8);
+    settle();
+    expect_equal("cycle of W's old beat, counted from the invalidation", first_beat.taken - start, 2);
+    lookup_all('{old_copy}, items);
+    expect_hit(items[0], 1'b0, "W after its old beats came between its invalidation and the flush");
+
+    expect_equal("beats of the window dropped after its first beat", split.beat_sizes.size(), 2);
+    start = cycle + 3;
+    send_window(split, start);
+    first_beat = beat_queue[$ - 1];
+    second_beat = beat_queue[$];
+    second_beat.not_before = start + 5;
+    invalidate(elsewhere, start + 1);
+    flush_at(start + 8);
+    settle();
+    expect_equal("cycle of the first beat", first_beat.taken - start, 0);
+    expect_equal("cycle of the second beat", second_beat.taken - start, 5);
+    lookup_all('{split}, items);
+    expect_hit(items[0], 1'b0, "window whose fill an invalidation of another set dropped after its first beat");
+
+    start = cycle + 3;
+    invalidate(elsewhere, start);
+    flush_at(start + 6);
+    send_window(in_flush, start + 6);
+    first_beat = beat_queue[$];
+    send_window(after_flush, start + 7);
+    second_beat = beat_queue[$];
+    settle();
+    expect_equal("cycle of the beat in the flush cycle", first_beat.taken - start, 6);
+    expect_equal("cycle of the beat after the flush", second_beat.taken - start, 7);
+    lookup_all('{in_flush, after_flush}, items);
+    expect_hit(items[0], 1'b0, "window whose beat came in the flush cycle");
+    expect_hit(items[1], 1'b1, "window whose beat came in the cycle after the flush");
+
+    start = cycle + 3;
+    invalidate(elsewhere, start);
+    flush_at(start);
+    send_window(same_cycle, start + 2);
+    first_beat = beat_queue[$];
+    flush_at(start + 6);
+    send_window(later, start + 8);
+    second_beat = beat_queue[$];
+    settle();
+    expect_equal("cycle of the beat after a flush in the invalidation's cycle", first_beat.taken - start, 2);
+    expect_equal("cycle of the beat after the next flush", second_beat.taken - start, 8);
+    lookup_all('{same_cycle, later}, items);
+    expect_hit(items[0], 1'b0, "window sent after a flush in the invalidation's own cycle");
+    expect_hit(items[1], 1'b1, "window sent after the next flush");
+  endtask
+
+  // inv_all clears every set without a slot and drops the fill in progress, and a fill after the
+  // flush is cached. A snoop address that shares only the set index still clears the window.
+  task automatic clear_every_set(int tag);
+    window_decode spread[$];
+    window_decode filled = two_lines(rng, window_at(tag, 9), 0);
+    window_decode snooped = full_line(rng, window_at(tag + 1, 44), 0);
+    window_decode set_before = full_line(rng, window_at(tag + 1, 43), 0);
+    window_decode set_after = full_line(rng, window_at(tag + 1, 45), 0);
+    bit [42:0] physical = snooped.window;
+    request_item items[$];
+    request_item before_clear;
+    request_item after_clear;
+    fill_beat first_beat;
+    fill_beat second_beat;
+    longint start;
+
+    for (int i = 0; i < 6; i++)
+      spread.push_back(full_line(rng, window_at(tag, 3 + 12 * i), 0));
+    spread.push_back(three_lines(rng, window_at(tag, 8), 0));
+    fill_all(spread);
+    lookup_all(spread, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window cached before inv_all");
+
+    expect_equal("beats of the window filled across inv_all", filled.beat_sizes.size(), 2);
+    wait_cycles(6);
+    start = cycle + 10;
+    send_window(filled, start - 6);
+    first_beat = beat_queue[$ - 1];
+    second_beat = beat_queue[$];
+    second_beat.not_before = start + 4;
+    inv_all_at(start);
+    before_clear = request(spread[0].window, 0, 0, 1, 31, start);
+    after_clear = request(spread[1].window, 0, 0, 1, 31, start + 1);
+    flush_at(start + 8);
+    settle();
+    if (before_clear.record == null || before_clear.record.accepted != start)
+      fail("the request of the inv_all cycle was not accepted in it");
+    if (after_clear.record == null || after_clear.record.accepted != start + 1)
+      fail("the request of the cycle after inv_all was not accepted in it, as if inv_all took a slot");
+    expect_hit(before_clear, 1'b1, "request accepted in the cycle of inv_all");
+    expect_hit(after_clear, 1'b0, "request accepted in the cycle after inv_all");
+    expect_equal("cycle of the first beat, counted from inv_all", first_beat.taken - start, -6);
+    expect_equal("cycle of the last beat, counted from inv_all", second_beat.taken - start, 4);
+    lookup_all(spread, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, "window after inv_all");
+    lookup_all('{filled}, items);
+    expect_hit(items[0], 1'b0, "window whose fill was in progress at inv_all");
+    fill_all('{filled, spread[6]});
+    lookup_all('{filled, spread[6]}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window filled after inv_all and the flush");
+
+    physical[42:6] = physical[42:6] ^ (37'(rng.next()) | 37'h1_0000_0001);
+    fill_all('{snooped, set_before, set_after});
+    lookup_all('{snooped, set_before, set_after}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window cached before the snoop");
+    invalidate(physical, cycle + 2);
+    flush_at(cycle + 5);
+    wait_quiet();
+    lookup_all('{snooped, set_before, set_after}, items);
+    expect_hit(items[0], 1'b0, "window after a snoop with other upper address bits and its set index");
+    expect_hit(items[1], 1'b0, "window of the set before the snoop's");
+    expect_hit(items[2], 1'b1, "window of the set after the snoop's");
+  endtask
+
   // invalidations in mid-traffic, of a window being filled and of whole sets
   task automatic test_invalidate();
     window_decode windows[$];
@@ -831,6 +1100,11 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window being filled at invalidate_all");
+    flush_front_end();
+
+    crossing_invalidation(tag + 3);
+    beats_before_flush(tag + 5);
+    clear_every_set(tag + 7);
     flush_front_end();
 
     // every way of every set, then one invalidation in every fourth set, naming a window of another
