@@ -54,6 +54,15 @@
     wait_quiet();
   endtask
 
+  // one explicit request at the entry of every line of every window
+  task automatic lookup_every_line(window_decode decodes[$], output request_item items[$]);
+    items.delete();
+    foreach (decodes[i])
+      foreach (decodes[i].lines[l])
+        items.push_back(request(decodes[i].window, decodes[i].lines[l].entry, 0, 1));
+    wait_quiet();
+  endtask
+
   // A with three lines accepted in cycle c, B with one line in c + 1
   task automatic chain_then_request(window_decode chain, window_decode single,
                                     output request_item first, output request_item second);
@@ -568,6 +577,43 @@
       lookup_all(carried, items);
       foreach (items[i])
         expect_hit(items[i], 1'b1, "window whose line carries a branch across beats");
+      lookup_every_line(carried, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, "line of a window whose line carries a branch across beats");
+    end
+
+    // A third line opened at slot 0 to 4 of the second beat, whose first three instructions take all
+    // three immediate fields, and the window with the third line opened at slot 0 in beats of one
+    // to five slots, so that each field and slot of the third line is written from several beat slots
+    begin
+      window_decode third[$];
+      for (int open = 0; open <= 9; open++) begin
+        int start_slot = (open <= 4) ? open : 0;
+        instruction_kind_t last_kinds[$];
+        builder = new_builder(rng, window_at(tag + 56, 30 + open), 0);
+        builder.add(SIMPLE, 2);
+        builder.add(BRANCH, 2);
+        builder.add(SIMPLE, 2);
+        builder.add(BRANCH, 2);
+        builder.add(SIMPLE, 2);
+        builder.add((start_slot == 0) ? UNCOND : SIMPLE, 2);
+        for (int i = 0; i < start_slot; i++)
+          builder.add((i == start_slot - 1) ? UNCOND : SIMPLE, 1);
+        last_kinds = '{WITH_IMM, WITH_IMM, WITH_IMM};
+        for (int i = start_slot + 3; i < 6; i++)
+          last_kinds.push_back(SIMPLE);
+        foreach (last_kinds[i])
+          builder.add(last_kinds[i], (i == last_kinds.size() - 1) ? 33 - builder.next_offset : 2);
+        third.push_back(builder.finish(6));
+        if (open > 4)
+          third[$].cut_beats(open - 4);
+        expect_equal("lines of a window with a third line of three immediate fields", third[$].lines.size(), 3);
+        expect_equal("immediate fields of its third line", third[$].lines[2].imm_fields, 3);
+      end
+      fill_all(third);
+      lookup_every_line(third, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, "line of a window whose third line has three immediate fields");
     end
 
     // three full lines, the first cut short at every length, in beats of every size, a window a set
@@ -1684,6 +1730,105 @@
     settle();
   endtask
 
+  // Ways w (4 to 6) and 7 are emptied by the four-line rule, and a two-line window takes them. Hits
+  // then point the tree at way 7, so a new two-line window takes way 7 for its second line, which
+  // frees way w for its first, and its chain links from way w into way 7.
+  task automatic link_from_upper_half(int tag, int set, int w);
+    window_decode singles[$];
+    window_decode pair;
+    window_decode chain;
+    request_item items[$];
+    bit [31:0] evicted_before;
+    bit [31:0] evicted_after;
+
+    for (int way = 0; way < 8; way++)
+      singles.push_back(full_line(rng, window_at(tag + way, set), 0));
+    fill_all(singles);
+    foreach (singles[way])
+      if (way == w || way == 7) begin
+        window_builder builder = new_builder(rng, singles[way].window, 2);
+        for (int i = 0; i < 8; i++)
+          builder.add(BRANCH, 3);
+        send_window(builder.finish(6));
+      end
+    settle();
+    pair = two_lines(rng, window_at(tag + 8, set), 0);
+    fill_all('{pair});
+
+    items.delete();
+    if (w == 6)
+      items.push_back(request(pair.window, pair.lines[1].entry, 0, 1));
+    else
+      items.push_back(request(singles[6].window, 0, 0, 1));
+    items.push_back(request(singles[(w == 4) ? 5 : 4].window, 0, 0, 1));
+    items.push_back(request(singles[0].window, 0, 0, 1));
+    wait_quiet();
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, $sformatf("hit that points the tree at way 7 (way %0d)", w));
+
+    axi_read(EVICT_LO, evicted_before);
+    chain = two_lines(rng, window_at(tag + 9, set), 0);
+    fill_all('{chain});
+    axi_read(EVICT_LO, evicted_after);
+    expect_equal($sformatf("lines evicted by the window linked from way %0d into way 7", w),
+                 evicted_after - evicted_before, 2);
+    lookup_every_line('{chain}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, $sformatf("line of the window linked from way %0d into way 7", w));
+    lookup_every_line('{pair}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, $sformatf("line of the window that left ways %0d and 7", w));
+    items.delete();
+    foreach (singles[way])
+      if (way != w && way != 7)
+        items.push_back(request(singles[way].window, 0, 0, 1));
+    wait_quiet();
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "one-line window beside the linked window");
+
+    invalidate(chain.window, cycle + 1);
+    flush_at(cycle + 3);
+    settle();
+  endtask
+
+  // a window of eight branches from byte 2, which needs four lines, so every line of its window leaves
+  function automatic window_decode four_lines_of(bit [42:0] window);
+    window_builder builder = new_builder(rng, window, 2);
+    for (int i = 0; i < 8; i++)
+      builder.add(BRANCH, 3);
+    return builder.finish(6);
+  endfunction
+
+  // Every link from a way into a lower one. With the one-line windows of ways a and b (a < b) gone by
+  // the four-line rule, a two-line window takes way a for its second line and way b for its first.
+  // After requests at both entries it leaves the same way, and the one-line windows come back.
+  task automatic links_into_lower_ways(int tag, int set);
+    window_decode singles[$];
+    window_decode chain;
+    request_item items[$];
+
+    for (int way = 0; way < 8; way++)
+      singles.push_back(full_line(rng, window_at(tag + way, set), 0));
+    fill_all(singles);
+    for (int b = 1; b < 8; b++)
+      for (int a = 0; a < b; a++) begin
+        fill_all('{four_lines_of(singles[a].window), four_lines_of(singles[b].window)});
+        chain = two_lines(rng, window_at(tag + 8, set), 0);
+        fill_all('{chain});
+        lookup_every_line('{chain}, items);
+        foreach (items[i])
+          expect_hit(items[i], 1'b1, $sformatf("line of a window linked from way %0d into way %0d", b, a));
+        fill_all('{four_lines_of(chain.window)});
+        fill_all('{singles[a], singles[b]});
+      end
+    lookup_all(singles, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "one-line window after every link into a lower way");
+    invalidate(singles[0].window, cycle + 1);
+    flush_at(cycle + 3);
+    settle();
+  endtask
+
   // the races of the design review
   task automatic test_races();
     window_decode a;
@@ -1762,6 +1907,13 @@
       expect_hit(items[0], 1'b1, $sformatf("two-line window over ways %0d and 7", target));
       expect_hit(items[1], 1'b0, $sformatf("one-line window in way %0d, the victim", target));
     end
+
+    // a two-line window linked from way 4, 5 or 6 into way 7
+    for (int w = 4; w <= 6; w++)
+      link_from_upper_half(tag + 64, 26 + 2 * w, w);
+
+    // a two-line window linked from each way into each lower way
+    links_into_lower_ways(tag + 80, 48);
 
     // replacement order of the pseudo-LRU tree
     replacement_order(tag + 16, 60);
