@@ -3,11 +3,12 @@ uop_cache design review
 =======================
 
 The architecture of the block was reviewed against the requirements before
-design work began. Every finding below was shown with a concrete case worked
+design work began, and findings 12 to 15 come from a later review of the
+invalidation rules. Every finding below was shown with a concrete case worked
 through the architecture, and each fix is part of *uop_cache
-specification*. Finding 11 was raised and left unchanged, for the reason
-given. The last column names the checks that cover each finding, with bench
-runs named by their arguments. Every bench run passes.
+specification*. Findings 11 and 14 were raised and left unchanged, for the
+reasons given. The last column names the checks that cover each finding, with
+bench runs named by their arguments. Every bench run passes.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,65 @@ runs named by their arguments. Every bench run passes.
        about 50,000 instances is tracked with the project's own count, and
        ``QUEUE_DEPTH`` is set to come nearest it.
      - *Queue depth from the first synthesis*: 49,311 cells at depth 35.
+   * - 12
+     - Window W ends in a five-byte instruction from byte 30 to byte 34 of
+       W+1, and its line, with the instruction's immediate, is cached with W.
+       Code modification rewrites that instruction's bytes in W+1, and the
+       invalidation names W+1. An invalidation that clears only the lines of
+       its own window leaves W's line, so a later fetch of W hits with the
+       old immediate.
+     - high
+     - An invalidation clears every line of its set and of the set before
+       it, whatever the tags and entry offsets.
+     - Bench run ``test=invalidate``, task ``crossing_invalidation``: W and
+       another window of W's set miss after the invalidation of W+1, the set
+       before W and the set after W+1 still hit, and W filled again delivers
+       the new immediate.
+   * - 13
+     - The decoders still hold beats of window W decoded from its old bytes
+       when W is invalidated, and deliver them before the core's flush
+       reaches them. No fill of W was in progress at the invalidation, so
+       the fill unit caches the old code, and W hits with it after the
+       flush.
+     - high
+     - Any invalidation, ``inv_all`` or ``invalidate_all`` sets a stale-beat
+       flag, which clears at the end of the next later cycle with
+       ``pred_flush``. While it is set, a fill in progress is dropped and
+       every beat is accepted and discarded.
+     - Bench run ``test=invalidate``, task ``beats_before_flush``: W's old
+       beats after its invalidation, the second beat of a fill dropped after
+       its first, a beat in the flush cycle and a beat after a flush in the
+       invalidation's own cycle are discarded and their windows miss, and a
+       beat in the cycle after the flush is cached. Bench run
+       ``test=resets``: an invalidation in the first cycle after a core reset
+       discards the next window up to the flush.
+   * - 14
+     - A jump to byte 12 of W misses and caches a one-line window entered
+       at 12. W is later entered at byte 0, misses, and packs into lines at
+       0 and 12. Writing that chain would put two lines with one tag and
+       entry offset 12 into the set, and a request at 12 would hit both.
+     - raised
+     - No change. Allocation rule 3 already evicts the window's lines and
+       writes none of the new ones, and the next fill from byte 0 caches
+       both entries.
+     - Bench run ``test=fill_rules``: one line is counted as evicted and
+       none written, every request at byte 12 around that fill sees one line
+       or none (checked at the ports and by the ``hit_one_hot`` assertion),
+       and both entries hit after a second fill.
+   * - 15
+     - The tags are virtual and hold no address-space number, so after a
+       change of translation the cache still hits on windows of the old
+       mapping, and nothing at the ports can clear it. A snoop carries a
+       physical address, whose bits 47:11 match no virtual tag, so it
+       clears nothing.
+     - high
+     - A new input ``inv_all`` clears every valid bit at the end of the
+       cycle after it, without a slot. An invalidation reads only
+       ``inv_addr[10:5]``, which lies in the page offset and so agrees in
+       the physical and the virtual address.
+     - Bench run ``test=invalidate``, task ``clear_every_set``: a request in
+       the cycle of ``inv_all`` hits and one in the next cycle is accepted
+       and misses, windows of seven sets and a fill in progress are
+       cleared, a fill after the flush is cached, and an invalidation at an
+       address with other bits 47:11 clears the window of its set index and
+       the set before.
