@@ -32,6 +32,13 @@
       fail($sformatf("%s: %s, expected a %s", what, item.record.hit ? "hit" : "miss", hit ? "hit" : "miss"));
   endfunction
 
+  // The core flushes its front end after every invalidation. Until then the decoders' beats are
+  // discarded, so a test flushes before it sends windows again.
+  task automatic flush_front_end();
+    flush_at(cycle + 2);
+    wait_cycles(4);
+  endtask
+
   // fill every window, then wait for the commits
   task automatic fill_all(window_decode decodes[$]);
     foreach (decodes[i])
@@ -44,6 +51,15 @@
     items.delete();
     foreach (decodes[i])
       items.push_back(request(decodes[i].window, decodes[i].entry, 0, 1));
+    wait_quiet();
+  endtask
+
+  // one explicit request at the entry of every line of every window
+  task automatic lookup_every_line(window_decode decodes[$], output request_item items[$]);
+    items.delete();
+    foreach (decodes[i])
+      foreach (decodes[i].lines[l])
+        items.push_back(request(decodes[i].window, decodes[i].lines[l].entry, 0, 1));
     wait_quiet();
   endtask
 
@@ -408,6 +424,76 @@
     expect_hit(items[0], 1'b0, "line at entry 16 after a fill whose second line starts at 16");
     expect_hit(items[1], 1'b0, "fill whose second line starts at a cached entry");
 
+    // A jump to byte 12 misses and caches a one-line window entered there. Entered at byte 0, the
+    // window packs into lines at 0 and 12, so allocation rule 3 clears the line at 12 and writes
+    // neither. Requests at 12 in every free slot around that fill must each see one line or none.
+    // A later fill caches both entries.
+    begin
+      window_decode from_zero;
+      window_decode from_twelve;
+      request_item probes[$];
+      bit [31:0] evicted_before;
+      bit [31:0] evicted_after;
+      longint start;
+
+      builder = new_builder(rng, window_at(tag, 25), 0);
+      builder.add(SIMPLE, 3);
+      builder.add(WITH_IMM, 4);
+      builder.add(BRANCH, 3);
+      builder.add(BRANCH, 2);
+      builder.add(SIMPLE, 4);
+      builder.add(WITH_IMM, 6);
+      builder.add(SIMPLE, 8);
+      builder.add(SIMPLE, 8);
+      from_zero = builder.finish(6);
+      from_twelve = new(from_zero.window, 12);
+      foreach (from_zero.slots[i])
+        if (from_zero.slots[i].offset >= 12)
+          from_twelve.slots.push_back(from_zero.slots[i]);
+      from_twelve.end_offset = from_zero.end_offset;
+      from_twelve.pack();
+      from_twelve.cut_beats(6);
+      expect_equal("lines of the window entered at byte 0", from_zero.lines.size(), 2);
+      expect_equal("entry of its second line", from_zero.lines[1].entry, 12);
+      expect_equal("lines of the window entered at byte 12", from_twelve.lines.size(), 1);
+
+      items.delete();
+      items.push_back(request(from_zero.window, 12, 0, 1));
+      send_window(from_twelve, cycle + 4);
+      settle();
+      items.push_back(request(from_zero.window, 12, 0, 1));
+      wait_quiet();
+      expect_hit(items[0], 1'b0, "jump to byte 12 of a window not yet cached");
+      expect_hit(items[1], 1'b1, "byte 12 after the fill entered there");
+
+      axi_read(EVICT_LO, evicted_before);
+      items.delete();
+      items.push_back(request(from_zero.window, 0, 0, 1));
+      wait_quiet();
+      start = cycle + 4;
+      send_window(from_zero, start);
+      for (int i = 0; i < 24; i++)
+        probes.push_back(request(from_zero.window, 12, 0, 1, 31, start + i));
+      settle();
+      axi_read(EVICT_LO, evicted_after);
+      expect_hit(items[0], 1'b0, "byte 0 before the window is filled from there");
+      foreach (probes[i])
+        if (probes[i].record == null || !probes[i].record.answered)
+          fail($sformatf("request %0d at byte 12 during the fill from byte 0 was not answered", i));
+      lookup_all('{from_zero, from_twelve}, items);
+      expect_hit(items[0], 1'b0, "byte 0 after the fill whose second line starts at the cached byte 12");
+      expect_hit(items[1], 1'b0, "byte 12 after that fill");
+      expect_equal("lines counted as evicted by that fill", evicted_after - evicted_before, 1);
+
+      fill_all('{from_zero});
+      lookup_all('{from_zero, from_twelve}, items);
+      foreach (items[i]) begin
+        expect_hit(items[i], 1'b1, $sformatf("byte %0d after the window is filled again", items[i].addr[4:0]));
+        if (items[i].record != null && items[i].record.answered)
+          expect_equal("end offset after the second fill", items[i].record.offset, from_zero.end_offset);
+      end
+    end
+
     // windows discarded while they are collected: an instruction split across beats, one
     // that needs four immediate fields, and a beat of another window before fill_last
     begin
@@ -491,11 +577,49 @@
       lookup_all(carried, items);
       foreach (items[i])
         expect_hit(items[i], 1'b1, "window whose line carries a branch across beats");
+      lookup_every_line(carried, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, "line of a window whose line carries a branch across beats");
+    end
+
+    // A third line opened at slot 0 to 4 of the second beat, whose first three instructions take all
+    // three immediate fields, and the window with the third line opened at slot 0 in beats of one
+    // to five slots, so that each field and slot of the third line is written from several beat slots
+    begin
+      window_decode third[$];
+      for (int open = 0; open <= 9; open++) begin
+        int start_slot = (open <= 4) ? open : 0;
+        instruction_kind_t last_kinds[$];
+        builder = new_builder(rng, window_at(tag + 56, 30 + open), 0);
+        builder.add(SIMPLE, 2);
+        builder.add(BRANCH, 2);
+        builder.add(SIMPLE, 2);
+        builder.add(BRANCH, 2);
+        builder.add(SIMPLE, 2);
+        builder.add((start_slot == 0) ? UNCOND : SIMPLE, 2);
+        for (int i = 0; i < start_slot; i++)
+          builder.add((i == start_slot - 1) ? UNCOND : SIMPLE, 1);
+        last_kinds = '{WITH_IMM, WITH_IMM, WITH_IMM};
+        for (int i = start_slot + 3; i < 6; i++)
+          last_kinds.push_back(SIMPLE);
+        foreach (last_kinds[i])
+          builder.add(last_kinds[i], (i == last_kinds.size() - 1) ? 33 - builder.next_offset : 2);
+        third.push_back(builder.finish(6));
+        if (open > 4)
+          third[$].cut_beats(open - 4);
+        expect_equal("lines of a window with a third line of three immediate fields", third[$].lines.size(), 3);
+        expect_equal("immediate fields of its third line", third[$].lines[2].imm_fields, 3);
+      end
+      fill_all(third);
+      lookup_every_line(third, items);
+      foreach (items[i])
+        expect_hit(items[i], 1'b1, "line of a window whose third line has three immediate fields");
     end
 
     // three full lines, the first cut short at every length, in beats of every size, a window a set
     axi_write(COMMAND, 32'h1);
     wait_cycles(8);
+    flush_front_end();
     begin
       window_decode aligned[$];
       for (int first = 1; first <= 6; first++)
@@ -516,6 +640,7 @@
         expect_hit(items[i], aligned[i].status == PACK_OK, "three full lines in beats of one size");
       axi_write(COMMAND, 32'h1);
       wait_cycles(8);
+      flush_front_end();
     end
 
     // random windows cut into random beats, two to a set
@@ -692,7 +817,206 @@
     finish_checks();
   endtask
 
-  // invalidations in mid-traffic and of a window being filled
+  // five instructions from byte 0, the last a five-byte one with an immediate from byte 30 to 34
+  function automatic window_decode crossing_at_30(bit [42:0] window);
+    window_builder builder = new_builder(rng, window, 0);
+    builder.add(SIMPLE, 6);
+    builder.add(WITH_IMM, 8);
+    builder.add(SIMPLE, 8);
+    builder.add(BRANCH, 8);
+    builder.add(WITH_IMM, 5);
+    return builder.finish(6);
+  endfunction
+
+  // An instruction from byte 30 of W to byte 34 of W+1 is cached with W, in the set before that of
+  // W+1, so an invalidation of W+1 clears W too. W is then filled from the new bytes.
+  task automatic crossing_invalidation(int tag);
+    bit [42:0] w = window_at(tag, 30);
+    window_decode crossing = crossing_at_30(w);
+    window_decode renewed = crossing_at_30(w);
+    window_decode next_window = full_line(rng, w + 43'd1, 3);
+    window_decode set_before = full_line(rng, window_at(tag + 1, 29), 0);
+    window_decode same_set = full_line(rng, window_at(tag + 1, 30), 0);
+    window_decode set_after = full_line(rng, window_at(tag + 1, 32), 0);
+    request_item items[$];
+    request_item first;
+    request_item second;
+    longint start;
+
+    while (renewed.slots[4].imm == crossing.slots[4].imm)
+      renewed.slots[4].imm = rng.nonzero32();
+    renewed.pack();
+    expect_equal("lines of W", crossing.lines.size(), 1);
+    expect_equal("end offset of W", crossing.end_offset, 35);
+
+    fill_all('{crossing, next_window, set_before, same_set, set_after});
+    first = request(w, 0, 0, 1);
+    second = request(w + 43'd1, 0, 1, 0);
+    wait_quiet();
+    expect_hit(first, 1'b1, "W, whose last instruction crosses into W+1");
+    if (first.record != null && first.record.answered)
+      expect_equal("end offset given for W", first.record.offset, 35);
+    expect_hit(second, 1'b1, "sequential request for W+1 from byte 3");
+
+    start = cycle + 2;
+    invalidate(w + 43'd1, start);
+    flush_at(start + 3);
+    wait_cycles(8);
+    lookup_all('{crossing, next_window, set_before, same_set, set_after}, items);
+    expect_hit(items[0], 1'b0, "W after an invalidation of W+1");
+    expect_hit(items[1], 1'b0, "W+1 after its invalidation");
+    expect_hit(items[2], 1'b1, "window of the set before W");
+    expect_hit(items[3], 1'b0, "window of W's set with another tag");
+    expect_hit(items[4], 1'b1, "window of the set after W+1");
+
+    fill_all('{renewed});
+    lookup_all('{renewed}, items);
+    expect_hit(items[0], 1'b1, "W filled from the new bytes after the flush");
+  endtask
+
+  // Old beats that the decoders send between an invalidation and the core's flush are discarded:
+  // beats of a window that was not being filled, and the last beat of a fill dropped after its first.
+  // A beat in the flush cycle is discarded and one after it taken, and a flush in the invalidation's
+  // own cycle does not end the discarding.
+  task automatic beats_before_flush(int tag);
+    window_decode old_copy = full_line(rng, window_at(tag, 34), 0);
+    window_decode split = two_lines(rng, window_at(tag, 35), 0);
+    window_decode in_flush = full_line(rng, window_at(tag, 36), 0);
+    window_decode after_flush = full_line(rng, window_at(tag, 37), 0);
+    window_decode same_cycle = full_line(rng, window_at(tag, 38), 0);
+    window_decode later = full_line(rng, window_at(tag, 39), 0);
+    bit [42:0] elsewhere = window_at(tag + 1, 50);
+    request_item items[$];
+    fill_beat first_beat;
+    fill_beat second_beat;
+    longint start;
+
+    fill_all('{old_copy});
+    lookup_all('{old_copy}, items);
+    expect_hit(items[0], 1'b1, "window W before its invalidation");
+    start = cycle + 3;
+    invalidate(old_copy.window, start);
+    send_window(old_copy, start + 2);
+    first_beat = beat_queue[$];
+    flush_at(start + 8);
+    settle();
+    expect_equal("cycle of W's old beat, counted from the invalidation", first_beat.taken - start, 2);
+    lookup_all('{old_copy}, items);
+    expect_hit(items[0], 1'b0, "W after its old beats came between its invalidation and the flush");
+
+    expect_equal("beats of the window dropped after its first beat", split.beat_sizes.size(), 2);
+    start = cycle + 3;
+    send_window(split, start);
+    first_beat = beat_queue[$ - 1];
+    second_beat = beat_queue[$];
+    second_beat.not_before = start + 5;
+    invalidate(elsewhere, start + 1);
+    flush_at(start + 8);
+    settle();
+    expect_equal("cycle of the first beat", first_beat.taken - start, 0);
+    expect_equal("cycle of the second beat", second_beat.taken - start, 5);
+    lookup_all('{split}, items);
+    expect_hit(items[0], 1'b0, "window whose fill an invalidation of another set dropped after its first beat");
+
+    start = cycle + 3;
+    invalidate(elsewhere, start);
+    flush_at(start + 6);
+    send_window(in_flush, start + 6);
+    first_beat = beat_queue[$];
+    send_window(after_flush, start + 7);
+    second_beat = beat_queue[$];
+    settle();
+    expect_equal("cycle of the beat in the flush cycle", first_beat.taken - start, 6);
+    expect_equal("cycle of the beat after the flush", second_beat.taken - start, 7);
+    lookup_all('{in_flush, after_flush}, items);
+    expect_hit(items[0], 1'b0, "window whose beat came in the flush cycle");
+    expect_hit(items[1], 1'b1, "window whose beat came in the cycle after the flush");
+
+    start = cycle + 3;
+    invalidate(elsewhere, start);
+    flush_at(start);
+    send_window(same_cycle, start + 2);
+    first_beat = beat_queue[$];
+    flush_at(start + 6);
+    send_window(later, start + 8);
+    second_beat = beat_queue[$];
+    settle();
+    expect_equal("cycle of the beat after a flush in the invalidation's cycle", first_beat.taken - start, 2);
+    expect_equal("cycle of the beat after the next flush", second_beat.taken - start, 8);
+    lookup_all('{same_cycle, later}, items);
+    expect_hit(items[0], 1'b0, "window sent after a flush in the invalidation's own cycle");
+    expect_hit(items[1], 1'b1, "window sent after the next flush");
+  endtask
+
+  // inv_all clears every set without a slot and drops the fill in progress, and a fill after the
+  // flush is cached. A snoop address that shares only the set index still clears the window.
+  task automatic clear_every_set(int tag);
+    window_decode spread[$];
+    window_decode filled = two_lines(rng, window_at(tag, 9), 0);
+    window_decode snooped = full_line(rng, window_at(tag + 1, 44), 0);
+    window_decode set_before = full_line(rng, window_at(tag + 1, 43), 0);
+    window_decode set_after = full_line(rng, window_at(tag + 1, 45), 0);
+    bit [42:0] physical = snooped.window;
+    request_item items[$];
+    request_item before_clear;
+    request_item after_clear;
+    fill_beat first_beat;
+    fill_beat second_beat;
+    longint start;
+
+    for (int i = 0; i < 6; i++)
+      spread.push_back(full_line(rng, window_at(tag, 3 + 12 * i), 0));
+    spread.push_back(three_lines(rng, window_at(tag, 8), 0));
+    fill_all(spread);
+    lookup_all(spread, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window cached before inv_all");
+
+    expect_equal("beats of the window filled across inv_all", filled.beat_sizes.size(), 2);
+    wait_cycles(6);
+    start = cycle + 10;
+    send_window(filled, start - 6);
+    first_beat = beat_queue[$ - 1];
+    second_beat = beat_queue[$];
+    second_beat.not_before = start + 4;
+    inv_all_at(start);
+    before_clear = request(spread[0].window, 0, 0, 1, 31, start);
+    after_clear = request(spread[1].window, 0, 0, 1, 31, start + 1);
+    flush_at(start + 8);
+    settle();
+    if (before_clear.record == null || before_clear.record.accepted != start)
+      fail("the request of the inv_all cycle was not accepted in it");
+    if (after_clear.record == null || after_clear.record.accepted != start + 1)
+      fail("the request of the cycle after inv_all was not accepted in it, as if inv_all took a slot");
+    expect_hit(before_clear, 1'b1, "request accepted in the cycle of inv_all");
+    expect_hit(after_clear, 1'b0, "request accepted in the cycle after inv_all");
+    expect_equal("cycle of the first beat, counted from inv_all", first_beat.taken - start, -6);
+    expect_equal("cycle of the last beat, counted from inv_all", second_beat.taken - start, 4);
+    lookup_all(spread, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, "window after inv_all");
+    lookup_all('{filled}, items);
+    expect_hit(items[0], 1'b0, "window whose fill was in progress at inv_all");
+    fill_all('{filled, spread[6]});
+    lookup_all('{filled, spread[6]}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window filled after inv_all and the flush");
+
+    physical[42:6] = physical[42:6] ^ (37'(rng.next()) | 37'h1_0000_0001);
+    fill_all('{snooped, set_before, set_after});
+    lookup_all('{snooped, set_before, set_after}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window cached before the snoop");
+    invalidate(physical, cycle + 2);
+    flush_at(cycle + 5);
+    wait_quiet();
+    lookup_all('{snooped, set_before, set_after}, items);
+    expect_hit(items[0], 1'b0, "window after a snoop with other upper address bits and its set index");
+    expect_hit(items[1], 1'b0, "window of the set before the snoop's");
+    expect_hit(items[2], 1'b1, "window of the set after the snoop's");
+  endtask
+
+  // invalidations in mid-traffic, of a window being filled and of whole sets
   task automatic test_invalidate();
     window_decode windows[$];
     window_decode target;
@@ -709,7 +1033,7 @@
       windows.push_back(full_line(rng, window_at(tag, i), 0));
     fill_all(windows);
 
-    // a stream of hits with invalidations at known cycles
+    // a stream of hits with invalidations at known cycles, each clearing its set and the set before
     start = cycle + 4;
     foreach (windows[i])
       void'(request(windows[i].window, 0, 0, 1, 31, start + i));
@@ -718,10 +1042,14 @@
     invalidate(windows[13].window, start + 13);
     invalidate(windows[20].window, start + 25);
     wait_quiet();
-    lookup_all('{windows[5], windows[12], windows[13], windows[20], windows[6]}, items);
+    lookup_all('{windows[5], windows[12], windows[13], windows[20], windows[6], windows[4], windows[19], windows[21]},
+               items);
     expect_hit(items[0], 1'b0, "window invalidated before its request");
     expect_hit(items[1], 1'b0, "window invalidated as its request came");
-    expect_hit(items[4], 1'b1, "window next to an invalidated one");
+    expect_hit(items[4], 1'b1, "window in the set after an invalidated one");
+    expect_hit(items[5], 1'b0, "window in the set before an invalidated one");
+    expect_hit(items[6], 1'b0, "window in the set before a window invalidated after its request");
+    expect_hit(items[7], 1'b1, "window in the set after a window invalidated after its request");
 
     // a request accepted in the invalidation's cycle keeps its lines
     wait_cycles(8);
@@ -733,7 +1061,8 @@
     expect_hit(first_request, 1'b1, "request accepted in the cycle of the invalidation");
     expect_hit(after, 1'b0, "request after the invalidation's slot");
     if (after.record != null && after.record.accepted == start + 1)
-      fail("request accepted in the slot that the invalidation takes");
+      fail("request accepted in the slot that an invalidation takes");
+    flush_front_end();
 
     // invalidation of the window being filled
     target = random_window(rng, window_at(tag, 40), 0, 3);
@@ -746,6 +1075,7 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window invalidated while it was filled");
+    flush_front_end();
 
     // invalidation in the cycle after the last beat
     target = random_window(rng, window_at(tag, 41), 0, 3);
@@ -756,8 +1086,10 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window invalidated right after its last beat");
+    flush_front_end();
 
-    // invalidation of another window of the set during a fill
+    // invalidation of another window of the set during a fill: the fill is dropped, and the set is
+    // cleared whatever the tags
     neighbour = full_line(rng, window_at(tag + 1, 2), 0);
     target = three_lines(rng, window_at(tag + 2, 2), 0);
     fill_all('{neighbour});
@@ -767,10 +1099,16 @@
     beat_queue[$].not_before = start + 12;
     invalidate(neighbour.window, start + 6);
     settle();
-    lookup_all('{target, neighbour, windows[2]}, items);
-    expect_hit(items[0], 1'b1, "window filled while another window of its set was invalidated");
+    lookup_all('{target, neighbour, windows[2], windows[1], windows[3]}, items);
+    expect_hit(items[0], 1'b0, "window filled while another window of its set was invalidated");
     expect_hit(items[1], 1'b0, "invalidated window");
-    expect_hit(items[2], 1'b1, "untouched window of the same set");
+    expect_hit(items[2], 1'b0, "window of the same set with another tag");
+    expect_hit(items[3], 1'b0, "window of the set before");
+    expect_hit(items[4], 1'b1, "window of the set after");
+    flush_front_end();
+    fill_all('{target});
+    lookup_all('{target}, items);
+    expect_hit(items[0], 1'b1, "window filled again after the flush");
 
     // back-to-back invalidations and a new version after the invalidation
     start = cycle + 3;
@@ -780,11 +1118,13 @@
     for (int i = 0; i < 8; i++)
       void'(request(windows[8 + i].window, 0, 0, 1, 31, start - 2 + i));
     wait_quiet();
+    flush_front_end();
     second_version = full_line(rng, windows[0].window, 0);
     fill_all('{second_version});
-    lookup_all('{second_version, windows[1]}, items);
+    lookup_all('{second_version, windows[1], windows[2]}, items);
     expect_hit(items[0], 1'b1, "window refilled after an invalidation");
     expect_hit(items[1], 1'b0, "second of back-to-back invalidations");
+    expect_hit(items[2], 1'b0, "window of the set before the third of back-to-back invalidations");
 
     // invalidate_all in mid-traffic
     for (int i = 0; i < 40; i++)
@@ -806,8 +1146,15 @@
     settle();
     lookup_all('{target}, items);
     expect_hit(items[0], 1'b0, "window being filled at invalidate_all");
+    flush_front_end();
 
-    // every way of every set, then one invalidation a set, each in another way
+    crossing_invalidation(tag + 3);
+    beats_before_flush(tag + 5);
+    clear_every_set(tag + 7);
+    flush_front_end();
+
+    // every way of every set, then one invalidation in every fourth set, naming a window of another
+    // way each time or a snoop address with other upper bits, then every window left
     begin
       window_decode every[$];
       int misses = 0;
@@ -818,16 +1165,22 @@
       lookup_all(every, items);
       foreach (items[i])
         expect_hit(items[i], 1'b1, "window of a full cache");
-      for (int set = 0; set < 64; set++)
-        invalidate(every[(set % 8) * 64 + set].window, cycle + 2 + 2 * set);
+      for (int k = 0; k < 16; k++) begin
+        bit [42:0] named = every[(k % 8) * 64 + 4 * k + 1].window;
+        if (k % 2)
+          named[42:6] = named[42:6] ^ (37'(rng.next()) | 37'h1);
+        invalidate(named, cycle + 2 + 2 * k);
+      end
       wait_quiet();
       lookup_all(every, items);
-      foreach (items[i])
+      foreach (items[i]) begin
+        expect_hit(items[i], (i % 64) % 4 >= 2, "window of a full cache after one invalidation in every fourth set");
         if (items[i].record != null && !items[i].record.hit)
           misses++;
-      expect_equal("windows of a full cache that miss after one invalidation a set", misses, 64);
+      end
+      expect_equal("windows of a full cache that miss after one invalidation in every fourth set", misses, 256);
       foreach (every[i])
-        if (i / 64 != (i % 64) % 8)
+        if ((i % 64) % 4 >= 2)
           invalidate(every[i].window, cycle + 2 + i);
       wait_quiet();
       lookup_all(every, items);
@@ -1175,13 +1528,20 @@
       expect_hit(items[i], 1'b0, "window cached before the core reset");
     axi_write(CTRL, 32'h3);
 
-    // a request, a beat and an invalidation in the first cycle after the core reset
+    // the invalidations held during the reset were ignored, so no beat is discarded after it
+    if (last_invalidation >= core_reset_left)
+      fail("an invalidation meant for the core reset came after it");
+    wait_cycles(8);
+    fill_all('{windows[14]});
+    lookup_all('{windows[14]}, items);
+    expect_hit(items[0], 1'b1, "window filled after a core reset that ignored invalidations");
+
+    // a request and a beat in the first cycle after the core reset
     wait_quiet();
     rst_n_next = 1'b0;
     wait_cycles(6);
     first = request(windows[4].window, 0, 0, 0);
     send_window(windows[4]);
-    invalidate(windows[9].window, cycle + 1);
     rst_n_next = 1'b1;
     wait_quiet();
     if (first.record == null || first.record.accepted > core_reset_left + 3)
@@ -1190,6 +1550,24 @@
     settle();
     lookup_all('{windows[4]}, items);
     expect_hit(items[0], 1'b1, "window filled in the first cycle after the core reset");
+    read_counters();
+
+    // an invalidation in the first cycle after the core reset is taken, so the beats that follow
+    // are discarded up to the core's flush
+    rst_n_next = 1'b0;
+    wait_cycles(6);
+    invalidate(windows[9].window, cycle + 1);
+    send_window(windows[5]);
+    rst_n_next = 1'b1;
+    wait_quiet();
+    expect_equal("cycle of the invalidation, counted from the last reset cycle", last_invalidation - core_reset_left, 1);
+    settle();
+    lookup_all('{windows[5]}, items);
+    expect_hit(items[0], 1'b0, "window sent after an invalidation in the first cycle after the core reset");
+    flush_front_end();
+    fill_all('{windows[5]});
+    lookup_all('{windows[5]}, items);
+    expect_hit(items[0], 1'b1, "the same window sent again after the flush");
     read_counters();
 
     // control reset in mid-traffic: CTRL returns to 0x3 and the core goes on
@@ -1274,6 +1652,7 @@
     invalidate(b.window, cycle + 2);
     invalidate(c.window, cycle + 3);
     invalidate(g.window, cycle + 4);
+    flush_at(cycle + 6);
     settle();
   endtask
 
@@ -1347,6 +1726,106 @@
     end
     for (int way = 0; way < 8; way++)
       invalidate(resident[way].window, cycle + 1 + way);
+    flush_at(cycle + 10);
+    settle();
+  endtask
+
+  // Ways w (4 to 6) and 7 are emptied by the four-line rule, and a two-line window takes them. Hits
+  // then point the tree at way 7, so a new two-line window takes way 7 for its second line, which
+  // frees way w for its first, and its chain links from way w into way 7.
+  task automatic link_from_upper_half(int tag, int set, int w);
+    window_decode singles[$];
+    window_decode pair;
+    window_decode chain;
+    request_item items[$];
+    bit [31:0] evicted_before;
+    bit [31:0] evicted_after;
+
+    for (int way = 0; way < 8; way++)
+      singles.push_back(full_line(rng, window_at(tag + way, set), 0));
+    fill_all(singles);
+    foreach (singles[way])
+      if (way == w || way == 7) begin
+        window_builder builder = new_builder(rng, singles[way].window, 2);
+        for (int i = 0; i < 8; i++)
+          builder.add(BRANCH, 3);
+        send_window(builder.finish(6));
+      end
+    settle();
+    pair = two_lines(rng, window_at(tag + 8, set), 0);
+    fill_all('{pair});
+
+    items.delete();
+    if (w == 6)
+      items.push_back(request(pair.window, pair.lines[1].entry, 0, 1));
+    else
+      items.push_back(request(singles[6].window, 0, 0, 1));
+    items.push_back(request(singles[(w == 4) ? 5 : 4].window, 0, 0, 1));
+    items.push_back(request(singles[0].window, 0, 0, 1));
+    wait_quiet();
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, $sformatf("hit that points the tree at way 7 (way %0d)", w));
+
+    axi_read(EVICT_LO, evicted_before);
+    chain = two_lines(rng, window_at(tag + 9, set), 0);
+    fill_all('{chain});
+    axi_read(EVICT_LO, evicted_after);
+    expect_equal($sformatf("lines evicted by the window linked from way %0d into way 7", w),
+                 evicted_after - evicted_before, 2);
+    lookup_every_line('{chain}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, $sformatf("line of the window linked from way %0d into way 7", w));
+    lookup_every_line('{pair}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b0, $sformatf("line of the window that left ways %0d and 7", w));
+    items.delete();
+    foreach (singles[way])
+      if (way != w && way != 7)
+        items.push_back(request(singles[way].window, 0, 0, 1));
+    wait_quiet();
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "one-line window beside the linked window");
+
+    invalidate(chain.window, cycle + 1);
+    flush_at(cycle + 3);
+    settle();
+  endtask
+
+  // a window of eight branches from byte 2, which needs four lines, so every line of its window leaves
+  function automatic window_decode four_lines_of(bit [42:0] window);
+    window_builder builder = new_builder(rng, window, 2);
+    for (int i = 0; i < 8; i++)
+      builder.add(BRANCH, 3);
+    return builder.finish(6);
+  endfunction
+
+  // Every link from a way into a lower one. With the one-line windows of ways a and b (a < b) gone by
+  // the four-line rule, a two-line window takes way a for its second line and way b for its first.
+  // After requests at both entries it leaves the same way, and the one-line windows come back.
+  task automatic links_into_lower_ways(int tag, int set);
+    window_decode singles[$];
+    window_decode chain;
+    request_item items[$];
+
+    for (int way = 0; way < 8; way++)
+      singles.push_back(full_line(rng, window_at(tag + way, set), 0));
+    fill_all(singles);
+    for (int b = 1; b < 8; b++)
+      for (int a = 0; a < b; a++) begin
+        fill_all('{four_lines_of(singles[a].window), four_lines_of(singles[b].window)});
+        chain = two_lines(rng, window_at(tag + 8, set), 0);
+        fill_all('{chain});
+        lookup_every_line('{chain}, items);
+        foreach (items[i])
+          expect_hit(items[i], 1'b1, $sformatf("line of a window linked from way %0d into way %0d", b, a));
+        fill_all('{four_lines_of(chain.window)});
+        fill_all('{singles[a], singles[b]});
+      end
+    lookup_all(singles, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "one-line window after every link into a lower way");
+    invalidate(singles[0].window, cycle + 1);
+    flush_at(cycle + 3);
     settle();
   endtask
 
@@ -1429,6 +1908,13 @@
       expect_hit(items[1], 1'b0, $sformatf("one-line window in way %0d, the victim", target));
     end
 
+    // a two-line window linked from way 4, 5 or 6 into way 7
+    for (int w = 4; w <= 6; w++)
+      link_from_upper_half(tag + 64, 26 + 2 * w, w);
+
+    // a two-line window linked from each way into each lower way
+    links_into_lower_ways(tag + 80, 48);
+
     // replacement order of the pseudo-LRU tree
     replacement_order(tag + 16, 60);
 
@@ -1464,6 +1950,7 @@
     window_decode late;
     window_decode whole;
     window_decode next_fill;
+    window_decode distant;
     window_builder builder;
     request_item items[$];
     longint start;
@@ -1478,23 +1965,29 @@
     for (int offset = 0; offset <= 8; offset += 2)
       full_set_race(1, offset, others, tag, 20);
 
-    // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit
+    // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
+    // flush a few cycles later, and a fill of another set after the flush
     neighbour = full_line(rng, window_at(tag + 4, 21), 0);
-    fill_all('{neighbour});
+    distant = full_line(rng, window_at(tag + 4, 30), 0);
+    fill_all('{distant});
     for (int delay = 0; delay <= 16; delay++) begin
+      fill_all('{neighbour});
       target = two_lines(rng, window_at(tag + 5, 21), 0);
       target.cut_beats(3);
       start = cycle + 3;
       send_window(target, start);
       invalidate(target.window, start + delay);
-      next_fill = full_line(rng, window_at(tag + 6, 22 + delay % 4), 0);
-      send_window(next_fill);
+      flush_at(start + delay + 3);
+      next_fill = full_line(rng, window_at(tag + 6, 23 + delay % 4), 0);
+      send_window(next_fill, start + delay + 5);
       settle();
-      lookup_all('{target, neighbour, next_fill}, items);
+      lookup_all('{target, neighbour, next_fill, distant}, items);
       expect_hit(items[0], 1'b0, $sformatf("window invalidated %0d cycles after its first beat", delay));
-      expect_hit(items[1], 1'b1, "other window of the set after an invalidated fill");
-      expect_hit(items[2], 1'b1, "window filled after an invalidated fill");
+      expect_hit(items[1], 1'b0, "other window of the invalidated set");
+      expect_hit(items[2], 1'b1, "window filled after an invalidated fill and the flush");
+      expect_hit(items[3], 1'b1, "window of a set that the invalidation does not clear");
       invalidate(next_fill.window, cycle + 1);
+      flush_at(cycle + 3);
       settle();
     end
 
@@ -1506,6 +1999,7 @@
       axi_write(COMMAND, 32'h1);
       settle();
       lookup_all('{target}, items);
+      flush_front_end();
       fill_all('{neighbour});
     end
 
@@ -1565,16 +2059,20 @@
           void'(request(window, entry, 0, rng.chance(50), rng.chance(20) ? 5'(rng.range(4, 31)) : 5'd31, at));
         end else if (action < 70) begin
           void'(request(window, 0, 1, 0, 31, at));
-        end else if (action < 88) begin
+        end else if (action < 91) begin
           if (!decodes.exists(window))
             decodes[window] = random_window(rng, window, 0, rng.chance(90) ? 3 : 4);
           send_window(decodes[window], at);
-        end else if (action < 94) begin
+        end else if (action < 93) begin
           invalidate(window, at);
+          if (rng.chance(90))
+            flush_at(at + rng.range(0, 6));
           if (rng.chance(50))
             decodes.delete(window);
         end else if (action < 97) begin
-          flush_at(at);
+          if (rng.chance(5))
+            inv_all_at(at);
+          flush_at(at + rng.range(0, 2));
         end else if (rng.chance(30)) begin
           bit [31:0] value;
           axi_read(rng.chance(50) ? HIT_LO : MISS_LO, value);
