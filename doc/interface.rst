@@ -694,7 +694,9 @@ The counters run on ``clk``. They clear on the core reset and on
 ``clear_counters``, and a clear wins over an event in the same core cycle,
 which is then not counted. A hit or miss is counted at the edge that ends the
 cycle in which its response is shown on ``pred_resp_valid``. An eviction is
-counted two core cycles after the fill decides to clear the line.
+counted two core cycles after the fill decides to clear the line. Lines
+cleared by an invalidation, ``inv_all`` or ``invalidate_all`` are not
+counted.
 
 A read of a ``_LO`` register returns bits [31:0] of the counter as it stands
 after the ``ctl_clk`` edge that accepts the read address, so the events of
@@ -1008,9 +1010,10 @@ commits earlier keeps its lines, unless the invalidation clears them.
 
 Unless ``pred_flush`` is high in cycle X, the fill unit then discards beats
 up to a flush: from cycle X+1 up to and including the next cycle with
-``pred_flush`` high, every beat is accepted (``fill_ready`` high) and
-discarded, a window whose first beat falls in that span being discarded up
-to its ``fill_last``. Beats are taken again from the cycle after that flush,
+``pred_flush`` high, every beat that is accepted is discarded, a window
+whose first beat falls in that span being discarded up to its
+``fill_last``. ``fill_ready`` is high in that span from cycle X+1, or from
+cycle X+2 when the dropped fill had already taken its last beat. Beats are taken again from the cycle after that flush,
 or from cycle X+1 when the flush came in cycle X. The beats are decoded from
 bytes that the invalidation may have changed, and only the core's flush
 clears them from the decoders, so the core must flush the front end after
@@ -1040,7 +1043,10 @@ Flush
   stalled.
 * Miss mode and the sequential offset clear.
 
-A flush does not touch invalidations or the fill unit.
+A flush ends the discarding of beats after an invalidation, discards a beat
+shown in its own cycle and gives up a window that the fill unit is still
+collecting or discarding (section *Fill window*). It does not touch
+invalidations, and a fill whose beats are all taken goes on.
 
 AXI reads and writes
 --------------------
