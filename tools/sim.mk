@@ -5,9 +5,13 @@ POPPY     ?= poppy
 SIM_JOBS  ?= 2
 
 # two-state build as sign-off makes it, plus the project's time unit
+# The C++ is split into groups and compiled without optimisation, because the bench's largest file took over
+# half an hour to compile at the default -Os and over ten minutes at -O1; at -O0 the build takes two minutes
+# and the twelve runs 16 s together.
 # $(1) top module, $(2) build folder, $(3) sources
 sim_build = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module $(1) --Mdir $(2) -o sim \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) $(3)
 
 # $(1) build folder, $(2) plusargs
