@@ -556,20 +556,22 @@ package uop_cache_ref;
       end
     endfunction
 
-    // An invalidation in cycle at clears its set and the set before at the end of at + 2, so a
-    // lookup in slot at + 1 or later misses there (slot at + 1 is the invalidation's own).
+    // An invalidation in cycle at clears its set and the set before at the end of at + 2. The
+    // compare in at + 1 misses there too, so a lookup in slot at or later misses (slot at + 1 is
+    // the invalidation's own).
     function void invalidate(bit [42:0] address, longint at);
       int set = set_of(address);
       int previous = (set + 63) % 64;
       foreach (chains[i])
         if (set_of(chains[i].window) == set || set_of(chains[i].window) == previous)
-          chains[i].remove(at + 1, at + 1);
+          chains[i].remove(at, at);
     endfunction
 
-    // inv_all in cycle at clears every valid bit at the end of at + 1
+    // inv_all in cycle at clears every valid bit at the end of at + 1, and the compare in at + 1
+    // misses, so a lookup in slot at or later misses
     function void invalidate_every(longint at);
       foreach (chains[i])
-        chains[i].remove(at + 1, at + 1);
+        chains[i].remove(at, at);
     endfunction
 
     // invalidate_all acting in core cycle at clears every valid bit at the end of that cycle

@@ -256,6 +256,8 @@ package uop_cache_stimulus;
     bit            last;
     longint        not_before;
     longint        taken = -1;
+    bit            shown = 1'b0;
+    bit            dropped = 1'b0;
   endclass
 
   class invalidation_item;

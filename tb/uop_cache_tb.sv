@@ -213,6 +213,7 @@ module uop_cache_tb;
   longint            command_cycle = -100;
   bit                stale_beats = 1'b0;
   bit                stale_before = 1'b0;
+  bit                invalidated = 1'b0;
   longint            last_response = -100;
   longint            last_take = 0;
   longint            last_command = -100;
@@ -375,6 +376,7 @@ module uop_cache_tb;
       beat_driven = beat_queue[0];
     if (beat_driven != null) begin
       window_decode decode = beat_driven.decode;
+      beat_driven.shown = 1'b1;
       fill_valid = 1'b1;
       fill_addr = decode.window;
       fill_count = 3'(beat_driven.count);
@@ -513,6 +515,7 @@ module uop_cache_tb;
       core_reset_seen = 1'b1;
       stale_beats = 1'b0;
       stale_before = 1'b0;
+      invalidated = 1'b0;
       return;
     end
     if (core_low_edges > 0)
@@ -529,9 +532,11 @@ module uop_cache_tb;
     watch_request();
     watch_progress();
 
-    // the stale-beat flag for the next cycle: set by every kind of invalidation, cleared by a later flush
+    // the stale-beat flag for the next cycle: set by every kind of invalidation outside a flush cycle,
+    // cleared by any flush
     stale_before = stale_beats;
-    stale_beats = inv_valid || inv_all || command_cycle == cycle || (stale_beats && !pred_flush);
+    stale_beats = !pred_flush && (inv_valid || inv_all || command_cycle == cycle || stale_beats);
+    invalidated = inv_valid || inv_all;
   endfunction
 
   function automatic void core_reset_edge();
@@ -762,8 +767,11 @@ module uop_cache_tb;
 
   function automatic void watch_fill();
     fill_beat beat;
-    // a fill in progress is dropped in every cycle with the flag set, and in the cycle of invalidate_all
-    bit drop = stale_beats || command_cycle == cycle;
+    // A fill in progress is dropped in the cycle after an invalidation or inv_all and in the cycle of
+    // invalidate_all, whatever the flush does. A beat is discarded while the flag is set, in the cycle
+    // of invalidate_all and in a flush cycle.
+    bit drop = invalidated || command_cycle == cycle;
+    bit discard = stale_beats || command_cycle == cycle || pred_flush;
     if ($isunknown(fill_ready)) begin
       fail("fill_ready is unknown");
       return;
@@ -805,9 +813,9 @@ module uop_cache_tb;
       // another window before fill_last: both are discarded up to the next fill_last
       filling_killed = 1;
     end
-    // A beat taken with the flag set is discarded. A first beat in the cycle of invalidate_all
-    // starts a window that the flag drops in the next cycle.
-    if (drop)
+    // A first beat in the cycle of invalidate_all starts a window that is dropped in the next cycle.
+    // A beat of a flush cycle gives up its window.
+    if (discard)
       filling_killed = 1;
     case (model.config_at(1'b0, cycle))
       0: filling_killed = 1;
@@ -830,6 +838,20 @@ module uop_cache_tb;
     if (!pred_flush)
       return;
     last_flush = cycle;
+
+    // The decoders drop every window begun or shown before the flush, so the next beat begins a window.
+    // A window whose beats were all taken goes on to its commit.
+    filling = null;
+    filling_killed = 0;
+    if (beat_queue.size() > 0 && (beat_queue[0].shown || beat_queue[0].first_slot > 0)) begin
+      beat_queue[0].dropped = 1'b1;
+      void'(beat_queue.pop_front());
+      while (beat_queue.size() > 0 && beat_queue[0].first_slot > 0) begin
+        beat_queue[0].dropped = 1'b1;
+        void'(beat_queue.pop_front());
+      end
+    end
+
     foreach (pending[i])
       if (pending[i].accepted >= cycle)
         kept.push_back(pending[i]);

@@ -831,7 +831,7 @@
   // Old beats that the decoders send between an invalidation and the core's flush are discarded:
   // beats of a window that was not being filled, and the last beat of a fill dropped after its first.
   // A beat in the flush cycle is discarded and one after it taken, and a flush in the invalidation's
-  // own cycle does not end the discarding.
+  // own cycle leaves no beat discarded.
   task automatic beats_before_flush(int tag);
     window_decode old_copy = full_line(rng, window_at(tag, 34), 0);
     window_decode split = two_lines(rng, window_at(tag, 35), 0);
@@ -892,13 +892,13 @@
     send_window(same_cycle, start + 2);
     first_beat = beat_queue[$];
     flush_at(start + 6);
-    send_window(later, start + 8);
+    send_window(later, start + 30);
     second_beat = beat_queue[$];
     settle();
     expect_equal("cycle of the beat after a flush in the invalidation's cycle", first_beat.taken - start, 2);
-    expect_equal("cycle of the beat after the next flush", second_beat.taken - start, 8);
+    expect_equal("cycle of the beat after the next flush", second_beat.taken - start, 30);
     lookup_all('{same_cycle, later}, items);
-    expect_hit(items[0], 1'b0, "window sent after a flush in the invalidation's own cycle");
+    expect_hit(items[0], 1'b1, "window sent after a flush in the invalidation's own cycle");
     expect_hit(items[1], 1'b1, "window sent after the next flush");
   endtask
 
@@ -912,6 +912,7 @@
     window_decode set_after = full_line(rng, window_at(tag + 1, 45), 0);
     bit [42:0] physical = snooped.window;
     request_item items[$];
+    request_item answered;
     request_item before_clear;
     request_item after_clear;
     fill_beat first_beat;
@@ -934,6 +935,7 @@
     second_beat = beat_queue[$];
     second_beat.not_before = start + 4;
     inv_all_at(start);
+    answered = request(spread[2].window, 0, 0, 1, 31, start - 1);
     before_clear = request(spread[0].window, 0, 0, 1, 31, start);
     after_clear = request(spread[1].window, 0, 0, 1, 31, start + 1);
     flush_at(start + 8);
@@ -942,7 +944,8 @@
       fail("the request of the inv_all cycle was not accepted in it");
     if (after_clear.record == null || after_clear.record.accepted != start + 1)
       fail("the request of the cycle after inv_all was not accepted in it, as if inv_all took a slot");
-    expect_hit(before_clear, 1'b1, "request accepted in the cycle of inv_all");
+    expect_hit(answered, 1'b1, "request answered in the cycle after inv_all");
+    expect_hit(before_clear, 1'b0, "request accepted in the cycle of inv_all");
     expect_hit(after_clear, 1'b0, "request accepted in the cycle after inv_all");
     expect_equal("cycle of the first beat, counted from inv_all", first_beat.taken - start, -6);
     expect_equal("cycle of the last beat, counted from inv_all", second_beat.taken - start, 4);
@@ -1005,14 +1008,14 @@
     expect_hit(items[6], 1'b0, "window in the set before a window invalidated after its request");
     expect_hit(items[7], 1'b1, "window in the set after a window invalidated after its request");
 
-    // a request accepted in the invalidation's cycle keeps its lines
+    // a request accepted in the invalidation's cycle misses, one accepted in the cycle before hits
     wait_cycles(8);
     start = cycle + 2;
     first_request = request(windows[7].window, 0, 0, 1, 31, start);
     invalidate(windows[7].window, start);
     after = request(windows[7].window, 0, 0, 1, 31, start + 1);
     wait_quiet();
-    expect_hit(first_request, 1'b1, "request accepted in the cycle of the invalidation");
+    expect_hit(first_request, 1'b0, "request accepted in the cycle of the invalidation");
     expect_hit(after, 1'b0, "request after the invalidation's slot");
     if (after.record != null && after.record.accepted == start + 1)
       fail("request accepted in the slot that an invalidation takes");
