@@ -902,6 +902,120 @@
     expect_hit(items[1], 1'b1, "window sent after the next flush");
   endtask
 
+  // A flush in the cycle of an invalidation or inv_all: the request of that cycle is compared after
+  // the invalidation and misses in its set and the set before, and no beat is discarded, so a window
+  // from the next cycle on is cached.
+  task automatic flush_with_invalidation(int tag);
+    window_decode resident[$];
+    window_decode fresh[$];
+    request_item items[$];
+    request_item flushed[3];
+    fill_beat beats[3];
+    string cases[3] = '{"invalidated set", "set before the invalidated one", "inv_all"};
+    longint start;
+
+    resident.push_back(full_line(rng, window_at(tag, 47), 0));
+    resident.push_back(full_line(rng, window_at(tag + 1, 46), 0));
+    resident.push_back(full_line(rng, window_at(tag, 49), 0));
+    for (int i = 0; i < 3; i++)
+      fresh.push_back(full_line(rng, window_at(tag + 2, 53 + i), 0));
+
+    for (int i = 0; i < 3; i++) begin
+      fill_all('{resident[i]});
+      lookup_all('{resident[i]}, items);
+      expect_hit(items[0], 1'b1, $sformatf("window of the %s before the flush", cases[i]));
+      wait_cycles(6);
+      start = cycle + 3;
+      if (i < 2)
+        invalidate(window_at(tag + 3, 47), start);
+      else
+        inv_all_at(start);
+      flush_at(start);
+      flushed[i] = request(resident[i].window, 0, 0, 1, 31, start);
+      send_window(fresh[i], start + 1);
+      beats[i] = beat_queue[$];
+      settle();
+      if (flushed[i].record == null || flushed[i].record.accepted != start)
+        fail($sformatf("%s: the request was not accepted in the cycle of the flush", cases[i]));
+      expect_hit(flushed[i], 1'b0, $sformatf("request in the cycle of a flush and an invalidation, %s", cases[i]));
+      expect_equal($sformatf("%s: cycle of the beat after the flush, counted from it", cases[i]),
+                   beats[i].taken - start, 1);
+      lookup_all('{resident[i], fresh[i]}, items);
+      expect_hit(items[0], 1'b0, $sformatf("window of the %s after the flush", cases[i]));
+      expect_hit(items[1], 1'b1, $sformatf("%s: window sent in the cycle after the flush", cases[i]));
+    end
+  endtask
+
+  // The compare in the cycle after an invalidation misses in its two sets. A request answered in
+  // that cycle delivers its lines, while one accepted in the invalidation's cycle and one held in the
+  // skid register behind a chain miss. The forced miss enters miss mode.
+  task automatic compare_after_invalidation(int tag);
+    window_decode target = full_line(rng, window_at(tag, 52), 0);
+    window_decode set_before = full_line(rng, window_at(tag + 1, 51), 0);
+    window_decode elsewhere = full_line(rng, window_at(tag, 56), 0);
+    window_decode chain = three_lines(rng, window_at(tag, 58), 0);
+    window_decode held = full_line(rng, window_at(tag + 1, 54), 0);
+    request_item answered;
+    request_item same_cycle;
+    request_item in_miss_mode;
+    request_item after;
+    request_item first;
+    request_item second;
+    request_item items[$];
+    longint start;
+
+    fill_all('{target, set_before, elsewhere, chain, held});
+    lookup_all('{target, set_before, elsewhere, chain, held}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window cached before the invalidation");
+
+    wait_cycles(8);
+    start = cycle + 3;
+    answered = request(target.window, 0, 0, 1, 31, start - 1);
+    same_cycle = request(set_before.window, 0, 0, 1, 31, start);
+    invalidate(target.window, start);
+    in_miss_mode = request(elsewhere.window, 0, 0, 0, 31, start + 1);
+    after = request(target.window, 0, 0, 1, 31, start + 1);
+    wait_quiet();
+    flush_front_end();
+    if (answered.record == null || answered.record.answered_at != start + 1)
+      fail("the request accepted in the cycle before the invalidation was not answered in the cycle after it");
+    expect_hit(answered, 1'b1, "request answered in the cycle after the invalidation");
+    if (answered.record != null &&
+        (answered.record.uops_expected == 0 || answered.record.uop_shown.size() != answered.record.uops_expected))
+      fail("the request answered in the cycle after the invalidation did not deliver its line");
+    if (same_cycle.record == null || same_cycle.record.accepted != start)
+      fail("the request of the invalidation's cycle was not accepted in it");
+    expect_hit(same_cycle, 1'b0, "request of the set before, accepted in the invalidation's cycle");
+    if (same_cycle.record != null && same_cycle.record.answered)
+      expect_equal("offset of the miss in the cycle after the invalidation", same_cycle.record.offset, 0);
+    if (in_miss_mode.record != null && in_miss_mode.record.accepted != start + 2)
+      fail("a request was accepted in the slot that the invalidation takes");
+    expect_hit(in_miss_mode, 1'b0, "explicit request after the forced miss, in miss mode");
+    expect_hit(after, 1'b0, "request of the invalidated set after the invalidation's slot");
+
+    // the skid entry was granted its slot before the invalidation came, so it compares in X + 1
+    wait_cycles(12);
+    start = cycle + 2;
+    first = request(chain.window, 0, 0, 1, 31, start);
+    second = request(held.window, 0, 0, 1, 31, start + 1);
+    invalidate(held.window, start + 3);
+    wait_quiet();
+    flush_front_end();
+    expect_hit(first, 1'b1, "three-line chain ahead of the skid entry");
+    if (first.record != null && first.record.uop_shown.size() != first.record.uops_expected)
+      fail("the chain ahead of the skid entry did not deliver every line");
+    if (second.record == null || second.record.accepted != start + 1)
+      fail("the request behind the chain was not accepted in the cycle after it");
+    else if (second.record.answered_at != start + 5)
+      fail($sformatf("the request held in the skid register was answered in cycle %0d of the chain, expected 5",
+                     second.record.answered_at - start));
+    expect_hit(second, 1'b0, "request held in the skid register when its set was invalidated");
+    lookup_all('{chain, elsewhere}, items);
+    foreach (items[i])
+      expect_hit(items[i], 1'b1, "window of a set that the invalidations do not clear");
+  endtask
+
   // inv_all clears every set without a slot and drops the fill in progress, and a fill after the
   // flush is cached. A snoop address that shares only the set index still clears the window.
   task automatic clear_every_set(int tag);
@@ -1107,6 +1221,8 @@
 
     crossing_invalidation(tag + 3);
     beats_before_flush(tag + 5);
+    flush_with_invalidation(tag + 40);
+    compare_after_invalidation(tag + 44);
     clear_every_set(tag + 7);
     flush_front_end();
 
