@@ -1272,6 +1272,72 @@
     accepted = count - request_queue.size();
   endtask
 
+  // A flush gives up the window in collection and discards the beat of its cycle, and the decoders
+  // begin the window again from its entry, which is then cached once. A lone beat in a flush cycle is
+  // not cached, and a window whose beats were all taken before the flush is.
+  task automatic flush_cuts_window(int tag);
+    window_decode cut = full_line(rng, window_at(tag, 30), 0);
+    window_decode lone = full_line(rng, window_at(tag, 31), 0);
+    window_decode whole = two_lines(rng, window_at(tag, 32), 0);
+    fill_beat first_copy[$];
+    fill_beat second_copy[$];
+    fill_beat beat;
+    request_item items[$];
+    bit [31:0] evicted_before;
+    bit [31:0] evicted_after;
+    longint start;
+
+    cut.cut_beats(2);
+    expect_equal("beats of the window cut by a flush", cut.beat_sizes.size(), 3);
+    axi_read(EVICT_LO, evicted_before);
+    start = cycle + 4;
+    send_window(cut, start);
+    for (int b = 3; b > 0; b--)
+      first_copy.push_back(beat_queue[beat_queue.size() - b]);
+    flush_at(start + 1);
+    send_window(cut, start + 2);
+    for (int b = 3; b > 0; b--)
+      second_copy.push_back(beat_queue[beat_queue.size() - b]);
+    settle();
+    expect_equal("cycle of the first beat before the flush", first_copy[0].taken - start, 0);
+    expect_equal("cycle of the beat in the flush cycle", first_copy[1].taken - start, 1);
+    if (first_copy[2].taken >= 0 || !first_copy[2].dropped)
+      fail("the decoders kept a beat of a window begun before the flush");
+    foreach (second_copy[b])
+      expect_equal($sformatf("cycle of beat %0d of the window begun again", b), second_copy[b].taken - start, 2 + b);
+    lookup_all('{cut}, items);
+    foreach (items[i]) begin
+      expect_hit(items[i], 1'b1, "window begun again from its entry after a flush cut it");
+      if (items[i].record != null && items[i].record.uop_shown.size() != cut.slots.size())
+        fail($sformatf("the window begun again delivered %0d micro-ops, expected %0d",
+                       items[i].record.uop_shown.size(), cut.slots.size()));
+    end
+    axi_read(EVICT_LO, evicted_after);
+    expect_equal("lines evicted by the window cut by a flush", evicted_after - evicted_before, 0);
+
+    start = cycle + 4;
+    flush_at(start);
+    send_window(lone, start);
+    beat = beat_queue[$];
+    settle();
+    expect_equal("cycle of the lone beat in the flush cycle", beat.taken - start, 0);
+    lookup_all('{lone}, items);
+    expect_hit(items[0], 1'b0, "window whose only beat came in a flush cycle");
+    fill_all('{lone});
+    lookup_all('{lone}, items);
+    expect_hit(items[0], 1'b1, "the same window sent again after the flush");
+
+    expect_equal("beats of the window taken before a flush", whole.beat_sizes.size(), 2);
+    start = cycle + 4;
+    send_window(whole, start);
+    beat = beat_queue[$];
+    flush_at(start + 2);
+    settle();
+    expect_equal("cycle of the last beat before the flush", beat.taken - start, 1);
+    lookup_all('{whole}, items);
+    expect_hit(items[0], 1'b1, "window whose beats were all taken before the flush");
+  endtask
+
   // flushes with the queue full and in the cycle a chain is found
   task automatic test_flush();
     window_decode windows[$];
@@ -1364,6 +1430,8 @@
     wait_quiet();
     expect_hit(items[1], 1'b0, "request in miss mode");
     expect_hit(items[2], 1'b1, "explicit request after the flush that ended miss mode");
+
+    flush_cuts_window(tag + 1);
 
     // flushes in random traffic
     for (int round = 0; round < 6; round++) begin
