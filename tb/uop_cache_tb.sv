@@ -206,6 +206,7 @@ module uop_cache_tb;
   fill_outcome       committing = null;
   bit                fill_committing = 1'b0;
   longint            fill_last_beat = -1;
+  longint            fill_settled = -1;
   bit                fill_last_kept = 1'b0;
   int                filling_killed = 0;
   longint            last_flush = -100;
@@ -784,6 +785,7 @@ module uop_cache_tb;
         fail("fill_ready is high in the cycle after a window's last beat");
       else if (fill_ready) begin
         model.settle(cycle);
+        fill_settled = cycle;
         fill_committing = 1'b0;
         committing = null;
       end else if (drop && committing != null) begin

@@ -1016,6 +1016,118 @@
       expect_hit(items[i], 1'b1, "window of a set that the invalidations do not clear");
   endtask
 
+  // A fill into a full set is dropped by an invalidation of an unrelated set in its first write
+  // slot. The victim clear of that slot still takes effect, so the victim window and the new window
+  // both miss and no request gets a line made of both. The slot follows from a fill of the same shape
+  // without an invalidation: its one line is written two cycles before fill_ready rises.
+  task automatic victim_clear_at_drop(int tag);
+    int set = 60;
+    int shifts[3] = '{0, 1, -1};
+    int next_tag = tag + 9;
+    window_decode resident[$];
+    window_decode incoming;
+    request_item items[$];
+    fill_beat beat;
+    longint start;
+    int write_slot;
+    int misses;
+
+    for (int way = 0; way < 8; way++)
+      resident.push_back(full_line(rng, window_at(tag + way, set), 0));
+    fill_all(resident);
+
+    // the same fill without an invalidation
+    incoming = full_line(rng, window_at(tag + 8, set), 0);
+    send_window(incoming, cycle + 2);
+    beat = beat_queue[$];
+    settle();
+    write_slot = int'(fill_settled - beat.taken) - 2;
+    lookup_all('{incoming}, items);
+    expect_hit(items[0], 1'b1, "ninth window of a full set, filled without an invalidation");
+    lookup_all(resident, items);
+    misses = 0;
+    foreach (items[i])
+      if (items[i].record != null && !items[i].record.hit) begin
+        misses++;
+        resident[i] = incoming;
+      end
+    expect_equal("windows that left the full set", misses, 1);
+
+    // an invalidation in the write slot, in the commit cycle after it, and in the cycle before it
+    foreach (shifts[k]) begin
+      int shift = shifts[k];
+      incoming = full_line(rng, window_at(next_tag++, set), 0);
+      start = cycle + 3;
+      send_window(incoming, start);
+      beat = beat_queue[$];
+      invalidate(window_at(tag, set - 30), start + write_slot + shift);
+      flush_at(start + write_slot + shift + 3);
+      settle();
+      expect_equal("cycle of the last beat of the fill into the full set", beat.taken, start);
+      lookup_all('{incoming}, items);
+      expect_hit(items[0], shift > 0, $sformatf("window filled with an invalidation %0d cycles from its write slot", shift));
+      lookup_all(resident, items);
+      misses = 0;
+      foreach (items[i])
+        if (items[i].record != null && !items[i].record.hit) begin
+          misses++;
+          resident[i] = (shift > 0) ? incoming : null;
+        end
+      if (shift >= 0)
+        expect_equal($sformatf("windows that left the full set, invalidation %0d cycles from the write slot", shift),
+                     misses, 1);
+      else if (misses > 1)
+        fail($sformatf("%0d windows left the full set with the fill dropped before its write slot", misses));
+
+      // the free way is filled, so that the set is full again
+      foreach (resident[i])
+        if (resident[i] == null) begin
+          resident[i] = full_line(rng, window_at(next_tag++, set), 0);
+          fill_all('{resident[i]});
+        end
+    end
+
+    invalidate(resident[0].window, cycle + 2);
+    flush_at(cycle + 4);
+    settle();
+  endtask
+
+  // With no flush, beats are discarded for as long as it takes, in the cycle after a window's last beat
+  // too, and the window after the flush is cached
+  task automatic discard_until_flush(int tag);
+    window_decode first = two_lines(rng, window_at(tag, 61), 0);
+    window_decode second = full_line(rng, window_at(tag, 62), 0);
+    window_decode later = full_line(rng, window_at(tag, 57), 0);
+    fill_beat beats[$];
+    request_item items[$];
+    longint start;
+    longint next;
+
+    first.cut_beats(2);
+    second.cut_beats(3);
+    start = cycle + 4;
+    invalidate(window_at(tag + 1, 20), start);
+    send_window(first, start + 2);
+    send_window(second, start + 2);
+    next = start + 2;
+    for (int b = first.beat_sizes.size() + second.beat_sizes.size(); b > 0; b--) begin
+      fill_beat beat = beat_queue[beat_queue.size() - b];
+      beat.not_before = next;
+      beats.push_back(beat);
+      next += (beat.decode == first && !beat.last) ? 7 : 1;
+    end
+    flush_at(start + 70);
+    send_window(later, start + 71);
+    settle();
+    foreach (beats[b])
+      expect_equal($sformatf("cycle of discarded beat %0d, counted from its first cycle", b),
+                   beats[b].taken, beats[b].not_before);
+    lookup_all('{first, second, later}, items);
+    expect_hit(items[0], 1'b0, "window whose beats were discarded long after the invalidation");
+    expect_hit(items[1], 1'b0, "window that began in the cycle after a discarded last beat");
+    expect_hit(items[2], 1'b1, "window sent after the flush that ended the discarding");
+  endtask
+
   // inv_all clears every set without a slot and drops the fill in progress, and a fill after the
   // flush is cached. A snoop address that shares only the set index still clears the window.
   task automatic clear_every_set(int tag);
@@ -1223,6 +1335,8 @@
     beats_before_flush(tag + 5);
     flush_with_invalidation(tag + 40);
     compare_after_invalidation(tag + 44);
+    victim_clear_at_drop(tag + 48);
+    discard_until_flush(tag + 80);
     clear_every_set(tag + 7);
     flush_front_end();
 
