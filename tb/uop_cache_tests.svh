@@ -1062,6 +1062,118 @@
       expect_hit(items[i], 1'b1, "window of a set that the invalidations do not clear");
   endtask
 
+  // A fill into a full set is dropped by an invalidation of an unrelated set in its first write
+  // slot. The victim clear of that slot still takes effect, so the victim window and the new window
+  // both miss and no request gets a line made of both. The slot follows from a fill of the same shape
+  // without an invalidation: its one line is written two cycles before fill_ready rises.
+  task automatic victim_clear_at_drop(int tag);
+    int set = 60;
+    int shifts[3] = '{0, 1, -1};
+    int next_tag = tag + 9;
+    window_decode resident[$];
+    window_decode incoming;
+    request_item items[$];
+    fill_beat beat;
+    longint start;
+    int write_slot;
+    int misses;
+
+    for (int way = 0; way < 8; way++)
+      resident.push_back(full_line(rng, window_at(tag + way, set), 0));
+    fill_all(resident);
+
+    // the same fill without an invalidation
+    incoming = full_line(rng, window_at(tag + 8, set), 0);
+    send_window(incoming, cycle + 2);
+    beat = beat_queue[$];
+    settle();
+    write_slot = int'(fill_settled - beat.taken) - 2;
+    lookup_all('{incoming}, items);
+    expect_hit(items[0], 1'b1, "ninth window of a full set, filled without an invalidation");
+    lookup_all(resident, items);
+    misses = 0;
+    foreach (items[i])
+      if (items[i].record != null && !items[i].record.hit) begin
+        misses++;
+        resident[i] = incoming;
+      end
+    expect_equal("windows that left the full set", misses, 1);
+
+    // an invalidation in the write slot, in the commit cycle after it, and in the cycle before it
+    foreach (shifts[k]) begin
+      int shift = shifts[k];
+      incoming = full_line(rng, window_at(next_tag++, set), 0);
+      start = cycle + 3;
+      send_window(incoming, start);
+      beat = beat_queue[$];
+      invalidate(window_at(tag, set - 30), start + write_slot + shift);
+      flush_at(start + write_slot + shift + 3);
+      settle();
+      expect_equal("cycle of the last beat of the fill into the full set", beat.taken, start);
+      lookup_all('{incoming}, items);
+      expect_hit(items[0], shift > 0, $sformatf("window filled with an invalidation %0d cycles from its write slot", shift));
+      lookup_all(resident, items);
+      misses = 0;
+      foreach (items[i])
+        if (items[i].record != null && !items[i].record.hit) begin
+          misses++;
+          resident[i] = (shift > 0) ? incoming : null;
+        end
+      if (shift >= 0)
+        expect_equal($sformatf("windows that left the full set, invalidation %0d cycles from the write slot", shift),
+                     misses, 1);
+      else if (misses > 1)
+        fail($sformatf("%0d windows left the full set with the fill dropped before its write slot", misses));
+
+      // the free way is filled, so that the set is full again
+      foreach (resident[i])
+        if (resident[i] == null) begin
+          resident[i] = full_line(rng, window_at(next_tag++, set), 0);
+          fill_all('{resident[i]});
+        end
+    end
+
+    invalidate(resident[0].window, cycle + 2);
+    flush_at(cycle + 4);
+    settle();
+  endtask
+
+  // With no flush, beats are discarded for as long as it takes, in the cycle after a window's last beat
+  // too, and the window after the flush is cached
+  task automatic discard_until_flush(int tag);
+    window_decode first = two_lines(rng, window_at(tag, 61), 0);
+    window_decode second = full_line(rng, window_at(tag, 62), 0);
+    window_decode later = full_line(rng, window_at(tag, 57), 0);
+    fill_beat beats[$];
+    request_item items[$];
+    longint start;
+    longint next;
+
+    first.cut_beats(2);
+    second.cut_beats(3);
+    start = cycle + 4;
+    invalidate(window_at(tag + 1, 20), start);
+    send_window(first, start + 2);
+    send_window(second, start + 2);
+    next = start + 2;
+    for (int b = first.beat_sizes.size() + second.beat_sizes.size(); b > 0; b--) begin
+      fill_beat beat = beat_queue[beat_queue.size() - b];
+      beat.not_before = next;
+      beats.push_back(beat);
+      next += (beat.decode == first && !beat.last) ? 7 : 1;
+    end
+    flush_at(start + 70);
+    send_window(later, start + 71);
+    settle();
+    foreach (beats[b])
+      expect_equal($sformatf("cycle of discarded beat %0d, counted from its first cycle", b),
+                   beats[b].taken, beats[b].not_before);
+    lookup_all('{first, second, later}, items);
+    expect_hit(items[0], 1'b0, "window whose beats were discarded long after the invalidation");
+    expect_hit(items[1], 1'b0, "window that began in the cycle after a discarded last beat");
+    expect_hit(items[2], 1'b1, "window sent after the flush that ended the discarding");
+  endtask
+
   // inv_all clears every set without a slot and drops the fill in progress, and a fill after the
   // flush is cached. A snoop address that shares only the set index still clears the window.
   task automatic clear_every_set(int tag);
@@ -1269,6 +1381,8 @@
     beats_before_flush(tag + 5);
     flush_with_invalidation(tag + 40);
     compare_after_invalidation(tag + 44);
+    victim_clear_at_drop(tag + 48);
+    discard_until_flush(tag + 80);
     clear_every_set(tag + 7);
     flush_front_end();
 
@@ -1316,6 +1430,72 @@
         void'(request(windows[i].window, 0, 0, i == 0));
     wait_cycles(40);
     accepted = count - request_queue.size();
+  endtask
+
+  // A flush gives up the window in collection and discards the beat of its cycle, and the decoders
+  // begin the window again from its entry, which is then cached once. A lone beat in a flush cycle is
+  // not cached, and a window whose beats were all taken before the flush is.
+  task automatic flush_cuts_window(int tag);
+    window_decode cut = full_line(rng, window_at(tag, 30), 0);
+    window_decode lone = full_line(rng, window_at(tag, 31), 0);
+    window_decode whole = two_lines(rng, window_at(tag, 32), 0);
+    fill_beat first_copy[$];
+    fill_beat second_copy[$];
+    fill_beat beat;
+    request_item items[$];
+    bit [31:0] evicted_before;
+    bit [31:0] evicted_after;
+    longint start;
+
+    cut.cut_beats(2);
+    expect_equal("beats of the window cut by a flush", cut.beat_sizes.size(), 3);
+    axi_read(EVICT_LO, evicted_before);
+    start = cycle + 4;
+    send_window(cut, start);
+    for (int b = 3; b > 0; b--)
+      first_copy.push_back(beat_queue[beat_queue.size() - b]);
+    flush_at(start + 1);
+    send_window(cut, start + 2);
+    for (int b = 3; b > 0; b--)
+      second_copy.push_back(beat_queue[beat_queue.size() - b]);
+    settle();
+    expect_equal("cycle of the first beat before the flush", first_copy[0].taken - start, 0);
+    expect_equal("cycle of the beat in the flush cycle", first_copy[1].taken - start, 1);
+    if (first_copy[2].taken >= 0 || !first_copy[2].dropped)
+      fail("the decoders kept a beat of a window begun before the flush");
+    foreach (second_copy[b])
+      expect_equal($sformatf("cycle of beat %0d of the window begun again", b), second_copy[b].taken - start, 2 + b);
+    lookup_all('{cut}, items);
+    foreach (items[i]) begin
+      expect_hit(items[i], 1'b1, "window begun again from its entry after a flush cut it");
+      if (items[i].record != null && items[i].record.uop_shown.size() != cut.slots.size())
+        fail($sformatf("the window begun again delivered %0d micro-ops, expected %0d",
+                       items[i].record.uop_shown.size(), cut.slots.size()));
+    end
+    axi_read(EVICT_LO, evicted_after);
+    expect_equal("lines evicted by the window cut by a flush", evicted_after - evicted_before, 0);
+
+    start = cycle + 4;
+    flush_at(start);
+    send_window(lone, start);
+    beat = beat_queue[$];
+    settle();
+    expect_equal("cycle of the lone beat in the flush cycle", beat.taken - start, 0);
+    lookup_all('{lone}, items);
+    expect_hit(items[0], 1'b0, "window whose only beat came in a flush cycle");
+    fill_all('{lone});
+    lookup_all('{lone}, items);
+    expect_hit(items[0], 1'b1, "the same window sent again after the flush");
+
+    expect_equal("beats of the window taken before a flush", whole.beat_sizes.size(), 2);
+    start = cycle + 4;
+    send_window(whole, start);
+    beat = beat_queue[$];
+    flush_at(start + 2);
+    settle();
+    expect_equal("cycle of the last beat before the flush", beat.taken - start, 1);
+    lookup_all('{whole}, items);
+    expect_hit(items[0], 1'b1, "window whose beats were all taken before the flush");
   endtask
 
   // flushes with the queue full and in the cycle a chain is found
@@ -1410,6 +1590,8 @@
     wait_quiet();
     expect_hit(items[1], 1'b0, "request in miss mode");
     expect_hit(items[2], 1'b1, "explicit request after the flush that ended miss mode");
+
+    flush_cuts_window(tag + 1);
 
     // flushes in random traffic
     for (int round = 0; round < 6; round++) begin
