@@ -964,8 +964,8 @@ The decoders drop their windows at a flush: from the cycle after
 ``pred_flush`` on they show no beat decoded before it, and the first beat
 after the flush begins a window. A beat shown in the flush cycle is accepted
 and discarded, and a window that the fill unit is still collecting or
-discarding in the flush cycle is given up and not cached. A window whose
-beats are all taken goes on to its commit. The predictor and the decoders
+discarding in the flush cycle is given up and not cached, and ``fill_ready``
+stays high. A window whose beats are all taken goes on to its commit. The predictor and the decoders
 share the core reset with the block, so no beat from before a core reset is
 shown after it.
 

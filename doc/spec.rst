@@ -1705,7 +1705,9 @@ after a chain's request, with the pipeline emptied in between.
 
 Scenarios S11 to S18 come from the models on the set-wide invalidation,
 ``inv_all``, the stale-beat flag, the forced miss and the flush at the fill
-unit, and no bench run replays them yet.
+unit. No bench run replays them cycle for cycle. The directed cases of
+``test=invalidate`` and ``test=flush`` check the same rules at the ports
+(*uop_cache design review*, findings 12 to 15 and R1 to R6).
 
 Measured figures
 ================
