@@ -163,10 +163,11 @@ bench runs named by their arguments. Every bench run passes.
        the fill unit caches the old code, and W hits with it after the
        flush.
      - high
-     - Any invalidation, ``inv_all`` or ``invalidate_all`` sets a stale-beat
-       flag, which clears at the end of the next later cycle with
-       ``pred_flush``. While it is set, a fill in progress is dropped and
-       every beat is accepted and discarded.
+     - Any invalidation, ``inv_all`` or ``invalidate_all`` drops the fill
+       in progress and sets a stale-beat flag, unless ``pred_flush`` comes
+       in the same cycle, and any flush clears the flag. While it is set,
+       every beat is discarded. Finding R1 below changed the first form of
+       this fix.
      - Bench run ``test=invalidate``, task ``beats_before_flush``: W's old
        beats after its invalidation, the second beat of a fill dropped after
        its first, a beat in the flush cycle and a beat after a flush in the
@@ -198,9 +199,106 @@ bench runs named by their arguments. Every bench run passes.
        cycle after it, without a slot. An invalidation reads only
        ``inv_addr[10:5]``, which lies in the page offset and so agrees in
        the physical and the virtual address.
-     - Bench run ``test=invalidate``, task ``clear_every_set``: a request in
-       the cycle of ``inv_all`` hits and one in the next cycle is accepted
-       and misses, windows of seven sets and a fill in progress are
+     - Bench run ``test=invalidate``, task ``clear_every_set``: a request
+       answered in the cycle after ``inv_all`` hits and one accepted in the
+       cycle of ``inv_all`` misses, windows of seven sets and a fill in progress are
        cleared, a fill after the flush is cached, and an invalidation at an
        address with other bits 47:11 clears the window of its set index and
        the set before.
+
+Review of the invalidation change
+=================================
+
+The set-wide invalidation, ``inv_all`` and the discarding of decoder beats
+(commit 00ddcc7) were reviewed in the same way, from the requirements and the
+specification alone, before the bench and the protocol models were brought to
+them. The findings below held when checked, and commit 1a3eece carries the
+fixes. The review also found that the first two of the four cases above were
+not yet fully met by that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - An invalidation or ``inv_all`` comes with ``pred_flush`` and the new
+       path's first request in one cycle. The request compares before the
+       clear, hits, and delivers the old micro-ops to the new path. The flag
+       also survives that flush, so fills stay off until a later one.
+     - high
+     - A compare in the cycle after an invalidation misses in the two sets
+       that it clears, and in every set after ``inv_all``. A flush in the
+       invalidation's own cycle ends the discarding of beats, and a
+       registered copy of the invalidation still drops the fill in
+       progress.
+     - Bench run ``test=invalidate``: a flush in the cycle of an
+       invalidation, and of ``inv_all``, with a request for the invalidated
+       set and for the set before, which miss, and a window whose beat comes
+       in the next cycle, which is cached. ``make model`` (pipeline bugs 13
+       and 17, message bugs 9 and 10).
+   * - R2
+     - A request accepted in the invalidation's cycle, or one waiting in the
+       skid register behind a chain, compares after the clear and misses,
+       where the interface said that it sees the old contents.
+     - medium
+     - The interface states the outcome by the cycle in which a request is
+       answered.
+     - Bench run ``test=invalidate``: a request answered in the cycle after
+       the invalidation hits, one accepted in its cycle misses, and one held
+       in the skid register behind a three-line chain misses while the chain
+       is delivered.
+   * - R3
+     - A core reset alone clears the flag, and the decoders then deliver old
+       beats, or the tail of a window cut by the reset, which are cached.
+     - medium
+     - No change in the design. The predictor and the decoders share the core
+       reset, so no beat from before a core reset reaches the block after
+       it. The interface states this.
+     - None. The bench's resets reset its decoder model too.
+   * - R4
+     - A window cut by a flush and begun again from the same entry is packed
+       twice over, because the fill unit ignored flushes.
+     - medium
+     - A flush discards a beat of its own cycle and gives up a window still
+       being collected or discarded. The decoders show no beat decoded
+       before a flush after it.
+     - Bench run ``test=flush``: a window cut by a flush and sent again from
+       the same entry is cached once with exactly its micro-ops, and a lone
+       beat in a flush cycle is not cached. ``make model`` (pipeline bug 18,
+       message bug 11).
+   * - R5
+     - Only a flush clears the flag, so fills can stop for as long as the
+       core runs without one. The specification's cost figure was wrong.
+     - medium
+     - The core must flush the front end after every invalidation that it
+       sends, which the interface states. The cost sentence is corrected.
+     - Bench run ``test=invalidate``: beats discarded for 70 cycles after an
+       invalidation with no flush, and the window after the flush cached.
+   * - R6
+     - A victim clear registered in a fill's first write slot meets a drop
+       in the next cycle. If the drop cancelled it, a lookup could follow a
+       link into a victim way holding another window's line.
+     - medium
+     - The registered clear is always applied, and the documents say so.
+     - Bench run ``test=invalidate``: an invalidation of an unrelated set in
+       the write slot of a fill into a full set, and in the cycle on either
+       side. The new window misses and exactly one resident window is
+       gone.
+   * - R7
+     - The protocol models and the specification's decisions still held the
+       old rules.
+     - medium
+     - Both models now hold the new rules, with planted bugs for each.
+     - ``make model`` and ``make model-planted``.
+   * - R8
+     - A 64-byte snoop given as one invalidation clears only the set of one
+       32-byte window and the one before, and leaves the other half cached.
+     - medium
+     - A store or snoop is given as one invalidation for each window it
+       covers, which the interface states.
+     - None. It is a rule for the block's user.
