@@ -5,7 +5,8 @@ Runs b17 to b22 took the block from the first sign-off's layout to one that hold
 margin, and fitted the wire values used before routing to extraction. All ran on eight threads from the
 synthesized netlist to the routed GDS, each in about eight minutes. b17 is the flow of commit 5d720c3 on
 a new machine, and it repeated b13 exactly. b18 and later carry the set-wide invalidation, ``inv_all``
-and the discarding of decoder beats (commits 00ddcc7 and 1a3eece, 49,928 cells).
+and the discarding of decoder beats (commits 00ddcc7 and 1a3eece). Synthesis reads the wire values
+too, so the count moved with them: 49,928 cells for b18 and 50,759 for b22.
 
 Wire values (b17 to b21)
 ------------------------

@@ -180,3 +180,13 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,357
      - *Stage margins and fitted wire values*
+   * - signoff-02
+     - 4aa5e8d (RTL of 1a3eece, flow of 972b417), layout b22
+     - whole sign-off
+     - +61.5 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 186 tracks
+     - 0
+     - 9,169
+     - *Second whole sign-off run*
