@@ -982,6 +982,13 @@ floorplan rounds to a height of 185.760 um (86 rows of 2.16 um) and a width
 of 279.504 um, an aspect of 1.505. The die adds 2.16 um on every side, so it
 measures 283.824 x 190.080 um.
 
+Two RTL changes followed the freeze, for the cases of the second review of
+the plan (*uop_cache design review*, findings 12 to 15 and R1 to R8): commit
+00ddcc7 made invalidation set-wide, added ``inv_all`` and the stale-beat
+flag, and commit 1a3eece added the forced miss after an invalidation and the
+flush's effect on the fill unit. The outline was kept. The netlist of layout
+run b22 counts 25,973 um2 of LEF area, a starting utilization of 50.02%.
+
 Pins
 ----
 
@@ -1016,7 +1023,7 @@ M1 to M4. At two tracks a pin, M4 and M5 (0.048 um pitch) give a pin every
      - about 1,870 on M4
    * - South
      - ``inv_*``, ``axi_*``, clock, resets, phase, scan
-     - 187
+     - 188
      - 270 um
      - about 2,800 on M5
 
