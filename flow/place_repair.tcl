@@ -3,10 +3,7 @@
 # would put delay cells on every predictor path into the macro addresses for the macros' 50 ps hold,
 # which the built tree, with the macros clocked ahead of the registers, does not need. The hold margin
 # below keeps those endpoints out of this repair, and hold is repaired after the tree.
-foreach liberty $::env(LIBERTY_FILES) {
-  read_liberty $liberty
-}
-read_db $::env(LAYOUT_DB)
+source [file dirname [info script]]/load_layout.tcl
 read_sdc $::env(STAGE_SDC)
 source $::env(LAYER_RC)
 estimate_parasitics -placement
