@@ -50,9 +50,8 @@ simulation on the corrected bench, the second review's four cases and the review
 (52.3%) and at the end (53.4%) the figures are reported, not judged, since the specification sets no
 bound there.
 
-`make ci` passed on a clean checkout of commit 4aa5e8d with an empty HOME in 19 minutes 36 seconds,
-the sign-off command's early checks on the placed DEF taking about 8 of them; the commits after it change
-only documents and run records.
+`make ci` passed on a clean checkout of commit b42c40f with an empty HOME in 18 minutes 51 seconds,
+the sign-off command's early checks on the placed DEF taking about 7 of them.
 
 ## Targets and measured results
 
