@@ -26,7 +26,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(FUNC_SDC) \
-  DONT_USE_CELLS="$(TECH_DONT_USE)" CTS_ARGS="$(CTS_ARGS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) \
+  DONT_USE_CELLS="$(TECH_DONT_USE)" CTS_ARGS="$(CTS_ARGS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place place-def place-netlist equiv-placed place-timing
@@ -80,7 +80,7 @@ place-timing:
 
 STAGE_TIMING = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYER_RC=$(abspath flow/common/wire_rc.tcl) \
   BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) \
-  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(LAYOUT_RUN) scripts/stage_timing.tcl
+  FORECAST_RULES=$(FORECAST_RULES) $(LAYOUT_RUN) scripts/stage_timing.tcl
 CLOCK_DB         ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_PARASITICS ?= placement
 CLOCK_SPEF       ?=
@@ -105,7 +105,7 @@ clock-report:
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
 	  CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_REPORT=$(CLOCK_REPORT) $(LAYOUT_RUN) scripts/clock_report.tcl
 
-grt:
+grt: $(FORECAST_RULES)
 	@$(FLOW_MAKE) do-5_1_grt
 	LAYOUT_DB=$(FLOW_RESULTS)/5_1_grt.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc STAGE=grt \
 	  STAGE_REPORT=$(FLOW_WORK)/grt_timing.rpt $(STAGE_TIMING)
