@@ -50,7 +50,6 @@ slvt-share:
 	LAYOUT_DB=$(SLVT_DB) FILL_CELLS="$(TECH_FILL)" TAP_CELL=$(firstword $(TECH_TAP)) LIMIT=$(SLVT_LIMIT) \
 	  $(LAYOUT_RUN) scripts/slvt_share.tcl
 
-RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 OPENROAD  ?= openroad
 RC_MODEL  ?= $(BLOCK_RC_TCL)
 
@@ -86,6 +85,21 @@ rc-calibrate:
 	test -s $(BLOCK_RC_TCL).new
 	mv $(BLOCK_RC_TCL).new $(BLOCK_RC_TCL)
 
+# The factors of the estimate's rules: OpenRCX's capacitance per um over the layout tool's, each layer
+# measured as in rc-correlation on the same nets of every run in RC_RUNS. The layout tool extracts each
+# run's DEF once, into final_tool.spef beside it.
+forecast-calibrate:
+	@for run in $(RC_RUNS); do \
+	  test -s $$run/final_rcx.def -a -s $$run/final_rcx.spef || { echo "forecast-calibrate: $$run has no final_rcx.def and final_rcx.spef"; exit 1; }; \
+	  test -s $$run/final_tool.spef || \
+	  TECH_LEF=$(TECH_LEF) OTHER_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" RCX_RULES=$(RCX_RULES) \
+	    RC_DEF=$$run/final_rcx.def RC_SPEF=$$run/final_tool.spef $(LAYOUT_RUN) scripts/extract_rc.tcl || exit 1; \
+	done
+	rm -f $(FORECAST_FACTORS).new
+	$(PYTHON) scripts/forecast_rules.py measure $(FORECAST_FACTORS).new "$(RC_RUN)" \
+	  $(foreach run,$(RC_RUNS),$(run)/final_rcx.def $(run)/final_rcx.spef $(run)/final_tool.spef)
+	mv $(FORECAST_FACTORS).new $(FORECAST_FACTORS)
+
 RC_BAD   := $(BUILD)/rc_bad
 RC_FILES  = $(RC_DIR)/final_rcx.def $(RC_DIR)/final_rcx.spef
 
@@ -106,11 +120,11 @@ rc-correlation-bad: $(RC_DIR)/final_rcx.spef
 	@echo "rc-correlation-bad: the check failed on every bad input"
 
 ENDPOINT_SLACK = LIBERTY_SLOW="$(TECH_LIB_SS)" LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) \
-  GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) RCX_RULES=$(RCX_RULES) $(LAYOUT_RUN) scripts/endpoint_slack.tcl
+  GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) $(LAYOUT_RUN) scripts/endpoint_slack.tcl
 GRT_SLACKS   ?= $(LAYOUT_CHECK_DIR)/grt_slack.txt
 FINAL_SLACKS ?= $(LAYOUT_CHECK_DIR)/final_slack.txt
 
-endpoint-slacks: $(LAYOUT_CHECK_DIR)/final_rcx.spef
+endpoint-slacks: $(LAYOUT_CHECK_DIR)/final_rcx.spef $(FORECAST_RULES)
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	LAYOUT_DB=$(FLOW_RESULTS)/5_1_grt.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc SPEF= \
 	  SLACK_LIST=$(GRT_SLACKS) $(ENDPOINT_SLACK)
