@@ -1,11 +1,11 @@
 LAYOUT_CHECK_DIR ?= $(BUILD)/layout_checks
 PYTHON           ?= python3
 
-.PHONY: layout-checks place-stage-timing stage-margins utilization slvt-share rc-extract rc-correlation rc-calibrate rc-correlation-bad endpoint-slacks slack-correlation
+.PHONY: layout-checks place-stage-timing stage-margins utilization slvt-share grt-overflow grt-overflow-bad rc-extract rc-correlation rc-calibrate rc-correlation-bad endpoint-slacks slack-correlation
 
 # every check runs, so that one miss does not hide the others
 layout-checks:
-	@status=0; for check in stage-margins utilization slvt-share rc-correlation slack-correlation; do \
+	@status=0; for check in stage-margins utilization slvt-share grt-overflow rc-correlation slack-correlation; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 # The flow times placement only with ideal clocks in its own report format, so the placed stage is timed
@@ -49,6 +49,27 @@ SLVT_LIMIT ?= 28
 slvt-share:
 	LAYOUT_DB=$(SLVT_DB) FILL_CELLS="$(TECH_FILL)" TAP_CELL=$(firstword $(TECH_TAP)) LIMIT=$(SLVT_LIMIT) \
 	  $(LAYOUT_RUN) scripts/slvt_share.tcl
+
+# Global routing must end within its reserve on every gcell edge. The report is the one that the stage
+# writes last, after its repairs; each entry is one edge, with the tracks that it is over. The router
+# writes none when no edge is over, and the stage's hook removes old reports and leaves GRT_MARKER, so a
+# missing report counts only behind a marker older than the stage's database.
+GRT_CONGESTION ?= $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+GRT_MARKER     ?= $(FLOW_REPORTS)/congestion_reports_cleared
+GRT_DB         ?= $(FLOW_RESULTS)/5_1_grt.odb
+
+grt-overflow:
+	@test -f $(GRT_MARKER) -a $(GRT_DB) -nt $(GRT_MARKER) || { echo "grt-overflow: FAIL, no global routing since $(GRT_MARKER)"; exit 1; }
+	@if [ ! -f $(GRT_CONGESTION) ]; then echo "grt-overflow: PASS, no congestion report after the stage's repairs"; exit 0; fi; \
+	grep -F 'bbox' $(GRT_CONGESTION) | head -5; \
+	awk '/^violation type/ { edges++ } match($$0, /congestion:[0-9]+/) { tracks += substr($$0, RSTART + 11, RLENGTH - 11) } \
+	  END { verdict = edges ? "FAIL" : "PASS"; printf "grt-overflow: %s, %d gcell edges over the reserve by %d tracks\n", verdict, edges, tracks; exit edges > 0 }' \
+	  $(GRT_CONGESTION)
+
+grt-overflow-bad:
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grt-overflow GRT_CONGESTION=tests/cases/layout_checks/grt_congestion.rpt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grt-overflow GRT_MARKER=tests/cases/layout_checks/no_such_marker
+	@echo "grt-overflow-bad: the check failed on both bad inputs"
 
 OPENROAD  ?= openroad
 RC_MODEL  ?= $(BLOCK_RC_TCL)

@@ -1,3 +1,11 @@
+# congestion reports of an earlier run
+# The router writes a congestion report only while edges are over their capacity, so the old reports are
+# removed here, and a report missing after the stage means that it ended within its reserve.
+foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
+  file delete $report
+}
+close [open $::env(REPORTS_DIR)/congestion_reports_cleared w]
+
 # routing reserve by layer
 # Cell pins are reached on M1 to M3 and the macros have no pins above M4, so M5 to M7 keep a smaller reserve
 # than the platform's 25%. With 25%, M6 over the macro columns, the only horizontal layer there, came out
