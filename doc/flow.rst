@@ -298,11 +298,23 @@ that the routed tree does not need.
 After global routing the estimate no longer uses these values. The layout
 tool's hook (``GRT_ESTIMATE_TCL``, sourced by ``flow/common/global_route.tcl``
 and by the project's stage and correlation checks) has the estimate foretell
-extraction from the kit's rule file on the global routes, neighbours and the
-tree's non-default rule included. Per-layer values price every wire of a
-layer alike, and on run b22 they put 10% to 30% more capacitance than
-extraction on long upper-layer nets and on the spaced clock wires (record
-*Slack after global routing against extraction*).
+extraction from a rule file on the global routes, neighbours and the tree's
+non-default rule included. Per-layer values price every wire of a layer
+alike, and on run b22 they put 10% to 30% more capacitance than extraction on
+long upper-layer nets and on the spaced clock wires (record *Slack after
+global routing against extraction*).
+
+The forecast follows the layout tool's own extraction, which reads more
+capacitance than OpenRCX from the same rules. The rule file that the estimate
+reads is therefore the kit's, with each metal layer's capacitance tables
+scaled by the factor in ``flow/tech/forecast_factors.txt``, OpenRCX's
+capacitance per um over the layout tool's on the same one-layer nets. ``make
+tech`` writes it as ``build/tech/forecast.rules``, and ``make
+forecast-calibrate RC_RUNS=... RC_RUN=...`` measures the factors again on
+routed runs laid out as for ``make rc-calibrate``, after the layout tool has
+extracted each run's DEF. The factors of runs b33 and b34 (0.83 on M2 to
+1.06 on M7) differ by at most 0.3% between the two runs. Extraction itself
+always reads the kit's file.
 
 The values are measured against OpenRCX in OpenROAD, which sign-off extracts
 with. The layout tool's own extraction, which the flow's final report uses,
@@ -438,7 +450,13 @@ the runs that it names.
 ``make slack-correlation`` compares the setup slack of every endpoint after
 global routing with its slack on extracted parasitics, and fails when one of
 the 500 worst extracted endpoints differs by more than 30 ps. Both checks are
-part of ``make layout-checks``.
+part of ``make layout-checks``, with ``make grt-overflow``, which fails when
+global routing ends with a gcell edge over its reserve. It reads the
+congestion report that the stage writes last, after its repairs. The router
+writes no report when no edge is over, so the stage's hook removes the old
+reports and leaves a marker, and a missing report passes only behind a marker
+older than the stage's database. ``make grt-overflow-bad`` shows the check
+failing on a report with one edge and without the marker.
 
 Correlation reached
 -------------------
@@ -461,8 +479,9 @@ mostly on one layer*).
 Slack after global routing missed by 60.6 ps on b22 with 174 of the 500
 worst endpoints beyond 30 ps. With the estimate foretold from the rule file
 it missed by 47.5 to 58.1 ps on b30 to b34 with 3 to 138 endpoints beyond,
-7 on the closing layout b34. It stays open (record *Slack after global
-routing against extraction*).
+7 on b34. With the rule file scaled to OpenRCX it missed by 45.1 ps on b39,
+with 4 endpoints beyond and a mean difference of 4.6 ps. It stays open
+(record *Slack after global routing against extraction*).
 
 Stage margins
 =============
@@ -728,9 +747,10 @@ include (tools README).
    * - Global routing
      - ``common/global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``)
      - Reserves 25% of M2 to M4 and 10% of M5 to M7, sets the repair
-       after global routing to keep 30 ps, and sources the tool set's hook
+       after global routing to aim at 40 ps, and sources the tool set's hook
        for the estimate after global routing (``GRT_ESTIMATE_TCL``), which
-       foretells extraction from the kit's rule file.
+       foretells extraction from the kit's rule file scaled to OpenRCX. It
+       first removes the congestion reports of an earlier run.
    * - Detailed routing
      - none
      - Routes, fills the rows from the fill list and checks that the router
@@ -746,7 +766,9 @@ Every layout session loads ``common/wire_rc.tcl`` through
 reserve because cell pins are reached on M1 to M3 and the macros have no pins
 above M4. With 25% there, M6 over the macro columns, the only horizontal
 layer over them, came out short on 900 gcell edges that still had free
-tracks (*First clock tree and routing passes*).
+tracks (*First clock tree and routing passes*). The run still ends one to
+four tracks over the reserve, on edges that move with every change to the
+floorplan (record *Global routing overflow, last tracks*).
 
 Restarting a stage
 ------------------

@@ -340,6 +340,56 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,338
      - *Closing sign-off run*
+   * - b35
+     - gaps of 4.32 um in the macro columns, estimate scaled to OpenRCX
+     - global routing
+     - +43.6
+     - 0
+     - +7.0
+     - 4 tracks
+     - not run
+     - 9,579
+     - *Global routing overflow, last tracks*
+   * - b36
+     - macros of a column abutted
+     - global routing
+     - +43.6
+     - 0
+     - +25.4
+     - 1 track
+     - not run
+     - 9,560
+     - *Global routing overflow, last tracks*
+   * - b37
+     - abutted, columns B and C half a macro lower
+     - global routing
+     - +42.2
+     - 0
+     - +27.0
+     - 4 tracks
+     - not run
+     - 9,612
+     - *Global routing overflow, last tracks*
+   * - b38
+     - b36 routed
+     - detailed routing
+     - +43.6 (global routing)
+     - 0
+     - +25.4 (global routing)
+     - 1 track
+     - 15
+     - 9,560
+     - *Global routing overflow, last tracks*
+   * - b39
+     - gaps of 2.16 um again, estimate scaled to OpenRCX
+     - final, extracted
+     - +45.0
+     - 0
+     - +20.4
+     - 1 track
+     - 0
+     - 9,529
+     - *Slack after global routing against extraction*
 
 Pictures
 --------

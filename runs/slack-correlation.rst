@@ -120,6 +120,16 @@ Attempts
      - 52.2 ps
      - 7
      - 9.5 ps
+   * - 5. Estimate of 4 with the rule file scaled per layer to OpenRCX, b34's routes estimated again
+     - b34
+     - 41.6 ps
+     - 2
+     - 5.5 ps
+   * - 5, in the flow, judged against OpenRCX
+     - b39
+     - 45.1 ps
+     - 4
+     - 4.6 ps
 
 Attempt 4 keeps the measured per-layer values for synthesis, placement and the clock tree, where no
 routes exist, and has the estimate after global routing, in the flow and in the project's checks, foretell
@@ -157,14 +167,58 @@ delay cell (``HB1xp67``) driving 13.8 fF: 130.0 ps after global routing against 
 255 ps slew that carries the estimate's error into every later stage. Whether the check passes on a given
 layout therefore rests on where hold repair puts its weakest cells, which the flow does not steer.
 
+Attempt 5: the forecast scaled to OpenRCX
+------------------------------------------
+
+The forecast follows the layout tool's extraction, so the capacitance that it puts on a wire is the
+layout tool's, not OpenRCX's. Both extractions of the same routed DEF were measured layer by layer with
+the method of the per-layer check (nets with 55% or more of their length on one layer, at the layer's mean
+context), on runs b33 and b34::
+
+    layer   OpenRCX   layout tool   factor (b33, b34)
+    M2      0.1640    0.1969        0.8345  0.8326
+    M3      0.1513    0.1605        0.9415  0.9429
+    M4      0.1765    0.1852        0.9523  0.9529
+    M5      0.1709    0.1826        0.9331  0.9358
+    M6      0.1761    0.1787        0.9833  0.9856
+    M7      0.1758    0.1660        1.0571  1.0589
+
+The factors repeat within 0.3% between the two layouts, so the difference belongs to the two
+extractors and not to a layout. ``make forecast-calibrate`` measures them (``scripts/forecast_rules.py``,
+written to ``flow/tech/forecast_factors.txt``), and ``make tech`` writes a copy of the kit's rule file
+with each metal layer's capacitance tables scaled by its factor into the build folder, which the estimate
+after global routing reads in place of the kit's file. Extraction itself still reads the kit's file.
+
+On b34's own global routes the scaled estimate cut the worst difference from 52.2 to 41.6 ps and the
+endpoints over 30 ps from 7 to 2. In the flow, where the repair after global routing also sees the new
+estimate, run b39 missed by 45.1 ps with 4 endpoints over and a mean of 4.6 ps::
+
+    endpoint                          grt ps   extracted ps   difference
+    u_queue/shown[5]$_SDFF_PP0_/D      119.4      164.5          45.1
+    u_fill/set_clear$_SDFF_PP0_/D      125.4      162.1          36.7
+    ren_uop[112]                       128.2      161.4          33.2
+    u_queue/shown[4]$_SDFF_PP0_/D      116.6      149.0          32.4
+
+What is left is no longer a bias of a layer but of single nets. On the path to ``u_fill/set_clear`` (b34),
+the net driven by ``_054103_`` is 98 um long after global routing and 97 um after detailed routing, yet
+the estimate gave it 22.1 fF and extraction 15.7 fF. Global routing put 72 um of it on M6 over the macro
+columns and 26 um on M2 and M3; the detailed route has 85 um on M6 and 9 um on M5. The estimate priced its
+M6 wire at 0.21 fF/um, near the value of a wire with neighbours on both sides, where OpenRCX reads about
+0.13 fF/um on the detailed route, which has few neighbours over the macros. The layout tool's own
+extraction of that detailed route (14.5 fF of wire, against OpenRCX's 13.3 fF) is close to OpenRCX's, so
+the excess comes from the context
+that the estimate assumes for global routes over the macros, which no setting of the estimate was found
+to change. On the path to ``u_queue/shown[5]`` three nets of fanout 11 to 25 carry 5% to 10% more in the
+estimate, and their weak drivers (``INVx1``, ``HB1xp67``, ``AO22x2``) add 3 to 15 ps each.
+
 Where it stands
 ---------------
 
-Four different estimates were tried, and the last, the forecast from the rule file, cut the misses from
-174 endpoints (b22) to 3 to 18 on the layouts since b30, with the worst endpoint of each run within 1 to 7
-ps of its extracted slack. It still misses by up to 52.2 ps on the closing layout b34 (7 endpoints over
-30 ps, ``u_queue/shown[5]``), so the item stays open in ``signoff/pending``. What limits it: the forecast follows the layout
-tool's extraction, which is 6.8% above OpenRCX on average and up to 18% on single nets; global routes
-detour around the macro columns where the detailed routes do not; and the weakest hold cells, which hold
-repair puts on some ports, turn a small error in capacitance into a large one in delay. A forecast of
-OpenRCX itself, or a hold repair kept off the weakest cells on long nets, would be the next attempts.
+Five different estimates were tried. The forecast from the rule file cut the misses from 174 endpoints
+(b22) to 3 to 18 on the layouts b30 to b34, and its scaling to OpenRCX to 4 on b39, with a mean
+difference of 4.6 ps. It still misses by up to 45.1 ps on b39 (``u_queue/shown[5]``), so the item stays
+open in ``signoff/pending``. What limits it: on single nets the estimate prices global routes 20% to 40%
+above the extraction of their detailed routes, long M6 wires over the macro columns among them, and the
+weak drivers on some of those nets turn the error into delay. The scaling removed the extractors' bias
+but cannot reach a net's own context. Not tried: keeping repair off the weakest cells on long nets, and
+an estimate that takes its context from the detailed routes of an earlier run.
