@@ -150,6 +150,14 @@ constraints derate them by 10%. Every timing figure that rests on them is an
 estimate. The layout flow reads SS as its ``slow`` corner and FF as its
 ``fast`` corner.
 
+The flow's sessions load both corners at once, while sign-off times one
+corner at a time. A clock divided behind a gate can take the slow corner's
+latency up to its divider at the fast corner in such a session. For
+``ctl_clk``, generated on the output of the divider's clock gate, the
+routed layout b39 timed at FF gives the same arrival at that output
+(111.6 ps) with both corners loaded as with FF alone, so the flow's hold
+repair sees the control clock as sign-off does.
+
 Threshold voltage flavours
 --------------------------
 
@@ -472,9 +480,9 @@ on every run from b30 to b34, and resistance within 0.1%. M7 missed on b31
 and b32 (5.5% and 6.3%), because its value moves with the layout's own use
 of M7 (0.172 to 0.188 fF/um over b30 to b32), and on b33 its random halves
 differed by 1.59%, over the 1.5% that the check allows. Measured on the two
-runs made with the final grid, the values held every layer of the closing
-layout b34 within 3.3% (record *Per-layer wire R and C from nets that run
-mostly on one layer*).
+runs made with the final grid, the values held every layer of layout b34
+within 3.3% and of layout b39 within 3.1% (record *Per-layer wire R and C
+from nets that run mostly on one layer*, and *Sign-off run on layout b39*).
 
 Slack after global routing missed by 60.6 ps on b22 with 174 of the 500
 worst endpoints beyond 30 ps. With the estimate foretold from the rule file

@@ -1824,6 +1824,9 @@ Measured figures
    * - Cell count and standard-cell area after layout, release 1.0
      - 70,310 cells, 9,338 um2 (sign-off's count)
      - layout run b34, *Closing sign-off run*
+   * - Cell count and standard-cell area after layout, release 1.1
+     - 70,369 cells, 9,341 um2 (sign-off's area)
+     - layout run b39, *Sign-off run on layout b39*
 
 Of the cells that the layout adds, about 6,900 are hold buffers, mostly on
 the macro inputs, which need 50 ps of hold at the fast corner. The

@@ -390,14 +390,24 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,529
      - *Slack after global routing against extraction*
+   * - signoff-04
+     - 00d7598, clean checkout, layout b39 rebuilt
+     - whole sign-off
+     - +48.5 (sign-off)
+     - 0
+     - +15.7 (sign-off)
+     - 1 track
+     - 0
+     - 9,341
+     - *Sign-off run on layout b39*
 
 Pictures
 --------
 
-``layout.png`` and ``layout_placed.png`` show the final layout of run b34, which the closing run signoff-03 rebuilt. Both are generated files:
+``layout.png`` and ``layout_placed.png`` show the final layout of run b39, which the run signoff-04 rebuilt. Both are generated files:
 ``make pictures`` draws them from the final DEF into ``build/pictures`` with ``flow/common/picture_shapes.tcl``
 and ``flow/common/picture.py``, taking the block's units, macro labels and pin groups from
-``flow/picture_groups.tcl``, and ``make pictures-commit PICTURE_RUN=b34`` copies them here. The run's name
+``flow/picture_groups.tcl``, and ``make pictures-commit PICTURE_RUN=b39`` copies them here. The run's name
 stands in each picture's title and in the comment of its PNG file.
 
 ``layout.png``, the picture of the README, shows the twelve SRAM macros with their labels, the pins of each
@@ -412,7 +422,7 @@ cells are found from the kept nets at its outputs. Logic that one module compute
 is counted with the register's unit, so the counts below are an attribution by connectivity, not a count
 from the RTL hierarchy. Clock tree, repair and scan buffers are drawn in colours of their own.
 
-.. list-table:: Standard cells of b34 by group, 63,857 in all (70,310 with the 6,453 taps)
+.. list-table:: Standard cells of b39 by group, 63,916 in all (70,369 with the 6,453 taps)
    :header-rows: 1
 
    * - Group
@@ -432,7 +442,7 @@ from the RTL hierarchy. Clock tree, repair and scan buffers are drawn in colours
    * - Clock tree buffers
      - 699
    * - Repair and hold buffers
-     - 13,492
+     - 13,551
    * - Scan output buffers
      - 16
    * - Ties and logic that reaches no named cell
