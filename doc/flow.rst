@@ -822,7 +822,11 @@ list ``macros`` in ``flow/tech/generate.tcl``, and a block with other macros
 changes it and runs ``make tech-update``. ``flow/tech/block_rc.tcl`` holds
 this block's fitted wire values. A new block on the same kit starts from
 them and refits them to its own first routed runs, as in section *Refitting
-the values*.
+the values*. The factors of ``flow/tech/forecast_factors.txt`` repeated
+within 0.3% on two layouts of this block, which points to the two
+extractors rather than to a layout. A new block starts from them and
+measures them again with ``make forecast-calibrate`` on its own first routed
+runs.
 
 .. list-table::
    :header-rows: 1
