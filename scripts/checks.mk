@@ -9,7 +9,7 @@ check-targets:
 	LAYOUT_DB=$(PLACED_DB) SYNTH_AREA=$(CHECK_DIR)/synth_area.txt FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(LAYOUT_RUN) scripts/check_targets.tcl
 	SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb $(LAYOUT_RUN) tests/cases/outline_without_macro.tcl
-	! python3 scripts/forecast_rules.py write $(RCX_RULES) tests/cases/forecast/factors_without_m7.txt $(CHECK_DIR)/bad.rules \
+	! $(PYTHON) scripts/forecast_rules.py write $(RCX_RULES) tests/cases/forecast/factors_without_m7.txt $(CHECK_DIR)/bad.rules \
 	  > $(CHECK_DIR)/forecast_bad.log && grep -F 'no factor for M7' $(CHECK_DIR)/forecast_bad.log
 
 EARLY_OUT ?= $(BUILD)/signoff/early

@@ -25,9 +25,9 @@ $(TECH_DIR)/tech.vars.mk: flow/tech/generate.tcl flow/tech/tech.mk
 	@test -d "$(PDK_ROOT)/asap7" || { echo "tech: no ASAP7 kit in PDK_ROOT ($(PDK_ROOT)); set PDK_ROOT to the folder that holds asap7"; exit 1; }
 	tclsh flow/tech/generate.tcl -platform $(FLOW_HOME)/platforms/asap7 -pdk $(PDK_ROOT)/asap7 -out $(TECH_DIR) -flavours "$(TECH_FLAVOURS)"
 
-$(FORECAST_RULES): $(FORECAST_FACTORS) scripts/forecast_rules.py
+$(FORECAST_RULES): $(RCX_RULES) $(FORECAST_FACTORS) scripts/forecast_rules.py
 	mkdir -p $(dir $@)
-	python3 scripts/forecast_rules.py write $(RCX_RULES) $(FORECAST_FACTORS) $@
+	$(PYTHON) scripts/forecast_rules.py write $(RCX_RULES) $(FORECAST_FACTORS) $@
 
 tech-update: $(TECH_DIR)/tech.vars.mk
 	mkdir -p flow/tech/lists
