@@ -19,6 +19,9 @@ FINAL_GDS     := $(FINAL_DIR)/uop_cache.gds
 # which moved port registers up to 36 ps off the mean arrival that the port budgets count from.
 CTS_ARGS = -buf_list {$(TECH_CLOCK_BUFFERS)} -max_skew 40
 
+# The hold delay cells are barred from every step, and the flow's hooks free them for hold repair alone.
+FLOW_DONT_USE = $(TECH_DONT_USE) $(TECH_HOLD_CELLS)
+
 # the estimate after global routing, in the flow and in the stage and correlation checks
 GRT_ESTIMATE_TCL := $(abspath tools/grt_estimate.tcl)
 
@@ -26,7 +29,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(FUNC_SDC) \
-  DONT_USE_CELLS="$(TECH_DONT_USE)" CTS_ARGS="$(CTS_ARGS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" CTS_ARGS="$(CTS_ARGS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place place-def place-netlist equiv-placed place-timing
@@ -48,7 +51,7 @@ place: floorplan
 	@$(FLOW_MAKE) place
 	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(FLOW_RESULTS)/3_5_place_dp.odb STAGE_SDC=$(FLOW_RESULTS)/3_place.sdc \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) LAYOUT_OUT=$(PLACED_DB) \
-	  DONT_USE_CELLS="$(TECH_DONT_USE)" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  $(LAYOUT_RUN) flow/common/place_repair.tcl
 	for stage in 3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing; do \
 	  LAYOUT_DB=$(FLOW_RESULTS)/$$stage.odb LAYOUT_DEF=$(FLOW_RESULTS)/$$stage.def $(LAYOUT_RUN) flow/common/write_def.tcl || exit 1; \
