@@ -32,6 +32,13 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# design rules
+# Data slews are held to 100 ps, well inside the 320 ps edge of the cells' tables. A stage's delay grows by
+# about 0.75 ps for each ps of slew that a wrong load puts on its output, so a 30% load error on one net
+# then costs a path at most 22 ps of the 30 ps that slack before routing may differ from extraction
+# (uop_cache layout flow, section Drive and slew).
+set_max_transition 100 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]

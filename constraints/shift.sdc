@@ -24,6 +24,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# design rules, as in functional mode
+set_max_transition 100 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

@@ -54,6 +54,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 
+# drive and slew (uop_cache layout flow, section Drive and slew)
+# Repairs keep 15% of the 100 ps slew limit in hand for the change from estimate to extraction. The hold
+# delay cells are barred from every repair but hold repair, where the hooks free them, because other
+# repairs took them as small buffers and left them driving long nets.
+export SLEW_MARGIN = 15
+export MAX_WIRE_LENGTH = 140
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/common/wire_length.tcl
+export HOLD_CELLS = $(TECH_HOLD_CELLS)
+
 # clock tree
 # The stock repair after the tree is skipped, because the port budgets must be read again once the tree
 # is built, and cts_finish.tcl does that before its own repair.

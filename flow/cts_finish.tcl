@@ -205,8 +205,17 @@ foreach name $macros {
 set_dont_touch [get_cells clkbuf_macro_*]
 estimate_parasitics -placement
 
-# timing and hold repair, then legal places for the new cells
-repair_timing_helper
+# setup repair, then hold repair with the delay cells freed
+# A hold cell may drive only the load at which its slew meets the limit, so slews are repaired once more
+# with the delay cells barred again, and hold after that.
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_CELLS)
+repair_design_helper
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

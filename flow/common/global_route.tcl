@@ -17,6 +17,16 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # runs b31 and pd3f ended the stage at +35.0 and +30.3 ps against the 30 ps margin.
 set ::env(SETUP_SLACK_MARGIN) 40
 
+# setup repair, then hold repair with the delay cells freed
+# The stage's own helper repairs both at once, with the delay cells barred like every other step.
+rename ::repair_timing_helper ::repair_timing_both
+proc ::repair_timing_helper {args} {
+  repair_timing_both -setup
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing_both -hold
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 # estimate after global routing
 # The per-layer values price every wire of a layer alike, but extraction gives wires with few neighbours
 # and the tree's spaced clock wires 10 to 30% less capacitance than the layer's mean, and on such nets the
