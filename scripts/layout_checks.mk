@@ -1,12 +1,27 @@
 LAYOUT_CHECK_DIR ?= $(BUILD)/layout_checks
 PYTHON           ?= python3
 
-.PHONY: layout-checks place-stage-timing stage-margins utilization slvt-share grt-overflow grt-overflow-bad rc-extract rc-correlation rc-calibrate rc-correlation-bad endpoint-slacks slack-correlation
+.PHONY: layout-checks repair-cells slew-plan place-stage-timing stage-margins utilization slvt-share grt-overflow grt-overflow-bad rc-extract rc-correlation rc-calibrate rc-correlation-bad endpoint-slacks slack-correlation
 
 # every check runs, so that one miss does not hide the others
 layout-checks:
 	@status=0; for check in stage-margins utilization slvt-share grt-overflow rc-correlation slack-correlation; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+
+# Cells that the layout added, by the step that added them, and hold cells by where they stand. This is a
+# count for the flow manual, not a check.
+REPAIR_REPORT ?= $(LAYOUT_CHECK_DIR)/repair_cells.txt
+
+repair-cells:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb REPAIR_REPORT=$(REPAIR_REPORT) $(LAYOUT_RUN) scripts/repair_cells.tcl
+
+# figures behind the slew limit, the hold cells' loads and the wire length (uop_cache layout flow, section Drive and slew)
+slew-plan:
+	$(PYTHON) scripts/slew_plan.py --wire-rc $(BLOCK_RC_TCL) \
+	  --limit $$(sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' $(FUNC_SDC)) \
+	  --margin $$(sed -n 's/^export SLEW_MARGIN = //p' flow/config.mk) \
+	  $(filter %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_211120.lib.gz,$(TECH_LIB_SS))
 
 # The flow times placement only with ideal clocks in its own report format, so the placed stage is timed
 # here with the script that times the later stages.
