@@ -60,6 +60,35 @@ define_pdn_grid -name mesh -voltage_domains CORE -pins {M8}
 add_pdn_stripe -grid mesh -layer M8 -width 0.136 -pitch 22.14 -spacing 10.934 -offset 4.455
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
+# M9 straps in the free slots over the macros
+# Half of a macro's static drop lay on the M4 run from its middle to the nearest strap of the net, and
+# M9 takes no signal track. A new strap stands midway between two straps over a macro and takes the net
+# of its western neighbour. It is 0.7 um wide, the widest that pdngen places in the 3.8 um between two straps. Slots within 2.16 um
+# of a pin edge stay empty, so that the wires into the macro pins meet no more stacks than before.
+set slots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  set pin_edge [expr {[$inst getOrient] in {MY R180} ? $right : $left}]
+  for {set slot 1} {$core_left + $strap_offset + $slot * 2.7 < $right} {incr slot 2} {
+    set x [expr {$core_left + $strap_offset + $slot * 2.7}]
+    if {$x - 0.35 < $left + 0.5 || $x + 0.35 > $right - 0.5 || abs($x - $pin_edge) < 2.16} {
+      continue
+    }
+    dict set slots [format %.3f [expr {$x - $core_left}]] [expr {$slot % 4 == 1 ? "VSS" : "VDD"}]
+  }
+}
+define_pdn_grid -name macro_straps -voltage_domains CORE -pins {M9}
+dict for {offset net} $slots {
+  add_pdn_stripe -grid macro_straps -layer M9 -width 0.7 -pitch 10.8 -offset $offset -number_of_straps 1 -nets $net
+}
+add_pdn_connect -grid macro_straps -layers {M8 M9} -cut_pitch 0.114
+puts "power grid: [dict size $slots] M9 straps added over the macros"
+
 # macros, from their M4 pins straight to the M9 straps
 define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeram_256x128} -halo 2.16
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.078 -max_columns 8
