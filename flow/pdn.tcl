@@ -61,8 +61,7 @@ add_pdn_stripe -grid mesh -layer M8 -width 0.136 -pitch 22.14 -spacing 10.934 -o
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # M9 straps in the free slots over the macros
-# Half of a macro's static drop lay on the M4 run from its middle to the nearest strap of the net, and
-# M9 takes no signal track. A new strap stands midway between two straps over a macro and takes the net
+# Half of a macro's static drop lay on the M4 run from its middle to the nearest strap of the net. A new strap stands midway between two straps over a macro and takes the net
 # of its western neighbour. It is 0.7 um wide, the widest that pdngen places in the 3.8 um between two straps. Slots within 2.16 um
 # of a pin edge stay empty, so that the wires into the macro pins meet no more stacks than before.
 set slots {}

@@ -167,24 +167,33 @@ def straps_table(options, units, die, pins):
                 continue
             # strap centres across the strap, lengths along it
             # centres are kept doubled, in DEF units from the die's south-west corner
-            if vertical:
-                centres = sorted({shape[1] + shape[3] - 2 * die[0] for shape in shapes})
-                width = shapes[0][3] - shapes[0][1]
-                extent = (min(shape[2] for shape in shapes), max(shape[4] for shape in shapes))
-                direction = "vertical"
-            else:
-                centres = sorted({shape[2] + shape[4] - 2 * die[1] for shape in shapes})
-                width = shapes[0][4] - shapes[0][2]
-                extent = (min(shape[1] for shape in shapes), max(shape[3] for shape in shapes))
-                direction = "horizontal"
-            gaps = collections.Counter(high - low for low, high in zip(centres, centres[1:]))
-            if len(gaps) > 1:
-                faults.append(f"{net} on {layer}: straps not evenly spaced, gaps {sorted(gaps)}")
-            pitch = microns(gaps.most_common(1)[0][0] / 2, units) if gaps else "-"
-            rows.append([f"``{net}``", layer, direction, str(len(centres)), str(len(shapes)), microns(width, units),
-                         pitch, microns(centres[0] / 2, units),
-                         f"{microns(extent[0], units)} to {microns(extent[1], units)}"])
-    header = ["Net", "Layer", "Direction", "Straps", "Shapes", "Width (um)", "Pitch (um)", "First centre (um)", "Reach (um)"]
+            # The widest straps form the grid and must be evenly spaced. Narrower ones added over the
+            # macros are listed by their centres.
+            across = (lambda shape: shape[3] - shape[1]) if vertical else (lambda shape: shape[4] - shape[2])
+            widths = sorted({across(shape) for shape in shapes}, reverse=True)
+            for width in widths:
+                group = [shape for shape in shapes if across(shape) == width]
+                if vertical:
+                    centres = sorted({shape[1] + shape[3] - 2 * die[0] for shape in group})
+                    extent = (min(shape[2] for shape in group), max(shape[4] for shape in group))
+                    direction = "vertical"
+                else:
+                    centres = sorted({shape[2] + shape[4] - 2 * die[1] for shape in group})
+                    extent = (min(shape[1] for shape in group), max(shape[3] for shape in group))
+                    direction = "horizontal"
+                gaps = collections.Counter(high - low for low, high in zip(centres, centres[1:]))
+                if width == widths[0] and len(gaps) > 1:
+                    faults.append(f"{net} on {layer}: straps not evenly spaced, gaps {sorted(gaps)}")
+                if len(gaps) <= 1:
+                    pitch = microns(gaps.most_common(1)[0][0] / 2, units) if gaps else "-"
+                    first = microns(centres[0] / 2, units)
+                else:
+                    pitch = "uneven"
+                    first = ", ".join(microns(centre / 2, units) for centre in centres)
+                rows.append([f"``{net}``", layer, direction, str(len(centres)), str(len(group)), microns(width, units),
+                             pitch, first, f"{microns(extent[0], units)} to {microns(extent[1], units)}"])
+    header = ["Net", "Layer", "Direction", "Straps", "Shapes", "Width (um)", "Pitch (um)", "First centre, or every centre (um)",
+              "Reach (um)"]
     return list_table(header, rows), faults
 
 
