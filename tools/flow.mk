@@ -79,7 +79,7 @@ place-timing:
 	  TIMING_SDC=$(SHIFT_SDC) TIMING_REPORT=$(FLOW_WORK)/placed_shift.rpt $(LAYOUT_RUN) flow/common/report_timing.tcl
 	head -3 $(FLOW_WORK)/placed_func.rpt $(FLOW_WORK)/placed_shift.rpt
 
-.PHONY: layout cts grt route route-check final clock-report
+.PHONY: layout cts grt route route-eco route-check final clock-report
 
 STAGE_TIMING = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYER_RC=$(abspath flow/common/wire_rc.tcl) \
   BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) \
@@ -114,15 +114,36 @@ grt: $(FORECAST_RULES)
 	  STAGE_REPORT=$(FLOW_WORK)/grt_timing.rpt $(STAGE_TIMING)
 
 ROUTE_DRC ?= $(FLOW_REPORTS)/5_route_drc.rpt
+ECO_DIR   := $(FLOW_WORK)/eco
+ECO_DRC   ?= $(FLOW_REPORTS)/5_route_eco_drc.rpt
+ECO_SLEW_MARGIN := $(shell sed -n 's/^export ECO_SLEW_MARGIN = //p' flow/config.mk)
 
 route:
-	@$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(FLOW_MAKE) do-5_2_route
+	@$(MAKE) --no-print-directory route-eco
+	@$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	@$(MAKE) --no-print-directory route-check
 
-# the router ends without an error when violations are left, so its report is read here
+# limits on the routed layout as sign-off extracts it, repaired before the rows are filled
+route-eco:
+	@test -n "$(ECO_SLEW_MARGIN)" || { echo "route-eco: no ECO_SLEW_MARGIN in flow/config.mk"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(ECO_DIR)/routed.odb
+	LAYOUT_DB=$(ECO_DIR)/routed.odb LAYOUT_DEF=$(ECO_DIR)/routed.def $(LAYOUT_RUN) flow/common/write_def.tcl
+	TECH_LEF=$(TECH_LEF) OTHER_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" RCX_RULES=$(RCX_RULES) VIA_RC=$(TECH_RC_TCL) \
+	  RC_DEF=$(ECO_DIR)/routed.def RC_SPEF=$(ECO_DIR)/routed_rcx.spef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
+	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_DIR)/routed.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
+	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  SPEF=$(ECO_DIR)/routed_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_DRC) \
+	  LAYOUT_OUT=$(FLOW_RESULTS)/5_2_route.odb $(LAYOUT_RUN) flow/common/eco_limits.tcl
+
+# the router ends without an error when violations are left, so its reports are read here
 route-check:
-	@test -f $(ROUTE_DRC) || { echo "route: no router report $(ROUTE_DRC)"; exit 1; }
-	@count=$$(grep -c '^violation type' $(ROUTE_DRC)); echo "route: $$count violations in $(ROUTE_DRC)"; test "$$count" -eq 0
+	@for report in $(ROUTE_DRC) $(ECO_DRC); do \
+	  test -f $$report || { echo "route: no router report $$report"; exit 1; }; \
+	  count=$$(grep -c '^violation type' $$report); echo "route: $$count violations in $$report"; test "$$count" -eq 0 || exit 1; \
+	done
 
 final:
 	@$(FLOW_MAKE) do-finish do-gds
