@@ -79,6 +79,10 @@ export FLOW_MACRO_HALO := $(MACRO_ROWS_HALO_X)
 export HOLD_SLACK_MARGIN = 27
 
 # routing
+# After detailed routing the layout is extracted as sign-off extracts it, and pins within 5% of their
+# slew limit are repaired (flow/common/eco_limits.tcl). Repair before routing kept 15% in hand on the
+# estimate, yet three long routes of b50 read 3 to 5 ps over the limit in sign-off.
+export ECO_SLEW_MARGIN = 5
 export FILL_CELLS = $(TECH_FILL)
 export USE_FILL = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/global_route.tcl
