@@ -101,7 +101,7 @@ machine is shared.
 The databases are in ``build/flow/results/asap7/uop_cache/base``, the flow's
 reports and logs in the ``reports`` and ``logs`` folders beside it. The
 floorplan prints one line for each of its own steps, and a good run of this
-block shows the constraints read without warnings, the outline at 50.02%
+block shows the constraints read without warnings, the outline at 50.44%
 starting utilization, the four macro columns and the immediate column, 8,616
 flip-flops swapped for scan flip-flops, and the pin count of each edge against
 its free tracks. On two threads ``make tech`` took 5 s, ``make synth`` 31 s
@@ -194,8 +194,9 @@ Cell lists
        port. The sizes are the set-up's choice, with no recorded comparison.
    * - ``hold_cells.list``
      - ``HB1xp67`` to ``HB4xp67`` (LVT)
-     - Delay cells for hold repair in layout. Synthesis bars them, so that
-       they appear only where hold needs them.
+     - Delay cells for hold repair in layout. Synthesis bars them, and the
+       layout flow adds the list to its don't-use list and frees the cells
+       for hold repair alone (section *Drive and slew*).
    * - ``tie_cells.list``
      - ``TIEHIx1`` (pin ``H``), ``TIELOx1`` (pin ``L``), LVT
      - The main flavour's only cells of class TIEHIGH and TIELOW.
@@ -219,7 +220,8 @@ Cell lists
    * - Small cells (``*xp*``, ``*x1p*``)
      - 118
      - The platform bars them to ease congestion. The main flavour's
-       ``HB*xp67`` delay cells stay free for hold repair.
+       ``HB*xp67`` delay cells are left off this list, since they are the
+       hold cells.
    * - SLVT delay cells (``HB*xp67_ASAP7_75t_SL``)
      - 4
      - Synthesis had used one as a buffer on a lookup path. Hold repair takes
@@ -384,8 +386,14 @@ about 17 ohm a via where OpenRCX reads 1 ohm (run b29).
      - as M5
 
 The block's via resistances, V1 to V6, are 1.02 1.01 1.07 0.88 0.88 0.78 ohm, against 17.2, 17.2,
-17.2, 11.8, 11.8 and 8.2 ohm of the platform. OpenRCX takes them from the
-kit's rule file.
+17.2, 11.8, 11.8 and 8.2 ohm of the platform. They were measured on an
+extraction that left the cuts at the LEF's resistance, which is none, so
+that OpenRCX read about 1 ohm a via. Sign-off's extraction gives the cuts
+the platform's values, and from release 1.2 on the project's own extraction
+(``scripts/extract_rc.tcl``) does so too: on b52 the per-layer check then
+reads 17.7, 17.7, 17.7, 12.3, 12.2 and 8.6 ohm. The per-layer check does
+not judge vias, and the values above, which placement and the clock tree
+use, have not been fitted again.
 
 The platform gives M1 a negligible capacitance (1e-10 fF/um), and the block
 keeps the platform's M1 values because signals route from M2 up and too
@@ -671,6 +679,135 @@ addresses for the macros' 50 ps hold, which the built tree, with the macros
 clocked ahead of the registers, does not need. On b19 the flow's own repair
 put 544 delay cells there, and placement ended at +45.2 ps against its 100 ps.
 
+Price of the hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margin is paid mostly on the scan links. At FF a scan flip-flop's clock
+to ``QN`` takes about 30 ps into a neighbour's ``SI`` pin, whose hold time
+reaches 12 ps, so a link between two flip-flops of one clock leaf has about
++10 ps once the 10 ps of uncertainty are taken off, and hold repair must add
+17 ps or more to reach the 27 ps in hand. Almost every one of the 8,616 links
+therefore gets a delay cell. ``make repair-cells`` counts the hold cells of
+a layout by where they stand (``scripts/repair_cells.tcl``):
+
+.. list-table:: Hold cells by place, final layouts
+   :header-rows: 1
+
+   * - Place
+     - b39
+     - b47
+   * - Scan links (every pin behind the cell is a scan input)
+     - 5,993
+     - 7,363
+   * - Port inputs
+     - 1,083
+     - 893
+   * - Macro inputs
+     - 90
+     - 199
+   * - Registers and port outputs
+     - 1,051
+     - 1,853
+   * - All
+     - 8,217
+     - 10,308
+
+The cells on the scan links add about 573 um2, 4.9% of the
+standard cell area. A chain order that followed the clock tree's leaves
+after the tree is built would need fewer of them, and has not been tried.
+
+Drive and slew
+--------------
+
+Every net is held to a transition of 100 ps at the slow corner
+(``set_max_transition`` in both modes' constraints), where the library's
+default is 320 ps, the last index of its tables. The limit follows from the
+slow corner's tables and from the correlation that the specification asks
+for. ``make slew-plan`` prints the figures below from the Liberty files and
+the per-layer wire values (``scripts/slew_plan.py``).
+
+* A stage's delay grows by 0.44 to 0.50 ps for each ps that a larger load
+  adds to its output transition, and the next stage's delay by 0.12 to 0.33
+  ps for each ps of transition at its input (``INVx1`` to ``AO221x2`` at
+  40 ps input slew). A load error that moves a transition by some amount
+  therefore costs the path about 0.75 times that amount.
+* Before routing, single long nets are priced up to 30% above their
+  extraction (record *Slack after global routing against extraction*), and
+  the load's part of a transition moves with them. A net at the limit then
+  costs at most 0.75 x 0.3 x 100 = 22.5 ps, which leaves about 7 ps of the
+  30 ps by which slack after global routing may differ from extracted slack
+  for the clock tree's estimate and the path's other stages.
+
+The limit is 8% of the 1,250 ps period. Every repair keeps 15% of it in
+hand (``SLEW_MARGIN``), so that it aims at 85 ps and the change from
+estimate to extraction does not carry a net over the limit. Sign-off checks
+the limit as a constraint of the design, on extracted parasitics.
+
+The ``HB`` delay cells are barred from every step and freed for hold repair
+alone: the layout tool's make include adds ``hold_cells.list`` to the
+don't-use list, and ``cts_finish.tcl`` and ``common/global_route.tcl`` free
+the cells around the hold repair. Until b39 every repair could take them as
+small buffers. Placement's repairs turned 603 of the 641 input port buffers
+into ``HB1xp67``, and setup repair added 980 more, although it is the
+weakest driver in the library (7.6 ps/fF at SS). Behind ``ren_ready`` one
+drove 13.8 fF with a 255 ps transition.
+
+A hold cell may drive only the load at which its transition reaches the
+repair's aim:
+
+.. list-table:: Largest load of the hold cells, SS, 40 ps input slew
+   :header-rows: 1
+
+   * - Cell
+     - Load at 85 ps
+     - Load at 100 ps
+     - Wire behind one input (0.6 fF)
+   * - ``HB1xp67``
+     - 4.6 fF
+     - 5.5 fF
+     - 24 um
+   * - ``HB2xp67``
+     - 4.5 fF
+     - 5.4 fF
+     - 23 um
+   * - ``HB3xp67``
+     - 4.4 fF
+     - 5.3 fF
+     - 22 um
+   * - ``HB4xp67``
+     - 4.2 fF
+     - 5.1 fF
+     - 21 um
+
+Hold repair keeps to the slew limit, and a slew repair with the delay cells
+barred again follows it after the tree and mends any cell that does not.
+
+Wires longer than 140 um are cut by repair after placement
+(``MAX_WIRE_LENGTH``, hook ``common/wire_length.tcl``). A distributed wire's
+own transition is about 0.9 r c L squared, 3.07 ps per 1,000 um2 with the
+per-layer values of ``block_rc.tcl`` (19.9 ohm/um and 0.171 fF/um). At
+140 um the wire alone takes 59 ps, 70% of the repair's aim, and leaves the
+rest to its driver. The layout tool rates the delay-optimal spacing of
+repeaters at 195 um (message RSZ-0065), so the shorter limit costs delay only
+on nets that the slew limit would buffer anyway.
+
+The plan has a price, measured on b47 against b39 (record *Drive and slew
+plan*). Synthesis, which reads the same constraints, gives 52,520 cells
+where it gave 50,012, and the starting utilization rises from 49.93% to
+50.44%, inside the half point that the frozen outline allows. After layout
+the block holds 89,470 cells of 11,631 um2 where b39 held 70,369 of 9,529
+um2: setup repair added 20,053 buffers and inverters (4,237 on b39), most of
+them in the placer's own repair passes, and slew repair 535 (16). Hold
+repair added 10,308 cells (8,217). The 1,583 ``HB1xp67`` port and repair
+buffers of b39 lent hold some delay that their stronger successors do not,
+but how much of the rise that explains was not measured. Every cell input
+switches within 75.4 ps at SS on the extracted layout, where b39 had 84,950
+inputs over 100 ps and the write data of the data macros at up to 793 ps.
+Setup kept its stage margins (+149.0, +71.1, +44.4, +52.6 ps), and slack
+after global routing met extracted slack within 29.7 ps on the 500 worst
+endpoints, where b39 missed by 45.1 ps. Global routing ends 8 tracks over
+its reserve on 7 edges, against 1 on b39.
+
 Stages and hooks
 ================
 
@@ -716,9 +853,9 @@ include (tools README).
        the tap cell as end cap and the macro halos kept free.
    * - Floorplan
      - ``pdn.tcl`` (``PDN_TCL``)
-     - M1 and M2 rails, M9 straps 10.8 um apart, M8 straps across them and
-       the macros' M4 pins taken straight to M9 by stacks of four cuts a
-       level.
+     - M1 and M2 rails, M9 straps 10.8 um apart, M8 straps across them,
+       narrower M9 straps in the free slots over the macros, and the macros'
+       M4 pins taken straight to M9 by stacks of eight cuts a level.
    * - Floorplan
      - ``macro_stacks.tcl`` (``POST_PDN_TCL``)
      - Keeps the macros' stacks on one M4 supply stripe in four, because
@@ -730,6 +867,10 @@ include (tools README).
      - Stitches the 16 scan chains by location after global placement
        (``common/scan_stitch.tcl``) and checks for unconstrained endpoints,
        illegal macros and unconnected supplies (``place_checks.tcl``).
+   * - Placement
+     - ``common/wire_length.tcl`` (``POST_RESIZE_TCL``)
+     - Cuts wires longer than ``MAX_WIRE_LENGTH`` (140 um) after the flow's
+       own repair of slew and load.
    * - Placement
      - ``common/place_repair.tcl``, run after the flow's detailed
        placement in place of its own repair
@@ -750,19 +891,25 @@ include (tools README).
        skipped (``SKIP_CTS_REPAIR_TIMING``)
      - Gives each macro a clock buffer beside its pin on the register tree,
        at its aim ahead of the mean register arrival, reads the constraints
-       again on the built tree, repairs setup to 70 ps, aims the macros again
-       and then repairs setup and hold.
+       again on the built tree, repairs setup to 70 ps, aims the macros again,
+       repairs setup, then hold with the delay cells freed, then slew with
+       them barred again, and hold once more.
    * - Global routing
      - ``common/global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``)
      - Reserves 25% of M2 to M4 and 10% of M5 to M7, sets the repair
-       after global routing to aim at 40 ps, and sources the tool set's hook
+       after global routing to aim at 40 ps and to repair hold after setup
+       with the delay cells freed, and sources the tool set's hook
        for the estimate after global routing (``GRT_ESTIMATE_TCL``), which
        foretells extraction from the kit's rule file scaled to OpenRCX. It
        first removes the congestion reports of an earlier run.
    * - Detailed routing
-     - none
-     - Routes, fills the rows from the fill list and checks that the router
-       left no violation.
+     - ``common/eco_limits.tcl``, run between the router and the fill
+       (``make route-eco``, part of ``make route``)
+     - Routes, then extracts the routed layout with OpenRCX as sign-off does
+       and repairs the pins within ``ECO_SLEW_MARGIN`` (5%) of their slew or
+       load limit: the new and resized cells are placed with every other cell
+       held, and the nets at them are routed again. Then fills the rows from
+       the fill list and checks that neither routing left a violation.
    * - Final
      - ``common/final_rc.tcl`` (``PRE_FINAL_REPORT_TCL``)
      - Gives M8 and M9 resistance for the grid analysis of the final report.
@@ -774,9 +921,11 @@ Every layout session loads ``common/wire_rc.tcl`` through
 reserve because cell pins are reached on M1 to M3 and the macros have no pins
 above M4. With 25% there, M6 over the macro columns, the only horizontal
 layer over them, came out short on 900 gcell edges that still had free
-tracks (*First clock tree and routing passes*). The run still ends one to
-four tracks over the reserve, on edges that move with every change to the
-floorplan (record *Global routing overflow, last tracks*).
+tracks (*First clock tree and routing passes*). The run still ends over the
+reserve, by 1 to 4 tracks before the drive and slew plan and by 8 on 7
+edges with it (b47), on edges in channel 1 and at the gap of column B that
+move with every change to the floorplan (records *Global routing overflow,
+last tracks* and *Global routing overflow, crossing of column B*).
 
 Restarting a stage
 ------------------
@@ -839,7 +988,13 @@ runs.
        ``ADDITIONAL_LIBS``, the macro halos (``MACRO_ROWS_HALO_X``,
        ``MACRO_ROWS_HALO_Y``, ``MACRO_PLACE_HALO``), the signal layers
        (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), ``PLACE_DENSITY``,
-       ``BUFFER_PORTS_ARGS`` and ``HOLD_SLACK_MARGIN``. The hook paths stay.
+       ``BUFFER_PORTS_ARGS``, ``HOLD_SLACK_MARGIN``, ``SLEW_MARGIN`` and
+       ``MAX_WIRE_LENGTH``. ``HOLD_CELLS`` names the hold cell list of the
+       set-up, which the hooks free for hold repair. The hook paths stay.
+   * - ``constraints/``
+     - The slew limit (``set_max_transition``), derived for the block's
+       period and correlation as in section *Drive and slew*, with the
+       figures that ``make slew-plan`` prints.
    * - ``flow/outline.tcl``
      - The core's width and height, the core-to-die margin, and the starting
        utilization with its tolerance. The outline is derived as below.
@@ -857,7 +1012,8 @@ runs.
        layers of each edge, and the scan pairs.
    * - ``flow/pdn.tcl``
      - The M9 strap width, pitch and offset, the M8 strap pitch and offset,
-       and the macro masters of the macro grid. The pitches are chosen by the
+       the narrower M9 straps over the macros, and the macro masters of the
+       macro grid. The pitches are chosen by the
        block's static drop against its limit.
    * - ``flow/cts_finish.tcl``
      - The aim of each macro group ahead of the mean register arrival

@@ -130,6 +130,22 @@ Attempts
      - 45.1 ps
      - 4
      - 4.6 ps
+   * - 6. Drive and slew plan on the layout, estimate of 5
+     - b47
+     - 29.7 ps
+     - 0
+     - 5.7 ps
+   * - 6, with M9 straps over the macros
+     - b50
+     - 20.4 ps
+     - 0
+     - 2.4 ps
+   * - 6, with the routed ECO, judged against OpenRCX with the platform's cut resistances, the layout of
+       release 1.2
+     - b52
+     - 20.4 ps (estimate the faster)
+     - 0
+     - -4.3 ps
 
 Attempt 4 keeps the measured per-layer values for synthesis, placement and the clock tree, where no
 routes exist, and has the estimate after global routing, in the flow and in the project's checks, foretell
@@ -211,14 +227,40 @@ that the estimate assumes for global routes over the macros, which no setting of
 to change. On the path to ``u_queue/shown[5]`` three nets of fanout 11 to 25 carry 5% to 10% more in the
 estimate, and their weak drivers (``INVx1``, ``HB1xp67``, ``AO22x2``) add 3 to 15 ps each.
 
+Attempt 6: drivers and slews
+----------------------------
+
+The five attempts above all changed the estimate. The sixth changed the layout at the nets where the
+estimate's error turns into delay: a 100 ps slew limit, the delay cells barred from every repair but hold
+repair, and wires cut at 140 um (record *Drive and slew plan*, which also names the long nets of b39's 20
+worst endpoints, their drivers and why they cross the macro columns). On b47 the worst difference is
+29.7 ps, at a clock gate enable of the lookup unit, with no endpoint over 30 ps and a mean of 5.7 ps::
+
+    endpoint                                  grt ps   extracted ps   difference
+    u_lookup/g_set[54].u_gate/u_cell/ENA       114.9      144.7          29.7
+    ren_uop[173]                               119.9      147.6          27.7
+    ren_uop[165]                               125.9      151.1          25.2
+    ren_uop[177]                               128.2      153.3          25.1
+
+No net holds a large share any more. The difference is spread over the path, 2 to 5 ps a stage on nets of
+30 to 60 um behind strong repeaters, where the estimate still reads 10% to 30% more capacitance than
+OpenRCX, and 2 to 5 ps on the launch clock. The margin to the 30 ps is 0.3 ps, and two trials on the same
+flow gave 21.0 ps (b43, the placer keeping none of its repairs) and 52.2 to 58.3 ps (b41 and b42, the
+immediate column moved), so the figure moves with the placement by more than that margin. Layout b50,
+b47 with M9 straps over the macros, gives 20.4 ps at ``u_lookup/s1_set[1]`` with a mean of 2.4 ps.
+
+From b52 on the reference extraction gives the cuts the platform's resistances (17.2 ohm on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6), as sign-off's extraction does; before, OpenRCX read about 1 ohm a via,
+since the LEF gives the cuts none. Extracted slack then falls on nets with many vias, and on b52, the
+layout of release 1.2 (b50 with the ECO after routing that holds the slew limit), the largest difference
+is the estimate's: 20.4 ps faster than extraction at the queue's head registers (``u_queue/head[33]``),
+with a mean of -4.3 ps and no endpoint beyond 30 ps.
+
 Where it stands
 ---------------
 
-Five different estimates were tried. The forecast from the rule file cut the misses from 174 endpoints
-(b22) to 3 to 18 on the layouts b30 to b34, and its scaling to OpenRCX to 4 on b39, with a mean
-difference of 4.6 ps. It still misses by up to 45.1 ps on b39 (``u_queue/shown[5]``), so the item stays
-open in ``signoff/pending``. What limits it: on single nets the estimate prices global routes 20% to 40%
-above the extraction of their detailed routes, long M6 wires over the macro columns among them, and the
-weak drivers on some of those nets turn the error into delay. The scaling removed the extractors' bias
-but cannot reach a net's own context. Not tried: keeping repair off the weakest cells on long nets, and
-an estimate that takes its context from the detailed routes of an earlier run.
+Five estimates and one drive and slew plan were tried. The forecast from the rule file cut the misses
+from 174 endpoints (b22) to 3 to 18 on the layouts b30 to b34, its scaling to OpenRCX to 4 on b39, and
+the drive and slew plan to none on b47 (29.7 ps), b50 and b52 (20.4 ps). What is left is the estimate's excess of 10% to 30% on
+single routes, now spread thinly over every stage. Not tried: an estimate that takes its context from the
+detailed routes of an earlier run.
