@@ -276,9 +276,18 @@ Trials that were not kept
      - The detailed placer refused the blockage over the fixed tap cells (DPL-0033)
 
 b47 keeps the placer's repairs: its buffers are spread by the placement that follows them, and it
-overflowed least. Its difference passes with 0.3 ps to spare. The release layout b50 is b47 with M9
-straps added over the macros (record *Static drop at the macros' supply stacks*), on which the difference is 20.4 ps
+overflowed least. Its difference passes with 0.3 ps to spare. Layout b50 is b47 with M9 straps added
+over the macros (record *Static drop at the macros' supply stacks*), on which the difference is 20.4 ps
 (``u_lookup/s1_set[1]``), with a mean of 2.4 ps, and global routing ends 2 tracks over its reserve.
+
+Sign-off read three pins of b50 over the 100 ps limit, at 102.8 to 105.0 ps, where the layout tool's
+extraction read 72 to 78 ps. All three are inputs at the far end of long routes behind ``BUFx16f``
+drivers, whose own transitions are 16 to 32 ps, and sign-off's extraction gives these routes 42% to 59%
+more resistance, because it gives the cuts the platform's resistances. The route stage now extracts
+the routed layout as sign-off does and repairs pins within 5% of the limit before the rows are filled
+(``make route-eco``, ``flow/common/eco_limits.tcl``). On b52, the release layout, it found 4 pins,
+resized 3 cells, added 4 buffers and routed 10 nets again, with no router violation (record *Sign-off
+run on layout b52*).
 
 Not checked
 -----------
