@@ -489,15 +489,19 @@ and b32 (5.5% and 6.3%), because its value moves with the layout's own use
 of M7 (0.172 to 0.188 fF/um over b30 to b32), and on b33 its random halves
 differed by 1.59%, over the 1.5% that the check allows. Measured on the two
 runs made with the final grid, the values held every layer of layout b34
-within 3.3% and of layout b39 within 3.1% (record *Per-layer wire R and C
-from nets that run mostly on one layer*, and *Sign-off run on layout b39*).
+within 3.3%, of layout b39 within 3.1% and of layout b52, the layout of
+release 1.2, within 2.6% (record *Per-layer wire R and C from nets that run
+mostly on one layer*, and *Sign-off run on layout b52*).
 
 Slack after global routing missed by 60.6 ps on b22 with 174 of the 500
 worst endpoints beyond 30 ps. With the estimate foretold from the rule file
 it missed by 47.5 to 58.1 ps on b30 to b34 with 3 to 138 endpoints beyond,
 7 on b34. With the rule file scaled to OpenRCX it missed by 45.1 ps on b39,
-with 4 endpoints beyond and a mean difference of 4.6 ps. It stays open
-(record *Slack after global routing against extraction*).
+with 4 endpoints beyond and a mean difference of 4.6 ps. With the drive and
+slew plan of section *Drive and slew* it met the 30 ps on b47 (29.7 ps) and
+on b52, the layout of release 1.2 (20.4 ps, no endpoint beyond, mean -4.3
+ps against OpenRCX with the platform's cut resistances), in the run
+signoff-05 (record *Slack after global routing against extraction*).
 
 Stage margins
 =============

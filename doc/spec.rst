@@ -734,7 +734,9 @@ immediate 32, byte offset 5, FTQ tag 6, immediate-high flag 1), and adds a
 write multiplexer of six inputs and a leg of each of the six read
 multiplexers, so the depth moves the size more than any other choice.
 ``QUEUE_DEPTH`` is 35, whose netlist had 49,311 cells, the nearest to 50,000
-of the depths synthesized (*Queue depth from the first synthesis*).
+of the depths synthesized (*Queue depth from the first synthesis*). The
+depth stays at 35 with the frozen RTL, although the slew limit of release 1.2
+brought the netlist to 52,520 cells.
 
 Slot arbitration and ordering
 =============================
@@ -997,6 +999,8 @@ the plan (*uop_cache design review*, findings 12 to 15 and R1 to R8): commit
 flag, and commit 1a3eece added the forced miss after an invalidation and the
 flush's effect on the fill unit. The outline was kept. The netlist of layout
 run b22 counts 25,973 um2 of LEF area, a starting utilization of 50.02%.
+Release 1.2 gives synthesis the layout's 100 ps slew limit, and its netlist
+counts 26,186 um2, 50.44%.
 
 Pins
 ----
@@ -1053,8 +1057,11 @@ every 5.4 um. Their offset is chosen by the grid script so that every
 macro's pin edge lies at least 0.97 um from a strap centre, because the
 stacks under a strap take M6 tracks where the channels' wires climb to M6 to
 cross the macros. The macros' M4 supply stripes are joined to the straps
-above them on one stripe in four, with four cuts a level, for the same
-reason (record *Global routing overflow over the macro columns*).
+above them on one stripe in four, with eight cuts a level, for the same
+reason (record *Global routing overflow over the macro columns*). Narrower
+M9 straps (0.7 um) stand in the free slots over the macros, away from their
+pin edges, so that a macro's current reaches a strap of its net over a
+shorter M4 run (record *Static drop at the macros' supply stacks*).
 
 The static drop limit is 2% per rail at the slow corner, which at 0.63 V is
 12.6 mV. In the chip the block's drop adds to that of the chip's own grid
@@ -1827,6 +1834,12 @@ Measured figures
    * - Cell count and standard-cell area after layout, release 1.1
      - 70,369 cells, 9,341 um2 (sign-off's area)
      - layout run b39, *Sign-off run on layout b39*
+   * - Cell count after synthesis, release 1.2, with the 100 ps slew limit
+     - 52,520 cells
+     - layout run b52, *Sign-off run on layout b52*
+   * - Cell count and standard-cell area after layout, release 1.2
+     - 90,120 cells, 11,619 um2 (the flow's count)
+     - layout run b52, *Sign-off run on layout b52*
 
 Of the cells that the layout adds, about 6,900 are hold buffers, mostly on
 the macro inputs, which need 50 ps of hold at the fast corner. The

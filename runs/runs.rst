@@ -390,6 +390,166 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,529
      - *Slack after global routing against extraction*
+   * - o0 to o4
+     - b39's tree database, changes to the global routing session alone
+     - global routing
+     - +37.3 to +43.8
+     - 0
+     - +21.3 to +26.5
+     - 1 to 6 tracks
+     - not run
+     - not recorded
+     - *Global routing overflow, crossing of column B*
+   * - g1
+     - b39's netlist, macro stacks on one stripe in two
+     - final
+     - +48.7
+     - 0
+     - +17.4
+     - 1 track
+     - 0
+     - 9,590
+     - *Static drop at the macros' supply stacks*
+   * - g2
+     - as g1, with 22 M9 straps over the macros
+     - final
+     - +44.6
+     - 0
+     - +17.7
+     - 1 track after the repairs
+     - 0
+     - 9,595
+     - *Static drop at the macros' supply stacks*
+   * - g3
+     - as g2, macro stacks on one stripe in four
+     - final
+     - +47.7
+     - 0
+     - +21.9
+     - 0
+     - 0
+     - 9,567
+     - *Static drop at the macros' supply stacks*
+   * - b40
+     - 52,520 cells (resynthesized with the 100 ps slew limit), drive and slew plan
+     - final, extracted
+     - +52.6
+     - 0
+     - +20.8
+     - 8 tracks
+     - 0
+     - 11,631
+     - *Drive and slew plan*
+   * - b41
+     - b40, immediate column at the east core edge
+     - final, extracted
+     - +50.5
+     - 0
+     - +23.0
+     - 15 tracks
+     - 0
+     - 11,459
+     - *Drive and slew plan*
+   * - b42
+     - b41, placer keeps none of its repairs
+     - final, extracted
+     - +49.6
+     - 0
+     - +10.4
+     - 5 tracks
+     - 0
+     - 11,408
+     - *Drive and slew plan*
+   * - b43
+     - b40, placer keeps none of its repairs
+     - final, extracted
+     - +51.6
+     - 0
+     - +18.8
+     - 29 tracks
+     - 0
+     - 11,313
+     - *Drive and slew plan*
+   * - b44
+     - b40, data macros of columns B and D upside down
+     - global routing
+     - +40.5
+     - 0
+     - +15.1
+     - 11 tracks
+     - not run
+     - 11,654
+     - *Global routing overflow, crossing of column B*
+   * - b45, b46
+     - b40 and b43, partial placement blockage in channel 1
+     - detailed placement failed (DPL-0033)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - *Global routing overflow, crossing of column B*
+   * - b47
+     - b40 at eight threads, same layout
+     - final, extracted
+     - +52.6
+     - 0
+     - +20.8
+     - 8 tracks
+     - 0
+     - 11,631
+     - *Drive and slew plan*
+   * - b48
+     - b43 at eight threads, same layout
+     - final, extracted
+     - +51.6
+     - 0
+     - +18.8
+     - 29 tracks
+     - 0
+     - 11,313
+     - *Drive and slew plan*
+   * - b49
+     - b47, stacks kept on one M4 stripe of the macros in two
+     - final, extracted
+     - +44.4
+     - 0
+     - -9.1
+     - 12 tracks
+     - 0
+     - 11,629
+     - *Static drop at the macros' supply stacks*
+   * - b50
+     - b47, M9 straps over the macros
+     - final, extracted
+     - +47.7
+     - 0
+     - +21.3
+     - 2 tracks
+     - 0
+     - 11,619
+     - *Static drop at the macros' supply stacks*
+   * - b51
+     - b50 routed again with the layout tool's repair of the routed layout on its own extraction
+     - final, extracted
+     - +47.7
+     - 0
+     - +21.3
+     - 2 tracks
+     - 0
+     - 11,619
+     - *Sign-off run on layout b52* (no pin over the limit in that extraction, no change)
+   * - b52
+     - b50 routed again with the ECO on sign-off's extraction (3 cells resized, 4 buffers)
+     - final, extracted
+     - +47.7
+     - 0
+     - +21.3
+     - 2 tracks
+     - 0
+     - 11,619
+     - *Sign-off run on layout b52*
    * - signoff-04
      - 00d7598, clean checkout, layout b39 rebuilt
      - whole sign-off
@@ -400,14 +560,34 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 9,341
      - *Sign-off run on layout b39*
+   * - signoff-05, first attempt
+     - a71192b, clean checkout, layout b50 rebuilt
+     - sign-off, stopped after the electrical check failed (3 pins over the slew limit)
+     - +47.7 (flow)
+     - 0
+     - +21.3 (flow)
+     - 2 tracks
+     - 0
+     - 11,619
+     - *Sign-off run on layout b52*
+   * - signoff-05
+     - f023514, clean checkout, layout b52 rebuilt
+     - whole sign-off
+     - +40.7 (sign-off)
+     - 0
+     - +21.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 11,431
+     - *Sign-off run on layout b52*
 
 Pictures
 --------
 
-``layout.png`` and ``layout_placed.png`` show the final layout of run b39, which the run signoff-04 rebuilt. Both are generated files:
+``layout.png`` and ``layout_placed.png`` show the final layout of run b50, which the run signoff-05 rebuilt. Both are generated files:
 ``make pictures`` draws them from the final DEF into ``build/pictures`` with ``flow/common/picture_shapes.tcl``
 and ``flow/common/picture.py``, taking the block's units, macro labels and pin groups from
-``flow/picture_groups.tcl``, and ``make pictures-commit PICTURE_RUN=b39`` copies them here. The run's name
+``flow/picture_groups.tcl``, and ``make pictures-commit PICTURE_RUN=b50`` copies them here. The run's name
 stands in each picture's title and in the comment of its PNG file.
 
 ``layout.png``, the picture of the README, shows the twelve SRAM macros with their labels, the pins of each
@@ -422,27 +602,27 @@ cells are found from the kept nets at its outputs. Logic that one module compute
 is counted with the register's unit, so the counts below are an attribution by connectivity, not a count
 from the RTL hierarchy. Clock tree, repair and scan buffers are drawn in colours of their own.
 
-.. list-table:: Standard cells of b39 by group, 63,916 in all (70,369 with the 6,453 taps)
+.. list-table:: Standard cells of b50 by group, 83,663 in all (90,116 with the 6,453 taps)
    :header-rows: 1
 
    * - Group
      - Cells
    * - Lookup (``u_lookup``)
-     - 7,389
+     - 7,588
    * - Way select (``u_read``)
-     - 2,593
+     - 2,791
    * - Read (``u_read``)
      - 1,430
    * - Queue (``u_queue``)
-     - 23,156
+     - 23,509
    * - Fill (``u_fill``)
-     - 13,846
+     - 14,012
    * - Control (``u_control``, ``u_divider``)
-     - 1,102
+     - 1,168
    * - Clock tree buffers
-     - 699
+     - 769
    * - Repair and hold buffers
-     - 13,551
+     - 32,246
    * - Scan output buffers
      - 16
    * - Ties and logic that reaches no named cell

@@ -7,15 +7,15 @@ uop_cache,bench_inv_cost_reference_discarded_share,0.009
 uop_cache,bench_inv_cost_reference_hit_rate,0.923
 uop_cache,bench_inv_cost_reference_windows_discarded,1
 uop_cache,bench_inv_cost_windows_discarded,313
-uop_cache,cell_area_um2,9341.01
+uop_cache,cell_area_um2,11430.5
 uop_cache,core_area_um2,51920.7
 uop_cache,die_area_um2,53949.3
 uop_cache,excepted_endpoints,0
 uop_cache,exceptions,2
-uop_cache,hold_slack_ns,0.015655
+uop_cache,hold_slack_ns,0.021391
 uop_cache,period_ns,1.25
-uop_cache,power_mw,74.164
-uop_cache,setup_slack_ns,0.048479
-uop_cache,synth_cells,50000
+uop_cache,power_mw,75.6435
+uop_cache,setup_slack_ns,0.040725
+uop_cache,synth_cells,52508
 uop_cache,timed_endpoints,41420
-uop_cache,wire_length_um,879955
+uop_cache,wire_length_um,916874
