@@ -1077,3 +1077,10 @@ the missing variable when ``FLOW_HOME`` was unset, and passed against stale
 lists after a change of ``TECH_FLAVOURS``, which the set-up's make rules now
 prevent. Placement and the later stages, the layout checks and sign-off were
 not run for this manual.
+
+The figures of sections *Drive and slew* and *Price of the hold margin* come
+from layout runs b39 and b47, counted with ``make repair-cells`` and
+``make slew-plan`` and read from the runs' extracted layouts (record *Drive
+and slew plan*). The routed ECO and the cut resistances of the reference
+extraction come from the two clean-checkout attempts of run signoff-05 on
+layouts b50 and b52 (record *Sign-off run on layout b52*).
