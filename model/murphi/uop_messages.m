@@ -1,26 +1,33 @@
 -- Each unit takes one message at a time and messages wait in channels, so
 -- every order in which the units can see them is explored. A lookup unit
--- rule is the work of one slot on the set. Windows A and B lie in the
--- modelled set, and window C, the window after B, in the next set, so an
--- invalidation of C clears the modelled set as the set before its own.
+-- rule is the work of one slot. Windows A and B lie in set 0 (ways 0 to 2)
+-- and window D, the window before A, in set 63 (way 3). Window C, the window
+-- after B, lies in set 1 and has no lines, so an invalidation of C clears
+-- set 0 as the set before its own, and one of A clears set 63 across the wrap.
 
 const
-  WAY_COUNT: 3;
+  WAY_COUNT: 4;
   ENTRY_COUNT: 4;
   LINE_LIMIT: 3;
   FILL_IDS: 5;
   READ_CHANNEL: 3;
   SHAPE_COUNT: 6;
 
-  -- 0 is the design, and 1 to 11 each plant one bug
+  -- 0 is the design, and 1 to 13 each plant one bug
   PLANTED: 0;
+
+  -- 0 the released protocol, in which every invalidation discards beats and
+  -- drops fills of every set up to the next flush; 1 the protocol of the
+  -- invalidation ECO, in which only the sets that it clears are affected
+  PROTOCOL: 0;
 
 type
   Way: 0..WAY_COUNT-1;
-  WayMask: 0..7;
+  WayMask: 0..15;
   ShapeCode: 0..SHAPE_COUNT-1;
-  Window: enum { WIN_A, WIN_B };
-  InvalidationKind: enum { INV_A, INV_C, INV_ALL };
+  Window: enum { WIN_D, WIN_A, WIN_B };
+  CacheSet: enum { SET_63, SET_0 };
+  InvalidationKind: enum { INV_D, INV_A, INV_C, INV_ALL };
   Entry: 0..ENTRY_COUNT-1;
   RequestEntry: 0..1;
   LineIndex: 0..LINE_LIMIT-1;
@@ -91,10 +98,10 @@ var
   record_way: array [LineIndex] of Way;
   record_lines: LineCount;
 
-  -- fill unit
+  -- fill unit, and the sets whose beats it discards up to the next flush
   fill_state: FillState;
   fill_next: LineIndex;
-  stale_beats: boolean;
+  stale_sets: array [CacheSet] of boolean;
 
   -- channels
   to_lookup_full: boolean;
@@ -125,6 +132,34 @@ begin
     if Bit(mask, w) then n := n + 1; end;
   end;
   return n;
+end;
+
+function SetOf(win: Window): CacheSet;
+begin
+  if win = WIN_D then return SET_63; end;
+  return SET_0;
+end;
+
+function WaySet(w: Way): CacheSet;
+begin
+  if w = 3 then return SET_63; end;
+  return SET_0;
+end;
+
+-- A takes every shape, B one line at entry 0 or two lines at entries 0 and
+-- 1, and D one line at entry 0
+function ShapeAllowed(win: Window; code: ShapeCode): boolean;
+begin
+  switch win
+  case WIN_A: return true;
+  case WIN_B: return code = 0 | code = 2;
+  case WIN_D: return code = 0;
+  end;
+end;
+
+function AnyStale(): boolean;
+begin
+  return exists s: CacheSet do stale_sets[s] end;
 end;
 
 -- line entries of a decoded window: {0}, {1}, {0,1}, {0,1,2}, {1,2,3}, and
@@ -196,33 +231,34 @@ begin
   return exists w: Way do valid[w] & tag[w].window = win & tag[w].entry = e end;
 end;
 
-function InvalidCount(): LineCount;
+function InvalidCount(s: CacheSet): LineCount;
 var n: 0..WAY_COUNT;
 begin
   n := 0;
   for w: Way do
-    if !valid[w] then n := n + 1; end;
+    if !valid[w] & WaySet(w) = s then n := n + 1; end;
   end;
   return n;
 end;
 
--- invalid ways first, lowest first, then any valid ways (a superset of what
--- pseudo-LRU can choose)
-function VictimsAllowed(mask: WayMask; n: LineCount): boolean;
+-- ways of the window's set only, invalid ways first, lowest first, then any
+-- valid ways (a superset of what pseudo-LRU can choose)
+function VictimsAllowed(mask: WayMask; n: LineCount; s: CacheSet): boolean;
 var taken: 0..WAY_COUNT;
 begin
   if MaskCount(mask) != n then return false; end;
-  if InvalidCount() >= n then
+  if exists w: Way do Bit(mask, w) & WaySet(w) != s end then return false; end;
+  if InvalidCount(s) >= n then
     taken := 0;
     for w: Way do
-      if !valid[w] & taken < n then
+      if !valid[w] & WaySet(w) = s & taken < n then
         if !Bit(mask, w) then return false; end;
         taken := taken + 1;
       end;
     end;
     return true;
   end;
-  return forall w: Way do valid[w] | Bit(mask, w) end;
+  return forall w: Way do WaySet(w) != s | valid[w] | Bit(mask, w) end;
 end;
 
 function AllocationDecision(s: Shape): LookupKind;
@@ -335,10 +371,11 @@ begin
   RecordClear();
 end;
 
--- planted 10: the fill is dropped only while the stale-beat flag is set
+-- planted 10: the fill is dropped only while its set's beats are discarded
 function Dropped(): boolean;
 begin
-  return record_dropped | (PLANTED = 10 & stale_beats);
+  if record_state = RECORD_NONE then return record_dropped; end;
+  return record_dropped | (PLANTED = 10 & stale_sets[SetOf(record_window)]);
 end;
 
 -- every line of a window leaves the set, in the design and in the reference
@@ -357,7 +394,7 @@ begin
 end;
 
 -- lines and fills that hold bytes of a window as they were before its
--- invalidation
+-- invalidation; a fill taken before it must never commit
 procedure MarkOld(win: Window);
 begin
   decoder_old[win] := true;
@@ -365,48 +402,72 @@ begin
     if ghost[f].state = GHOST_LIVE | ghost[f].state = GHOST_TAKEN then
       if ghost[f].window = win & ghost[f].old = OLD_NONE then ghost[f].old := OLD_BEATS; end;
     end;
+    if ghost[f].state = GHOST_TAKEN then
+      if ghost[f].window = win then ghost[f].stale := true; end;
+    end;
   end;
 end;
 
--- An invalidation clears the whole set later, whatever the tags, and drops
--- the fill in progress whatever its window. A fill whose first beat was taken
--- before it must never become valid.
-procedure Invalidate(kind: InvalidationKind; var clearing: boolean);
+-- An invalidation clears the whole of its set and the set before later,
+-- whatever the tags. The released protocol drops the fill in progress and
+-- discards beats whatever their window, and the changed one does so for
+-- windows of the cleared sets alone. A fill whose first beat was taken
+-- before an invalidation of its bytes must never become valid, and under
+-- the released protocol neither must any other fill that it meets.
+procedure Invalidate(kind: InvalidationKind; var clearing: array [CacheSet] of boolean);
+var marked: array [CacheSet] of boolean;
 begin
+  for f: FillId do
+    if ghost[f].state = GHOST_TAKEN & PROTOCOL = 0 then ghost[f].stale := true; end;
+  end;
   switch kind
+  case INV_D:
+    MarkOld(WIN_D);
   case INV_A:
+    -- an instruction at the end of D crosses into A
     MarkOld(WIN_A);
+    MarkOld(WIN_D);
   case INV_C:
     -- an instruction at the end of B crosses into C
     MarkOld(WIN_B);
   case INV_ALL:
+    MarkOld(WIN_D);
     MarkOld(WIN_A);
     MarkOld(WIN_B);
   end;
 
-  -- planted 8: the next set's invalidation leaves this set alone, and the
+  -- planted 8: the next set's invalidation leaves set 0 alone, and the
   -- reference follows, so that only the old-beats property can see it
-  clearing := PLANTED != 8 | kind != INV_C;
-  if clearing then
-    for f: FillId do
-      if ghost[f].state = GHOST_LIVE then ghost[f].cleared := true; end;
+  clearing[SET_63] := kind != INV_C;
+  clearing[SET_0] := kind != INV_D & (PLANTED != 8 | kind != INV_C);
+  for f: FillId do
+    if ghost[f].state = GHOST_LIVE then
+      if clearing[SetOf(ghost[f].window)] then ghost[f].cleared := true; end;
     end;
   end;
 
-  for f: FillId do
-    if ghost[f].state = GHOST_TAKEN then ghost[f].stale := true; end;
+  -- sets whose beats and fills the invalidation stops
+  -- planted 12: the set before set 0 is not taken as set 63
+  for s: CacheSet do
+    marked[s] := PROTOCOL = 0 | clearing[s];
   end;
+  if PLANTED = 12 & kind = INV_A then marked[SET_63] := false; end;
+
   if record_state != RECORD_NONE then
     -- planted 2: an allocated fill is not dropped
-    -- planted 10: only the stale-beat flag drops the fill
-    if (PLANTED != 2 | record_state = RECORD_OPEN) & PLANTED != 10 then
+    -- planted 10: only the discard of its set's beats drops the fill
+    if (PLANTED != 2 | record_state = RECORD_OPEN) & PLANTED != 10
+       & marked[SetOf(record_window)] then
       record_dropped := true;
     end;
   end;
 
-  -- planted 7: an invalidation of a window sets no stale-beat flag
-  if PLANTED != 7 | kind = INV_ALL then
-    stale_beats := true;
+  -- planted 7: an invalidation of a window discards no beats
+  -- planted 13: inv_all discards no beats
+  for s: CacheSet do
+    if marked[s] & (PLANTED != 7 | kind = INV_ALL) & (PLANTED != 13 | kind != INV_ALL) then
+      stale_sets[s] := true;
+    end;
   end;
 end;
 
@@ -422,6 +483,7 @@ begin
   RecordClear();
   fill_state := FU_IDLE;
   undefine fill_next;
+  for s: CacheSet do stale_sets[s] := false; end;
   to_lookup_full := false;
   undefine to_lookup;
   to_fill_full := false;
@@ -432,7 +494,6 @@ begin
     undefine ghost[f];
     ghost[f].state := GHOST_FREE;
   end;
-  stale_beats := false;
   for v: Window do decoder_old[v] := false; end;
   decoder_open := false;
 end;
@@ -455,7 +516,7 @@ begin
   elsif fill_state = FU_DISCARD then
     fill_state := FU_IDLE;
   end;
-  stale_beats := false;
+  for s: CacheSet do stale_sets[s] := false; end;
   for v: Window do decoder_old[v] := false; end;
   for f: FillId do
     if ghost[f].state != GHOST_FREE then
@@ -466,7 +527,7 @@ begin
 end;
 
 rule "predictor flush"
-  read_count > 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B] | decoder_open
+  read_count > 0 | AnyStale() | (exists v: Window do decoder_old[v] end) | decoder_open
 ==>
 begin
   Flush();
@@ -483,7 +544,7 @@ begin
     if last then fill_state := FU_IDLE; end;
     return;
   end;
-  if fill_state = FU_IDLE & stale_beats then
+  if fill_state = FU_IDLE & stale_sets[SetOf(win)] then
     -- the window is discarded up to its last beat
     if !last then fill_state := FU_DISCARD; end;
     return;
@@ -541,7 +602,7 @@ end;
 
 ruleset win: Window; code: ShapeCode do
   rule "decoders send a window of one beat"
-    !decoder_open & FillReady() & !to_lookup_full
+    !decoder_open & FillReady() & !to_lookup_full & ShapeAllowed(win, code)
   ==>
   begin
     TakeBeat(win, true, code);
@@ -559,7 +620,7 @@ end;
 
 ruleset code: ShapeCode do
   rule "decoders send a last beat"
-    decoder_open & fill_state = FU_COLLECT & !to_lookup_full
+    decoder_open & fill_state = FU_COLLECT & !to_lookup_full & ShapeAllowed(record_window, code)
   ==>
   begin
     TakeBeat(record_window, true, code);
@@ -625,13 +686,14 @@ end;
 
 -- a compare that finds a line puts every line of its chain in the read
 -- channel
-procedure Lookup(request_window: Window; request_entry: RequestEntry; blocked: boolean);
+procedure Lookup(request_window: Window; request_entry: RequestEntry;
+                 blocked: array [CacheSet] of boolean);
 var hits: 0..WAY_COUNT; hit_way: Way; way: Way; expect: boolean; expect_fill: FillId;
     first: LineIndex; lines: LineCount;
 begin
   hits := 0;
   for w: Way do
-    if valid[w] & !blocked then
+    if valid[w] & !blocked[SetOf(request_window)] then
       if tag[w].window = request_window & tag[w].entry = request_entry then
         hits := hits + 1;
         hit_way := w;
@@ -688,10 +750,12 @@ end;
 
 ruleset request_window: Window; request_entry: RequestEntry do
   rule "lookup unit takes a request"
-    read_count = 0
+    read_count = 0 & (request_window != WIN_D | request_entry = 0)
   ==>
+  var open: array [CacheSet] of boolean;
   begin
-    Lookup(request_window, request_entry, false);
+    for s: CacheSet do open[s] := false; end;
+    Lookup(request_window, request_entry, open);
   end;
 end;
 
@@ -709,19 +773,22 @@ ruleset kind: InvalidationKind; request_window: Window; request_entry: RequestEn
     ? read_count = 0 & Cached(request_window, request_entry)
     : request_window = WIN_A & request_entry = 0
   ==>
-  var clearing: boolean;
+  var clearing: array [CacheSet] of boolean; blocked: array [CacheSet] of boolean;
   begin
     Invalidate(kind, clearing);
 
     -- planted 9: the compare ignores the invalidation
     if compare then
-      Lookup(request_window, request_entry, clearing & PLANTED != 9);
+      for s: CacheSet do blocked[s] := clearing[s] & PLANTED != 9; end;
+      Lookup(request_window, request_entry, blocked);
     end;
 
-    if clearing then
-      for w: Way do valid[w] := false; end;
-      for f: FillId do
-        if ghost[f].state = GHOST_LIVE then
+    for w: Way do
+      if clearing[WaySet(w)] then valid[w] := false; end;
+    end;
+    for f: FillId do
+      if ghost[f].state = GHOST_LIVE then
+        if clearing[SetOf(ghost[f].window)] then
           ghost[f].state := GHOST_DEAD;
           ghost[f].cleared := false;
         end;
@@ -754,7 +821,7 @@ ruleset mask: WayMask do
     to_lookup_full & to_lookup.kind = TO_ALLOC & read_count = 0 & !to_fill_full
     & (Dropped()
        | (AllocationDecision(to_lookup.shape) = ALLOC_GO
-          -> VictimsAllowed(mask, LineTotal(to_lookup.shape))))
+          -> VictimsAllowed(mask, LineTotal(to_lookup.shape), SetOf(record_window))))
     & ((Dropped() | AllocationDecision(to_lookup.shape) != ALLOC_GO) -> mask = 0)
   ==>
   var n: LineCount; way: Way; decision: LookupKind;
@@ -904,7 +971,7 @@ invariant "a window holds at most three lines"
 
 liveness "the set can go quiet"
   !to_lookup_full & !to_fill_full & read_count = 0
-  & fill_state = FU_IDLE & record_state = RECORD_NONE & !stale_beats;
+  & fill_state = FU_IDLE & record_state = RECORD_NONE & !AnyStale();
 
 -- the cases above are reached
 cover "a three-line chain is read"
@@ -918,8 +985,18 @@ cover "a window needs a fourth line"
 cover "a fill is dropped at allocation"
   to_fill_full & to_fill = ALLOC_DROP;
 cover "beats are discarded after an invalidation"
-  fill_state = FU_DISCARD & stale_beats;
+  fill_state = FU_DISCARD & AnyStale();
 cover "a fill taken before an invalidation waits after the flush"
   exists f: FillId do
     ghost[f].state = GHOST_TAKEN & ghost[f].old = OLD_FLUSHED
   end;
+cover "an invalidation of A drops a fill of D across the wrap"
+  record_state != RECORD_NONE & record_window = WIN_D & record_dropped
+  & decoder_old[WIN_A] & !decoder_old[WIN_B];
+
+-- the released protocol never commits while beats are discarded, so this
+-- cover holds there by its first term
+cover "a fill commits while another set's beats are discarded"
+  PROTOCOL = 0
+  | (to_lookup_full & to_lookup.kind = TO_COMMIT & !Dropped()
+     & exists s: CacheSet do stale_sets[s] & s != SetOf(record_window) end);

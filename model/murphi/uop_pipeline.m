@@ -1,25 +1,32 @@
 -- One firing of the rule "clock" is one core clock cycle. Windows A and B
--- share the modelled set, and window C, the window after B, lies in the next
--- set, so an invalidation of C clears the modelled set as the set before its
--- own. A request of another set takes a slot and a credit and misses; the
--- contents of other sets are not modelled. The ref_ state is the reference
--- that every lookup is checked against.
+-- share set 0 (ways 0 to 2), and window D, the window before A, lies in set
+-- 63 (way 3), so an invalidation of A clears set 63 across the wrap as the
+-- set before its own. Requests are of A and B; the line of D is filled and
+-- cleared but not looked up, and the reference checks it in every state. The
+-- ref_ state is the reference that every lookup is checked against.
 
 const
-  WAY_COUNT: 3;
+  WAY_COUNT: 4;
   WORD_WAYS: 2;
   ENTRY_COUNT: 3;
   LINE_LIMIT: 3;
   QUEUE_LINES: 2;
-  SHAPE_COUNT: 4;
+  SHAPE_COUNT: 3;
 
-  -- 0 is the design, and 1 to 18 each plant one bug
+  -- 0 is the design, and 1 to 21 each plant one bug
   PLANTED: 0;
+
+  -- 0 the released protocol, in which every invalidation discards beats and
+  -- drops fills of every set up to the next flush; 1 the protocol of the
+  -- invalidation ECO, in which only the sets that it clears are affected
+  PROTOCOL: 0;
 
 type
   Way: 0..WAY_COUNT-1;
-  WayMask: 0..7;
-  Window: enum { WIN_A, WIN_B };
+  WayMask: 0..15;
+  Window: enum { WIN_D, WIN_A, WIN_B };
+  CacheSet: enum { SET_63, SET_0 };
+  InvalidTarget: enum { TARGET_D, TARGET_A };
   Entry: 0..ENTRY_COUNT-1;
   LineIndex: 0..LINE_LIMIT-1;
   LineCount: 0..LINE_LIMIT;
@@ -28,13 +35,14 @@ type
   ShapeCode: 0..SHAPE_COUNT-1;
   Shape: array [Entry] of boolean;
 
-  -- request: 0 none, 1 A at entry 0, 2 A at entry 1, 3 B at entry 0, 4 another set
-  RequestCode: 0..4;
-  -- side input: 0 none, 1 invalidate A, 2 invalidate C, 3 inv_all, 4 invalidate_all
+  -- request: 0 none, 1 A at entry 0, 2 A at entry 1, 3 B at entry 0
+  RequestCode: 0..3;
+  -- side input: 0 none, 1 invalidate A, 2 invalidate D, 3 inv_all, 4 invalidate_all
   SideCode: 0..4;
-  -- decoder beat: 0 none, 1 first beat of A, 2 first beat of B, 3.. last beat of a
-  -- shape; B is always one line at entry 0, and A is {1}, {0,1} or {0,1,2}
-  BeatCode: 0..2+SHAPE_COUNT;
+  -- decoder beat: 0 none, 1 first beat of A, 2 first beat of B, 3 first beat
+  -- of D, 4.. last beat of a shape; B and D are always one line at entry 0,
+  -- and A is {1} or {0,1,2}
+  BeatCode: 0..3+SHAPE_COUNT;
 
   Tag: record
     window: Window;
@@ -53,7 +61,6 @@ type
   StageKind: enum { STAGE_NONE, STAGE_LOOKUP, STAGE_CHAIN, STAGE_ALLOC, STAGE_WRITE };
   Stage: record
     kind: StageKind;
-    other: boolean;
     window: Window;
     entry: Entry;
     line: Read;
@@ -68,15 +75,13 @@ type
     flushed: boolean;
   end;
 
-  -- before: the modelled set is the set before the invalidated one
   Invalidation: record
     valid: boolean;
-    before: boolean;
+    target: InvalidTarget;
   end;
 
   Request: record
     valid: boolean;
-    other: boolean;
     window: Window;
     entry: Entry;
     wait: 0..3;
@@ -118,10 +123,11 @@ var
   victims_chosen: boolean;
   victims: WayMask;
 
-  -- fill unit
+  -- fill unit, the sets whose fills the registered invalidation drops, and
+  -- the sets whose beats are discarded up to the next flush
   fill_state: FillState;
-  invalidated: boolean;
-  stale_beats: boolean;
+  invalidated: array [CacheSet] of boolean;
+  stale_sets: array [CacheSet] of boolean;
   fill_window: Window;
   fill_shape: Shape;
   fill_lines: LineCount;
@@ -161,15 +167,14 @@ begin
   return ((mask >> w) & 1) = 1;
 end;
 
--- line entries of a decoded window: {0}, {1}, {0,1} and {0,1,2}
+-- line entries of a decoded window: {0}, {1} and {0,1,2}
 function ShapeOf(code: ShapeCode): Shape;
 var s: Shape; bits: 0..7;
 begin
   switch code
   case 0: bits := 1;
   case 1: bits := 2;
-  case 2: bits := 3;
-  case 3: bits := 7;
+  case 2: bits := 7;
   end;
   for e: Entry do
     s[e] := ((bits >> e) & 1) = 1;
@@ -200,9 +205,58 @@ begin
   error "line index past the shape";
 end;
 
+function SetOf(win: Window): CacheSet;
+begin
+  if win = WIN_D then return SET_63; end;
+  return SET_0;
+end;
+
+function WaySet(w: Way): CacheSet;
+begin
+  if w = 3 then return SET_63; end;
+  return SET_0;
+end;
+
+-- B and D are decoded as one line at entry 0
+function ShapeAllowed(win: Window; code: ShapeCode): boolean;
+begin
+  return (win = WIN_A) = (code != 0);
+end;
+
+-- ways 0 and 1 share a tag word of set 0, and way 3 is the only way of set 63
 function WordOf(w: Way): 0..WAY_COUNT;
 begin
+  if w = 3 then return 2; end;
   return w / WORD_WAYS;
+end;
+
+-- sets that an invalidation clears, its own and the set before
+-- planted 14: an invalidation of set 0 leaves set 63 alone
+function Clears(target: InvalidTarget; s: CacheSet): boolean;
+begin
+  switch target
+  case TARGET_D: return s = SET_63;
+  case TARGET_A: return s = SET_0 | PLANTED != 14;
+  end;
+end;
+
+function SideTarget(side: SideCode): InvalidTarget;
+begin
+  switch side
+  case 1: return TARGET_A;
+  case 2: return TARGET_D;
+  else error "side input is no invalidation";
+  end;
+end;
+
+function AnyStale(): boolean;
+begin
+  return exists s: CacheSet do stale_sets[s] end;
+end;
+
+function AnyInvalidated(): boolean;
+begin
+  return exists s: CacheSet do invalidated[s] end;
 end;
 
 function Cached(win: Window; e: Entry): boolean;
@@ -222,12 +276,12 @@ begin
   return n;
 end;
 
-function InvalidCount(): 0..WAY_COUNT;
+function InvalidCount(s: CacheSet): 0..WAY_COUNT;
 var n: 0..WAY_COUNT;
 begin
   n := 0;
   for w: Way do
-    if !valid[w] then n := n + 1; end;
+    if !valid[w] & WaySet(w) = s then n := n + 1; end;
   end;
   return n;
 end;
@@ -242,23 +296,24 @@ begin
   return n;
 end;
 
--- invalid ways first, lowest first, then any valid ways (a superset of what
--- pseudo-LRU can choose)
-function VictimsAllowed(mask: WayMask; n: LineCount): boolean;
+-- ways of the window's set only, invalid ways first, lowest first, then any
+-- valid ways (a superset of what pseudo-LRU can choose)
+function VictimsAllowed(mask: WayMask; n: LineCount; s: CacheSet): boolean;
 var taken: 0..WAY_COUNT;
 begin
   if MaskCount(mask) != n then return false; end;
-  if InvalidCount() >= n then
+  if exists w: Way do Bit(mask, w) & WaySet(w) != s end then return false; end;
+  if InvalidCount(s) >= n then
     taken := 0;
     for w: Way do
-      if !valid[w] & taken < n then
+      if !valid[w] & WaySet(w) = s & taken < n then
         if !Bit(mask, w) then return false; end;
         taken := taken + 1;
       end;
     end;
     return true;
   end;
-  return forall w: Way do valid[w] | Bit(mask, w) end;
+  return forall w: Way do WaySet(w) != s | valid[w] | Bit(mask, w) end;
 end;
 
 -- 0 write, 1 drop, 2 evict the window and write none
@@ -361,7 +416,10 @@ begin
     end;
   end;
   if FillActive() then
-    if fill_window = win & ref_fill_old = OLD_NONE then ref_fill_old := OLD_BEATS; end;
+    if fill_window = win then
+      if ref_fill_old = OLD_NONE then ref_fill_old := OLD_BEATS; end;
+      ref_fill_condemned := true;
+    end;
   end;
 end;
 
@@ -405,9 +463,11 @@ begin
   end;
 end;
 
-function SlotOfSet(s: Stage): boolean;
+function SlotOfSet(s: Stage; c: CacheSet): boolean;
 begin
-  return (s.kind = STAGE_LOOKUP | s.kind = STAGE_CHAIN) & !s.other;
+  if s.kind = STAGE_LOOKUP then return SetOf(s.window) = c; end;
+  if s.kind = STAGE_CHAIN then return WaySet(s.line.way) = c; end;
+  return false;
 end;
 
 function FillWantsSlot(): boolean;
@@ -420,8 +480,10 @@ function FillSlotAllowed(): boolean;
 begin
   -- planted 11: a lookup of the set in its compare cycle does not hold the
   -- fill off
-  if SlotOfSet(compare) & PLANTED != 11 then return false; end;
-  if skid.valid & !skid.other then return false; end;
+  if SlotOfSet(compare, SetOf(fill_window)) & PLANTED != 11 then return false; end;
+  if skid.valid then
+    if SetOf(skid.window) = SetOf(fill_window) then return false; end;
+  end;
   if merge.kind = MERGE_LINE then return false; end;
   -- planted 1: a waiting chain does not hold the fill off
   if chain.count > 0 & PLANTED != 1 then return false; end;
@@ -431,7 +493,6 @@ end;
 procedure TakeChainLine(var next: Stage);
 begin
   next.kind := STAGE_CHAIN;
-  next.other := false;
   next.flushed := chain.flushed;
   next.line := chain.line[0];
   if chain.count = 2 then
@@ -446,12 +507,9 @@ end;
 procedure TakeLookup(var next: Stage; r: Request);
 begin
   next.kind := STAGE_LOOKUP;
-  next.other := r.other;
   next.flushed := false;
-  if !r.other then
-    next.window := r.window;
-    next.entry := r.entry;
-  end;
+  next.window := r.window;
+  next.entry := r.entry;
 end;
 
 -- the micro-op word is read in the slot and checked at the compare, the
@@ -472,7 +530,7 @@ begin
     -- tags start defined, so that a bad rewrite of a word shows as a wrong
     -- chain rather than a read of an undefined value
     valid[w] := false;
-    tag[w].window := WIN_A;
+    tag[w].window := (WaySet(w) = SET_63) ? WIN_D : WIN_A;
     tag[w].entry := 0;
     tag[w].link_valid := false;
     undefine tag[w].link_way;
@@ -488,8 +546,10 @@ begin
   end;
   for v: Window do decoder_old[v] := false; end;
   decoder_open := false;
-  invalidated := false;
-  stale_beats := false;
+  for s: CacheSet do
+    invalidated[s] := false;
+    stale_sets[s] := false;
+  end;
   inv_all_pin := false;
   ready := true;
   grant_inv := false;
@@ -510,7 +570,7 @@ end;
 ruleset mask: WayMask do
   rule "allocation chooses victims"
     compare.kind = STAGE_ALLOC & !victims_chosen
-    & (NeedVictims() -> VictimsAllowed(mask, fill_lines))
+    & (NeedVictims() -> VictimsAllowed(mask, fill_lines, SetOf(fill_window)))
     & (!NeedVictims() -> mask = 0)
   ==>
   begin
@@ -527,15 +587,15 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
   rule "clock"
     (request = 0 | ready)
     & (beat = 0
-       | (beat <= 2 & !decoder_open
+       | (beat <= 3 & !decoder_open
           & (fill_state = FU_IDLE | fill_state = FU_COLLECT | fill_state = FU_DISCARD))
-       | (beat > 2 & decoder_open & fill_state = FU_COLLECT & ((beat = 3) = (fill_window = WIN_B)))
-       | (beat = 3 & decoder_open & fill_state = FU_DISCARD))
+       | (beat > 3 & decoder_open & fill_state = FU_COLLECT & ShapeAllowed(fill_window, beat - 4))
+       | (beat = 4 & decoder_open & fill_state = FU_DISCARD))
     & (!rename | queue_count > 0)
     & (!flush
        | skid.valid | chain.count > 0 | compare.kind = STAGE_LOOKUP
        | compare.kind = STAGE_CHAIN | merge.kind != MERGE_NONE | queue_count > 0
-       | side != 0 | stale_beats | decoder_old[WIN_A] | decoder_old[WIN_B] | decoder_open)
+       | side != 0 | AnyStale() | (exists v: Window do decoder_old[v] end) | decoder_open)
     & (compare.kind != STAGE_ALLOC | victims_chosen)
   ==>
   var
@@ -544,7 +604,8 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     command_all: boolean;
     drop_flag: boolean;
     drop: boolean;
-    clear_set: boolean;
+    clear_set: array [CacheSet] of boolean;
+    marked: array [CacheSet] of boolean;
     request_now: Request;
     cleared: array [Way] of boolean;
     raised: array [Way] of boolean;
@@ -571,24 +632,24 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     line_tag: Tag;
     commit: boolean;
     evict_window: boolean;
-    blocked: boolean;
+    blocked: array [CacheSet] of boolean;
     beat_window: Window;
   begin
     invalidate := side = 1 | side = 2;
     inv_all := side = 3;
     command_all := side = 4;
 
-    -- any invalidation of the cycle before, the stale-beat flag, or
-    -- invalidate_all in this cycle drops the fill in progress
+    -- an invalidation of the cycle before, the discard of beats of the fill's
+    -- set, or invalidate_all in this cycle drops the fill in progress
     -- planted 2: no invalidation drops the fill in progress
-    -- planted 13: only the flag drops it, so a flush in the invalidation's
+    -- planted 13: only the discard drops it, so a flush in the invalidation's
     -- cycle lets it go on
-    if PLANTED = 2 then
+    if !FillActive() | PLANTED = 2 then
       drop_flag := false;
     elsif PLANTED = 13 then
-      drop_flag := FillActive() & stale_beats;
+      drop_flag := stale_sets[SetOf(fill_window)];
     else
-      drop_flag := FillActive() & (invalidated | stale_beats);
+      drop_flag := invalidated[SetOf(fill_window)] | stale_sets[SetOf(fill_window)];
     end;
     drop := drop_flag | (FillActive() & command_all);
 
@@ -599,11 +660,8 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     undefine request_now;
     request_now.valid := request != 0;
     if request != 0 then
-      request_now.other := request = 4;
-      if request != 4 then
-        if request <= 2 then request_now.window := WIN_A; else request_now.window := WIN_B; end;
-        if request = 2 then request_now.entry := 1; else request_now.entry := 0; end;
-      end;
+      if request = 3 then request_now.window := WIN_B; else request_now.window := WIN_A; end;
+      if request = 2 then request_now.entry := 1; else request_now.entry := 0; end;
       request_now.wait := 0;
     end;
     for w: Way do
@@ -641,73 +699,69 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
 
     -- set clears: an invalidation two cycles after it arrived, inv_all one
     -- cycle after, invalidate_all in its own cycle
-    -- planted 14: the next set's invalidation leaves this set alone
-    -- planted 15: inv_all only sets the flag
-    clear_set := (inv_compare.valid & !(inv_compare.before & PLANTED = 14))
-                 | (inv_all_pin & PLANTED != 15) | command_all;
-
+    -- planted 15: inv_all only discards beats
     -- A compare in the cycle after an invalidation or inv_all misses in the
     -- sets that it clears, because the clear comes later and the request may
     -- be the first after a flush in the invalidation's cycle.
     -- planted 17: the compare ignores the invalidation
-    blocked := PLANTED != 17
-               & ((grant_inv & !(inv_pin.before & PLANTED = 14)) | inv_all_pin);
+    for c: CacheSet do
+      clear_set[c] := (inv_compare.valid & Clears(inv_compare.target, c))
+                      | (inv_all_pin & PLANTED != 15) | command_all;
+      blocked[c] := PLANTED != 17
+                    & ((grant_inv & Clears(inv_pin.target, c)) | inv_all_pin);
+    end;
 
     -- compare: tags, valid bits and micro-op words as they were at the start
     -- of the cycle
     switch compare.kind
     case STAGE_LOOKUP:
-      if compare.other then
-        next_merge.kind := MERGE_MISS;
+      hits := 0;
+      ref_hits := 0;
+      for w: Way do
+        if valid[w] & !blocked[SetOf(compare.window)] then
+          if tag[w].window = compare.window & tag[w].entry = compare.entry then
+            hits := hits + 1;
+            hit_way := w;
+          end;
+        end;
+        if ref_live[w] & !ref_cleared[w] then
+          if ref_window[w] = compare.window & ref_entry[w] = compare.entry then
+            ref_hits := ref_hits + 1;
+            ref_hit_way := w;
+          end;
+        end;
+      end;
+      if hits > 1 then error "two ways hit one window and entry"; end;
+      if hits = 1 then
+        if ref_cleared[hit_way] then
+          error "a lookup after an invalidation's cycle hits a line of a cleared set";
+        end;
+      end;
+      if hits = 1 & ref_hits = 0 then error "hit on a line that is not valid"; end;
+      if hits = 0 & ref_hits = 1 then error "miss on a valid line"; end;
+      if hits = 1 then
+        if hit_way != ref_hit_way then error "hit in another way than the valid line"; end;
+        if ref_old[hit_way] = OLD_FLUSHED then
+          error "a lookup after a flush hits a line of old beats";
+        end;
+        next_merge.kind := MERGE_LINE;
+        next_merge.line := ReadOf(hit_way);
+        way := hit_way;
+        ref_way := hit_way;
+        while tag[way].link_valid | ref_next_valid[ref_way] do
+          if !tag[way].link_valid | !ref_next_valid[ref_way] then
+            error "chain length differs from the filled window";
+          end;
+          way := tag[way].link_way;
+          ref_way := ref_next[ref_way];
+          if way != ref_way then error "link leads to another way than the fill wrote"; end;
+          if found_count = LINE_LIMIT - 1 then error "chain longer than three lines"; end;
+          found := true;
+          found_line[found_count] := ReadOf(way);
+          found_count := found_count + 1;
+        end;
       else
-        hits := 0;
-        ref_hits := 0;
-        for w: Way do
-          if valid[w] & !blocked then
-            if tag[w].window = compare.window & tag[w].entry = compare.entry then
-              hits := hits + 1;
-              hit_way := w;
-            end;
-          end;
-          if ref_live[w] & !ref_cleared[w] then
-            if ref_window[w] = compare.window & ref_entry[w] = compare.entry then
-              ref_hits := ref_hits + 1;
-              ref_hit_way := w;
-            end;
-          end;
-        end;
-        if hits > 1 then error "two ways hit one window and entry"; end;
-        if hits = 1 then
-          if ref_cleared[hit_way] then
-            error "a lookup after an invalidation's cycle hits a line of a cleared set";
-          end;
-        end;
-        if hits = 1 & ref_hits = 0 then error "hit on a line that is not valid"; end;
-        if hits = 0 & ref_hits = 1 then error "miss on a valid line"; end;
-        if hits = 1 then
-          if hit_way != ref_hit_way then error "hit in another way than the valid line"; end;
-          if ref_old[hit_way] = OLD_FLUSHED then
-            error "a lookup after a flush hits a line of old beats";
-          end;
-          next_merge.kind := MERGE_LINE;
-          next_merge.line := ReadOf(hit_way);
-          way := hit_way;
-          ref_way := hit_way;
-          while tag[way].link_valid | ref_next_valid[ref_way] do
-            if !tag[way].link_valid | !ref_next_valid[ref_way] then
-              error "chain length differs from the filled window";
-            end;
-            way := tag[way].link_way;
-            ref_way := ref_next[ref_way];
-            if way != ref_way then error "link leads to another way than the fill wrote"; end;
-            if found_count = LINE_LIMIT - 1 then error "chain longer than three lines"; end;
-            found := true;
-            found_line[found_count] := ReadOf(way);
-            found_count := found_count + 1;
-          end;
-        else
-          next_merge.kind := MERGE_MISS;
-        end;
+        next_merge.kind := MERGE_MISS;
       end;
       next_merge.flushed := compare.flushed;
     case STAGE_CHAIN:
@@ -752,7 +806,14 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
             -- planted 9: only the victim ways are cleared
             if PLANTED = 9 then fill_clear[w] := Bit(victims, w) & valid[w]; end;
           end;
-          fill_copy := tag;
+          -- the copy holds the fill's own set only
+          for w: Way do
+            if WaySet(w) = SetOf(fill_window) then
+              fill_copy[w] := tag[w];
+            else
+              undefine fill_copy[w];
+            end;
+          end;
           fill_next := 0;
           fill_state := FU_WRITE;
         end;
@@ -792,9 +853,11 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     end;
     -- a set clear wins over a commit in the same cycle; the reference
     -- follows planted bug 14, so that only the old-beats property can see it
-    if (inv_compare.valid & !(inv_compare.before & PLANTED = 14))
-       | inv_all_pin | command_all then
-      RefRemoveAll();
+    for w: Way do
+      if (inv_compare.valid & Clears(inv_compare.target, WaySet(w)))
+         | inv_all_pin | command_all then
+        ref_live[w] := false;
+      end;
     end;
 
     -- a flush empties the front end
@@ -877,7 +940,7 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
           end;
           way := fill_way[fill_next];
           for w: Way do
-            if valid[w] & !cleared[w] & !clear_set then
+            if valid[w] & !cleared[w] & !clear_set[WaySet(w)] then
               if tag[w].link_valid & tag[w].link_way = way then
                 error "fill writes a way that a valid line links to";
               end;
@@ -949,7 +1012,7 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
         if cleared[w] then error "commit meets a clear of its own way"; end;
         valid[w] := true;
       end;
-      if cleared[w] | (clear_set & !(raised[w] & PLANTED = 3)) then valid[w] := false; end;
+      if cleared[w] | (clear_set[WaySet(w)] & !(raised[w] & PLANTED = 3)) then valid[w] := false; end;
     end;
     if inv_all_pin then
       if exists w: Way do valid[w] end then error "inv_all leaves no line valid"; end;
@@ -975,10 +1038,14 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
       if fill_state = FU_DISCARD | (fill_state = FU_COLLECT & PLANTED != 18) then
         FillIdle();
       end;
-    elsif beat = 1 | beat = 2 then
-      if beat = 1 then beat_window := WIN_A; else beat_window := WIN_B; end;
+    elsif beat >= 1 & beat <= 3 then
+      switch beat
+      case 1: beat_window := WIN_A;
+      case 2: beat_window := WIN_B;
+      case 3: beat_window := WIN_D;
+      end;
       if fill_state = FU_IDLE then
-        if stale_beats then
+        if stale_sets[SetOf(beat_window)] then
           fill_state := FU_DISCARD;
         else
           fill_state := FU_COLLECT;
@@ -998,14 +1065,16 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
           fill_state := FU_DISCARD;
         end;
       end;
-    elsif beat > 2 then
-      if fill_state = FU_DISCARD | stale_beats then
+    elsif beat > 3 then
+      if fill_state = FU_DISCARD then
+        FillIdle();
+      elsif stale_sets[SetOf(fill_window)] then
         FillIdle();
       else
         if ref_fill_cut then
           error "a window is packed from beats on both sides of a flush";
         end;
-        fill_shape := ShapeOf(beat - 3);
+        fill_shape := ShapeOf(beat - 4);
         fill_lines := LineTotal(fill_shape);
         fill_state := FU_ALLOC;
         if decoder_old[fill_window] & ref_fill_old = OLD_NONE then ref_fill_old := OLD_BEATS; end;
@@ -1015,33 +1084,41 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     -- decoders
     if flush then
       decoder_open := false;
-    elsif beat = 1 | beat = 2 then
+    elsif beat >= 1 & beat <= 3 then
       decoder_open := true;
-    elsif beat > 2 then
+    elsif beat > 3 then
       decoder_open := false;
     end;
 
     -- reference: what the invalidations of this cycle make old, the lines
     -- that they clear, and the fill in progress that they drop, which must
     -- never commit
+    -- The released protocol condemns the fill in progress whatever its
+    -- window, and the changed one only where its bytes may be old.
+    if side != 0 & FillActive() & PROTOCOL = 0 then
+      ref_fill_condemned := true;
+    end;
     switch side
     case 1:
+      -- an instruction at the end of D crosses into A
       RefMarkOld(WIN_A);
+      RefMarkOld(WIN_D);
     case 2:
-      -- an instruction at the end of B crosses into C
-      RefMarkOld(WIN_B);
+      RefMarkOld(WIN_D);
     case 3, 4:
+      RefMarkOld(WIN_D);
       RefMarkOld(WIN_A);
       RefMarkOld(WIN_B);
     else
     end;
-    if side != 0 & !(side = 2 & PLANTED = 14) then
-      for w: Way do
-        if ref_live[w] then ref_cleared[w] := true; end;
+    for w: Way do
+      if ref_live[w] then
+        if inv_all | command_all then
+          ref_cleared[w] := true;
+        elsif invalidate then
+          if Clears(SideTarget(side), WaySet(w)) then ref_cleared[w] := true; end;
+        end;
       end;
-    end;
-    if side != 0 & FillActive() then
-      ref_fill_condemned := true;
     end;
 
     -- reference: a flush clears the decoders of old bytes, also one in the
@@ -1056,17 +1133,40 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
       if fill_state = FU_COLLECT then ref_fill_cut := true; end;
     end;
 
-    -- stale-beat flag, and the registered invalidation that drops a fill
-    -- planted 12: an invalidation does not set the flag
-    stale_beats := !flush & ((invalidate & PLANTED != 12) | inv_all | command_all | stale_beats);
-    invalidated := side != 0;
+    -- sets whose fills this cycle's invalidation stops, every set under the
+    -- released protocol
+    -- planted 19: the set before set 0 is not taken as set 63
+    -- planted 20: the registered drop leaves out the set before the
+    -- invalidated one
+    for c: CacheSet do
+      if inv_all | command_all | (invalidate & PROTOCOL = 0) then
+        marked[c] := true;
+      elsif invalidate then
+        marked[c] := Clears(SideTarget(side), c);
+      else
+        marked[c] := false;
+      end;
+    end;
+    if PLANTED = 19 & side = 1 then marked[SET_63] := false; end;
+
+    -- beats discarded up to the next flush, and the registered invalidation
+    -- that drops a fill
+    -- planted 12: an invalidation discards no beats
+    -- planted 21: inv_all discards no beats
+    for c: CacheSet do
+      stale_sets[c] := !flush
+                       & (stale_sets[c]
+                          | (marked[c] & (!invalidate | PLANTED != 12) & (!inv_all | PLANTED != 21)));
+      invalidated[c] := marked[c];
+    end;
+    if PLANTED = 20 & PROTOCOL = 1 & side = 1 then invalidated[SET_63] := false; end;
 
     -- an invalidation at the pins takes the next slot, and inv_all clears in
     -- the next cycle without one
     if invalidate then
       undefine inv_pin;
       inv_pin.valid := true;
-      inv_pin.before := side = 2;
+      inv_pin.target := SideTarget(side);
     else
       ClearInvalidation(inv_pin);
     end;
@@ -1139,6 +1239,14 @@ invariant "a hit is one-hot"
 invariant "valid bits match the committed lines"
   forall w: Way do valid[w] = ref_live[w] end;
 
+-- An invalidation makes the lines of its window and of the window before old,
+-- and clears both sets two cycles later, so no old line outlives a flush and
+-- that clear. This also covers D, which no request looks up.
+invariant "no line of old beats stays valid after a flush"
+  forall w: Way do
+    (valid[w] & ref_old[w] = OLD_FLUSHED) -> (inv_pin.valid | inv_compare.valid | inv_all_pin)
+  end;
+
 invariant "credits count every free queue line"
   PLANTED = 7 | PLANTED = 8
   | credits + queue_count
@@ -1146,7 +1254,7 @@ invariant "credits count every free queue line"
     + ((merge.kind != MERGE_NONE) ? 1 : 0) = QUEUE_LINES;
 
 liveness "the pipeline can go quiet with pred_ready high"
-  ready & !FillActive() & !stale_beats & !invalidated
+  ready & !FillActive() & !AnyStale() & !AnyInvalidated()
   & !skid.valid & chain.count = 0
   & compare.kind = STAGE_NONE & merge.kind = MERGE_NONE
   & !inv_pin.valid & !inv_compare.valid & !inv_all_pin & queue_count = 0;
@@ -1159,23 +1267,20 @@ cover "a request waits behind two chained lines"
 cover "a chain waits for credits"
   chain.count > 0 & credits = 0;
 cover "a fill slot is given while a lookup of another set is in flight"
-  grant_read = READ_FILL & compare.kind = STAGE_LOOKUP & compare.other;
+  grant_read = READ_FILL & compare.kind = STAGE_LOOKUP & SetOf(compare.window) != SetOf(fill_window);
 cover "a fill commits"
   compare.kind = STAGE_WRITE & compare.last & fill_state = FU_COMMIT;
 cover "the stale-beat flag meets a fill that has written"
-  stale_beats & fill_state = FU_WRITE & fill_next > 0;
+  AnyStale() & fill_state = FU_WRITE & fill_next > 0;
 cover "beats are discarded while the flag is set"
-  fill_state = FU_DISCARD & stale_beats;
-cover "the next set's invalidation meets a line of B"
-  inv_compare.valid & inv_compare.before
-  & exists w: Way do valid[w] & tag[w].window = WIN_B end;
+  fill_state = FU_DISCARD & AnyStale();
 cover "inv_all meets a valid line"
   inv_all_pin & exists w: Way do valid[w] end;
 cover "a compare after an invalidation's cycle meets its valid line"
-  compare.kind = STAGE_LOOKUP & !compare.other & (grant_inv | inv_all_pin)
+  compare.kind = STAGE_LOOKUP & (grant_inv | inv_all_pin)
   & Cached(compare.window, compare.entry);
 cover "a flush in an invalidation's cycle meets a fill with all its beats"
-  invalidated & !stale_beats & FillActive() & fill_state != FU_COLLECT;
+  AnyInvalidated() & !AnyStale() & FillActive() & fill_state != FU_COLLECT;
 cover "a line of old beats is valid after a flush"
   exists w: Way do valid[w] & ref_old[w] = OLD_FLUSHED end;
 cover "a fill waits to write while a chain of its set waits"
@@ -1183,3 +1288,14 @@ cover "a fill waits to write while a chain of its set waits"
 cover "a fill writes the second way of a tag word"
   compare.kind = STAGE_WRITE & !compare.last & fill_state = FU_WRITE
   & WordOf(compare.line.way) = WordOf(fill_way[fill_next]);
+cover "an invalidation of A meets a line of D across the wrap"
+  inv_compare.valid & inv_compare.target = TARGET_A & valid[3];
+cover "an invalidation of A meets a fill of D across the wrap"
+  inv_pin.valid & inv_pin.target = TARGET_A & FillActive() & fill_window = WIN_D;
+
+-- the released protocol never commits while beats are discarded, so this
+-- cover holds there by its first term
+cover "a fill commits while another set's beats are discarded"
+  PROTOCOL = 0
+  | (compare.kind = STAGE_WRITE & compare.last & fill_state = FU_COMMIT
+     & exists c: CacheSet do stale_sets[c] & c != SetOf(fill_window) end);
