@@ -1,8 +1,9 @@
 -- One firing of the rule "clock" is one core clock cycle. Windows A and B
 -- share set 0 (ways 0 to 2), and window D, the window before A, lies in set
 -- 63 (way 3), so an invalidation of A clears set 63 across the wrap as the
--- set before its own. Requests are of A and B; the line of D is filled and
--- cleared but not looked up, and the reference checks it in every state. The
+-- set before its own. Requests are of A at entry 0; the lines of B and D
+-- are filled and cleared but not looked up, and the reference checks them in
+-- every state. The
 -- ref_ state is the reference that every lookup is checked against.
 
 const
@@ -11,7 +12,7 @@ const
   ENTRY_COUNT: 3;
   LINE_LIMIT: 3;
   QUEUE_LINES: 2;
-  SHAPE_COUNT: 3;
+  SHAPE_COUNT: 4;
 
   -- 0 is the design, and 1 to 21 each plant one bug
   PLANTED: 0;
@@ -35,13 +36,13 @@ type
   ShapeCode: 0..SHAPE_COUNT-1;
   Shape: array [Entry] of boolean;
 
-  -- request: 0 none, 1 A at entry 0, 2 A at entry 1, 3 B at entry 0
-  RequestCode: 0..3;
+  -- request: 0 none, 1 A at entry 0
+  RequestCode: 0..1;
   -- side input: 0 none, 1 invalidate A, 2 invalidate D, 3 inv_all, 4 invalidate_all
   SideCode: 0..4;
   -- decoder beat: 0 none, 1 first beat of A, 2 first beat of B, 3 first beat
   -- of D, 4.. last beat of a shape; B and D are always one line at entry 0,
-  -- and A is {1} or {0,1,2}
+  -- and A is {1}, {0,1} or {0,1,2}
   BeatCode: 0..3+SHAPE_COUNT;
 
   Tag: record
@@ -167,14 +168,15 @@ begin
   return ((mask >> w) & 1) = 1;
 end;
 
--- line entries of a decoded window: {0}, {1} and {0,1,2}
+-- line entries of a decoded window: {0}, {1}, {0,1} and {0,1,2}
 function ShapeOf(code: ShapeCode): Shape;
 var s: Shape; bits: 0..7;
 begin
   switch code
   case 0: bits := 1;
   case 1: bits := 2;
-  case 2: bits := 7;
+  case 2: bits := 3;
+  case 3: bits := 7;
   end;
   for e: Entry do
     s[e] := ((bits >> e) & 1) = 1;
@@ -660,8 +662,8 @@ ruleset request: RequestCode; side: SideCode; flush: boolean; beat: BeatCode; re
     undefine request_now;
     request_now.valid := request != 0;
     if request != 0 then
-      if request = 3 then request_now.window := WIN_B; else request_now.window := WIN_A; end;
-      if request = 2 then request_now.entry := 1; else request_now.entry := 0; end;
+      request_now.window := WIN_A;
+      request_now.entry := 0;
       request_now.wait := 0;
     end;
     for w: Way do
