@@ -1194,28 +1194,41 @@ the routed slack.
 Protocol models
 ===============
 
-The interplay of fill, invalidation and lookup on one set is checked with two
-Murphi models, which ``make model`` runs outside CI with a limit of five
-minutes a model, on four threads unless ``MURPHI_THREADS`` gives another
-number. A model passes only when its log reports no error, because the
+The interplay of fill, invalidation and lookup is checked with two Murphi
+models. Each has a constant ``PROTOCOL``, which selects the released
+protocol (0) or that of the invalidation ECO (1, section *Invalidation
+ECO*), and ``make model`` runs each model under both, outside CI, with a
+limit of five minutes a run, on four threads unless ``MURPHI_THREADS`` gives
+another number. A run passes only when its log reports no error, because the
 checker's exit code is 0 also when it stops on an error or on a cover that
 was never reached. ``make model-planted`` runs each model again with one
-planted bug at a time on one thread, so each trace is a shortest one, and
-expects the property named for the bug to fail. A planted bug that only the
-liveness proof can see is reported after the whole search. Message bug 6 is
-one of these and takes about two minutes. Pipeline bug 7 is another and runs
-only with ``MURPHI_SLOW=1``.
+planted bug at a time on one thread, so each trace is a shortest one, under
+the protocol that the list of planted bugs names for it, and expects the
+property named for the bug to fail. A planted bug that only the liveness
+proof can see is reported after the whole search. Message bug 6 and
+pipeline bug 7 are of this kind and run only with ``MURPHI_SLOW=1``.
 
-Both models hold one set of three ways with two windows, A and B, and a
-third window, C, which follows B and lies in the next set. C has no lines in
-the models. Its invalidation clears the modelled set as the set before its
-own, so an instruction at the end of B that crosses into C is covered. A
-line or fill is old when its beats were decoded before an invalidation of
+Both models hold set 0 with three ways and windows A and B, and set 63 with
+one way and window D, the window before A, which is always one line at
+entry 0. An invalidation of A clears set 0 and, across the wrap, set 63.
+The message model also has window C, which follows B and lies in set 1. C
+has no lines, and its invalidation clears set 0 as the set before its own,
+so an instruction at the end of B that crosses into C is covered. Set 1
+holds no lines in either model, because a fill of set 1 would meet only an
+invalidation of its own set or of another set, which the fills of sets 0
+and 63 already meet. The released protocol discards beats and drops fills of
+every set after any invalidation. Under the ECO's it does so only for the
+sets that the invalidation clears.
+
+A line or fill is old when its beats were decoded before an invalidation of
 its window or of the window after it, and the reference marks it so. The
 lines that an invalidation makes old are therefore those of its own window
-and of the window before it. From the invalidation up to the next flush,
-which may come in the invalidation's own cycle, every beat that the decoders
-deliver for those two windows is taken as old.
+and of the window before it, and an invalidation of A makes D old. From the
+invalidation up to the next flush, which may come in the invalidation's own
+cycle, every beat that the decoders deliver for those two windows is taken
+as old. The reference judges the ECO by the bytes and not by the sets: a
+fill may commit after an invalidation of another window's set, but never
+one whose bytes the invalidation made old after its first beat.
 
 The decoders are part of the environment, and both models hold them to
 their rule at a flush: they drop the window that they are sending, show no
@@ -1227,10 +1240,11 @@ which the fill unit compares a beat's address.
 Message model
 -------------
 
-The message model has line entry offsets 0 to 3 and lookups at entries 0 and
-1. The decoders send windows whose lines start at entries {0}, {1},
-{0, 1}, {0, 1, 2}, {1, 2, 3} or {0, 1, 2, 3}, the last needing a fourth line,
-in one beat or two. The fill unit sends allocation, write and commit
+The message model has line entry offsets 0 to 3 and lookups of A and B at
+entries 0 and 1 and of D at entry 0. The decoders send A with lines
+starting at entries {0}, {1}, {0, 1}, {0, 1, 2}, {1, 2, 3} or
+{0, 1, 2, 3}, the last needing a fourth line, B as {0} or {0, 1}, and D as
+{0}, each in one beat or two. The fill unit sends allocation, write and commit
 messages, and the lookup unit answers with go, drop, evict, write
 acknowledge, commit acknowledge or dropped, and sends line reads to the read
 unit. Each unit takes one message at a time and messages wait in channels, so
@@ -1238,17 +1252,19 @@ every order in which the units can see them is explored. A lookup and a
 flush are single steps. A message that the receiver's state does not expect
 is an error.
 
-An invalidation of A or C, or ``inv_all`` (which stands for
+An invalidation of A, C or D, or ``inv_all`` (which stands for
 ``invalidate_all`` too), is one step of the lookup unit. It drops the fill
-in progress, sets the stale-beat flag, can take one request as the compare
-of the cycle after the invalidation, and clears the set. Every other step
+in progress and discards beats as the protocol selects, can take one
+request as the compare of the cycle after the invalidation, and clears its
+sets. Every other step
 commutes with the clear or, as a new fill's allocation does, comes after it
 in the design. The compare misses in the sets that the invalidation clears,
 so it is offered only for a cached line, because a miss changes nothing in
 the model. A flush in the invalidation's cycle is the step after it. While
-the flag is set, the fill unit discards every beat, and a window whose first
-beat is discarded is discarded up to its last. A flush clears the flag and
-gives up a window that the fill unit collects or discards.
+a set is marked, the fill unit discards every beat of its windows, and a
+window whose first beat is discarded is discarded up to its last. A flush
+clears the marks and gives up a window that the fill unit collects or
+discards.
 
 The model checks that:
 
@@ -1259,34 +1275,39 @@ The model checks that:
 * every line read equals the line that the lookup found at its compare,
 * a lookup hits only a line that is valid in a reference copy, and misses
   none that is,
-* a fill that an invalidation meets after its first beat never commits,
+* a fill that an invalidation meets after its first beat never commits
+  (under the ECO's protocol, a fill whose bytes the invalidation made old),
 * no lookup compared after an invalidation's cycle hits a line of the sets
   that it clears,
 * no lookup after a flush hits an old line,
 * no window is packed from beats on both sides of a flush,
-* the set can always become quiet with the flag clear, and nothing
+* the sets can always become quiet with no set marked, and nothing
   deadlocks.
 
 Pipeline model
 --------------
 
 The pipeline model advances one core cycle a rule, with the inputs of the
-cycle as the rule's parameters: a request (A at entry 0 or 1, B at entry 0,
-another set, or none), one of an invalidation of A or C, ``inv_all`` and
+cycle as the rule's parameters: a request (A at entry 0, or none), one of an invalidation of A or D, ``inv_all`` and
 ``invalidate_all``, ``pred_flush``, a decoder beat, and ``ren_ready``. A
 flush is offered in a cycle with something to cancel or end: a request or
 line in flight, a queue entry, an invalidation, the stale-beat flag, old
-bytes in the decoders or a window that they are sending. The model holds a
-set of three ways in two tag words (ways 0 and 1 share one), the valid bits
-and links, the registered invalidation and ``inv_all``, the compare and
+bytes in the decoders or a window that they are sending. The model holds
+set 0 in two tag words (ways 0 and 1 share one) and set 63 in a third, the
+valid bits and links, the registered invalidation and ``inv_all``, the compare and
 merge stages, the skid register, the waiting chain, a queue of two lines
 with credits counted in lines, and the fill unit from collection to commit
-or drop with its tag-word copy, the stale-beat flag and the registered copy
-of any invalidation that drops a fill. The compare of the cycle after an
-invalidation or ``inv_all`` misses in the modelled set. Micro-op and
-immediate words are checked through write parities. A is decoded as lines
-{1}, {0, 1} or {0, 1, 2}, and B as one line at 0, each in two beats.
-Requests of another set take a slot and a credit and miss.
+or drop with its tag-word copy, the marks of the sets whose beats are
+discarded (the stale-beat flag under the released protocol) and the
+registered copy of any invalidation that drops a fill. The compare of the
+cycle after an invalidation or ``inv_all`` misses in the sets that it
+clears. Micro-op and immediate words are checked through write parities. A
+is decoded as lines {1}, {0, 1} or {0, 1, 2}, and B and D as one line at
+0, each in two beats. The lines of B and D are filled, evicted and cleared
+but never looked up, so they take no place in the compare, merge and skid
+stages. The reference checks them in every state instead: valid bits equal
+the committed lines, every hit would be one-hot, and no line of old beats
+stays valid after a flush once the invalidation's clear is done.
 
 Besides the checks of the message model, it checks at every compare that the
 hit way and its chain equal the reference, that a chained line's words are
@@ -1295,8 +1316,9 @@ valid line links to, that no request is accepted with the skid register full,
 that a request waits behind at most two chained lines, that the queue is
 never written while full, that credits, queue and slots in flight add up to
 the depth, that no flushed line reaches the queue, that no line is valid at
-the end of the cycle after ``inv_all``, and that the pipeline can always
-become quiet with ``pred_ready`` high and the flag clear. Its reference
+the end of the cycle after ``inv_all``, that no line of old beats stays
+valid after a flush and the invalidation's clear, and that the pipeline can
+always become quiet with ``pred_ready`` high and no set marked. Its reference
 clears the set two cycles after an invalidation, one cycle after ``inv_all``
 and in the cycle of ``invalidate_all``, and holds the lines of a cleared set
 as cleared from the end of the invalidation's cycle up to the clear. Its
@@ -1305,34 +1327,51 @@ valid bits must equal the reference's in every state.
 Results
 -------
 
-.. list-table:: ``make model MURPHI_THREADS=2``, rumur v2025.02.02
+.. list-table:: ``make model``, rumur v2025.02.02
    :header-rows: 1
 
    * - Model
+     - Protocol
      - Result
      - States
      - Rules fired
      - Time
    * - ``uop_messages``
+     - released
      - pass
-     - 444,983
-     - 3,722,377
-     - 103 s to 108 s
+     - 823,793
+     - 8,188,695
+     - 216 s
+   * - ``uop_messages``
+     - ECO
+     - pass
+     - 788,291
+     - 7,833,363
+     - 203 s
    * - ``uop_pipeline``
+     - released
      - pass
-     - 176,173
-     - 7,023,566
-     - 128 s to 129 s
+     - 225,846
+     - 6,494,702
+     - 154 s
+   * - ``uop_pipeline``
+     - ECO
+     - pass
+     - 282,803
+     - 7,412,146
+     - 172 s
 
-The two models together take 4 min 8 s to 4 min 17 s with their builds, in
-two runs. The liveness proof, which the checker runs on one thread, takes
-about 70 s of the message model's time and 80 s of the pipeline model's.
-Every cover of both models is reached, among them a compare in the cycle
-after an invalidation that meets its valid line and a flush in an
-invalidation's cycle that meets a fill with all its beats taken. Under the
-earlier rules the models had 453,530 and 155,853 states.
+The message model ran with ``MURPHI_THREADS=3`` and the pipeline model with
+``MURPHI_THREADS=2``, while planted-bug runs took the other cores, in two
+invocations of ``make model`` on the committed models. The liveness proof, which the checker runs
+on one thread, takes about three quarters of each run. Every cover of both
+models is reached under both protocols. The cover "a fill commits while
+another set's beats are discarded" cannot be reached under the released
+protocol and is written to hold there by its first term, so it counts every
+state. Before set 63 was added, the models had 444,983 and 176,173 states
+under the released protocol.
 
-.. list-table:: ``make model-planted MURPHI_THREADS=2 MURPHI_SLOW=1``, 11 min 48 s
+.. list-table:: ``make model-planted``, one thread a run
    :header-rows: 1
    :widths: 14 5 37 28 16
 
@@ -1370,7 +1409,7 @@ earlier rules the models had 453,530 and 155,853 states.
      - 6
      - A write of a dropped fill gets no answer.
      - The set can always become quiet.
-     - 40 steps, 117 s
+     - with ``MURPHI_SLOW=1`` only, not run since set 63 was added
    * - messages
      - 7
      - An invalidation of a window does not set the stale-beat flag.
@@ -1435,7 +1474,7 @@ earlier rules the models had 453,530 and 155,853 states.
      - 8
      - A waiting chain survives the flush.
      - A flushed line reaches the queue.
-     - 12 cycles
+     - 13 cycles
    * - pipeline
      - 9
      - Victim clearing clears the victim way, not its window.
@@ -1454,8 +1493,8 @@ earlier rules the models had 453,530 and 155,853 states.
    * - pipeline
      - 12
      - An invalidation does not set the stale-beat flag.
-     - A lookup after a flush hits an old line.
-     - 8 cycles
+     - No line of old beats stays valid after a flush and the clear.
+     - 7 cycles
    * - pipeline
      - 13
      - Only the stale-beat flag drops a fill, so a flush in the
@@ -1464,10 +1503,10 @@ earlier rules the models had 453,530 and 155,853 states.
      - 6 cycles
    * - pipeline
      - 14
-     - An invalidation of the next set neither clears the set nor makes its
-       compare miss.
-     - A lookup after a flush hits an old line.
-     - 7 cycles
+     - An invalidation of set 0 neither clears set 63 nor makes its compare
+       miss there.
+     - No line of old beats stays valid after a flush and the clear.
+     - 8 cycles
    * - pipeline
      - 15
      - ``inv_all`` sets the flag but clears no valid bit.
@@ -1477,31 +1516,76 @@ earlier rules the models had 453,530 and 155,853 states.
      - 16
      - An invalidation gives its slot to a new request.
      - A lookup after an invalidation's cycle hits a line of a cleared set.
-     - 8 cycles
+     - 9 cycles
    * - pipeline
      - 17
      - The compare in the cycle after an invalidation ignores it.
      - A lookup after an invalidation's cycle hits a line of a cleared set.
-     - 7 cycles
+     - 8 cycles
    * - pipeline
      - 18
      - A flush does not give up a window in collection.
      - A window is packed from beats on both sides of a flush.
      - 3 cycles
+   * - messages, ECO
+     - 10
+     - A fill is dropped only while its set's beats are discarded.
+     - A fill that an invalidation met after its first beat becomes valid.
+     - 8 steps
+   * - messages, ECO
+     - 12
+     - An invalidation of set 0 marks only set 0, not set 63.
+     - A fill that an invalidation met after its first beat becomes valid.
+     - 7 steps
+   * - messages, ECO
+     - 13
+     - ``inv_all`` marks no set.
+     - A lookup after a flush hits an old line.
+     - 9 steps
+   * - pipeline, ECO
+     - 13
+     - Only the cleared-set register drops a fill, so a flush in the
+       invalidation's cycle lets the fill go on.
+     - An invalidated fill becomes valid.
+     - 6 cycles
+   * - pipeline, ECO
+     - 19
+     - An invalidation of set 0 marks only set 0, not set 63, for beats and
+       drops.
+     - An invalidated fill becomes valid.
+     - 6 cycles
+   * - pipeline, ECO
+     - 20
+     - The registered drop leaves out the set before the invalidated one.
+     - An invalidated fill becomes valid.
+     - 6 cycles
+   * - pipeline, ECO
+     - 21
+     - ``inv_all`` marks no set.
+     - No line of old beats stays valid after a flush and the clear.
+     - 7 cycles
 
-A pipeline trace also holds one rule firing for each victim choice, so the
-logs count one to four steps more than the cycles above. The traces of
-message bug 6 and pipeline bug 7 are not shortest ones. The core of bug 7 is
+Rows marked ECO run under the ECO's protocol and the others under the
+released one. A pipeline trace also holds one rule firing for each victim
+choice, so the logs count one to four steps more than the cycles above. The
+traces of message bug 6 and pipeline bug 7 are not shortest ones. Message
+bug 6 ran out of the five minutes on one thread once set 63 was added, so it
+now runs only with ``MURPHI_SLOW=1``, and it was not run with the models as
+they stand. ECO traces E1 to E4 of *Invalidation ECO bench cases* come from
+ECO bugs 19 and 12, 20, 13 and 10, and 21 and 13. The core of bug 7 is
 a request and a flush two cycles later, while the request is in its merge
 stage, whose credit never comes back, so repeated flushes of this kind leave
 ``pred_ready`` low for good.
 
 For message bug 8 and pipeline bug 14 the reference follows the planted
-design and clears nothing either, so only the property on old lines can see
-them, which shows that it catches them on its own. In message bug 7 and
-pipeline bug 12 the fill in progress is still dropped by the registered
-invalidation, and only the old-beats property fails, on a window that the
-decoders send after the invalidation. Pipeline bugs 2 and 13 are caught by
+design and clears nothing either, so only the properties on old lines can
+see them, which shows that they catch them on their own. Pipeline bug 14
+now leaves set 63 alone on an invalidation of set 0, and the old line of D,
+which no request looks up, is caught by the invariant on old lines. In
+message bug 7 and pipeline bug 12 the fill in progress is still dropped by
+the registered invalidation, and only the old-beats properties fail, on a
+window that the decoders send after the invalidation. In the pipeline model
+the invariant now catches both a cycle before a lookup could. Pipeline bugs 2 and 13 are caught by
 the reference, because a fill in progress at an invalidation is condemned
 by rule. Message bug 10 fails with a flush between the invalidation and the
 fill's next message, which in that model stands for a flush in the
@@ -1521,27 +1605,36 @@ Both models leave out miss mode, the sequential offset, ``pred_exit``
 masking, partial lines and the micro-op contents, so every request is an
 explicit lookup and a line is one credit and one queue entry. A compare that
 an invalidation forces to miss therefore enters no miss mode in the models.
-They have three ways and one set, and after the invalid ways they let any
-valid way be the victim, which covers the pseudo-LRU choice. Fills of other
-sets are not modelled, so a chained line delayed by another set's fill write
-is not covered. The queue holds two lines, not 24 to 48 entries. Resets, the
+They have three ways in set 0 and one in set 63, and after the invalid ways
+they let any valid way of the set be the victim, which covers the
+pseudo-LRU choice. Set 63 holds only the one-line window D, so its victims,
+chains and shared tag words are not covered, and set 1 holds no lines. The queue holds two lines, not 24 to 48 entries. Resets, the
 AXI port, the control clock and the command delay are left out, and
 ``invalidate_all`` is a core-cycle input. The message model leaves out
 timing, the tag word's read-modify-write and more than one lookup in flight,
 and it takes the compare between an invalidation and its clear only for a
 cached line. The pipeline model leaves out the fourth-line rule, a window A
-with a single line at entry 0, a window B of more than one line and a window
-of one beat, and it takes at most one of an invalidation, ``inv_all`` and
-``invalidate_all`` a cycle. Liveness shows that the pipeline can always
+with a single line at entry 0, a window B or D of more than one line, a
+window of one beat, every request but A at entry 0, the invalidation of C,
+and so the set after B, and it takes at most one of an invalidation,
+``inv_all`` and ``invalidate_all`` a cycle. Requests at entry 1 and of B,
+D and other sets and the invalidation of C were cut when set 63 was added,
+to keep each run within five minutes: with them, the ECO's run had
+1,555,345 states and did not finish its liveness proof in 15 minutes. A cut
+of A's two-line window in their place let released pipeline bug 4 survive,
+because A's three-line window with its line at entry 1 cached always meets
+the rule on four lines, so that window stays. The message model leaves out B's windows
+of more than two lines, for the same reason (2,217,780 states and 569 s
+with them, under the ECO's protocol). Liveness shows that the pipeline can always
 become quiet, not that a fill is granted while lookups of its set keep
 coming, and a stream of hits to the fill's set holds the fill off for as
 long as it lasts.
 
-Of the set-wide invalidation, the models leave out the set before the
-modelled set, which an invalidation of A also clears, and the lines of C, so
-an instruction that crosses from the window before A into A is not covered.
-An invalidation of a set other than these two, which clears nothing here
-and only sets the stale-beat flag, is not an input.
+Of the set-wide invalidation, the models leave out the lines of C and of
+the window before B, so an instruction that crosses into B from set 63 is
+not covered. An invalidation of a set that holds no modelled line and is
+not before one, which under the released protocol only sets the stale-beat
+flag and under the ECO's changes nothing here, is not an input.
 
 The decoders' rule at a flush is assumed and not checked. A beat of another
 window within a window in collection, which the fill unit discards, comes
@@ -1601,6 +1694,9 @@ The design follows these rules, which the models fixed or check:
 * The lines become valid at the end of the last write slot's second cycle.
 * A flush empties the skid register, the waiting chain and the slots in
   flight, and sets the credits to the depth less the flush-cycle slot's.
+
+The rules of the invalidation ECO that the models fixed are listed in
+section *Invalidation ECO*, under *Decisions*.
 
 Under the earlier rules only a flush in a later cycle than the invalidation
 ended its old code, and a run of the pipeline model that counted a flush in
@@ -1711,7 +1807,8 @@ run in the bench runs named below, with the arguments that select them.
    * - S14
      - A line of window B valid, and ``inv_valid`` with an address in the
        set after B's, ``pred_flush`` and a request for B in one cycle. The
-       request misses.
+       request misses. The same with a line in set 63 and an address in
+       set 0.
      - messages 8, pipeline 14
      - None yet.
    * - S15
@@ -1792,6 +1889,195 @@ invalidation or a flush gave it up.
 With a flush every 1,000 cycles and an invalidation every 200, beats are
 discarded in nine tenths of the run, so nearly every fill is lost and the
 loop's hit rate falls by 17 points.
+
+The invalidation ECO (section *Invalidation ECO*) limits the discard to the
+sets that an invalidation clears. It is not yet built, so this run has not
+been repeated with it.
+
+Invalidation ECO
+================
+
+The invalidation ECO keeps the beats and fills of every window whose set no
+invalidation has cleared since the last flush. The released block is built from the
+frozen RTL and behaves as the sections above describe. This section gives
+what the ECO changes. The lookups, the slot of an invalidation, its clear,
+the forced miss of the compare after it, the clears of ``inv_all`` and
+``invalidate_all``, the ports and the register map stay as they are.
+
+Cleared sets
+------------
+
+The stale-beat flag is replaced by a register of 64 bits in the fill unit,
+one for each set, which records the sets that an invalidation has cleared
+since the last flush. A bit is set at the end of the invalidation's cycle,
+although the clear of the set's valid bits comes one or two cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Event in cycle X
+     - Cleared-set register at the end of cycle X
+   * - ``inv_valid`` with ``inv_addr[10:5]`` = s, ``pred_flush`` low
+     - Bits s and (s - 1) mod 64 are set, so an invalidation of set 0 sets
+       bits 0 and 63. The other bits keep their values.
+   * - ``inv_all``, or ``invalidate_all`` in the core cycle in which the
+       command takes effect, ``pred_flush`` low
+     - Every bit is set.
+   * - ``pred_flush``
+     - Every bit is cleared. An invalidation, ``inv_all`` or
+       ``invalidate_all`` in the same cycle sets no bit.
+   * - Core reset (``rst_n`` low)
+     - Every bit is cleared.
+   * - Control reset alone
+     - No change.
+
+Bits gather over any number of invalidations between two flushes. With
+``inv_all`` or ``invalidate_all`` every bit is set, and the block then
+discards and drops as the released design does.
+
+Beats and windows
+-----------------
+
+A first beat taken in cycle Y is discarded, with every beat of its window
+up to and including ``fill_last``, when the bit of its set
+(``fill_addr[10:5]``) is 1 at the start of cycle Y. A first beat of any
+other set is taken and its window is packed, allocated, written and
+committed as in section *Fill unit*. The bit is selected from the pins in
+the beat's own cycle, as the released design reads its flag, so
+``fill_ready`` is high through a discarded window exactly as it is in the
+released design. The selection sits on the west input paths beside the
+compare of a beat's address with the window in collection, and must not
+reach a clock gate enable. A beat of the flush cycle is discarded whatever
+its set.
+
+Drops
+-----
+
+An invalidation of set s in cycle X drops, in cycle X+1, a fill in progress
+whose window lies in set s or in set (s - 1) mod 64. A fill of any other set
+is not dropped. The invalidated set is registered in cycle X and compared in
+cycle X+1 with the set of the window register, which by then holds the
+window of a first beat taken in cycle X. ``inv_all`` in cycle X drops every
+fill in progress in cycle X+1, and ``invalidate_all`` in its own cycle, as
+before. A fill is also dropped in every cycle in which the bit of its own
+set is 1. A dropped fill behaves as in section *Drops*: a window in
+collection is discarded up to ``fill_last``, a fill slot granted for the
+cycle of the drop is left empty, and no line of the fill becomes valid.
+
+The outcome for a fill of a window in set f, when ``inv_valid`` arrives in
+cycle X, depends on the invalidated set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Stage of the fill in cycle X
+     - Invalidation of set f or of set (f + 1) mod 64
+     - Invalidation of any other set
+   * - Window in collection, its first beat in cycle X or before
+     - Dropped in cycle X+1, and beats discarded up to ``fill_last``.
+     - Collection goes on.
+   * - All beats taken, up to the cycle before the commit cycle
+     - Dropped in cycle X+1. Nothing more is written.
+     - Goes on and commits.
+   * - Commit cycle X
+     - Committed at the end of cycle X, and its lines cleared at the end of
+       cycle X+2 with the rest of set f.
+     - Committed, and its lines stay valid.
+
+Tag words
+---------
+
+A fill that goes on writes both tag words of its set from the copy that it
+took in its allocation read, with its new lines in place, as in section
+*Writes and commit*. The copy is not read again and no way of it is held
+back, because an invalidation changes only valid bits, which are
+flip-flops, and never a tag word. An invalidation that clears the fill's set
+drops the fill, so after the drop no tag word of that set is written. A tag
+write made in cycle X or before stays in the macro. It holds the new lines'
+tags in ways whose valid bits were never set, and the copy's tags in ways
+that the invalidation clears at the end of cycle X+2, so a later fill reads
+them as invalid ways.
+
+Outcomes against the released design
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case, with no flush between the invalidation and the beat or fill
+     - Released design
+     - ECO
+   * - Beat of a window in a set whose bit is 0, after an invalidation
+     - Discarded, window not cached.
+     - Taken, window cached.
+   * - Fill in progress, invalidation of another set than f and f + 1
+     - Dropped.
+     - Goes on.
+   * - Fill in progress, invalidation of set f or f + 1
+     - Dropped.
+     - Dropped.
+   * - Beat of a window in a set whose bit is 1
+     - Discarded.
+     - Discarded.
+   * - ``inv_all`` or ``invalidate_all``, then beats and fills
+     - Dropped and discarded up to the flush.
+     - Dropped and discarded up to the flush.
+   * - Invalidation and ``pred_flush`` in cycle X, fill in progress
+     - Dropped, beats taken from cycle X+1.
+     - Dropped when in set s or s - 1, and beats taken from cycle X+1.
+
+A core that flushes after every invalidation sees the same windows cached
+in both, except the windows of other sets that the decoders deliver between
+the invalidation and the flush.
+
+Decisions
+---------
+
+The protocol models fixed or check these rules of the ECO:
+
+* The register has one bit a set. A short list of invalidated sets would
+  need a rule for its overflow, and 64 bits hold any number of
+  invalidations between flushes.
+* An invalidation sets the bits of its own set and the set before, the two
+  sets whose valid bits it clears. The set before set 0 is set 63 (pipeline
+  bug 19, message bug 12).
+* A flush in the invalidation's cycle leaves every bit clear, as it leaves
+  the released flag clear, because the decoders drop their windows at the
+  flush and deliver no beat decoded before it.
+* The drop rests on the registered invalidation and not on the register
+  alone, since a flush in the invalidation's cycle leaves the bit clear
+  while the fill in progress holds beats decoded before the invalidation
+  (pipeline bug 13 under the ECO's rules).
+* The registered invalidation drops a fill of the set before the
+  invalidated one too. Without that term a fill of set 63 survives an
+  invalidation of set 0 with a flush in the same cycle (pipeline bug 20).
+* ``inv_all`` and ``invalidate_all`` set every bit (pipeline bug 21,
+  message bug 13).
+* The invalidated set is compared with the window register in cycle X+1,
+  not with the window of cycle X, so that a first beat taken in the
+  invalidation's cycle is dropped. The bit of the fill's own set covers the
+  same case, and both are kept.
+* A first beat is checked against the register in its own cycle, as the
+  flag is today, so that ``fill_ready`` and the discard of a window keep
+  their released timing.
+* A fill of another set writes back its whole allocation copy (section
+  *Tag words*).
+
+The models found no counterexample to these rules. What they check, and the
+traces of the planted bugs, which are the ECO's bench cases, are given in
+section *Protocol models* and in the ECO's bench cases.
+
+Left open
+---------
+
+The ECO's RTL patch, its bench runs and its sign-off are not yet written,
+so nothing here has been simulated or synthesized. Its size (64 flip-flops,
+a 64-to-1 selection, two set decoders and a registered set index with two
+compares) and its timing on the west input paths are not measured, and
+neither is the cost of ``test=inv_cost`` with the ECO.
 
 Measured figures
 ================
