@@ -1608,7 +1608,8 @@ an invalidation forces to miss therefore enters no miss mode in the models.
 They have three ways in set 0 and one in set 63, and after the invalid ways
 they let any valid way of the set be the victim, which covers the
 pseudo-LRU choice. Set 63 holds only the one-line window D, so its victims,
-chains and shared tag words are not covered, and set 1 holds no lines. The queue holds two lines, not 24 to 48 entries. Resets, the
+chains and shared tag words are not covered, and set 1 holds no lines.
+The queue holds two lines, not 24 to 48 entries. Resets, the
 AXI port, the control clock and the command delay are left out, and
 ``invalidate_all`` is a core-cycle input. The message model leaves out
 timing, the tag word's read-modify-write and more than one lookup in flight,
@@ -2066,9 +2067,9 @@ The protocol models fixed or check these rules of the ECO:
 * A fill of another set writes back its whole allocation copy (section
   *Tag words*).
 
-The models found no counterexample to these rules. What they check, and the
-traces of the planted bugs, which are the ECO's bench cases, are given in
-section *Protocol models* and in the ECO's bench cases.
+The models found no counterexample to these rules under either protocol.
+What they check is given in section *Protocol models*, and the traces of the
+planted bugs of these rules are the cases of *Invalidation ECO bench cases*.
 
 Left open
 ---------
