@@ -4,11 +4,14 @@ uop_cache design review
 
 The architecture of the block was reviewed against the requirements before
 design work began, and findings 12 to 15 come from a later review of the
-invalidation rules. Every finding below was shown with a concrete case worked
-through the architecture, and each fix is part of *uop_cache
-specification*. Findings 11 and 14 were raised and left unchanged, for the
-reasons given. The last column names the checks that cover each finding, with
-bench runs named by their arguments. Every bench run passes.
+invalidation rules. Findings 16 and 17 come from a review of the
+invalidation ECO of release 1.3, whose fixes are not yet in the
+specification and whose bench cases are not yet run. Every finding below
+was shown with a concrete case worked through the architecture, and each
+fix is part of *uop_cache specification*. Findings 11 and 14 were raised and
+left unchanged, for the reasons given. The last column names the checks that
+cover each finding, with bench runs named by their arguments. Every bench run
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +208,60 @@ bench runs named by their arguments. Every bench run passes.
        cleared, a fill after the flush is cached, and an invalidation at an
        address with other bits 47:11 clears the window of its set index and
        the set before.
+   * - 16
+     - ``inv_valid`` for set 5 and ``inv_all`` come in cycle X with
+       ``pred_flush`` low, or ``inv_valid`` meets the core cycle of
+       ``invalidate_all``, which software cannot time against a snoop. The
+       ECO's table of the cleared-set register gives the first event bits 5
+       and 4, with the other bits keeping their values, and the second every
+       bit. A fill unit that takes the rows in order, as a priority chain
+       does, sets bits 5 and 4 only. A window of set 20 decoded under the old
+       translation is then delivered before the flush, meets bit 20 at 0 and
+       is cached, and a request for it after the flush hits the old
+       micro-ops. Read as a union of the rows, every bit is set and the
+       window is discarded. The pipeline model takes at most one of the
+       three events a cycle and the message model has no cycles, so neither
+       tells the two readings apart.
+     - high
+     - State that the register at the end of a cycle holds its old bits and
+       every bit that any event of the cycle sets, so ``inv_valid`` with
+       ``inv_all`` or ``invalidate_all`` sets every bit. A flush clears
+       every bit whatever else comes in its cycle, and a core reset
+       overrides both.
+     - Bench case to add to ``test=invalidate``, not yet run: ``inv_valid``
+       for set 5 with ``inv_all`` in cycle X, a window of set 20 sent in the
+       next cycles, and a flush with a request for that window after its
+       last beat. The request misses. The same with ``invalidate_all``
+       taking effect in cycle X.
+   * - 17
+     - A fill of set 5 has all its beats taken when ``inv_valid`` for set 20
+       and ``pred_flush`` come in one cycle. No beat lies between the
+       invalidation and the flush, yet the released design drops the fill
+       and the ECO commits it. Section *Outcomes against the released
+       design* of *uop_cache specification* says that a core that flushes
+       after every invalidation sees the same windows cached in both, except
+       those delivered between the two. Scenarios S11 (its unrelated set)
+       and S13 (the same with ``pred_flush``), the case of finding R6 (the
+       new window misses after an invalidation of an unrelated set) and the
+       reset case of finding 13 (the next window is discarded up to the
+       flush, whatever its set) still expect the released outcome. The ECO
+       names none of them and leaves the port outcomes of *uop_cache
+       interface* as they are, so these cases would fail on the patched RTL
+       or be changed without a written outcome.
+     - medium
+     - The comparison also names fills of other sets in progress at the
+       invalidation. The ECO lists each released case whose outcome it
+       changes, with the new outcome. In S11 and S13 the unrelated set's
+       line becomes valid and beats of other sets are taken, the case of R6
+       expects the new window to hit with exactly one resident window gone,
+       and the reset case discards the next window only in the invalidated
+       set or the set before. *uop_cache interface*, section *Requests that
+       meet*, gives the same outcomes.
+     - Bench cases to add with the ECO's patch, not yet run: the fill above
+       with a request after the flush, which hits, and the cases of S11,
+       S13, R6 and finding 13 with the outcomes of the fix, each repeated
+       with an invalidation of the fill's own set and of the set after it,
+       which drop the fill.
 
 Review of the invalidation change
 =================================
