@@ -5,10 +5,11 @@ uop_cache design review
 The architecture of the block was reviewed against the requirements before
 design work began, and findings 12 to 15 come from a later review of the
 invalidation rules. Findings 16 and 17 come from a review of the
-invalidation ECO of release 1.3, whose fixes are not yet in the
-specification and whose bench cases are not yet run. Every finding below
-was shown with a concrete case worked through the architecture, and each
-fix is part of *uop_cache specification*. Findings 11 and 14 were raised and
+invalidation ECO of release 1.3. The fix of finding 16 is in the
+specification, that of finding 17 is not yet, and the bench cases of both
+are not yet run. Every finding below was shown with a concrete case worked
+through the architecture, and each fix of findings 1 to 15 is part of
+*uop_cache specification*. Findings 11 and 14 were raised and
 left unchanged, for the reasons given. The last column names the checks that
 cover each finding, with bench runs named by their arguments. Every bench run
 passes.
@@ -223,11 +224,12 @@ passes.
        three events a cycle and the message model has no cycles, so neither
        tells the two readings apart.
      - high
-     - State that the register at the end of a cycle holds its old bits and
-       every bit that any event of the cycle sets, so ``inv_valid`` with
-       ``inv_all`` or ``invalidate_all`` sets every bit. A flush clears
-       every bit whatever else comes in its cycle, and a core reset
-       overrides both.
+     - The register at the end of a cycle holds its old bits and every bit
+       that any event of the cycle sets, so ``inv_valid`` with ``inv_all``
+       or ``invalidate_all`` sets every bit. A flush clears every bit
+       whatever else comes in its cycle, and a core reset overrides both.
+       This is now stated in *uop_cache specification*, section *Cleared
+       sets*.
      - Bench case to add to ``test=invalidate``, not yet run: ``inv_valid``
        for set 5 with ``inv_all`` in cycle X, a window of set 20 sent in the
        next cycles, and a flush with a request for that window after its

@@ -1940,9 +1940,14 @@ although the clear of the set's valid bits comes one or two cycles later.
    * - Control reset alone
      - No change.
 
-Bits gather over any number of invalidations between two flushes. With
-``inv_all`` or ``invalidate_all`` every bit is set, and the block then
-discards and drops as the released design does.
+Bits gather over any number of invalidations between two flushes. The rows
+act together: at the end of a cycle the register holds its old bits and
+every bit that any event of that cycle sets, so an invalidation of set s in
+the cycle of ``inv_all`` or ``invalidate_all`` leaves every bit set. A flush
+clears every bit whatever else comes in its cycle, and a core reset clears
+them all (*uop_cache design review*, finding 16). With ``inv_all`` or
+``invalidate_all`` every bit is set, and the block then discards and drops
+as the released design does.
 
 Beats and windows
 -----------------
