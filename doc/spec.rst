@@ -2044,7 +2044,27 @@ Outcomes against the released design
 
 A core that flushes after every invalidation sees the same windows cached
 in both, except the windows of other sets that the decoders deliver between
-the invalidation and the flush.
+the invalidation and the flush, and the fills of other sets that are in
+progress when the invalidation comes, even in the flush's own cycle. These
+released cases change their outcome under the ECO (*uop_cache design
+review*, finding 17):
+
+* S11 with the window of an unrelated set: the fill's line becomes valid,
+  and beats of other sets than the invalidated one and the one before are
+  taken.
+* S13 with ``inv_valid`` for an unrelated set and ``pred_flush`` in one
+  cycle: the fill's line becomes valid. With ``inv_all`` the outcome stays.
+* A fill whose beats are all taken when ``inv_valid`` for another set and
+  ``pred_flush`` come in one cycle: it commits, where the released design
+  drops it.
+* The case of finding R6 (a new window after an invalidation of an
+  unrelated set): the new window hits, and exactly one resident window is
+  gone.
+* The reset case of finding 13: the next window is discarded up to the
+  flush only when it lies in the invalidated set or the set before.
+
+*uop_cache interface*, section *Requests that meet*, describes the released
+design, and takes these outcomes when the ECO is released.
 
 Decisions
 ---------
