@@ -1,0 +1,408 @@
+--- a/tb/uop_cache_tb.sv
++++ b/tb/uop_cache_tb.sv
+@@ -213,9 +213,13 @@
+   longint            last_flush = -100;
+   longint            last_invalidation = -100;
+   longint            command_cycle = -100;
+-  bit                stale_beats = 1'b0;
+-  bit                stale_before = 1'b0;
++  bit                every_cleared_before = 1'b0;
++  bit                cleared_beat_before = 1'b0;
++  bit                cleared_beat = 1'b0;
+   bit                invalidated = 1'b0;
++  bit [42:0]         invalidated_window = '0;
++  bit                invalidated_every = 1'b0;
++  bit [42:0]         fill_window = '0;
+   longint            last_response = -100;
+   longint            last_take = 0;
+   longint            last_command = -100;
+@@ -525,9 +529,11 @@
+         core_reset_edge();
+       core_low_edges++;
+       core_reset_seen = 1'b1;
+-      stale_beats = 1'b0;
+-      stale_before = 1'b0;
++      every_cleared_before = 1'b0;
++      cleared_beat_before = 1'b0;
++      cleared_beat = 1'b0;
+       invalidated = 1'b0;
++      invalidated_every = 1'b0;
+       return;
+     end
+     if (core_low_edges > 0)
+@@ -544,11 +550,15 @@
+     watch_request();
+     watch_progress();
+ 
+-    // the stale-beat flag for the next cycle: set by every kind of invalidation outside a flush cycle,
++    // the cleared sets for the next cycle: marked by every kind of invalidation outside a flush cycle,
+     // cleared by any flush
+-    stale_before = stale_beats;
+-    stale_beats = !pred_flush && (inv_valid || inv_all || command_cycle == cycle || stale_beats);
+-    invalidated = inv_valid || inv_all;
++    every_cleared_before = model.every_set_cleared();
++    cleared_beat_before = cleared_beat;
++    cleared_beat = 1'b0;
++    model.end_cycle(pred_flush, inv_valid, inv_addr, inv_all || command_cycle == cycle);
++    invalidated = inv_valid;
++    invalidated_window = inv_addr;
++    invalidated_every = inv_all;
+   endfunction
+ 
+   function automatic void core_reset_edge();
+@@ -779,17 +789,22 @@
+ 
+   function automatic void watch_fill();
+     fill_beat beat;
+-    // A fill in progress is dropped in the cycle after an invalidation or inv_all and in the cycle of
+-    // invalidate_all, whatever the flush does. A beat is discarded while the flag is set, in the cycle
+-    // of invalidate_all and in a flush cycle.
+-    bit drop = invalidated || command_cycle == cycle;
+-    bit discard = stale_beats || command_cycle == cycle || pred_flush;
++    // A fill in progress is dropped in the cycle after an invalidation of its set or the set after it
++    // and after inv_all, whatever the flush does, in the cycle of invalidate_all, and in every cycle
++    // in which its set is marked. A beat is discarded while its set is marked, in the cycle of
++    // invalidate_all and in a flush cycle.
++    bit [42:0] window_now = (filling != null) ? filling.window : fill_window;
++    bit drop = invalidated_every || command_cycle == cycle || model.set_cleared(window_now) ||
++               (invalidated && model.drops_fill(invalidated_window, window_now));
++    bit discard = command_cycle == cycle || pred_flush;
+     if ($isunknown(fill_ready)) begin
+       fail("fill_ready is unknown");
+       return;
+     end
+-    if (stale_before && !fill_ready)
+-      fail("fill_ready is low in a cycle after one with the stale-beat flag set");
++    if (every_cleared_before && !fill_ready)
++      fail("fill_ready is low in a cycle after one with every set marked cleared");
++    if (cleared_beat_before && !fill_ready)
++      fail("fill_ready is low in the cycle after a beat of a set marked cleared");
+     // every request accepted once fill_ready is back sees the committed lines
+     if (fill_committing && cycle > fill_last_beat) begin
+       if (cycle == fill_last_beat + 1 && fill_ready && fill_last_kept)
+@@ -818,8 +833,8 @@
+     beat = beat_queue.pop_front();
+     beat.taken = cycle;
+     if (verbose)
+-      $display("cycle %0d: beat of window %h, %0d slots, last %0d, stale %0d", cycle, beat.decode.window,
+-               beat.count, beat.last, stale_beats);
++      $display("cycle %0d: beat of window %h, %0d slots, last %0d, set cleared %0d", cycle, beat.decode.window,
++               beat.count, beat.last, model.set_cleared(beat.decode.window));
+     if (filling == null) begin
+       filling = beat.decode;
+       filling_killed = 0;
+@@ -831,6 +846,10 @@
+     // A beat of a flush cycle gives up its window.
+     if (discard)
+       filling_killed = 1;
++    if (model.set_cleared(beat.decode.window)) begin
++      filling_killed = 1;
++      cleared_beat = 1'b1;
++    end
+     case (model.config_at(1'b0, cycle))
+       0: filling_killed = 1;
+       2: if (filling_killed == 0) filling_killed = 2;
+@@ -844,6 +863,7 @@
+         committing = null;
+       fill_committing = 1'b1;
+       fill_last_beat = cycle;
++      fill_window = filling.window;
+       fill_last_kept = (filling_killed == 0) && (filling.status inside {PACK_OK, PACK_FOUR_LINES});
+       filling = null;
+     end
+--- a/tb/uop_cache_tests.svh
++++ b/tb/uop_cache_tests.svh
+@@ -14,6 +14,7 @@
+       "protocol_models": test_protocol_models();
+       "random":          test_random();
+       "inv_cost":        test_inv_cost();
++      "cleared_sets":    test_cleared_sets();
+       default:           fail($sformatf("no test named %s", name));
+     endcase
+   endtask
+@@ -917,7 +918,7 @@
+     expect_equal("cycle of the first beat", first_beat.taken - start, 0);
+     expect_equal("cycle of the second beat", second_beat.taken - start, 5);
+     lookup_all('{split}, items);
+-    expect_hit(items[0], 1'b0, "window whose fill an invalidation of another set dropped after its first beat");
++    expect_hit(items[0], 1'b1, "window whose fill went on through an invalidation of another set after its first beat");
+ 
+     start = cycle + 3;
+     invalidate(elsewhere, start);
+@@ -1112,19 +1113,16 @@
+       settle();
+       expect_equal("cycle of the last beat of the fill into the full set", beat.taken, start);
+       lookup_all('{incoming}, items);
+-      expect_hit(items[0], shift > 0, $sformatf("window filled with an invalidation %0d cycles from its write slot", shift));
++      expect_hit(items[0], 1'b1, $sformatf("window filled with an invalidation of another set %0d cycles from its write slot", shift));
+       lookup_all(resident, items);
+       misses = 0;
+       foreach (items[i])
+         if (items[i].record != null && !items[i].record.hit) begin
+           misses++;
+-          resident[i] = (shift > 0) ? incoming : null;
++          resident[i] = incoming;
+         end
+-      if (shift >= 0)
+-        expect_equal($sformatf("windows that left the full set, invalidation %0d cycles from the write slot", shift),
+-                     misses, 1);
+-      else if (misses > 1)
+-        fail($sformatf("%0d windows left the full set with the fill dropped before its write slot", misses));
++      expect_equal($sformatf("windows that left the full set, invalidation %0d cycles from the write slot", shift),
++                   misses, 1);
+ 
+       // the free way is filled, so that the set is full again
+       foreach (resident[i])
+@@ -1153,7 +1151,7 @@
+     first.cut_beats(2);
+     second.cut_beats(3);
+     start = cycle + 4;
+-    invalidate(window_at(tag + 1, 20), start);
++    invalidate(window_at(tag + 1, 62), start);
+     send_window(first, start + 2);
+     send_window(second, start + 2);
+     next = start + 2;
+@@ -1973,7 +1971,7 @@
+     // are discarded up to the core's flush
+     rst_n_next = 1'b0;
+     wait_cycles(6);
+-    invalidate(windows[9].window, cycle + 1);
++    invalidate(windows[5].window, cycle + 1);
+     send_window(windows[5]);
+     rst_n_next = 1'b1;
+     wait_quiet();
+@@ -2648,3 +2646,234 @@
+         fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
+     end
+   endtask
++
++  // windows of the cleared-set cases: A and B in set 0, D in set 63 before A, C in set 1 after B
++  localparam bit [42:0] WINDOW_A = 43'h040;
++  localparam bit [42:0] WINDOW_B = 43'h080;
++  localparam bit [42:0] WINDOW_C = 43'h081;
++  localparam bit [42:0] WINDOW_D = 43'h03F;
++
++  // one line at entry 0 in two beats
++  function automatic window_decode two_beats(bit [42:0] window);
++    window_decode decode = full_line(rng, window, 0);
++    decode.cut_beats(3);
++    if (decode.beat_sizes.size() != 2)
++      fail($sformatf("window %h is not cut into two beats", window));
++    return decode;
++  endfunction
++
++  // sends a window from cycle at and gives its first beat
++  function automatic fill_beat send_from(window_decode decode, longint at);
++    send_window(decode, at);
++    return beat_queue[beat_queue.size() - decode.beat_sizes.size()];
++  endfunction
++
++  function automatic void expect_taken(fill_beat beat, longint at, string what);
++    if (beat.taken != at)
++      fail($sformatf("%s: first beat taken in cycle %0d, expected %0d", what, beat.taken, at));
++  endfunction
++
++  task automatic expect_lookup(window_decode decode, bit hit, string what);
++    request_item items[$];
++    lookup_all('{decode}, items);
++    expect_hit(items[0], hit, what);
++  endtask
++
++  // commit cycle of a two-beat window, counted from its first beat, with nothing else in the block
++  task automatic commit_offset(output int offset);
++    window_decode probe = two_beats(WINDOW_A);
++    fill_beat first;
++    start_run();
++    first = send_from(probe, cycle + 3);
++    settle();
++    offset = int'(fill_settled - 1 - first.taken);
++    expect_lookup(probe, 1'b1, "window A filled alone");
++  endtask
++
++  // E1 and E2: an invalidation of A, with the flush low or in its own cycle, drops a fill of D in
++  // set 63 and, without the flush, discards D up to the flush while B is cached
++  task automatic set_before_set_zero(int commit, bit flush);
++    string name = flush ? "E2" : "E1";
++    for (int x = 0; x <= commit; x++) begin
++      window_decode first_fill = two_beats(WINDOW_D);
++      window_decode again = two_beats(WINDOW_D);
++      window_decode same_set = two_beats(WINDOW_B);
++      window_decode other = two_beats(WINDOW_C);
++      fill_beat beat;
++      longint start;
++      start_run();
++      start = cycle + 3;
++      beat = send_from(first_fill, start);
++      invalidate(WINDOW_A, start + x);
++      if (flush) begin
++        flush_at(start + x);
++        void'(send_from(again, start + x + 1));
++        settle();
++        expect_lookup(again, 1'b1, $sformatf("%s, X = F+%0d: D sent again from the cycle after the flush", name, x));
++      end else begin
++        settle();
++        void'(send_from(again, cycle + 2));
++        void'(send_from(same_set, cycle + 8));
++        void'(send_from(other, cycle + 14));
++        settle();
++        expect_lookup(again, 1'b0, $sformatf("%s, X = F+%0d: D sent after the invalidation of A, before the flush", name, x));
++        expect_lookup(same_set, 1'b0, $sformatf("%s, X = F+%0d: B sent after the invalidation of A, before the flush", name, x));
++        expect_lookup(other, 1'b1, $sformatf("%s, X = F+%0d: C sent after the invalidation of A, before the flush", name, x));
++        flush_front_end();
++        expect_lookup(first_fill, 1'b0, $sformatf("%s, X = F+%0d: D after the flush", name, x));
++        again = two_beats(WINDOW_D);
++        fill_all('{again});
++        expect_lookup(again, 1'b1, $sformatf("%s, X = F+%0d: D sent after the flush", name, x));
++      end
++      expect_taken(beat, start, $sformatf("%s, X = F+%0d: D", name, x));
++    end
++  endtask
++
++  // E3: an invalidation with a flush in its cycle, after the last beat and before the commit, drops a
++  // fill of the invalidated set and of the set before, and no other
++  task automatic invalidation_with_flush_after_beats(int commit);
++    bit [42:0] filled[3] = '{WINDOW_A, WINDOW_B, WINDOW_A};
++    bit [42:0] named[3] = '{WINDOW_A, WINDOW_C, WINDOW_D};
++    bit kept[3] = '{1'b0, 1'b0, 1'b1};
++    for (int k = 0; k < 3; k++)
++      for (int x = 2; x < commit; x++) begin
++        window_decode decode = two_beats(filled[k]);
++        fill_beat beat;
++        longint start;
++        start_run();
++        start = cycle + 3;
++        beat = send_from(decode, start);
++        invalidate(named[k], start + x);
++        flush_at(start + x);
++        settle();
++        expect_taken(beat, start, $sformatf("E3, window %h", filled[k]));
++        expect_lookup(decode, kept[k], $sformatf("E3, X = F+%0d: window %h after an invalidation of %h with a flush",
++                                                  x, filled[k], named[k]));
++      end
++  endtask
++
++  // E4: after inv_all or invalidate_all without a flush every beat is discarded, fill_ready stays
++  // high, and the window misses after the flush
++  task automatic discard_after_clear_every(int commit);
++    for (int k = 0; k < 4; k++) begin
++      window_decode decode = two_beats((k % 2) ? WINDOW_D : WINDOW_A);
++      string name = (k < 2) ? "inv_all" : "invalidate_all";
++      fill_beat beat;
++      request_item item;
++      longint start;
++      longint send;
++      start_run();
++      wait_cycles(4);
++      if (k < 2) begin
++        start = cycle + 3;
++        send = start + 1;
++        inv_all_at(start);
++      end else begin
++        axi_write(COMMAND, 32'h1);
++        start = command_cycle;
++        send = cycle + 2;
++      end
++      beat = send_from(decode, send);
++      wait_cycles(int'(send - cycle) + commit + 8);
++      for (longint c = start + 1; c < cycle; c++)
++        if (!fill_ready_at(c))
++          fail($sformatf("E4, %s: fill_ready low in cycle %0d, %0d after the clear", name, c, c - start));
++      flush_at(cycle + 2);
++      item = request(decode.window, 0, 0, 1, 31, cycle + 2);
++      wait_quiet();
++      expect_taken(beat, send, $sformatf("E4, %s", name));
++      expect_hit(item, 1'b0, $sformatf("E4, %s: window %h sent after the clear, requested with the flush", name, decode.window));
++    end
++  endtask
++
++  // E5: an invalidation of D, in set 63, leaves a fill of A or B in set 0 to its commit, while D's
++  // beats are discarded up to the flush
++  task automatic fill_beside_invalidation(int commit);
++    for (int k = 0; k < 2; k++)
++      for (int x = 0; x <= commit + 2; x++) begin
++        window_decode decode = two_beats(k ? WINDOW_B : WINDOW_A);
++        window_decode stale = two_beats(WINDOW_D);
++        window_decode fresh = two_beats(WINDOW_D);
++        string name = $sformatf("E5, window %h, X = F+%0d", decode.window, x);
++        fill_beat beat;
++        longint start;
++        start_run();
++        start = cycle + 3;
++        beat = send_from(decode, start);
++        invalidate(WINDOW_D, start + x);
++        settle();
++        expect_taken(beat, start, name);
++        expect_lookup(decode, 1'b1, {name, ": window after an invalidation of D"});
++        void'(send_from(stale, cycle + 2));
++        settle();
++        expect_lookup(stale, 1'b0, {name, ": D sent before the flush"});
++        flush_front_end();
++        expect_lookup(decode, 1'b1, {name, ": window after the flush"});
++        fill_all('{fresh});
++        expect_lookup(fresh, 1'b1, {name, ": D sent after the flush"});
++      end
++  endtask
++
++  // Two invalidations before one flush mark four sets, set 0 with set 63 among them. Beats of those
++  // sets are discarded and beats of the others cached, and after the flush every set is cached again.
++  task automatic two_invalidations_one_flush();
++    int sets[8] = '{63, 0, 19, 20, 1, 18, 21, 40};
++    window_decode marked[$];
++    window_decode released[$];
++    request_item items[$];
++    start_run();
++    invalidate(window_at(5, 0), cycle + 3);
++    invalidate(window_at(6, 20), cycle + 6);
++    wait_cycles(8);
++    foreach (sets[i])
++      marked.push_back(two_beats(window_at(9, sets[i])));
++    fill_all(marked);
++    lookup_all(marked, items);
++    foreach (items[i])
++      expect_hit(items[i], i >= 4, $sformatf("window of set %0d sent after invalidations of sets 0 and 20", sets[i]));
++    flush_front_end();
++    foreach (sets[i])
++      released.push_back(two_beats(window_at(10, sets[i])));
++    fill_all(released);
++    lookup_all(released, items);
++    foreach (items[i])
++      expect_hit(items[i], 1'b1, $sformatf("window of set %0d sent after the flush", sets[i]));
++  endtask
++
++  // An invalidation while a window of its own set is collected drops it, and with a flush in the
++  // invalidation's cycle the same window sent from the next cycle is cached.
++  task automatic collected_window_of_invalidated_set();
++    window_decode collected = two_beats(WINDOW_A);
++    window_decode again = two_beats(WINDOW_A);
++    fill_beat second;
++    longint start;
++    start_run();
++    start = cycle + 3;
++    void'(send_from(collected, start));
++    second = beat_queue[$];
++    second.not_before = start + 6;
++    invalidate(WINDOW_B, start + 2);
++    settle();
++    flush_front_end();
++    expect_lookup(collected, 1'b0, "window of set 0 collected at an invalidation of set 0");
++    start = cycle + 3;
++    invalidate(WINDOW_A, start);
++    flush_at(start);
++    void'(send_from(again, start + 1));
++    settle();
++    expect_lookup(again, 1'b1, "window of the invalidated set sent from the cycle after a flush in the invalidation's cycle");
++  endtask
++
++  task automatic test_cleared_sets();
++    int commit;
++    commit_offset(commit);
++    $display("commit of a two-beat window %0d cycles after its first beat", commit);
++    set_before_set_zero(commit, 1'b0);
++    set_before_set_zero(commit, 1'b1);
++    invalidation_with_flush_after_beats(commit);
++    discard_after_clear_every(commit);
++    fill_beside_invalidation(commit);
++    two_invalidations_one_flush();
++    collected_window_of_invalidated_set();
++    finish_checks();
++  endtask
