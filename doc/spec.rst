@@ -2106,11 +2106,19 @@ planted bugs of these rules are the cases of *Invalidation ECO bench cases*.
 Left open
 ---------
 
-The ECO's RTL patch, its bench runs and its sign-off are not yet written,
-so nothing here has been simulated or synthesized. Its size (64 flip-flops,
-a 64-to-1 selection, two set decoders and a registered set index with two
-compares) and its timing on the west input paths are not measured, and
-neither is the cost of ``test=inv_cost`` with the ECO.
+The ECO's RTL, reference model and bench changes are patches in ``eco/``
+(``make eco-sources`` applies them to a copy, ``make eco-bench`` runs every
+bench run and the run ``test=cleared_sets`` on it). On the patched copy
+every run passes, and ``test=inv_cost`` gives a hit rate of 0.824 with 112
+windows discarded (0.754 and 313 on the released design). The patch takes
+the lookup unit's registered invalidation and ``inv_all`` for the registered
+drop rather than copies of its own, and leaves ``invalidate_all`` out of the
+registered drop, since the fill's own-set bit and the drop in the command's
+own cycle cover it, which has not been proved. Nothing has been
+synthesized: the size (64 flip-flops, by estimate 350 to 450 cells of logic)
+and the timing on the west input paths are not measured, and the ECO's
+layout stage and sign-off are not yet written. The new run was not run on
+the released RTL to show that it fails there.
 
 Measured figures
 ================

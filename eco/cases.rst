@@ -32,7 +32,8 @@ from the first beat to two cycles past the commit.
        cycle X from F to the cycle before D's commit cycle, with
        ``pred_flush`` low, drops D's fill in cycle X+1, and no line of D
        becomes valid. Beats of D are discarded from cycle X+1 up to the next
-       flush, while a window of B sent in the same span is cached. With X at
+       flush, and so are beats of B, which lies in set 0 with A, while a
+       window of C (set 1) sent in the same span is cached. With X at
        D's commit cycle, D's line is valid at the end of X and cleared at
        the end of X+2. A request for D after the flush misses in every case.
      - pipeline 19, message 12 (the set before set 0 taken as set -1, not
