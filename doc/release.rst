@@ -72,7 +72,10 @@ extracted slack on the 500 worst endpoints. The project's own checks on the
 same layout also pass for the stage margins, the starting utilization
 (50.44%), the SLVT share (7.14%), the four-state reset simulation and the
 scan shift through every chain. One fails: global routing ends 2 tracks
-over its reserve. ``signoff run --release`` was not run on this build.
+over its reserve. ``signoff run --release`` ran on the same build and gave
+SIGNOFF PASS (30 checks passed), since its bars do not include the
+project's own checks (record *Sign-off run on layout b52*, section *The
+release run*).
 
 .. list-table:: Release figures (run signoff-05, layout b52)
    :header-rows: 1

@@ -138,10 +138,22 @@ being read, and hold rose from +15.7 to +21.4 ps. The drop fell from 1.64% and 1
 The power rose from 74.16 to 75.64 mW, the standard cells' share from 6.65 to 8.14 mW, with the 19,751
 more cells of the drive and slew plan.
 
+The release run
+---------------
+
+``signoff run signoff/uop_cache.toml --release -j 6`` ran on the build of this run, with the
+``runs/signoff.csv`` that it had written, and took 71 minutes::
+
+   SIGNOFF PASS uop_cache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its bars are the sign-off command's own and do not judge the project's own checks, so the row of
+``signoff/pending`` (``grt_overflow``, a key of the project's own) did not stop it, and its ``record``
+check found the figures equal to ``runs/signoff.csv`` (22 of 22).
+
 Not checked
 -----------
 
-``signoff run --release`` was not run on this build. The drop at the chip's real bump sites, the
+The drop at the chip's real bump sites, the
 hand-off models' derate-free comparison, and a formal proof that control mutant 92's position is
 unreachable were not run. The per-layer values that placement and the tree use still carry cut
 resistances of about 1 ohm (*uop_cache layout flow*, section *Wire RC before routing*), and were not

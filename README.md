@@ -31,7 +31,8 @@ The block is **not signed off**. The sign-off command gave **SIGNOFF PASS** (29 
 modes, SS, TT and FF), and both correlation results that the specification requires on the sign-off run
 hold on it: the per-layer R and C before routing, and slack after global routing against extracted
 slack. Of the project's own checks on the same layout one fails, the global routing overflow, which ends
-2 tracks over its reserve (record `runs/signoff-05.rst`).
+2 tracks over its reserve (record `runs/signoff-05.rst`). `signoff run --release` ran on the same build
+and gave SIGNOFF PASS, since its bars do not include the project's own checks.
 
 Open (it stands in `signoff/pending` with its figure and attempts):
 
