@@ -95,10 +95,13 @@ RC_DIR    ?= $(LAYOUT_CHECK_DIR)
 
 # The reference is OpenRCX in OpenROAD, as in sign-off. The layout tool's own extraction of the same DEF
 # read 6.8% more capacitance on b29 (M2 20% more) and about 17 ohm a via where OpenRCX reads 1.
+# the inputs of scripts/extract_rc.tcl, for every extraction of a routed DEF
+RC_EXTRACT_ENV = TECH_LEF=$(TECH_LEF) OTHER_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" RCX_RULES=$(RCX_RULES) VIA_RC=$(TECH_RC_TCL)
+
 rc-extract: $(FINAL_DEF)
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	cp $(FINAL_DEF) $(LAYOUT_CHECK_DIR)/final_rcx.def
-	TECH_LEF=$(TECH_LEF) OTHER_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" RCX_RULES=$(RCX_RULES) VIA_RC=$(TECH_RC_TCL) \
+	$(RC_EXTRACT_ENV) \
 	  RC_DEF=$(LAYOUT_CHECK_DIR)/final_rcx.def RC_SPEF=$(LAYOUT_CHECK_DIR)/final_rcx.spef \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
 
@@ -128,7 +131,7 @@ forecast-calibrate:
 	@for run in $(RC_RUNS); do \
 	  test -s $$run/final_rcx.def -a -s $$run/final_rcx.spef || { echo "forecast-calibrate: $$run has no final_rcx.def and final_rcx.spef"; exit 1; }; \
 	  test -s $$run/final_tool.spef || \
-	  TECH_LEF=$(TECH_LEF) OTHER_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" RCX_RULES=$(RCX_RULES) VIA_RC=$(TECH_RC_TCL) \
+	  $(RC_EXTRACT_ENV) \
 	    RC_DEF=$$run/final_rcx.def RC_SPEF=$$run/final_tool.spef $(LAYOUT_RUN) scripts/extract_rc.tcl || exit 1; \
 	done
 	rm -f $(FORECAST_FACTORS).new
