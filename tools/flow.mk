@@ -130,8 +130,7 @@ route-eco:
 	mkdir -p $(ECO_DIR)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(ECO_DIR)/routed.odb
 	LAYOUT_DB=$(ECO_DIR)/routed.odb LAYOUT_DEF=$(ECO_DIR)/routed.def $(LAYOUT_RUN) flow/common/write_def.tcl
-	TECH_LEF=$(TECH_LEF) OTHER_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" RCX_RULES=$(RCX_RULES) VIA_RC=$(TECH_RC_TCL) \
-	  RC_DEF=$(ECO_DIR)/routed.def RC_SPEF=$(ECO_DIR)/routed_rcx.spef \
+	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_DIR)/routed.def RC_SPEF=$(ECO_DIR)/routed_rcx.spef \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
 	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_DIR)/routed.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
