@@ -12,8 +12,12 @@ Every figure in these notes comes from the run ``signoff-05``: ``make
 signoff`` from a clean checkout of commit f023514, which rebuilt the
 netlist, the layout (run b52) and the hand-off views, ran the sign-off
 command and the project's own checks (record *Sign-off run on layout b52*,
-in ``runs/signoff-05.rst``). The commits after f023514 change only
-documents, the run records and ``runs/signoff.csv``, which that run wrote.
+in ``runs/signoff-05.rst``). The commits after f023514 change
+documents, the run records and ``runs/signoff.csv``, which that run wrote,
+add the invalidation ECO's models, patches and make targets in ``eco/``,
+which leave what the release builds as it is, and gather the inputs of the
+extraction script into one make variable, with the same commands (``make
+-n`` compared).
 
 Against release 1.1 (run signoff-04, layout b39) the RTL is unchanged. The
 layout flow has a drive and slew plan: a 100 ps slew limit in both modes'

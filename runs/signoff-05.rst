@@ -8,8 +8,10 @@ byte for byte the one of b52), wrote and read back the hand-off views, ran the w
 and then the project's own checks. It took 58 minutes. Against release 1.1 (run signoff-04, layout b39)
 the flow has the drive and slew plan (record *Drive and slew plan*), M9 straps over the macros (record
 *Static drop at the macros' supply stacks*), the ECO after routing below, and the cut resistances in the
-project's own OpenRCX extraction. The commits after f023514 change only documents, run records and
-``runs/signoff.csv``, which this run wrote.
+project's own OpenRCX extraction. The commits after f023514 change documents, run records and
+``runs/signoff.csv``, which this run wrote, add the invalidation ECO's models and ``eco/`` patches, which
+leave what the release builds as it is, and gather the extraction script's inputs into one make
+variable with the same commands.
 
 The sign-off command ended::
 
