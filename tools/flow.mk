@@ -114,7 +114,7 @@ grt: $(FORECAST_RULES)
 	  STAGE_REPORT=$(FLOW_WORK)/grt_timing.rpt $(STAGE_TIMING)
 
 ROUTE_DRC ?= $(FLOW_REPORTS)/5_route_drc.rpt
-ECO_DIR   := $(FLOW_WORK)/eco
+ROUTE_ECO_DIR := $(FLOW_WORK)/eco
 ECO_DRC   ?= $(FLOW_REPORTS)/5_route_eco_drc.rpt
 ECO_SLEW_MARGIN := $(shell sed -n 's/^export ECO_SLEW_MARGIN = //p' flow/config.mk)
 
@@ -127,14 +127,14 @@ route:
 # limits on the routed layout as sign-off extracts it, repaired before the rows are filled
 route-eco:
 	@test -n "$(ECO_SLEW_MARGIN)" || { echo "route-eco: no ECO_SLEW_MARGIN in flow/config.mk"; exit 1; }
-	mkdir -p $(ECO_DIR)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(ECO_DIR)/routed.odb
-	LAYOUT_DB=$(ECO_DIR)/routed.odb LAYOUT_DEF=$(ECO_DIR)/routed.def $(LAYOUT_RUN) flow/common/write_def.tcl
-	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_DIR)/routed.def RC_SPEF=$(ECO_DIR)/routed_rcx.spef \
+	mkdir -p $(ROUTE_ECO_DIR)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(ROUTE_ECO_DIR)/routed.odb
+	LAYOUT_DB=$(ROUTE_ECO_DIR)/routed.odb LAYOUT_DEF=$(ROUTE_ECO_DIR)/routed.def $(LAYOUT_RUN) flow/common/write_def.tcl
+	$(RC_EXTRACT_ENV) RC_DEF=$(ROUTE_ECO_DIR)/routed.def RC_SPEF=$(ROUTE_ECO_DIR)/routed_rcx.spef \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
-	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_DIR)/routed.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
+	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ROUTE_ECO_DIR)/routed.odb STAGE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	  SPEF=$(ECO_DIR)/routed_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_DRC) \
+	  SPEF=$(ROUTE_ECO_DIR)/routed_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_DRC) \
 	  LAYOUT_OUT=$(FLOW_RESULTS)/5_2_route.odb $(LAYOUT_RUN) flow/common/eco_limits.tcl
 
 # the router ends without an error when violations are left, so its reports are read here
