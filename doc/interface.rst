@@ -15,6 +15,11 @@ The top module is ``uop_cache`` with one parameter, ``QUEUE_DEPTH`` (24 to
 48). Per-slot buses are packed: slot k of a bus with W bits a slot is at bits
 ``[k*W +: W]``, and slot 0 holds the oldest micro-op.
 
+This document describes release 1.3, which is release 1.2 with the
+invalidation ECO (*uop_cache specification*, section *Invalidation ECO*).
+The two releases differ only in which decoder beats and fills an
+invalidation discards or drops, as section *Release 1.2* gives.
+
 Conventions
 ===========
 
@@ -657,7 +662,8 @@ in the map is ignored with OKAY. CTRL and COMMAND are written only when
      - [0]
      - ``invalidate_all``
      - Writing 1 clears every valid bit, drops a fill in progress and
-       discards beats up to the next flush, as ``inv_all`` does.
+       marks every set, so that beats are discarded up to the next flush,
+       as ``inv_all`` does (section *Invalidation*).
    * - COMMAND
      - [1]
      - ``clear_counters``
@@ -957,8 +963,8 @@ including the next ``fill_last``, and nothing is evicted, when:
 * a beat's ``fill_addr`` or ``fill_entry`` differs from the window's before
   its ``fill_last``,
 * a beat is taken while CTRL ``fill_enable`` is 0,
-* a beat is taken while beats are discarded after an invalidation (section
-  *Invalidation*).
+* the window's first beat lies in a marked set, or an invalidation drops
+  the window while it is collected (section *Invalidation*).
 
 The decoders drop their windows at a flush: from the cycle after
 ``pred_flush`` on they show no beat decoded before it, and the first beat
@@ -1002,22 +1008,70 @@ cycle X+1. A request answered in cycle X+1 or before can still hit, and a
 request answered in cycle X+2 or later misses. It takes no slot, so
 ``pred_ready`` is not affected.
 
-Every invalidation, ``inv_all`` and ``invalidate_all`` also drops a fill in
-progress, whatever its window, and none of its lines becomes valid. The drop
-acts in cycle X+1 (in the command's own core cycle for ``invalidate_all``),
-so a fill whose commit cycle is that cycle or later is dropped. A fill that
-commits earlier keeps its lines, unless the invalidation clears them.
+The fill unit keeps a cleared-set register with one bit for each of the 64
+sets. A set is marked while its bit is 1, which means that an invalidation,
+``inv_all`` or ``invalidate_all`` has cleared it since the last flush, so
+the decoders may still hold beats of it decoded from the old bytes. The
+register changes at the end of every cycle as follows.
 
-Unless ``pred_flush`` is high in cycle X, the fill unit then discards beats
-up to a flush: from cycle X+1 up to and including the next cycle with
-``pred_flush`` high, every beat that is accepted is discarded, a window
-whose first beat falls in that span being discarded up to its
-``fill_last``. ``fill_ready`` is high in that span from cycle X+1, or from
-cycle X+2 when the dropped fill had already taken its last beat. Beats are taken again from the cycle after that flush,
-or from cycle X+1 when the flush came in cycle X. The beats are decoded from
-bytes that the invalidation may have changed, and only the core's flush
-clears them from the decoders, so the core must flush the front end after
-every invalidation that it sends. Until then no window is cached.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event in cycle X
+     - Register at the end of cycle X
+   * - ``inv_valid``, with ``inv_addr[10:5]`` = s
+     - Sets s and (s - 1) mod 64 are marked, so an invalidation of set 0
+       marks sets 0 and 63. The other bits keep their values.
+   * - ``inv_all``, or ``invalidate_all`` in the core cycle in which it acts
+     - Every set is marked.
+   * - ``pred_flush``
+     - Every bit is cleared.
+   * - Core reset
+     - Every bit is cleared.
+   * - None of these
+     - No change.
+
+Marks gather over any number of invalidations between two flushes. The
+events of one cycle act together, so an invalidation in the cycle of
+``inv_all`` or ``invalidate_all`` leaves every set marked. A flush clears
+every bit whatever else comes in its cycle, and an invalidation, ``inv_all``
+or ``invalidate_all`` in the flush cycle marks no set. A control reset alone
+leaves the register as it is.
+
+The first beat of a window, taken in cycle Y, is discarded with every beat
+of its window up to and including ``fill_last`` when the window's set
+(``fill_addr[10:5]``) is marked at the start of cycle Y. A window of a set
+marked by an invalidation in cycle X is therefore discarded when its first
+beat comes from cycle X+1 up to and including the next flush, and cached
+when it comes later. ``fill_ready`` stays high through a discarded window.
+The first beat of a window in an unmarked set begins a window that is
+collected and cached as any other, and a beat in a flush cycle is discarded
+whatever its set (section *Fill window*).
+
+An invalidation of set s in cycle X drops, in cycle X+1, a fill in progress
+whose window lies in set s or in set (s - 1) mod 64, whether or not
+``pred_flush`` is high in cycle X. This includes a window whose first beat
+is taken in cycle X. ``inv_all`` in cycle X drops every fill in progress
+in cycle X+1, and ``invalidate_all`` drops it in the core cycle in which it
+acts, with or without a flush. A fill whose commit cycle is the cycle of
+the drop or later is dropped, and none of its lines becomes valid. A fill
+that commits earlier keeps its lines, unless the invalidation clears them.
+Victim windows that a dropped fill has already cleared stay cleared, and a
+victim clear of its first write slot is applied even when the drop comes in
+the next cycle. A window dropped while it is collected is discarded up to
+its ``fill_last``. ``fill_ready`` is high from the cycle after the drop, and
+throughout when the window had not yet taken its last beat.
+
+After an invalidation of set s, a fill of any other set goes on and
+commits. The invalidation's slot comes ahead of the fill's allocation read
+and writes, so the commit, and the rise of ``fill_ready``, can come a cycle
+later than without the invalidation.
+
+The core must flush the front end after every invalidation that it sends,
+because only its flush clears the old beats from the decoders. Until that
+flush no window of a marked set is cached. The outcomes case by case are
+given in section *Invalidations and the fill unit*.
 
 Flush
 -----
@@ -1043,10 +1097,12 @@ Flush
   stalled.
 * Miss mode and the sequential offset clear.
 
-A flush ends the discarding of beats after an invalidation, discards a beat
-shown in its own cycle and gives up a window that the fill unit is still
-collecting or discarding (section *Fill window*). It does not touch
-invalidations, and a fill whose beats are all taken goes on.
+A flush clears the cleared-set register, discards a beat shown in its own
+cycle and gives up a window that the fill unit is still collecting or
+discarding (section *Fill window*). It does not cancel an invalidation,
+``inv_all`` or ``invalidate_all`` of its own cycle, whose clear and drop
+take place as in any cycle, but which marks no set. A fill whose beats are
+all taken goes on unless such a drop stops it.
 
 AXI reads and writes
 --------------------
@@ -1086,7 +1142,7 @@ Core reset alone
 At every edge that samples ``rst_n`` low:
 
 * the valid bits, pseudo-LRU state, pipeline, skid register, queue, credits,
-  fill state, stale-beat flag, miss mode, sequential offset and counters
+  fill state, cleared-set register, miss mode, sequential offset and counters
   clear,
 * a request, fill beat, invalidation or ``inv_all`` of the cycle that ends at
   the edge is not taken.
@@ -1123,7 +1179,9 @@ Requests that meet
 ==================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource in one cycle or in overlapping cycles.
+resource in one cycle or in overlapping cycles. Section *Invalidations and
+the fill unit* gives the outcomes of an invalidation, ``inv_all`` or
+``invalidate_all`` at the fill unit.
 
 .. list-table::
    :header-rows: 1
@@ -1156,31 +1214,15 @@ resource in one cycle or in overlapping cycles.
      - A request answered in the invalidation's cycle X or the cycle after
        sees the old contents and its lines are delivered. A request answered
        in cycle X+2 or later misses.
-   * - Invalidation and a fill of any window
-     - With ``inv_valid`` in any cycle from the window's first beat up to
-       the cycle before the commit, the fill is dropped and none of its
-       lines becomes valid. Victim windows already cleared stay cleared,
-       and a victim clear of the first write slot is applied even when the
-       drop comes in the next cycle. An invalidation from the commit cycle
-       on leaves the committed lines valid unless they lie in the two sets
-       that it clears.
-   * - Invalidation and later beats
-     - Beats from the cycle after the invalidation up to and including the
-       next flush are discarded, even of a window whose fill had not begun.
-       A flush in the invalidation's own cycle leaves no beat discarded.
    * - Invalidation or ``inv_all`` and a flush in the same cycle
      - The request accepted in the flush cycle is compared after the
        invalidation and misses in the sets that it clears.
    * - Two invalidations
-     - Taken in order, one a cycle.
-   * - ``inv_all`` or ``invalidate_all`` and a fill
-     - ``inv_all`` in any cycle before the commit cycle, or
-       ``invalidate_all`` in any cycle up to and including it, drops the
-       fill. Every valid bit is clear at the end of the cycle after
-       ``inv_all``, or at the end of the cycle of ``invalidate_all``, and
-       beats are discarded up to the next flush.
+     - Taken in order, one a cycle, each with its own slot and clear.
    * - ``inv_all`` or ``invalidate_all`` and lookups in flight
-     - Lines already found by a compare are delivered. A compare after the
+     - Every valid bit is clear at the end of the cycle after ``inv_all``,
+       or at the end of the core cycle in which ``invalidate_all`` acts.
+       Lines already found by a compare are delivered. A compare after the
        clear misses.
    * - Flush and a chain
      - Every line of the chain not yet written to the queue is cancelled,
@@ -1189,9 +1231,11 @@ resource in one cycle or in overlapping cycles.
      - The request is accepted when ``pred_ready`` is high and is the first
        of the new path.
    * - Flush and an invalidation or a fill
-     - A flush ends the discarding of beats after an invalidation, discards
-       a beat of its own cycle and gives up a window still being collected.
-       A fill whose beats are all taken is not affected.
+     - A flush clears every mark of the cleared-set register, discards a
+       beat of its own cycle and gives up a window still being collected.
+       A fill whose beats are all taken goes on unless an invalidation or
+       ``inv_all`` of the flush cycle drops it (section *Invalidations and
+       the fill unit*).
    * - ``clear_counters`` and a counted event in one core cycle
      - The clear wins and the event is not counted.
    * - AXI read and write that take effect at the same edge
@@ -1208,6 +1252,103 @@ resource in one cycle or in overlapping cycles.
      - Reset wins, also at the first reset edge. A transfer in progress is
        dropped without a response. The readies are high in the first control
        cycle after the reset.
+
+Invalidations and the fill unit
+-------------------------------
+
+In the table below an invalidation of set s comes in cycle X with
+``pred_flush`` low, unless a row says otherwise, and sets are numbered mod
+64. A fill is in collection from its first beat up to the cycle of its
+``fill_last``, and it awaits its commit from the cycle after ``fill_last``
+up to the cycle before its commit cycle. Where a row says that a window is
+cached, the window is cached as any other, by the rules of section *Fill
+window*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Fill in collection in cycle X, window in set s or s - 1 (the
+       invalidation names the fill's set or the set after it)
+     - Dropped in cycle X+1, also when its first beat is taken in cycle X,
+       and the window is not cached. Its remaining beats are discarded up
+       to ``fill_last`` with ``fill_ready`` high. When ``fill_last`` is
+       taken in cycle X, ``fill_ready`` is low in cycle X+1 and high from
+       cycle X+2.
+   * - Fill in collection in cycle X, window in any other set, set s + 1
+       (the invalidation names the set before the fill's) included
+     - Collection goes on and the window is cached.
+   * - Fill awaiting its commit in cycle X, window in set s or s - 1
+     - Dropped in cycle X+1, and none of its lines becomes valid.
+       ``fill_ready`` is high from cycle X+2.
+   * - Fill awaiting its commit in cycle X, window in any other set
+     - Commits, and its lines stay valid. The invalidation's slot can
+       delay its allocation read or a write by one slot, and so its commit
+       and the rise of ``fill_ready`` by one cycle.
+   * - Fill whose commit cycle is X
+     - Its lines become valid at the end of cycle X. In set s or s - 1 they
+       become invalid at the end of cycle X+2 with the rest of the set, and
+       in any other set they stay valid.
+   * - Window whose first beat comes after cycle X, up to and including
+       the next flush
+     - Discarded up to ``fill_last`` when it lies in set s or s - 1, with
+       ``fill_ready`` high, and cached when it lies in any other set. A
+       window whose first beat comes after the flush is cached whatever
+       its set.
+   * - Set 0 and set 63
+     - An invalidation of set 0 marks sets 0 and 63, drops a fill of
+       either and clears both. An invalidation of set 63 does the same
+       for sets 63 and 62, and a fill or window of set 0 goes on.
+   * - ``pred_flush`` in cycle X too
+     - No set is marked, so beats of every set are taken from cycle X+1,
+       and a window of set s sent from then on is cached. A fill awaiting
+       its commit is still dropped in cycle X+1 when its window lies in set
+       s or s - 1, and commits when it lies in any other set. A window in
+       collection is given up by the flush, whatever its set.
+   * - Two invalidations, of sets s and t, before one flush
+     - The marks gather, so windows of sets s, s - 1, t and t - 1 are
+       discarded up to the flush and windows of every other set are cached.
+       Each invalidation drops a fill of its own two sets in the cycle after
+       it. A flush between the two clears the marks of the first.
+   * - ``inv_all`` in cycle X
+     - Every set is marked, so every window whose first beat comes from
+       cycle X+1 up to and including the next flush is discarded. Every fill
+       in progress in cycle X+1 is dropped, so a fill whose commit cycle is
+       X+1 or later makes no line valid, and ``fill_ready`` is high from
+       cycle X+2 up to the flush. With ``pred_flush`` in cycle X no set is
+       marked and beats are taken from cycle X+1, and the fill in progress
+       is still dropped in cycle X+1.
+   * - ``invalidate_all`` acting in core cycle X
+     - As ``inv_all``, except that the fill in progress is dropped in cycle
+       X itself, so a fill whose commit cycle is X makes no line valid. A
+       window whose first beat is taken in cycle X is dropped in cycle X+1,
+       as after ``inv_all``.
+   * - ``inv_valid`` with ``inv_all``, or with ``invalidate_all`` acting,
+       in one cycle
+     - Every set is marked, and fills are dropped as by ``inv_all`` or
+       ``invalidate_all`` alone.
+   * - Invalidation in the first cycle after a core reset
+     - Accepted. It marks its set and the set before, so a window of those
+       two sets sent before the next flush is discarded, and a window of any
+       other set is cached.
+
+Release 1.2
+===========
+
+Release 1.2 has one stale-beat flag in place of the cleared-set register.
+Every invalidation, ``inv_all`` and ``invalidate_all`` sets it at the end of
+its cycle unless ``pred_flush`` is high in that cycle, and a flush or a core
+reset clears it. While the flag is set, every first beat is discarded with
+its window, whatever its set. Every invalidation drops the fill in progress
+in cycle X+1 whatever the fill's window, as ``inv_all`` does, also with a
+flush in cycle X. In the cases of section *Invalidations and the fill unit*,
+release 1.2 therefore drops every fill whose commit cycle is X+1 or later,
+and, unless the flush came in cycle X, discards every window whose first
+beat comes after cycle X up to and including the next flush, in whichever
+set either lies. Everything else in this document, ``inv_all`` and
+``invalidate_all`` included, holds for both releases.
 
 Measured figures
 ================
