@@ -43,8 +43,11 @@ reset-x: reset-x-rtl reset-x-netlist
 reset-x-rtl:
 	@$(call poppy_check,reset_x_tb,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tests/reset_x_tb.sv)
 
-reset-x-netlist: $(FINAL_NETLIST) $(GATE_MODELS)
-	@$(call poppy_check,reset_x_tb,$(GATE_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) tests/reset_x_tb.sv,-nospecify)
+# RESET_X_NETLIST takes another netlist of the block, such as a synthesized one
+RESET_X_NETLIST ?= $(FINAL_NETLIST)
+
+reset-x-netlist: $(RESET_X_NETLIST) $(GATE_MODELS)
+	@$(call poppy_check,reset_x_tb,$(GATE_MODELS) $(MACRO_MODELS) $(RESET_X_NETLIST) tests/reset_x_tb.sv,-nospecify)
 
 # the chains are traced in the netlist and held to the stitch record, whose lengths the shift run expects
 scan-shift: $(FINAL_NETLIST) $(GATE_MODELS)
