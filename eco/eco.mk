@@ -84,3 +84,50 @@ eco-bench-released: $(ECO_RELEASED_BENCH)/two_state/sim
 	done; \
 	if [ $$wrong -ne 0 ]; then echo "eco-bench-released: FAIL, $$wrong runs did not give the expected verdict"; exit 1; fi; \
 	echo "eco-bench-released: PASS, every run that the ECO changes failed and every other run passed"
+
+# The proof that no fill commits which an invalidation, inv_all or invalidate_all must drop, on the ECO's
+# RTL in its block. The copy leaves out the block's own assertion lines, because the proof's reader does
+# not take $onehot0, and they are checked in simulation. Outside CI: about four minutes.
+ECO_PROOF_DIR    := $(ECO_DIR)/proof
+ECO_PROOF_FILES   = $(abspath $(addprefix $(ECO_SRC)/,$(CELL_MODELS) $(MACRO_MODELS)) eco/proof/fill_drop_props.sv eco/proof/clock_toggle.v)
+ECO_PROOF_FAULTS := $(wildcard tests/cases/eco_drop_without_*.sed)
+
+.PHONY: eco-proof eco-proof-bad
+
+# $(1) case folder, $(2) sed script planted in the fill unit, or nothing
+define eco_proof_case
+	rm -rf $(ECO_PROOF_DIR)/$(1)
+	mkdir -p $(ECO_PROOF_DIR)/$(1)/rtl
+	for file in $(ECO_RTL); do sed '/: assert property/d' $$file > $(ECO_PROOF_DIR)/$(1)/rtl/$$(basename $$file) || exit 1; done
+	! grep -n 'assert property' $(ECO_PROOF_DIR)/$(1)/rtl/*.sv
+	$(if $(2),sed -i -f $(2) $(ECO_PROOF_DIR)/$(1)/rtl/fill_unit.sv)
+	$(if $(2),! cmp -s $(ECO_SRC)/rtl/fill_unit.sv $(ECO_PROOF_DIR)/$(1)/rtl/fill_unit.sv)
+	{ cat eco/proof/fill_drop.sby; echo '[files]'; ls $(abspath $(ECO_PROOF_DIR)/$(1))/rtl/*.sv; \
+	  for file in $(ECO_PROOF_FILES); do echo $$file; done; } > $(ECO_PROOF_DIR)/$(1)/fill_drop.sby
+endef
+
+# first word of a task's status file: PASS, FAIL, UNKNOWN or ERROR
+eco_proof_status = $$(cut -d' ' -f1 $(ECO_PROOF_DIR)/$(1)/fill_drop_$(2)/status 2>/dev/null || echo MISSING)
+
+eco-proof: $(ECO_SRC)/applied
+	$(call eco_proof_case,eco)
+	-sby -f --sequential $(ECO_PROOF_DIR)/eco/fill_drop.sby prove cover > $(ECO_PROOF_DIR)/eco/sby.log 2>&1
+	@grep -hE 'summary: (Elapsed clock|successful|engine|  (failed|reached))|DONE' $(ECO_PROOF_DIR)/eco/sby.log
+	@prove=$(call eco_proof_status,eco,prove); cover=$(call eco_proof_status,eco,cover); \
+	echo "eco-proof: proof $$prove, covers $$cover"; test "$$prove" = PASS -a "$$cover" = PASS
+
+# each planted fault must give a counterexample that commits a fill which must be dropped
+ECO_PROOF_BAD := $(addprefix eco-proof-bad-,$(basename $(notdir $(ECO_PROOF_FAULTS))))
+
+eco-proof-bad: $(ECO_PROOF_BAD)
+	@test -n "$(ECO_PROOF_BAD)" || { echo "eco-proof-bad: no planted fault found"; exit 1; }
+	@echo "eco-proof-bad: PASS, every planted fault commits a fill that must be dropped"
+
+eco-proof-bad-%: $(ECO_SRC)/applied
+	$(call eco_proof_case,$*,tests/cases/$*.sed)
+	-sby -f --sequential $(ECO_PROOF_DIR)/$*/fill_drop.sby prove commit > $(ECO_PROOF_DIR)/$*/sby.log 2>&1
+	@grep -hE 'summary: +(failed assertion|counterexample trace)' $(ECO_PROOF_DIR)/$*/sby.log | sed 's/^.*summary: */    /'
+	@prove=$(call eco_proof_status,$*,prove); commit=$(call eco_proof_status,$*,commit); \
+	echo "$*: proof $$prove, commit search $$commit"; \
+	test "$$prove" != PASS -a "$$commit" = FAIL && \
+	  grep -q 'failed assertion .*no_commit_after_drop' $(ECO_PROOF_DIR)/$*/fill_drop_commit/logfile.txt
