@@ -131,3 +131,18 @@ eco-proof-bad-%: $(ECO_SRC)/applied
 	echo "$*: proof $$prove, commit search $$commit"; \
 	test "$$prove" != PASS -a "$$commit" = FAIL && \
 	  grep -q 'failed assertion .*no_commit_after_drop' $(ECO_PROOF_DIR)/$*/fill_drop_commit/logfile.txt
+
+# The four-state reset run on the ECO's RTL and on one of its netlists, by the variables of the release's
+# targets. ECO_NETLIST is the synthesized netlist, or the layout's build/eco/final/uop_cache.v once it is
+# written.
+ECO_NETLIST ?= $(ECO_SYNTH_DIR)/uop_cache.v
+
+.PHONY: eco-reset-x eco-reset-x-rtl eco-reset-x-netlist
+
+eco-reset-x: eco-reset-x-rtl eco-reset-x-netlist
+
+eco-reset-x-rtl: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory reset-x-rtl RTL="$(ECO_RTL)"
+
+eco-reset-x-netlist: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(ECO_NETLIST)
