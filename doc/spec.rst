@@ -2114,11 +2114,16 @@ windows discarded (0.754 and 313 on the released design). The patch takes
 the lookup unit's registered invalidation and ``inv_all`` for the registered
 drop rather than copies of its own, and leaves ``invalidate_all`` out of the
 registered drop, since the fill's own-set bit and the drop in the command's
-own cycle cover it, which has not been proved. Nothing has been
+own cycle cover it. A proof on the patched block shows that no fill commits
+which these rules drop, for every cycle relation of ``invalidate_all``,
+``inv_all``, ``pred_flush`` and the beats (*uop_cache testbench*, section
+*Drop proof*). Nothing has been
 synthesized: the size (64 flip-flops, by estimate 350 to 450 cells of logic)
 and the timing on the west input paths are not measured, and the ECO's
-layout stage and sign-off are not yet written. The new run was not run on
-the released RTL to show that it fails there.
+layout stage and sign-off are not yet written. With the ECO's bench on the
+released RTL, ``test=cleared_sets``, ``test=invalidate``, ``test=random``
+and ``test=inv_cost`` fail and the other runs pass (*uop_cache testbench*,
+section *Runs on the released RTL*).
 
 Measured figures
 ================

@@ -113,6 +113,9 @@ Other targets:
 | `make bench` | the twelve bench runs in the two-state simulator |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make eco-sources`, `make eco-bench` | the invalidation ECO of release 1.3 (specification, section Invalidation ECO): the patches of `eco/` applied to a copy of the RTL, reference model and testbench in `build/eco/src`, and every bench run and `test=cleared_sets` on that copy |
+| `make eco-bench-released` | the ECO's testbench and reference model on the released RTL, passing only where the runs whose outcome the ECO changes fail and the others pass |
+| `make eco-proof`, `make eco-proof-bad` | the proof that no fill of the ECO's RTL commits which an invalidation, `inv_all` or `invalidate_all` must drop (about 2.5 minutes, outside CI), and the same proof on two planted faults, passing only where it fails (`tb/README.rst`, section Drop proof) |
+| `make eco-reset-x` | the four-state reset run on the ECO's RTL and on its netlist (`ECO_NETLIST`, the synthesized one unless the layout's is named) |
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol, each under the released protocol and under that of the planned invalidation ECO (needs Debian's `rumur`; outside CI) |
 | `make layout-checks` | the project's own checks on the routed layout: stage margins, starting utilization, SLVT share, global routing overflow, per-layer RC and global-route slack against extraction |
 | `make rc-calibrate` | measures the per-layer wire values on the extraction of routed runs (`RC_RUNS`) and writes `flow/tech/block_rc.tcl`, only when every layer can be measured |
@@ -134,7 +137,7 @@ Other targets:
 | `make signoff` | from a clean checkout: `make tech synth layout handoff`, the whole sign-off (`-j 12`, into `build/signoff/uop_cache`, with `SIGNOFF_ARGS` added, for example `--record`), `make layout-checks`, `make reset-x` and `make scan-shift`; every step runs, and the target fails unless all pass and the sign-off command gives SIGNOFF PASS |
 
 Tools needed: the sign-off command `signoff` (the project's sign-off, configured in `signoff/`),
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3 with NumPy and the
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, SymbiYosys with Yosys (read_slang) and Yices for the ECO's proof, Python 3 with NumPy and the
 team's synthesis, layout, simulation and equivalence tools. Which tool runs each step, with its
 version, is in `tools/README.rst`. `build/` is the work folder; nothing in it is committed.
 
