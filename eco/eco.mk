@@ -109,8 +109,11 @@ endef
 # first word of a task's status file: PASS, FAIL, UNKNOWN or ERROR
 eco_proof_status = $$(cut -d' ' -f1 $(ECO_PROOF_DIR)/$(1)/fill_drop_$(2)/status 2>/dev/null || echo MISSING)
 
+# ECO_PROOF_FAULT=tests/cases/NAME.sed runs the same target on a planted fault, where it must fail
+ECO_PROOF_FAULT ?=
+
 eco-proof: $(ECO_SRC)/applied
-	$(call eco_proof_case,eco)
+	$(call eco_proof_case,eco,$(ECO_PROOF_FAULT))
 	-sby -f --sequential $(ECO_PROOF_DIR)/eco/fill_drop.sby prove cover > $(ECO_PROOF_DIR)/eco/sby.log 2>&1
 	@grep -hE 'summary: (Elapsed clock|successful|engine|  (failed|reached))|DONE' $(ECO_PROOF_DIR)/eco/sby.log
 	@prove=$(call eco_proof_status,eco,prove); cover=$(call eco_proof_status,eco,cover); \
