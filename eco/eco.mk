@@ -149,3 +149,18 @@ eco-reset-x-rtl: $(ECO_SRC)/applied
 
 eco-reset-x-netlist: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(ECO_NETLIST)
+
+# functional patch of the released routed netlist
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH     := $(ECO_PATCH_DIR)/patch.json
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): eco/netlist_patch.py $(FLOW_RESULTS)/6_final.v $(FINAL_DEF) $(ECO_DIR)/synth/uop_cache.v
+	mkdir -p $(ECO_PATCH_DIR)
+	$(PYTHON) eco/netlist_patch.py --routed $(FLOW_RESULTS)/6_final.v --routed-def $(FINAL_DEF) \
+	  --target $(ECO_DIR)/synth/uop_cache.v --liberty $(BUILD)/tech/liberty_ss.list --clock clk --hold scan_en=0 \
+	  --ignore-output 'scan_out*' --patch $@.new --report $(ECO_PATCH_DIR)/report.txt
+	mv $@.new $@
