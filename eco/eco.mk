@@ -3,8 +3,10 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_BENCH   := $(ECO_DIR)/bench
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 
-# the frozen runs and the invalidation ECO's own cases
-ECO_BENCH_RUNS := $(BENCH_RUNS) test=cleared_sets
+# The frozen runs, with the invalidation ECO's own cases after protocol_models in one run, as eco/design.json
+# gives them to sign-off, which takes twelve runs.
+ECO_COMMA      := ,
+ECO_BENCH_RUNS := $(patsubst test=protocol_models,test=protocol_models$(ECO_COMMA)also=cleared_sets,$(BENCH_RUNS))
 
 ECO_FROZEN  := $(shell find rtl model tb -type f)
 ECO_SOURCES  = $(addprefix $(ECO_SRC)/,$(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_CHECKS) $(BENCH_FILES))

@@ -1,6 +1,14 @@
 --- a/tb/uop_cache_tb.sv
 +++ b/tb/uop_cache_tb.sv
-@@ -213,9 +213,13 @@
+@@ -21,6 +21,7 @@
+ 
+   // settings from the command line
+   string  test_name = "workload";
++  string  second_test = "";
+   int     seed = 1;
+   bit     seed_given = 1'b0;
+   real    period_ns = 1.25;
+@@ -213,9 +214,13 @@
    longint            last_flush = -100;
    longint            last_invalidation = -100;
    longint            command_cycle = -100;
@@ -16,7 +24,7 @@
    longint            last_response = -100;
    longint            last_take = 0;
    longint            last_command = -100;
-@@ -525,9 +529,11 @@
+@@ -525,9 +530,11 @@
          core_reset_edge();
        core_low_edges++;
        core_reset_seen = 1'b1;
@@ -30,7 +38,7 @@
        return;
      end
      if (core_low_edges > 0)
-@@ -544,11 +550,15 @@
+@@ -544,11 +551,15 @@
      watch_request();
      watch_progress();
  
@@ -50,7 +58,7 @@
    endfunction
  
    function automatic void core_reset_edge();
-@@ -779,17 +789,22 @@
+@@ -779,17 +790,22 @@
  
    function automatic void watch_fill();
      fill_beat beat;
@@ -80,7 +88,7 @@
      // every request accepted once fill_ready is back sees the committed lines
      if (fill_committing && cycle > fill_last_beat) begin
        if (cycle == fill_last_beat + 1 && fill_ready && fill_last_kept)
-@@ -818,8 +833,8 @@
+@@ -818,8 +834,8 @@
      beat = beat_queue.pop_front();
      beat.taken = cycle;
      if (verbose)
@@ -91,7 +99,7 @@
      if (filling == null) begin
        filling = beat.decode;
        filling_killed = 0;
-@@ -831,6 +846,10 @@
+@@ -831,6 +847,10 @@
      // A beat of a flush cycle gives up its window.
      if (discard)
        filling_killed = 1;
@@ -102,7 +110,7 @@
      case (model.config_at(1'b0, cycle))
        0: filling_killed = 1;
        2: if (filling_killed == 0) filling_killed = 2;
-@@ -844,6 +863,7 @@
+@@ -844,6 +864,7 @@
          committing = null;
        fill_committing = 1'b1;
        fill_last_beat = cycle;
@@ -110,6 +118,18 @@
        fill_last_kept = (filling_killed == 0) && (filling.status inside {PACK_OK, PACK_FOUR_LINES});
        filling = null;
      end
+@@ -1293,6 +1314,11 @@
+     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+     run_test(test_name);
++    // sign-off takes twelve runs, so a second test can follow in the same run
++    if ($value$plusargs("also=%s", second_test)) begin
++      $display("test %s follows", second_test);
++      run_test(second_test);
++    end
+     finish_run();
+   end
+ 
 --- a/tb/uop_cache_tests.svh
 +++ b/tb/uop_cache_tests.svh
 @@ -14,6 +14,7 @@
@@ -171,10 +191,105 @@
      send_window(windows[5]);
      rst_n_next = 1'b1;
      wait_quiet();
-@@ -2648,3 +2646,234 @@
+@@ -2528,31 +2526,41 @@
+   // one explicit request at a time, and a window that misses is sent by the decoders before the next
+   // request. Two windows of every pass are new ones, which miss and fill. A request cancelled by a
+   // flush is not counted as a lookup.
++  // A lookup counts as cleared when an invalidation of the window's set or the set after it falls
++  // after the slot of the window's last lookup and no later than its own slot. The window counts as
++  // cached again from each lookup's slot, hit or miss, as if its refill were always kept.
+   task automatic cost_phase(window_decode loop[$], bit invalidating, int tag,
+                             output int lookups, output int hits, output int decoded,
+-                            output int discarded, output int given_up);
++                            output int discarded, output int given_up, output int cleared);
+     longint start;
+     longint finish;
+     int discarded_before;
+     int given_up_before;
+     int invalidations = 0;
+     int streamed = 0;
++    longint invalidated_at[$];
++    int invalidated_set[$];
++    longint cached_from[bit [42:0]];
+ 
+     lookups = 0;
+     hits = 0;
+     decoded = 0;
++    cleared = 0;
+     start_run();
+     fill_all(loop);
+     start = cycle + 4;
+     finish = start + COST_CYCLES;
++    foreach (loop[i])
++      cached_from[loop[i].window] = start;
+     for (longint at = start + COST_FLUSH_INTERVAL; at <= finish; at += COST_FLUSH_INTERVAL)
+       flush_at(at);
+     if (invalidating)
+       for (longint at = start + COST_INVALIDATION_INTERVAL / 2; at < finish; at += COST_INVALIDATION_INTERVAL) begin
+-        if (invalidations % 2 == 0)
+-          invalidate(loop[rng.below(loop.size())].window, at);
+-        else
+-          invalidate(window_at(tag + 1, rng.range(34, 63)), at);
++        bit [42:0] named = (invalidations % 2 == 0) ? loop[rng.below(loop.size())].window
++                                                     : window_at(tag + 1, rng.range(34, 63));
++        invalidate(named, at);
++        invalidated_at.push_back(at);
++        invalidated_set.push_back(int'(named[5:0]));
+         invalidations++;
+       end
+     wait_cycles(int'(start - cycle));
+@@ -2585,6 +2593,20 @@
+         if (!item.record.answered)
+           continue;
+         lookups++;
++        if (cached_from.exists(window.window)) begin
++          int set = int'(window.window[5:0]);
++          bit gone = 1'b0;
++          foreach (invalidated_at[k])
++            if (invalidated_at[k] > cached_from[window.window] && invalidated_at[k] <= item.record.slot &&
++                (invalidated_set[k] == set || invalidated_set[k] == (set + 1) % 64))
++              gone = 1'b1;
++          if (gone) begin
++            cleared++;
++            if (item.record.hit)
++              fail($sformatf("cost run: window %h hit after an invalidation cleared its set", window.window));
++          end
++        end
++        cached_from[window.window] = item.record.slot;
+         if (item.record.hit) begin
+           hits++;
+           continue;
+@@ -2619,6 +2641,8 @@
+     int decoded[2];
+     int discarded[2];
+     int given_up[2];
++    int cleared[2];
++    real allowed;
+     string names[2] = '{"inv_cost_reference_", "inv_cost_"};
+     string phases[2] = '{"flushes alone", "with invalidations"};
+ 
+@@ -2635,7 +2659,7 @@
+       real hit_rate;
+       real share;
+       cost_phase(loop, phase == 1, tag, lookups[phase], hits[phase], decoded[phase], discarded[phase],
+-                 given_up[phase]);
++                 given_up[phase], cleared[phase]);
+       hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
+       share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
+       $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
+@@ -2647,4 +2671,243 @@
+       if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end
-   endtask
++
++    // the misses of the phase without invalidations, as a share, and one miss for each cleared lookup
++    if (cleared[0] != 0 || cleared[1] == 0)
++      fail($sformatf("cost run: %0d and %0d lookups of cleared windows in the two phases", cleared[0], cleared[1]));
++    allowed = real'(hits[0]) / real'(lookups[0]) - real'(cleared[1]) / real'(lookups[1]);
++    $display("with invalidations: %0d of %0d lookups were of windows cleared since they were last cached",
++             cleared[1], lookups[1]);
++    $display("FIGURE inv_cost_allowed_hit_rate %0.3f", allowed);
++  endtask
 +
 +  // windows of the cleared-set cases: A and B in set 0, D in set 63 before A, C in set 1 after B
 +  localparam bit [42:0] WINDOW_A = 43'h040;
@@ -405,4 +520,4 @@
 +    two_invalidations_one_flush();
 +    collected_window_of_invalidated_set();
 +    finish_checks();
-+  endtask
+   endtask
