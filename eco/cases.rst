@@ -2,9 +2,10 @@
 Invalidation ECO bench cases
 =============================
 
-These cases are to be added to the testbench with the invalidation ECO
-(*uop_cache specification*, section *Invalidation ECO*). Each is a trace of
-the protocol models replayed at the ports. The models found no
+These cases are played by the testbench of the invalidation ECO
+(*uop_cache specification*, section *Invalidation ECO*), in the run
+``test=cleared_sets``. Each is a trace of the protocol models replayed at
+the ports. The models found no
 counterexample to the ECO's rules as written, so every case but E5 is the
 trace of a planted bug of the new rules, and E5 is the ECO's main case,
 which a cover of both models reaches.
@@ -72,3 +73,67 @@ from the first beat to two cycles past the commit.
        place of A.
      - none (covers "a fill commits while another set's beats are
        discarded")
+
+Runs
+====
+
+Sign-off takes at most twelve bench runs, so ``test=cleared_sets`` follows
+``test=protocol_models`` in one run, ``test=protocol_models,also=cleared_sets``,
+in the ECO's design description and in ``make eco-bench``. The table gives
+the run and the bench task of each case that the ECO must have. Cases in
+other runs are released cases whose expectations the ECO's bench patch
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Case
+     - Run
+     - Task
+   * - E1, and an invalidation of the set after the window in collection
+       (A's set 0 after D's set 63), in every cycle from D's first beat to
+       its commit
+     - ``cleared_sets``
+     - ``set_before_set_zero``, flush low
+   * - E2
+     - ``cleared_sets``
+     - ``set_before_set_zero``, flush in cycle X
+   * - E3
+     - ``cleared_sets``
+     - ``invalidation_with_flush_after_beats``
+   * - E4, ``inv_all`` and ``invalidate_all``
+     - ``cleared_sets``
+     - ``discard_after_clear_every``
+   * - ``inv_all`` while a window is in collection, which drops it
+     - ``invalidate``
+     - ``test_invalidate``, the window filled across ``inv_all``
+   * - E5, an invalidation while a window of another set (set 63 before
+       set 0) is collected or waits for its commit
+     - ``cleared_sets``
+     - ``fill_beside_invalidation``
+   * - An invalidation of an unrelated set (set 50) after the first beat of
+       a window in set 35, whose fill goes on
+     - ``invalidate``
+     - ``beats_before_flush``
+   * - An invalidation of the same set as the window in collection (B while
+       A is collected), in every cycle from A's first beat to its commit,
+       with beats of set 0 discarded and set 1 cached up to the flush
+     - ``cleared_sets``
+     - ``own_set_of_collected_window``
+   * - The same set once more, with the second beat held back, and the
+       invalidated set's window sent from the cycle after a flush in the
+       invalidation's own cycle
+     - ``cleared_sets``
+     - ``collected_window_of_invalidated_set``
+   * - Two invalidations of different sets (0 and 20) before one flush,
+       which mark sets 63, 0, 19 and 20, and none after the flush
+     - ``cleared_sets``
+     - ``two_invalidations_one_flush``
+   * - An invalidation in the flush's own cycle
+     - ``cleared_sets``, ``invalidate``
+     - E2, E3, ``collected_window_of_invalidated_set``, and
+       ``flush_with_invalidation``
+   * - Set 0 with set 63
+     - ``cleared_sets``
+     - E1, E2, ``two_invalidations_one_flush``

@@ -191,7 +191,132 @@
      send_window(windows[5]);
      rst_n_next = 1'b1;
      wait_quiet();
-@@ -2528,31 +2526,41 @@
+@@ -2092,7 +2090,7 @@
+   endfunction
+ 
+   // one-line windows in a set untouched since reset, so that every victim follows from the tree
+-  task automatic replacement_order(int tag, int set);
++  task automatic replacement_order(int tag, int set, int rounds = 6);
+     window_decode resident[8];
+     window_decode incoming;
+     request_item items[$];
+@@ -2109,7 +2107,7 @@
+       tree = plru_touch(tree, way);
+     end
+ 
+-    for (int round = 0; round < 6; round++) begin
++    for (int round = 0; round < rounds; round++) begin
+       order.delete();
+       for (int way = 0; way < 8; way++)
+         if (rng.chance(60))
+@@ -2247,6 +2245,86 @@
+   endtask
+ 
+   // the races of the design review
++  // Each set's valid bits, victim clear, reset and tree are logic of their own. A four-line copy of
++  // the window in every other set clears that window and leaves the windows of the sets around it,
++  // a core reset empties every set, and then every set replaces one pseudo-LRU victim.
++  task automatic every_set(int tag);
++    window_decode single[$];
++    window_decode copies[$];
++    window_decode resident[$];
++    window_decode victims[$];
++    request_item items[$];
++    bit [6:0] tree[64];
++    int touched[$];
++
++    for (int set = 0; set < 64; set++)
++      single.push_back(full_line(rng, window_at(tag, set), 0));
++    fill_all(single);
++    for (int parity = 0; parity < 2; parity++) begin
++      copies.delete();
++      for (int set = parity; set < 64; set += 2) begin
++        window_builder builder = new_builder(rng, single[set].window, 2);
++        for (int i = 0; i < 8; i++)
++          builder.add(BRANCH, 3);
++        copies.push_back(builder.finish(6));
++      end
++      fill_all(copies);
++      lookup_all(single, items);
++      foreach (items[set])
++        expect_hit(items[set], set % 2 > parity,
++                   $sformatf("window of set %0d after four-line copies of the windows of %s sets", set,
++                             parity ? "every set" : "the even"));
++    end
++
++    fill_all(single);
++    start_run();
++    lookup_all(single, items);
++    foreach (items[set])
++      expect_hit(items[set], 1'b0, $sformatf("window of set %0d after a core reset", set));
++
++    // every set, untouched since the reset: eight one-line windows, hits in a random order and one
++    // more window, whose victim follows from the tree
++    resident.delete();
++    for (int way = 0; way < 8; way++)
++      for (int set = 0; set < 64; set++)
++        resident.push_back(full_line(rng, window_at(tag + 1 + way, set), 0));
++    fill_all(resident);
++    touched.delete();
++    for (int set = 0; set < 64; set++) begin
++      tree[set] = '0;
++      for (int way = 0; way < 8; way++)
++        tree[set] = plru_touch(tree[set], way);
++      for (int way = 0; way < 8; way++)
++        if (rng.chance(60))
++          touched.push_back(way * 64 + set);
++    end
++    for (int i = touched.size() - 1; i > 0; i--) begin
++      int j = rng.below(i + 1);
++      int kept = touched[i];
++      touched[i] = touched[j];
++      touched[j] = kept;
++    end
++    copies.delete();
++    foreach (touched[i])
++      copies.push_back(resident[touched[i]]);
++    lookup_all(copies, items);
++    foreach (touched[i]) begin
++      expect_hit(items[i], 1'b1, $sformatf("window of set %0d in way %0d", touched[i] % 64, touched[i] / 64));
++      tree[touched[i] % 64] = plru_touch(tree[touched[i] % 64], touched[i] / 64);
++    end
++    copies.delete();
++    for (int set = 0; set < 64; set++)
++      copies.push_back(full_line(rng, window_at(tag + 9, set), 0));
++    fill_all(copies);
++    victims.delete();
++    for (int set = 0; set < 64; set++)
++      victims.push_back(resident[plru_victim(tree[set]) * 64 + set]);
++    lookup_all(victims, items);
++    foreach (items[set])
++      expect_hit(items[set], 1'b0, $sformatf("window in way %0d of set %0d, the pseudo-LRU victim",
++                                             plru_victim(tree[set]), set));
++  endtask
++
+   task automatic test_races();
+     window_decode a;
+     window_decode b;
+@@ -2335,6 +2413,8 @@
+     // replacement order of the pseudo-LRU tree
+     replacement_order(tag + 16, 60);
+ 
++    every_set(tag + 100);
++
+     // three lines, two lines and two requests in successive cycles
+     a = three_lines(rng, window_at(tag + 5, 20), 0);
+     b = two_lines(rng, window_at(tag + 5, 21), 0);
+@@ -2381,6 +2461,10 @@
+     // 1 and 4: a fill write while a chain of its set waits for credits, and a victim window cleared whole
+     for (int offset = 0; offset <= 8; offset += 2)
+       full_set_race(1, offset, others, tag, 20);
++    for (int offset = 1; offset <= 9; offset += 2)
++      full_set_race(1, offset, others, tag, 20);
++    for (int offset = 0; offset <= 9; offset++)
++      full_set_race(0, offset, others, tag, 4);
+ 
+     // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
+     // flush a few cycles later, and a fill of another set after the flush
+@@ -2528,31 +2612,41 @@
    // one explicit request at a time, and a window that misses is sent by the decoders before the next
    // request. Two windows of every pass are new ones, which miss and fill. A request cancelled by a
    // flush is not counted as a lookup.
@@ -238,7 +363,7 @@
          invalidations++;
        end
      wait_cycles(int'(start - cycle));
-@@ -2585,6 +2593,20 @@
+@@ -2585,6 +2679,20 @@
          if (!item.record.answered)
            continue;
          lookups++;
@@ -259,7 +384,7 @@
          if (item.record.hit) begin
            hits++;
            continue;
-@@ -2619,6 +2641,8 @@
+@@ -2619,6 +2727,8 @@
      int decoded[2];
      int discarded[2];
      int given_up[2];
@@ -268,7 +393,7 @@
      string names[2] = '{"inv_cost_reference_", "inv_cost_"};
      string phases[2] = '{"flushes alone", "with invalidations"};
  
-@@ -2635,7 +2659,7 @@
+@@ -2635,7 +2745,7 @@
        real hit_rate;
        real share;
        cost_phase(loop, phase == 1, tag, lookups[phase], hits[phase], decoded[phase], discarded[phase],
@@ -277,7 +402,7 @@
        hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
        share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
        $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
-@@ -2647,4 +2671,243 @@
+@@ -2647,4 +2757,276 @@
        if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end
@@ -508,6 +633,38 @@
 +    expect_lookup(again, 1'b1, "window of the invalidated set sent from the cycle after a flush in the invalidation's cycle");
 +  endtask
 +
++  // An invalidation of B in every cycle from A's first beat to A's commit, with the flush low, drops
++  // A in set 0 with B, and beats of A and B are discarded up to the flush while C in set 1 is cached.
++  task automatic own_set_of_collected_window(int commit);
++    for (int x = 0; x <= commit; x++) begin
++      window_decode collected = two_beats(WINDOW_A);
++      window_decode again = two_beats(WINDOW_A);
++      window_decode same_set = two_beats(WINDOW_B);
++      window_decode other = two_beats(WINDOW_C);
++      string name = $sformatf("A with B invalidated at F+%0d", x);
++      fill_beat beat;
++      longint start;
++      start_run();
++      start = cycle + 3;
++      beat = send_from(collected, start);
++      invalidate(WINDOW_B, start + x);
++      settle();
++      expect_taken(beat, start, name);
++      expect_lookup(collected, 1'b0, {name, ": A before the flush"});
++      void'(send_from(again, cycle + 2));
++      void'(send_from(same_set, cycle + 8));
++      void'(send_from(other, cycle + 14));
++      settle();
++      expect_lookup(again, 1'b0, {name, ": A sent again before the flush"});
++      expect_lookup(same_set, 1'b0, {name, ": B sent before the flush"});
++      expect_lookup(other, 1'b1, {name, ": C sent before the flush"});
++      flush_front_end();
++      again = two_beats(WINDOW_A);
++      fill_all('{again});
++      expect_lookup(again, 1'b1, {name, ": A sent after the flush"});
++    end
++  endtask
++
 +  task automatic test_cleared_sets();
 +    int commit;
 +    commit_offset(commit);
@@ -519,5 +676,77 @@
 +    fill_beside_invalidation(commit);
 +    two_invalidations_one_flush();
 +    collected_window_of_invalidated_set();
++    own_set_of_collected_window(commit);
 +    finish_checks();
    endtask
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -635,9 +635,62 @@
+ patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
+ (*uop_cache specification*, section *Invalidation ECO*). ``make
+ eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
+-``model/`` and ``tb/`` and runs the twelve runs above and
+-``test=cleared_sets`` on it. The patch changes the expectations of the
+-released cases whose outcome the ECO changes (section *Outcomes against the
+-released design*), and the run ``test=cleared_sets`` plays the cases of
+-``eco/cases.rst`` and of the ECO's own list. It was not run on the released
+-RTL to show that it fails there.
++``model/`` and ``tb/`` and runs the twelve runs of the ECO's design
++description, ``eco/design.json``. The ECO's own run ``test=cleared_sets``
++makes a thirteenth, which sign-off does not take, so it follows
++``test=protocol_models`` in one simulation (``+test=protocol_models
+++also=cleared_sets``). ``+also=NAME`` runs a second test after the first
++one ends. The patch changes the expectations of the released cases whose
++outcome the ECO changes (section *Outcomes against the released design*),
++and ``test=cleared_sets`` plays the cases of *Invalidation ECO bench
++cases*, which gives the run and the task of each. It was not run on the
++released RTL to show that it fails there.
++
++Allowed hit rate
++----------------
++
++With the ECO's patch, ``test=inv_cost`` also prints
++``inv_cost_allowed_hit_rate``, the hit rate that the phase with
++invalidations would have if, beyond the misses of the phase with flushes
++alone, only the lookups of windows whose lines an invalidation had cleared
++since they were last cached missed. That is the cost that the invalidation
++protocol itself sets, since only the lines that an invalidation clears have
++to be fetched and decoded again. The figure is computed in the same run,
++from the same lookups as ``inv_cost_hit_rate``.
++
++A lookup of a window in set f, in the slot of cycle T, is counted as
++cleared when an invalidation of set f or of set (f + 1) mod 64 came in a
++cycle X with P < X <= T. P is the slot of the window's previous lookup in
++the phase, or the start of the phase for a window of the warm loop. The
++invalidation of cycle X takes the lines of both sets away from every lookup
++in the slot of cycle X or later (section *Checks*), so a cleared lookup
++must miss, and the run fails if one hits. A window counts as cached again
++from each of its lookups, hit or miss, as if its refill were always kept.
++The two new windows of each pass are never counted, because their misses
++are among those of the phase with flushes alone. With h0 the hit rate of
++that phase and c of the L lookups of the phase with invalidations counted,
++the allowed hit rate is h0 - c / L. The run also fails when the phase with
++flushes alone counts a lookup, or the phase with invalidations none.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 40 30 30
++
++   * - Figure
++     - Released design
++     - ECO
++   * - ``inv_cost_hit_rate``
++     - 0.754
++     - 0.824
++   * - ``inv_cost_allowed_hit_rate``
++     - not printed
++     - 0.902 (0.923 - 28 / 1,334)
++   * - ``inv_cost_windows_discarded``
++     - 313
++     - 112
++
++The ECO's figures come from ``make eco-bench``. The remaining gap of 0.078
++is the cost of the ECO's rule that beats of a cleared set are discarded up
++to the flush. *uop_cache specification*, section *Known limits*, derives
++its bound on this run's schedule, 0.112, which the ECO's sign-off
++configuration holds as a goal.
