@@ -1899,8 +1899,55 @@ discarded in nine tenths of the run, so nearly every fill is lost and the
 loop's hit rate falls by 17 points.
 
 The invalidation ECO (section *Invalidation ECO*) limits the discard to the
-sets that an invalidation clears. It is not yet built, so this run has not
-been repeated with it.
+sets that an invalidation clears. On the ECO's patched copy (``make
+eco-bench``) the same run gives a hit rate of 0.824 with 112 windows
+discarded.
+
+The loss that the invalidations themselves force is smaller, because only
+the lines that an invalidation clears have to be decoded again. The run
+counts, among the lookups of the phase with invalidations, those of a
+window whose lines an invalidation has cleared since the window was last
+cached. A lookup of a window in set f, in the slot of cycle T, is counted
+when an invalidation of set f or of set (f + 1) mod 64 falls in a cycle X
+with P < X <= T. P is the slot of the window's previous lookup in the
+phase, or the phase's start for a window of the warm loop, because a
+window counts as cached again from every lookup, hit or miss, as if its
+refill were kept. A new window of the pass is never counted, since its miss
+is one of the misses of the phase with flushes alone. With h0 the hit rate
+of that phase, and c of the L lookups of the phase with invalidations
+counted, the allowed hit rate is h0 - c / L. The bench prints it as
+``inv_cost_allowed_hit_rate`` and fails the run when a counted lookup hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Hit rate with an invalidation every 200 cycles
+   * - Released (stale-beat flag)
+     - 0.754
+   * - ECO (cleared sets)
+     - 0.824
+   * - Allowed: 0.923 - 28 / 1,334
+     - 0.902
+
+The ECO keeps the rest of the gap by its rule. Beats of a marked set may
+have been decoded from old bytes, so a window of a cleared set misses at
+every visit from the invalidation up to the flush, since its refills are
+discarded, and once more at its first visit after the flush. Beyond the
+one miss that is allowed, this costs one lookup for every visit between the
+invalidation and the flush. In this run an invalidation of a loop set falls
+every 400 cycles, at 100, 300, 500, 700 or 900 cycles into a flush interval
+of 1,000, so the 15 of them leave r = 900, 700, 500, 300 and 100 cycles to
+their flushes, three times each. Each clears at most two windows of the
+loop, its set and the set before. A pass of the loop (26 lookups) takes at
+least 107 cycles, the pace of the phase with flushes alone (1,464 lookups
+in 6,000 cycles), so a cleared window is visited at most r / 107 times,
+rounded up, before the flush: 9, 7, 5, 3 and 1 times. The rule therefore
+costs at most 2 x 3 x 25 = 150 lookups, or 0.112 of the 1,334, and the ECO
+must come within that of the allowed rate. The measured gap is 0.078 (104
+lookups). It grows with the time from an invalidation to the flush, and a
+core that flushes within one pass of the invalidation loses at most one
+lookup more for each window cleared.
 
 Invalidation ECO
 ================
