@@ -67,24 +67,12 @@ module = "read_unit"
 reason = "unchanged by the ECO; its mutants are drawn in the release's configuration"
 
 [[mutants.keep]]
-module = "way_select"
-reason = "unchanged by the ECO; its mutants are drawn in the release's configuration"
-
-[[mutants.keep]]
 module = "clock_divider"
 reason = "unchanged by the ECO; its mutants are drawn in the release's configuration"
 
 [[mutants.keep]]
 module = "clock_gate"
 reason = "unchanged by the ECO; its mutants are drawn in the release's configuration"
-
-[[mutants.keep]]
-module = "sram_*"
-reason = "macro wrappers, unchanged by the ECO"
-
-[[mutants.keep]]
-module = "uop_cache"
-reason = "the ECO adds only connections between the units here, which hold no operator, constant or register to mutate"
 
 # the released routed layout, which the ECO changes by placing new cells in free sites
 [frozen]
@@ -103,3 +91,21 @@ max = 279.51
 figure = "core_height_um"
 min = 185.75
 max = 185.77
+
+# The ECO may lose no more hits than its own rule costs: beats of a cleared set are discarded up to the
+# flush, because they may hold old bytes. On the schedule of test=inv_cost that is at most 150 of its
+# 1,334 lookups beyond the allowed rate (specification, section Known limits). A negative gap would mean
+# that a line cleared by an invalidation had stayed valid.
+[[goal]]
+figure = "inv_cost_gap"
+value = "bench_inv_cost_allowed_hit_rate - bench_inv_cost_hit_rate"
+min = 0.0
+max = 0.112
+
+# The fill unit alone synthesized to 697 cells more with the ECO than without it (64 flip-flops, the set
+# decode, the register's next state and two 64-to-1 selects; Yosys and ABC on the kit's LVT cells, a
+# one-off estimate), and the release's layout added 0.72 repair cells for every synthesized one
+# (52,520 to 90,120), so the ECO's layout should add no more than 1,200 cells.
+[[goal]]
+figure = "cells_added"
+max = 1200

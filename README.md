@@ -112,7 +112,8 @@ Other targets:
 | `make synth` | synthesis at `QUEUE_DEPTH` (35) to `build/synth/uop_cache.v` |
 | `make bench` | the twelve bench runs in the two-state simulator |
 | `make bench-four-state` | the same runs in the four-state simulator |
-| `make eco-sources`, `make eco-bench` | the invalidation ECO of release 1.3 (specification, section Invalidation ECO): the patches of `eco/` applied to a copy of the RTL, reference model and testbench in `build/eco/src`, and every bench run and `test=cleared_sets` on that copy |
+| `make eco-sources`, `make eco-bench` | the invalidation ECO of release 1.3 (specification, section Invalidation ECO): the patches of `eco/` applied to a copy of the RTL, reference model and testbench in `build/eco/src`, and the twelve bench runs of the ECO's design description `eco/design.json` on that copy, `test=cleared_sets` among them |
+| `signoff run signoff/uop_cache_eco.toml` | the invalidation ECO's own sign-off: the patched copy, the ECO's netlist and layout in `build/eco`, the same locked limits, a `[frozen]` table on the released routed DEF and the ECO's goals |
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol, each under the released protocol and under that of the planned invalidation ECO (needs Debian's `rumur`; outside CI) |
 | `make layout-checks` | the project's own checks on the routed layout: stage margins, starting utilization, SLVT share, global routing overflow, per-layer RC and global-route slack against extraction |
 | `make rc-calibrate` | measures the per-layer wire values on the extraction of routed runs (`RC_RUNS`) and writes `flow/tech/block_rc.tcl`, only when every layer can be measured |
