@@ -402,7 +402,7 @@
        hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
        share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
        $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
-@@ -2647,4 +2757,276 @@
+@@ -2647,4 +2757,280 @@
        if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end
@@ -499,12 +499,13 @@
 +  endtask
 +
 +  // E3: an invalidation with a flush in its cycle, after the last beat and before the commit, drops a
-+  // fill of the invalidated set and of the set before, and no other
++  // fill of the invalidated set and of the set before, and no other. inv_all with a flush in its cycle
++  // drops the fill too, although the flush leaves every set unmarked.
 +  task automatic invalidation_with_flush_after_beats(int commit);
-+    bit [42:0] filled[3] = '{WINDOW_A, WINDOW_B, WINDOW_A};
-+    bit [42:0] named[3] = '{WINDOW_A, WINDOW_C, WINDOW_D};
-+    bit kept[3] = '{1'b0, 1'b0, 1'b1};
-+    for (int k = 0; k < 3; k++)
++    bit [42:0] filled[4] = '{WINDOW_A, WINDOW_B, WINDOW_A, WINDOW_D};
++    bit [42:0] named[4] = '{WINDOW_A, WINDOW_C, WINDOW_D, WINDOW_A};
++    bit kept[4] = '{1'b0, 1'b0, 1'b1, 1'b0};
++    for (int k = 0; k < 4; k++)
 +      for (int x = 2; x < commit; x++) begin
 +        window_decode decode = two_beats(filled[k]);
 +        fill_beat beat;
@@ -512,12 +513,15 @@
 +        start_run();
 +        start = cycle + 3;
 +        beat = send_from(decode, start);
-+        invalidate(named[k], start + x);
++        if (k < 3)
++          invalidate(named[k], start + x);
++        else
++          inv_all_at(start + x);
 +        flush_at(start + x);
 +        settle();
 +        expect_taken(beat, start, $sformatf("E3, window %h", filled[k]));
-+        expect_lookup(decode, kept[k], $sformatf("E3, X = F+%0d: window %h after an invalidation of %h with a flush",
-+                                                  x, filled[k], named[k]));
++        expect_lookup(decode, kept[k], $sformatf("E3, X = F+%0d: window %h after %s with a flush", x, filled[k],
++                                                  (k < 3) ? $sformatf("an invalidation of %h", named[k]) : "inv_all"));
 +      end
 +  endtask
 +
@@ -681,7 +685,7 @@
    endtask
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -635,9 +635,62 @@
+@@ -635,9 +635,150 @@
  patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
  (*uop_cache specification*, section *Invalidation ECO*). ``make
  eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
@@ -750,3 +754,91 @@
 +to the flush. *uop_cache specification*, section *Known limits*, derives
 +its bound on this run's schedule, 0.112, which the ECO's sign-off
 +configuration holds as a goal.
++
++Mutants
++-------
++
++The ECO's sign-off configuration keeps every module but ``fill_unit``,
++``lookup_unit`` and the top as written, so its mutants are drawn from the
++two units that the ECO changes (the top holds no logic but ``scan_out``
++and cannot be kept). ``signoff run signoff/uop_cache_eco.toml --only
++mutants -j 4`` caught 26 of 30 in the general draw and 19 of 20 in the
++control draw. Before the sweep ``every_set`` was added to ``test=races``
++it caught 25 and 18. The sweep caught mutant 22 (set 31's victim clear
++taken for set 30) and mutant 106 (set 24's tree written when no hit touches
++it). These survive:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 10 45 45
++
++   * - Mutant
++     - Change
++     - Reason
++   * - 10
++     - ``rst_n`` stuck at 0 in the clock gate enable of set 49
++     - The gate then opens in every cycle, and every register behind it
++       holds its value in a cycle without an event, so no output changes.
++       Sign-off's proof did not finish in its time limit.
++   * - 21
++     - A constant bit of ``plru_touch_mask`` in the commit's tree
++     - Not resolved. The sweep commits one-line windows only, and a tree
++       built by the commit of a window of two or three lines into a full
++       set is not checked against the next victim.
++   * - 24
++     - ``field_write`` of one slot and immediate field stuck at 0
++     - Not resolved which slot and field it holds, or whether a beat can
++       reach that pair.
++   * - 28
++     - Bit 2 of ``s1_set`` stuck at 0 in ``fill_block``
++     - Not resolved. Full-set races at every offset from 0 to 9 in sets 20
++       and 4, whose bit 2 is 1, did not reach a cycle in which only this
++       term holds a fill slot back.
++   * - 91
++     - Slot 3 into position 0 of the first line
++     - No input reaches it, as for mutant 92 of the released draw (section
++       *Coverage and mutants*).
++
++No mutant of the draw lies in the ECO's new logic. Faults were therefore
++planted in a copy of the patched fill unit, one at a time, and the twelve
++runs were played on each up to the first that failed. The copy is not kept.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 55 45
++
++   * - Planted fault
++     - First failing run
++   * - An invalidation marks its own set alone
++     - ``invalidate``
++   * - It marks the set after instead of the set before
++     - ``invalidate``
++   * - The set before set 0 is not set 63
++     - ``protocol_models,also=cleared_sets``
++   * - A flush does not clear the register
++     - ``fill_rules``
++   * - A core reset does not clear it
++     - ``resets``
++   * - ``inv_all`` marks no set
++     - ``protocol_models,also=cleared_sets``
++   * - ``invalidate_all`` marks no set
++     - ``protocol_models,also=cleared_sets``
++   * - A first beat is not checked against its set's bit
++     - ``invalidate``
++   * - The registered drop leaves out the invalidated set itself
++     - ``protocol_models,also=cleared_sets``
++   * - It leaves out the set before
++     - ``protocol_models,also=cleared_sets``
++   * - It takes the set after in place of the set before
++     - ``protocol_models,also=cleared_sets``
++   * - ``inv_all`` left out of the drop
++     - ``protocol_models,also=cleared_sets`` (E3 with ``inv_all``)
++   * - The drop by the bit of the fill's own set left out
++     - none
++
++The last fault is not caught, and by this reasoning cannot be: a bit is
++set only by an invalidation, which drops a fill of the set in the next
++cycle through the registered drop, or by ``inv_all`` or ``invalidate_all``,
++which drop every fill, and a first beat of a marked set is discarded. The
++reasoning has not been proved. The specification keeps the term on purpose
++(section *Decisions*).
