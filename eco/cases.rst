@@ -99,7 +99,9 @@ changes.
    * - E2
      - ``cleared_sets``
      - ``set_before_set_zero``, flush in cycle X
-   * - E3
+   * - E3, and ``inv_all`` with ``pred_flush`` in one cycle after D's
+       last beat, which drops D although the flush leaves every set
+       unmarked
      - ``cleared_sets``
      - ``invalidation_with_flush_after_beats``
    * - E4, ``inv_all`` and ``invalidate_all``
