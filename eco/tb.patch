@@ -685,7 +685,7 @@
    endtask
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -635,9 +635,150 @@
+@@ -635,9 +635,152 @@
  patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
  (*uop_cache specification*, section *Invalidation ECO*). ``make
  eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
@@ -730,7 +730,9 @@
 +are among those of the phase with flushes alone. With h0 the hit rate of
 +that phase and c of the L lookups of the phase with invalidations counted,
 +the allowed hit rate is h0 - c / L. The run also fails when the phase with
-+flushes alone counts a lookup, or the phase with invalidations none.
++flushes alone counts a lookup, or the phase with invalidations none. On a
++copy of the lookup unit whose invalidation clears its own set alone, the
++run failed with cleared lookups that hit.
 +
 +.. list-table::
 +   :header-rows: 1
