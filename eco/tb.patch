@@ -140,7 +140,87 @@
        default:           fail($sformatf("no test named %s", name));
      endcase
    endtask
-@@ -917,7 +918,7 @@
+@@ -692,6 +693,70 @@
+   endtask
+ 
+   // chains, sequential requests, miss mode and the skid register
++  // Every reachable place of a beat slot: slot k of a beat at position p and immediate field f of
++  // line l. Windows of two beats, each of plain instructions, unconditional branches and instructions
++  // with an immediate, are packed by the model, which gives where the last slot lands, and the first
++  // window of each place is filled and fetched. Each batch starts from a reset, so that no pseudo-LRU
++  // victim leaves a window open.
++  task automatic every_slot_place(int tag);
++    window_decode kept[$];
++    window_decode batch[$];
++    request_item items[$];
++    bit seen[int];
++    int counts[8];
++
++    for (int code = 0; code < 4 * 3 * 4 * 3 * 4 * 3 * 4 * 3; code++) begin
++      int rest = code;
++      int first_beat;
++      int second_beat;
++      int place;
++      window_builder builder;
++      window_decode decode;
++      instruction_kind_t kinds[4] = '{SIMPLE, UNCOND, SIMPLE, WITH_IMM};
++      foreach (counts[i]) begin
++        int range = (i % 2 == 0) ? 4 : 3;
++        counts[i] = rest % range;
++        rest = rest / range;
++      end
++      first_beat = counts[0] + counts[1] + counts[2] + counts[3];
++      second_beat = counts[4] + counts[5] + counts[6] + counts[7] + 1;
++      if (first_beat > 6 || second_beat > 6)
++        continue;
++      builder = new_builder(rng, window_at(tag, 0), 0);
++      foreach (counts[i])
++        for (int n = 0; n < counts[i]; n++)
++          builder.add(kinds[i % 4], 1);
++      builder.add(WITH_IMM, 1);
++      decode = builder.finish(6);
++      if (decode.status != PACK_OK)
++        continue;
++      decode.beat_sizes.delete();
++      if (first_beat > 0)
++        decode.beat_sizes.push_back(first_beat);
++      decode.beat_sizes.push_back(second_beat);
++      place = (((second_beat - 1) * 3 + decode.lines.size() - 1) * 6 + decode.lines[$].slots.size() - 1) * 3 +
++              decode.lines[$].imm_fields - 1;
++      if (seen.exists(place))
++        continue;
++      seen[place] = 1'b1;
++      kept.push_back(decode);
++    end
++    $display("%0d places of a beat slot in a window's lines", kept.size());
++
++    for (int start = 0; start < kept.size(); start += 64) begin
++      batch.delete();
++      for (int i = start; i < kept.size() && i < start + 64; i++) begin
++        kept[i].window = window_at(tag + start / 64, i % 64);
++        batch.push_back(kept[i]);
++      end
++      start_run();
++      fill_all(batch);
++      lookup_all(batch, items);
++      foreach (items[i])
++        expect_hit(items[i], 1'b1, $sformatf("window %0d of the slot places", start + i));
++    end
++  endtask
++
+   task automatic test_chains();
+     window_decode q0;
+     window_decode q1;
+@@ -815,6 +880,8 @@
+     // chain table
+     chain_then_request(q0, d, first, second);
+     check_chain_table(first, second, q0);
++
++    every_slot_place(tag + 200);
+     finish_checks();
+   endtask
+ 
+@@ -917,7 +984,7 @@
      expect_equal("cycle of the first beat", first_beat.taken - start, 0);
      expect_equal("cycle of the second beat", second_beat.taken - start, 5);
      lookup_all('{split}, items);
@@ -149,7 +229,7 @@
  
      start = cycle + 3;
      invalidate(elsewhere, start);
-@@ -1112,19 +1113,16 @@
+@@ -1112,19 +1179,16 @@
        settle();
        expect_equal("cycle of the last beat of the fill into the full set", beat.taken, start);
        lookup_all('{incoming}, items);
@@ -173,7 +253,7 @@
  
        // the free way is filled, so that the set is full again
        foreach (resident[i])
-@@ -1153,7 +1151,7 @@
+@@ -1153,7 +1217,7 @@
      first.cut_beats(2);
      second.cut_beats(3);
      start = cycle + 4;
@@ -182,7 +262,7 @@
      send_window(first, start + 2);
      send_window(second, start + 2);
      next = start + 2;
-@@ -1973,7 +1971,7 @@
+@@ -1973,7 +2037,7 @@
      // are discarded up to the core's flush
      rst_n_next = 1'b0;
      wait_cycles(6);
@@ -191,7 +271,7 @@
      send_window(windows[5]);
      rst_n_next = 1'b1;
      wait_quiet();
-@@ -2092,7 +2090,7 @@
+@@ -2092,7 +2156,7 @@
    endfunction
  
    // one-line windows in a set untouched since reset, so that every victim follows from the tree
@@ -200,7 +280,7 @@
      window_decode resident[8];
      window_decode incoming;
      request_item items[$];
-@@ -2109,7 +2107,7 @@
+@@ -2109,7 +2173,7 @@
        tree = plru_touch(tree, way);
      end
  
@@ -209,7 +289,7 @@
        order.delete();
        for (int way = 0; way < 8; way++)
          if (rng.chance(60))
-@@ -2247,6 +2245,86 @@
+@@ -2247,6 +2311,86 @@
    endtask
  
    // the races of the design review
@@ -296,7 +376,7 @@
    task automatic test_races();
      window_decode a;
      window_decode b;
-@@ -2335,6 +2413,8 @@
+@@ -2335,6 +2479,8 @@
      // replacement order of the pseudo-LRU tree
      replacement_order(tag + 16, 60);
  
@@ -305,18 +385,18 @@
      // three lines, two lines and two requests in successive cycles
      a = three_lines(rng, window_at(tag + 5, 20), 0);
      b = two_lines(rng, window_at(tag + 5, 21), 0);
-@@ -2381,6 +2461,10 @@
+@@ -2381,6 +2527,10 @@
      // 1 and 4: a fill write while a chain of its set waits for credits, and a victim window cleared whole
      for (int offset = 0; offset <= 8; offset += 2)
        full_set_race(1, offset, others, tag, 20);
 +    for (int offset = 1; offset <= 9; offset += 2)
 +      full_set_race(1, offset, others, tag, 20);
-+    for (int offset = 0; offset <= 9; offset++)
++    for (int offset = -12; offset <= 9; offset++)
 +      full_set_race(0, offset, others, tag, 4);
  
      // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
      // flush a few cycles later, and a fill of another set after the flush
-@@ -2528,31 +2612,41 @@
+@@ -2528,31 +2678,41 @@
    // one explicit request at a time, and a window that misses is sent by the decoders before the next
    // request. Two windows of every pass are new ones, which miss and fill. A request cancelled by a
    // flush is not counted as a lookup.
@@ -363,7 +443,7 @@
          invalidations++;
        end
      wait_cycles(int'(start - cycle));
-@@ -2585,6 +2679,20 @@
+@@ -2585,6 +2745,20 @@
          if (!item.record.answered)
            continue;
          lookups++;
@@ -384,7 +464,7 @@
          if (item.record.hit) begin
            hits++;
            continue;
-@@ -2619,6 +2727,8 @@
+@@ -2619,6 +2793,8 @@
      int decoded[2];
      int discarded[2];
      int given_up[2];
@@ -393,7 +473,7 @@
      string names[2] = '{"inv_cost_reference_", "inv_cost_"};
      string phases[2] = '{"flushes alone", "with invalidations"};
  
-@@ -2635,7 +2745,7 @@
+@@ -2635,7 +2811,7 @@
        real hit_rate;
        real share;
        cost_phase(loop, phase == 1, tag, lookups[phase], hits[phase], decoded[phase], discarded[phase],
@@ -402,7 +482,7 @@
        hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
        share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
        $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
-@@ -2647,4 +2757,280 @@
+@@ -2647,4 +2823,280 @@
        if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end
