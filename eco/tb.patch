@@ -765,7 +765,7 @@
    endtask
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -635,9 +635,152 @@
+@@ -635,9 +635,165 @@
  patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
  (*uop_cache specification*, section *Invalidation ECO*). ``make
  eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
@@ -843,12 +843,27 @@
 +The ECO's sign-off configuration keeps every module but ``fill_unit``,
 +``lookup_unit`` and the top as written, so its mutants are drawn from the
 +two units that the ECO changes (the top holds no logic but ``scan_out``
-+and cannot be kept). ``signoff run signoff/uop_cache_eco.toml --only
-+mutants -j 4`` caught 26 of 30 in the general draw and 19 of 20 in the
-+control draw. Before the sweep ``every_set`` was added to ``test=races``
-+it caught 25 and 18. The sweep caught mutant 22 (set 31's victim clear
-+taken for set 30) and mutant 106 (set 24's tree written when no hit touches
-+it). These survive:
++and cannot be kept). The patch adds three groups of cases for survivors of
++that draw:
++
++* ``every_set`` in ``test=races``: in every set, a four-line copy of a
++  window that clears the window and no neighbour, a core reset that empties
++  the set, and one pseudo-LRU victim after eight commits and random hits.
++* ``every_slot_place`` in ``test=chains``: one window for each of the 230
++  places of a beat slot in a window's lines (slot, line, position and
++  immediate field) that the model's packing reaches from windows of two
++  beats of plain instructions, unconditional branches and instructions with
++  an immediate.
++* Full-set races in set 4 with the fill's window sent from twelve cycles
++  before the requests to nine after, and in set 20 at odd offsets.
++
++``signoff run signoff/uop_cache_eco.toml --only mutants -j 4`` on the
++patch with these cases caught 27 of 30 in the general draw and 19 of 20 in
++the control draw. The first run, before them, caught 25 and 18. The sweep
++of every set caught mutant 22 (set 31's victim clear taken for set 30) and
++mutant 106 (set 24's tree written when no hit touches it), and the slot
++places caught mutant 24 (slot 3's write into field 2 of line 1 held off).
++These survive:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -864,18 +879,16 @@
 +       Sign-off's proof did not finish in its time limit.
 +   * - 21
 +     - A constant bit of ``plru_touch_mask`` in the commit's tree
-+     - Not resolved. The sweep commits one-line windows only, and a tree
-+       built by the commit of a window of two or three lines into a full
-+       set is not checked against the next victim.
-+   * - 24
-+     - ``field_write`` of one slot and immediate field stuck at 0
-+     - Not resolved which slot and field it holds, or whether a beat can
-+       reach that pair.
++     - Not resolved. In the mutated netlist the constant is way 3, which
++       becomes way 2, in a select that one-line commits do not appear to
++       reach. The order in which a commit of two or three ways touches the
++       tree is not specified, so the bench checks victims only after
++       one-line commits.
 +   * - 28
 +     - Bit 2 of ``s1_set`` stuck at 0 in ``fill_block``
-+     - Not resolved. Full-set races at every offset from 0 to 9 in sets 20
-+       and 4, whose bit 2 is 1, did not reach a cycle in which only this
-+       term holds a fill slot back.
++     - Not resolved. The full-set races did not reach a cycle in which only
++       this term holds a fill slot back, and a copy with the same fault
++       planted passed every run too.
 +   * - 91
 +     - Slot 3 into position 0 of the first line
 +     - No input reaches it, as for mutant 92 of the released draw (section
