@@ -2164,8 +2164,11 @@ registered drop, since the fill's own-set bit and the drop in the command's
 own cycle cover it, which has not been proved. Nothing has been
 synthesized: the size (64 flip-flops, by estimate 350 to 450 cells of logic)
 and the timing on the west input paths are not measured, and the ECO's
-layout stage and sign-off are not yet written. The new run was not run on
-the released RTL to show that it fails there.
+layout stage is not yet written. The ECO's sign-off configuration holds
+the patched copy to the locked limits, the released layout's frozen
+ports, pins, outline and placement, and the ECO's goals on
+``test=inv_cost`` and on the cells that its layout adds. The new run was
+not run on the released RTL to show that it fails there.
 
 Measured figures
 ================
