@@ -81,8 +81,8 @@ Sign-off takes at most twelve bench runs, so ``test=cleared_sets`` follows
 ``test=protocol_models`` in one run, ``test=protocol_models,also=cleared_sets``,
 in the ECO's design description and in ``make eco-bench``. The table gives
 the run and the bench task of each case that the ECO must have. Cases in
-other runs are released cases whose expectations the ECO's bench patch
-changes.
+other runs are released cases, which the ECO's bench judges by its
+cleared-set model, with the expectations that the ECO changes.
 
 .. list-table::
    :header-rows: 1
