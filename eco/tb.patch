@@ -765,7 +765,7 @@
    endtask
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -635,9 +635,165 @@
+@@ -635,9 +635,166 @@
  patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
  (*uop_cache specification*, section *Invalidation ECO*). ``make
  eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
@@ -887,8 +887,9 @@
 +   * - 28
 +     - Bit 2 of ``s1_set`` stuck at 0 in ``fill_block``
 +     - Not resolved. The full-set races did not reach a cycle in which only
-+       this term holds a fill slot back, and a copy with the same fault
-+       planted passed every run too.
++       this term holds a fill slot back. A copy with the same fault planted
++       passed every run, also when built with the RTL's assertions, whose
++       ``fill_apart`` forbids that slot, so no run reaches the state.
 +   * - 91
 +     - Slot 3 into position 0 of the first line
 +     - No input reaches it, as for mutant 92 of the released draw (section
