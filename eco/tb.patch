@@ -1,6 +1,14 @@
 --- a/tb/uop_cache_tb.sv
 +++ b/tb/uop_cache_tb.sv
-@@ -213,9 +213,13 @@
+@@ -21,6 +21,7 @@
+ 
+   // settings from the command line
+   string  test_name = "workload";
++  string  second_test = "";
+   int     seed = 1;
+   bit     seed_given = 1'b0;
+   real    period_ns = 1.25;
+@@ -213,9 +214,13 @@
    longint            last_flush = -100;
    longint            last_invalidation = -100;
    longint            command_cycle = -100;
@@ -16,7 +24,7 @@
    longint            last_response = -100;
    longint            last_take = 0;
    longint            last_command = -100;
-@@ -525,9 +529,11 @@
+@@ -525,9 +530,11 @@
          core_reset_edge();
        core_low_edges++;
        core_reset_seen = 1'b1;
@@ -30,7 +38,7 @@
        return;
      end
      if (core_low_edges > 0)
-@@ -544,11 +550,15 @@
+@@ -544,11 +551,15 @@
      watch_request();
      watch_progress();
  
@@ -50,7 +58,7 @@
    endfunction
  
    function automatic void core_reset_edge();
-@@ -779,17 +789,22 @@
+@@ -779,17 +790,22 @@
  
    function automatic void watch_fill();
      fill_beat beat;
@@ -80,7 +88,7 @@
      // every request accepted once fill_ready is back sees the committed lines
      if (fill_committing && cycle > fill_last_beat) begin
        if (cycle == fill_last_beat + 1 && fill_ready && fill_last_kept)
-@@ -818,8 +833,8 @@
+@@ -818,8 +834,8 @@
      beat = beat_queue.pop_front();
      beat.taken = cycle;
      if (verbose)
@@ -91,7 +99,7 @@
      if (filling == null) begin
        filling = beat.decode;
        filling_killed = 0;
-@@ -831,6 +846,10 @@
+@@ -831,6 +847,10 @@
      // A beat of a flush cycle gives up its window.
      if (discard)
        filling_killed = 1;
@@ -102,7 +110,7 @@
      case (model.config_at(1'b0, cycle))
        0: filling_killed = 1;
        2: if (filling_killed == 0) filling_killed = 2;
-@@ -844,6 +863,7 @@
+@@ -844,6 +864,7 @@
          committing = null;
        fill_committing = 1'b1;
        fill_last_beat = cycle;
@@ -110,6 +118,18 @@
        fill_last_kept = (filling_killed == 0) && (filling.status inside {PACK_OK, PACK_FOUR_LINES});
        filling = null;
      end
+@@ -1293,6 +1314,11 @@
+     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+     run_test(test_name);
++    // sign-off takes twelve runs, so a second test can follow in the same run
++    if ($value$plusargs("also=%s", second_test)) begin
++      $display("test %s follows", second_test);
++      run_test(second_test);
++    end
+     finish_run();
+   end
+ 
 --- a/tb/uop_cache_tests.svh
 +++ b/tb/uop_cache_tests.svh
 @@ -14,6 +14,7 @@
@@ -120,7 +140,87 @@
        default:           fail($sformatf("no test named %s", name));
      endcase
    endtask
-@@ -917,7 +918,7 @@
+@@ -692,6 +693,70 @@
+   endtask
+ 
+   // chains, sequential requests, miss mode and the skid register
++  // Every reachable place of a beat slot: slot k of a beat at position p and immediate field f of
++  // line l. Windows of two beats, each of plain instructions, unconditional branches and instructions
++  // with an immediate, are packed by the model, which gives where the last slot lands, and the first
++  // window of each place is filled and fetched. Each batch starts from a reset, so that no pseudo-LRU
++  // victim leaves a window open.
++  task automatic every_slot_place(int tag);
++    window_decode kept[$];
++    window_decode batch[$];
++    request_item items[$];
++    bit seen[int];
++    int counts[8];
++
++    for (int code = 0; code < 4 * 3 * 4 * 3 * 4 * 3 * 4 * 3; code++) begin
++      int rest = code;
++      int first_beat;
++      int second_beat;
++      int place;
++      window_builder builder;
++      window_decode decode;
++      instruction_kind_t kinds[4] = '{SIMPLE, UNCOND, SIMPLE, WITH_IMM};
++      foreach (counts[i]) begin
++        int range = (i % 2 == 0) ? 4 : 3;
++        counts[i] = rest % range;
++        rest = rest / range;
++      end
++      first_beat = counts[0] + counts[1] + counts[2] + counts[3];
++      second_beat = counts[4] + counts[5] + counts[6] + counts[7] + 1;
++      if (first_beat > 6 || second_beat > 6)
++        continue;
++      builder = new_builder(rng, window_at(tag, 0), 0);
++      foreach (counts[i])
++        for (int n = 0; n < counts[i]; n++)
++          builder.add(kinds[i % 4], 1);
++      builder.add(WITH_IMM, 1);
++      decode = builder.finish(6);
++      if (decode.status != PACK_OK)
++        continue;
++      decode.beat_sizes.delete();
++      if (first_beat > 0)
++        decode.beat_sizes.push_back(first_beat);
++      decode.beat_sizes.push_back(second_beat);
++      place = (((second_beat - 1) * 3 + decode.lines.size() - 1) * 6 + decode.lines[$].slots.size() - 1) * 3 +
++              decode.lines[$].imm_fields - 1;
++      if (seen.exists(place))
++        continue;
++      seen[place] = 1'b1;
++      kept.push_back(decode);
++    end
++    $display("%0d places of a beat slot in a window's lines", kept.size());
++
++    for (int start = 0; start < kept.size(); start += 64) begin
++      batch.delete();
++      for (int i = start; i < kept.size() && i < start + 64; i++) begin
++        kept[i].window = window_at(tag + start / 64, i % 64);
++        batch.push_back(kept[i]);
++      end
++      start_run();
++      fill_all(batch);
++      lookup_all(batch, items);
++      foreach (items[i])
++        expect_hit(items[i], 1'b1, $sformatf("window %0d of the slot places", start + i));
++    end
++  endtask
++
+   task automatic test_chains();
+     window_decode q0;
+     window_decode q1;
+@@ -815,6 +880,8 @@
+     // chain table
+     chain_then_request(q0, d, first, second);
+     check_chain_table(first, second, q0);
++
++    every_slot_place(tag + 200);
+     finish_checks();
+   endtask
+ 
+@@ -917,7 +984,7 @@
      expect_equal("cycle of the first beat", first_beat.taken - start, 0);
      expect_equal("cycle of the second beat", second_beat.taken - start, 5);
      lookup_all('{split}, items);
@@ -129,7 +229,7 @@
  
      start = cycle + 3;
      invalidate(elsewhere, start);
-@@ -1112,19 +1113,16 @@
+@@ -1112,19 +1179,16 @@
        settle();
        expect_equal("cycle of the last beat of the fill into the full set", beat.taken, start);
        lookup_all('{incoming}, items);
@@ -153,7 +253,7 @@
  
        // the free way is filled, so that the set is full again
        foreach (resident[i])
-@@ -1153,7 +1151,7 @@
+@@ -1153,7 +1217,7 @@
      first.cut_beats(2);
      second.cut_beats(3);
      start = cycle + 4;
@@ -162,7 +262,7 @@
      send_window(first, start + 2);
      send_window(second, start + 2);
      next = start + 2;
-@@ -1973,7 +1971,7 @@
+@@ -1973,7 +2037,7 @@
      // are discarded up to the core's flush
      rst_n_next = 1'b0;
      wait_cycles(6);
@@ -171,10 +271,230 @@
      send_window(windows[5]);
      rst_n_next = 1'b1;
      wait_quiet();
-@@ -2648,3 +2646,234 @@
+@@ -2092,7 +2156,7 @@
+   endfunction
+ 
+   // one-line windows in a set untouched since reset, so that every victim follows from the tree
+-  task automatic replacement_order(int tag, int set);
++  task automatic replacement_order(int tag, int set, int rounds = 6);
+     window_decode resident[8];
+     window_decode incoming;
+     request_item items[$];
+@@ -2109,7 +2173,7 @@
+       tree = plru_touch(tree, way);
+     end
+ 
+-    for (int round = 0; round < 6; round++) begin
++    for (int round = 0; round < rounds; round++) begin
+       order.delete();
+       for (int way = 0; way < 8; way++)
+         if (rng.chance(60))
+@@ -2247,6 +2311,86 @@
+   endtask
+ 
+   // the races of the design review
++  // Each set's valid bits, victim clear, reset and tree are logic of their own. A four-line copy of
++  // the window in every other set clears that window and leaves the windows of the sets around it,
++  // a core reset empties every set, and then every set replaces one pseudo-LRU victim.
++  task automatic every_set(int tag);
++    window_decode single[$];
++    window_decode copies[$];
++    window_decode resident[$];
++    window_decode victims[$];
++    request_item items[$];
++    bit [6:0] tree[64];
++    int touched[$];
++
++    for (int set = 0; set < 64; set++)
++      single.push_back(full_line(rng, window_at(tag, set), 0));
++    fill_all(single);
++    for (int parity = 0; parity < 2; parity++) begin
++      copies.delete();
++      for (int set = parity; set < 64; set += 2) begin
++        window_builder builder = new_builder(rng, single[set].window, 2);
++        for (int i = 0; i < 8; i++)
++          builder.add(BRANCH, 3);
++        copies.push_back(builder.finish(6));
++      end
++      fill_all(copies);
++      lookup_all(single, items);
++      foreach (items[set])
++        expect_hit(items[set], set % 2 > parity,
++                   $sformatf("window of set %0d after four-line copies of the windows of %s sets", set,
++                             parity ? "every set" : "the even"));
++    end
++
++    fill_all(single);
++    start_run();
++    lookup_all(single, items);
++    foreach (items[set])
++      expect_hit(items[set], 1'b0, $sformatf("window of set %0d after a core reset", set));
++
++    // every set, untouched since the reset: eight one-line windows, hits in a random order and one
++    // more window, whose victim follows from the tree
++    resident.delete();
++    for (int way = 0; way < 8; way++)
++      for (int set = 0; set < 64; set++)
++        resident.push_back(full_line(rng, window_at(tag + 1 + way, set), 0));
++    fill_all(resident);
++    touched.delete();
++    for (int set = 0; set < 64; set++) begin
++      tree[set] = '0;
++      for (int way = 0; way < 8; way++)
++        tree[set] = plru_touch(tree[set], way);
++      for (int way = 0; way < 8; way++)
++        if (rng.chance(60))
++          touched.push_back(way * 64 + set);
++    end
++    for (int i = touched.size() - 1; i > 0; i--) begin
++      int j = rng.below(i + 1);
++      int kept = touched[i];
++      touched[i] = touched[j];
++      touched[j] = kept;
++    end
++    copies.delete();
++    foreach (touched[i])
++      copies.push_back(resident[touched[i]]);
++    lookup_all(copies, items);
++    foreach (touched[i]) begin
++      expect_hit(items[i], 1'b1, $sformatf("window of set %0d in way %0d", touched[i] % 64, touched[i] / 64));
++      tree[touched[i] % 64] = plru_touch(tree[touched[i] % 64], touched[i] / 64);
++    end
++    copies.delete();
++    for (int set = 0; set < 64; set++)
++      copies.push_back(full_line(rng, window_at(tag + 9, set), 0));
++    fill_all(copies);
++    victims.delete();
++    for (int set = 0; set < 64; set++)
++      victims.push_back(resident[plru_victim(tree[set]) * 64 + set]);
++    lookup_all(victims, items);
++    foreach (items[set])
++      expect_hit(items[set], 1'b0, $sformatf("window in way %0d of set %0d, the pseudo-LRU victim",
++                                             plru_victim(tree[set]), set));
++  endtask
++
+   task automatic test_races();
+     window_decode a;
+     window_decode b;
+@@ -2335,6 +2479,8 @@
+     // replacement order of the pseudo-LRU tree
+     replacement_order(tag + 16, 60);
+ 
++    every_set(tag + 100);
++
+     // three lines, two lines and two requests in successive cycles
+     a = three_lines(rng, window_at(tag + 5, 20), 0);
+     b = two_lines(rng, window_at(tag + 5, 21), 0);
+@@ -2381,6 +2527,10 @@
+     // 1 and 4: a fill write while a chain of its set waits for credits, and a victim window cleared whole
+     for (int offset = 0; offset <= 8; offset += 2)
+       full_set_race(1, offset, others, tag, 20);
++    for (int offset = 1; offset <= 9; offset += 2)
++      full_set_race(1, offset, others, tag, 20);
++    for (int offset = -12; offset <= 9; offset++)
++      full_set_race(0, offset, others, tag, 4);
+ 
+     // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
+     // flush a few cycles later, and a fill of another set after the flush
+@@ -2528,31 +2678,41 @@
+   // one explicit request at a time, and a window that misses is sent by the decoders before the next
+   // request. Two windows of every pass are new ones, which miss and fill. A request cancelled by a
+   // flush is not counted as a lookup.
++  // A lookup counts as cleared when an invalidation of the window's set or the set after it falls
++  // after the slot of the window's last lookup and no later than its own slot. The window counts as
++  // cached again from each lookup's slot, hit or miss, as if its refill were always kept.
+   task automatic cost_phase(window_decode loop[$], bit invalidating, int tag,
+                             output int lookups, output int hits, output int decoded,
+-                            output int discarded, output int given_up);
++                            output int discarded, output int given_up, output int cleared);
+     longint start;
+     longint finish;
+     int discarded_before;
+     int given_up_before;
+     int invalidations = 0;
+     int streamed = 0;
++    longint invalidated_at[$];
++    int invalidated_set[$];
++    longint cached_from[bit [42:0]];
+ 
+     lookups = 0;
+     hits = 0;
+     decoded = 0;
++    cleared = 0;
+     start_run();
+     fill_all(loop);
+     start = cycle + 4;
+     finish = start + COST_CYCLES;
++    foreach (loop[i])
++      cached_from[loop[i].window] = start;
+     for (longint at = start + COST_FLUSH_INTERVAL; at <= finish; at += COST_FLUSH_INTERVAL)
+       flush_at(at);
+     if (invalidating)
+       for (longint at = start + COST_INVALIDATION_INTERVAL / 2; at < finish; at += COST_INVALIDATION_INTERVAL) begin
+-        if (invalidations % 2 == 0)
+-          invalidate(loop[rng.below(loop.size())].window, at);
+-        else
+-          invalidate(window_at(tag + 1, rng.range(34, 63)), at);
++        bit [42:0] named = (invalidations % 2 == 0) ? loop[rng.below(loop.size())].window
++                                                     : window_at(tag + 1, rng.range(34, 63));
++        invalidate(named, at);
++        invalidated_at.push_back(at);
++        invalidated_set.push_back(int'(named[5:0]));
+         invalidations++;
+       end
+     wait_cycles(int'(start - cycle));
+@@ -2585,6 +2745,20 @@
+         if (!item.record.answered)
+           continue;
+         lookups++;
++        if (cached_from.exists(window.window)) begin
++          int set = int'(window.window[5:0]);
++          bit gone = 1'b0;
++          foreach (invalidated_at[k])
++            if (invalidated_at[k] > cached_from[window.window] && invalidated_at[k] <= item.record.slot &&
++                (invalidated_set[k] == set || invalidated_set[k] == (set + 1) % 64))
++              gone = 1'b1;
++          if (gone) begin
++            cleared++;
++            if (item.record.hit)
++              fail($sformatf("cost run: window %h hit after an invalidation cleared its set", window.window));
++          end
++        end
++        cached_from[window.window] = item.record.slot;
+         if (item.record.hit) begin
+           hits++;
+           continue;
+@@ -2619,6 +2793,8 @@
+     int decoded[2];
+     int discarded[2];
+     int given_up[2];
++    int cleared[2];
++    real allowed;
+     string names[2] = '{"inv_cost_reference_", "inv_cost_"};
+     string phases[2] = '{"flushes alone", "with invalidations"};
+ 
+@@ -2635,7 +2811,7 @@
+       real hit_rate;
+       real share;
+       cost_phase(loop, phase == 1, tag, lookups[phase], hits[phase], decoded[phase], discarded[phase],
+-                 given_up[phase]);
++                 given_up[phase], cleared[phase]);
+       hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
+       share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
+       $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
+@@ -2647,4 +2823,280 @@
+       if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end
-   endtask
++
++    // the misses of the phase without invalidations, as a share, and one miss for each cleared lookup
++    if (cleared[0] != 0 || cleared[1] == 0)
++      fail($sformatf("cost run: %0d and %0d lookups of cleared windows in the two phases", cleared[0], cleared[1]));
++    allowed = real'(hits[0]) / real'(lookups[0]) - real'(cleared[1]) / real'(lookups[1]);
++    $display("with invalidations: %0d of %0d lookups were of windows cleared since they were last cached",
++             cleared[1], lookups[1]);
++    $display("FIGURE inv_cost_allowed_hit_rate %0.3f", allowed);
++  endtask
 +
 +  // windows of the cleared-set cases: A and B in set 0, D in set 63 before A, C in set 1 after B
 +  localparam bit [42:0] WINDOW_A = 43'h040;
@@ -259,12 +579,13 @@
 +  endtask
 +
 +  // E3: an invalidation with a flush in its cycle, after the last beat and before the commit, drops a
-+  // fill of the invalidated set and of the set before, and no other
++  // fill of the invalidated set and of the set before, and no other. inv_all with a flush in its cycle
++  // drops the fill too, although the flush leaves every set unmarked.
 +  task automatic invalidation_with_flush_after_beats(int commit);
-+    bit [42:0] filled[3] = '{WINDOW_A, WINDOW_B, WINDOW_A};
-+    bit [42:0] named[3] = '{WINDOW_A, WINDOW_C, WINDOW_D};
-+    bit kept[3] = '{1'b0, 1'b0, 1'b1};
-+    for (int k = 0; k < 3; k++)
++    bit [42:0] filled[4] = '{WINDOW_A, WINDOW_B, WINDOW_A, WINDOW_D};
++    bit [42:0] named[4] = '{WINDOW_A, WINDOW_C, WINDOW_D, WINDOW_A};
++    bit kept[4] = '{1'b0, 1'b0, 1'b1, 1'b0};
++    for (int k = 0; k < 4; k++)
 +      for (int x = 2; x < commit; x++) begin
 +        window_decode decode = two_beats(filled[k]);
 +        fill_beat beat;
@@ -272,12 +593,15 @@
 +        start_run();
 +        start = cycle + 3;
 +        beat = send_from(decode, start);
-+        invalidate(named[k], start + x);
++        if (k < 3)
++          invalidate(named[k], start + x);
++        else
++          inv_all_at(start + x);
 +        flush_at(start + x);
 +        settle();
 +        expect_taken(beat, start, $sformatf("E3, window %h", filled[k]));
-+        expect_lookup(decode, kept[k], $sformatf("E3, X = F+%0d: window %h after an invalidation of %h with a flush",
-+                                                  x, filled[k], named[k]));
++        expect_lookup(decode, kept[k], $sformatf("E3, X = F+%0d: window %h after %s with a flush", x, filled[k],
++                                                  (k < 3) ? $sformatf("an invalidation of %h", named[k]) : "inv_all"));
 +      end
 +  endtask
 +
@@ -393,6 +717,38 @@
 +    expect_lookup(again, 1'b1, "window of the invalidated set sent from the cycle after a flush in the invalidation's cycle");
 +  endtask
 +
++  // An invalidation of B in every cycle from A's first beat to A's commit, with the flush low, drops
++  // A in set 0 with B, and beats of A and B are discarded up to the flush while C in set 1 is cached.
++  task automatic own_set_of_collected_window(int commit);
++    for (int x = 0; x <= commit; x++) begin
++      window_decode collected = two_beats(WINDOW_A);
++      window_decode again = two_beats(WINDOW_A);
++      window_decode same_set = two_beats(WINDOW_B);
++      window_decode other = two_beats(WINDOW_C);
++      string name = $sformatf("A with B invalidated at F+%0d", x);
++      fill_beat beat;
++      longint start;
++      start_run();
++      start = cycle + 3;
++      beat = send_from(collected, start);
++      invalidate(WINDOW_B, start + x);
++      settle();
++      expect_taken(beat, start, name);
++      expect_lookup(collected, 1'b0, {name, ": A before the flush"});
++      void'(send_from(again, cycle + 2));
++      void'(send_from(same_set, cycle + 8));
++      void'(send_from(other, cycle + 14));
++      settle();
++      expect_lookup(again, 1'b0, {name, ": A sent again before the flush"});
++      expect_lookup(same_set, 1'b0, {name, ": B sent before the flush"});
++      expect_lookup(other, 1'b1, {name, ": C sent before the flush"});
++      flush_front_end();
++      again = two_beats(WINDOW_A);
++      fill_all('{again});
++      expect_lookup(again, 1'b1, {name, ": A sent after the flush"});
++    end
++  endtask
++
 +  task automatic test_cleared_sets();
 +    int commit;
 +    commit_offset(commit);
@@ -404,5 +760,181 @@
 +    fill_beside_invalidation(commit);
 +    two_invalidations_one_flush();
 +    collected_window_of_invalidated_set();
++    own_set_of_collected_window(commit);
 +    finish_checks();
-+  endtask
+   endtask
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -635,9 +635,166 @@
+ patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
+ (*uop_cache specification*, section *Invalidation ECO*). ``make
+ eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
+-``model/`` and ``tb/`` and runs the twelve runs above and
+-``test=cleared_sets`` on it. The patch changes the expectations of the
+-released cases whose outcome the ECO changes (section *Outcomes against the
+-released design*), and the run ``test=cleared_sets`` plays the cases of
+-``eco/cases.rst`` and of the ECO's own list. It was not run on the released
+-RTL to show that it fails there.
++``model/`` and ``tb/`` and runs the twelve runs of the ECO's design
++description, ``eco/design.json``. The ECO's own run ``test=cleared_sets``
++makes a thirteenth, which sign-off does not take, so it follows
++``test=protocol_models`` in one simulation (``+test=protocol_models
+++also=cleared_sets``). ``+also=NAME`` runs a second test after the first
++one ends. The patch changes the expectations of the released cases whose
++outcome the ECO changes (section *Outcomes against the released design*),
++and ``test=cleared_sets`` plays the cases of *Invalidation ECO bench
++cases*, which gives the run and the task of each. It was not run on the
++released RTL to show that it fails there.
++
++Allowed hit rate
++----------------
++
++With the ECO's patch, ``test=inv_cost`` also prints
++``inv_cost_allowed_hit_rate``, the hit rate that the phase with
++invalidations would have if, beyond the misses of the phase with flushes
++alone, only the lookups of windows whose lines an invalidation had cleared
++since they were last cached missed. That is the cost that the invalidation
++protocol itself sets, since only the lines that an invalidation clears have
++to be fetched and decoded again. The figure is computed in the same run,
++from the same lookups as ``inv_cost_hit_rate``.
++
++A lookup of a window in set f, in the slot of cycle T, is counted as
++cleared when an invalidation of set f or of set (f + 1) mod 64 came in a
++cycle X with P < X <= T. P is the slot of the window's previous lookup in
++the phase, or the start of the phase for a window of the warm loop. The
++invalidation of cycle X takes the lines of both sets away from every lookup
++in the slot of cycle X or later (section *Checks*), so a cleared lookup
++must miss, and the run fails if one hits. A window counts as cached again
++from each of its lookups, hit or miss, as if its refill were always kept.
++The two new windows of each pass are never counted, because their misses
++are among those of the phase with flushes alone. With h0 the hit rate of
++that phase and c of the L lookups of the phase with invalidations counted,
++the allowed hit rate is h0 - c / L. The run also fails when the phase with
++flushes alone counts a lookup, or the phase with invalidations none. On a
++copy of the lookup unit whose invalidation clears its own set alone, the
++run failed with cleared lookups that hit.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 40 30 30
++
++   * - Figure
++     - Released design
++     - ECO
++   * - ``inv_cost_hit_rate``
++     - 0.754
++     - 0.824
++   * - ``inv_cost_allowed_hit_rate``
++     - not printed
++     - 0.902 (0.923 - 28 / 1,334)
++   * - ``inv_cost_windows_discarded``
++     - 313
++     - 112
++
++The ECO's figures come from ``make eco-bench``. The remaining gap of 0.078
++is the cost of the ECO's rule that beats of a cleared set are discarded up
++to the flush. *uop_cache specification*, section *Known limits*, derives
++its bound on this run's schedule, 0.112, which the ECO's sign-off
++configuration holds as a goal.
++
++Mutants
++-------
++
++The ECO's sign-off configuration keeps every module but ``fill_unit``,
++``lookup_unit`` and the top as written, so its mutants are drawn from the
++two units that the ECO changes (the top holds no logic but ``scan_out``
++and cannot be kept). The patch adds three groups of cases for survivors of
++that draw:
++
++* ``every_set`` in ``test=races``: in every set, a four-line copy of a
++  window that clears the window and no neighbour, a core reset that empties
++  the set, and one pseudo-LRU victim after eight commits and random hits.
++* ``every_slot_place`` in ``test=chains``: one window for each of the 230
++  places of a beat slot in a window's lines (slot, line, position and
++  immediate field) that the model's packing reaches from windows of two
++  beats of plain instructions, unconditional branches and instructions with
++  an immediate.
++* Full-set races in set 4 with the fill's window sent from twelve cycles
++  before the requests to nine after, and in set 20 at odd offsets.
++
++``signoff run signoff/uop_cache_eco.toml --only mutants -j 4`` on the
++patch with these cases caught 27 of 30 in the general draw and 19 of 20 in
++the control draw. The first run, before them, caught 25 and 18. The sweep
++of every set caught mutant 22 (set 31's victim clear taken for set 30) and
++mutant 106 (set 24's tree written when no hit touches it), and the slot
++places caught mutant 24 (slot 3's write into field 2 of line 1 held off).
++These survive:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 10 45 45
++
++   * - Mutant
++     - Change
++     - Reason
++   * - 10
++     - ``rst_n`` stuck at 0 in the clock gate enable of set 49
++     - The gate then opens in every cycle, and every register behind it
++       holds its value in a cycle without an event, so no output changes.
++       Sign-off's proof did not finish in its time limit.
++   * - 21
++     - A constant bit of ``plru_touch_mask`` in the commit's tree
++     - Not resolved. In the mutated netlist the constant is way 3, which
++       becomes way 2, in a select that one-line commits do not appear to
++       reach. The order in which a commit of two or three ways touches the
++       tree is not specified, so the bench checks victims only after
++       one-line commits.
++   * - 28
++     - Bit 2 of ``s1_set`` stuck at 0 in ``fill_block``
++     - Not resolved. The full-set races did not reach a cycle in which only
++       this term holds a fill slot back. A copy with the same fault planted
++       passed every run, also when built with the RTL's assertions, whose
++       ``fill_apart`` forbids that slot, so no run reaches the state.
++   * - 91
++     - Slot 3 into position 0 of the first line
++     - No input reaches it, as for mutant 92 of the released draw (section
++       *Coverage and mutants*).
++
++No mutant of the draw lies in the ECO's new logic. Faults were therefore
++planted in a copy of the patched fill unit, one at a time, and the twelve
++runs were played on each up to the first that failed. The copy is not kept.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 55 45
++
++   * - Planted fault
++     - First failing run
++   * - An invalidation marks its own set alone
++     - ``invalidate``
++   * - It marks the set after instead of the set before
++     - ``invalidate``
++   * - The set before set 0 is not set 63
++     - ``protocol_models,also=cleared_sets``
++   * - A flush does not clear the register
++     - ``fill_rules``
++   * - A core reset does not clear it
++     - ``resets``
++   * - ``inv_all`` marks no set
++     - ``protocol_models,also=cleared_sets``
++   * - ``invalidate_all`` marks no set
++     - ``protocol_models,also=cleared_sets``
++   * - A first beat is not checked against its set's bit
++     - ``invalidate``
++   * - The registered drop leaves out the invalidated set itself
++     - ``protocol_models,also=cleared_sets``
++   * - It leaves out the set before
++     - ``protocol_models,also=cleared_sets``
++   * - It takes the set after in place of the set before
++     - ``protocol_models,also=cleared_sets``
++   * - ``inv_all`` left out of the drop
++     - ``protocol_models,also=cleared_sets`` (E3 with ``inv_all``)
++   * - The drop by the bit of the fill's own set left out
++     - none
++
++The last fault is not caught, and by this reasoning cannot be: a bit is
++set only by an invalidation, which drops a fill of the set in the next
++cycle through the registered drop, or by ``inv_all`` or ``invalidate_all``,
++which drop every fill, and a first beat of a marked set is discarded. The
++reasoning has not been proved. The specification keeps the term on purpose
++(section *Decisions*).
