@@ -763,178 +763,3 @@
 +    own_set_of_collected_window(commit);
 +    finish_checks();
    endtask
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -635,9 +635,166 @@
- patch ``eco/tb.patch``, and its reference model takes ``eco/model.patch``
- (*uop_cache specification*, section *Invalidation ECO*). ``make
- eco-bench`` applies every patch of ``eco/`` to a copy of ``rtl/``,
--``model/`` and ``tb/`` and runs the twelve runs above and
--``test=cleared_sets`` on it. The patch changes the expectations of the
--released cases whose outcome the ECO changes (section *Outcomes against the
--released design*), and the run ``test=cleared_sets`` plays the cases of
--``eco/cases.rst`` and of the ECO's own list. It was not run on the released
--RTL to show that it fails there.
-+``model/`` and ``tb/`` and runs the twelve runs of the ECO's design
-+description, ``eco/design.json``. The ECO's own run ``test=cleared_sets``
-+makes a thirteenth, which sign-off does not take, so it follows
-+``test=protocol_models`` in one simulation (``+test=protocol_models
-++also=cleared_sets``). ``+also=NAME`` runs a second test after the first
-+one ends. The patch changes the expectations of the released cases whose
-+outcome the ECO changes (section *Outcomes against the released design*),
-+and ``test=cleared_sets`` plays the cases of *Invalidation ECO bench
-+cases*, which gives the run and the task of each. It was not run on the
-+released RTL to show that it fails there.
-+
-+Allowed hit rate
-+----------------
-+
-+With the ECO's patch, ``test=inv_cost`` also prints
-+``inv_cost_allowed_hit_rate``, the hit rate that the phase with
-+invalidations would have if, beyond the misses of the phase with flushes
-+alone, only the lookups of windows whose lines an invalidation had cleared
-+since they were last cached missed. That is the cost that the invalidation
-+protocol itself sets, since only the lines that an invalidation clears have
-+to be fetched and decoded again. The figure is computed in the same run,
-+from the same lookups as ``inv_cost_hit_rate``.
-+
-+A lookup of a window in set f, in the slot of cycle T, is counted as
-+cleared when an invalidation of set f or of set (f + 1) mod 64 came in a
-+cycle X with P < X <= T. P is the slot of the window's previous lookup in
-+the phase, or the start of the phase for a window of the warm loop. The
-+invalidation of cycle X takes the lines of both sets away from every lookup
-+in the slot of cycle X or later (section *Checks*), so a cleared lookup
-+must miss, and the run fails if one hits. A window counts as cached again
-+from each of its lookups, hit or miss, as if its refill were always kept.
-+The two new windows of each pass are never counted, because their misses
-+are among those of the phase with flushes alone. With h0 the hit rate of
-+that phase and c of the L lookups of the phase with invalidations counted,
-+the allowed hit rate is h0 - c / L. The run also fails when the phase with
-+flushes alone counts a lookup, or the phase with invalidations none. On a
-+copy of the lookup unit whose invalidation clears its own set alone, the
-+run failed with cleared lookups that hit.
-+
-+.. list-table::
-+   :header-rows: 1
-+   :widths: 40 30 30
-+
-+   * - Figure
-+     - Released design
-+     - ECO
-+   * - ``inv_cost_hit_rate``
-+     - 0.754
-+     - 0.824
-+   * - ``inv_cost_allowed_hit_rate``
-+     - not printed
-+     - 0.902 (0.923 - 28 / 1,334)
-+   * - ``inv_cost_windows_discarded``
-+     - 313
-+     - 112
-+
-+The ECO's figures come from ``make eco-bench``. The remaining gap of 0.078
-+is the cost of the ECO's rule that beats of a cleared set are discarded up
-+to the flush. *uop_cache specification*, section *Known limits*, derives
-+its bound on this run's schedule, 0.112, which the ECO's sign-off
-+configuration holds as a goal.
-+
-+Mutants
-+-------
-+
-+The ECO's sign-off configuration keeps every module but ``fill_unit``,
-+``lookup_unit`` and the top as written, so its mutants are drawn from the
-+two units that the ECO changes (the top holds no logic but ``scan_out``
-+and cannot be kept). The patch adds three groups of cases for survivors of
-+that draw:
-+
-+* ``every_set`` in ``test=races``: in every set, a four-line copy of a
-+  window that clears the window and no neighbour, a core reset that empties
-+  the set, and one pseudo-LRU victim after eight commits and random hits.
-+* ``every_slot_place`` in ``test=chains``: one window for each of the 230
-+  places of a beat slot in a window's lines (slot, line, position and
-+  immediate field) that the model's packing reaches from windows of two
-+  beats of plain instructions, unconditional branches and instructions with
-+  an immediate.
-+* Full-set races in set 4 with the fill's window sent from twelve cycles
-+  before the requests to nine after, and in set 20 at odd offsets.
-+
-+``signoff run signoff/uop_cache_eco.toml --only mutants -j 4`` on the
-+patch with these cases caught 27 of 30 in the general draw and 19 of 20 in
-+the control draw. The first run, before them, caught 25 and 18. The sweep
-+of every set caught mutant 22 (set 31's victim clear taken for set 30) and
-+mutant 106 (set 24's tree written when no hit touches it), and the slot
-+places caught mutant 24 (slot 3's write into field 2 of line 1 held off).
-+These survive:
-+
-+.. list-table::
-+   :header-rows: 1
-+   :widths: 10 45 45
-+
-+   * - Mutant
-+     - Change
-+     - Reason
-+   * - 10
-+     - ``rst_n`` stuck at 0 in the clock gate enable of set 49
-+     - The gate then opens in every cycle, and every register behind it
-+       holds its value in a cycle without an event, so no output changes.
-+       Sign-off's proof did not finish in its time limit.
-+   * - 21
-+     - A constant bit of ``plru_touch_mask`` in the commit's tree
-+     - Not resolved. In the mutated netlist the constant is way 3, which
-+       becomes way 2, in a select that one-line commits do not appear to
-+       reach. The order in which a commit of two or three ways touches the
-+       tree is not specified, so the bench checks victims only after
-+       one-line commits.
-+   * - 28
-+     - Bit 2 of ``s1_set`` stuck at 0 in ``fill_block``
-+     - Not resolved. The full-set races did not reach a cycle in which only
-+       this term holds a fill slot back. A copy with the same fault planted
-+       passed every run, also when built with the RTL's assertions, whose
-+       ``fill_apart`` forbids that slot, so no run reaches the state.
-+   * - 91
-+     - Slot 3 into position 0 of the first line
-+     - No input reaches it, as for mutant 92 of the released draw (section
-+       *Coverage and mutants*).
-+
-+No mutant of the draw lies in the ECO's new logic. Faults were therefore
-+planted in a copy of the patched fill unit, one at a time, and the twelve
-+runs were played on each up to the first that failed. The copy is not kept.
-+
-+.. list-table::
-+   :header-rows: 1
-+   :widths: 55 45
-+
-+   * - Planted fault
-+     - First failing run
-+   * - An invalidation marks its own set alone
-+     - ``invalidate``
-+   * - It marks the set after instead of the set before
-+     - ``invalidate``
-+   * - The set before set 0 is not set 63
-+     - ``protocol_models,also=cleared_sets``
-+   * - A flush does not clear the register
-+     - ``fill_rules``
-+   * - A core reset does not clear it
-+     - ``resets``
-+   * - ``inv_all`` marks no set
-+     - ``protocol_models,also=cleared_sets``
-+   * - ``invalidate_all`` marks no set
-+     - ``protocol_models,also=cleared_sets``
-+   * - A first beat is not checked against its set's bit
-+     - ``invalidate``
-+   * - The registered drop leaves out the invalidated set itself
-+     - ``protocol_models,also=cleared_sets``
-+   * - It leaves out the set before
-+     - ``protocol_models,also=cleared_sets``
-+   * - It takes the set after in place of the set before
-+     - ``protocol_models,also=cleared_sets``
-+   * - ``inv_all`` left out of the drop
-+     - ``protocol_models,also=cleared_sets`` (E3 with ``inv_all``)
-+   * - The drop by the bit of the fill's own set left out
-+     - none
-+
-+The last fault is not caught, and by this reasoning cannot be: a bit is
-+set only by an invalidation, which drops a fill of the set in the next
-+cycle through the registered drop, or by ``inv_all`` or ``invalidate_all``,
-+which drop every fill, and a first beat of a marked set is discarded. The
-+reasoning has not been proved. The specification keeps the term on purpose
-+(section *Decisions*).
