@@ -1,0 +1,101 @@
+# setup, hold, slew and load on the patched layout, as the flow's global routing stage repairs them
+source [file dirname [info script]]/changes.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty $::env(LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+read_sdc $::env(STAGE_SDC)
+source $::env(LAYER_RC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+routing_setup
+source $::env(GRT_ESTIMATE_TCL)
+estimate_parasitics -global_routing
+set before [cell_masters]
+
+# Only the patch's own cells and nets, and the cells on those nets, may change. The released layout was
+# last repaired on extracted parasitics, and on this estimate some of its nets lie between the repair's
+# aim and the limit and many hold endpoints sit at the margin. Left free, the repair of a two-flop test
+# patch resized 55 released cells, port buffers among them, and put 40 hold cells across the block.
+set changes [layout_changes $::env(ECO_SNAPSHOT)]
+set open_nets [dict create]
+foreach name [dict get $changes nets] {
+  dict set open_nets $name 1
+}
+set open_cells [dict create]
+foreach name [dict get $changes added] {
+  dict set open_cells $name 1
+}
+foreach name [dict keys $open_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set open_cells [[$iterm getInst] getName] 1
+  }
+}
+# The released layout meets both margins on this estimate, so each endpoint below one now is the
+# patch's doing: a hold endpoint opens its own net for delay cells, a setup endpoint its worst path.
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm [get_full_name $pin]]}]
+  dict set open_nets [[$term getNet] getName] 1
+}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set open_cells [[$iterm getInst] getName] 1
+      dict set open_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $open_cells [$inst getName]]} {
+    lappend held_cells [list $inst [$inst isDoNotTouch]]
+    $inst setDoNotTouch 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} {
+    lappend held_nets [list $net [$net isDoNotTouch]]
+    $net setDoNotTouch 1
+  }
+}
+puts "eco repair: [dict size $open_cells] cells and [dict size $open_nets] nets open to repair"
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(HOLD_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(HOLD_CELLS)
+
+foreach entry $held_cells {
+  lassign $entry inst flag
+  $inst setDoNotTouch $flag
+}
+foreach entry $held_nets {
+  lassign $entry net flag
+  $net setDoNotTouch $flag
+}
+
+global_route -start_incremental
+place_changed $before
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+set changes [layout_changes $::env(ECO_SNAPSHOT)]
+set stream [open $::env(ECO_REPORT) w]
+set line [change_summary repair $changes]
+puts $line
+puts $stream $line
+close $stream
+write_db $::env(LAYOUT_OUT)
