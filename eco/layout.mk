@@ -1,0 +1,101 @@
+# layout of the invalidation ECO: the functional patch applied to the released routed database
+ECO_PATCH       ?= $(ECO_DIR)/patch/patch.json
+ECO_LAYOUT      := $(ECO_DIR)/layout
+ECO_FINAL       := $(ECO_DIR)/final
+ECO_VARIANT     := eco
+ECO_RESULTS     := $(FLOW_WORK)/results/asap7/uop_cache/$(ECO_VARIANT)
+ECO_ROUTE_DRC   := $(ECO_LAYOUT)/route_drc.rpt
+RELEASED_DB     := $(FLOW_RESULTS)/6_final.odb
+RELEASED_SDC    := $(FLOW_RESULTS)/5_route.sdc
+RELEASED_CHAINS := $(FLOW_REPORTS)/scan_chains.txt
+
+# the release's own settings, read where the flow keeps them
+flow_setting      = $(shell sed -n 's/^export $(1) *?*= *//p' $(2))
+ECO_SETUP_MARGIN := $(shell sed -n 's/^set ::env(SETUP_SLACK_MARGIN) //p' flow/common/global_route.tcl)
+ECO_HOLD_MARGIN  := $(call flow_setting,HOLD_SLACK_MARGIN,flow/config.mk)
+ECO_REPAIR_SLEW  := $(call flow_setting,SLEW_MARGIN,flow/config.mk)
+ECO_SIGNAL_LAYERS := $(call flow_setting,MIN_ROUTING_LAYER,flow/config.mk)-$(call flow_setting,MAX_ROUTING_LAYER,flow/config.mk)
+ECO_CLOCK_LAYERS := $(call flow_setting,MIN_CLK_ROUTING_LAYER,$(FLOW_HOME)/platforms/asap7/config.mk)-$(call flow_setting,MAX_ROUTING_LAYER,flow/config.mk)
+
+ECO_SESSION = SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
+  FLOW_GRT_HOOK=$(abspath flow/common/global_route.tcl) ECO_SNAPSHOT=$(ECO_LAYOUT)/released.txt
+
+# mode func at the slow and fast corners, the first line added to the stage's report
+# $(1) stage, $(2) database, $(3) global_route or a SPEF file
+eco_timing = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_DB=$(2) TIMING_SDC=$(RELEASED_SDC) \
+  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) \
+  FORECAST_RULES=$(FORECAST_RULES) PARASITICS=$(3) STAGE=$(1) TIMING_REPORT=$(ECO_LAYOUT)/$(1)_timing.rpt \
+  $(LAYOUT_RUN) flow/eco/timing.tcl && head -1 $(ECO_LAYOUT)/$(1)_timing.rpt >> $(ECO_LAYOUT)/$(1).txt
+
+.PHONY: eco-layout eco-edit eco-repair eco-route eco-route-check eco-final eco-routed-timing eco-scan-shift \
+  eco-release-timing eco-edit-bad
+
+# every step from the released database to the checked GDS, each step from the one before it
+eco-layout:
+	@test -n "$(ECO_SETUP_MARGIN)" -a -n "$(ECO_HOLD_MARGIN)" -a -n "$(ECO_REPAIR_SLEW)" || { echo "eco-layout: a repair setting of the flow was not found"; exit 1; }
+	@for step in eco-edit eco-repair eco-route eco-final eco-routed-timing eco-scan-shift; do \
+	  $(MAKE) --no-print-directory $$step || exit 1; \
+	done
+	@cat $(ECO_LAYOUT)/edit.txt $(ECO_LAYOUT)/repair.txt $(ECO_LAYOUT)/route.txt
+
+eco-edit:
+	@test -f $(ECO_PATCH) || { echo "eco-edit: no patch $(ECO_PATCH)"; exit 1; }
+	mkdir -p $(ECO_LAYOUT)
+	rm -f $(ECO_LAYOUT)/*.txt $(ECO_LAYOUT)/*.odb
+	$(PYTHON) flow/eco/patch_list.py $(ECO_PATCH) $(ECO_LAYOUT)/patch.tcl
+	LAYOUT_DB=$(RELEASED_DB) PATCH_LIST=$(ECO_LAYOUT)/patch.tcl SCAN_RECORD=$(RELEASED_CHAINS) \
+	  ECO_CHAINS=$(ECO_LAYOUT)/scan_chains.txt ECO_REPORT=$(ECO_LAYOUT)/edit.txt LAYOUT_OUT=$(ECO_LAYOUT)/edit.odb \
+	  $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/edit.tcl
+	$(call eco_timing,edit,$(ECO_LAYOUT)/edit.odb,global_route)
+
+eco-repair:
+	LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_DB=$(ECO_LAYOUT)/edit.odb STAGE_SDC=$(RELEASED_SDC) \
+	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  HOLD_CELLS="$(TECH_HOLD_CELLS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_REPAIR_SLEW) \
+	  ECO_REPORT=$(ECO_LAYOUT)/repair.txt LAYOUT_OUT=$(ECO_LAYOUT)/repair.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/repair.tcl
+	$(call eco_timing,repair,$(ECO_LAYOUT)/repair.odb,global_route)
+
+# The routed and filled layout goes into the results of a flow variant of its own under the name of the
+# flow's routed stage, so that the flow's own finishing and GDS steps run on it.
+eco-route:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*
+	LAYOUT_DB=$(ECO_LAYOUT)/repair.odb ECO_DRC=$(ECO_ROUTE_DRC) FILL_CELLS="$(TECH_FILL)" ECO_REPORT=$(ECO_LAYOUT)/route.txt \
+	  LAYOUT_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/route.tcl
+	cp $(RELEASED_SDC) $(ECO_RESULTS)/5_route.sdc
+	@$(MAKE) --no-print-directory eco-route-check
+
+# the router ends without an error when violations are left, so its report is read here
+eco-route-check:
+	@test -f $(ECO_ROUTE_DRC) || { echo "eco-route: no router report $(ECO_ROUTE_DRC)"; exit 1; }
+	@count=$$(grep -c '^violation type' $(ECO_ROUTE_DRC)); echo "eco-route: $$count router violations in $(ECO_ROUTE_DRC)"; \
+	test "$$count" -eq 0
+
+eco-final:
+	@$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/uop_cache.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/uop_cache.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/uop_cache.v
+
+# the routed layout as sign-off extracts it
+eco-routed-timing:
+	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_FINAL)/uop_cache.def RC_SPEF=$(ECO_LAYOUT)/routed_rcx.spef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
+	$(call eco_timing,route,$(ECO_RESULTS)/6_final.odb,$(ECO_LAYOUT)/routed_rcx.spef)
+
+# the chain check and the shift simulation on the ECO's routed netlist and chain record
+eco-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift FINAL_DB=$(ECO_RESULTS)/6_final.odb SCAN_RECORD=$(ECO_LAYOUT)/scan_chains.txt \
+	  CHECK_SIM_DIR=$(ECO_DIR)/gate_sim
+
+# the released layout timed as each stage above times the ECO's
+eco-release-timing:
+	mkdir -p $(ECO_LAYOUT)
+	rm -f $(ECO_LAYOUT)/release_*.txt
+	$(call eco_timing,release_global_route,$(RELEASED_DB),global_route)
+	test -s $(ECO_LAYOUT)/release_rcx.spef || $(RC_EXTRACT_ENV) RC_DEF=$(FINAL_DEF) RC_SPEF=$(ECO_LAYOUT)/release_rcx.spef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
+	$(call eco_timing,release_extracted,$(RELEASED_DB),$(ECO_LAYOUT)/release_rcx.spef)
+	@cat $(ECO_LAYOUT)/release_*.txt
