@@ -130,14 +130,29 @@ proc change_summary {stage changes} {
     [llength [dict get $changes resized]] [llength [dict get $changes moved]] [llength [dict get $changes nets]]]
 }
 
-# Every cell that the step found in place and left at its master is held, so that only new and resized
-# cells are placed, and each keeps its status afterwards.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Every cell that was in place before the step and kept its master goes back where it was and is held
+# there, so that only new and resized cells are placed. The repair moves some cells of its own accord
+# (off sagging rails, for one). Each held cell keeps its status afterwards.
 proc place_changed {before} {
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && [$inst isPlaced]} {
+    if {![dict exists $before $name] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [dict get $before $name] master x y orient
+    if {$master eq [[$inst getMaster] getName]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
       lappend held [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
     }
@@ -148,14 +163,6 @@ proc place_changed {before} {
     $inst setPlacementStatus $status
   }
   check_placement -verbose
-}
-
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
 }
 
 # routing layers and reserves of the flow's own global routing stage

@@ -545,6 +545,7 @@ dict for {name chain} $chain_of {
 
 # clock and scan enable of the nearest released flip-flop on the same clock
 set scan_flops {}
+set leaf_groups [dict create]
 foreach flop $new_flops {
   lassign $flop name master data output clock
   set inst [$block findInst $name]
@@ -567,10 +568,81 @@ foreach flop $new_flops {
   if {$nearest eq ""} {
     error "eco: no released flip-flop is clocked from $clock, for $name"
   }
-  [$inst findITerm CLK] connect $nearest
+  dict lappend leaf_groups [$nearest getName] $inst
   [$inst findITerm SE] connect $enable_net
   lappend scan_flops [list $name $x $y]
 }
+
+# new clock leaves
+# The new flip-flops of one leaf hang on a copy of its buffer, fed from the same tree net and placed
+# among them, in groups no larger than the largest released leaf of that buffer. Hung on the leaves
+# themselves, the 64 flops of the invalidation ECO overloaded one leaf (16 sinks to 80), and capped at
+# the largest leaf they still broke the slew limit by 17 ps, since the nearest flop on the ungated clock
+# lay far from them.
+set largest [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  set master ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    } elseif {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![dict exists $largest $master] || [dict get $largest $master] < $sinks} {
+    dict set largest $master $sinks
+  }
+}
+
+set leaves 0
+dict for {leaf_name flops_of_leaf} $leaf_groups {
+  set leaf [$block findNet $leaf_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    foreach inst $flops_of_leaf {
+      [$inst findITerm CLK] connect $leaf
+    }
+    continue
+  }
+  set master [$driver getMaster]
+  set size [dict get $largest [$master getName]]
+  set ordered {}
+  foreach inst $flops_of_leaf {
+    lappend ordered [list $inst {*}[$inst getLocation]]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set groups [expr {([llength $ordered] + $size - 1) / $size}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] [expr {($group + 1) * [llength $ordered] / $groups - 1}]]
+    set buffer [odb::dbInst_create $block $master "clkbuf_eco_$leaves"]
+    set output [odb::dbNet_create $block "clknet_eco_$leaves"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member inst x y
+      [$inst findITerm CLK] connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    dict set new_names [$buffer getName] 1
+    incr leaves
+  }
+}
+puts "eco: $leaves new clock leaves for [llength $new_flops] flip-flops"
 
 # new flip-flops into the chains
 # Every chain must end with the base length or one more, base being the new total over the chain count.
@@ -647,7 +719,8 @@ while {[llength $waiting]} {
 }
 
 # The new flops take their scan input from the net that feeds the anchor link's own part, and the last
-# of them drives that part, hold cells included, so that the chain's inversions stay even.
+# of them drives that part, hold cells included. Where shared inverters lie ahead of that part, both new
+# links invert, and the chain's count of inversions stays even.
 dict for {anchor entries} $behind {
   set chain [dict get $chain_of $anchor]
   set order [lindex $chains $chain]
@@ -666,20 +739,19 @@ dict for {anchor entries} $behind {
 }
 global_connect
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]]} {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+set before [cell_places]
+foreach name [dict keys $new_names] {
+  dict unset before $name
 }
 place_changed $before
 global_route -end_incremental
 
-# chains as connected, against the new order, with an even count of inversions on every link
+# chains as connected, against the new order, with an even count of inversions on the links of each
 proc trace_chain {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set order {}
+  set link_inversions 0
   while {1} {
     set stops {}
     set pending [list [list $net 0]]
@@ -705,12 +777,13 @@ proc trace_chain {chain} {
       error "eco: chain $chain reaches [llength $stops] scan stops after [llength $order] flip-flops"
     }
     lassign [lindex $stops 0] stop inversions
-    if {$inversions % 2} {
-      error "eco: chain $chain has an odd link after [llength $order] flip-flops"
-    }
+    incr link_inversions $inversions
     if {[string match scan_out* $stop]} {
       if {$stop ne "scan_out\[$chain\]"} {
         error "eco: chain $chain ends at $stop"
+      }
+      if {$link_inversions % 2} {
+        error "eco: the links of chain $chain invert an odd number of times"
       }
       return $order
     }
