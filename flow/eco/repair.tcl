@@ -15,7 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 routing_setup
 source $::env(GRT_ESTIMATE_TCL)
 estimate_parasitics -global_routing
-set before [cell_masters]
+set before [cell_places]
 
 # Only the patch's own cells and nets, and the cells on those nets, may change. The released layout was
 # last repaired on extracted parasitics, and on this estimate some of its nets lie between the repair's
@@ -68,15 +68,33 @@ foreach net [$block getNets] {
 }
 puts "eco repair: [dict size $open_cells] cells and [dict size $open_nets] nets open to repair"
 
+# The new and resized cells are placed and their nets routed again after each repair, as in the flow's
+# own stage, because the estimate has no routes for new nets until then.
+proc place_and_route {before} {
+  global_route -start_incremental
+  place_changed $before
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Slew repair after hold repair put load buffers on setup paths of the real patch (60 ps each on one
+# clock gate enable), so setup is repaired again after it, and hold once more last.
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+place_and_route $before
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+place_and_route $before
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(HOLD_CELLS)
+place_and_route $before
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+place_and_route $before
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+place_and_route $before
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(HOLD_CELLS)
+place_and_route $before
 
 foreach entry $held_cells {
   lassign $entry inst flag
@@ -86,11 +104,6 @@ foreach entry $held_nets {
   lassign $entry net flag
   $net setDoNotTouch $flag
 }
-
-global_route -start_incremental
-place_changed $before
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 set changes [layout_changes $::env(ECO_SNAPSHOT)]
 set stream [open $::env(ECO_REPORT) w]
