@@ -5,6 +5,7 @@ ECO_FINAL       := $(ECO_DIR)/final
 ECO_VARIANT     := eco
 ECO_RESULTS     := $(FLOW_WORK)/results/asap7/uop_cache/$(ECO_VARIANT)
 ECO_ROUTE_DRC   := $(ECO_LAYOUT)/route_drc.rpt
+ECO_LIMITS_DRC  := $(ECO_LAYOUT)/limits_drc.rpt
 RELEASED_DB     := $(FLOW_RESULTS)/6_final.odb
 RELEASED_SDC    := $(FLOW_RESULTS)/5_route.sdc
 RELEASED_CHAINS := $(FLOW_REPORTS)/scan_chains.txt
@@ -28,7 +29,7 @@ eco_timing = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_
   $(LAYOUT_RUN) flow/eco/timing.tcl && head -1 $(ECO_LAYOUT)/$(1)_timing.rpt >> $(ECO_LAYOUT)/$(1).txt
 
 .PHONY: eco-layout eco-edit eco-repair eco-route eco-route-check eco-final eco-routed-timing eco-scan-shift \
-  eco-release-timing eco-edit-bad
+  eco-release-timing eco-layout-bad
 
 # every step from the released database to the checked GDS, each step from the one before it
 eco-layout:
@@ -56,21 +57,40 @@ eco-repair:
 	  ECO_REPORT=$(ECO_LAYOUT)/repair.txt LAYOUT_OUT=$(ECO_LAYOUT)/repair.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/repair.tcl
 	$(call eco_timing,repair,$(ECO_LAYOUT)/repair.odb,global_route)
 
-# The routed and filled layout goes into the results of a flow variant of its own under the name of the
-# flow's routed stage, so that the flow's own finishing and GDS steps run on it.
+# The router stops after ECO_ROUTE_TIME seconds a pass, with violations left for the next pass or the check.
+ECO_ROUTE_TIME ?= 900
+
+# The changed nets are routed again, the routed layout is extracted as sign-off extracts it and its slew
+# and load limits are repaired as the release's routed step repairs them, and the rows are filled. The
+# result goes into the results of a flow variant of its own under the name of the flow's routed stage,
+# so that the flow's own finishing and GDS steps run on it.
 eco-route:
+	rm -f $(ECO_LAYOUT)/route*.txt $(ECO_LAYOUT)/routed* $(ECO_LAYOUT)/limits*
+	LAYOUT_DB=$(ECO_LAYOUT)/repair.odb ECO_DRC=$(ECO_ROUTE_DRC) ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME) ECO_REPORT=$(ECO_LAYOUT)/route.txt \
+	  LAYOUT_OUT=$(ECO_LAYOUT)/routed.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/route.tcl
+	LAYOUT_DB=$(ECO_LAYOUT)/routed.odb LAYOUT_DEF=$(ECO_LAYOUT)/routed.def $(LAYOUT_RUN) flow/common/write_def.tcl
+	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_LAYOUT)/routed.def RC_SPEF=$(ECO_LAYOUT)/routed_rcx.spef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
+	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_LAYOUT)/routed.odb STAGE_SDC=$(RELEASED_SDC) \
+	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  SPEF=$(ECO_LAYOUT)/routed_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_LIMITS_DRC) \
+	  LAYOUT_OUT=$(ECO_LAYOUT)/limits.odb $(LAYOUT_RUN) flow/common/eco_limits.tcl > $(ECO_LAYOUT)/limits.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/limits.log; exit 1; }
+	grep '^eco limits:' $(ECO_LAYOUT)/limits.log | sed 's/^eco limits:/route limits:/' >> $(ECO_LAYOUT)/route.txt
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*
-	LAYOUT_DB=$(ECO_LAYOUT)/repair.odb ECO_DRC=$(ECO_ROUTE_DRC) FILL_CELLS="$(TECH_FILL)" ECO_REPORT=$(ECO_LAYOUT)/route.txt \
-	  LAYOUT_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/route.tcl
+	LAYOUT_DB=$(ECO_LAYOUT)/limits.odb FILL_CELLS="$(TECH_FILL)" ECO_REPORT=$(ECO_LAYOUT)/route.txt \
+	  LAYOUT_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/fill.tcl
 	cp $(RELEASED_SDC) $(ECO_RESULTS)/5_route.sdc
 	@$(MAKE) --no-print-directory eco-route-check
 
-# the router ends without an error when violations are left, so its report is read here
+# the router ends without an error when violations are left, so its reports are read here
 eco-route-check:
-	@test -f $(ECO_ROUTE_DRC) || { echo "eco-route: no router report $(ECO_ROUTE_DRC)"; exit 1; }
-	@count=$$(grep -c '^violation type' $(ECO_ROUTE_DRC)); echo "eco-route: $$count router violations in $(ECO_ROUTE_DRC)"; \
-	test "$$count" -eq 0
+	@for report in $(ECO_ROUTE_DRC) $(ECO_LIMITS_DRC); do \
+	  test -f $$report || { echo "eco-route: no router report $$report"; exit 1; }; \
+	  count=$$(grep -c '^violation type' $$report); echo "eco-route: $$count router violations in $$report"; \
+	  test "$$count" -eq 0 || exit 1; \
+	done
 
 eco-final:
 	@$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
@@ -81,9 +101,9 @@ eco-final:
 
 # the routed layout as sign-off extracts it
 eco-routed-timing:
-	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_FINAL)/uop_cache.def RC_SPEF=$(ECO_LAYOUT)/routed_rcx.spef \
+	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_FINAL)/uop_cache.def RC_SPEF=$(ECO_LAYOUT)/final_rcx.spef \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
-	$(call eco_timing,route,$(ECO_RESULTS)/6_final.odb,$(ECO_LAYOUT)/routed_rcx.spef)
+	$(call eco_timing,route,$(ECO_RESULTS)/6_final.odb,$(ECO_LAYOUT)/final_rcx.spef)
 
 # the chain check and the shift simulation on the ECO's routed netlist and chain record
 eco-scan-shift:
@@ -99,3 +119,23 @@ eco-release-timing:
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
 	$(call eco_timing,release_extracted,$(RELEASED_DB),$(ECO_LAYOUT)/release_rcx.spef)
 	@cat $(ECO_LAYOUT)/release_*.txt
+
+# The stage's own checks on bad inputs: each patch of tests/cases/eco_layout_bad must stop the edit with
+# the message that it names, and a router report with a violation must fail the route check.
+ECO_BAD_DIR := $(ECO_DIR)/bad
+
+eco-layout-bad:
+	mkdir -p $(ECO_BAD_DIR)
+	@for patch in tests/cases/eco_layout_bad/*.json; do \
+	  name=$$(basename $$patch .json); log=$(ECO_BAD_DIR)/$$name.log; \
+	  expected=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["expected_error"])' $$patch); \
+	  { $(PYTHON) flow/eco/patch_list.py $$patch $(ECO_BAD_DIR)/$$name.tcl && \
+	    LAYOUT_DB=$(RELEASED_DB) PATCH_LIST=$(ECO_BAD_DIR)/$$name.tcl SCAN_RECORD=$(RELEASED_CHAINS) \
+	    ECO_CHAINS=$(ECO_BAD_DIR)/scan_chains.txt ECO_REPORT=$(ECO_BAD_DIR)/edit.txt LAYOUT_OUT=$(ECO_BAD_DIR)/edit.odb \
+	    $(ECO_SESSION) ECO_SNAPSHOT=$(ECO_BAD_DIR)/released.txt $(LAYOUT_RUN) flow/eco/edit.tcl; } > $$log 2>&1 \
+	    && { echo "eco-layout-bad: $$name passed the edit"; exit 1; }; \
+	  grep -qF -- "$$expected" $$log || { echo "eco-layout-bad: $$name failed without \"$$expected\""; tail -5 $$log; exit 1; }; \
+	  echo "eco-layout-bad: $$name stopped the edit: $$expected"; \
+	done
+	! $(MAKE) --no-print-directory eco-route-check ECO_ROUTE_DRC=tests/cases/route_drc_violation.rpt ECO_LIMITS_DRC=tests/cases/route_drc_violation.rpt
+	@echo "eco-layout-bad: every bad input failed its check"

@@ -1,30 +1,57 @@
-# wires of the changed nets routed again, then the rows filled
+# wires of the changed nets routed again
 source [file dirname [info script]]/changes.tcl
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 routing_setup
 
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc report_violations {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $name
+  }
+  return [list [regexp -all -line {^violation type} $text] [lsort -unique $nets]]
+}
+
 # every net that is new, has other pins than in the release, or reaches a new, moved or resized cell
 set changes [layout_changes $::env(ECO_SNAPSHOT)]
 global_route -start_incremental
-set rerouted 0
-foreach name [dict get $changes nets] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+destroy_wires [dict get $changes nets]
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+
+# The router can spend its whole time on a last few violations between wires that it keeps. The nets of
+# the violations left are routed anew, as the ECO notes of the kit advise: on the invalidation ECO two
+# spacing faults on M4 were left after 25 minutes.
+set passes 0
+lassign [report_violations $::env(ECO_DRC)] violations nets
+while {$violations > 0 && $passes < 2} {
+  puts "eco route: $violations violations left, [llength $nets] of their nets routed anew"
+  destroy_wires $nets
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  lassign [report_violations $::env(ECO_DRC)] violations nets
+  incr passes
+}
 
 # Rerouted long nets can break antenna rules again, so they are repaired and routed once more.
 set antennas [check_antennas]
 if {$antennas} {
   repair_antennas
-  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
   set antennas [check_antennas]
+  lassign [report_violations $::env(ECO_DRC)] violations nets
 }
 
 set unrouted {}
@@ -37,15 +64,8 @@ if {[llength $unrouted]} {
   error "eco route: [llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
 }
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-set stream [open $::env(ECO_DRC)]
-set violations [regexp -all -line {^violation type} [read $stream]]
-close $stream
-set line [format "route: %d nets routed again, %d router violations, %d nets over antenna rules; %s" \
-  $rerouted $violations $antennas [change_summary route $changes]]
+set line [format "route: %d nets routed again, %d router violations after %d more passes, %d nets over antenna rules" \
+  [llength [dict get $changes nets]] $violations $passes $antennas]
 set stream [open $::env(ECO_REPORT) w]
 puts $stream $line
 close $stream
