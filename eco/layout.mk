@@ -33,8 +33,7 @@ eco_timing = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_
 
 # every step from the released database to the checked GDS, each step from the one before it
 eco-layout:
-	@test -n "$(ECO_SETUP_MARGIN)" -a -n "$(ECO_HOLD_MARGIN)" -a -n "$(ECO_REPAIR_SLEW)" || { echo "eco-layout: a repair setting of the flow was not found"; exit 1; }
-	@for step in eco-edit eco-repair eco-route eco-final eco-routed-timing eco-scan-shift; do \
+	@for step in eco-edit eco-repair eco-route eco-final eco-routed-timing eco-scan-shift eco-release-timing; do \
 	  $(MAKE) --no-print-directory $$step || exit 1; \
 	done
 	@cat $(ECO_LAYOUT)/edit.txt $(ECO_LAYOUT)/repair.txt $(ECO_LAYOUT)/route.txt
@@ -50,6 +49,7 @@ eco-edit:
 	$(call eco_timing,edit,$(ECO_LAYOUT)/edit.odb,global_route)
 
 eco-repair:
+	@test -n "$(ECO_SETUP_MARGIN)" -a -n "$(ECO_HOLD_MARGIN)" -a -n "$(ECO_REPAIR_SLEW)" || { echo "eco-repair: a repair setting of the flow was not found"; exit 1; }
 	LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_DB=$(ECO_LAYOUT)/edit.odb STAGE_SDC=$(RELEASED_SDC) \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  HOLD_CELLS="$(TECH_HOLD_CELLS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
@@ -58,7 +58,7 @@ eco-repair:
 	$(call eco_timing,repair,$(ECO_LAYOUT)/repair.odb,global_route)
 
 # The router stops after ECO_ROUTE_TIME seconds a pass, with violations left for the next pass or the check.
-ECO_ROUTE_TIME ?= 900
+ECO_ROUTE_TIME ?= 1800
 
 # The changed nets are routed again, the routed layout is extracted as sign-off extracts it and its slew
 # and load limits are repaired as the release's routed step repairs them, and the rows are filled. The
@@ -111,14 +111,15 @@ eco-scan-shift:
 	  CHECK_SIM_DIR=$(ECO_DIR)/gate_sim
 
 # the released layout timed as each stage above times the ECO's
-eco-release-timing:
-	mkdir -p $(ECO_LAYOUT)
+eco-release-timing: $(ECO_LAYOUT)/release_rcx.spef
 	rm -f $(ECO_LAYOUT)/release_*.txt
 	$(call eco_timing,release_global_route,$(RELEASED_DB),global_route)
-	test -s $(ECO_LAYOUT)/release_rcx.spef || $(RC_EXTRACT_ENV) RC_DEF=$(FINAL_DEF) RC_SPEF=$(ECO_LAYOUT)/release_rcx.spef \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
 	$(call eco_timing,release_extracted,$(RELEASED_DB),$(ECO_LAYOUT)/release_rcx.spef)
 	@cat $(ECO_LAYOUT)/release_*.txt
+
+$(ECO_LAYOUT)/release_rcx.spef: $(FINAL_DEF)
+	mkdir -p $(ECO_LAYOUT)
+	$(RC_EXTRACT_ENV) RC_DEF=$(FINAL_DEF) RC_SPEF=$@ $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
 
 # The stage's own checks on bad inputs: each patch of tests/cases/eco_layout_bad must stop the edit with
 # the message that it names, and a router report with a violation must fail the route check.

@@ -575,7 +575,8 @@ foreach flop $new_flops {
 
 # new clock leaves
 # The new flip-flops of one leaf hang on a copy of its buffer, fed from the same tree net and placed
-# among them, in groups no larger than the largest released leaf of that buffer. Hung on the leaves
+# beside it, in groups no larger than the largest released leaf of that buffer. A copy placed among the
+# new flops left a long wire on the tree net, and its input read 116 ps of slew on the test patch. Hung on the leaves
 # themselves, the 64 flops of the invalidation ECO overloaded one leaf (16 sinks to 80), and capped at
 # the largest leaf they still broke the slew limit by 17 ps, since the nearest flop on the ungated clock
 # lay far from them.
@@ -628,15 +629,10 @@ dict for {leaf_name flops_of_leaf} $leaf_groups {
     $output setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $output
-    set sum_x 0
-    set sum_y 0
     foreach member $members {
-      lassign $member inst x y
-      [$inst findITerm CLK] connect $output
-      incr sum_x $x
-      incr sum_y $y
+      [[lindex $member 0] findITerm CLK] connect $output
     }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     dict set new_names [$buffer getName] 1
     incr leaves

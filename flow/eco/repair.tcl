@@ -20,7 +20,8 @@ set before [cell_places]
 # Only the patch's own cells and nets, and the cells on those nets, may change. The released layout was
 # last repaired on extracted parasitics, and on this estimate some of its nets lie between the repair's
 # aim and the limit and many hold endpoints sit at the margin. Left free, the repair of a two-flop test
-# patch resized 55 released cells, port buffers among them, and put 40 hold cells across the block.
+# patch resized 55 released cells, port buffers among them, and added 47 hold cells, most of them far
+# from the patch.
 set changes [layout_changes $::env(ECO_SNAPSHOT)]
 set open_nets [dict create]
 foreach name [dict get $changes nets] {
