@@ -947,6 +947,152 @@ to the floorplan, pins or grid is taken up by ``make layout``. A new netlist
 needs ``make synth`` first, and a change to the constraints or to
 ``block_rc.tcl`` reaches synthesis too.
 
+Functional ECO on the routed layout
+===================================
+
+A functional ECO is laid out on the released routed database, so that the
+released RTL, scripts and database stay as they are and ``make`` still builds
+the release. ``make eco-layout`` applies a functional patch to
+``6_final.odb`` of the release and takes it to GDS, and the ECO's synthesis
+(``make eco-synth``) gives the netlist that the patch is taken from. The
+patch is read from ``build/eco/patch/patch.json``, or from the file named by
+``ECO_PATCH``. It is one JSON object:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Key
+     - Contents
+   * - ``nets``
+     - names of the new nets
+   * - ``remove``
+     - instances of the release to delete: dead logic, and registers that
+       the new RTL no longer has, in a scan chain or not
+   * - ``add``
+     - new combinational or tie cells, each with ``name``, ``master`` and
+       ``connections`` (every signal pin to a released or new net)
+   * - ``flops``
+     - new registers, each with the register name of synthesis, a plain
+       ``DFFHQN`` master, the nets of ``D`` and ``QN``, and ``clock``:
+       ``clk`` for the ungated clock, or the instance of the clock gate
+       whose gated clock it takes
+   * - ``reconnect``
+     - pins of the release (``inst``, ``pin``) to move onto ``net``
+
+Other keys may hold plain text, such as the netlists that the patch was taken
+from, and are printed and passed over.
+
+Steps
+-----
+
+Each step is a make target that reads the database of the step before it,
+and ``make eco-layout`` runs them in order and stops at the first that
+fails. Every step writes a few lines of counts and timing to
+``build/eco/layout/STEP.txt`` (``edit``, ``repair``, ``route``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - What it does
+   * - ``eco-edit``
+     - Reads ``6_final.odb``, removes the fill cells and applies the patch
+       (``flow/eco/edit.tcl``). Every name must resolve, every new or
+       reconnected net must end with exactly one driver, and no net may keep
+       a load without a driver. Any miss stops the step and lists every
+       problem found. New registers become their ``SDFH`` scan twins, take
+       the scan enable net of the nearest released flip-flop, and join the
+       chains (below). New cells are placed at the mean of the pins they
+       connect to, then legalised with every released cell locked.
+   * - ``eco-repair``
+     - Repairs slew and load, setup and hold on the estimate after global
+       routing, with the settings of the flow's global routing stage: setup
+       to 40 ps, hold to ``HOLD_SLACK_MARGIN`` (27 ps) with the delay cells
+       freed for hold repair alone, and slew with ``SLEW_MARGIN`` (15%).
+       Only the patch's cells and nets, the cells on those nets, and the
+       endpoints that the patch took below a margin with their worst paths
+       are open to repair. New and resized cells are placed and their nets
+       routed globally after every repair.
+   * - ``eco-route``
+     - Routes the nets that are new, have other pins than in the release or
+       reach a new, moved or resized cell, each pass stopping after
+       ``ECO_ROUTE_TIME`` seconds (1800). The nets of the violations left are
+       routed anew in up to two more passes. The routed layout is then
+       extracted with OpenRCX and held to its slew and load limits by the
+       release's own routed step (``flow/common/eco_limits.tcl``), the rows
+       are filled, and the result is written as ``5_route.odb`` of the flow
+       variant ``eco``. The step fails when either router report lists a
+       violation.
+   * - ``eco-final``
+     - Runs the flow's own finishing and GDS steps on the variant and copies
+       the DEF, GDS and netlist to ``build/eco/final``.
+   * - ``eco-routed-timing``
+     - Extracts the final DEF with OpenRCX and times it.
+   * - ``eco-scan-shift``
+     - The chain check and the shift simulation of ``make scan-shift`` on
+       the ECO's netlist and chain record.
+   * - ``eco-release-timing``
+     - Times the release's own layout in the same way, on the estimate and
+       on OpenRCX, for comparison.
+   * - ``eco-layout-bad``
+     - Runs the edit on the bad patches of ``tests/cases/eco_layout_bad``
+       and the route check on a report with a violation, and passes only
+       where each fails with its own message.
+
+Timing is reported in mode ``func`` at both corners with the flow's own
+constraints of the release (``5_route.sdc``) and ``scan_en`` held low. These
+keep the port budgets counted from the released tree. On the release itself
+they read +41.7 ps of setup and +21.3 ps of hold on OpenRCX, where sign-off
+read +40.7 and +21.4 ps. The constraints read afresh count the budgets from
+the layout's present mean clock arrival and read 27.5 ps of setup on the
+same layout.
+
+The repair is held to the patch because the released layout was last
+repaired on extracted parasitics. On the estimate after global routing it
+meets both margins exactly (+43.2 ps setup, +27.0 ps hold in mode ``func``),
+and some of its nets lie between the slew repair's aim and the limit. Left
+free, the repair of the two-flop test patch resized 55 released cells, port
+buffers among them, and added 47 hold cells, most of them far from the patch.
+
+Scan and clock of new registers
+-------------------------------
+
+A removed register is cut out of its chain. The part of the link behind it
+that serves the link alone, with its hold cells, is moved onto the net that
+fed the removed register's scan input, or onto the net ahead of the first
+link cell that the patch removes with it. New registers go into the chains
+so that every chain ends with the new total over the 16 chains or one more.
+They are taken in order of distance to the nearest released chain flip-flop
+whose chain still has room, and each is put behind that flip-flop: it takes
+its scan input from the net that feeds the flip-flop's own link, and the
+last new flip-flop there drives that link. The new chain order is written to
+``build/eco/layout/scan_chains.txt`` in the format of the release's record,
+and the edit traces every chain in the layout against it.
+
+New registers hang on the clock leaf of the nearest released flip-flop
+clocked from the same source, through a copy of that leaf's buffer fed from
+the same tree net and placed beside it, in groups no larger than the
+largest released leaf of that buffer. Hung on the released leaves
+themselves, the 64 registers of the invalidation ECO all went onto one
+leaf, which grew from 16 sinks to 80, and with a cap at the largest leaf
+they still broke the slew limit by 17 ps, because the nearest register on
+the ungated clock lay far from them. Where a leaf is driven by a clock gate
+and not a buffer, the new registers join the leaf itself.
+
+Runs
+----
+
+The first runs of the stage are recorded in *Invalidation ECO on the routed
+layout, first runs*. The test patch passed every step. The patch that the
+netlist comparison wrote for the invalidation ECO stopped the edit at the
+driver check, on a load of the removed register ``u_fill/stale_beats`` that
+it leaves undriven. A trial with a copy of that patch amended in the build
+folder routed clean after 32 minutes, and then ended with 169 router
+violations in the slew and load step after routing, in the little room
+around the fill unit.
+
 Starting a new block
 ====================
 

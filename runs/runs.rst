@@ -580,6 +580,36 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 11,431
      - *Sign-off run on layout b52*
+   * - eco-layout-01, test patch
+     - 6_final.odb of signoff-05 with ``tests/cases/eco_layout_patch.json``
+     - ECO GDS, chain check and shift simulation
+     - +41.7 (OpenRCX)
+     - 0
+     - +21.3 (OpenRCX)
+     - not recorded
+     - 0
+     - not recorded
+     - *Invalidation ECO on the routed layout, first runs*
+   * - eco-layout-01, comparison's patch
+     - 6_final.odb of signoff-05 with ``build/eco/patch/patch.json``
+     - edit, stopped at the driver check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *Invalidation ECO on the routed layout, first runs*
+   * - eco-layout-01, amended trial
+     - the comparison's patch with one pin tied low (no valid ECO)
+     - slew and load step after routing, 169 violations left
+     - +6.2 (estimate, repair)
+     - 0
+     - +26.1 (estimate, repair)
+     - not recorded
+     - 169
+     - not recorded
+     - *Invalidation ECO on the routed layout, first runs*
 
 Pictures
 --------

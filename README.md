@@ -113,6 +113,8 @@ Other targets:
 | `make bench` | the twelve bench runs in the two-state simulator |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make eco-sources`, `make eco-bench` | the invalidation ECO of release 1.3 (specification, section Invalidation ECO): the patches of `eco/` applied to a copy of the RTL, reference model and testbench in `build/eco/src`, and every bench run and `test=cleared_sets` on that copy |
+| `make eco-layout` | the invalidation ECO's layout: the functional patch (`build/eco/patch/patch.json`, or `ECO_PATCH`) applied to the released routed database, repaired, routed and taken to GDS in `build/eco/final` by the flow's own finishing steps, with the chain check and shift simulation on it; counts and timing of each step in `build/eco/layout/*.txt` (`doc/flow.rst`, section Functional ECO on the routed layout) |
+| `make eco-layout-bad` | the ECO layout's edit on bad patches and its route check on a report with a violation, passing only where each fails |
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol, each under the released protocol and under that of the planned invalidation ECO (needs Debian's `rumur`; outside CI) |
 | `make layout-checks` | the project's own checks on the routed layout: stage margins, starting utilization, SLVT share, global routing overflow, per-layer RC and global-route slack against extraction |
 | `make rc-calibrate` | measures the per-layer wire values on the extraction of routed runs (`RC_RUNS`) and writes `flow/tech/block_rc.tcl`, only when every layer can be measured |
