@@ -575,11 +575,11 @@ foreach flop $new_flops {
 
 # new clock leaves
 # The new flip-flops of one leaf hang on a copy of its buffer, fed from the same tree net and placed
-# beside it, in groups no larger than the largest released leaf of that buffer. A copy placed among the
-# new flops left a long wire on the tree net, and its input read 116 ps of slew on the test patch. Hung on the leaves
+# beside it, in groups no larger than the largest released leaf of that buffer. Hung on the leaves
 # themselves, the 64 flops of the invalidation ECO overloaded one leaf (16 sinks to 80), and capped at
 # the largest leaf they still broke the slew limit by 17 ps, since the nearest flop on the ungated clock
-# lay far from them.
+# lay far from them. A copy placed among the new flops left a long wire on the tree net instead, and its
+# input read 116 ps of slew on the test patch.
 set largest [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
