@@ -113,8 +113,9 @@ paths run from ``rst_n`` and ``fill_addr`` through the new logic into clock gate
 1,961. The release's slew and load step on the OpenRCX extraction then found 56 pins within 5% of the
 limit, placed or changed 83 cells and rerouted 116 nets, and its router stopped after 31 rounds and
 8.5 minutes with 169 violations (54 shorts, 58 end-of-line keep-outs, 24 end-of-line spacings, 23 cut
-spacings, 9 metal spacings, 1 minimum area), which failed the route check. The finishing steps, the
-extracted timing and the scan checks did not run on this trial.
+spacings, 9 metal spacings, 1 minimum area), which failed the route check. A further router call on that
+database, by hand with a 10-minute limit, left 101 violations and named the lack of room as the cause. The
+finishing steps, the extracted timing and the scan checks did not run on this trial.
 
 Open
 ----
