@@ -117,6 +117,8 @@ Other targets:
 | `make eco-proof`, `make eco-proof-bad` | the proof that no fill of the ECO's RTL commits which an invalidation, `inv_all` or `invalidate_all` must drop (about 2.5 minutes, outside CI), and the same proof on two planted faults, passing only where it fails (`tb/README.rst`, section Drop proof) |
 | `make eco-reset-x` | the four-state reset run on the ECO's RTL and on its netlist (`ECO_NETLIST`, the synthesized one unless the layout's is named) |
 | `signoff run signoff/uop_cache_eco.toml` | the invalidation ECO's own sign-off: the patched copy, the ECO's netlist and layout in `build/eco`, the same locked limits, a `[frozen]` table on the released routed DEF and the ECO's goals |
+| `make eco-layout` | the invalidation ECO's layout: the functional patch (`build/eco/patch/patch.json`, or `ECO_PATCH`) applied to the released routed database, repaired, routed and taken to GDS in `build/eco/final` by the flow's own finishing steps, with the chain check and shift simulation on it; counts and timing of each step in `build/eco/layout/*.txt` (`doc/flow.rst`, section Functional ECO on the routed layout) |
+| `make eco-layout-bad` | the ECO layout's edit on bad patches and its route check on a report with a violation, passing only where each fails |
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol, each under the released protocol and under that of the planned invalidation ECO (needs Debian's `rumur`; outside CI) |
 | `make layout-checks` | the project's own checks on the routed layout: stage margins, starting utilization, SLVT share, global routing overflow, per-layer RC and global-route slack against extraction |
 | `make rc-calibrate` | measures the per-layer wire values on the extraction of routed runs (`RC_RUNS`) and writes `flow/tech/block_rc.tcl`, only when every layer can be measured |
