@@ -21,3 +21,33 @@ $(ECO_SYNTH_DIR)/uop_cache.v: $(ECO_SRC)/applied $(SYNTH_SDC) tools/synth.tcl $(
 eco-equiv: $(ECO_SYNTH_DIR)/uop_cache.v
 	@$(MAKE) --no-print-directory equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_DIR)/uop_cache.v \
 	  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages EQUIV_DIR=$(realpath $(BUILD))/eco/equiv_synth
+
+# The patched routed netlist against the ECO's synthesized netlist, register by register. The patch's own
+# check rests on simulation patterns, so this proof is what stands for it.
+ECO_PATCH_EQUIV_DIR = $(realpath $(BUILD))/eco/equiv_patch
+
+.PHONY: eco-patch-equiv
+
+eco-patch-equiv: $(ECO_DIR)/patch/patched.v $(ECO_SYNTH_DIR)/uop_cache.v
+	rm -rf $(ECO_PATCH_EQUIV_DIR)
+	mkdir -p $(ECO_PATCH_EQUIV_DIR)/in
+	for pair in synth:$(ECO_SYNTH_DIR)/uop_cache.v patch:$(ECO_DIR)/patch/patched.v; do \
+	  perl -0pe 's/(module\s+uop_cache\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s or s/(module\s+uop_cache\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput(\s*\[15:0\]\s*scan_out\s*;)/wire$$1/' \
+	    $${pair#*:} > $(ECO_PATCH_EQUIV_DIR)/in/$${pair%%:*}.v || exit 1; \
+	done
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/synth.v']"; \
+	  echo "  - ['in/patch.v']"; \
+	  echo "verilog_design1_top: 'uop_cache'"; \
+	  echo "verilog_design2_top: 'uop_cache'"; \
+	  echo "liberty_files: [$(call quoted,$(EQUIV_LIBS))]"; \
+	  echo "ignored_cells: [$(call quoted,$(EQUIV_IGNORED))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(ECO_PATCH_EQUIV_DIR)/job.yaml
+	cd $(ECO_PATCH_EQUIV_DIR) && eqcheck --config job.yaml
