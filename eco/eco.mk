@@ -154,15 +154,29 @@ eco-reset-x-netlist: $(ECO_SRC)/applied
 
 # functional patch of the released routed netlist
 ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_PATCH     := $(ECO_PATCH_DIR)/patch.json
+ECO_PATCH_JSON := $(ECO_PATCH_DIR)/patch.json
 
 .PHONY: eco-patch
 
-eco-patch: $(ECO_PATCH)
+eco-patch: $(ECO_PATCH_JSON)
 
-$(ECO_PATCH): eco/netlist_patch.py $(FLOW_RESULTS)/6_final.v $(FINAL_DEF) $(ECO_DIR)/synth/uop_cache.v
+# The patch is checked on simulation patterns and by the SAT solver (z3) where it reuses a routed net; make
+# eco-patch-equiv proves the patched netlist, which it also writes, equal to the ECO's synthesized one.
+$(ECO_PATCH_JSON) $(ECO_PATCH_DIR)/patched.v &: eco/netlist_patch.py $(FLOW_RESULTS)/6_final.v $(FINAL_DEF) $(ECO_DIR)/synth/uop_cache.v
 	mkdir -p $(ECO_PATCH_DIR)
 	$(PYTHON) eco/netlist_patch.py --routed $(FLOW_RESULTS)/6_final.v --routed-def $(FINAL_DEF) \
 	  --target $(ECO_DIR)/synth/uop_cache.v --liberty $(BUILD)/tech/liberty_ss.list --clock clk --hold scan_en=0 \
-	  --ignore-output 'scan_out*' --patch $@.new --report $(ECO_PATCH_DIR)/report.txt
-	mv $@.new $@
+	  --ignore-output 'scan_out*' --patch $(ECO_PATCH_JSON).new --report $(ECO_PATCH_DIR)/report.txt \
+	  --netlist $(ECO_PATCH_DIR)/patched.v
+	mv $(ECO_PATCH_JSON).new $(ECO_PATCH_JSON)
+
+# sign-off's [frozen] table of the ECO, from the patch (committed in signoff/, checked against the patch)
+ECO_FROZEN_TABLE := signoff/uop_cache_eco_frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_PATCH_JSON)
+	$(PYTHON) eco/frozen_table.py --patch $(ECO_PATCH_JSON) --start $(BUILD)/flow/final/uop_cache.def --out $(ECO_FROZEN_TABLE)
+
+eco-frozen-check: $(ECO_PATCH_JSON)
+	$(PYTHON) eco/frozen_table.py --patch $(ECO_PATCH_JSON) --start $(BUILD)/flow/final/uop_cache.def --out $(ECO_FROZEN_TABLE) --check

@@ -1,4 +1,4 @@
-include = "signoff/uop_cache.limits.toml"
+include = ["signoff/uop_cache.limits.toml", "signoff/uop_cache_eco_frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -75,11 +75,7 @@ module = "clock_gate"
 reason = "unchanged by the ECO; its mutants are drawn in the release's configuration"
 
 # the released routed layout, which the ECO changes by placing new cells in free sites
-[frozen]
-start = "build/flow/final/uop_cache.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_fill/stale_beats*"]
-reason = "the ECO removes the stale-beat flag u_fill/stale_beats and the logic that only it used; the list names the flag alone until the ECO's patch of the routed netlist gives the rest"
+# the [frozen] table is signoff/uop_cache_eco_frozen.toml, written from the ECO's patch by make eco-frozen
 
 # the outline frozen with the RTL: 50% utilization of the frozen netlist at 1.5 to 1
 [[goal]]

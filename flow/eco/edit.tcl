@@ -70,11 +70,16 @@ foreach line $patch {
   }
 }
 
+# Port nets keep the port's plain name, while nets inside the flattened levels are escaped.
 proc resolve_net {name} {
   upvar new_nets new_nets
+  set plain $name
   set name [odb_name $name]
   if {[[ord::get_db_block] findNet $name] ne "NULL" || $name in $new_nets} {
     return $name
+  }
+  if {[[ord::get_db_block] findBTerm $plain] ne "NULL" && [[ord::get_db_block] findNet $plain] ne "NULL"} {
+    return $plain
   }
   uplevel [list lappend problems "net $name does not exist and is not among the patch's nets"]
   return ""

@@ -24,8 +24,8 @@ def text(value, where):
     return value
 
 
-def entry(item, keys, where):
-    if not isinstance(item, dict) or set(item) != keys:
+def entry(item, keys, where, optional=frozenset()):
+    if not isinstance(item, dict) or not keys <= set(item) <= keys | optional:
         found = sorted(item) if isinstance(item, dict) else type(item).__name__
         fail(f"{where}: expected the keys {sorted(keys)}, found {found}")
     return item
@@ -60,7 +60,8 @@ def main():
     for name in patch.get("remove", []):
         lines.append(f"remove {brace(text(name, 'remove'))}")
     for item in patch.get("add", []):
-        item = entry(item, {"name", "master", "connections"}, "add")
+        # from: the synthesized cell that the new one copies
+        item = entry(item, {"name", "master", "connections"}, "add", {"from"})
         name = text(item["name"], "add")
         if not isinstance(item["connections"], dict) or not item["connections"]:
             fail(f"add {name}: no connections")

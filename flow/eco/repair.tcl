@@ -53,6 +53,13 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLAC
     }
   }
 }
+# Released cells are neither resized, moved nor removed, because the ECO's sign-off holds every released
+# cell in its place. The repair buffers the open nets and sizes the new cells.
+foreach name [dict keys $open_cells] {
+  if {$name ni [dict get $changes added]} {
+    dict unset open_cells $name
+  }
+}
 set held_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $open_cells [$inst getName]]} {
