@@ -138,8 +138,8 @@ proc cell_places {} {
   return $places
 }
 
-# Every cell that was in place before the step and kept its master goes back where it was and is held
-# there, so that only new and resized cells are placed. The repair moves some cells of its own accord
+# Every cell that was in place before the step and kept its master or its outline goes back where it was
+# and is held there, so that only new and resized cells are placed. The repair moves some cells of its own accord
 # (off sagging rails, for one). Each held cell keeps its status afterwards.
 proc place_changed {before} {
   set block [ord::get_db_block]
@@ -150,7 +150,10 @@ proc place_changed {before} {
       continue
     }
     lassign [dict get $before $name] master x y orient
-    if {$master eq [[$inst getMaster] getName]} {
+    set old_master [[ord::get_db] findMaster $master]
+    set new_master [$inst getMaster]
+    if {$master eq [$new_master getName] || ([$old_master getWidth] == [$new_master getWidth]
+        && [$old_master getHeight] == [$new_master getHeight])} {
       $inst setOrient $orient
       $inst setLocation $x $y
       lappend held [list $inst [$inst getPlacementStatus]]

@@ -104,6 +104,47 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(HOLD_CELLS)
 place_and_route $before
 
+# Released cells on the paths that still miss take their SLVT twin, which has the same outline, in place.
+# The new logic reads the cleared bit of a beat's set through a 64-way select behind the west edge's 500 ps
+# input delay, and released cells after it carry the rest of the path.
+set swapped 0
+for {set round 0} {$round < 4} {incr round} {
+  set slow_paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1]
+  set swapped_now 0
+  foreach path_end $slow_paths {
+    foreach point [get_property $path_end points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![dict exists $before [$inst getName]] || ![string match *_ASAP7_75t_L $master_name]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster [string range $master_name 0 end-1]SL]
+      if {$twin ne "NULL" && [$twin getWidth] == [[$inst getMaster] getWidth]} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $twin
+        $inst setDoNotTouch $held
+        incr swapped_now
+      }
+    }
+  }
+  incr swapped $swapped_now
+  if {$swapped_now == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
+puts "eco repair: $swapped cells on slow paths swapped to SLVT in place"
+if {$swapped > 0} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $::env(HOLD_CELLS)
+  place_and_route $before
+}
 foreach entry $held_cells {
   lassign $entry inst flag
   $inst setDoNotTouch $flag
