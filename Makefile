@@ -56,4 +56,4 @@ signoff:
 	@echo "signoff: every step passed"
 
 -include flow/tech/tech.mk tools/sim.mk tools/synth.mk tools/flow.mk tools/equiv.mk tools/checks_sim.mk tools/handoff.mk
--include tb/bench.mk eco/eco.mk tools/eco.mk model/murphi/model.mk flow/flow.mk flow/pictures.mk scripts/checks.mk scripts/layout_checks.mk scripts/handoff.mk eco/layout.mk
+-include tb/bench.mk eco/eco.mk tools/eco.mk model/murphi/model.mk flow/flow.mk flow/pictures.mk scripts/checks.mk scripts/layout_checks.mk scripts/handoff.mk eco/layout.mk eco/signoff.mk

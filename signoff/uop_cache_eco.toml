@@ -33,8 +33,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 [power]
 workload = "test=workload"
 
-# No [[rebuilt]] views yet: the ECO's own hand-off has not been written, and the views in views/ are the
-# release's, which the ECO's layout would not rebuild.
+# No [[rebuilt]] views: make eco-handoff writes the ECO's views in build/eco/handoff, but none of them is
+# committed yet, and the views in views/ are the release's, which the ECO's layout would not rebuild.
 
 # the slave answers OKAY or SLVERR only, whose low bit is 0
 [[allow]]
