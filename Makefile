@@ -31,15 +31,19 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff/uop_cache
 SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
 # for example SIGNOFF_ARGS=--record, which writes runs/signoff.csv from this run's figures
 SIGNOFF_ARGS   ?=
+# SIGNOFF_ECO=0 signs off the release alone
+SIGNOFF_ECO    ?= 1
 
 .PHONY: signoff
 
-# The whole sign-off from a clean checkout. Every step runs and the target fails at the end if one
-# failed. The build stops at its first failure because each stage needs the one before, and the views
-# are written only from a layout that this run finished, so that none comes from an older database.
+# The whole sign-off from a clean checkout, the release and then its ECO. Every step runs and the target
+# fails at the end if one failed. The build stops at its first failure because each stage needs the one
+# before, and the views are written only from a layout that this run finished, so that none comes from an
+# older database. For the same reason the ECO, which starts from the released layout, is not run when
+# that layout was not built.
 signoff:
 	mkdir -p $(BUILD)/signoff
-	rm -f $(SIGNOFF_MISSES)
+	rm -f $(SIGNOFF_MISSES) $(ECO_MISSES)
 	@built=yes; for step in tech synth layout handoff; do \
 	  if [ $$built = yes ]; then $(MAKE) --no-print-directory $$step || { built=no; echo "make $$step" >> $(SIGNOFF_MISSES); }; \
 	  else echo "make $$step (not run)" >> $(SIGNOFF_MISSES); fi; \
@@ -52,6 +56,10 @@ signoff:
 	@for step in layout-checks reset-x scan-shift; do \
 	  $(MAKE) --no-print-directory $$step || echo "make $$step" >> $(SIGNOFF_MISSES); \
 	done
+	@if [ "$(SIGNOFF_ECO)" != 1 ]; then echo "signoff: the ECO is left out (SIGNOFF_ECO=$(SIGNOFF_ECO))"; \
+	elif grep -q '^make layout' $(SIGNOFF_MISSES) 2>/dev/null; then echo "make eco-signoff (not run)" >> $(SIGNOFF_MISSES); \
+	else $(MAKE) --no-print-directory eco-signoff; status=$$?; cat $(ECO_MISSES) >> $(SIGNOFF_MISSES) 2>/dev/null; \
+	  [ $$status -eq 0 -o -s $(ECO_MISSES) ] || echo "make eco-signoff" >> $(SIGNOFF_MISSES); fi
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 

@@ -6,7 +6,7 @@ ECO_CHECK_DIR := $(ECO_DIR)/layout_checks
 # the release's rules read the final layout through these
 ECO_FINAL_VARS = FINAL_DEF=$(ECO_FINAL)/uop_cache.def FINAL_GDS=$(ECO_FINAL)/uop_cache.gds LAYOUT_CHECK_DIR=$(ECO_CHECK_DIR)
 
-.PHONY: eco-handoff eco-checks eco-utilization eco-slvt-share eco-rc-correlation eco-reset-x-final
+.PHONY: eco-handoff eco-checks eco-utilization eco-slvt-share eco-rc-correlation eco-reset-x-final eco-signoff-run eco-signoff
 
 # The views and their checks come from the release's own rules, pointed at the ECO's database, DEF, GDS and
 # chain record. The SPEF is OpenRCX's extraction of the ECO's final DEF in build/eco/layout_checks, which the
@@ -41,3 +41,34 @@ eco-rc-correlation:
 # the four-state reset run on the ECO's RTL and on its routed netlist
 eco-reset-x-final:
 	@$(MAKE) --no-print-directory eco-reset-x ECO_NETLIST=$(ECO_FINAL)/uop_cache.v CHECK_SIM_DIR=$(ECO_DIR)/gate_sim
+
+# the sign-off command on the ECO's own configuration, into a folder of its own
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/uop_cache_eco
+
+eco-signoff-run:
+	rm -f $(ECO_SIGNOFF_OUT)/report.json
+	-$(SIGNOFF) run signoff/uop_cache_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	@verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(ECO_SIGNOFF_OUT)/report.json 2>/dev/null); \
+	echo "eco-signoff-run: the sign-off command gave $${verdict:-no verdict} on signoff/uop_cache_eco.toml"; \
+	test "$$verdict" = PASS
+
+# The ECO's part of make signoff, after the release. Each step is listed with the step whose result it needs.
+# A step whose need failed is not run and is listed as a miss, so that nothing is judged on an ECO database
+# or netlist that an earlier run left behind. Checks whose failure leaves the next step's inputs sound
+# (the patch's proof, the frozen table, the views) do not stop the steps after them.
+ECO_MISSES := $(BUILD)/signoff/misses_eco.txt
+ECO_SIGNOFF_STEPS := eco-sources eco-synth:eco-sources eco-patch:eco-synth eco-patch-equiv:eco-patch \
+  eco-frozen-check:eco-patch eco-layout:eco-patch eco-handoff:eco-layout eco-signoff-run:eco-layout \
+  $(addsuffix :eco-layout,$(ECO_CHECKS))
+
+eco-signoff:
+	mkdir -p $(dir $(ECO_MISSES))
+	rm -f $(ECO_MISSES)
+	@failed=; for entry in $(ECO_SIGNOFF_STEPS); do \
+	  step=$${entry%%:*}; needs=$${entry#$$step}; needs=$${needs#:}; \
+	  if [ -n "$$needs" ] && echo " $$failed " | grep -q " $$needs "; then \
+	    failed="$$failed $$step"; echo "make $$step (not run)" >> $(ECO_MISSES); continue; fi; \
+	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; echo "make $$step" >> $(ECO_MISSES); }; \
+	done
+	@if [ -s $(ECO_MISSES) ]; then echo "eco-signoff: failed:"; sed 's/^/  /' $(ECO_MISSES); exit 1; fi
+	@echo "eco-signoff: every step passed"
