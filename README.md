@@ -118,6 +118,9 @@ Other targets:
 | `make eco-reset-x` | the four-state reset run on the ECO's RTL and on its netlist (`ECO_NETLIST`, the synthesized one unless the layout's is named) |
 | `signoff run signoff/uop_cache_eco.toml` | the invalidation ECO's own sign-off: the patched copy, the ECO's netlist and layout in `build/eco`, the same locked limits, a `[frozen]` table on the released routed DEF and the ECO's goals |
 | `make eco-layout` | the invalidation ECO's layout: the functional patch (`build/eco/patch/patch.json`, or `ECO_PATCH`) applied to the released routed database, repaired, routed and taken to GDS in `build/eco/final` by the flow's own finishing steps, with the chain check and shift simulation on it; counts and timing of each step in `build/eco/layout/*.txt` (`doc/flow.rst`, section Functional ECO on the routed layout) |
+| `make eco-handoff` | the ECO's hand-off views in `build/eco/handoff`, by the rules and checks of `make handoff` on the ECO's final database, DEF, GDS and chain record, with SPEF extracted by OpenRCX from the ECO's final DEF |
+| `make eco-checks` | the project's own checks that apply to the ECO's layout: utilization, SLVT share, per-layer RC against OpenRCX, the four-state reset run on the ECO's RTL and routed netlist, and the scan shift; the stage margins, global routing overflow and slack correlation are left out, since the ECO has no global routing stage (`doc/flow.rst`, section Functional ECO on the routed layout) |
+| `make eco-signoff` | the ECO's part of `make signoff`: `eco-sources`, `eco-synth`, `eco-patch`, `eco-patch-equiv`, `eco-frozen-check`, `eco-layout`, `eco-handoff`, the sign-off command on `signoff/uop_cache_eco.toml` (into `build/signoff/uop_cache_eco`) and `eco-checks`, where a step whose needed step failed is not run |
 | `make eco-layout-bad` | the ECO layout's edit on bad patches and its route check on a report with a violation, passing only where each fails |
 | `make model` | the two Murphi models of the fill, invalidation and lookup protocol, each under the released protocol and under that of the planned invalidation ECO (needs Debian's `rumur`; outside CI) |
 | `make layout-checks` | the project's own checks on the routed layout: stage margins, starting utilization, SLVT share, global routing overflow, per-layer RC and global-route slack against extraction |
@@ -137,7 +140,7 @@ Other targets:
 | `make views` | copies the abstract, the models and the tables from `build/handoff` into `views/`, where the sign-off command holds them equal to a rebuild |
 | `make handoff-check-bad` | each hand-off check on a copy with one broken view, passing only where the check fails |
 | `signoff run signoff/uop_cache.toml` | the whole sign-off on the routed GDS in `build/flow/final` |
-| `make signoff` | from a clean checkout: `make tech synth layout handoff`, the whole sign-off (`-j 12`, into `build/signoff/uop_cache`, with `SIGNOFF_ARGS` added, for example `--record`), `make layout-checks`, `make reset-x` and `make scan-shift`; every step runs, and the target fails unless all pass and the sign-off command gives SIGNOFF PASS |
+| `make signoff` | from a clean checkout: `make tech synth layout handoff`, the whole sign-off (`-j 12`, into `build/signoff/uop_cache`, with `SIGNOFF_ARGS` added, for example `--record`), `make layout-checks`, `make reset-x` and `make scan-shift`, then the invalidation ECO by `make eco-signoff` (left out with `SIGNOFF_ECO=0`); every step runs unless a step that it needs failed, each miss is listed in `build/signoff/misses.txt`, and the target fails unless all pass and the sign-off command gives SIGNOFF PASS on both configurations |
 
 Tools needed: the sign-off command `signoff` (the project's sign-off, configured in `signoff/`),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, SymbiYosys with Yosys (read_slang) and Yices for the ECO's proof, Python 3 with NumPy and the
