@@ -19,8 +19,8 @@ eco-handoff:
 
 # The release's own checks that judge a finished layout. The stage margins, the global routing overflow
 # and the slack after global routing against extraction are left out, because the ECO's layout has no
-# placement, tree or global routing stage of the flow (doc/flow.rst, section Functional ECO on the routed
-# layout). Every check runs, so that one miss does not hide the others.
+# placement, tree or global routing stage of the flow (uop_cache layout flow, section Functional ECO on
+# the routed layout). Every check runs, so that one miss does not hide the others.
 ECO_CHECKS := eco-utilization eco-slvt-share eco-rc-correlation eco-reset-x-final eco-scan-shift
 
 eco-checks:
