@@ -947,6 +947,56 @@ to the floorplan, pins or grid is taken up by ``make layout``. A new netlist
 needs ``make synth`` first, and a change to the constraints or to
 ``block_rc.tcl`` reaches synthesis too.
 
+Functional patch
+================
+
+No tool computes a functional patch, so ``make eco-patch`` derives it
+(``eco/netlist_patch.py``) from the released routed netlist
+(``6_final.v``), its DEF for the cells' places, and the netlist that
+synthesis makes of the ECO's RTL (``make eco-synth``, the release's script
+and settings). Both netlists are simulated on the same 16,384 patterns of
+register states, inputs and macro outputs, a quarter each with even odds,
+with every bit set by its bus index alone (so that equal fields are equal
+and set compares and decoders are hit), mostly zero and mostly one. The
+scan enable is held low and the scan outputs are left out. The endpoints
+are the registers' data pins, the clock gate enables, the macro inputs and
+the outputs. An endpoint is changed when its values differ, and every
+endpoint behind a register that the ECO removes is derived again, since
+its cone must no longer read that register.
+
+Changed endpoints are put right first at substitution points. A point is a
+routed net behind the removed register, or behind a changed register of
+small fan-out, whose loads all move to a net of the ECO's function. It is
+taken when holding that one net at a value chosen per pattern puts every
+endpoint behind it right on every pattern, and when a net of the
+synthesized netlist (copied with its cone) or of the routed netlist agrees
+with those values wherever they matter. The SAT solver (z3) must then prove
+every endpoint behind the point equal to its synthesized function before
+the point is accepted. Endpoints that no point serves, and those named in
+``eco/timing_endpoints.txt``, take their whole cone from the synthesized
+netlist, copied down to nets that the routed netlist already has. A routed
+net is reused only when the solver proves it equal to the synthesized net,
+because nets that agreed on every pattern were seen to differ on a rare
+state. Cells whose outputs no longer reach a load are removed, and what the
+removed register's output still drove on its scan link takes the net of
+its scan input.
+
+The script checks the patched netlist on the patterns and writes it to
+``build/eco/patch/patched.v``. ``make eco-patch-equiv`` proves it equal to
+the synthesized netlist register by register, which is the patch's
+acceptance. ``make eco-frozen`` writes sign-off's ``[frozen]`` table from
+the patch (``signoff/uop_cache_eco_frozen.toml``: every released cell keeps
+its place but the removed ones), and ``make eco-frozen-check`` fails when
+the committed table is not the patch's.
+
+A substitution point feeds the ECO's late signal into the head of released
+logic that was built for the register it replaces. The cleared bit of a
+beat's set arrives behind the west edge's 500 ps input delay and a 64-way
+select, so the endpoints in ``eco/timing_endpoints.txt``, which missed
+setup that way after repair, take the synthesized cones instead, which
+synthesis built for the late bit (record *Invalidation ECO, patch and
+layout*).
+
 Functional ECO on the routed layout
 ===================================
 

@@ -2164,16 +2164,24 @@ registered drop, since the fill's own-set bit and the drop in the command's
 own cycle cover it. A proof on the patched block shows that no fill commits
 which these rules drop, for every cycle relation of ``invalidate_all``,
 ``inv_all``, ``pred_flush`` and the beats (*uop_cache testbench*, section
-*Drop proof*). Nothing has been
-synthesized: the size (64 flip-flops, by estimate 350 to 450 cells of logic)
-and the timing on the west input paths are not measured, and the ECO's
-layout stage is not yet written. The ECO's sign-off configuration holds
-the patched copy to the locked limits, the released layout's frozen
-ports, pins, outline and placement, and the ECO's goals on
-``test=inv_cost`` and on the cells that its layout adds. With the ECO's
-bench on the released RTL, ``test=cleared_sets``, ``test=invalidate``,
-``test=random`` and ``test=inv_cost`` fail and the other runs pass
-(*uop_cache testbench*, section *Runs on the released RTL*).
+*Drop proof*). With the ECO's bench on the released RTL,
+``test=protocol_models`` (which carries ``cleared_sets``),
+``test=invalidate``, ``test=random`` and ``test=inv_cost`` fail and the
+other runs pass (*uop_cache testbench*, section *Runs on the released RTL*).
+
+Synthesis of the patched RTL with the release's script and settings gives
+51,984 cells, 8,679 of them registers (``make eco-synth``). The ECO is laid
+out as a patch on the released routed database (*uop_cache layout flow*,
+sections *Functional patch* and *Functional ECO on the routed layout*):
+838 cells and 64 registers are added to the released netlist and 320 cells
+removed, and the patched netlist is proved equal to the synthesized one
+register by register. The cleared bit of a beat's set is read through a
+64-way select behind the west edge's 500 ps input delay, which is the
+ECO's critical path. The ECO's sign-off configuration holds the patched
+copy to the locked limits, the released layout's ports, pins, outline and
+placement, and the ECO's goals on ``test=inv_cost`` and on the cells that
+its layout adds. Where the ECO's layout and sign-off stand is in the
+README.
 
 Measured figures
 ================

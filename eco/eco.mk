@@ -162,12 +162,12 @@ eco-patch: $(ECO_PATCH_JSON)
 
 # The patch is checked on simulation patterns and by the SAT solver (z3) where it reuses a routed net; make
 # eco-patch-equiv proves the patched netlist, which it also writes, equal to the ECO's synthesized one.
-$(ECO_PATCH_JSON) $(ECO_PATCH_DIR)/patched.v &: eco/netlist_patch.py $(FLOW_RESULTS)/6_final.v $(FINAL_DEF) $(ECO_DIR)/synth/uop_cache.v
+$(ECO_PATCH_JSON) $(ECO_PATCH_DIR)/patched.v &: eco/netlist_patch.py eco/timing_endpoints.txt $(FLOW_RESULTS)/6_final.v $(FINAL_DEF) $(ECO_DIR)/synth/uop_cache.v
 	mkdir -p $(ECO_PATCH_DIR)
 	$(PYTHON) eco/netlist_patch.py --routed $(FLOW_RESULTS)/6_final.v --routed-def $(FINAL_DEF) \
 	  --target $(ECO_DIR)/synth/uop_cache.v --liberty $(BUILD)/tech/liberty_ss.list --clock clk --hold scan_en=0 \
 	  --ignore-output 'scan_out*' --patch $(ECO_PATCH_JSON).new --report $(ECO_PATCH_DIR)/report.txt \
-	  --netlist $(ECO_PATCH_DIR)/patched.v
+	  --netlist $(ECO_PATCH_DIR)/patched.v --force eco/timing_endpoints.txt
 	mv $(ECO_PATCH_JSON).new $(ECO_PATCH_JSON)
 
 # sign-off's [frozen] table of the ECO, from the patch (committed in signoff/, checked against the patch)
