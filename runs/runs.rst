@@ -610,6 +610,46 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 169
      - not recorded
      - *Invalidation ECO on the routed layout, first runs*
+   * - eco-02a
+     - 6_final.odb of signoff-05, patch of 565 cells and 64 registers
+     - repair, released cells sized and moved; router stopped at about 100 violations
+     - +4.5 (estimate)
+     - 0
+     - +27.0 (estimate)
+     - not recorded
+     - about 100
+     - not recorded
+     - *Invalidation ECO, patch and layout*
+   * - eco-02b
+     - the same patch
+     - repair with released cells held
+     - -137.1 (estimate)
+     - -2,064
+     - +27.0 (estimate)
+     - not recorded
+     - not run
+     - not recorded
+     - *Invalidation ECO, patch and layout*
+   * - eco-02c
+     - the same patch
+     - repair, SLVT twins of released cells in place
+     - -116.2 (estimate)
+     - -1,922
+     - +23.2 (estimate)
+     - not recorded
+     - not run
+     - not recorded
+     - *Invalidation ECO, patch and layout*
+   * - eco-02d
+     - patch of 838 cells and 64 registers, 29 cones from synthesis
+     - route, 0 violations
+     - -78.9 (estimate, repair)
+     - -614
+     - +23.3 (estimate, repair)
+     - 1,281 tracks before routing
+     - 0
+     - not recorded
+     - *Invalidation ECO, patch and layout*
 
 Pictures
 --------

@@ -1,0 +1,108 @@
+Invalidation ECO, patch and layout
+==================================
+
+The invalidation ECO of release 1.3 is a functional patch of the routed database of release 1.2 (layout
+b52, as run signoff-05 rebuilt it), taken from the netlist that synthesis makes of the ECO's RTL (``make
+eco-synth``: 51,984 cells, 8,679 registers, from the release's script and settings) by ``make eco-patch``
+(*uop_cache layout flow*, section *Functional patch*), and laid out by ``make eco-layout``. Every figure
+below comes from the patch reports in ``build/eco/patch``, from the equivalence reports, and from the
+lines that each layout step wrote to ``build/eco/layout``, on eight to twelve threads.
+
+Patch
+-----
+
+Both netlists are simulated on the same patterns, and the endpoints whose values differ are changed. The
+first patches reused any routed net that agreed with the synthesized net on every pattern. The patched
+netlist then agreed with the synthesized one on all 16,384 patterns, but the equivalence check, with the
+registers paired by name, found one register input that differs::
+
+   diagnosis: points that differ, with registers paired by name or behaviour (1): u_lookup/data_ce_q[1]$_SDFF_PP0_:data
+   diagnosis: suspect: remap34024 (AO32x1_ASAP7_75t_SL) net _049395_, should be the golden's _053177_
+
+A substitution point had given ``remap34024`` a routed net that agreed on the patterns and not on a rare
+state. Copying whole cones with no reuse at all was proved equal, but added 8,519 cells. Reusing only nets
+of the same structure (the same registers, inputs and macro pins through cells of the same function) added
+7,227, since the two syntheses share little structure. The patch that stands has the SAT solver (z3) prove
+every reused net and every substitution point before it is taken.
+
+.. list-table:: Patches of the released routed netlist (83,679 instances)
+   :header-rows: 1
+
+   * - Patch
+     - Changed endpoints
+     - Cells added
+     - Cells removed
+     - Register by register against the synthesized netlist
+   * - reuse on the patterns
+     - 449
+     - 561 and 64 registers
+     - 226
+     - not equal (``u_lookup/data_ce_q[1]``)
+   * - whole cones, no reuse
+     - 449
+     - 8,519 and 64 registers
+     - 2,646
+     - equal
+   * - reuse of equal structure
+     - 449
+     - 7,227 and 64 registers
+     - 3,614
+     - not run
+   * - reuse and points proved by the solver
+     - 449
+     - 565 and 64 registers
+     - 227
+     - equal
+   * - the same, with 29 cones from synthesis (below)
+     - 449
+     - 838 and 64 registers
+     - 320
+     - equal
+
+The cleared bit of a beat's set is read through a 64-way select of the new register by
+``fill_addr[10:5]``, behind the west edge's 500 ps input delay. The first substitution point takes that bit
+into released logic that was built for the stale-beat register, an early signal, so the late bit runs
+through the whole of it.
+
+Layout
+------
+
+.. list-table:: Mode func on the estimate after global routing (SS setup, FF hold)
+   :header-rows: 1
+
+   * - Run
+     - Repair
+     - Cells added, removed, resized, moved
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - eco-02a, 565-cell patch
+     - released cells open on failing paths
+     - 1,549, 273, 458, 151
+     - +4.5
+     - +27.0
+   * - eco-02b, 565-cell patch
+     - released cells held
+     - 1,531, 227, 0, 0
+     - -137.1
+     - +27.0
+   * - eco-02c, 565-cell patch
+     - held, SLVT twins in place on failing paths
+     - 1,590, 227, 51, 0
+     - -116.2
+     - +23.2
+   * - eco-02d, 838-cell patch
+     - held, SLVT twins in place
+     - 2,019, 320, 27, 0
+     - -78.9
+     - +23.3
+
+In eco-02a the repair sized and moved released cells and removed 46 more, which the ECO's frozen placement
+does not allow, and its router was stopped with about 100 violations left after 40 iterations. From
+eco-02b on, released cells stay as they are but for an SLVT twin of the same outline in place. The 27
+endpoints that missed setup in eco-02c, with the two tag enables that kept less than the 30 ps margin, take
+their cones from the synthesized netlist (``eco/timing_endpoints.txt``), which synthesis built for the late
+bit. The worst path of eco-02d still runs from ``fill_addr[5]`` through the released input buffers (about
+150 ps to their last load) into the select::
+
+   fill_addr[5] (in) -> input230 (BUFx2) -> rebuffer1463 -> rebuffer35825 -> ... -> eco_cell_647 (OA331x2)
+   -> ... -> eco_cell_1139 (AO331x2) -> ... -> u_fill/fill_ready$_SDFF_PP0_/D      slack -78.94

@@ -49,6 +49,22 @@ Drive and slew; record `runs/drive-01.rst`); and a lower static drop, 1.27% and 
 had 1.64% and 1.80%, by M9 straps over the macros (record `runs/grid-01.rst`). An ECO step after routing
 holds the 100 ps slew limit on sign-off's own extraction (record `runs/signoff-05.rst`).
 
+In progress: release 1.3, the invalidation ECO (specification, section Invalidation ECO). After an
+invalidation the fill unit discards only the windows of the sets that it cleared, up to the next flush.
+Done: the Murphi models under the ECO's protocol (`make model`), the specification and its review
+(findings 16 and 17 in `doc/design_review.rst`), the RTL, model and testbench patches in `eco/` with their
+bench (`make eco-bench`: all twelve runs pass, `test=inv_cost` hit rate 0.824 against 0.754 released and
+0.902 allowed by the protocol), the bench on the released RTL (four runs fail there, as they must), a
+k-induction proof of the drop rules (`make eco-proof`), the four-state reset run on the ECO's RTL and its
+synthesized netlist, the ECO's mutants (27 of 30 and 19 of 20), its synthesis (51,984 cells), and its own
+sign-off configuration `signoff/uop_cache_eco.toml`. The functional patch of the released routed netlist
+(`make eco-patch`: 838 cells and 64 registers added, 320 cells removed) is proved equal to the ECO's
+synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout, which routes
+without violations but misses setup by about 79 ps on the estimate after repair, on paths from the fill
+address through the 64-way select of the cleared bit into the fill unit's state (record
+`runs/eco-02.rst`), and so the ECO's sign-off run, its hand-off views and `make signoff` over both
+releases from a clean checkout, which are written (`make eco-signoff`) but have not been run.
+
 Closed before: the per-layer R and C before routing (record `runs/rc-method.rst`); the stage margins;
 hold at sign-off with the 10 ps that the specification keeps for the chip (record `runs/hold-01.rst`);
 the frozen outline given to the floorplan as numbers, which stops on a netlist whose starting utilization
