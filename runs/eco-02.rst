@@ -106,3 +106,33 @@ bit. The worst path of eco-02d still runs from ``fill_addr[5]`` through the rele
 
    fill_addr[5] (in) -> input230 (BUFx2) -> rebuffer1463 -> rebuffer35825 -> ... -> eco_cell_647 (OA331x2)
    -> ... -> eco_cell_1139 (AO331x2) -> ... -> u_fill/fill_ready$_SDFF_PP0_/D      slack -78.94
+
+Routing of eco-02d
+------------------
+
+Incremental global routing of the 2,867 changed nets started from 1,281 tracks of overflow, and the
+detailed router took 38 rounds (944 s on twelve threads) to come down to 83 violations, which two more
+passes on their nets cleared::
+
+   route: 2867 nets routed again, 0 router violations after 2 more passes, 0 nets over antenna rules
+
+The release's slew and load step on OpenRCX then found 22 pins over the limit less 5%, changed 38 cells
+and routed 56 nets again, and its router held one M6 spacing violation through more than 200 rounds, so
+the run was stopped before fill, finish and GDS. On the routed database with OpenRCX parasitics, before
+that step, mode func reads::
+
+   routed: func setup WNS -118.8 ps TNS -1470.6 ps (slow), hold WNS -2.2 ps TNS -2.2 ps (fast), 18 slew or load violations (slow)
+
+The worst endpoints are the fill unit's carry offset, ``read_pending``, ``beat_valid`` and ``fill_ready``,
+all behind the cleared-bit select. The layout adds 2,019 cells (838 from the patch, 64 registers, 714
+repair buffers, 30 hold cells and the rest cloned or sized new logic) where the ECO's own goal allows
+1,200.
+
+Not done
+--------
+
+Fill, finish, GDS, the hand-off views, the ECO's sign-off run, its own checks and the scan shift on this
+layout were not run. Two causes are left to work on: the select's fill address is read behind released
+input buffers and decode gates, about 110 ps after the pin, where the patch could read the pins and build
+its own decode; and the placement puts new cells up to 44 um from their logic, since the fill unit's rows
+are full, so that the repair adds long-wire buffers and global routing starts over its capacity.

@@ -59,11 +59,12 @@ k-induction proof of the drop rules (`make eco-proof`), the four-state reset run
 synthesized netlist, the ECO's mutants (27 of 30 and 19 of 20), its synthesis (51,984 cells), and its own
 sign-off configuration `signoff/uop_cache_eco.toml`. The functional patch of the released routed netlist
 (`make eco-patch`: 838 cells and 64 registers added, 320 cells removed) is proved equal to the ECO's
-synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout, which routes
-without violations but misses setup by about 79 ps on the estimate after repair, on paths from the fill
-address through the 64-way select of the cleared bit into the fill unit's state (record
-`runs/eco-02.rst`), and so the ECO's sign-off run, its hand-off views and `make signoff` over both
-releases from a clean checkout, which are written (`make eco-signoff`) but have not been run.
+synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`), which
+routes without violations but misses setup by 118.8 ps and hold by 2.2 ps on OpenRCX parasitics, on paths
+from the fill address through the 64-way select of the cleared bit into the fill unit's state, and adds
+2,019 cells against the ECO's goal of 1,200 (record `runs/eco-02.rst`); and so the ECO's sign-off run,
+its hand-off views and `make signoff` over both releases from a clean checkout, which are written
+(`make eco-signoff`) but have not been run.
 
 Closed before: the per-layer R and C before routing (record `runs/rc-method.rst`); the stage margins;
 hold at sign-off with the 10 ps that the specification keeps for the chip (record `runs/hold-01.rst`);
