@@ -18,7 +18,9 @@ The top module is ``uop_cache`` with one parameter, ``QUEUE_DEPTH`` (24 to
 This document describes release 1.3, which is release 1.2 with the
 invalidation ECO (*uop_cache specification*, section *Invalidation ECO*).
 The two releases differ only in which decoder beats and fills an
-invalidation discards or drops, as section *Release 1.2* gives.
+invalidation discards or drops, as section *Release 1.2* gives. Release
+1.2 is the released layout; the layout of release 1.3 is not yet signed
+off (README, status).
 
 Conventions
 ===========
