@@ -2173,7 +2173,7 @@ Synthesis of the patched RTL with the release's script and settings gives
 51,984 cells, 8,679 of them registers (``make eco-synth``). The ECO is laid
 out as a patch on the released routed database (*uop_cache layout flow*,
 sections *Functional patch* and *Functional ECO on the routed layout*):
-838 cells and 64 registers are added to the released netlist and 320 cells
+838 cells and 64 registers are added to the released netlist and 322 cells
 removed, and the patched netlist is proved equal to the synthesized one
 register by register. The cleared bit of a beat's set is read through a
 64-way select behind the west edge's 500 ps input delay, which is the

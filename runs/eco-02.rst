@@ -58,6 +58,11 @@ every reused net and every substitution point before it is taken.
      - 838 and 64 registers
      - 320
      - equal
+   * - the same, an input's copy taken nearest its port (the committed script)
+     - 449
+     - 838 and 64 registers
+     - 322
+     - equal
 
 The cleared bit of a beat's set is read through a 64-way select of the new register by
 ``fill_addr[10:5]``, behind the west edge's 500 ps input delay. The first substitution point takes that bit
@@ -90,7 +95,7 @@ Layout
      - 1,590, 227, 51, 0
      - -116.2
      - +23.2
-   * - eco-02d, 838-cell patch
+   * - eco-02d, 838-cell patch (320 removed)
      - held, SLVT twins in place
      - 2,019, 320, 27, 0
      - -78.9

@@ -58,7 +58,7 @@ bench (`make eco-bench`: all twelve runs pass, `test=inv_cost` hit rate 0.824 ag
 k-induction proof of the drop rules (`make eco-proof`), the four-state reset run on the ECO's RTL and its
 synthesized netlist, the ECO's mutants (27 of 30 and 19 of 20), its synthesis (51,984 cells), and its own
 sign-off configuration `signoff/uop_cache_eco.toml`. The functional patch of the released routed netlist
-(`make eco-patch`: 838 cells and 64 registers added, 320 cells removed) is proved equal to the ECO's
+(`make eco-patch`: 838 cells and 64 registers added, 322 cells removed) is proved equal to the ECO's
 synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`), which
 routes without violations but misses setup by 118.8 ps and hold by 2.2 ps on OpenRCX parasitics, on paths
 from the fill address through the 64-way select of the cleared bit into the fill unit's state, and adds
