@@ -100,6 +100,11 @@ Layout
      - 2,019, 320, 27, 0
      - -78.9
      - +23.3
+   * - eco-02e, the committed script's patch (322 removed)
+     - held, SLVT twins in place
+     - 2,019, 322, 37, 0
+     - -31.8
+     - +23.2
 
 In eco-02a the repair sized and moved released cells and removed 46 more, which the ECO's frozen placement
 does not allow, and its router was stopped with about 100 violations left after 40 iterations. From
@@ -132,6 +137,19 @@ The worst endpoints are the fill unit's carry offset, ``read_pending``, ``beat_v
 all behind the cleared-bit select. The layout adds 2,019 cells (838 from the patch, 64 registers, 714
 repair buffers, 30 hold cells and the rest cloned or sized new logic) where the ECO's own goal allows
 1,200.
+
+Input copies near the port
+--------------------------
+
+In eco-02d the select read ``fill_addr`` through three released buffers and a released decode gate. The
+committed patch script takes, among routed nets that are proved equal, the copy of an input with the
+fewest buffers from its port, and removes two more released cells. Run eco-02e, edit and repair only on
+that patch, ends at -31.8 ps on the estimate after repair, with the same endpoints worst::
+
+   repair: func setup WNS -31.8 ps TNS -251.0 ps (slow), hold WNS 23.2 ps TNS 0.0 ps (fast), 6 slew or load violations (slow)
+
+Its worst path still takes 49 ps of skew: the input delay counts from the mean clock arrival (307 ps on
+this path) and ``u_fill/fill_ready`` is clocked at 258 ps. eco-02e was not routed.
 
 Not done
 --------

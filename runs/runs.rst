@@ -650,6 +650,16 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - not recorded
      - *Invalidation ECO, patch and layout*
+   * - eco-02e
+     - patch of 838 cells and 64 registers by the committed script (322 removed)
+     - repair
+     - -31.8 (estimate)
+     - -251
+     - +23.2 (estimate)
+     - not run
+     - not run
+     - not recorded
+     - *Invalidation ECO, patch and layout*
 
 Pictures
 --------

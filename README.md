@@ -62,7 +62,9 @@ sign-off configuration `signoff/uop_cache_eco.toml`. The functional patch of the
 synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`), which
 routes without violations but misses setup by 118.8 ps and hold by 2.2 ps on OpenRCX parasitics, on paths
 from the fill address through the 64-way select of the cleared bit into the fill unit's state, and adds
-2,019 cells against the ECO's goal of 1,200 (record `runs/eco-02.rst`); and so the ECO's sign-off run,
+2,019 cells against the ECO's goal of 1,200 (record `runs/eco-02.rst`; the committed patch script, which
+reads the fill address nearer its pins, brings the miss to 31.8 ps on the estimate after repair, not yet
+routed); and so the ECO's sign-off run,
 its hand-off views and `make signoff` over both releases from a clean checkout, which are written
 (`make eco-signoff`) but have not been run.
 
