@@ -136,6 +136,9 @@ Other targets:
 | `make eco-proof`, `make eco-proof-bad` | the proof that no fill of the ECO's RTL commits which an invalidation, `inv_all` or `invalidate_all` must drop (about 2.5 minutes, outside CI), and the same proof on two planted faults, passing only where it fails (`tb/README.rst`, section Drop proof) |
 | `make eco-reset-x` | the four-state reset run on the ECO's RTL and on its netlist (`ECO_NETLIST`, the synthesized one unless the layout's is named) |
 | `signoff run signoff/uop_cache_eco.toml` | the invalidation ECO's own sign-off: the patched copy, the ECO's netlist and layout in `build/eco`, the same locked limits, a `[frozen]` table on the released routed DEF and the ECO's goals |
+| `make eco-synth` | synthesis of the ECO's patched RTL with the release's script and settings, to `build/eco/synth/uop_cache.v` |
+| `make eco-patch`, `make eco-patch-equiv` | the functional patch of the released routed netlist toward the ECO's synthesized netlist (`eco/netlist_patch.py`, about 16 minutes, needs `z3`), and its proof against that netlist register by register (`doc/flow.rst`, section Functional patch) |
+| `make eco-frozen`, `make eco-frozen-check` | sign-off's `[frozen]` table of the ECO written from the patch to `signoff/uop_cache_eco_frozen.toml`, and the check that the committed table is the patch's |
 | `make eco-layout` | the invalidation ECO's layout: the functional patch (`build/eco/patch/patch.json`, or `ECO_PATCH`) applied to the released routed database, repaired, routed and taken to GDS in `build/eco/final` by the flow's own finishing steps, with the chain check and shift simulation on it; counts and timing of each step in `build/eco/layout/*.txt` (`doc/flow.rst`, section Functional ECO on the routed layout) |
 | `make eco-handoff` | the ECO's hand-off views in `build/eco/handoff`, by the rules and checks of `make handoff` on the ECO's final database, DEF, GDS and chain record, with SPEF extracted by OpenRCX from the ECO's final DEF |
 | `make eco-checks` | the project's own checks that apply to the ECO's layout: utilization, SLVT share, per-layer RC against OpenRCX, the four-state reset run on the ECO's RTL and routed netlist, and the scan shift; the stage margins, global routing overflow and slack correlation are left out, since the ECO has no global routing stage (`doc/flow.rst`, section Functional ECO on the routed layout) |
@@ -162,7 +165,7 @@ Other targets:
 | `make signoff` | from a clean checkout: `make tech synth layout handoff`, the whole sign-off (`-j 12`, into `build/signoff/uop_cache`, with `SIGNOFF_ARGS` added, for example `--record`), `make layout-checks`, `make reset-x` and `make scan-shift`, then the invalidation ECO by `make eco-signoff` (left out with `SIGNOFF_ECO=0`); every step runs unless a step that it needs failed, each miss is listed in `build/signoff/misses.txt`, and the target fails unless all pass and the sign-off command gives SIGNOFF PASS on both configurations |
 
 Tools needed: the sign-off command `signoff` (the project's sign-off, configured in `signoff/`),
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, SymbiYosys with Yosys (read_slang) and Yices for the ECO's proof, Python 3 with NumPy and the
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, SymbiYosys with Yosys (read_slang) and Yices for the ECO's proof, the SAT solver z3 for the ECO's patch, Python 3 with NumPy and the
 team's synthesis, layout, simulation and equivalence tools. Which tool runs each step, with its
 version, is in `tools/README.rst`. `build/` is the work folder; nothing in it is committed.
 
@@ -174,7 +177,8 @@ version, is in `tools/README.rst`. `build/` is the work folder; nothing in it is
 | `model/` | reference model for the bench, behavioural macro models, a clock gate cell model for the project's own simulations, the Murphi models |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout flow: the reusable hooks in `flow/common`, the technology set-up and RC tables in `flow/tech`, the block's own floorplan, pins, grid and clock scripts and settings in `flow/` |
+| `flow/` | layout flow: the reusable hooks in `flow/common`, the technology set-up and RC tables in `flow/tech`, the ECO's layout steps in `flow/eco`, the block's own floorplan, pins, grid and clock scripts and settings in `flow/` |
+| `eco/` | the invalidation ECO: RTL, model and testbench patches applied to a copy, its cases, proof and design description, the functional patch script and the endpoints whose cones it copies for timing |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items (`signoff/pending`) |
 | `views/` | the committed hand-off views of layout b52: LEF abstract, timing models and the tables of the integration notes |
