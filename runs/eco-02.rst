@@ -149,13 +149,34 @@ that patch, ends at -31.8 ps on the estimate after repair, with the same endpoin
    repair: func setup WNS -31.8 ps TNS -251.0 ps (slow), hold WNS 23.2 ps TNS 0.0 ps (fast), 6 slew or load violations (slow)
 
 Its worst path still takes 49 ps of skew: the input delay counts from the mean clock arrival (307 ps on
-this path) and ``u_fill/fill_ready`` is clocked at 258 ps. eco-02e was not routed.
+this path) and ``u_fill/fill_ready`` is clocked at 258 ps.
+
+eco-02e was then routed and finished. The router left no violation in its first call; the release's slew
+and load step found 27 pins over the limit less 5%, changed 32 cells and routed 67 nets again with no
+violation left; the flow's own finish wrote the DEF, GDS and netlist to ``build/eco/final``. On OpenRCX::
+
+   route: func setup WNS -92.3 ps TNS -1180.4 ps (slow), hold WNS 21.4 ps TNS 0.0 ps (fast), 5 slew or load violations (slow)
+   fill: 2031 cells added (1221 other cells, 64 flip-flops, 720 buffers, 26 hold cells), 322 removed, 44 resized, 10 moved against the release
+   scan-chains: PASS, the netlist's chains match the record
+   scan-shift: PASS, all 16 chains returned 256 pattern bits after exactly their length
+
+Sign-off's frozen check (``signoff run signoff/uop_cache_eco.toml --only frozen``) passed five of its six
+items and failed placement on exactly those 10 cells, released cells that the release's slew and load
+step resized and its legalisation shifted by 0.05 to 0.27 um; the 322 removals of the patch were
+accepted by the table::
+
+   FAIL  frozen       5 of 6 items passed, 217 s
+           fail placement: 10 changes: _055195_ (was 58.428 119.34 R0, is 58.158 119.34 R0), ...
+           note: placement: frozen.except allows 322 changes
+
+That step locks only the cells that kept their master; the ECO's own repair holds resized released cells
+in place, and the step after routing must do the same.
 
 Not done
 --------
 
-Fill, finish, GDS, the hand-off views, the ECO's sign-off run, its own checks and the scan shift on this
-layout were not run. Two causes are left to work on: the select's fill address is read behind released
+For eco-02d, fill, finish and GDS were not run. For eco-02e, the hand-off views, the ECO's sign-off run
+but its frozen check, and its own checks but the scan shift were not run. Two causes are left to work on: the select's fill address is read behind released
 input buffers and decode gates, about 110 ps after the pin, where the patch could read the pins and build
 its own decode; and the placement puts new cells up to 44 um from their logic, since the fill unit's rows
 are full, so that the repair adds long-wire buffers and global routing starts over its capacity.

@@ -652,12 +652,12 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - *Invalidation ECO, patch and layout*
    * - eco-02e
      - patch of 838 cells and 64 registers by the committed script (322 removed)
-     - repair
-     - -31.8 (estimate)
-     - -251
-     - +23.2 (estimate)
-     - not run
-     - not run
+     - ECO GDS, chain check and shift simulation; frozen check fails on 10 moved cells
+     - -92.3 (OpenRCX)
+     - -1,180
+     - +21.4 (OpenRCX)
+     - not recorded
+     - 0
      - not recorded
      - *Invalidation ECO, patch and layout*
 

@@ -59,12 +59,12 @@ k-induction proof of the drop rules (`make eco-proof`), the four-state reset run
 synthesized netlist, the ECO's mutants (27 of 30 and 19 of 20), its synthesis (51,984 cells), and its own
 sign-off configuration `signoff/uop_cache_eco.toml`. The functional patch of the released routed netlist
 (`make eco-patch`: 838 cells and 64 registers added, 322 cells removed) is proved equal to the ECO's
-synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`), which
-routes without violations but misses setup by 118.8 ps and hold by 2.2 ps on OpenRCX parasitics, on paths
-from the fill address through the 64-way select of the cleared bit into the fill unit's state, and adds
-2,019 cells against the ECO's goal of 1,200 (record `runs/eco-02.rst`; the committed patch script, which
-reads the fill address nearer its pins, brings the miss to 31.8 ps on the estimate after repair, not yet
-routed); and so the ECO's sign-off run,
+synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`, run eco-02e),
+which reaches GDS with no router violation and passes the chain check and the shift simulation, but misses
+setup by 92.3 ps on OpenRCX parasitics, on paths from the fill address through the 64-way select of the
+cleared bit into the fill unit's state, adds 2,031 cells against the ECO's goal of 1,200, and fails
+sign-off's frozen placement on 10 released cells that the slew and load step after routing moved (record
+`runs/eco-02.rst`); and so the ECO's sign-off run,
 its hand-off views and `make signoff` over both releases from a clean checkout, which are written
 (`make eco-signoff`) but have not been run.
 
