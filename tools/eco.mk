@@ -31,10 +31,9 @@ ECO_PATCH_EQUIV_DIR = $(realpath $(BUILD))/eco/equiv_patch
 eco-patch-equiv: $(ECO_DIR)/patch/patched.v $(ECO_SYNTH_DIR)/uop_cache.v
 	rm -rf $(ECO_PATCH_EQUIV_DIR)
 	mkdir -p $(ECO_PATCH_EQUIV_DIR)/in
-	for pair in synth:$(ECO_SYNTH_DIR)/uop_cache.v patch:$(ECO_DIR)/patch/patched.v; do \
-	  perl -0pe 's/(module\s+uop_cache\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s or s/(module\s+uop_cache\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput(\s*\[15:0\]\s*scan_out\s*;)/wire$$1/' \
-	    $${pair#*:} > $(ECO_PATCH_EQUIV_DIR)/in/$${pair%%:*}.v || exit 1; \
-	done
+	$(call without_scan_out,$(ECO_SYNTH_DIR)/uop_cache.v,$(ECO_PATCH_EQUIV_DIR)/in/synth.v)
+	$(call without_scan_out,$(ECO_DIR)/patch/patched.v,$(ECO_PATCH_EQUIV_DIR)/in/patch.v)
+	! grep -Eq '^\s*output\b.*\bscan_out\b' $(ECO_PATCH_EQUIV_DIR)/in/synth.v $(ECO_PATCH_EQUIV_DIR)/in/patch.v
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/synth.v']"; \
 	  echo "  - ['in/patch.v']"; \

@@ -13,14 +13,16 @@ quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
 .PHONY: equiv
 
+# a netlist copy whose scan outputs are wires, since both sides are compared in functional mode
+without_scan_out = perl -0pe 's/(module\s+uop_cache\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s or s/(module\s+uop_cache\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput(\s*\[15:0\]\s*scan_out\s*;)/wire$$1/' $(1) > $(2)
+
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with the inputs below it
 equiv: $(EQUIV_NETLIST) $(BUILD)/tech/tech.vars.mk
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top uop_cache -G QUEUE_DEPTH=$(QUEUE_DEPTH) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL)
-	perl -0pe 's/(module\s+uop_cache\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s or s/(module\s+uop_cache\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput(\s*\[15:0\]\s*scan_out\s*;)/wire$$1/' \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	$(call without_scan_out,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v)
 	@if grep -Eq '^\s*output\b.*\bscan_out\b' $(EQUIV_DIR)/in/net.v; then echo "equiv: scan_out is still an output of the netlist copy"; exit 1; fi
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	@if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found; then \
