@@ -56,7 +56,6 @@ eco-bench: $(ECO_BENCH)/two_state/sim
 RELEASED_RTL        ?= $(RTL)
 ECO_RELEASED_BENCH  := $(ECO_DIR)/bench_released
 ECO_CHANGED_RUNS    := test=invalidate test=random test=inv_cost test=protocol_models$(ECO_COMMA)also=cleared_sets
-ECO_UNCHANGED_RUNS  := $(filter-out $(ECO_CHANGED_RUNS),$(ECO_BENCH_RUNS))
 ECO_RELEASED_SOURCES = $(RELEASED_RTL) $(addprefix $(ECO_SRC)/,$(MACRO_MODELS) $(CELL_MODELS) $(BENCH_CHECKS) $(BENCH_FILES))
 
 .PHONY: eco-bench-released

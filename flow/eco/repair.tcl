@@ -85,24 +85,23 @@ proc place_and_route {before} {
   estimate_parasitics -global_routing
 }
 
+# the hold cells are free for hold repair alone
+proc repair_hold {before} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $::env(HOLD_CELLS)
+  place_and_route $before
+}
+
 # Slew repair after hold repair put load buffers on setup paths of the real patch (60 ps each on one
 # clock gate enable), so setup is repaired again after it, and hold once more last.
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-place_and_route $before
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-place_and_route $before
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_dont_use $::env(HOLD_CELLS)
-place_and_route $before
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-place_and_route $before
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-place_and_route $before
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_dont_use $::env(HOLD_CELLS)
-place_and_route $before
+foreach round {1 2} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  place_and_route $before
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  place_and_route $before
+  repair_hold $before
+}
 
 # Released cells on the paths that still miss take their SLVT twin, which has the same outline, in place.
 # The new logic reads the cleared bit of a beat's set through a 64-way select behind the west edge's 500 ps
@@ -140,10 +139,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco repair: $swapped cells on slow paths swapped to SLVT in place"
 if {$swapped > 0} {
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  set_dont_use $::env(HOLD_CELLS)
-  place_and_route $before
+  repair_hold $before
 }
 foreach entry $held_cells {
   lassign $entry inst flag

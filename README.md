@@ -59,7 +59,7 @@ k-induction proof of the drop rules (`make eco-proof`), the four-state reset run
 synthesized netlist, the ECO's mutants (27 of 30 and 19 of 20), its synthesis (51,984 cells), and its own
 sign-off configuration `signoff/uop_cache_eco.toml`. The functional patch of the released routed netlist
 (`make eco-patch`: 838 cells and 64 registers added, 322 cells removed) is proved equal to the ECO's
-synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`, run eco-02e),
+synthesized netlist register by register (`make eco-patch-equiv`). Open: the ECO's layout (`make eco-layout`, run eco-02e with the scripts of commit bbc5f0c),
 which reaches GDS with no router violation and passes the chain check and the shift simulation, but misses
 setup by 92.3 ps on OpenRCX parasitics, on paths from the fill address through the 64-way select of the
 cleared bit into the fill unit's state, adds 2,031 cells against the ECO's goal of 1,200, and fails
