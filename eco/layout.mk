@@ -18,7 +18,10 @@ ECO_REPAIR_SLEW  := $(call flow_setting,SLEW_MARGIN,flow/config.mk)
 ECO_SIGNAL_LAYERS := $(call flow_setting,MIN_ROUTING_LAYER,flow/config.mk)-$(call flow_setting,MAX_ROUTING_LAYER,flow/config.mk)
 ECO_CLOCK_LAYERS := $(call flow_setting,MIN_CLK_ROUTING_LAYER,$(FLOW_HOME)/platforms/asap7/config.mk)-$(call flow_setting,MAX_ROUTING_LAYER,flow/config.mk)
 
-ECO_SESSION = SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
+# passes of the new cells' placement at the mean of their nets, before legalisation
+ECO_PLACE_PASSES ?= 40
+
+ECO_SESSION = ECO_PLACE_PASSES=$(ECO_PLACE_PASSES) SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
   FLOW_GRT_HOOK=$(abspath flow/common/global_route.tcl) ECO_SNAPSHOT=$(ECO_LAYOUT)/released.txt
 
 # mode func at the slow and fast corners, the first line added to the stage's report
@@ -28,12 +31,12 @@ eco_timing = LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_
   FORECAST_RULES=$(FORECAST_RULES) PARASITICS=$(3) STAGE=$(1) TIMING_REPORT=$(ECO_LAYOUT)/$(1)_timing.rpt \
   $(LAYOUT_RUN) flow/eco/timing.tcl && head -1 $(ECO_LAYOUT)/$(1)_timing.rpt >> $(ECO_LAYOUT)/$(1).txt
 
-.PHONY: eco-layout eco-edit eco-repair eco-route eco-route-check eco-final eco-routed-timing eco-scan-shift \
+.PHONY: eco-layout eco-edit eco-repair eco-route eco-limits eco-route-check eco-final eco-routed-timing eco-scan-shift \
   eco-release-timing eco-layout-bad
 
 # every step from the released database to the checked GDS, each step from the one before it
 eco-layout:
-	@for step in eco-edit eco-repair eco-route eco-final eco-routed-timing eco-scan-shift eco-release-timing; do \
+	@for step in eco-edit eco-repair eco-route eco-limits eco-final eco-routed-timing eco-scan-shift eco-release-timing; do \
 	  $(MAKE) --no-print-directory $$step || exit 1; \
 	done
 	@cat $(ECO_LAYOUT)/edit.txt $(ECO_LAYOUT)/repair.txt $(ECO_LAYOUT)/route.txt
@@ -60,10 +63,7 @@ eco-repair:
 # The router stops after ECO_ROUTE_TIME seconds a pass, with violations left for the next pass or the check.
 ECO_ROUTE_TIME ?= 1800
 
-# The changed nets are routed again, the routed layout is extracted as sign-off extracts it and its slew
-# and load limits are repaired as the release's routed step repairs them, and the rows are filled. The
-# result goes into the results of a flow variant of its own under the name of the flow's routed stage,
-# so that the flow's own finishing and GDS steps run on it.
+# The changed nets are routed again, and the routed layout is extracted as sign-off extracts it.
 eco-route:
 	rm -f $(ECO_LAYOUT)/route*.txt $(ECO_LAYOUT)/routed* $(ECO_LAYOUT)/limits*
 	LAYOUT_DB=$(ECO_LAYOUT)/repair.odb ECO_DRC=$(ECO_ROUTE_DRC) ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME) ECO_REPORT=$(ECO_LAYOUT)/route.txt \
@@ -71,10 +71,17 @@ eco-route:
 	LAYOUT_DB=$(ECO_LAYOUT)/routed.odb LAYOUT_DEF=$(ECO_LAYOUT)/routed.def $(LAYOUT_RUN) flow/common/write_def.tcl
 	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_LAYOUT)/routed.def RC_SPEF=$(ECO_LAYOUT)/routed_rcx.spef \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
+
+# Slew and load limits are repaired on those parasitics, with the released cells held, and the rows are
+# filled. The result goes into the results of a flow variant of its own under the name of the flow's
+# routed stage, so that the flow's own finishing and GDS steps run on it.
+eco-limits:
+	rm -f $(ECO_LAYOUT)/limits*
+	sed -i '/^route limits:/d; /^fill:/d' $(ECO_LAYOUT)/route.txt
 	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_LAYOUT)/routed.odb STAGE_SDC=$(RELEASED_SDC) \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  SPEF=$(ECO_LAYOUT)/routed_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_LIMITS_DRC) \
-	  LAYOUT_OUT=$(ECO_LAYOUT)/limits.odb $(LAYOUT_RUN) flow/common/eco_limits.tcl > $(ECO_LAYOUT)/limits.log 2>&1 \
+	  LAYOUT_OUT=$(ECO_LAYOUT)/limits.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/limits.tcl > $(ECO_LAYOUT)/limits.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/limits.log; exit 1; }
 	grep '^eco limits:' $(ECO_LAYOUT)/limits.log | sed 's/^eco limits:/route limits:/' >> $(ECO_LAYOUT)/route.txt
 	mkdir -p $(ECO_RESULTS)

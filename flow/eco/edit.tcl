@@ -437,9 +437,10 @@ if {[llength $problems]} {
   error "eco: the patched netlist is not well driven ([llength [lsort -unique $problems]] problems)"
 }
 
-# new cells at the mean of their connected pins
-# Clock and scan pins are left out, since they are joined by location afterwards. Cells joined only to
-# other new cells are placed in later passes, once those have a location.
+# new cells at the mean of their nets
+# Each net counts once, at the mean of its other pins, so that a wide decode net does not outweigh the
+# cell's other inputs. Clock and scan pins are left out, since they are joined by location afterwards.
+# Cells joined only to other new cells are placed in later passes, once those have a location.
 proc pin_position {iterm} {
   set inst [$iterm getInst]
   if {![$inst isPlaced]} {
@@ -471,11 +472,19 @@ proc place_at_pins {inst} {
       set box [$bterm getBBox]
       lappend positions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    foreach {x y} $positions {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+    if {[llength $positions] == 0} {
+      continue
     }
+    set net_x 0.0
+    set net_y 0.0
+    foreach {x y} $positions {
+      set net_x [expr {$net_x + $x}]
+      set net_y [expr {$net_y + $y}]
+    }
+    set points [expr {[llength $positions] / 2}]
+    set sum_x [expr {$sum_x + $net_x / $points}]
+    set sum_y [expr {$sum_y + $net_y / $points}]
+    incr count
   }
   if {$count == 0} {
     return 0
@@ -501,6 +510,26 @@ while {[llength $unplaced]} {
   }
   set unplaced $waiting
 }
+
+# A single pass leaves each cell where its neighbours' first guesses were. In eco-02e that spread one
+# path of 25 new cells over more than 700 um, and the cleared-set register sat 100 um from the fill unit
+# that reads it. Repeated passes let the new cells settle between the released pins that they join,
+# as a quadratic placement of the new cells alone would.
+set new_insts {}
+foreach name [dict keys $new_names] {
+  lappend new_insts [$block findInst $name]
+}
+for {set pass 0} {$pass < $::env(ECO_PLACE_PASSES)} {incr pass} {
+  set moved 0.0
+  foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    place_at_pins $inst
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {$moved + abs($new_x - $x) + abs($new_y - $y)}]
+  }
+}
+puts [format "eco: new cells placed in %d passes, the last moved them %.2f um on average" $::env(ECO_PLACE_PASSES) \
+  [expr {$moved / max(1, [llength $new_insts]) / [$block getDbUnitsPerMicron]}]]
 
 # clock source of the released flip-flops: clk through buffers alone, or a clock gate's instance
 set clock_net [[$block findBTerm clk] getNet]
@@ -744,8 +773,23 @@ set before [cell_places]
 foreach name [dict keys $new_names] {
   dict unset before $name
 }
+set wanted {}
+foreach inst $new_insts {
+  lappend wanted [list $inst {*}[$inst getLocation]]
+}
 place_changed $before
 global_route -end_incremental
+set shifts {}
+foreach entry $wanted {
+  lassign $entry inst x y
+  lassign [$inst getLocation] new_x new_y
+  lappend shifts [expr {double(abs($new_x - $x) + abs($new_y - $y)) / [$block getDbUnitsPerMicron]}]
+}
+set shifts [lsort -real $shifts]
+set legalised [format "%d new cells legalised %.2f um from their place on average, %.2f um at the median, %.2f um at most" \
+  [llength $shifts] [expr {[tcl::mathop::+ 0.0 {*}$shifts] / max(1, [llength $shifts])}] \
+  [lindex $shifts [expr {[llength $shifts] / 2}]] [lindex $shifts end]]
+puts "eco: $legalised"
 
 # chains as connected, against the new order, with an even count of inversions on the links of each
 proc trace_chain {chain} {
@@ -814,7 +858,8 @@ foreach line [list \
   [format "edit: patch of %d nets, %d removed, %d cells, %d flip-flops, %d reconnected pins; %d nets left without a load" \
     [llength $new_nets] [llength $removed] [llength $cells] [llength $new_flops] [llength $moves] $dead] \
   [format "edit: %d chains of %d to %d flip-flops, %d scan flip-flops" [llength $chains] [lindex $lengths 0] \
-    [lindex $lengths end] [::tcl::mathop::+ {*}$lengths]]] {
+    [lindex $lengths end] [::tcl::mathop::+ {*}$lengths]] \
+  "edit: $legalised"] {
   puts $line
   puts $stream $line
 }

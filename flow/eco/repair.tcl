@@ -103,6 +103,103 @@ foreach round {1 2} {
   repair_hold $before
 }
 
+# useful skew
+# A flip-flop that still misses setup, and whose own paths and hold have room, takes its clock through one
+# more buffer of its leaf's master, placed among the flip-flops that it drives. The fill unit's state
+# registers capture the cleared bit behind the west edge's input delay, and were clocked 47 ps before the
+# mean arrival that the input delay counts from, while the paths that they launch kept more than 200 ps.
+proc delay_clocks {round} {
+  set block [ord::get_db_block]
+  set late [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set clock_pin [[$iterm getInst] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set sta_clock_pin [sta::db_to_sta_pin $clock_pin]
+    set launched [find_timing_paths -path_delay max -corner slow -from $sta_clock_pin -group_path_count 1]
+    if {[llength $launched] && [get_property [lindex $launched 0] slack] < $::env(SETUP_SLACK_MARGIN) + 60} {
+      continue
+    }
+    set held [find_timing_paths -path_delay min -corner fast -to [get_property $path_end endpoint] -group_path_count 1]
+    if {[llength $held] && [get_property [lindex $held 0] slack] < $::env(HOLD_SLACK_MARGIN) + 10} {
+      continue
+    }
+    dict lappend late [[$clock_pin getNet] getName] $clock_pin
+  }
+  set count 0
+  dict for {net_name clock_pins} $late {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $clock_pins {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {double($sum_x) / [llength $pins] / $units}] [expr {double($sum_y) / [llength $pins] / $units}]]
+    # the repair's hold on released cells and nets is lifted for the insertion alone
+    set flops {}
+    foreach iterm $clock_pins {
+      lappend flops [list [$iterm getInst] [[$iterm getInst] isDoNotTouch]]
+      [$iterm getInst] setDoNotTouch 0
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell [get_lib_cells [[$driver getMaster] getName]] -load_pins $pins -location $location \
+      -buffer_name clkskew_eco_${round}_ -net_name clknet_skew_eco_${round}_]
+    $net setDoNotTouch $net_held
+    # The later clock eats into hold on the scan input, so that net is opened for hold cells. Its flag
+    # goes back with the other held nets at the end.
+    foreach entry $flops {
+      lassign $entry flop flag
+      $flop setDoNotTouch $flag
+      set scan_net [[$flop findITerm SI] getNet]
+      if {$scan_net ne "NULL"} {
+        $scan_net setDoNotTouch 0
+      }
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    $inst setDoNotTouch 1
+    puts "eco repair: [llength $pins] flip-flops of $net_name clocked through [$inst getName]"
+    incr count
+  }
+  return $count
+}
+
+set skew_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set added [delay_clocks $round]
+  if {$added == 0} {
+    break
+  }
+  incr skew_buffers $added
+  place_and_route $before
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  place_and_route $before
+}
+puts "eco repair: $skew_buffers clock buffers added for useful skew"
+if {$skew_buffers > 0} {
+  repair_hold $before
+}
+
 # Released cells on the paths that still miss take their SLVT twin, which has the same outline, in place.
 # The new logic reads the cleared bit of a beat's set through a 64-way select behind the west edge's 500 ps
 # input delay, and released cells after it carry the rest of the path.
