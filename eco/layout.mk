@@ -13,13 +13,20 @@ RELEASED_CHAINS := $(FLOW_REPORTS)/scan_chains.txt
 # the release's own settings, read where the flow keeps them
 flow_setting      = $(shell sed -n 's/^export $(1) *?*= *//p' $(2))
 ECO_SETUP_MARGIN := $(shell sed -n 's/^set ::env(SETUP_SLACK_MARGIN) //p' flow/common/global_route.tcl)
+# The new nets run through rows that the release had filled, and the router takes them and the released
+# wires that it moves round longer ways than global routing did. In eco-02f the worst path read 35 ps
+# worse once extracted than on the estimate after repair, and the path from pred_flush into the cleared-set
+# register 59 ps worse, so the ECO's repair aims at twice the flow's margin.
+ECO_REPAIR_MARGIN ?= $(shell echo $$(( 2 * $(ECO_SETUP_MARGIN) )))
 ECO_HOLD_MARGIN  := $(call flow_setting,HOLD_SLACK_MARGIN,flow/config.mk)
 ECO_REPAIR_SLEW  := $(call flow_setting,SLEW_MARGIN,flow/config.mk)
 ECO_SIGNAL_LAYERS := $(call flow_setting,MIN_ROUTING_LAYER,flow/config.mk)-$(call flow_setting,MAX_ROUTING_LAYER,flow/config.mk)
 ECO_CLOCK_LAYERS := $(call flow_setting,MIN_CLK_ROUTING_LAYER,$(FLOW_HOME)/platforms/asap7/config.mk)-$(call flow_setting,MAX_ROUTING_LAYER,flow/config.mk)
 
-# passes of the new cells' placement at the mean of their nets, before legalisation
+# passes of the new cells' placement at the mean of their nets, before legalisation, and the added
+# weight of a net on the path that misses setup by most
 ECO_PLACE_PASSES ?= 40
+ECO_PLACE_WEIGHT ?= 8
 
 ECO_SESSION = ECO_PLACE_PASSES=$(ECO_PLACE_PASSES) SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
   FLOW_GRT_HOOK=$(abspath flow/common/global_route.tcl) ECO_SNAPSHOT=$(ECO_LAYOUT)/released.txt
@@ -46,7 +53,9 @@ eco-edit:
 	mkdir -p $(ECO_LAYOUT)
 	rm -f $(ECO_LAYOUT)/*.txt $(ECO_LAYOUT)/*.odb
 	$(PYTHON) flow/eco/patch_list.py $(ECO_PATCH) $(ECO_LAYOUT)/patch.tcl
-	LAYOUT_DB=$(RELEASED_DB) PATCH_LIST=$(ECO_LAYOUT)/patch.tcl SCAN_RECORD=$(RELEASED_CHAINS) \
+	LIBERTY_SLOW="$(TECH_LIB_SS)" STAGE_SDC=$(RELEASED_SDC) LAYER_RC=$(abspath flow/common/wire_rc.tcl) \
+	  BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_PLACE_WEIGHT=$(ECO_PLACE_WEIGHT) \
+	  LAYOUT_DB=$(RELEASED_DB) PATCH_LIST=$(ECO_LAYOUT)/patch.tcl SCAN_RECORD=$(RELEASED_CHAINS) \
 	  ECO_CHAINS=$(ECO_LAYOUT)/scan_chains.txt ECO_REPORT=$(ECO_LAYOUT)/edit.txt LAYOUT_OUT=$(ECO_LAYOUT)/edit.odb \
 	  $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/edit.tcl
 	$(call eco_timing,edit,$(ECO_LAYOUT)/edit.odb,global_route)
@@ -56,7 +65,7 @@ eco-repair:
 	LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_DB=$(ECO_LAYOUT)/edit.odb STAGE_SDC=$(RELEASED_SDC) \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  HOLD_CELLS="$(TECH_HOLD_CELLS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_REPAIR_SLEW) \
+	  SETUP_SLACK_MARGIN=$(ECO_REPAIR_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_REPAIR_SLEW) \
 	  ECO_REPORT=$(ECO_LAYOUT)/repair.txt LAYOUT_OUT=$(ECO_LAYOUT)/repair.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/repair.tcl
 	$(call eco_timing,repair,$(ECO_LAYOUT)/repair.odb,global_route)
 
@@ -72,18 +81,30 @@ eco-route:
 	$(RC_EXTRACT_ENV) RC_DEF=$(ECO_LAYOUT)/routed.def RC_SPEF=$(ECO_LAYOUT)/routed_rcx.spef \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl
 
-# Slew and load limits are repaired on those parasitics, with the released cells held, and the rows are
-# filled. The result goes into the results of a flow variant of its own under the name of the flow's
+# Slew and load limits are repaired on those parasitics, with the released cells held, and the layout
+# is extracted again after each round, since the nets that a round routes anew can raise the slew on
+# their neighbours. In eco-02f one round left two pins 13 and 23 ps over the limit. The rows are then
+# filled, and the result goes into the results of a flow variant of its own under the name of the flow's
 # routed stage, so that the flow's own finishing and GDS steps run on it.
+ECO_LIMIT_ROUNDS ?= 3
+
 eco-limits:
 	rm -f $(ECO_LAYOUT)/limits*
-	sed -i '/^route limits:/d; /^fill:/d' $(ECO_LAYOUT)/route.txt
-	LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_LAYOUT)/routed.odb STAGE_SDC=$(RELEASED_SDC) \
-	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	  SPEF=$(ECO_LAYOUT)/routed_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_LIMITS_DRC) \
-	  LAYOUT_OUT=$(ECO_LAYOUT)/limits.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/limits.tcl > $(ECO_LAYOUT)/limits.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/limits.log; exit 1; }
-	grep '^eco limits:' $(ECO_LAYOUT)/limits.log | sed 's/^eco limits:/route limits:/' >> $(ECO_LAYOUT)/route.txt
+	sed -i '/^route limits/d; /^fill:/d; /^route: func/d' $(ECO_LAYOUT)/route.txt
+	cp $(ECO_LAYOUT)/routed.odb $(ECO_LAYOUT)/limits.odb
+	cp $(ECO_LAYOUT)/routed_rcx.spef $(ECO_LAYOUT)/limits_rcx.spef
+	for round in $$(seq $(ECO_LIMIT_ROUNDS)); do \
+	  LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_LAYOUT)/limits.odb STAGE_SDC=$(RELEASED_SDC) \
+	    LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    SPEF=$(ECO_LAYOUT)/limits_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_LIMITS_DRC) \
+	    LAYOUT_OUT=$(ECO_LAYOUT)/limits.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/limits.tcl > $(ECO_LAYOUT)/limits.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/limits.log; exit 1; }; \
+	  grep '^eco limits:' $(ECO_LAYOUT)/limits.log | sed "s/^eco limits:/route limits, round $$round:/" >> $(ECO_LAYOUT)/route.txt; \
+	  ! grep -q '^eco limits: 0 pins' $(ECO_LAYOUT)/limits.log || break; \
+	  LAYOUT_DB=$(ECO_LAYOUT)/limits.odb LAYOUT_DEF=$(ECO_LAYOUT)/limits.def $(LAYOUT_RUN) flow/common/write_def.tcl || exit 1; \
+	  $(RC_EXTRACT_ENV) RC_DEF=$(ECO_LAYOUT)/limits.def RC_SPEF=$(ECO_LAYOUT)/limits_rcx.spef \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl || exit 1; \
+	done
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*
 	LAYOUT_DB=$(ECO_LAYOUT)/limits.odb FILL_CELLS="$(TECH_FILL)" ECO_REPORT=$(ECO_LAYOUT)/route.txt \

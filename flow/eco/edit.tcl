@@ -1,5 +1,8 @@
 # functional patch on the released routed layout
 source [file dirname [info script]]/changes.tcl
+foreach liberty $::env(LIBERTY_SLOW) {
+  read_liberty $liberty
+}
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -453,6 +456,7 @@ proc pin_position {iterm} {
   return [list $x $y]
 }
 
+set net_weight [dict create]
 proc place_at_pins {inst} {
   set sum_x 0.0
   set sum_y 0.0
@@ -482,9 +486,10 @@ proc place_at_pins {inst} {
       set net_y [expr {$net_y + $y}]
     }
     set points [expr {[llength $positions] / 2}]
-    set sum_x [expr {$sum_x + $net_x / $points}]
-    set sum_y [expr {$sum_y + $net_y / $points}]
-    incr count
+    set weight [expr {[dict exists $::net_weight [$net getName]] ? [dict get $::net_weight [$net getName]] : 1.0}]
+    set sum_x [expr {$sum_x + $weight * $net_x / $points}]
+    set sum_y [expr {$sum_y + $weight * $net_y / $points}]
+    set count [expr {$count + $weight}]
   }
   if {$count == 0} {
     return 0
@@ -519,17 +524,52 @@ set new_insts {}
 foreach name [dict keys $new_names] {
   lappend new_insts [$block findInst $name]
 }
-for {set pass 0} {$pass < $::env(ECO_PLACE_PASSES)} {incr pass} {
-  set moved 0.0
-  foreach inst $new_insts {
-    lassign [$inst getLocation] x y
-    place_at_pins $inst
-    lassign [$inst getLocation] new_x new_y
-    set moved [expr {$moved + abs($new_x - $x) + abs($new_y - $y)}]
+proc settle {insts passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set moved 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      place_at_pins $inst
+      lassign [$inst getLocation] new_x new_y
+      set moved [expr {$moved + abs($new_x - $x) + abs($new_y - $y)}]
+    }
   }
+  return [expr {$moved / max(1, [llength $insts]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
-puts [format "eco: new cells placed in %d passes, the last moved them %.2f um on average" $::env(ECO_PLACE_PASSES) \
-  [expr {$moved / max(1, [llength $new_insts]) / [$block getDbUnitsPerMicron]}]]
+set moved [settle $new_insts $::env(ECO_PLACE_PASSES)]
+puts [format "eco: new cells placed in %d passes, the last moved them %.2f um on average" $::env(ECO_PLACE_PASSES) $moved]
+
+# Nets on paths that miss setup on the placement estimate then count more, in proportion to how far
+# their path misses, and the cells settle again. Without it the cleared-set register of the invalidation
+# ECO settled beside the lookup unit's invalidation decode, which it shares, 90 um from the fill unit,
+# and its select's path to the fill unit's state missed by 85 ps once routed.
+read_sdc $::env(STAGE_SDC)
+source $::env(LAYER_RC)
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set slow_paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $slow_paths]} {
+    break
+  }
+  set span [expr {max(1.0, $::env(SETUP_SLACK_MARGIN) - [get_property [lindex $slow_paths 0] slack])}]
+  foreach path_end $slow_paths {
+    set weight [expr {1.0 + $::env(ECO_PLACE_WEIGHT) * ($::env(SETUP_SLACK_MARGIN) - [get_property $path_end slack]) / $span}]
+    foreach point [get_property $path_end points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [[$iterm getNet] getName]
+      if {![dict exists $net_weight $name] || [dict get $net_weight $name] < $weight} {
+        dict set net_weight $name $weight
+      }
+    }
+  }
+  set moved [settle $new_insts $::env(ECO_PLACE_PASSES)]
+  puts [format "eco: round %d weighs %d nets on %d paths worst %.1f ps, the last pass moved the new cells %.2f um on average" \
+    $round [dict size $net_weight] [llength $slow_paths] [get_property [lindex $slow_paths 0] slack] $moved]
+}
 
 # clock source of the released flip-flops: clk through buffers alone, or a clock gate's instance
 set clock_net [[$block findBTerm clk] getNet]

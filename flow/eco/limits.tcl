@@ -46,6 +46,44 @@ if {$violators > 0} {
   set before [cell_places]
   global_route -start_incremental
   repair_design -verbose
+
+  # The repair buffers no net whose driver is held. The router moves released wires too, and in eco-02f
+  # it took the released net23053 around new cells to 113 ps of slew at its load, so each load pin still
+  # over the limit gets a buffer of its driver's master halfway along the net. A buffer on a clock net
+  # would shift the clock of every register behind it, so those are left to the check.
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -verbose}
+  set units [$block getDbUnitsPerMicron]
+  foreach {match name} [regexp -all -inline -line {^Pin (\S+) [\^v]} $text] {
+    set load [sta::sta_to_db_pin [get_pins $name]]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+      continue
+    }
+    set net [$load getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco limits: no buffer for $name on the clock tree"
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco limits: no buffer for $name"
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+    set inst [$load getInst]
+    set held_flag [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell [get_lib_cells [[[$driver getInst] getMaster] getName]] -load_pins [get_pins $name] \
+      -location $location -buffer_name limit_eco -net_name limit_eco_net
+    $inst setDoNotTouch $held_flag
+    puts "eco limits: buffer halfway to $name"
+  }
   place_changed $before
   foreach entry $held {
     lassign $entry inst flag
@@ -78,7 +116,7 @@ if {$violators > 0} {
   puts "eco limits: [llength $touched] cells placed or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_DRC)
-} else {
+} elseif {![file exists $::env(ECO_DRC)]} {
   close [open $::env(ECO_DRC) w]
 }
 set_max_transition $slew_limit [current_design]
