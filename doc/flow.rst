@@ -1039,7 +1039,8 @@ Steps
 Each step is a make target that reads the database of the step before it,
 and ``make eco-layout`` runs them in order and stops at the first that
 fails. Every step writes a few lines of counts and timing to
-``build/eco/layout/STEP.txt`` (``edit``, ``repair``, ``route``).
+``build/eco/layout/STEP.txt`` (``edit``, ``repair``, ``route``; the limits
+and fill steps append to ``route.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -1054,27 +1055,38 @@ fails. Every step writes a few lines of counts and timing to
        a load without a driver. Any miss stops the step and lists every
        problem found. New registers become their ``SDFH`` scan twins, take
        the scan enable net of the nearest released flip-flop, and join the
-       chains (below). New cells are placed at the mean of the pins they
-       connect to, then legalised with every released cell locked.
+       chains (below). New cells are placed (below), then legalised with
+       every released cell locked.
    * - ``eco-repair``
      - Repairs slew and load, setup and hold on the estimate after global
-       routing, with the settings of the flow's global routing stage: setup
-       to 40 ps, hold to ``HOLD_SLACK_MARGIN`` (27 ps) with the delay cells
-       freed for hold repair alone, and slew with ``SLEW_MARGIN`` (15%).
-       Only the patch's cells and nets, the cells on those nets, and the
-       endpoints that the patch took below a margin with their worst paths
-       are open to repair. New and resized cells are placed and their nets
-       routed globally after every repair.
+       routing, with the flow's settings for global routing but the setup
+       margin: hold to ``HOLD_SLACK_MARGIN`` (27 ps) with the delay cells
+       freed for hold repair alone, slew with ``SLEW_MARGIN`` (15%), and
+       setup to ``ECO_REPAIR_MARGIN``, twice the flow's 40 ps. Only the
+       patch's cells and nets, the cells on those nets, and the endpoints
+       that the patch took below a margin with their worst paths are open to
+       repair. New and resized cells are placed and their nets routed
+       globally after every repair. Flip-flops that still miss take a later
+       clock (below), and released cells on paths that still miss take
+       their SLVT twin of the same outline in place.
    * - ``eco-route``
      - Routes the nets that are new, have other pins than in the release or
        reach a new, moved or resized cell, each pass stopping after
        ``ECO_ROUTE_TIME`` seconds (1800). The nets of the violations left are
        routed anew in up to two more passes. The routed layout is then
-       extracted with OpenRCX and held to its slew and load limits by the
-       release's own routed step (``flow/common/eco_limits.tcl``), the rows
-       are filled, and the result is written as ``5_route.odb`` of the flow
-       variant ``eco``. The step fails when either router report lists a
-       violation.
+       extracted with OpenRCX.
+   * - ``eco-limits``
+     - Holds the routed layout to its slew and load limits on OpenRCX's
+       parasitics, less ``ECO_SLEW_MARGIN`` (5%), as the release's own step
+       after routing does, but with every released cell held
+       (``flow/eco/limits.tcl``). The repair buffers no net whose driver is
+       held, so each load pin of such a net that is still over the limit
+       gets a buffer of the driver's master halfway along it, clock nets
+       excepted. The layout is extracted again after each round, up to
+       ``ECO_LIMIT_ROUNDS`` (3), since rerouted nets change their
+       neighbours' loads. The rows are then filled, and the result is
+       written as ``5_route.odb`` of the flow variant ``eco``. The step
+       fails when either router report lists a violation.
    * - ``eco-final``
      - Runs the flow's own finishing and GDS steps on the variant and copies
        the DEF, GDS and netlist to ``build/eco/final``.
@@ -1105,6 +1117,32 @@ meets both margins exactly (+43.2 ps setup, +27.0 ps hold in mode ``func``),
 and some of its nets lie between the slew repair's aim and the limit. Left
 free, the repair of the two-flop test patch resized 55 released cells, port
 buffers among them, and added 47 hold cells, most of them far from the patch.
+
+Placement and useful skew
+-------------------------
+
+New cells start at the mean of their nets, each net counted at the mean of
+its other pins so that a wide decode net does not outweigh a cell's other
+inputs, and settle over ``ECO_PLACE_PASSES`` (40) passes in which every new
+cell moves to that mean again, as a quadratic placement of the new cells
+alone would. The edit then times the layout on the placement estimate, gives
+each net on a path below the setup margin a weight of up to
+``1 + ECO_PLACE_WEIGHT`` (9) in proportion to how far its path misses, and
+lets the cells settle again, twice. A single pass had spread one path of 25
+new cells over more than 700 um in eco-02e, and without the weights the
+cleared-set register of the invalidation ECO settled beside the lookup
+unit's decode of the invalidated set, 90 um from the fill unit that reads
+it.
+
+A flip-flop that still misses setup after the repair, while the paths that
+it launches keep at least 60 ps more than the margin and its hold at least
+10 ps more, takes its clock through one more buffer of its leaf's master,
+placed among the flip-flops that it drives, and its scan input net is
+opened for hold cells. This is done at most three times for a flip-flop.
+Released flip-flops keep their place. The fill unit's state registers,
+which capture the cleared bit behind the west edge's 500 ps input delay,
+were clocked 47 ps before the mean arrival that the input delay counts
+from.
 
 Scan and clock of new registers
 -------------------------------
