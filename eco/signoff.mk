@@ -6,7 +6,7 @@ ECO_CHECK_DIR := $(ECO_DIR)/layout_checks
 # the release's rules read the final layout through these
 ECO_FINAL_VARS = FINAL_DEF=$(ECO_FINAL)/uop_cache.def FINAL_GDS=$(ECO_FINAL)/uop_cache.gds LAYOUT_CHECK_DIR=$(ECO_CHECK_DIR)
 
-.PHONY: eco-handoff eco-checks eco-utilization eco-slvt-share eco-rc-correlation eco-reset-x-final eco-signoff-run eco-signoff
+.PHONY: eco-handoff eco-views eco-pictures eco-pictures-commit eco-checks eco-utilization eco-slvt-share eco-rc-correlation eco-reset-x-final eco-signoff-run eco-signoff
 
 # The views and their checks come from the release's own rules, pointed at the ECO's database, DEF, GDS and
 # chain record. The SPEF is OpenRCX's extraction of the ECO's final DEF in build/eco/layout_checks, which the
@@ -16,6 +16,20 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 eco-handoff:
 	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DB=$(ECO_DB) \
 	  SCAN_RECORD=$(ECO_LAYOUT)/scan_chains.txt HANDOFF_TARGET=eco-handoff $(ECO_FINAL_VARS)
+
+# the ECO's committed views, which sign-off's rebuilt check holds against those just built
+eco-views:
+	@$(MAKE) --no-print-directory views HANDOFF_DIR=$(ECO_HANDOFF_DIR) VIEWS_DIR=views/eco
+
+# the ECO's layout by unit, its patch cells in a colour of their own, and the copy in runs/
+eco-pictures:
+	@$(MAKE) --no-print-directory pictures PICTURE_DIR=$(ECO_DIR)/pictures PICTURE_DEF=$(ECO_FINAL)/uop_cache.def \
+	  PICTURE_GROUPS=flow/eco/picture_groups.tcl PICTURE_RUN=$(PICTURE_RUN)
+
+eco-pictures-commit:
+	@test -n "$(PICTURE_RUN)" || { echo "eco-pictures-commit: name the ECO's layout run that the picture shows, as PICTURE_RUN"; exit 1; }
+	@$(MAKE) --no-print-directory eco-pictures
+	cp $(ECO_DIR)/pictures/layout_placed.png runs/eco_layout_placed.png
 
 # The release's own checks that judge a finished layout. The stage margins, the global routing overflow
 # and the slack after global routing against extraction are left out, because the ECO's layout has no

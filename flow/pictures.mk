@@ -1,6 +1,7 @@
 PICTURE_DIR    ?= $(BUILD)/pictures
 PICTURE_DEF    ?= $(FINAL_DEF)
 PICTURE_RUN    ?=
+PICTURE_GROUPS ?= flow/picture_groups.tcl
 PICTURE_SHAPES := $(PICTURE_DIR)/shapes.tsv
 PICTURE_LEFS    = $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 PICTURE_NAME    = uop_cache, $(if $(PICTURE_RUN),run $(PICTURE_RUN),working layout)
@@ -15,7 +16,7 @@ PYTHON         ?= python3
 pictures:
 	@test -f $(PICTURE_DEF) || { echo "pictures: no layout $(PICTURE_DEF)"; exit 1; }
 	mkdir -p $(PICTURE_DIR)
-	LEF_FILES="$(PICTURE_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) PICTURE_GROUPS=flow/picture_groups.tcl \
+	LEF_FILES="$(PICTURE_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) PICTURE_GROUPS=$(PICTURE_GROUPS) \
 	  PICTURE_SHAPES=$(PICTURE_SHAPES) $(OPENROAD) -exit -no_splash -threads 2 flow/common/picture_shapes.tcl
 	$(PYTHON) flow/common/picture.py $(PICTURE_SHAPES) $(PICTURE_DIR)/layout_placed.png --width 1600 \
 	  --title "$(PICTURE_NAME): cells by unit" --comment "$(PICTURE_NOTE)"

@@ -33,8 +33,18 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 [power]
 workload = "test=workload"
 
-# No [[rebuilt]] views: make eco-handoff writes the ECO's views in build/eco/handoff, but none of them is
-# committed yet, and the views in views/ are the release's, which the ECO's layout would not rebuild.
+# the ECO's views in views/eco, written by make eco-handoff and copied by make eco-views
+[[rebuilt]]
+committed = "views/eco/uop_cache.lef"
+built = "build/eco/handoff/uop_cache.lef"
+
+[[rebuilt]]
+committed = "views/eco/uop_cache_*.lib"
+built = "build/eco/handoff/uop_cache_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/notes/*.rst"
+built = "build/eco/handoff/notes/*.rst"
 
 # the slave answers OKAY or SLVERR only, whose low bit is 0
 [[allow]]
