@@ -57,7 +57,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || echo "make $$step" >> $(SIGNOFF_MISSES); \
 	done
 	@if [ "$(SIGNOFF_ECO)" != 1 ]; then echo "signoff: the ECO is left out (SIGNOFF_ECO=$(SIGNOFF_ECO))"; \
-	elif grep -q '^make layout' $(SIGNOFF_MISSES) 2>/dev/null; then echo "make eco-signoff (not run)" >> $(SIGNOFF_MISSES); \
+	elif grep -qE '^make layout( \(not run\))?$$' $(SIGNOFF_MISSES) 2>/dev/null; then echo "make eco-signoff (not run)" >> $(SIGNOFF_MISSES); \
 	else $(MAKE) --no-print-directory eco-signoff; status=$$?; cat $(ECO_MISSES) >> $(SIGNOFF_MISSES) 2>/dev/null; \
 	  [ $$status -eq 0 -o -s $(ECO_MISSES) ] || echo "make eco-signoff" >> $(SIGNOFF_MISSES); fi
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
