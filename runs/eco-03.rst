@@ -159,8 +159,10 @@ built for an early register, and the repair adds 1.0 cell for each patch cell be
 into rows that the release had filled, 10 um from their place on average and up to 55 um. Repairing to
 40 ps in place of 80 saved 209 cells and missed setup by 16.7 ps.
 
-Not run
--------
+Views and sign-off
+------------------
 
-The hand-off views, the sign-off run and the own checks of eco-03 are given in the record of the run that
-signs off release 1.3.
+The hand-off views of eco-03 are committed in ``views/eco`` (``make eco-handoff``, ``make eco-views``).
+The run signoff-06 rebuilt eco-03 from a clean checkout with the same counts and timing, and ran the
+ECO's sign-off and own checks on it (record *Sign-off run of release 1.3*): SIGNOFF OPEN, with every check
+passing but the goal on the cells added.

@@ -660,14 +660,84 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - not recorded
      - *Invalidation ECO, patch and layout*
+   * - eco-03a
+     - eco-02e's patch, new cells settled over 40 passes, useful skew
+     - ECO GDS; slew and load step of the ECO after routing, one round
+     - -84.8 (OpenRCX)
+     - not recorded
+     - +5.0 (OpenRCX)
+     - not recorded
+     - 0
+     - not recorded
+     - *Invalidation ECO, placement and timing closure*
+   * - eco-03b
+     - the same, with weights on the nets of failing paths
+     - ECO GDS; three rounds of the slew and load step
+     - -16.7 (OpenRCX)
+     - not recorded
+     - +20.2 (OpenRCX)
+     - not recorded
+     - 0
+     - not recorded
+     - *Invalidation ECO, placement and timing closure*
+   * - eco-03c
+     - the same, repair to 80 ps
+     - ECO GDS; frozen check passes
+     - +36.7 (OpenRCX)
+     - 0
+     - +21.4 (OpenRCX)
+     - not recorded
+     - 0
+     - not recorded
+     - *Invalidation ECO, placement and timing closure*
+   * - eco-03
+     - eco-03c by ``make eco-layout`` with the committed scripts, eight threads
+     - ECO GDS, chain check and shift simulation, 1,819 cells added
+     - +36.7 (OpenRCX)
+     - 0
+     - +21.4 (OpenRCX)
+     - not recorded
+     - 0
+     - not recorded
+     - *Invalidation ECO, placement and timing closure*
+   * - signoff-06, first attempt
+     - 51d8962, clean checkout, layout b52 rebuilt
+     - release's sign-off and own checks; the ECO left out by the target's pattern
+     - +40.7 (sign-off)
+     - 0
+     - +21.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 11,431
+     - *Sign-off run of release 1.3*
+   * - signoff-06, release 1.2
+     - 09b1812, clean checkout, layout b52 rebuilt
+     - whole sign-off
+     - +40.7 (sign-off)
+     - 0
+     - +21.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 11,431
+     - *Sign-off run of release 1.3*
+   * - signoff-06, release 1.3
+     - 09b1812, the ECO on b52, eco-03 rebuilt
+     - whole sign-off of the ECO (SIGNOFF OPEN on the cells added)
+     - +35.9 (sign-off)
+     - 0
+     - +21.4 (sign-off)
+     - not run
+     - 0
+     - 11,595
+     - *Sign-off run of release 1.3*
 
 Pictures
 --------
 
-``layout.png`` and ``layout_placed.png`` show the final layout of run b50, which the run signoff-05 rebuilt. Both are generated files:
+``layout.png`` and ``layout_placed.png`` show the final layout of run b52, which the runs signoff-05 and signoff-06 rebuilt. Both are generated files:
 ``make pictures`` draws them from the final DEF into ``build/pictures`` with ``flow/common/picture_shapes.tcl``
 and ``flow/common/picture.py``, taking the block's units, macro labels and pin groups from
-``flow/picture_groups.tcl``, and ``make pictures-commit PICTURE_RUN=b50`` copies them here. The run's name
+``flow/picture_groups.tcl``, and ``make pictures-commit PICTURE_RUN=b52`` copies them here. The run's name
 stands in each picture's title and in the comment of its PNG file.
 
 ``layout.png``, the picture of the README, shows the twelve SRAM macros with their labels, the pins of each
@@ -682,7 +752,7 @@ cells are found from the kept nets at its outputs. Logic that one module compute
 is counted with the register's unit, so the counts below are an attribution by connectivity, not a count
 from the RTL hierarchy. Clock tree, repair and scan buffers are drawn in colours of their own.
 
-.. list-table:: Standard cells of b50 by group, 83,663 in all (90,116 with the 6,453 taps)
+.. list-table:: Standard cells of b52 by group, 83,667 in all (90,120 with the 6,453 taps)
    :header-rows: 1
 
    * - Group
@@ -702,7 +772,44 @@ from the RTL hierarchy. Clock tree, repair and scan buffers are drawn in colours
    * - Clock tree buffers
      - 769
    * - Repair and hold buffers
-     - 32,246
+     - 32,250
+   * - Scan output buffers
+     - 16
+   * - Ties and logic that reaches no named cell
+     - 134
+
+``eco_layout_placed.png`` shows the ECO's final layout of run eco-03, which the run signoff-06 rebuilt,
+coloured by the same groups. ``make eco-pictures`` draws it from ``build/eco/final/uop_cache.def`` with
+``flow/eco/picture_groups.tcl``, which adds one group ahead of the release's: the cells that the ECO's
+scripts name (``eco_cell_*`` of the patch, the cleared-set register ``u_fill/cleared_sets``, the clock
+buffers ``clkbuf_eco_*`` and ``clkskew_eco_*`` and the halfway buffers ``limit_eco*``). Patch cells that
+keep a released cell's name and the repair's own buffers fall into the release's groups.
+``make eco-pictures-commit PICTURE_RUN=eco-03`` copies it here; drawn again from signoff-06's DEF it is
+the committed file byte for byte.
+
+.. list-table:: Standard cells of eco-03 by group, 85,164 in all (without the 6,453 taps)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - ECO cells named by its scripts
+     - 833
+   * - Lookup (``u_lookup``)
+     - 7,478
+   * - Way select (``u_read``)
+     - 2,791
+   * - Read (``u_read``)
+     - 1,434
+   * - Queue (``u_queue``)
+     - 23,519
+   * - Fill (``u_fill``)
+     - 13,985
+   * - Control (``u_control``, ``u_divider``)
+     - 1,168
+   * - Clock tree buffers
+     - 769
+   * - Repair and hold buffers
+     - 33,037
    * - Scan output buffers
      - 16
    * - Ties and logic that reaches no named cell
