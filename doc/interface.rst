@@ -19,8 +19,9 @@ This document describes release 1.3, which is release 1.2 with the
 invalidation ECO (*uop_cache specification*, section *Invalidation ECO*).
 The two releases differ only in which decoder beats and fills an
 invalidation discards or drops, as section *Release 1.2* gives. Release
-1.2 is the released layout; the layout of release 1.3 is not yet signed
-off (README, status).
+1.2 is the released layout; release 1.3 is the same layout with the ECO's
+patch, which keeps every port, pin and the outline. Neither is signed off
+yet (README, status).
 
 Conventions
 ===========

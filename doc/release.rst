@@ -1,6 +1,177 @@
-=====================
-uop_cache release 1.2
-=====================
+=======================
+uop_cache release notes
+=======================
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with the invalidation ECO (*uop_cache
+specification*, section *Invalidation ECO*). Between an invalidation and the
+core's next flush, the fill unit now discards decoder beats and drops fills
+only for windows in a set that an invalidation has cleared since that flush
+(its set and the set before it, every set after ``inv_all`` or
+``invalidate_all``), where release 1.2 discarded every window. Ports, pins,
+outline, power grid and the placement of every released cell that the ECO
+keeps are those of release 1.2 (layout b52).
+
+The ECO is a patch of the released design. Its RTL, reference model and
+testbench changes are patches in ``eco/``, which ``make eco-sources``
+applies to a copy; the released RTL, testbench and layout scripts are
+unchanged, so ``make`` still rebuilds release 1.2. Its layout is a scripted
+stage on release 1.2's routed database (*uop_cache layout flow*, sections
+*Functional patch* and *Functional ECO on the routed layout*): the
+functional patch of the routed netlist (838 cells and 64 flip-flops added,
+322 cells removed, proved equal to the synthesized ECO netlist register by
+register) is placed near its logic with the released cells held, repaired,
+routed again where its nets changed, and taken to GDS. The 64 new
+flip-flops join the scan chains, which hold 542 or 543 flip-flops each.
+
+Every figure of release 1.3 comes from the run ``signoff-06``: ``make
+signoff`` from a clean checkout of commit 09b1812, with an empty build
+folder and eight threads, which rebuilt release 1.2 (layout b52), the ECO's
+patch and its layout (run eco-03 again), the hand-off views of both, ran the
+sign-off command on both configurations and the project's own checks on
+both layouts (record *Sign-off run of release 1.3*, in
+``runs/signoff-06.rst``). The commits after 09b1812 change documents, the
+run records, ``runs/signoff.csv``, which that run wrote, and the wording of
+one reason in ``signoff/pending``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Where
+   * - RTL, reference model and testbench patches of the ECO, its bench
+       cases, drop proof, design description and functional patch script
+     - ``eco/`` (``make eco-sources``, ``make eco-bench``, ``make
+       eco-proof``, ``make eco-patch``)
+   * - Protocol models under the ECO's protocol
+     - ``model/murphi/`` (``make model``)
+   * - The ECO's layout steps
+     - ``flow/eco`` (``make eco-layout``, ``doc/flow.rst``)
+   * - Hand-off views of the ECO's layout: LEF abstract, timing models at
+       SS, TT and FF, tables of pins, straps, clocks and scan chains
+     - ``views/eco``, rebuilt by ``make eco-handoff``; GDS, netlist, SPEF
+       and SDC in ``build/eco/handoff`` (``doc/integration.rst``, section
+       *Release 1.3*)
+   * - The ECO's sign-off configuration and frozen table
+     - ``signoff/uop_cache_eco.toml``, ``signoff/uop_cache_eco_frozen.toml``
+   * - Run records of the ECO
+     - ``runs/eco-02.rst``, ``runs/eco-03.rst``, ``runs/signoff-06.rst``
+
+Sign-off state
+--------------
+
+Release 1.3 is not signed off. The sign-off command gave SIGNOFF OPEN on
+``signoff/uop_cache_eco.toml``: 29 checks passed and one goal is open, the
+number of cells that the ECO's layout adds (1,819 against at most 1,200),
+which stands in ``signoff/pending``. The frozen check passed: no port, pin,
+pin order or outline changed, and no released cell moved but the 322 that
+the patch removes. The twelve bench runs, ``test=cleared_sets`` among them,
+pass on the ECO's copy, as does the gate simulation on its synthesized and
+routed netlists; every line and branch is covered; 27 of 30 and 19 of 20
+mutants of the changed modules are caught; the routed netlist is proved
+equal to the ECO's synthesized netlist; setup holds at +35.9 ps at SS and
+hold at +21.4 ps at FF, every slew within 100 ps, with 0 router
+violations, DRC and LVS passing and a static drop of 1.27%. The project's
+own checks on the ECO's layout pass: utilization, SLVT share, per-layer RC
+against OpenRCX, the four-state reset run on the routed netlist and the scan
+shift through every chain. Release 1.2's part of the same run is as on
+signoff-05: SIGNOFF PASS, with the global routing overflow failing among
+the own checks, which the ECO does not change.
+
+.. list-table:: Release figures (run signoff-06; release 1.2 on the same run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - ``test=inv_cost``: hit rate with an invalidation every 200 cycles;
+       allowed by the protocol; windows discarded
+     - 0.824; 0.902; 112 (47.7% of those decoded)
+     - 0.754; 0.902; 313 (94.3%)
+   * - Setup slack at SS (func), hold slack at FF (func and shift)
+     - +35.9 ps; +21.4 ps
+     - +40.7 ps; +21.4 ps
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 1,819; 322; 47; 0; 5,711 (the sign-off command's count)
+     - none
+   * - Cells by synthesis, after layout; standard-cell area
+     - 51,972 and 85,164; 11,595 um2
+     - 52,508 and 83,667; 11,431 um2
+   * - Power on the workload at SS (estimate)
+     - 76.06 mW, 67.51 mW of it the macros'
+     - 75.64 mW, 67.51 mW
+   * - Static drop, every M9 strap fed
+     - 1.27% VDD, 1.09% VSS
+     - 1.27% VDD, 1.09% VSS
+   * - Worst data slew at SS, limit
+     - 98.75 ps (``clkbuf_macro_3/A``), 100 ps
+     - 95.0 ps, 100 ps
+   * - Clock latency, skew, port skew (sign-off)
+     - 298.4 ps, 75.8 ps, 57.6 ps (limit 62.5 ps)
+     - 296.9 ps, 53.5 ps, 31.6 ps
+   * - Scan chains
+     - 16 of 542 or 543 flip-flops
+     - 16 of 538 or 539
+   * - SLVT share; utilization at the end
+     - 8.07%; 58.07%
+     - 7.14%; 57.76%
+   * - Timing models against flat timing (largest difference)
+     - 10.15 ps setup at SS, 7.42 ps hold at FF, both pessimistic
+     - 10.15 ps, 7.86 ps
+
+Known limits
+------------
+
+* Beats of a cleared set are still discarded up to the flush, since the
+  decoders may hold its old bytes. On ``test=inv_cost`` the hit rate stays
+  0.078 below the rate that the protocol allows, within the 0.112 that the
+  rule can cost on that run (*uop_cache specification*, section *Known
+  limits*).
+* The ECO adds 1,819 cells where its goal allows 1,200 (``signoff/pending``,
+  record *Invalidation ECO, placement and timing closure*, section *Cells
+  added*).
+* The useful skew of the ECO's repair delays the clock of a few fill-unit
+  flip-flops, and the new register ``u_fill/cleared_sets[6]`` stands
+  57.6 ps from the flip-flops' mean arrival at SS, against the 62.5 ps
+  that sign-off allows a port register. The clock skew rose from 53.5 to
+  75.8 ps.
+* The ECO's slew and load step leaves clock nets alone, so the pin
+  ``clkbuf_macro_3/A`` stays at 98.75 ps against the 100 ps limit.
+* The router took 5,711 nets on other routes, where the ECO changed 2,750:
+  released nets beside the new cells were rerouted (in run eco-03b one of
+  them, ``net23053``, went from 29 to 91 lines of route).
+* The Murphi models need ``rumur``, which the machine of signoff-06 lacks,
+  and did not run there; the drop proof (``make eco-proof``) and the ECO's
+  bench on the released RTL are not part of ``make signoff``.
+* Release 1.2's known limits below hold for release 1.3, but the first,
+  whose discard the ECO narrows to the cleared sets.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Figure on signoff-06
+     - Record
+   * - Cells added by the ECO (``signoff/pending``,
+       ``uop_cache_eco:goals:cells_added``)
+     - 1,819 against at most 1,200
+     - *Invalidation ECO, placement and timing closure*
+   * - Global routing overflow of release 1.2's layout (``grt_overflow``)
+     - 2 tracks over the reserve on two edges, 0 router violations
+     - *Global routing overflow, crossing of column B*
+
+Release 1.2
+===========
 
 Release 1.2 hands ``uop_cache``, the decoded micro-op cache and micro-op
 queue of the server core, to chip integration, and its layout flow to the
@@ -8,7 +179,7 @@ teams of the next core blocks. It is the block of the RTL frozen at commit
 b13866f with the two changes that followed the second review (commits
 00ddcc7 and 1a3eece), at ``QUEUE_DEPTH`` 35, laid out on ASAP7 at 800 MHz.
 
-Every figure in these notes comes from the run ``signoff-05``: ``make
+Every figure of release 1.2 comes from the run ``signoff-05``: ``make
 signoff`` from a clean checkout of commit f023514, which rebuilt the
 netlist, the layout (run b52) and the hand-off views, ran the sign-off
 command and the project's own checks (record *Sign-off run on layout b52*,
@@ -17,7 +188,9 @@ documents, the run records and ``runs/signoff.csv``, which that run wrote,
 add the invalidation ECO's models, patches and make targets in ``eco/``,
 which leave what the release builds as it is, and gather the inputs of the
 extraction script into one make variable, with the same commands (``make
--n`` compared).
+-n`` compared). Run ``signoff-06``, the sign-off run of release 1.3,
+rebuilt release 1.2 from commit 09b1812 with the same figures and the same
+views.
 
 Against release 1.1 (run signoff-04, layout b39) the RTL is unchanged. The
 layout flow has a drive and slew plan: a 100 ps slew limit in both modes'
@@ -33,7 +206,7 @@ does. The netlist, the layout and the views of ``views/`` are those of
 layout b52.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +234,7 @@ Contents
      - ``runs/``
 
 Sign-off state
-==============
+--------------
 
 The block is not signed off. The sign-off command gave SIGNOFF PASS on
 signoff-05, with 29 checks passed in both modes at SS, TT and FF: setup
@@ -108,7 +281,7 @@ release run*).
      - 10.15 ps setup at SS, 7.86 ps hold at FF, both pessimistic
 
 Known limits
-============
+------------
 
 * Decoder beats are discarded from an invalidation to the core's next
   flush, so a core that sends snoops without flushing loses fills. The
@@ -135,7 +308,7 @@ Known limits
   release 1.1) and 90,120 after layout (70,369).
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1
