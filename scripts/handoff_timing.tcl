@@ -21,15 +21,26 @@ foreach line [split $report "\n"] {
     continue
   }
   incr unannotated
-  set pin [sta::find_pin [string trim $line]]
-  if {$pin eq "NULL"} {
-    lappend open "[string trim $line] (no such pin)"
-    continue
+  set name [string trim $line]
+  # An input port drives its net from outside, and the top level's own pin leads to no net: in the
+  # Verilog netlist a port's net has the port's name.
+  if {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      lappend open "$name (no net of the port's name)"
+      continue
+    }
+  } else {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend open "$name (no such pin)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-    lappend open [get_full_name $pin]
+    lappend open $name
   }
 }
 if {![regexp {Found (\d+) unannotated} $report -> listed] || $listed != $unannotated} {
