@@ -149,9 +149,10 @@ Known limits
 * The router took 5,711 nets on other routes, where the ECO changed 2,750:
   released nets beside the new cells were rerouted (in run eco-03b one of
   them, ``net23053``, went from 29 to 91 lines of route).
-* The Murphi models need ``rumur``, which the machine of signoff-06 lacks,
-  and did not run there; the drop proof (``make eco-proof``) and the ECO's
-  bench on the released RTL are not part of ``make signoff``.
+* The Murphi models, the drop proof (``make eco-proof``) and the ECO's
+  bench on the released RTL are not part of ``make signoff``. The models
+  ran after signoff-06 in its clone and passed with the specification's
+  state counts; the other two were not run there.
 * Release 1.2's known limits below hold for release 1.3, but the first,
   whose discard the ECO narrows to the cleared sets.
 

@@ -233,7 +233,14 @@ routing stage of the flow.
 What was not run
 ----------------
 
-``signoff run --release`` was not run on this build. The Murphi models (``make model``) need
-``rumur``, which this machine does not have, and did not run; their last results are in the
-specification's section *Protocol models*. ``make eco-proof`` and ``make eco-bench-released`` are not
-part of ``make signoff`` and were not run here.
+``signoff run --release`` was not run on this build. ``make eco-proof`` and ``make
+eco-bench-released`` are not part of ``make signoff`` and were not run here. The Murphi models (``make
+model``) are not part of it either and need ``rumur``, which the machine lacked when the run began.
+After the run, Debian's ``rumur`` 2025.02.02-1 was installed and ``make model`` ran in the same clone
+(11 minutes on four threads): all four models passed with the state counts of the specification's
+section *Protocol models*::
+
+   uop_messages released: pass in 199 s, 823793 states, 8188695 rules fired in 199s.
+   uop_messages eco: pass in 179 s, 788291 states, 7833363 rules fired in 179s.
+   uop_pipeline released: pass in 113 s, 225846 states, 6494702 rules fired in 113s.
+   uop_pipeline eco: pass in 140 s, 282803 states, 7412146 rules fired in 140s.
