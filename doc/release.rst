@@ -150,9 +150,9 @@ Known limits
   released nets beside the new cells were rerouted (in run eco-03b one of
   them, ``net23053``, went from 29 to 91 lines of route).
 * The Murphi models, the drop proof (``make eco-proof``) and the ECO's
-  bench on the released RTL are not part of ``make signoff``. The models
-  ran after signoff-06 in its clone and passed with the specification's
-  state counts; the other two were not run there.
+  bench on the released RTL are not part of ``make signoff``. All three
+  ran after signoff-06 in its clone and passed, the models with the
+  specification's state counts.
 * Release 1.2's known limits below hold for release 1.3, but the first,
   whose discard the ECO narrows to the cleared sets.
 

@@ -234,9 +234,11 @@ What was not run
 ----------------
 
 ``signoff run --release`` was not run on this build. ``make eco-proof`` and ``make
-eco-bench-released`` are not part of ``make signoff`` and were not run here. The Murphi models (``make
-model``) are not part of it either and need ``rumur``, which the machine lacked when the run began.
-After the run, Debian's ``rumur`` 2025.02.02-1 was installed and ``make model`` ran in the same clone
+eco-bench-released`` are not part of ``make signoff``; they ran in the same clone after it and passed
+(``eco-proof: proof PASS, covers PASS``; ``eco-bench-released: PASS, every run that the ECO changes failed
+and every other run passed``, with 8, 192, 128 and 285 errors in the four failing runs). The Murphi models
+(``make model``) are not part of it either and need ``rumur``, which the machine lacked when the run
+began. After the run, Debian's ``rumur`` 2025.02.02-1 was installed and ``make model`` ran in the same clone
 (11 minutes on four threads): all four models passed with the state counts of the specification's
 section *Protocol models*::
 
