@@ -129,7 +129,8 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesizes the RTL, takes the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the twelve bench runs on the
+invalidation ECO's patched copy (`make eco-bench`, which fails when a run fails), synthesizes the RTL, takes the
 netlist through floorplan, scan insertion, placement and placement repair, proves the placed
 netlist equal to the RTL, holds the placement to the floorplan and scan targets
 (`scripts/check_targets.tcl`), and runs the sign-off command's early checks on the placed DEF.
