@@ -190,7 +190,9 @@ The sign-off command on ``signoff/uop_cache_eco.toml`` ended::
    * - goals
      - open
      - ``inv_cost_gap`` 0.078 (0 to 0.112): the hit rate 0.824 against the 0.902 that the protocol
-       allows; ``cells_added: 1819 (at most 1200)``, listed in ``signoff/pending``
+       allows, where release 1.2's run in the same build gave 0.754 (``test=inv_cost``: 112 windows
+       discarded on the ECO, 313 on release 1.2); ``cells_added: 1819 (at most 1200)``, listed in
+       ``signoff/pending``
    * - antenna, levels, faults, record
      - not applicable
      - the kit has no antenna rules; the run wrote ``runs/signoff.csv`` rather than comparing with it
