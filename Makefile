@@ -8,14 +8,12 @@ RTL          := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := model/fakeram7_64x256.sv model/fakeram_256x128.sv
 CELL_MODELS  := $(sort $(wildcard model/cells/*.sv))
 
-.PHONY: all ci ci-function ci-eco ci-layout lock check-design
+.PHONY: all ci ci-function ci-layout lock check-design
 all: ci
 
 # continuous integration: sign-off's function checks, the twelve bench runs on the invalidation ECO's
 # patched copy, then the flow through placement and its checks
-ci: ci-function ci-eco ci-layout
-
-ci-eco: eco-bench
+ci: ci-function eco-bench ci-layout
 
 ci-function:
 	$(SIGNOFF) run signoff/uop_cache.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci

@@ -34,10 +34,12 @@ sign-off command on both configurations and the project's own checks on
 both layouts (record *Sign-off run of release 1.3*, in
 ``runs/signoff-06.rst``). The commits after 09b1812 change documents, the
 run records, ``runs/signoff.csv``, which that run wrote, and the wording of
-one reason in ``signoff/pending``, and make the hand-off timing check find
-an input port's net without parasitics; rerun on the build of signoff-06,
+one reason in ``signoff/pending``; they make the hand-off timing check find
+an input port's net without parasitics (rerun on the build of signoff-06,
 the check passes the views of both releases and ``make handoff-check-bad``
-passes (*uop_cache integration*, section *Checks*).
+passes; *uop_cache integration*, section *Checks*), and add the ECO's twelve
+bench runs (``make eco-bench``) to continuous integration, which neither
+builds nor changes what the releases build.
 
 Contents
 --------
