@@ -86,6 +86,28 @@
      .test_enable (scan_en),
      .gated_clk   (beat_clock)
    );
+@@ -409,16 +434,18 @@
+     entry2_write = 1'b0;
+     entry1_value = '0;
+     entry2_value = '0;
++    // Past the third line the window is still packed, without writes, so that a later fault is found and the
++    // line carried into the next beat is the one being packed.
+     for (int k = 0; k < 6; k++) begin
+-      if (start[k] && !spoiled && !over) begin
++      if (start[k] && !spoiled) begin
+         if (run_fields[k] > 3'd3) begin
+           spoiled = 1'b1;
+         end else if ((must_open[k] & base) != 7'd0) begin
+-          if (index == 2'd2) begin
++          base = 7'(1) << k;
++          if (over || index == 2'd2) begin
+             over = 1'b1;
+           end else begin
+             index = index + 2'd1;
+-            base = 7'(1) << k;
+             if (index == 2'd1) begin
+               entry1_write = 1'b1;
+               entry1_value = slot_offset[k];
 --- a/rtl/lookup_unit.sv
 +++ b/rtl/lookup_unit.sv
 @@ -21,6 +21,8 @@
