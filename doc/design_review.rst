@@ -5,11 +5,10 @@ uop_cache design review
 The architecture of the block was reviewed against the requirements before
 design work began, and findings 12 to 15 come from a later review of the
 invalidation rules. Findings 16 and 17 come from a review of the
-invalidation ECO of release 1.3. Their fixes are in the specification,
-except that *uop_cache interface* takes the outcomes of finding 17 only when
-the ECO is released, and the bench cases of both are not yet run. Every finding below was shown with a concrete case worked
-through the architecture, and each fix of findings 1 to 15 is part of
-*uop_cache specification*. Findings 11 and 14 were raised and
+invalidation ECO of release 1.3. Their fixes are in the specification, and
+the bench cases of both are not yet run. Every finding below was shown with a
+concrete case worked through the architecture, and each fix of findings 1 to
+15 is part of *uop_cache specification*. Findings 11 and 14 were raised and
 left unchanged, for the reasons given. The last column names the checks that
 cover each finding, with bench runs named by their arguments. Every bench run
 passes.

@@ -332,7 +332,8 @@ Decoder fill
      - 6
      - west
      - ``clk``
-     - The micro-op is a branch, conditional or not.
+     - The micro-op is a branch, conditional or not. An instruction has at
+       most one branch micro-op, and a microcoded instruction at most two.
    * - ``fill_uncond``
      - in
      - 6
@@ -719,7 +720,10 @@ core reset alone a ``_HI`` read returns the old capture until the next
 
 A command written through COMMAND acts in exactly one core cycle, the core
 cycle after the ``ctl_clk`` edge at which the write takes effect. Both
-commands act in that cycle when both bits are written.
+commands act in that cycle when both bits are written. A CTRL write holds in
+the core from the core cycle after the ``ctl_clk`` edge at which it takes
+effect, so ``lookup_enable`` applies to the compares and ``fill_enable`` to
+the beats of that cycle and later.
 
 Transactions
 ============
@@ -922,8 +926,8 @@ The fill unit packs the micro-ops into lines by the line rules of the
 *uop_cache specification*, section *Line rules*, chooses its victims as that
 document's section *Fill unit* gives, writes the macros in slots of the
 pipeline and makes every line of the window valid at once at commit, after
-all of its macro writes. ``pred_ready`` is low while the fill wants a write
-slot. A request whose compare comes before the commit misses, and every
+all of its macro writes. ``pred_ready`` is low while the fill wants a slot.
+A request whose compare comes before the commit misses, and every
 request accepted after ``fill_ready`` rises again sees the new lines.
 
 With an idle predictor and no other user of the slots, the two-line window
@@ -941,14 +945,23 @@ is seen as follows, with its first beat taken in cycle F.
    * - F+1
      - Beat 2 taken, with ``fill_last``.
    * - F+2
-     - ``fill_ready`` low. ``pred_ready`` low for the allocation read.
-   * - F+9 to F+11
-     - ``pred_ready`` low while the fill wants its write slots.
-   * - F+12
+     - ``fill_ready`` low. ``pred_ready`` low in F+2 and F+3 for the
+       allocation read.
+   * - F+10 to F+12
+     - ``pred_ready`` low for the write slots.
+   * - F+13
      - The new lines become valid at the end of the cycle. A request
        accepted in this cycle or later hits.
-   * - F+13
+   * - F+14
      - ``fill_ready`` high.
+
+A window with a packing fault (the first three cases in the list below) is
+collected to its ``fill_last`` with ``fill_ready`` high and still takes its
+allocation read, and ``fill_ready`` is high again from the cycle after its
+last beat and tag copy are both in (F+6 in the example). A window that rules
+1 to 4 of *uop_cache specification*, section *Allocation*, leave unwritten is
+decided in the decision cycle (F+6) and has ``fill_ready`` high from the next
+cycle.
 
 A micro-op is stored with an immediate field when ``fill_imm64`` is set or
 ``fill_imm`` is not zero. A micro-op whose ``fill_imm`` is zero shows
@@ -962,7 +975,7 @@ including the next ``fill_last``, and nothing is evicted, when:
 * an instruction other than a microcoded one continues from one beat into
   the next (slot 0 of a beat without ``fill_first``),
 * an instruction needs more than three immediate fields,
-* a microcoded instruction has more than six micro-ops,
+* a microcoded instruction takes more than six slots,
 * a beat's ``fill_addr`` or ``fill_entry`` differs from the window's before
   its ``fill_last``,
 * a beat is taken while CTRL ``fill_enable`` is 0,
@@ -974,9 +987,14 @@ The decoders drop their windows at a flush: from the cycle after
 after the flush begins a window. A beat shown in the flush cycle is accepted
 and discarded, and a window that the fill unit is still collecting or
 discarding in the flush cycle is given up and not cached, and ``fill_ready``
-stays high. A window whose beats are all taken goes on to its commit. The predictor and the decoders
-share the core reset with the block, so no beat from before a core reset is
-shown after it.
+stays high. A window whose beats are all taken goes on to its commit. The
+predictor and the decoders share the core reset with the block, so no beat
+from before a core reset is shown after it.
+
+A window given up by a beat with another address or entry, by a beat taken
+while ``fill_enable`` is 0 or by a flush withdraws a pending allocation-read
+request one cycle late, so the read can still take the slot decided in the
+cycle of the give-up, with ``pred_ready`` low in that slot.
 
 After the last beat the fill unit compares the window with the set's tag
 words and either writes the new lines, drops the fill, or clears the window's
@@ -1208,9 +1226,12 @@ the fill unit* gives the outcomes of an invalidation, ``inv_all`` or
      - A fill slot, the allocation read or a write, is granted only when the
        slot before it is neither a new-request slot nor the skid entry of
        the fill's set, no lookup of that set is in its compare, and no
-       chained line of that set waits. The fill clears every line of each
-       victim window in its first write slot, so a chained line never
-       follows a link into a reused way.
+       chained line of that set waits. A new-request slot holds off the next
+       fill slot whatever its set and whether or not a request arrived in
+       it, and an empty skid entry counts as one of the set on
+       ``pred_addr[10:5]`` in the cycle of the slot that left it. The fill
+       clears every line of each victim window in its first write slot, so a
+       chained line never follows a link into a reused way.
    * - Lookup of a window being filled
      - Misses until the commit, hits after it.
    * - Invalidation and a lookup of its set or the set before

@@ -295,9 +295,10 @@ Known limits
   and an invalidation every 200 cycles the hit rate falls from 0.923 to
   0.754, and 313 of 332 decoded windows are not cached (*uop_cache
   specification*, section *Known limits*).
-* A window that a flush gives up can still take the tag-read slot decided
-  in the flush cycle, which costs one lookup cycle in 3 of the 8 cases that
-  the bench's ``test=flush`` run measures. The documents leave this open.
+* A window that a flush gives up can still take the allocation-read slot
+  decided in the flush cycle (*uop_cache interface*, section *Fill window*),
+  which costs one lookup cycle in 3 of the 8 cases that the bench's
+  ``test=flush`` run measures.
 * Control mutant 92 (a packing position in ``u_fill.slot_write``) survives,
   because no input reaches it. A bench assertion holds that it is never
   reached (``tb/README.rst``).

@@ -357,7 +357,7 @@ belongs to the window where it starts, so the last line's end offset can be
 Only a microcoded instruction may continue from one beat into the next. A
 window is not cached, and nothing is evicted for it, when another instruction
 continues across beats, when an instruction needs more than three immediate
-fields, or when a microcoded instruction has more than six micro-ops. The
+fields, or when a microcoded instruction takes more than six slots. The
 beats of such a window are discarded up to its ``fill_last``.
 
 A line's entry offset is the byte offset of its first instruction, and the
@@ -514,12 +514,13 @@ the beats are then discarded up to and including the next ``fill_last``.
 Allocation
 ----------
 
-When the window's first beat is taken, the fill unit asks for an allocation
-read, a slot that reads only the tag macros of the set. The tag words of all
-eight ways (512 bits) are captured in the cycle after that slot and serve as
-the copy from which the fill later rewrites them, since the macros have no
-write mask. After the last beat is packed, the fill compares the window's tag
-with the copy and the set's valid bits. The first rule that applies decides.
+In the cycle after the window's first beat is taken, the fill unit asks for
+an allocation read, a slot that reads only the tag macros of the set. The tag
+words of all eight ways (512 bits) are captured in the cycle after that slot
+and serve as the copy from which the fill later rewrites them, since the
+macros have no write mask. After the last beat is packed, the fill compares
+the window's tag with the copy and the set's valid bits. The first rule that
+applies decides.
 
 .. list-table::
    :header-rows: 1
@@ -564,9 +565,9 @@ Victims are chosen one way a cycle, last line first, so that the link way of
 each line is known when its tag word is built. The way is the lowest-numbered
 free way, meaning a way that is invalid or already freed by this fill and not
 yet chosen. When no way is free it is the pseudo-LRU victim of the set, from
-the set's tree with the ways already chosen by this fill touched. Taking a
-pseudo-LRU victim also frees every valid way with the victim's tag, so that
-the victim's whole window goes.
+the set's tree as it stands in the decision cycle, with the ways already
+chosen by this fill touched. Taking a pseudo-LRU victim also frees every valid
+way with the victim's tag, so that the victim's whole window goes.
 
 Each set has a tree of seven bits, which is zero after reset. Bit 0 chooses
 between ways 0 to 3 and ways 4 to 7, bits 1 and 2 choose the pair within the
@@ -574,8 +575,11 @@ lower and the upper half, and bits 3 to 6 choose the way within the pairs
 (0, 1), (2, 3), (4, 5) and (6, 7). A bit at 1 points at the upper side. The
 victim follows the bits from the root. A touch sets every bit on the way's
 path to point away from it. A hit touches every line of its chain, the lines
-cut by the exit included, in the cycle after its compare, and a commit
-touches the new ways.
+cut by the exit included, in the cycle after its compare, also when a flush
+in its compare cycle cancels its delivery. A commit touches the new ways.
+Ways touched in one cycle are touched in way order, way 0 first, and when a
+hit's touch and a commit of the same set fall in one cycle, the hit's ways
+are touched first, so the last touch sets the bits that their paths share.
 
 Writes and commit
 -----------------
@@ -593,7 +597,10 @@ compare comes before the end of the commit cycle misses.
 A fill slot for slot X+1, the allocation read or a write, is granted only
 when slot X is neither a new-request slot nor the skid entry of the fill's
 set, no lookup of that set is in its compare in cycle X, and no chained line
-of that set waits, so a link is never followed into a reused way. The first
+of that set waits, so a link is never followed into a reused way. A
+new-request slot holds off the next fill slot whatever its set and whether
+or not a request arrived in it, and an empty skid entry counts as one of the
+set on ``pred_addr[10:5]`` in the cycle of the slot that left it. The first
 write slot is the fill's own, so the earliest lookup that could see a victim
 compares after the delayed clear. ``pred_ready`` is low while the fill wants
 a slot.
@@ -609,32 +616,37 @@ first beat taken in cycle F.
    * - Cycle
      - Fill unit
    * - F
-     - Beat 1 taken. The allocation read is requested.
+     - Beat 1 taken.
    * - F+1
-     - Beat 2 taken, with ``fill_last``. Beat 1 packed.
+     - Beat 2 taken, with ``fill_last``. Beat 1 packed. The allocation read
+       is requested.
    * - F+2
-     - Allocation read slot for set 19. Beat 2 packed. ``fill_ready`` low.
+     - Beat 2 packed. ``fill_ready`` low. The slot of F+1 was a new-request
+       slot, so no read is granted for F+2, and ``pred_ready`` is low from
+       F+2.
    * - F+3
-     - Tag copy captured.
+     - Allocation read slot for set 19.
    * - F+4
-     - Last beat and tag copy both in.
+     - Tag copy captured.
    * - F+5
+     - Last beat and tag copy both in.
+   * - F+6
      - Decision by the allocation rules.
-   * - F+6, F+7
+   * - F+7, F+8
      - Victims for line 1, then line 0. Tag words built in the copy.
-   * - F+8
-     - Write slots wanted. The slot of F+8 is a new-request slot, so no
-       write is granted for F+9, and ``pred_ready`` is low from F+9.
-   * - F+10
-     - Write slot 0: line 0's micro-op macro and both tag words.
+   * - F+9
+     - Write slots wanted. The slot of F+9 is a new-request slot, so no
+       write is granted for F+10, and ``pred_ready`` is low from F+10.
    * - F+11
+     - Write slot 0: line 0's micro-op macro and both tag words.
+   * - F+12
      - Write slot 1: line 1's micro-op macro, line 0's immediate word. The
        victim clear is applied.
-   * - F+12
+   * - F+13
      - Commit: line 1's immediate word. The valid bits of both ways are set
        at the end of the cycle.
-   * - F+13
-     - ``fill_ready`` high. A request accepted from F+12 on hits.
+   * - F+14
+     - ``fill_ready`` high. A request accepted from F+13 on hits.
 
 From the cycle in which the last beat and the tag copy are both in, a window
 of n lines takes about 4 + 2n cycles to its commit (8 in the example), plus
@@ -1722,9 +1734,10 @@ the models do not cover:
   control and the queue depth*.
 * A fill slot is also held off when the slot before it is a new-request slot
   of any set, because the set of a request is known too late in the cycle.
-* The fill unit holds a level request that a drop withdraws in the cycle of
-  the drop, instead of a request and an answer. In the message model a
-  dropped fill learns of the drop from the answer to its next message.
+* The fill unit holds a level request that a drop by an invalidation,
+  ``inv_all`` or ``invalidate_all`` withdraws in the cycle of the drop,
+  instead of a request and an answer. In the message model a dropped fill
+  learns of the drop from the answer to its next message.
 * A request in miss mode takes a slot and its credits and is looked up with
   its result discarded, which the models, having no miss mode, leave out.
 * A fill of n lines commits 3 + n cycles after its last beat in the
@@ -2109,9 +2122,6 @@ review*, finding 17):
   gone.
 * The reset case of finding 13: the next window is discarded up to the
   flush only when it lies in the invalidated set or the set before.
-
-*uop_cache interface*, section *Requests that meet*, describes the released
-design, and takes these outcomes when the ECO is released.
 
 Decisions
 ---------
