@@ -51,11 +51,12 @@ eco-bench: $(ECO_BENCH)/two_state/sim
 # changes must fail there, and every other run must still pass. RELEASED_RTL=... points the target at
 # another RTL, so that it is seen to fail on the patched copy.
 # The random, cost and invalidation runs send beats of other sets between an invalidation and its flush.
+# The fill rules run sends windows that need a fourth line or hold a packing fault after it.
 # The reset run is not listed: its changed case invalidates the window that it then sends, which is
 # discarded in both designs.
 RELEASED_RTL        ?= $(RTL)
 ECO_RELEASED_BENCH  := $(ECO_DIR)/bench_released
-ECO_CHANGED_RUNS    := test=invalidate test=random test=inv_cost test=protocol_models$(ECO_COMMA)also=cleared_sets
+ECO_CHANGED_RUNS    := test=fill_rules test=invalidate test=random test=inv_cost test=protocol_models$(ECO_COMMA)also=cleared_sets
 ECO_RELEASED_SOURCES = $(RELEASED_RTL) $(addprefix $(ECO_SRC)/,$(MACRO_MODELS) $(CELL_MODELS) $(BENCH_CHECKS) $(BENCH_FILES))
 
 .PHONY: eco-bench-released

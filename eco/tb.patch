@@ -132,17 +132,287 @@
  
 --- a/tb/uop_cache_tests.svh
 +++ b/tb/uop_cache_tests.svh
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,8 @@
        "protocol_models": test_protocol_models();
        "random":          test_random();
        "inv_cost":        test_inv_cost();
 +      "cleared_sets":    test_cleared_sets();
++      "fourth_line":     test_fourth_line();
        default:           fail($sformatf("no test named %s", name));
      endcase
    endtask
-@@ -692,6 +693,70 @@
+@@ -686,12 +688,339 @@
+         hits++;
+     expect_equal("windows of the full set still cached after a ninth", hits, 7);
+ 
++    fourth_line_rules(tag + 64);
+     finish_checks();
+     axi_read(EVICT_LO, value);
+     $display("evictions counted: %0d", value);
    endtask
  
++  // Windows that need a fourth line, and windows with a packing fault before or after that line. An
++  // unconditional branch closes its line, so branches at bytes 0 to 3 take lines 0 to 3. Each window is
++  // sent after a reset onto lines of its own cached from a later entry, and the requests and EVICT_LO
++  // afterwards show whether those lines were evicted.
++  typedef enum int {
++    FAULT_SPLIT,
++    FAULT_SPLIT_IMM64,
++    FAULT_FIELDS,
++    FAULT_FIELDS_IMM64,
++    FAULT_MICROCODED,
++    FAULT_MICROCODED_IMM64
++  } packing_fault_t;
++
++  int fourth_line_windows = 0;
++  int fourth_line_failures = 0;
++
++  function automatic string beats_text(int beats[$]);
++    string text = "";
++    foreach (beats[b])
++      text = (b == 0) ? $sformatf("%0d", beats[b]) : $sformatf("%s + %0d", text, beats[b]);
++    return text;
++  endfunction
++
++  // the same window decoded from a later entry
++  function automatic window_decode from_entry(window_decode decode, bit [4:0] entry);
++    window_decode tail = new(decode.window, entry);
++    foreach (decode.slots[i])
++      if (decode.slots[i].offset >= entry)
++        tail.slots.push_back(decode.slots[i]);
++    tail.end_offset = decode.end_offset;
++    tail.cut_beats(6);
++    tail.pack();
++    return tail;
++  endfunction
++
++  // cut into the given beats, which may split an instruction
++  function automatic void recut(window_decode decode, int beats[$]);
++    int total = 0;
++    foreach (beats[b])
++      total += beats[b];
++    if (total != decode.slots.size())
++      fail($sformatf("beats of %0d slots for a window of %0d", total, decode.slots.size()));
++    decode.beat_sizes = beats;
++    decode.pack();
++  endfunction
++
++  // The micro-op at index gets a 64-bit immediate, whose upper half follows in a slot of its own and
++  // keeps the micro-op's fill_microcoded.
++  function automatic void add_upper_half(window_builder builder, int index);
++    fill_slot_t upper = builder.decode.slots[index];
++    builder.decode.slots[index].imm64 = 1'b1;
++    builder.decode.slots[index].imm = 32'(rng.next());
++    upper.first = 1'b0;
++    upper.imm64 = 1'b0;
++    upper.imm = 32'(rng.next());
++    upper.uop = 40'(rng.next());
++    builder.decode.slots.insert(index + 1, upper);
++  endfunction
++
++  function automatic void add_fault(window_builder builder, packing_fault_t fault);
++    int first = builder.decode.slots.size();
++    case (fault)
++      FAULT_SPLIT:
++        builder.add(TWO_UOPS, 6, 2);
++      FAULT_SPLIT_IMM64:
++        builder.add(WITH_IMM64, 6);
++      FAULT_FIELDS, FAULT_FIELDS_IMM64: begin
++        builder.add(TWO_UOPS, 6, 4);
++        for (int i = first; i < first + 4; i++)
++          builder.decode.slots[i].imm = rng.nonzero32();
++        if (fault == FAULT_FIELDS_IMM64)
++          add_upper_half(builder, first);
++      end
++      FAULT_MICROCODED:
++        builder.add(MICROCODED, 6, 7);
++      default: begin
++        builder.add(MICROCODED, 6, 6);
++        add_upper_half(builder, first + 4);
++      end
++    endcase
++  endfunction
++
++  // one explicit request at the entry of every line of one window
++  task automatic lookup_lines(window_decode decode, output request_item items[$]);
++    items.delete();
++    foreach (decode.lines[l])
++      items.push_back(request(decode.window, decode.lines[l].entry, 0, 1));
++    wait_quiet();
++  endtask
++
++  // Lines of the window from cached_entry are filled first. The window is then sent, and those lines
++  // must go when evicts is set and stay otherwise. Nothing is cached at the window's own entry.
++  task automatic cached_then_sent(window_decode decode, bit [4:0] cached_entry, bit evicts, string name);
++    window_decode cached = from_entry(decode, cached_entry);
++    request_item items[$];
++    request_item entry_item;
++    bit [31:0] evicted_before;
++    bit [31:0] evicted_after;
++    int errors_before = errors;
++
++    start_run();
++    send_window(cached);
++    settle();
++    lookup_lines(cached, items);
++    foreach (items[i])
++      expect_hit(items[i], 1'b1, $sformatf("%s: byte %0d before the window is sent", name, items[i].addr[4:0]));
++    wait_cycles(8);
++    axi_read(EVICT_LO, evicted_before);
++
++    send_window(decode);
++    settle();
++    entry_item = request(decode.window, decode.entry, 0, 1);
++    lookup_lines(cached, items);
++    expect_hit(entry_item, 1'b0, $sformatf("%s: byte %0d, the window's entry", name, decode.entry));
++    foreach (items[i])
++      expect_hit(items[i], !evicts, $sformatf("%s: byte %0d after the window is sent", name, items[i].addr[4:0]));
++    wait_cycles(8);
++    axi_read(EVICT_LO, evicted_after);
++    expect_equal($sformatf("%s: lines counted as evicted", name), evicted_after - evicted_before, evicts ? cached.lines.size() : 0);
++
++    fourth_line_windows++;
++    if (errors != errors_before) begin
++      fourth_line_failures++;
++      $display("window failed with %0d errors: %s", errors - errors_before, name);
++    end
++  endtask
++
++  // Rule 1 with a microcoded instruction. The window holds three or four branches, a microcoded
++  // instruction over the next 20 bytes and an ALU operation that ends at byte 33. The instruction is cut
++  // after each of its slots, or sent whole with the branches or at the start of the next beat. Where the
++  // branches and the instruction's first part do not fit one beat, the first branches go in a beat before.
++  task automatic fourth_line_microcoded(int tag);
++    string counts[5] = '{"", "", "", "three", "four"};
++    int index = 0;
++    for (int branches = 3; branches <= 4; branches++)
++      for (int variant = 0; variant < 6; variant++) begin
++        // two to six micro-ops, then five with a 64-bit immediate on the third
++        bit with_imm64 = (variant == 5);
++        int uops = with_imm64 ? 5 : variant + 2;
++        int slots = uops + int'(with_imm64);
++        string kind = with_imm64 ? "five micro-ops and a 64-bit immediate" : $sformatf("%0d micro-ops", uops);
++        // split -1 sends the instruction whole in the beat of the branches, 0 at the start of the next
++        for (int split = -1; split < slots; split++) begin
++          window_builder builder;
++          window_decode decode;
++          int beats[$];
++          string name;
++          if (split == -1 && branches + slots > 6)
++            continue;
++          if (split == -1) begin
++            beats = '{branches + slots, 1};
++          end else if (split == 0) begin
++            beats = '{branches, slots + 1};
++            if (slots == 6)
++              beats = '{branches, slots, 1};
++          end else begin
++            int with_branches = (branches < 6 - split) ? branches : 6 - split;
++            if (with_branches < branches)
++              beats.push_back(branches - with_branches);
++            beats.push_back(with_branches + split);
++            beats.push_back(slots - split + 1);
++          end
++
++          builder = new_builder(rng, window_at(tag, index % 64), 0);
++          for (int i = 0; i < branches; i++)
++            builder.add(UNCOND, 1);
++          builder.add(MICROCODED, 20, uops);
++          if (with_imm64)
++            add_upper_half(builder, branches + 2);
++          builder.add(SIMPLE, 33 - builder.next_offset);
++          decode = builder.finish(6);
++          recut(decode, beats);
++          name = $sformatf("%s branches, microcoded instruction of %s %s, beats %s", counts[branches], kind,
++                           (split > 0) ? "split across beats" : "whole in a beat", beats_text(beats));
++          expect_equal({name, ": model status, four lines"}, decode.status, PACK_FOUR_LINES);
++          expect_equal({name, ": lines in the model"}, decode.lines.size(), branches + 2);
++          cached_then_sent(decode, 5'(branches), 1'b1, name);
++          index++;
++        end
++      end
++    $display("%0d windows of four lines or more with a microcoded instruction", index);
++  endtask
++
++  // A packing fault discards the window, and nothing is evicted, wherever it lies against the fourth
++  // line. The ALU operation at the end is cached first.
++  task automatic fault_case(packing_fault_t fault, string place, int branches_before, int plain, int branches_after,
++                            int beats[$], int tag, int set);
++    string kinds[6] = '{"non-microcoded instruction split across beats", "64-bit immediate split across beats",
++                        "four immediate fields", "four immediate fields with a 64-bit immediate",
++                        "microcoded instruction of seven micro-ops",
++                        "microcoded instruction of six micro-ops and a 64-bit immediate"};
++    pack_status_t expected = (fault <= FAULT_SPLIT_IMM64) ? PACK_SPLIT_INSTRUCTION :
++                             (fault <= FAULT_FIELDS_IMM64) ? PACK_TOO_MANY_IMMEDIATES : PACK_LONG_MICROCODE;
++    window_builder builder = new_builder(rng, window_at(tag, set), 0);
++    window_decode decode;
++    string name = $sformatf("%s %s, beats %s", kinds[fault], place, beats_text(beats));
++
++    for (int i = 0; i < branches_before; i++)
++      builder.add(UNCOND, 1);
++    for (int i = 0; i < plain; i++)
++      builder.add(SIMPLE, 2);
++    add_fault(builder, fault);
++    for (int i = 0; i < branches_after; i++)
++      builder.add(UNCOND, 1);
++    builder.add(SIMPLE, 33 - builder.next_offset);
++    decode = builder.finish(6);
++    recut(decode, beats);
++    expect_equal({name, ": model status"}, decode.status, expected);
++    cached_then_sent(decode, decode.slots[$].offset, 1'b0, name);
++  endtask
++
++  task automatic fourth_line_faults(int tag);
++    string none = "in a window of three lines";
++    string early = "before the fourth line";
++    string opening = "in the instruction that opens the fourth line";
++    string later = "after the fourth line";
++    int set = 0;
++
++    // fault, place, branches before, plain instructions before, branches after, beats
++    for (int fault = FAULT_SPLIT; fault <= FAULT_SPLIT_IMM64; fault++) begin
++      fault_case(packing_fault_t'(fault), none, 2, 0, 0, '{3, 2}, tag, set++);
++      fault_case(packing_fault_t'(fault), early, 0, 0, 4, '{1, 6}, tag, set++);
++      fault_case(packing_fault_t'(fault), opening, 3, 0, 0, '{4, 2}, tag, set++);
++      fault_case(packing_fault_t'(fault), later, 4, 0, 0, '{5, 2}, tag, set++);
++      fault_case(packing_fault_t'(fault), later, 4, 2, 0, '{5, 2, 2}, tag, set++);
++    end
++
++    fault_case(FAULT_FIELDS, none, 2, 0, 0, '{2, 5}, tag, set++);
++    fault_case(FAULT_FIELDS, early, 0, 0, 4, '{6, 3}, tag, set++);
++    fault_case(FAULT_FIELDS, opening, 3, 0, 0, '{3, 5}, tag, set++);
++    fault_case(FAULT_FIELDS, later, 4, 0, 0, '{3, 6}, tag, set++);
++    fault_case(FAULT_FIELDS, later, 4, 0, 0, '{4, 5}, tag, set++);
++    fault_case(FAULT_FIELDS, later, 4, 2, 0, '{4, 2, 5}, tag, set++);
++
++    fault_case(FAULT_FIELDS_IMM64, none, 2, 0, 0, '{2, 6}, tag, set++);
++    fault_case(FAULT_FIELDS_IMM64, early, 0, 0, 4, '{6, 4}, tag, set++);
++    fault_case(FAULT_FIELDS_IMM64, opening, 3, 0, 0, '{3, 6}, tag, set++);
++    fault_case(FAULT_FIELDS_IMM64, later, 4, 0, 0, '{4, 6}, tag, set++);
++    fault_case(FAULT_FIELDS_IMM64, later, 4, 2, 0, '{4, 2, 6}, tag, set++);
++
++    // The upper half of the 64-bit immediate is the sixth slot, so no beat starts with it.
++    for (int fault = FAULT_MICROCODED; fault <= FAULT_MICROCODED_IMM64; fault++) begin
++      fault_case(packing_fault_t'(fault), none, 1, 0, 0, '{5, 4}, tag, set++);
++      fault_case(packing_fault_t'(fault), early, 0, 0, 4, '{6, 6}, tag, set++);
++      fault_case(packing_fault_t'(fault), opening, 3, 0, 0, '{6, 5}, tag, set++);
++      fault_case(packing_fault_t'(fault), later, 4, 0, 0, '{6, 6}, tag, set++);
++      fault_case(packing_fault_t'(fault), later, 4, 0, 0, '{4, 6, 2}, tag, set++);
++    end
++    $display("%0d windows with a packing fault", set);
++  endtask
++
++  task automatic fourth_line_rules(int tag);
++    fourth_line_microcoded(tag);
++    fourth_line_faults(tag + 1);
++    $display("%0d of %0d windows of the fourth-line cases failed", fourth_line_failures, fourth_line_windows);
++  endtask
++
++  task automatic test_fourth_line();
++    fourth_line_rules(37'h0_0440);
++    finish_checks();
++  endtask
++
    // chains, sequential requests, miss mode and the skid register
 +  // Every reachable place of a beat slot: slot k of a beat at position p and immediate field f of
 +  // line l. Windows of two beats, each of plain instructions, unconditional branches and instructions
@@ -211,7 +481,7 @@
    task automatic test_chains();
      window_decode q0;
      window_decode q1;
-@@ -815,6 +880,8 @@
+@@ -815,6 +1144,8 @@
      // chain table
      chain_then_request(q0, d, first, second);
      check_chain_table(first, second, q0);
@@ -220,7 +490,7 @@
      finish_checks();
    endtask
  
-@@ -917,7 +984,7 @@
+@@ -917,7 +1248,7 @@
      expect_equal("cycle of the first beat", first_beat.taken - start, 0);
      expect_equal("cycle of the second beat", second_beat.taken - start, 5);
      lookup_all('{split}, items);
@@ -229,7 +499,7 @@
  
      start = cycle + 3;
      invalidate(elsewhere, start);
-@@ -1112,19 +1179,16 @@
+@@ -1112,19 +1443,16 @@
        settle();
        expect_equal("cycle of the last beat of the fill into the full set", beat.taken, start);
        lookup_all('{incoming}, items);
@@ -253,7 +523,7 @@
  
        // the free way is filled, so that the set is full again
        foreach (resident[i])
-@@ -1153,7 +1217,7 @@
+@@ -1153,7 +1481,7 @@
      first.cut_beats(2);
      second.cut_beats(3);
      start = cycle + 4;
@@ -262,7 +532,7 @@
      send_window(first, start + 2);
      send_window(second, start + 2);
      next = start + 2;
-@@ -1973,7 +2037,7 @@
+@@ -1973,7 +2301,7 @@
      // are discarded up to the core's flush
      rst_n_next = 1'b0;
      wait_cycles(6);
@@ -271,7 +541,7 @@
      send_window(windows[5]);
      rst_n_next = 1'b1;
      wait_quiet();
-@@ -2092,7 +2156,7 @@
+@@ -2092,7 +2420,7 @@
    endfunction
  
    // one-line windows in a set untouched since reset, so that every victim follows from the tree
@@ -280,7 +550,7 @@
      window_decode resident[8];
      window_decode incoming;
      request_item items[$];
-@@ -2109,7 +2173,7 @@
+@@ -2109,7 +2437,7 @@
        tree = plru_touch(tree, way);
      end
  
@@ -289,7 +559,7 @@
        order.delete();
        for (int way = 0; way < 8; way++)
          if (rng.chance(60))
-@@ -2247,6 +2311,86 @@
+@@ -2247,6 +2575,86 @@
    endtask
  
    // the races of the design review
@@ -376,7 +646,7 @@
    task automatic test_races();
      window_decode a;
      window_decode b;
-@@ -2335,6 +2479,8 @@
+@@ -2335,6 +2743,8 @@
      // replacement order of the pseudo-LRU tree
      replacement_order(tag + 16, 60);
  
@@ -385,7 +655,7 @@
      // three lines, two lines and two requests in successive cycles
      a = three_lines(rng, window_at(tag + 5, 20), 0);
      b = two_lines(rng, window_at(tag + 5, 21), 0);
-@@ -2381,6 +2527,10 @@
+@@ -2381,6 +2791,10 @@
      // 1 and 4: a fill write while a chain of its set waits for credits, and a victim window cleared whole
      for (int offset = 0; offset <= 8; offset += 2)
        full_set_race(1, offset, others, tag, 20);
@@ -396,7 +666,7 @@
  
      // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
      // flush a few cycles later, and a fill of another set after the flush
-@@ -2528,31 +2678,41 @@
+@@ -2528,31 +2942,41 @@
    // one explicit request at a time, and a window that misses is sent by the decoders before the next
    // request. Two windows of every pass are new ones, which miss and fill. A request cancelled by a
    // flush is not counted as a lookup.
@@ -443,7 +713,7 @@
          invalidations++;
        end
      wait_cycles(int'(start - cycle));
-@@ -2585,6 +2745,20 @@
+@@ -2585,6 +3009,20 @@
          if (!item.record.answered)
            continue;
          lookups++;
@@ -464,7 +734,7 @@
          if (item.record.hit) begin
            hits++;
            continue;
-@@ -2619,6 +2793,8 @@
+@@ -2619,6 +3057,8 @@
      int decoded[2];
      int discarded[2];
      int given_up[2];
@@ -473,7 +743,7 @@
      string names[2] = '{"inv_cost_reference_", "inv_cost_"};
      string phases[2] = '{"flushes alone", "with invalidations"};
  
-@@ -2635,7 +2811,7 @@
+@@ -2635,7 +3075,7 @@
        real hit_rate;
        real share;
        cost_phase(loop, phase == 1, tag, lookups[phase], hits[phase], decoded[phase], discarded[phase],
@@ -482,7 +752,7 @@
        hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
        share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
        $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
-@@ -2647,4 +2823,280 @@
+@@ -2647,4 +3087,280 @@
        if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end
