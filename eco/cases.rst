@@ -74,6 +74,108 @@ from the first beat to two cycles past the commit.
      - none (covers "a fill commits while another set's beats are
        discarded")
 
+Fourth-line cases
+=================
+
+The ECO also changes how the fill unit packs a window past its third line
+(*uop_cache specification*, sections *Line rules* and *Fill unit*). A window
+that needs a fourth line is decided by allocation rule 1 after its last beat
+is packed, so every valid line of the window is cleared and counted as
+evicted and nothing is written. A packing fault (*uop_cache interface*,
+section *Fill window*) discards the window while it is collected, with
+nothing evicted, wherever the fault lies against the fourth line. The
+released fill unit stopped following instructions at the fourth line.
+
+Each window of these cases is played after a core reset:
+
+1. The lines of the same window from a later entry are filled. In F1 these
+   are the microcoded instruction and the ALU operation after it (two
+   lines), in F2 to F7 the ALU operation at the end (one line). A request
+   at each of their entries hits and delivers the model's micro-ops, and
+   EVICT_LO is read.
+2. The window is sent from entry 0 in the beats that the case gives.
+3. A request at entry 0 misses. In F1 the requests of step 1 miss and
+   EVICT_LO has counted 2 more. In F2 to F7 they hit with the same
+   micro-ops and EVICT_LO is unchanged.
+
+The bench also checks that the reference model gives each window the
+outcome of the case (four lines, or the fault). In the windows, U stands
+for an unconditional branch of one micro-op and one byte, so branches at
+bytes 0 to 3 take lines 0 to 3, and the last instruction is an ALU
+operation that ends at byte 33. Beats are given as slot counts, 4 + 5
+meaning a beat of four slots followed by one of five. A window that needs
+no fourth line even without its fault is noted as a window of three lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - Case
+     - Sequence and expected outcome
+     - Released RTL
+   * - F1
+     - Three or four U from byte 0, a microcoded instruction over the next
+       20 bytes and the ALU operation. The instruction has two to six
+       micro-ops, or five with a 64-bit immediate on the third (six
+       slots). It is cut after each of its slots, or sent whole, both in
+       the beat of the branches where they fit together and at the start of
+       the next beat. Where the branches and the first part of the
+       instruction do not fit one beat, the first branches take a beat of
+       their own before it. A cut between the halves of the immediate is
+       among them, and it is a legal continuation too. The window needs
+       five or six lines, so rule 1 evicts both cached lines (55 windows).
+     - 24 windows failed, with 13 or 14 errors each. They are every cut of
+       an instruction that takes nine slots or more with its branches (six
+       slots after three U, five or six after four U). Both cached lines
+       still hit and EVICT_LO did not change. Every window with the
+       instruction whole passed.
+   * - F2
+     - An instruction of two micro-ops cut between them, so that a
+       non-microcoded instruction continues into the next beat. It is
+       placed after two U (3 + 2, three lines), before four U (1 + 6),
+       after three U, where it would open the fourth line (4 + 2), and
+       after four U (5 + 2, and 5 + 2 + 2 with two more instructions after
+       the branches). Discarded, nothing evicted.
+     - All five passed.
+   * - F3
+     - As F2 with a 64-bit immediate cut between its halves, in the same
+       five windows.
+     - All five passed.
+   * - F4
+     - An instruction of four micro-ops with a nonzero ``fill_imm`` each,
+       which needs four immediate fields. It is placed after two U
+       (2 + 5, three lines), before four U (6 + 3), after three U (3 + 5),
+       and after four U (3 + 6 with the fourth U in the instruction's beat,
+       4 + 5, and 4 + 2 + 5 with two more instructions). Discarded,
+       nothing evicted.
+     - The three windows after four U failed, with 4 errors each. The
+       cached line missed and EVICT_LO counted 1. The others passed.
+   * - F5
+     - As F4 with a 64-bit immediate on the first micro-op (five slots,
+       four fields), in beats 2 + 6, 6 + 4, 3 + 6, 4 + 6 and 4 + 2 + 6.
+     - 4 + 6 and 4 + 2 + 6 failed as in F4. The others passed.
+   * - F6
+     - A microcoded instruction of seven micro-ops, whose continuation into
+       the next beat is legal. It is placed after one U (5 + 4, three
+       lines), before four U (6 + 6), after three U (6 + 5), and after four
+       U (6 + 6, and 4 + 6 + 2 with the instruction in a beat of its own).
+       Discarded, nothing evicted.
+     - 4 + 6 + 2 failed as in F4. The others passed, 6 + 6 after four U
+       among them.
+   * - F7
+     - As F6 with six micro-ops, the fifth with a 64-bit immediate, which
+       makes seven slots. The upper half of the immediate is the sixth
+       slot, so no beat starts with it.
+     - As F6.
+
+The released results come from ``+test=fourth_line`` on the released RTL
+in the build of ``make eco-bench-released``, and every error of
+``test=fill_rules`` there lies in these windows or in a later read of
+EVICT_LO. On a copy of the reference model whose packing stops at the
+fourth line, the model check failed on the nine windows of F4 to F7 with
+the fault after four U. The copy is not kept. F2 and F3 passed on that
+copy too, because the model checks the beat boundaries before it packs.
+
 Runs
 ====
 
@@ -83,6 +185,12 @@ in the ECO's design description and in ``make eco-bench``. The table gives
 the run and the bench task of each case that the ECO must have. Cases in
 other runs are released cases, which the ECO's bench judges by its
 cleared-set model, with the expectations that the ECO changes.
+
+The fourth-line cases are played at the end of ``test=fill_rules``, and
+``+test=fourth_line`` plays them alone. The run took 2.9 and 3.9 seconds
+with them in two runs of ``make eco-bench``, against 0.7 seconds before.
+They make ``test=fill_rules`` fail on the released RTL, so it is one of the
+runs that ``make eco-bench-released`` expects to fail.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +247,9 @@ cleared-set model, with the expectations that the ECO changes.
    * - Set 0 with set 63
      - ``cleared_sets``
      - E1, E2, ``two_invalidations_one_flush``
+   * - F1
+     - ``fill_rules``
+     - ``fourth_line_microcoded``
+   * - F2 to F7
+     - ``fill_rules``
+     - ``fourth_line_faults``, one ``fault_case`` for each window
