@@ -1967,8 +1967,9 @@ Invalidation ECO
 
 The invalidation ECO keeps the beats and fills of every window whose set no
 invalidation has cleared since the last flush. The released block is built from the
-frozen RTL and behaves as the sections above describe. This section gives
-what the ECO changes. The lookups, the slot of an invalidation, its clear,
+frozen RTL and behaves as the sections above describe, but for the packing
+of a window past its third line (section *Packing past the third line*
+below). This section gives what the ECO changes. The lookups, the slot of an invalidation, its clear,
 the forced miss of the compare after it, the clears of ``inv_all`` and
 ``invalidate_all``, the ports and the register map stay as they are.
 
@@ -2073,6 +2074,18 @@ tags in ways whose valid bits were never set, and the copy's tags in ways
 that the invalidation clears at the end of cycle X+2, so a later fill reads
 them as invalid ways.
 
+Packing past the third line
+---------------------------
+
+The ECO also brings the fill unit to section *Line rules* for a window that
+needs a fourth line. The released fill unit stops checking a window's
+instructions at the one that needs the fourth line. A packing fault after
+that point is then handled by rule 1 of section *Allocation*, and a
+microcoded instruction that continues from one beat into the next after it
+can be taken for a fault. Under the ECO every instruction of the window is
+checked, a packing fault discards the window with nothing evicted wherever
+it lies, and rule 1 applies only to a window without a fault.
+
 Outcomes against the released design
 ------------------------------------
 
@@ -2101,6 +2114,14 @@ Outcomes against the released design
    * - Invalidation and ``pred_flush`` in cycle X, fill in progress
      - Dropped, beats taken from cycle X+1.
      - Dropped when in set s or s - 1, and beats taken from cycle X+1.
+   * - Window that needs a fourth line, with a packing fault after its
+       third line
+     - Its lines in the set evicted by rule 1.
+     - Discarded, nothing evicted.
+   * - Window that needs a fourth line, with a microcoded instruction that
+       continues into the next beat after its third line
+     - Discarded with nothing evicted for some splits of the instruction.
+     - Its lines in the set evicted by rule 1.
 
 A core that flushes after every invalidation sees the same windows cached
 in both, except the windows of other sets that the decoders deliver between
