@@ -1068,13 +1068,17 @@ and fill steps append to ``route.txt``).
        repair. New and resized cells are placed and their nets routed
        globally after every repair. Flip-flops that still miss take a later
        clock (below), and released cells on paths that still miss take
-       their SLVT twin of the same outline in place.
+       their SLVT twin of the same outline in place. Before each hold
+       repair, every endpoint below the hold margin opens its own net for
+       delay cells.
    * - ``eco-route``
      - Routes the nets that are new, have other pins than in the release or
        reach a new, moved or resized cell, each pass stopping after
        ``ECO_ROUTE_TIME`` seconds (1800). The nets of the violations left are
-       routed anew in up to two more passes. The routed layout is then
-       extracted with OpenRCX.
+       routed anew in up to two more passes. Clock nets go to the router
+       first and give way last, because incremental global routing takes
+       the wires of released nets beside the changes, clock tree nets among
+       them. The routed layout is then extracted with OpenRCX.
    * - ``eco-limits``
      - Holds the routed layout to its slew and load limits on OpenRCX's
        parasitics, less ``ECO_SLEW_MARGIN`` (5%), as the release's own step
@@ -1082,9 +1086,12 @@ and fill steps append to ``route.txt``).
        (``flow/eco/limits.tcl``). The repair buffers no net whose driver is
        held, so each load pin of such a net that is still over the limit
        gets a buffer of the driver's master halfway along it, clock nets
-       excepted. The layout is extracted again after each round, up to
-       ``ECO_LIMIT_ROUNDS`` (3), since rerouted nets change their
-       neighbours' loads. The rows are then filled, and the result is
+       excepted. The new cells are then sized for setup to the flow's
+       40 ps, with no new buffers and no moves, because the slew repair
+       slows the paths that it buffers. The layout is extracted again after
+       each round, since rerouted nets change their neighbours' loads, and
+       the rounds go on while a pin is over the limit itself, up to
+       ``ECO_LIMIT_ROUNDS`` (6). The rows are then filled, and the result is
        written as ``5_route.odb`` of the flow variant ``eco``. The step
        fails when either router report lists a violation.
    * - ``eco-final``
@@ -1138,7 +1145,10 @@ A flip-flop that still misses setup after the repair, while the paths that
 it launches keep at least 60 ps more than the margin and its hold at least
 10 ps more, takes its clock through one more buffer of its leaf's master,
 placed among the flip-flops that it drives, and its scan input net is
-opened for hold cells. This is done at most three times for a flip-flop.
+opened for hold cells. This is done at most three times for a flip-flop,
+and only while its arrival, with the delay of its leaf's own buffer added,
+stays ``ECO_SKEW_MARGIN`` (15 ps) inside the window of 5% of the period
+after the mean arrival that sign-off gives a register on a port path.
 Released flip-flops keep their place. The fill unit's state registers,
 which capture the cleared bit behind the west edge's 500 ps input delay,
 were clocked 47 ps before the mean arrival that the input delay counts
@@ -1162,7 +1172,8 @@ and the edit traces every chain in the layout against it.
 New registers hang on the clock leaf of the nearest released flip-flop
 clocked from the same source, through a copy of that leaf's buffer fed from
 the same tree net and placed beside it, in groups no larger than the
-largest released leaf of that buffer. Hung on the released leaves
+largest released leaf of that buffer, cut across the longer side of the
+new registers' box. Hung on the released leaves
 themselves, the 64 registers of the invalidation ECO all went onto one
 leaf, which grew from 16 sinks to 80, and with a cap at the largest leaf
 they still broke the slew limit by 17 ps, because the nearest register on

@@ -60,13 +60,18 @@ eco-edit:
 	  $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/edit.tcl
 	$(call eco_timing,edit,$(ECO_LAYOUT)/edit.odb,global_route)
 
+# Room that the useful skew leaves under sign-off's window for registers on port paths, for the route and
+# the extraction to come. On the routed layout of eco-04 OpenRCX put the latest of them 69.1 ps after the
+# mean, where sign-off read 63.3 ps.
+ECO_SKEW_MARGIN ?= 15
+
 eco-repair:
 	@test -n "$(ECO_SETUP_MARGIN)" -a -n "$(ECO_HOLD_MARGIN)" -a -n "$(ECO_REPAIR_SLEW)" || { echo "eco-repair: a repair setting of the flow was not found"; exit 1; }
 	LIBERTY_SLOW="$(TECH_LIB_SS)" LIBERTY_FAST="$(TECH_LIB_FF)" LAYOUT_DB=$(ECO_LAYOUT)/edit.odb STAGE_SDC=$(RELEASED_SDC) \
 	  LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  HOLD_CELLS="$(TECH_HOLD_CELLS)" GRT_ESTIMATE_TCL=$(GRT_ESTIMATE_TCL) FORECAST_RULES=$(FORECAST_RULES) \
 	  SETUP_SLACK_MARGIN=$(ECO_REPAIR_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(ECO_REPAIR_SLEW) \
-	  ECO_REPORT=$(ECO_LAYOUT)/repair.txt LAYOUT_OUT=$(ECO_LAYOUT)/repair.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/repair.tcl
+	  ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_REPORT=$(ECO_LAYOUT)/repair.txt LAYOUT_OUT=$(ECO_LAYOUT)/repair.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/repair.tcl
 	$(call eco_timing,repair,$(ECO_LAYOUT)/repair.odb,global_route)
 
 # The router stops after ECO_ROUTE_TIME seconds a pass, with violations left for the next pass or the check.
@@ -83,10 +88,12 @@ eco-route:
 
 # Slew and load limits are repaired on those parasitics, with the released cells held, and the layout
 # is extracted again after each round, since the nets that a round routes anew can raise the slew on
-# their neighbours. In eco-02f one round left two pins 13 and 23 ps over the limit. The rows are then
-# filled, and the result goes into the results of a flow variant of its own under the name of the flow's
-# routed stage, so that the flow's own finishing and GDS steps run on it.
-ECO_LIMIT_ROUNDS ?= 3
+# their neighbours. In eco-02f one round left two pins 13 and 23 ps over the limit, and in eco-04 the
+# router took the net of the third round's buffer 109 um round a gap of 18 um, to 122 ps at its load, so
+# the rounds go on while a pin is over the limit itself. The rows are then filled, and the result goes
+# into the results of a flow variant of its own under the name of the flow's routed stage, so that the
+# flow's own finishing and GDS steps run on it.
+ECO_LIMIT_ROUNDS ?= 6
 
 eco-limits:
 	rm -f $(ECO_LAYOUT)/limits*
@@ -96,11 +103,12 @@ eco-limits:
 	for round in $$(seq $(ECO_LIMIT_ROUNDS)); do \
 	  LIBERTY_FILES="$(TECH_LIB_SS)" LAYOUT_DB=$(ECO_LAYOUT)/limits.odb STAGE_SDC=$(RELEASED_SDC) \
 	    LAYER_RC=$(abspath flow/common/wire_rc.tcl) BLOCK_RC_TCL=$(abspath $(BLOCK_RC_TCL)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	    SPEF=$(ECO_LAYOUT)/limits_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DRC=$(ECO_LIMITS_DRC) \
+	    SPEF=$(ECO_LAYOUT)/limits_rcx.spef FLOW_FUNC_SDC=$(FUNC_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_LIMIT_ROUND=$$round ECO_DRC=$(ECO_LIMITS_DRC) \
+	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	    LAYOUT_OUT=$(ECO_LAYOUT)/limits.odb $(ECO_SESSION) $(LAYOUT_RUN) flow/eco/limits.tcl > $(ECO_LAYOUT)/limits.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT)/limits.log; exit 1; }; \
 	  grep '^eco limits:' $(ECO_LAYOUT)/limits.log | sed "s/^eco limits:/route limits, round $$round:/" >> $(ECO_LAYOUT)/route.txt; \
-	  ! grep -q '^eco limits: 0 pins' $(ECO_LAYOUT)/limits.log || break; \
+	  ! grep -qE '^eco limits: (0 pins|0 cells placed|no pin over)' $(ECO_LAYOUT)/limits.log || break; \
 	  LAYOUT_DB=$(ECO_LAYOUT)/limits.odb LAYOUT_DEF=$(ECO_LAYOUT)/limits.def $(LAYOUT_RUN) flow/common/write_def.tcl || exit 1; \
 	  $(RC_EXTRACT_ENV) RC_DEF=$(ECO_LAYOUT)/limits.def RC_SPEF=$(ECO_LAYOUT)/limits_rcx.spef \
 	    $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl || exit 1; \

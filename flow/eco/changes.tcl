@@ -184,3 +184,17 @@ proc routing_setup {} {
     error "no layer adjustment in $::env(FLOW_GRT_HOOK)"
   }
 }
+
+# Clock nets go to the detailed router first and give way last. Incremental global routing takes the
+# wires of released nets beside the changes, and in eco-05 the router took the released tree net
+# clknet_leaf_2_clk from 157 to 216 um, to 116 ps of slew at clkbuf_leaf_4_clk/A and hold misses of up
+# to 6.6 ps behind it.
+proc clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}

@@ -653,7 +653,9 @@ foreach flop $new_flops {
 # themselves, the 64 flops of the invalidation ECO overloaded one leaf (16 sinks to 80), and capped at
 # the largest leaf they still broke the slew limit by 17 ps, since the nearest flop on the ungated clock
 # lay far from them. A copy placed among the new flops left a long wire on the tree net instead, and its
-# input read 116 ps of slew on the test patch.
+# input read 116 ps of slew on the test patch. The groups are cut across the longer side of the flops'
+# box, because groups cut by x alone left one leaf of eco-04 with 88 um of wire and 77 ps of clock slew
+# at SS.
 set largest [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -691,10 +693,17 @@ dict for {leaf_name flops_of_leaf} $leaf_groups {
   set master [$driver getMaster]
   set size [dict get $largest [$master getName]]
   set ordered {}
+  set xs {}
+  set ys {}
   foreach inst $flops_of_leaf {
-    lappend ordered [list $inst {*}[$inst getLocation]]
+    lassign [$inst getLocation] x y
+    lappend ordered [list $inst $x $y]
+    lappend xs $x
+    lappend ys $y
   }
-  set ordered [lsort -integer -index 1 $ordered]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $ordered]
   set groups [expr {([llength $ordered] + $size - 1) / $size}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $ordered [expr {$group * [llength $ordered] / $groups}] [expr {($group + 1) * [llength $ordered] / $groups - 1}]]

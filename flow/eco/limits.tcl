@@ -23,9 +23,17 @@ if {![regexp -line {^set_max_transition ([0-9.]+) } [read $stream] -> slew_limit
   error "no set_max_transition in $::env(FLOW_FUNC_SDC)"
 }
 close $stream
+set_max_transition $slew_limit [current_design]
+set over_limit [limit_violators]
 set_max_transition [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 set violators [limit_violators]
-puts "eco limits: $violators pins over the limit less $::env(ECO_SLEW_MARGIN)%"
+puts "eco limits: $violators pins over the limit less $::env(ECO_SLEW_MARGIN)%, $over_limit over the limit"
+
+# After the first round a pin only between the margin and the limit is left as it is.
+if {$::env(ECO_LIMIT_ROUND) > 1 && $over_limit == 0} {
+  puts "eco limits: no pin over the limit, nothing changed"
+  set violators 0
+}
 
 if {$violators > 0} {
   # Released cells are held, because the ECO's sign-off keeps every one of them in its place. The
@@ -84,6 +92,10 @@ if {$violators > 0} {
     $inst setDoNotTouch $held_flag
     puts "eco limits: buffer halfway to $name"
   }
+  # Slew repair slows the paths that it buffers, and no setup repair came after it, so in eco-06 the path
+  # from pred_flush into the cleared-set register went from +94.9 ps after routing to +0.3 ps over the
+  # rounds. The new cells are sized for setup now, without new buffers, which would need routes of their own.
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_buffer_removal -skip_cell_moves -verbose
   place_changed $before
   foreach entry $held {
     lassign $entry inst flag
@@ -115,7 +127,7 @@ if {$violators > 0} {
   }
   puts "eco limits: [llength $touched] cells placed or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_DRC)
+  detailed_route -output_drc $::env(ECO_DRC) -first_nets [clock_nets]
 } elseif {![file exists $::env(ECO_DRC)]} {
   close [open $::env(ECO_DRC) w]
 }

@@ -86,7 +86,16 @@ proc place_and_route {before} {
 }
 
 # the hold cells are free for hold repair alone
+# An endpoint that this stage took under the margin opens its own net too. In eco-05 the window register
+# behind the fill address ports was left at 10.3 ps on the estimate, with its net held.
 proc repair_hold {before} {
+  set block [ord::get_db_block]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm [get_full_name $pin]]}]
+    [$term getNet] setDoNotTouch 0
+  }
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_dont_use $::env(HOLD_CELLS)
@@ -108,8 +117,21 @@ foreach round {1 2} {
 # more buffer of its leaf's master, placed among the flip-flops that it drives. The fill unit's state
 # registers capture the cleared bit behind the west edge's input delay, and were clocked 47 ps before the
 # mean arrival that the input delay counts from, while the paths that they launch kept more than 200 ps.
+# Sign-off holds a register on a port path within 5% of the period of the mean arrival, so a flip-flop
+# takes the buffer only while its arrival, with the delay of the leaf's own buffer added, stays
+# ECO_SKEW_MARGIN inside that. In eco-04 a second round clocked a cleared-set register 63.3 ps late.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
 proc delay_clocks {round} {
   set block [ord::get_db_block]
+  set register_clocks [all_registers -clock_pins]
+  set sum 0.0
+  foreach pin $register_clocks {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  set latest [expr {$sum / [llength $register_clocks] + 0.05 * [get_property [get_clocks clk] period] - $::env(ECO_SKEW_MARGIN)}]
   set late [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
     set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
@@ -141,6 +163,17 @@ proc delay_clocks {round} {
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set added [expr {[clock_arrival [sta::db_to_sta_pin [$driver findITerm Y]]] - [clock_arrival [sta::db_to_sta_pin [$driver findITerm A]]]}]
+    set early {}
+    foreach iterm $clock_pins {
+      if {[clock_arrival [sta::db_to_sta_pin $iterm]] + $added <= $latest} {
+        lappend early $iterm
+      }
+    }
+    set clock_pins $early
+    if {[llength $clock_pins] == 0} {
       continue
     }
     set sum_x 0

@@ -30,7 +30,7 @@ set changes [layout_changes $::env(ECO_SNAPSHOT)]
 global_route -start_incremental
 destroy_wires [dict get $changes nets]
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -first_nets [clock_nets]
 
 # The router can spend its whole time on a last few violations between wires that it keeps, so the nets
 # of the violations left are routed anew. On the trial of the invalidation ECO the first pass stopped at
@@ -40,7 +40,7 @@ lassign [report_violations $::env(ECO_DRC)] violations nets
 while {$violations > 0 && $passes < 2} {
   puts "eco route: $violations violations left, [llength $nets] of their nets routed anew"
   destroy_wires $nets
-  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -first_nets [clock_nets]
   lassign [report_violations $::env(ECO_DRC)] violations nets
   incr passes
 }
@@ -49,7 +49,7 @@ while {$violations > 0 && $passes < 2} {
 set antennas [check_antennas]
 if {$antennas} {
   repair_antennas
-  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -first_nets [clock_nets]
   set antennas [check_antennas]
   lassign [report_violations $::env(ECO_DRC)] violations nets
 }
