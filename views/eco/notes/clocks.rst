@@ -13,144 +13,144 @@
    * - Flip-flops on ``clk``
      - SS
      - 8,573
-     - 281.9
-     - 263.6
-     - 339.6
-     - 76.0
+     - 282.1
+     - 263.1
+     - 325.6
+     - 62.4
      - -
    * - Flip-flops on ``clk``
      - FF
      - 8,573
-     - 167.9
-     - 153.6
-     - 204.4
-     - 50.8
+     - 168.3
+     - 153.4
+     - 194.6
+     - 41.2
      - -
    * - Flip-flops on ``ctl_clk``
      - SS
      - 106
-     - 278.3
-     - 277.6
-     - 279.1
+     - 277.8
+     - 277.1
+     - 278.6
      - 1.5
      - -
    * - Flip-flops on ``ctl_clk``
      - FF
      - 106
-     - 168.8
-     - 168.0
-     - 169.7
+     - 168.6
+     - 167.8
+     - 169.5
      - 1.7
      - -
    * - Predictor port registers
      - SS
      - 377
      - 289.8
-     - 225.0
-     - 339.6
-     - 114.6
-     - 57.8
+     - 223.1
+     - 325.6
+     - 102.5
+     - 59.1
    * - Predictor port registers
      - FF
      - 377
-     - 172.4
-     - 133.3
-     - 204.4
-     - 71.1
-     - 36.5
+     - 172.3
+     - 133.1
+     - 194.6
+     - 61.5
+     - 35.2
    * - Fill port registers
      - SS
      - 614
-     - 289.5
-     - 270.6
-     - 317.0
-     - 46.4
-     - 35.1
+     - 288.0
+     - 272.1
+     - 316.1
+     - 44.0
+     - 33.9
    * - Fill port registers
      - FF
      - 614
-     - 171.9
-     - 162.0
-     - 196.7
-     - 34.7
-     - 28.8
-   * - Rename port registers
-     - SS
-     - 1,410
-     - 278.7
-     - 268.8
-     - 305.3
-     - 36.5
-     - 23.4
-   * - Rename port registers
-     - FF
-     - 1,410
-     - 165.9
-     - 157.6
-     - 182.5
-     - 24.9
-     - 14.5
-   * - Invalidation port registers
-     - SS
-     - 105
-     - 296.8
-     - 270.9
-     - 339.6
-     - 68.7
-     - 57.8
-   * - Invalidation port registers
-     - FF
-     - 105
-     - 177.0
+     - 170.7
      - 162.4
-     - 204.4
-     - 42.0
-     - 36.5
+     - 194.6
+     - 32.2
+     - 26.4
+   * - Rename port registers
+     - SS
+     - 1,411
+     - 278.4
+     - 268.3
+     - 325.6
+     - 57.3
+     - 43.4
+   * - Rename port registers
+     - FF
+     - 1,411
+     - 165.8
+     - 157.4
+     - 194.0
+     - 36.6
+     - 25.8
+   * - Invalidation port registers
+     - SS
+     - 105
+     - 298.1
+     - 272.3
+     - 325.6
+     - 53.3
+     - 43.4
+   * - Invalidation port registers
+     - FF
+     - 105
+     - 178.0
+     - 162.6
+     - 194.0
+     - 31.4
+     - 25.8
    * - Control port registers
      - SS
      - 106
-     - 278.3
-     - 277.6
-     - 279.1
+     - 277.8
+     - 277.1
+     - 278.6
      - 1.5
      - 0.8
    * - Control port registers
      - FF
      - 106
-     - 168.8
-     - 168.0
-     - 169.7
+     - 168.6
+     - 167.8
+     - 169.5
      - 1.7
      - 0.9
    * - Reset port registers
      - SS
      - 1,484
-     - 288.1
-     - 270.4
-     - 339.6
-     - 69.2
-     - 57.8
+     - 293.4
+     - 272.0
+     - 325.6
+     - 53.6
+     - 43.4
    * - Reset port registers
      - FF
      - 1,484
-     - 171.4
-     - 161.8
-     - 204.4
-     - 42.6
-     - 36.5
+     - 176.1
+     - 162.3
+     - 194.6
+     - 32.3
+     - 26.4
    * - Macros
      - SS
      - 12
-     - 245.5
-     - 225.0
-     - 268.8
-     - 43.8
-     - 56.9
+     - 245.4
+     - 223.1
+     - 267.2
+     - 44.1
+     - 59.1
    * - Macros
      - FF
      - 12
      - 147.4
-     - 133.3
-     - 163.5
-     - 30.2
-     - 34.7
+     - 133.1
+     - 162.1
+     - 29.0
+     - 35.2

@@ -10,18 +10,18 @@
    * - Setup, SS
      - port to register
      - 670
-     - -10.15 to +4.39
+     - -10.15 to +4.40
      - -10.15 (``axi_araddr[10]``)
    * - Setup, SS
      - register to port
      - 581
-     - -1.52 to +0.20
-     - -1.52 (``ren_uop[67]``)
+     - -1.53 to +0.19
+     - -1.53 (``ren_uop[67]``)
    * - Hold, FF
      - port to register
      - 670
-     - -4.94 to +0.84
-     - -4.94 (``fill_last``)
+     - -5.36 to +0.84
+     - -5.36 (``fill_entry[4]``)
    * - Hold, FF
      - register to port
      - 581
