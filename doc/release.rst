@@ -156,7 +156,8 @@ Known limits
   ran after signoff-06 in its clone and passed, the models with the
   specification's state counts.
 * Release 1.2's known limits below hold for release 1.3, but the first,
-  whose discard the ECO narrows to the cleared sets.
+  whose discard the ECO narrows to the cleared sets, and the packing past
+  the third line, which the ECO mends.
 
 Open items
 ----------
@@ -299,6 +300,13 @@ Known limits
   decided in the flush cycle (*uop_cache interface*, section *Fill window*),
   which costs one lookup cycle in 3 of the 8 cases that the bench's
   ``test=flush`` run measures.
+* The fill unit stops checking a window's instructions at the one that
+  needs a fourth line. A packing fault after it is then handled by
+  allocation rule 1, which evicts the window's cached lines, and a
+  microcoded instruction that continues into the next beat after it can be
+  taken for a fault, which leaves them in place. Release 1.3 mends this
+  (*uop_cache specification*, section *Invalidation ECO*, *Packing past
+  the third line*).
 * Control mutant 92 (a packing position in ``u_fill.slot_write``) survives,
   because no input reaches it. A bench assertion holds that it is never
   reached (``tb/README.rst``).
