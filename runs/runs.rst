@@ -730,6 +730,46 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 11,595
      - *Sign-off run of release 1.3*
+   * - eco-04
+     - 6048ea9, the ECO with the packing mend on b52, scripts of eco-03
+     - ECO GDS and sign-off (FAIL: slew, port skew, clock slew, port buffer), 2,164 cells added
+     - +29.3 (OpenRCX)
+     - 0
+     - +9.6 (OpenRCX)
+     - not run
+     - 0
+     - not recorded
+     - *Packing mend, the ECO's patch and layout again*
+   * - eco-05
+     - patch without port nets, leaves halved, skew window, six slew rounds
+     - ECO GDS, 2,148 cells added
+     - +2.6 (OpenRCX)
+     - 0
+     - -6.6 (OpenRCX)
+     - not run
+     - 0
+     - not recorded
+     - *Packing mend, the ECO's patch and layout again*
+   * - eco-06
+     - clock nets first, leaves across the longer side, hold nets opened
+     - ECO GDS, 2,091 cells added
+     - +0.3 (OpenRCX)
+     - 0
+     - +15.6 (OpenRCX)
+     - not run
+     - 0
+     - not recorded
+     - *Packing mend, the ECO's patch and layout again*
+   * - eco-06c
+     - eco-06's route, slew rounds with setup sizing (12147c8)
+     - ECO GDS and sign-off (SIGNOFF OPEN on the cells added), 2,105 cells added
+     - +43.5 (sign-off)
+     - 0
+     - +16.0 (sign-off)
+     - not run
+     - 0
+     - 11,618
+     - *Packing mend, the ECO's patch and layout again*
 
 Pictures
 --------
@@ -778,38 +818,37 @@ from the RTL hierarchy. Clock tree, repair and scan buffers are drawn in colours
    * - Ties and logic that reaches no named cell
      - 134
 
-``eco_layout_placed.png`` shows the ECO's final layout of run eco-03, which the run signoff-06 rebuilt,
-coloured by the same groups. ``make eco-pictures`` draws it from ``build/eco/final/uop_cache.def`` with
+``eco_layout_placed.png`` shows the ECO's final layout of run eco-06c, coloured by the same groups.
+``make eco-pictures`` draws it from ``build/eco/final/uop_cache.def`` with
 ``flow/eco/picture_groups.tcl``, which adds one group ahead of the release's: the cells that the ECO's
 scripts name (``eco_cell_*`` of the patch, the cleared-set register ``u_fill/cleared_sets``, the clock
 buffers ``clkbuf_eco_*`` and ``clkskew_eco_*`` and the halfway buffers ``limit_eco*``). Patch cells that
 keep a released cell's name and the repair's own buffers fall into the release's groups.
-``make eco-pictures-commit PICTURE_RUN=eco-03`` copies it here; drawn again from signoff-06's DEF it is
-the committed file byte for byte.
+``make eco-pictures-commit PICTURE_RUN=eco-06c`` copies it here.
 
-.. list-table:: Standard cells of eco-03 by group, 85,164 in all (without the 6,453 taps)
+.. list-table:: Standard cells of eco-06c by group, 85,388 in all (without the 6,453 taps)
    :header-rows: 1
 
    * - Group
      - Cells
    * - ECO cells named by its scripts
-     - 833
+     - 857
    * - Lookup (``u_lookup``)
-     - 7,478
+     - 7,545
    * - Way select (``u_read``)
      - 2,791
    * - Read (``u_read``)
-     - 1,434
+     - 1,430
    * - Queue (``u_queue``)
-     - 23,519
+     - 23,535
    * - Fill (``u_fill``)
-     - 13,985
+     - 13,947
    * - Control (``u_control``, ``u_divider``)
      - 1,168
    * - Clock tree buffers
      - 769
    * - Repair and hold buffers
-     - 33,037
+     - 33,196
    * - Scan output buffers
      - 16
    * - Ties and logic that reaches no named cell
