@@ -770,6 +770,26 @@ area come from the flow's own reports at the stage reached; sign-off's figures a
      - 0
      - 11,618
      - *Packing mend, the ECO's patch and layout again*
+   * - signoff-07, release 1.2
+     - 1bce786, clean checkout, layout b52 rebuilt
+     - whole sign-off
+     - +40.7 (sign-off)
+     - 0
+     - +21.4 (sign-off)
+     - 2 tracks
+     - 0
+     - 11,431
+     - *Sign-off run of release 1.3 with the packing mend*
+   * - signoff-07, release 1.3
+     - 1bce786, the ECO with the packing mend on b52, eco-06c rebuilt
+     - whole sign-off of the ECO (SIGNOFF OPEN on the cells added)
+     - +43.5 (sign-off)
+     - 0
+     - +16.0 (sign-off)
+     - not run
+     - 0
+     - 11,618
+     - *Sign-off run of release 1.3 with the packing mend*
 
 Pictures
 --------

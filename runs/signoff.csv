@@ -28,16 +28,16 @@ uop_cache_eco,bench_inv_cost_reference_discarded_share,0.009
 uop_cache_eco,bench_inv_cost_reference_hit_rate,0.923
 uop_cache_eco,bench_inv_cost_reference_windows_discarded,1
 uop_cache_eco,bench_inv_cost_windows_discarded,112
-uop_cache_eco,cell_area_um2,11594.7
+uop_cache_eco,cell_area_um2,11617.6
 uop_cache_eco,core_area_um2,51920.7
 uop_cache_eco,die_area_um2,53949.3
 uop_cache_eco,excepted_endpoints,0
 uop_cache_eco,exceptions,2
-uop_cache_eco,hold_slack_ns,0.021397
+uop_cache_eco,hold_slack_ns,0.01596
 uop_cache_eco,inv_cost_gap,0.078
 uop_cache_eco,period_ns,1.25
-uop_cache_eco,power_mw,76.0617
-uop_cache_eco,setup_slack_ns,0.035897
-uop_cache_eco,synth_cells,51972
+uop_cache_eco,power_mw,76.1282
+uop_cache_eco,setup_slack_ns,0.043533
+uop_cache_eco,synth_cells,51710
 uop_cache_eco,timed_endpoints,41672
-uop_cache_eco,wire_length_um,950937
+uop_cache_eco,wire_length_um,955247
