@@ -10,7 +10,11 @@ specification*, section *Invalidation ECO*). Between an invalidation and the
 core's next flush, the fill unit now discards decoder beats and drops fills
 only for windows in a set that an invalidation has cleared since that flush
 (its set and the set before it, every set after ``inv_all`` or
-``invalidate_all``), where release 1.2 discarded every window. Ports, pins,
+``invalidate_all``), where release 1.2 discarded every window. The ECO also
+packs a window past its third line, so that a packing fault after the third
+line discards the window with nothing evicted, and a microcoded instruction
+that continues into the next beat there is no longer taken for a fault
+(section *Packing past the third line* of the same section). Ports, pins,
 outline, power grid and the placement of every released cell that the ECO
 keeps are those of release 1.2 (layout b52).
 
@@ -20,26 +24,21 @@ applies to a copy; the released RTL, testbench and layout scripts are
 unchanged, so ``make`` still rebuilds release 1.2. Its layout is a scripted
 stage on release 1.2's routed database (*uop_cache layout flow*, sections
 *Functional patch* and *Functional ECO on the routed layout*): the
-functional patch of the routed netlist (838 cells and 64 flip-flops added,
-322 cells removed, proved equal to the synthesized ECO netlist register by
+functional patch of the routed netlist (915 cells and 64 flip-flops added,
+384 cells removed, proved equal to the synthesized ECO netlist register by
 register) is placed near its logic with the released cells held, repaired,
 routed again where its nets changed, and taken to GDS. The 64 new
 flip-flops join the scan chains, which hold 542 or 543 flip-flops each.
 
-Every figure of release 1.3 comes from the run ``signoff-06``: ``make
-signoff`` from a clean checkout of commit 09b1812, with an empty build
+Every figure of release 1.3 comes from the run ``signoff-07``: ``make
+signoff`` from a clean checkout of commit 1bce786, with an empty build
 folder and eight threads, which rebuilt release 1.2 (layout b52), the ECO's
-patch and its layout (run eco-03 again), the hand-off views of both, ran the
-sign-off command on both configurations and the project's own checks on
-both layouts (record *Sign-off run of release 1.3*, in
-``runs/signoff-06.rst``). The commits after 09b1812 change documents, the
-run records, ``runs/signoff.csv``, which that run wrote, and the wording of
-one reason in ``signoff/pending``; they make the hand-off timing check find
-an input port's net without parasitics (rerun on the build of signoff-06,
-the check passes the views of both releases and ``make handoff-check-bad``
-passes; *uop_cache integration*, section *Checks*), and add the ECO's twelve
-bench runs (``make eco-bench``) to continuous integration, which neither
-builds nor changes what the releases build.
+patch and its layout (run eco-06c again), the hand-off views of both, ran
+the sign-off command on both configurations and the project's own checks on
+both layouts (record *Sign-off run of release 1.3 with the packing mend*, in
+``runs/signoff-07.rst``). The commits after 1bce786 change documents, the
+run records, the ECO's picture and ``runs/signoff.csv``, which that run
+wrote.
 
 Contents
 --------
@@ -66,22 +65,25 @@ Contents
    * - The ECO's sign-off configuration and frozen table
      - ``signoff/uop_cache_eco.toml``, ``signoff/uop_cache_eco_frozen.toml``
    * - Run records of the ECO
-     - ``runs/eco-02.rst``, ``runs/eco-03.rst``, ``runs/signoff-06.rst``
+     - ``runs/eco-02.rst``, ``runs/eco-03.rst``, ``runs/eco-04.rst``,
+       ``runs/signoff-06.rst``, ``runs/signoff-07.rst``
 
 Sign-off state
 --------------
 
 Release 1.3 is not signed off. The sign-off command gave SIGNOFF OPEN on
 ``signoff/uop_cache_eco.toml``: 29 checks passed and one goal is open, the
-number of cells that the ECO's layout adds (1,819 against at most 1,200),
+number of cells that the ECO's layout adds (2,105 against at most 1,200),
 which stands in ``signoff/pending``. The frozen check passed: no port, pin,
-pin order or outline changed, and no released cell moved but the 322 that
-the patch removes. The twelve bench runs, ``test=cleared_sets`` among them,
-pass on the ECO's copy, as does the gate simulation on its synthesized and
-routed netlists; every line and branch is covered; 27 of 30 and 19 of 20
-mutants of the changed modules are caught; the routed netlist is proved
-equal to the ECO's synthesized netlist; setup holds at +35.9 ps at SS and
-hold at +21.4 ps at FF, every slew within 100 ps, with 0 router
+pin order or outline changed, and no released cell moved but the 384 that
+the patch removes. The twelve bench runs, ``test=cleared_sets`` and the
+fourth-line cases of ``test=fill_rules`` among them, pass on the ECO's copy,
+as does the gate simulation on its synthesized and routed netlists; every
+line and branch is covered; 27 of 30 and 20 of 20 mutants of the changed
+modules are caught (one more of the control draw proved equivalent); the
+routed netlist is proved equal to the ECO's synthesized netlist; setup
+holds at +43.5 ps at SS and hold at +16.0 ps at FF, every slew within
+100 ps, with 0 router
 violations, DRC and LVS passing and a static drop of 1.27%. The project's
 own checks on the ECO's layout pass: utilization, SLVT share, per-layer RC
 against OpenRCX, the four-state reset run on the routed netlist and the scan
@@ -89,7 +91,7 @@ shift through every chain. Release 1.2's part of the same run is as on
 signoff-05: SIGNOFF PASS, with the global routing overflow failing among
 the own checks, which the ECO does not change.
 
-.. list-table:: Release figures (run signoff-06; release 1.2 on the same run)
+.. list-table:: Release figures (run signoff-07; release 1.2 on the same run)
    :header-rows: 1
 
    * - Figure
@@ -100,31 +102,31 @@ the own checks, which the ECO does not change.
      - 0.824; 0.902; 112 (47.7% of those decoded)
      - 0.754; 0.902; 313 (94.3%)
    * - Setup slack at SS (func), hold slack at FF (func and shift)
-     - +35.9 ps; +21.4 ps
+     - +43.5 ps; +16.0 ps
      - +40.7 ps; +21.4 ps
    * - Cells added, removed, resized, moved; nets rerouted
-     - 1,819; 322; 47; 0; 5,711 (the sign-off command's count)
+     - 2,105; 384; 62; 0; 6,748 (the sign-off command's count)
      - none
    * - Cells by synthesis, after layout; standard-cell area
-     - 51,972 and 85,164; 11,595 um2
+     - 51,710 and 85,388; 11,618 um2
      - 52,508 and 83,667; 11,431 um2
    * - Power on the workload at SS (estimate)
-     - 76.06 mW, 67.51 mW of it the macros'
+     - 76.13 mW, 67.51 mW of it the macros'
      - 75.64 mW, 67.51 mW
    * - Static drop, every M9 strap fed
      - 1.27% VDD, 1.09% VSS
      - 1.27% VDD, 1.09% VSS
    * - Worst data slew at SS, limit
-     - 98.75 ps (``clkbuf_macro_3/A``), 100 ps
+     - 96.73 ps (``clkbuf_macro_3/A``), 100 ps
      - 95.0 ps, 100 ps
    * - Clock latency, skew, port skew (sign-off)
-     - 298.4 ps, 75.8 ps, 57.6 ps (limit 62.5 ps)
+     - 298.6 ps, 62.4 ps, 43.5 ps (limit 62.5 ps)
      - 296.9 ps, 53.5 ps, 31.6 ps
    * - Scan chains
      - 16 of 542 or 543 flip-flops
      - 16 of 538 or 539
    * - SLVT share; utilization at the end
-     - 8.07%; 58.07%
+     - 8.35%; 58.12%
      - 7.14%; 57.76%
    * - Timing models against flat timing (largest difference)
      - 10.15 ps setup at SS, 7.42 ps hold at FF, both pessimistic
@@ -138,23 +140,25 @@ Known limits
   0.078 below the rate that the protocol allows, within the 0.112 that the
   rule can cost on that run (*uop_cache specification*, section *Known
   limits*).
-* The ECO adds 1,819 cells where its goal allows 1,200 (``signoff/pending``,
-  record *Invalidation ECO, placement and timing closure*, section *Cells
-  added*).
-* The useful skew of the ECO's repair delays the clock of a few fill-unit
-  flip-flops, and the new register ``u_fill/cleared_sets[6]`` stands
-  57.6 ps from the flip-flops' mean arrival at SS, against the 62.5 ps
-  that sign-off allows a port register. The clock skew rose from 53.5 to
-  75.8 ps.
+* The ECO adds 2,105 cells where its goal allows 1,200 (``signoff/pending``,
+  records *Packing mend, the ECO's patch and layout again* and
+  *Invalidation ECO, placement and timing closure*, section *Cells added*).
+* The new clock leaves and the useful skew of the ECO's repair raise the
+  clock skew from 53.5 to 62.4 ps, and the clock slew at TT reaches
+  59.4 ps against sign-off's 60 ps.
 * The ECO's slew and load step leaves clock nets alone, so the pin
-  ``clkbuf_macro_3/A`` stays at 98.75 ps against the 100 ps limit.
-* The router took 5,711 nets on other routes, where the ECO changed 2,750:
-  released nets beside the new cells were rerouted (in run eco-03b one of
-  them, ``net23053``, went from 29 to 91 lines of route).
+  ``clkbuf_macro_3/A`` stays at 96.73 ps against the 100 ps limit. Its
+  rounds did not settle: the last of six left its changes to the final
+  extraction, which found no pin over the limit.
+* The router took 6,748 nets on other routes, where the ECO changed 3,200:
+  incremental global routing takes the wires of released nets beside the
+  changes, clock tree nets among them, which now go to the router first.
 * The Murphi models, the drop proof (``make eco-proof``) and the ECO's
-  bench on the released RTL are not part of ``make signoff``. All three
-  ran after signoff-06 in its clone and passed, the models with the
-  specification's state counts.
+  bench on the released RTL are not part of ``make signoff``. The proof and
+  the bench on the released RTL ran on the ECO's sources of commit bb76352
+  and passed (record *Sign-off run of release 1.3 with the packing mend*).
+  The models, which do not model the packing, last ran after signoff-06
+  and passed with the specification's state counts.
 * Release 1.2's known limits below hold for release 1.3, but the first,
   whose discard the ECO narrows to the cleared sets, and the packing past
   the third line, which the ECO mends.
@@ -167,12 +171,13 @@ Open items
    :widths: 30 40 30
 
    * - Item
-     - Figure on signoff-06
+     - Figure on signoff-07
      - Record
    * - Cells added by the ECO (``signoff/pending``,
        ``uop_cache_eco:goals:cells_added``)
-     - 1,819 against at most 1,200
-     - *Invalidation ECO, placement and timing closure*
+     - 2,105 against at most 1,200
+     - *Packing mend, the ECO's patch and layout again*; *Invalidation
+       ECO, placement and timing closure*
    * - Global routing overflow of release 1.2's layout (``grt_overflow``)
      - 2 tracks over the reserve on two edges, 0 router violations
      - *Global routing overflow, crossing of column B*
@@ -195,9 +200,9 @@ documents, the run records and ``runs/signoff.csv``, which that run wrote,
 add the invalidation ECO's models, patches and make targets in ``eco/``,
 which leave what the release builds as it is, and gather the inputs of the
 extraction script into one make variable, with the same commands (``make
--n`` compared). Run ``signoff-06``, the sign-off run of release 1.3,
-rebuilt release 1.2 from commit 09b1812 with the same figures and the same
-views.
+-n`` compared). Runs ``signoff-06`` and ``signoff-07``, the sign-off runs
+of release 1.3, rebuilt release 1.2 from commits 09b1812 and 1bce786 with
+the same figures and the same views.
 
 Against release 1.1 (run signoff-04, layout b39) the RTL is unchanged. The
 layout flow has a drive and slew plan: a 100 ps slew limit in both modes'
