@@ -2197,14 +2197,16 @@ which these rules drop, for every cycle relation of ``invalidate_all``,
 ``inv_all``, ``pred_flush`` and the beats (*uop_cache testbench*, section
 *Drop proof*). With the ECO's bench on the released RTL,
 ``test=protocol_models`` (which carries ``cleared_sets``),
+``test=fill_rules`` (which carries the fourth-line cases),
 ``test=invalidate``, ``test=random`` and ``test=inv_cost`` fail and the
 other runs pass (*uop_cache testbench*, section *Runs on the released RTL*).
 
 Synthesis of the patched RTL with the release's script and settings gives
-51,984 cells, 8,679 of them registers (``make eco-synth``). The ECO is laid
+51,722 cells, 8,679 of them registers (``make eco-synth``, run signoff-07).
+The ECO is laid
 out as a patch on the released routed database (*uop_cache layout flow*,
 sections *Functional patch* and *Functional ECO on the routed layout*):
-838 cells and 64 registers are added to the released netlist and 322 cells
+915 cells and 64 registers are added to the released netlist and 384 cells
 removed, and the patched netlist is proved equal to the synthesized one
 register by register. The cleared bit of a beat's set is read through a
 64-way select behind the west edge's 500 ps input delay, which is the
