@@ -36,13 +36,23 @@ foreach name [dict keys $open_nets] {
     dict set open_cells [[$iterm getInst] getName] 1
   }
 }
+# nets of the endpoints below the hold margin
+proc hold_miss_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm [get_full_name $pin]]}]
+    lappend nets [$term getNet]
+  }
+  return $nets
+}
+
 # The released layout meets both margins on this estimate, so each endpoint below one now is the
 # patch's doing: a hold endpoint opens its own net for delay cells, a setup endpoint its worst path.
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  set iterm [sta::sta_to_db_pin $pin]
-  set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm [get_full_name $pin]]}]
-  dict set open_nets [[$term getNet] getName] 1
+foreach net [hold_miss_nets] {
+  dict set open_nets [$net getName] 1
 }
 foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
@@ -89,12 +99,8 @@ proc place_and_route {before} {
 # An endpoint that this stage took under the margin opens its own net too. In eco-05 the window register
 # behind the fill address ports was left at 10.3 ps on the estimate, with its net held.
 proc repair_hold {before} {
-  set block [ord::get_db_block]
-  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    set term [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm [get_full_name $pin]]}]
-    [$term getNet] setDoNotTouch 0
+  foreach net [hold_miss_nets] {
+    $net setDoNotTouch 0
   }
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
