@@ -38,7 +38,8 @@ the sign-off command on both configurations and the project's own checks on
 both layouts (record *Sign-off run of release 1.3 with the packing mend*, in
 ``runs/signoff-07.rst``). The commits after 1bce786 change documents, the
 run records, the ECO's picture and ``runs/signoff.csv``, which that run
-wrote.
+wrote, and write one path search of the ECO's repair once (commit c524ad1;
+the edit and repair steps run again gave the same reports).
 
 Contents
 --------

@@ -31,7 +31,8 @@ ECO stage on release 1.2's routed database. Every figure below comes from the ru
 signoff` from a clean checkout of commit 1bce786, with an empty build folder and eight threads, which
 rebuilt release 1.2 (layout b52) and the ECO (layout run eco-06c), wrote the hand-off views of both, ran
 the sign-off command on both configurations and the project's own checks on both layouts (record
-`runs/signoff-07.rst`). Later commits change documents, records and the ECO's picture. The runs that led
+`runs/signoff-07.rst`). Later commits change documents, records and the ECO's picture, and
+write one path search of the ECO's repair once (c524ad1; edit and repair run again gave the same reports). The runs that led
 there are recorded in `runs/` (`runs/runs.rst` lists them).
 
 Neither release is **signed off**.
