@@ -8,8 +8,8 @@
    int     seed = 1;
    bit     seed_given = 1'b0;
    real    period_ns = 1.25;
-@@ -213,9 +214,13 @@
-   longint            last_flush = -100;
+@@ -215,9 +216,13 @@
+   longint            ready_due_after_flush = -100;
    longint            last_invalidation = -100;
    longint            command_cycle = -100;
 -  bit                stale_beats = 1'b0;
@@ -24,7 +24,7 @@
    longint            last_response = -100;
    longint            last_take = 0;
    longint            last_command = -100;
-@@ -525,9 +530,11 @@
+@@ -527,9 +532,11 @@
          core_reset_edge();
        core_low_edges++;
        core_reset_seen = 1'b1;
@@ -38,7 +38,7 @@
        return;
      end
      if (core_low_edges > 0)
-@@ -544,11 +551,15 @@
+@@ -546,11 +553,15 @@
      watch_request();
      watch_progress();
  
@@ -58,7 +58,7 @@
    endfunction
  
    function automatic void core_reset_edge();
-@@ -779,17 +790,22 @@
+@@ -782,17 +793,22 @@
  
    function automatic void watch_fill();
      fill_beat beat;
@@ -88,9 +88,9 @@
      // every request accepted once fill_ready is back sees the committed lines
      if (fill_committing && cycle > fill_last_beat) begin
        if (cycle == fill_last_beat + 1 && fill_ready && fill_last_kept)
-@@ -818,8 +834,8 @@
-     beat = beat_queue.pop_front();
+@@ -822,8 +838,8 @@
      beat.taken = cycle;
+     last_beat_taken = cycle;
      if (verbose)
 -      $display("cycle %0d: beat of window %h, %0d slots, last %0d, stale %0d", cycle, beat.decode.window,
 -               beat.count, beat.last, stale_beats);
@@ -99,7 +99,7 @@
      if (filling == null) begin
        filling = beat.decode;
        filling_killed = 0;
-@@ -831,6 +847,10 @@
+@@ -835,6 +851,10 @@
      // A beat of a flush cycle gives up its window.
      if (discard)
        filling_killed = 1;
@@ -110,7 +110,7 @@
      case (model.config_at(1'b0, cycle))
        0: filling_killed = 1;
        2: if (filling_killed == 0) filling_killed = 2;
-@@ -844,6 +864,7 @@
+@@ -848,6 +868,7 @@
          committing = null;
        fill_committing = 1'b1;
        fill_last_beat = cycle;
@@ -118,7 +118,7 @@
        fill_last_kept = (filling_killed == 0) && (filling.status inside {PACK_OK, PACK_FOUR_LINES});
        filling = null;
      end
-@@ -1293,6 +1314,11 @@
+@@ -1309,6 +1330,11 @@
      rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
      $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
      run_test(test_name);
@@ -532,7 +532,7 @@
      send_window(first, start + 2);
      send_window(second, start + 2);
      next = start + 2;
-@@ -1973,7 +2301,7 @@
+@@ -1979,7 +2307,7 @@
      // are discarded up to the core's flush
      rst_n_next = 1'b0;
      wait_cycles(6);
@@ -541,7 +541,7 @@
      send_window(windows[5]);
      rst_n_next = 1'b1;
      wait_quiet();
-@@ -2092,7 +2420,7 @@
+@@ -2098,7 +2426,7 @@
    endfunction
  
    // one-line windows in a set untouched since reset, so that every victim follows from the tree
@@ -550,7 +550,7 @@
      window_decode resident[8];
      window_decode incoming;
      request_item items[$];
-@@ -2109,7 +2437,7 @@
+@@ -2115,7 +2443,7 @@
        tree = plru_touch(tree, way);
      end
  
@@ -559,7 +559,7 @@
        order.delete();
        for (int way = 0; way < 8; way++)
          if (rng.chance(60))
-@@ -2247,6 +2575,86 @@
+@@ -2253,6 +2581,86 @@
    endtask
  
    // the races of the design review
@@ -646,7 +646,7 @@
    task automatic test_races();
      window_decode a;
      window_decode b;
-@@ -2335,6 +2743,8 @@
+@@ -2341,6 +2749,8 @@
      // replacement order of the pseudo-LRU tree
      replacement_order(tag + 16, 60);
  
@@ -655,7 +655,7 @@
      // three lines, two lines and two requests in successive cycles
      a = three_lines(rng, window_at(tag + 5, 20), 0);
      b = two_lines(rng, window_at(tag + 5, 21), 0);
-@@ -2381,6 +2791,10 @@
+@@ -2387,6 +2797,10 @@
      // 1 and 4: a fill write while a chain of its set waits for credits, and a victim window cleared whole
      for (int offset = 0; offset <= 8; offset += 2)
        full_set_race(1, offset, others, tag, 20);
@@ -666,7 +666,7 @@
  
      // 2, 5 and 6: an invalidation in every cycle from the first beat to past the commit, the core's
      // flush a few cycles later, and a fill of another set after the flush
-@@ -2528,31 +2942,41 @@
+@@ -2534,31 +2948,41 @@
    // one explicit request at a time, and a window that misses is sent by the decoders before the next
    // request. Two windows of every pass are new ones, which miss and fill. A request cancelled by a
    // flush is not counted as a lookup.
@@ -713,7 +713,7 @@
          invalidations++;
        end
      wait_cycles(int'(start - cycle));
-@@ -2585,6 +3009,20 @@
+@@ -2591,6 +3015,20 @@
          if (!item.record.answered)
            continue;
          lookups++;
@@ -734,7 +734,7 @@
          if (item.record.hit) begin
            hits++;
            continue;
-@@ -2619,6 +3057,8 @@
+@@ -2625,6 +3063,8 @@
      int decoded[2];
      int discarded[2];
      int given_up[2];
@@ -743,7 +743,7 @@
      string names[2] = '{"inv_cost_reference_", "inv_cost_"};
      string phases[2] = '{"flushes alone", "with invalidations"};
  
-@@ -2635,7 +3075,7 @@
+@@ -2641,7 +3081,7 @@
        real hit_rate;
        real share;
        cost_phase(loop, phase == 1, tag, lookups[phase], hits[phase], decoded[phase], discarded[phase],
@@ -752,7 +752,7 @@
        hit_rate = (lookups[phase] > 0) ? real'(hits[phase]) / real'(lookups[phase]) : 0.0;
        share = (decoded[phase] > 0) ? real'(discarded[phase] + given_up[phase]) / real'(decoded[phase]) : 0.0;
        $display("%s: %0d lookups, %0d hits, %0d windows decoded, %0d discarded after an invalidation or dropped by one, %0d given up at a flush",
-@@ -2647,4 +3087,280 @@
+@@ -2653,4 +3093,280 @@
        if (lookups[phase] == 0 || decoded[phase] == 0)
          fail($sformatf("cost run: %0d lookups and %0d windows decoded in a phase", lookups[phase], decoded[phase]));
      end

@@ -23,7 +23,7 @@ BENCH_RUNS := \
 
 BENCH_SOURCES = $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_CHECKS) $(BENCH_FILES)
 
-.PHONY: bench bench-four-state bench-random-start bench-sources bench-carry
+.PHONY: bench bench-four-state bench-random-start bench-sources bench-carry bench-faults
 
 # rebuild when the list of sources changes, not only their dates
 $(BENCH_DIR)/two_state/sources.txt: bench-sources
@@ -79,6 +79,33 @@ bench-four-state:
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  $(bench_judge); \
 	  printf '%-28s %-4s %7.2f s  %s\n' "$$run" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	test $$failed -eq 0
+
+# Faults planted one at a time in a copy of the RTL, each by a sed script in tests/cases whose comment lines
+# name the RTL file and the run that must catch it. Passes only where every fault changes its file and its
+# run fails.
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_fault_*.sed))
+
+bench-faults: $(BENCH_FAULTS) $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_DEPS)
+	@test -n "$(BENCH_FAULTS)" || { echo "bench-faults: no fault in tests/cases"; exit 1; }
+	@failed=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  name=$$(basename $$fault .sed); dir=$(BENCH_DIR)/faults/$$name; \
+	  file=$$(sed -n 's/^# file: //p' $$fault); run=$$(sed -n 's/^# run: //p' $$fault); \
+	  if [ -z "$$file" ] || [ -z "$$run" ]; then echo "$$name: no file or run named"; failed=$$((failed + 1)); continue; fi; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
+	  sed -i -f $$fault $$dir/rtl/$$file; \
+	  if cmp -s rtl/$$file $$dir/rtl/$$file; then echo "$$name: the script changes nothing in $$file"; failed=$$((failed + 1)); continue; fi; \
+	  if ! $(call sim_build,$(BENCH_TOP),$$dir,-Itb $(patsubst rtl/%,$$dir/rtl/%,$(RTL)) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_CHECKS) $(BENCH_FILES)) > $$dir/build.log 2>&1; then \
+	    echo "$$name: the build failed"; failed=$$((failed + 1)); continue; fi; \
+	  log=$$dir/run.log; args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
+	  $(call sim_exec,$$dir,$$args) > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|$(sim_failure)' $$log; then \
+	    echo "$$name: $$run passes with the fault"; failed=$$((failed + 1)); \
+	  else \
+	    echo "$$name: $$run fails ($$(grep -m 1 'BENCH FAIL' $$log)), first: $$(grep -m 1 '^ERROR' $$log)"; \
+	  fi; \
 	done; \
 	test $$failed -eq 0
 

@@ -211,6 +211,8 @@ module uop_cache_tb;
   bit                fill_last_kept = 1'b0;
   int                filling_killed = 0;
   longint            last_flush = -100;
+  longint            last_beat_taken = -100;
+  longint            ready_due_after_flush = -100;
   longint            last_invalidation = -100;
   longint            command_cycle = -100;
   bit                stale_beats = 1'b0;
@@ -564,6 +566,7 @@ module uop_cache_tb;
     filling = null;
     committing = null;
     fill_committing = 1'b0;
+    ready_due_after_flush = -100;
     inv_all_queue.delete();
     last_accepted = null;
     hit_count = 0;
@@ -817,6 +820,7 @@ module uop_cache_tb;
       return;
     beat = beat_queue.pop_front();
     beat.taken = cycle;
+    last_beat_taken = cycle;
     if (verbose)
       $display("cycle %0d: beat of window %h, %0d slots, last %0d, stale %0d", cycle, beat.decode.window,
                beat.count, beat.last, stale_beats);
@@ -853,6 +857,16 @@ module uop_cache_tb;
     request_record kept[$];
     if (!pred_flush)
       return;
+
+    // The flush sets the credits to QUEUE_DEPTH, less six at most, and cancels the skid entry and every
+    // waiting chained line, so pred_ready is high in the next cycle unless another rule of uop_cache
+    // interface, section Request acceptance, holds: an invalidation in this cycle, or a slot that the
+    // fill unit wants. The rule is judged only where the fill unit holds no window, has taken no beat in
+    // this cycle or the four before and has fill_ready high, with no other flush, command or reset in the
+    // cycles before.
+    if (!inv_valid && filling == null && !fill_committing && fill_ready && last_beat_taken < cycle - 4 &&
+        last_flush < cycle - 2 && last_command < cycle - 4 && core_reset_left < cycle - 4)
+      ready_due_after_flush = cycle + 1;
     last_flush = cycle;
 
     // The decoders drop every window begun or shown before the flush, so the next beat begins a window.
@@ -889,6 +903,8 @@ module uop_cache_tb;
     end
     if (last_invalidation == cycle - 1 && pred_ready)
       fail("pred_ready is high in the slot that an invalidation takes");
+    if (ready_due_after_flush == cycle && !pred_ready)
+      fail("pred_ready is low in the cycle after a flush with no invalidation and the fill unit idle");
     if (!(pred_valid && pred_ready))
       return;
     record = new();

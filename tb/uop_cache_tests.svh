@@ -1633,7 +1633,8 @@
     fill_all(windows);
     fill_all('{chain});
 
-    // the queue fills up, then a flush returns every credit
+    // The queue fills up, then a flush returns every credit. pred_ready is low in the flush cycle, for want
+    // of credits, and high in the next, where the first request of the new path waits.
     ren_stall_until = cycle + 100000;
     stalled_acceptance(windows, 12, accepted);
     expect_equal("one-line requests accepted with rename stalled", accepted, queue_depth / 6);
@@ -1647,8 +1648,8 @@
     wait_cycles(40);
     expect_equal("one-line requests accepted after the flush with rename still stalled",
                  12 - request_queue.size(), queue_depth / 6);
-    if (items[0].record == null || items[0].record.accepted > start + 3)
-      fail("pred_ready did not rise within two cycles of the flush");
+    if (items[0].record == null || items[0].record.accepted != start + 1)
+      fail("the request waiting in the cycle after a flush of the full queue was not accepted in it");
     ren_stall_until = -1;
     wait_quiet();
 
@@ -1679,6 +1680,11 @@
         if (second.record == null || second.record.accepted != start + 1)
           fail("the flush-cycle request was not accepted in the flush cycle");
       end
+      // The flush cancels the chained lines that hold the slots, so a request not accepted in the flush
+      // cycle is accepted in the next.
+      if (second.record == null || second.record.accepted > start + delay + 1)
+        fail($sformatf("the request of a flush %0d cycles after a chain was not accepted by the cycle after it",
+                       delay));
       expect_hit(second, 1'b1, $sformatf("first request after a flush %0d cycles after a chain", delay));
     end
 
