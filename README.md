@@ -31,8 +31,11 @@ ECO stage on release 1.2's routed database. Every figure below comes from the ru
 signoff` from a clean checkout of commit 1bce786, with an empty build folder and eight threads, which
 rebuilt release 1.2 (layout b52) and the ECO (layout run eco-06c), wrote the hand-off views of both, ran
 the sign-off command on both configurations and the project's own checks on both layouts (record
-`runs/signoff-07.rst`). Later commits change documents, records and the ECO's picture, and
-write one path search of the ECO's repair once (c524ad1; edit and repair run again gave the same reports). The runs that led
+`runs/signoff-07.rst`). Later commits change documents, records and the ECO's picture,
+write one path search of the ECO's repair once (c524ad1; edit and repair run again gave the same reports),
+and add bench checks that `pred_ready` rises in the cycle after a flush (d131a70; the sign-off command's
+lock, design, bench, coverage and mutant checks of both configurations, run again on it, pass with the
+coverage, mutant counts and bench figures of signoff-07). The runs that led
 there are recorded in `runs/` (`runs/runs.rst` lists them).
 
 Neither release is **signed off**.
@@ -148,6 +151,7 @@ Other targets:
 | `make synth` | synthesis at `QUEUE_DEPTH` (35) to `build/synth/uop_cache.v` |
 | `make bench` | the twelve bench runs in the two-state simulator |
 | `make bench-four-state` | the same runs in the four-state simulator |
+| `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` planted in a copy of the RTL, passing only where the run that the script names fails (`tb/README.rst`, section Planted faults) |
 | `make eco-sources`, `make eco-bench` | the invalidation ECO of release 1.3 (specification, section Invalidation ECO): the patches of `eco/` applied to a copy of the RTL, reference model and testbench in `build/eco/src`, and the twelve bench runs of the ECO's design description `eco/design.json` on that copy, `test=cleared_sets` among them |
 | `make eco-bench-released` | the ECO's testbench and reference model on the released RTL, passing only where the runs whose outcome the ECO changes fail and the others pass |
 | `make eco-proof`, `make eco-proof-bad` | the proof that no fill of the ECO's RTL commits which an invalidation, `inv_all` or `invalidate_all` must drop (about 2.5 minutes, outside CI), and the same proof on two planted faults, passing only where it fails (`tb/README.rst`, section Drop proof) |
