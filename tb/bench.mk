@@ -89,25 +89,26 @@ BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_fault_*.sed))
 
 bench-faults: $(BENCH_FAULTS) $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_DEPS)
 	@test -n "$(BENCH_FAULTS)" || { echo "bench-faults: no fault in tests/cases"; exit 1; }
-	@failed=0; \
+	@missed=0; \
 	for fault in $(BENCH_FAULTS); do \
 	  name=$$(basename $$fault .sed); dir=$(BENCH_DIR)/faults/$$name; \
 	  file=$$(sed -n 's/^# file: //p' $$fault); run=$$(sed -n 's/^# run: //p' $$fault); \
-	  if [ -z "$$file" ] || [ -z "$$run" ]; then echo "$$name: no file or run named"; failed=$$((failed + 1)); continue; fi; \
+	  if [ -z "$$file" ] || [ -z "$$run" ]; then echo "$$name: no file or run named"; missed=$$((missed + 1)); continue; fi; \
 	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
 	  sed -i -f $$fault $$dir/rtl/$$file; \
-	  if cmp -s rtl/$$file $$dir/rtl/$$file; then echo "$$name: the script changes nothing in $$file"; failed=$$((failed + 1)); continue; fi; \
-	  if ! $(call sim_build,$(BENCH_TOP),$$dir,-Itb $(patsubst rtl/%,$$dir/rtl/%,$(RTL)) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_CHECKS) $(BENCH_FILES)) > $$dir/build.log 2>&1; then \
-	    echo "$$name: the build failed"; failed=$$((failed + 1)); continue; fi; \
+	  if cmp -s rtl/$$file $$dir/rtl/$$file; then echo "$$name: the script changes nothing in $$file"; missed=$$((missed + 1)); continue; fi; \
+	  if ! $(call sim_build,$(BENCH_TOP),$$dir,-Itb $(patsubst rtl/%,$$dir/rtl/%,$(BENCH_SOURCES))) > $$dir/build.log 2>&1; then \
+	    echo "$$name: the build failed"; missed=$$((missed + 1)); continue; fi; \
 	  log=$$dir/run.log; args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
 	  $(call sim_exec,$$dir,$$args) > $$log 2>&1; \
-	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|$(sim_failure)' $$log; then \
-	    echo "$$name: $$run passes with the fault"; failed=$$((failed + 1)); \
+	  failed=0; $(bench_judge); \
+	  if [ $$verdict = pass ]; then \
+	    echo "$$name: $$run passes with the fault"; missed=$$((missed + 1)); \
 	  else \
 	    echo "$$name: $$run fails ($$(grep -m 1 'BENCH FAIL' $$log)), first: $$(grep -m 1 '^ERROR' $$log)"; \
 	  fi; \
 	done; \
-	test $$failed -eq 0
+	test $$missed -eq 0
 
 # The eviction counter of the control registers alone, counted to its carry into bit 32 at eight a
 # cycle (2^29 cycles), and read across the carry. Too long for the block's runs.
